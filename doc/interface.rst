@@ -354,8 +354,9 @@ bits inverted, so a later read reports the line uncorrectable. A cut scrub rewri
 ``rst_lnk_n`` clears the link pipelines. While it is asserted, ``lnk_req_ready`` and ``lnk_rsp_valid`` are low.
 Every request carries a link epoch bit, which comes back with its completion. At the end of each link reset the
 epoch toggles, as soon as no request of the new epoch value is outstanding, and ``lnk_req_ready`` stays low until it
-has toggled. Completions and response flits of another epoch are dropped, and their buffer lines and queue entries
-are freed. Their writes still complete in DRAM.
+has toggled. Every completion and response flit is dropped from the start of a link reset until the epoch has
+toggled, and those of another epoch are dropped afterwards. Their buffer lines and queue entries are freed, and their
+writes still complete in DRAM.
 
 Figures
 -------

@@ -1,0 +1,191 @@
+Aubagne-VSC integration notes
+=============================
+
+Aubagne-VSC is a hardened block of about 242 by 246 um that schedules four DRAM vaults. The logic die carries eight
+copies. Each copy talks to the link transaction layer on its north edge and to four DFI PHYs on its south edge. Ports,
+protocol rules and registers are specified in *Aubagne-VSC interface*, and the design in *Aubagne-VSC
+specification*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - source and use
+   * - ``ck_cmd``
+     - 850 MHz (1.1765 ns)
+     - the logic-die PLL, in every mode
+   * - ``sck``
+     - 100 MHz
+     - the tester, scan shift only, selected when ``scan_mode`` is 1
+
+CK_DAT (425 MHz) and CK_LNK (212.5 MHz) are divided from ``ck_cmd`` inside the block and are synchronous to it. No
+divided clock leaves the block. Each divided interface carries its phase instead: ``lnk_phase`` and
+``dfi{k}_dat_phase`` toggle at every rising edge of their clock. A neighbour clocks its side from the same PLL output
+and takes its CK_LNK or CK_DAT phase from that port.
+
+The clock mux at the root and in each divider is not specified as glitch-free. Change ``scan_mode`` only while the
+clocks are stopped or ``rst_cmd_n`` is asserted, and assert ``rst_cmd_n`` after a return to func mode, because only
+that reset sets the dividers' phase.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - least low time
+     - use
+   * - ``rst_cmd_n``
+     - 8 CK_CMD cycles
+     - whole block, at power-up and after scan
+   * - ``rst_dat_n``
+     - 8 CK_CMD cycles
+     - data paths of all four vaults
+   * - ``rst_lnk_n``
+     - 8 CK_CMD cycles
+     - link pipelines, with the link partner's own reset
+
+The resets are asynchronous and active low, and ``ck_cmd`` must run while they are low, since every register in the
+block has a synchronous reset. After ``rst_cmd_n`` the block keeps ``lnk_req_ready`` low for at least 512 + 1 +
+``t_rp`` CK_CMD cycles while it brings the DRAM to a known state. The block sends no mode-register, calibration or
+training command, so the PHY must have the DRAM initialised before ``rst_cmd_n`` is released.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clock
+   * - func
+     - 0
+     - 0
+     - ``ck_cmd``
+   * - shift
+     - 1
+     - 1
+     - ``sck`` on every register
+
+``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains of about 700 flops each: bits 7 to 0 are the top's chains,
+then 8 chains for each vault in vault order. ASAP7's scan flop has only an inverted output, so a bit's polarity at
+``scan_out`` depends on its position in the chain. The test program must use the chain order from the stitched
+netlist. Only the two modes above are timed.
+
+Link partner
+------------
+
+- A transfer takes place at a CK_LNK rising edge at which valid and ready are both high. The partner holds a
+  request's valid, header and data until it is taken, and the block does the same for a response.
+- The block accepts nothing while ``rst_cmd_n`` or ``rst_lnk_n`` is in effect and until it raises
+  ``lnk_req_ready`` again. Requests wait in order, so one that cannot be admitted holds back those behind it.
+- After a link reset, responses to requests accepted before it never arrive, and their tags may be reused.
+- Input and output delays at the link ports are 2.1 ns of the 4.706 ns CK_LNK period each, counted from the mean
+  clock arrival at the block's port registers.
+
+PHY
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ratio
+     - 1:2, two 72-bit beats per CK_DAT cycle, phase 0 in [71:0]
+   * - write latency (``write_latency``)
+     - even, 12 at reset, CK_CMD cycles from WR to the first ``wrdata_en``
+   * - read latency (``read_latency``)
+     - even, 16 at reset, CK_CMD cycles from RD to the first ``rddata_en``
+   * - read return
+     - beats in command order, two at a time with ``rddata_valid`` at ``11``, 1 to 8 CK_DAT cycles after the
+       matching ``rddata_en`` cycle
+   * - command timing
+     - 470 ps output delay on CK_CMD, at most one command per cycle, RD and WR only in even cycles
+   * - data timing
+     - 940 ps input and output delay on CK_DAT
+   * - refresh
+     - per-bank REF, so the device must support refresh of one bank alone
+
+The timing registers reset to values that suit the PHY and device modelled by the testbench. Software must write
+the device's own values by configuration flits before the first read or write.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``lnk_*``
+     - 1,085
+   * - south
+     - ``dfi{k}_cmd_*`` and ``dfi{k}_dat_*``, vault 0 at the west, each vault's pins under it
+     - 1,284
+   * - west and east
+     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 87
+
+Signals route on M1 to M7, and M8 and M9 carry the block's power, so no chip signal can cross the block.
+
+Power
+-----
+
+M8 and M9 carry only power (VDD and VSS). The block's IR analysis feeds each rail at bumps on a 40 um pitch and
+allows a static drop of 3% inside the block, 1% in each vault and 2% at the top. The chip's grid must feed the block
+at least that densely, and any drop above the block's feed points comes on top of the 3%. For IR analysis each of
+the eight SRAMs counts as 2 mW.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed databases of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - levels
+     - corners and modes
+   * - GDS
+     - ``vsc_top`` with the vaults merged, ``vsc_vault``
+     -
+   * - LEF
+     - ``vsc_top``, ``vsc_vault``
+     -
+   * - Liberty
+     - ``vsc_top``, ``vsc_vault``
+     - SS and FF, one file each
+   * - netlist (Verilog)
+     - ``vsc_top``, ``vsc_vault``
+     -
+   * - SPEF
+     - ``vsc_top``, ``vsc_vault``
+     - the kit's single RC set
+   * - SDC
+     - ``vsc_top``, ``vsc_vault``
+     - func and shift
+
+The kit ships no layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of
+the top times the ``dfi{k}_dat_*`` ports on CK_CMD with a multicycle of 2, because a vault drives and samples them
+only at CK_DAT edges.
+
+Estimates
+---------
+
+These figures are estimates and may move:
+
+- cell counts, and the vault and die outlines until RTL freeze
+- every timing figure through the SRAM, since the kit's view of it is typical only and sign-off derates it by 10%
+- FF clock latencies, which scale from SS by a ratio measured at the first clock tree
+- the SRAM's power, taken as 2 mW per macro

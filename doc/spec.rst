@@ -1,0 +1,646 @@
+Aubagne-VSC specification
+=========================
+
+Aubagne-VSC schedules DRAM traffic for four vaults of a memory cube's logic die. It takes read, write and
+configuration requests from the link transaction layer as 512-bit flits, keeps the state of the 16 banks of each
+vault, refreshes one bank at a time, scrubs every line with a (72,64) SEC-DED code and returns one response per
+request under the request's tag, in completion order. The logic die carries eight copies of the block. It is built
+in ASAP7 for an 850 MHz main clock and is about 120,000 placed cells with eight SRAM macros.
+
+What can be seen at the ports and registers is specified in *Aubagne-VSC interface* and is not repeated here.
+
+Levels and units
+----------------
+
+There are two levels. The vault partition ``vsc_vault`` is hardened once and placed four times, as ``u_vault_0``
+(at the west) to ``u_vault_3``. The top ``vsc_top`` contains the four vaults, the shared logic and the eight SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 52 12
+
+   * - level
+     - unit
+     - job
+     - cells
+   * - vsc_vault
+     - ``vsc_req_queue``
+     - ``QUEUE_DEPTH`` entries, per-bank ready and row-hit flags, age matrix, same-line dependency
+     - 9,500
+   * -
+     - ``vsc_picker``
+     - one pick per CK_CMD cycle, row hits first, then the oldest
+     - 2,000
+   * -
+     - ``vsc_bank_fsm`` (16)
+     - bank state, open row, and the t_rcd, t_ras, t_rp, t_rc, t_rtp, t_wtp and t_rfc counters
+     - 4,000
+   * -
+     - ``vsc_bank_timing``
+     - vault-wide t_rrd, t_faw, t_ccd, t_wtr, t_rtw and data-bus turnaround
+     - 800
+   * -
+     - ``vsc_refresh``
+     - per-bank refresh staggered over the 3.9 us refresh interval, postponement up to a deadline
+     - 700
+   * -
+     - ``vsc_scrub``
+     - walks every line, issues scrub reads, rewrites corrected lines from its own line register
+     - 2,500
+   * -
+     - ``vsc_datapath``
+     - CK_DAT write and read paths, the 1:2 and 2:1 crossings, line assembly
+     - 4,500
+   * -
+     - ``vsc_secded_enc``, ``vsc_secded_dec`` (2 each)
+     - one (72,64) codec per beat, two beats per CK_DAT cycle
+     - 2,000
+   * -
+     - ``vsc_dfi_cmd``, ``vsc_cfg_regs``
+     - DFI command registers, configuration registers
+     - 1,500
+   * - vsc_top
+     - ``vsc_link_rx``, ``vsc_link_tx``
+     - CK_LNK flit registers and the 4:1 crossings
+     - 5,000
+   * -
+     - ``vsc_router``
+     - header decode, vault select, admission by credits and free buffer lines, buffer writes
+     - 3,000
+   * -
+     - ``vsc_buffer_port`` (8)
+     - SRAM port arbitration and data registers around each buffer
+     - 4,500
+   * -
+     - ``vsc_rsp_arbiter``
+     - completion order across vaults, epoch filter, buffer reads, response flits
+     - 2,500
+   * -
+     - ``vsc_clocks``, ``vsc_resets``
+     - root clock mux, divide-by-4, reset synchronizers and distribution
+     - 500
+
+All cell counts are estimates until the first synthesis. The vault is sized for about 26,000 cells and the top for
+about 16,000 of its own, so the block has 42,000 unique and 4 x 26,000 + 16,000 = 120,000 placed cells. Note that
+the vault's units add up to 27,500. The queue depth is set after the first synthesis to bring the vault nearest
+26,000 cells (see `Queue depth`_).
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers: ``vsc_sram_64x256`` (fakeram7_64x256),
+``vsc_clk_gate`` (test enable tied to ``scan_en``), ``vsc_clk_mux``, ``vsc_clk_delay`` and ``vsc_sync`` (two
+flops). Every register has a synchronous reset, because no ASAP7 scan flop has a reset pin.
+
+Data flow
+---------
+
+Each vault has a write buffer and a read-return buffer at the top, both single-port 64x256 SRAMs holding 32 lines
+of two 256-bit words. A vault's own access to either buffer always wins the port.
+
+A write goes through these steps:
+
+- The router decodes the header and admits the write only when it holds a queue credit for the vault and the
+  vault's write buffer has a free line.
+- It writes the line into that line of the write buffer as two words, and then sends the request to the vault with
+  its slot number.
+- When the picker issues the write's WR, the vault reads the two words. Its read wins the port, so each word arrives
+  exactly three cycles after ``wbuf_rd_en``.
+- The words pass the vault's CK_CMD port register, the 1:2 crossing, two encoders and the DFI write registers, two
+  beats per CK_DAT cycle. ``wbuf_free_valid`` returns the buffer line once both words have been read.
+
+The fetch sets the least write latency. For a WR in cycle *c* the vault raises ``wbuf_rd_en`` in the same cycle,
+the first word arrives in cycle *c* + 3 and is held in the port register from *c* + 4. It crosses into a CK_DAT
+register at *c* + 6 and passes the encoders into the DFI write register at *c* + 8, so ``write_latency`` must be at
+least 8. The reset value of 12 leaves 4 cycles in hand.
+
+A read is admitted only with a queue credit and a free line in the vault's read-return buffer, so that buffer never
+overflows. The PHY returns two 72-bit beats per CK_DAT cycle. They pass two decoders, are assembled into 256-bit
+words, cross 2:1 into CK_CMD and are written into the read-return buffer. The vault raises ``cpl_valid`` only after
+the second word has been written. The response arbiter then reads the two words and sends the flit.
+
+Completions are flow controlled by ``cpl_ready``. A queue entry, with the credit that it holds, is freed only when
+its completion has been taken. When the link holds ``lnk_rsp_ready`` low, completions wait in the vault queues, the
+queues fill, credits stop and the router stops admitting. The arbiter's completion FIFO can therefore stay small,
+and no accepted request loses its response.
+
+The picker chooses among all entries in one CK_CMD cycle from registered ready bits, and its choice feeds the next
+pick. No stage can be added to this loop, so every eligibility term below is a register.
+
+Ordering rules
+--------------
+
+- A request never passes an older request to the same line in its vault, except a read past a read. At insertion
+  the queue compares the new line address with every valid entry and records the youngest older conflicting entry.
+  The new entry becomes eligible only after that entry has issued its column command.
+- RD and WR are issued only in even cycles, that is in a CK_CMD cycle that starts at a CK_DAT rising edge. A
+  registered phase term (``dat_even``) is part of column eligibility. Read and write latencies are even (bit 0 of
+  each register is ignored), so every line starts at a CK_DAT edge and the data path only ever moves aligned beat
+  pairs. Because t_ccd is at least 8, this costs no column bandwidth, and a column command after an ACT waits at
+  most one extra cycle.
+- Responses leave in completion order. Every accepted request gets exactly one response, except those that a link
+  reset drops.
+- A scrub read never passes an older queued write to its line. The scrubber makes the same check as the queue.
+- A demand write to a line between its scrub read and its scrub rewrite cancels the rewrite. A demand read of a line
+  whose rewrite is pending waits for the rewrite.
+- A bank takes no command from its REF until t_rfc has passed, and no bank's refresh is postponed past its
+  deadline.
+
+The outcome where requests meet is listed in *Aubagne-VSC interface*, section "Where requests meet". The ordering
+rules are model-checked in Murphi before the queue's RTL is written (``make model``), with one model of the messages
+and one of the queue pipeline cycle by cycle.
+
+Refresh and scrub
+-----------------
+
+Refresh is per bank. The refresh engine makes one bank's refresh due every ``refresh_interval`` cycles, with the
+banks staggered one interval apart, so each bank is refreshed every 16 intervals while the other 15 keep serving. At
+the reset value of 207 cycles that is 16 x 207 x 1.1765 ns = 3.9 us per bank. A due refresh may wait while its bank
+serves demand requests. When it reaches its deadline it goes ahead of them, so every bank is refreshed at least once
+in every 24 intervals.
+
+The scrubber reads the vault's lines in order (bank fastest, then column, then row), one line every
+``scrub_interval`` cycles. A vault holds 2^26 lines (17 row, 5 column and 4 bank bits), so a full pass at the reset
+value of 1,024 cycles takes 2^26 x 1,024 x 1.1765 ns, about 81 s. Scrub commands take the lowest priority, but one
+that has waited a full ``scrub_interval`` goes ahead of demand requests.
+
+The status of a line is decided from its eight beats. The same rule holds for demand reads and scrub reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beats of the line
+     - line status
+     - scrub rewrite
+   * - all clean
+     - clean
+     - none
+   * - at least one corrected, none uncorrectable
+     - corrected
+     - from the scrubber's line register, through the encoders
+   * - at least one uncorrectable
+     - uncorrectable
+     - never
+
+A line with an uncorrectable beat is never rewritten, because the encoders would give the bad beat valid check
+bits and a later read would return bad data as clean.
+
+The scrubber keeps its line register until the rewrite's data window has closed with no data-path reset in it. If
+``rst_dat_n`` cuts the rewrite, the scrubber repeats it before any demand access to the line. Until then a demand
+read or write of that line waits, because the cut rewrite has left the line poisoned although its data are still
+held.
+
+Note that poisoning inverts all eight check bits of a beat, which gives a syndrome of weight 8. If such a beat later
+takes a single data-bit upset, the syndrome becomes the complement of that bit's column. For 16 of the 64 data
+bits this complement is another data column, so the beat decodes as corrected, with two wrong bits. The code
+cannot tell this case from a true single error.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+     - drives
+   * - CK_CMD
+     - port ``ck_cmd``, 850 MHz
+     - 1.1765 ns
+     - 35.3 ps
+     - scheduler, DFI command, router, arbiter, SRAMs
+   * - CK_DAT
+     - divide-by-2 in each vault
+     - 2.353 ns
+     - 70.6 ps
+     - vault data path, DFI data
+   * - CK_LNK
+     - divide-by-4 at the top
+     - 4.706 ns
+     - 141.2 ps
+     - link ports, link pipeline
+   * - SCK
+     - port ``sck``, 100 MHz
+     - 10 ns
+     - 300 ps
+     - scan shift only
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps for every clock. The divided clocks are
+synchronous to CK_CMD, and no clock is asynchronous.
+
+At the top, ``ck_cmd`` and ``sck`` meet in a ``vsc_clk_mux`` selected by ``scan_mode``. Its output is the CK_CMD
+root, which feeds the top's registers, the SRAMs, the top's divide-by-4 and the ``ck_cmd`` pin of each vault. Each
+divider is a counter on CK_CMD followed by a ``vsc_clk_mux`` that selects the undivided clock when ``scan_mode`` is
+1. The undivided input passes a ``vsc_clk_delay`` that matches the divider flop's clock-to-output, so the trees keep
+their balance in shift mode. CK_DAT and CK_LNK are generated clocks declared at those mux outputs. No partition port
+carries a divided clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - CK_CMD, CK_DAT, CK_LNK
+   * - shift
+     - 1
+     - 1
+     - SCK on every register, dividers bypassed
+
+Resets
+~~~~~~
+
+The three reset ports are asynchronous, active low, and must stay low for at least 8 CK_CMD cycles. Each passes a
+``vsc_sync`` (two flops) into CK_CMD at the top and then two distribution registers. For the vaults the second
+distribution register is the vault's input register, and the top's own units take their reset through two registers
+as well. The logic therefore sees a port change 3 to 5 cycles after it, and all five dividers see it on the same
+edge. The asynchronous reset inputs are bounded by a maximum delay to their first synchronizer flop and have no hold
+check.
+
+Every divider restarts at phase zero in the first cycle of the internal ``rst_cmd`` and keeps running through the
+reset. Every CK_LNK rising edge then coincides with a CK_DAT rising edge, and the divided domains see their resets on
+live clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - reset
+     - is reset
+     - keeps running
+     - ports during the reset
+   * - ``rst_cmd_n``
+     - every register
+     - the dividers, restarted at phase zero
+     - ``lnk_req_ready`` and ``lnk_rsp_valid`` low, no DFI command, ``rddata_valid`` ignored
+   * - ``rst_dat_n``
+     - data registers of every vault's data path
+     - DFI enable pipelines and beat counters, scheduler, refresh, link
+     - no RD or WR, beats of open reads dropped
+   * - ``rst_lnk_n``
+     - link pipelines
+     - vaults and DRAM traffic, writes complete in DRAM
+     - ``lnk_req_ready`` and ``lnk_rsp_valid`` low
+
+No port accepts a transfer while the logic behind it is in reset.
+
+**rst_cmd_n.** The DRAM has no reset in this interface, so after ``rst_cmd_n`` it may still hold open rows, a
+refresh in progress or read data in flight. When the reset ends, each vault runs this sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - CK_CMD cycles
+   * - port low
+     - 8 or more
+   * - port high to the end of reset in the logic
+     - 3 to 5
+   * - no command, ``rddata_valid`` ignored
+     - ``INIT_WAIT`` = 512
+   * - PREA
+     - 1
+   * - no ACT or REF
+     - ``t_rp`` (12 at reset)
+   * - credits returned, then serving
+     -
+
+``INIT_WAIT`` must cover the longest state that the DRAM can still be in. With 8-bit timing registers, a refresh,
+an ACT to PRE spacing and a write recovery each end within 255 cycles of their command. The last beat of a read
+comes at most RL + 6 + 16 = 254 + 6 + 16 = 276 cycles after its RD (latest even RL, last enable cycle, and a return
+window of 8 CK_DAT cycles). 512 cycles clear the longest of these with room to spare. ``lnk_req_ready`` stays low
+until every vault has finished the sequence.
+
+**rst_dat_n.** From the cycle that the vault sees the reset, no RD or WR is issued until the reset has ended and
+every data window opened before it has closed. A window is open from its column command to its line's last beat.
+Requests whose window was open during the reset complete with status aborted. Their read beats are dropped, and
+every beat of a cut write that is sent during or after the reset carries inverted check bits, so a later read
+reports the line uncorrectable. A cut scrub rewrite is repeated as described in `Refresh and scrub`_. Refresh goes
+on.
+
+**rst_lnk_n.** Every request carries the link epoch bit (``req_epoch``), and its completion brings it back
+(``cpl_epoch``). The rule for the epoch is:
+
+- At the end of a link reset the epoch toggles as soon as no request carrying the new value is outstanding, and
+  ``lnk_req_ready`` stays low until it has toggled.
+- From the start of a link reset until the toggle, every completion is dropped, because no request of the coming
+  epoch can exist yet. After the toggle, completions and response flits of the other epoch are dropped.
+- A dropped completion frees its buffer line and queue entry. Its write still completes in DRAM.
+
+With two link resets close together, the second toggle waits until every request from before the first reset has
+drained, so a late completion can never match a reused tag.
+
+Crossings
+---------
+
+Every transfer between the top and a vault is on CK_CMD at both ends. The 2:1 crossing sits right behind the vault's
+port registers and the 4:1 crossing right behind the top's link registers. The phase comes from each divider's own
+counter (``dat_even`` in the vault).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - crossing
+     - place
+     - constraint
+     - reason
+   * - CK_CMD to CK_DAT
+     - vault write path
+     - setup 2, hold 1, ``-start``
+     - The CK_CMD register loads only in an even cycle, so its data is stable for two CK_CMD cycles before the next
+       CK_DAT edge captures it.
+   * - CK_DAT to CK_CMD
+     - vault read path
+     - setup 2, hold 1, ``-end``
+     - The CK_CMD register captures only at the edge that coincides with the next CK_DAT edge, a full CK_DAT period
+       after launch.
+   * - CK_LNK to CK_CMD
+     - top receive
+     - setup 4, hold 3, ``-end``
+     - The CK_CMD register captures only at the edge that coincides with the next CK_LNK edge.
+   * - CK_CMD to CK_LNK
+     - top transmit
+     - setup 4, hold 3, ``-start``
+     - The CK_CMD register loads only in the cycle that starts at a CK_LNK edge.
+   * - ``dfi{k}_dat_*`` on CK_CMD
+     - top SDC
+     - setup 2, hold 1, ``-start`` out, ``-end`` in
+     - At the top each vault is a Liberty view, so CK_DAT cannot be declared. The vault drives and samples these
+       ports only at CK_DAT edges.
+
+Each launching or capturing register carries an assertion in the RTL that it changes only on its stated phase, and
+the testbench checks that the ``dfi{k}_dat_*`` outputs change only at CK_DAT edges. The vault's own run and the flat
+timing script time the DFI data ports against CK_DAT. Without the exception the top would see
+1,176.5 - 940 - 35.3 = 201 ps for the path inside the vault, against 2,353 - 940 - 70.6 = 1,342 ps at the vault.
+
+Each divided-clock interface toward a neighbour carries its phase. ``lnk_phase`` and ``dfi{k}_dat_phase`` are
+registers in the divided domain that toggle at each of its rising edges.
+
+Clock latency plan
+------------------
+
+Latencies are measured flat from the top's ``ck_cmd`` port. The targets are for SS. At FF every latency scales by
+one ratio, measured at the first tree and estimated at about 0.56 (a 520 ps path at about 290 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target at SS
+     - limit
+   * - top tree to each vault's ``ck_cmd`` pin
+     - 180 ps
+     -
+   * - vault CK_CMD tree, and vault CK_DAT tree with its divider
+     - 340 ps each
+     -
+   * - every CK_CMD, CK_DAT and CK_LNK register
+     - 520 ps, within 30 ps
+     - 600 ps CK_CMD, 710 ps divided
+   * - SRAM clock pins
+     - one tree level (30 to 50 ps) ahead of the registers
+     -
+   * - skew in one domain, registers only, func and shift
+     - 60 ps
+     - 100 ps
+   * - divided edge against the coincident CK_CMD edge at each crossing pair, SS and FF
+     - 60 ps
+     - 60 ps
+
+The vault's CK_CMD tree is built to match its CK_DAT tree, and the top's registers are balanced to the vaults'
+arrival (180 + 340 = 520 ps), not to the shortest tree. The SRAMs are clocked early on purpose. Their inputs then
+meet the macro's 50 ps hold with few buffers, and about 600 ps of spare setup at the SRAM pays for it. The kit's
+view of the SRAM is typical only and sign-off derates it by 10%, so every figure through the macro is an estimate.
+
+Floorplan
+---------
+
+The vault is a rectangle of W by 2W. W is set so that the placed vault, with taps, port buffers, clock tree, hold
+buffers and repair, fills 62% of it:
+
+- cell area 26,000 x 0.16 um2 = 4,160 um2, plus about 9% added by the flow, about 4,530 um2
+- outline 4,530 / 0.62 = 7,310 um2 = W x 2W, so W = 60.5 um
+- on the site grid, W = 1,120 sites of 54 nm = 60.48 um and 2W = 448 rows of 270 nm = 120.96 um
+
+W is an estimate and is replaced by the first placed area. Inside the vault, the data path sits along the south edge
+near the DFI pins, the port registers along the north edge, and the queue, picker and bank machines between them. The
+DFI command registers stand at the south edge and drive their pins through one stage.
+
+Pins of the vault, placed at 144 nm spacing on M3 and M5 with 1 um kept free at each corner, which gives
+(60.48 - 2) / 0.144 = 406 slots per layer and 812 per edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - groups
+     - pins
+     - slots used
+   * - north
+     - requests 43, completions and buffer frees 25, write-buffer read 263, read-buffer write 263, configuration 21,
+       clock, resets and scan 21
+     - 636
+     - 78%
+   * - south
+     - DFI command 26, DFI data 295
+     - 321
+     - 40%
+
+The top's die is 4 x 60.48 = 241.92 um wide, about 242 um, and from south to north contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - contents
+   * - south channel
+     - 5 um
+     - DFI port buffers
+   * - vault row
+     - 120.96 um
+     - the four vaults, abutted, vault 0 at the west
+   * - channel
+     - about 6.4 um
+     - vault-row routing
+   * - buffer band
+     - 2 x 46.8 = 93.6 um
+     - one SRAM column above each vault
+   * - link region
+     - about 20 um
+     - link pipeline, router, arbiter, clocks and resets, with the link pins above it
+
+That gives a die of about 5 + 121 + 6.4 + 93.6 + 20 = 246 um. The die size rests on W and is an estimate too.
+
+In each vault's column the write buffer stands over the read-return buffer at the column's east side. Every SRAM is
+unrotated, so its M4 pins on its west edge face a logic strip of W - 33.25 = 27.2 um at the column's west side. The
+strip holds the vault's two buffer ports and the SRAM hold buffers, and runs straight from the link region down to
+the vault's north edge. A rotated macro would put its M4 pins on the north or south edge, where neighbouring pins at
+48 nm cannot all be reached from M5.
+
+A column carries up to about 1,030 vertical signals. The strip offers 27.2 um of M3, M5 and M7 (756 + 567 + 425
+tracks at 36, 48 and 64 nm) and the SRAMs, which block only M1 to M4, leave 33.25 um of M5 and M7 (692 + 519
+tracks). That is about 2,960 tracks, so the signals take about 35% before the power straps.
+
+The link region holds about 11,000 cells, about 1,900 um2 with the flow's additions, in 242 x 20 = 4,840 um2 (about
+40%). The buffer ports add about 790 um2 to 4 x 27.2 x 93.6 = 10,200 um2 of strips, which are left mostly to
+routing. The top's channels are the gaps between vaults (none, as they abut) and between the vault row and the die
+edge or the buffer band. Each is 10 um or less.
+
+Pins of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - groups
+     - pins
+   * - north
+     - link request 558, link response and ``lnk_phase`` 527
+     - 1,085
+   * - south
+     - ``dfi{k}_cmd_*`` and ``dfi{k}_dat_*``, 321 under each vault
+     - 1,284
+   * - west and east
+     - ``ck_cmd``, ``sck``, three resets, ``scan_mode``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
+     - 87
+
+The north edge has about (242 - 2) / 0.144 = 1,666 slots per layer, so the link pins fill 65% of one layer. The
+vault row fills the die's width, so the west and east pins stand beside the buffer band and link region.
+
+Signals of the vault route on M1 to M6 and those of the top on M1 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+The vault's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top's M8 and M9 are fed
+at bumps on a 40 um pitch for each rail and reach each vault's M6 pins through M7.
+
+The static IR limit is 3% per rail. A vault's drop adds to the top's drop at the vault's pins, so the limit is shared
+as 1% inside the vault (7 mV at 0.7 V) and 2% at the top (14 mV). The vault's analysis feeds it at its M6 pins, and
+the top's analysis feeds it at the bumps. Each SRAM counts as 2 mW, 16 mW for the eight, and the vaults count with
+their own run's power from the ``stream`` workload.
+
+Read latency
+------------
+
+From the CK_DAT edge that samples a read's last beats to ``lnk_rsp_valid`` high, with no contention, the limit is 7
+CK_LNK cycles, or 28 CK_CMD cycles. The budget in CK_CMD cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - DFI input register and decode, one CK_DAT stage each
+     - 4
+   * - 2:1 crossing and vault output register
+     - 2
+   * - top input register and second buffer write
+     - 2
+   * - completion to the arbiter and grant
+     - 2
+   * - two buffer reads and the flit register
+     - 4
+   * - wait for the CK_LNK edge, at worst
+     - 4
+   * - link output register
+     - 4
+   * - total
+     - 22
+
+That leaves 6 cycles in hand.
+
+Throughput
+----------
+
+The link carries one flit per CK_LNK cycle, one line per 4 CK_CMD cycles for the block, so each of the four vaults
+peaks at one line per 16 CK_CMD cycles. A line takes 8 CK_CMD cycles of the vault's DFI data bus, and each buffer
+port is busy 4 cycles in 16 at that rate, so the link sets the peak.
+
+With refresh and scrub at their reset values, a streaming read workload over all four vaults must sustain one line
+per 18 cycles per vault at a queue depth of 32 or more. Refresh takes each bank for t_rfc = 52 of every 3,312 cycles
+(1.6%), and a scrub read takes one line slot in 64. The 2 cycles above the peak cover these, bank conflicts and
+bus turnarounds. At smaller depths the picker sees fewer row hits, so the target follows the depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - cycles per line, at most
+   * - 16 to 32
+     - 20 - (``QUEUE_DEPTH`` - 16) / 8
+   * - 32 to 48
+     - 18
+
+The ``stream`` run of the testbench prints the measured value as ``FIGURE cycles_per_line``: the CK_CMD cycles per
+returned line of the slowest vault over the measured window.
+
+Queue depth
+-----------
+
+``QUEUE_DEPTH`` in ``rtl/vsc_pkg.sv`` is the block's sizing parameter. It is planned at 32 and may lie between 16
+and 48. After the first synthesis it is set to the value within that range whose vault cell count comes nearest
+26,000. At 32 the queue is about 9,500 cells, about 300 per entry, and its age matrix grows as the square of the
+depth. The throughput target then follows from the table above.
+
+Scan
+----
+
+Scan flops replace plain ones after synthesis, by our own odb script. Chains are stitched by location after global
+placement, and lockup latches join chains where they change clock domain. Each vault has 8 chains and the top 8, of
+about 700 flops each, and the top brings all 40 chains to its ports (``scan_in``, ``scan_out``). ASAP7's scan flop
+has only a QN output, so every flop inverts the shifted bit, and the shift simulation checks each chain's polarity.
+A load at SCK takes about 700 x 10 ns = 7 us.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run`` judges both levels with ``signoff/vsc_vault.toml`` and ``signoff/vsc_top.toml``. The top is signed
+off with all four vaults placed. Our own scripts measure what the command does not, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checked by
+   * - setup at SS and hold at SS and FF, 5% OCV, both modes, port budgets, slew, capacitance and fanout
+     - ``signoff run`` on each level
+   * - timing across the vault boundary, with the DFI data ports on CK_DAT
+     - flat timing script
+   * - insertion delay, 600 ps CK_CMD and 710 ps divided
+     - clock insertion script, SS and FF
+   * - skew of 100 ps in each domain, func and shift
+     - skew script
+   * - divided edge within 60 ps of the coincident CK_CMD edge
+     - crossing-alignment report, SS and FF
+   * - utilization 62%, top channels at most 10 um
+     - utilization script
+   * - hold buffers under 8% of cell area, at each level
+     - hold-buffer share script
+   * - SLVT at most 25% of cells, at each level
+     - SLVT share script
+   * - every chain shifts, with its polarity
+     - scan shift simulation
+   * - no control output unknown after reset
+     - four-state simulation (Icarus)
+   * - static IR drop, 1% vault and 2% top
+     - ``signoff run``
+   * - sustained throughput
+     - ``stream`` run
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants once the testbench passes and
+coverage from RTL freeze on. It also runs the vault's flow through global placement, ``signoff run --early`` on
+every level, and a script that holds the placed design and the flow settings to the floorplan and scan targets
+(utilization, keep-outs, pin sides, macro orientation, chains and routing layers). ``make signoff`` rebuilds every
+level from a clean checkout and runs the command and all of our own scripts. It takes hours and runs outside CI.
+
+RTL freeze
+----------
+
+The vault and die outlines above are frozen at RTL freeze, when they join the specification's limits. RTL freeze
+has not yet been declared, so W and the die size still follow the first placed area.
