@@ -336,8 +336,10 @@ Resets
 
 The three reset ports are asynchronous and active low, and each must stay low for at least 8 CK_CMD cycles.
 Each is synchronized into CK_CMD by two registers at the top and then passes two more CK_CMD registers to every
-unit, so the logic sees a change 3 to 5 cycles after the port. No port accepts a transfer while the logic behind it
-is in reset.
+unit. A port change in cycle *a* is seen by the CK_CMD logic from cycle *s*, which is *a* + 4 or *a* + 5, so CK_CMD
+outputs follow it from *s* + 1. The data path's CK_DAT registers take it at the second CK_DAT edge after that, so
+the DFI data ports follow it from the first CK_DAT cycle that starts at or after *s* + 3. No port accepts a transfer
+while the logic behind it is in reset.
 
 ``rst_cmd_n`` resets every register and realigns both dividers. When it ends, each vault waits ``INIT_WAIT`` (512)
 cycles, because the DRAM has no reset of its own and may still hold open rows, a refresh or read data in flight.
@@ -345,11 +347,14 @@ During that wait the vault sends no command and ignores ``rddata_valid``. It the
 starts serving. ``lnk_req_ready`` stays low until every vault has finished this sequence.
 
 ``rst_dat_n`` clears the data registers of every vault's data path. The DFI enable pipelines and beat counters
-belong to the command side and keep running. From the cycle the vault sees the reset, no RD or WR is sent until the
-reset has ended and every data window opened before it has closed. A window is open from its column command to the
-last beat of its line. Every read or write whose window was open during the reset completes with status aborted.
-Beats of such reads are dropped. Each beat of such a write that is sent during or after the reset carries its check
-bits inverted, so a later read reports the line uncorrectable. A cut scrub rewrite is repeated. Refresh goes on.
+belong to the command side and keep running. From cycle *s*, no RD or WR is sent until the reset has ended and
+every data window opened before it has closed. A read's window is open from its RD to the cycle in which its second
+word is written to the read-return buffer, and a read whose window contains *s* completes with status aborted and
+its beats are dropped. A write with its WR in cycle *c* is cut when *s* is at most *c* + WL + 3, the last cycle in
+which its final beats can still be changed. A cut write completes with status aborted, and each of its beats sent
+from the first CK_DAT cycle that starts at or after *s* + 3 carries its check bits inverted, so a later read reports
+the line uncorrectable. A write whose last beats had left by then completes clean. A cut scrub rewrite is repeated.
+Refresh goes on.
 
 ``rst_lnk_n`` clears the link pipelines. While it is asserted, ``lnk_req_ready`` and ``lnk_rsp_valid`` are low.
 Every request carries a link epoch bit, which comes back with its completion. At the end of each link reset the

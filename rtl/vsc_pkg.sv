@@ -2,7 +2,7 @@
 package vsc_pkg;
 
   // SIZES
-  parameter int QUEUE_DEPTH = 32;       // sizing parameter, 16 to 48
+  parameter int QUEUE_DEPTH = 16;       // sizing parameter, 16 to 48
   parameter int VAULTS = 4;
   parameter int BANKS = 16;
   parameter int BANK_BITS = 4;
@@ -87,5 +87,17 @@ package vsc_pkg;
 
   // RESET AND INITIALISATION
   parameter int INIT_WAIT = 512;        // cycles before the first precharge-all
+
+  // SCHEDULER
+  parameter int ENTRIES = QUEUE_DEPTH + 1;       // demand entries, then the scrubber's own
+  parameter int ENTRY_BITS = $clog2(ENTRIES);
+  parameter int SCRUB_ENTRY = QUEUE_DEPTH;
+  parameter int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+  parameter int ISSUE_FIFO_DEPTH = 16;           // column commands waiting for their outcome
+  parameter int ISSUE_FIFO_BITS = $clog2(ISSUE_FIFO_DEPTH);
+  parameter int REFRESH_POSTPONE = 4;            // intervals a due refresh may wait for its bank
+  parameter int T_CCD_MIN = 8;                   // one line on the data bus
+  parameter int TURN_WAIT = 24;                  // cycles a column waits for the bus direction
+  parameter int HIT_STREAK = 16;                 // row hits picked while a row miss waits
 
 endpackage

@@ -1,0 +1,16 @@
+// Integrated clock gate from the kit.
+module vsc_clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(clk_gated)
+  );
+
+endmodule

@@ -1,0 +1,149 @@
+// Link request registers and the crossing into CK_CMD.
+module vsc_link_rx (
+  input  logic clk_cmd,
+  input  logic clk_lnk,
+  input  logic cmd_reset,
+  input  logic link_reset,
+  input  logic link_end_early,
+  input  logic accepting,
+
+  // LINK PORT
+  input  logic lnk_req_valid,
+  output logic lnk_req_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [43:0] lnk_req_header,    // address bits [5:0] pick bytes in a line and are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [511:0] lnk_req_data,
+
+  // QUEUE HEAD
+  output logic head_valid,
+  output logic [37:0] head_header,       // opcode, line address, vault, tag
+  output logic [511:0] head_data,
+  input  logic head_pop
+);
+
+  // CK_CMD STATE
+  logic reset;
+  logic link_reset_q;
+  logic link_end;                      // the CK_CMD cycle that ends at a CK_LNK rising edge
+  logic [1:0] entry_valid;
+  logic [1:0][37:0] entry_header;
+  logic [1:0][511:0] entry_data;
+  logic write_pointer;
+  logic read_pointer;
+  logic [1:0] entry_count;
+  logic room;
+  logic checking;
+
+  // CK_LNK STATE
+  logic request_reset;
+  logic request_valid;
+  logic [37:0] request_header;
+  logic [511:0] request_data;
+
+  logic transfer;
+  logic moved;
+  logic request_valid_next;
+  logic ready_next;
+  logic capture;
+  logic [1:0] entry_count_next;
+
+  // UNIT RESETS AND PHASE
+  // The phase copy has no reset of its own: the divider restarts it, and the entries below
+  // are cleared on this phase while reset is held.
+  always_ff @(posedge clk_cmd) begin
+    reset <= cmd_reset;
+    link_reset_q <= link_reset;
+    link_end <= link_end_early;
+  end
+
+  // LINK SIDE
+  // room and entry_count are CK_CMD registers that the CK_LNK registers sample in one CK_CMD
+  // cycle. The capture below uses room at the same edge, so both sides agree on every move.
+  assign transfer = lnk_req_valid & lnk_req_ready;
+  assign moved = request_valid & room;
+  assign request_valid_next = ~request_reset & ((request_valid & ~moved) | transfer);
+
+  // Ready promises that the request register is free at the next CK_LNK edge, counting no
+  // queue pop that has not happened yet.
+  assign ready_next = ~link_reset_q & accepting &
+                      (~request_valid_next | (entry_count == 2'd0) | ((entry_count == 2'd1) & ~moved));
+
+  // The data registers are reset one CK_LNK cycle after ready falls, so a transfer is
+  // never taken into a register that is held in reset.
+  always_ff @(posedge clk_lnk) begin
+    request_reset <= link_reset_q;
+    lnk_req_ready <= ready_next;
+    request_valid <= request_valid_next;
+  end
+
+  always_ff @(posedge clk_lnk) begin
+    if (request_reset) begin
+      request_header <= '0;
+      request_data <= '0;
+    end else if (transfer) begin
+      request_header <= {lnk_req_header[43:14], lnk_req_header[7:0]};
+      request_data <= lnk_req_data;
+    end
+  end
+
+  // CAPTURE INTO CK_CMD
+  // The CK_CMD side reads request_* only in the cycle that ends at a CK_LNK edge, which
+  // gives the multicycle path of setup 4 and hold 3 (-end) from the request registers.
+  // A link reset leaves the queue alone: the router discards what it still holds.
+  assign capture = link_end & request_valid & room;
+  assign entry_count_next = entry_count + {1'b0, capture} - {1'b0, head_pop};
+
+  always_ff @(posedge clk_cmd) begin
+    if (reset) begin
+      entry_valid <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      entry_count <= 2'd0;
+      room <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        entry_valid[i] <= (capture & (write_pointer == i[0])) | (entry_valid[i] & ~(head_pop & (read_pointer == i[0])));
+      end
+      write_pointer <= write_pointer ^ capture;
+      read_pointer <= read_pointer ^ head_pop;
+      entry_count <= entry_count_next;
+      room <= entry_count_next != 2'd2;
+    end
+  end
+
+  // The entries are cleared on the capture phase too, so they change on no other edge.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    always_ff @(posedge clk_cmd) begin
+      if (link_end & reset) begin
+        entry_header[i] <= '0;
+        entry_data[i] <= '0;
+      end else if (capture & (write_pointer == i)) begin
+        entry_header[i] <= request_header;
+        entry_data[i] <= request_data;
+      end
+    end
+
+    capture_phase: assert property (@(posedge clk_cmd) disable iff (!checking)
+      $past(link_end) || ((entry_header[i] == $past(entry_header[i])) && (entry_data[i] == $past(entry_data[i]))));
+  end
+
+  // QUEUE HEAD
+  assign head_valid = entry_valid[read_pointer];
+  assign head_header = entry_header[read_pointer];
+  assign head_data = entry_data[read_pointer];
+
+  // CHECKS
+  // They start once a reset has been seen, because the divider's registers agree with
+  // each other only after its first restart.
+  always_ff @(posedge clk_cmd) begin
+    checking <= checking | reset;
+  end
+
+  request_overrun: assert property (@(posedge clk_lnk) disable iff (request_reset || !checking)
+    !transfer || !request_valid || moved);
+
+  pop_when_empty: assert property (@(posedge clk_cmd) disable iff (reset)
+    !head_pop || head_valid);
+
+endmodule

@@ -1,0 +1,1512 @@
+`timescale 1ns / 1ps
+
+module vsc_tb;
+  import vsc_tb_pkg::*;
+  import vsc_tb_dram::*;
+
+  // PORTS
+  real period_ns;
+  logic ck_cmd;
+  logic sck;
+  logic rst_cmd_n;
+  logic rst_dat_n;
+  logic rst_lnk_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [39:0] scan_in;
+  wire [39:0] scan_out;
+
+  logic lnk_req_valid;
+  wire lnk_req_ready;
+  logic [43:0] lnk_req_header;
+  logic [511:0] lnk_req_data;
+  wire lnk_rsp_valid;
+  logic lnk_rsp_ready;
+  wire [11:0] lnk_rsp_header;
+  wire [511:0] lnk_rsp_data;
+  wire lnk_phase;
+
+  wire dfi_cs_n [4];
+  wire dfi_act_n [4];
+  wire dfi_ras_n [4];
+  wire dfi_cas_n [4];
+  wire dfi_we_n [4];
+  wire [3:0] dfi_bank [4];
+  wire [16:0] dfi_address [4];
+  wire [143:0] dfi_wrdata [4];
+  wire [1:0] dfi_wrdata_en [4];
+  wire [1:0] dfi_rddata_en [4];
+  wire dfi_phase [4];
+  logic [143:0] dfi_rddata [4];
+  logic [1:0] dfi_rddata_valid [4];
+
+  vsc_top dut (
+    .ck_cmd(ck_cmd),
+    .sck(sck),
+    .rst_cmd_n(rst_cmd_n),
+    .rst_dat_n(rst_dat_n),
+    .rst_lnk_n(rst_lnk_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lnk_req_valid(lnk_req_valid),
+    .lnk_req_ready(lnk_req_ready),
+    .lnk_req_header(lnk_req_header),
+    .lnk_req_data(lnk_req_data),
+    .lnk_rsp_valid(lnk_rsp_valid),
+    .lnk_rsp_ready(lnk_rsp_ready),
+    .lnk_rsp_header(lnk_rsp_header),
+    .lnk_rsp_data(lnk_rsp_data),
+    .lnk_phase(lnk_phase),
+    .dfi0_cmd_cs_n(dfi_cs_n[0]),
+    .dfi0_cmd_act_n(dfi_act_n[0]),
+    .dfi0_cmd_ras_n(dfi_ras_n[0]),
+    .dfi0_cmd_cas_n(dfi_cas_n[0]),
+    .dfi0_cmd_we_n(dfi_we_n[0]),
+    .dfi0_cmd_bank(dfi_bank[0]),
+    .dfi0_cmd_address(dfi_address[0]),
+    .dfi0_dat_wrdata(dfi_wrdata[0]),
+    .dfi0_dat_wrdata_en(dfi_wrdata_en[0]),
+    .dfi0_dat_rddata_en(dfi_rddata_en[0]),
+    .dfi0_dat_rddata(dfi_rddata[0]),
+    .dfi0_dat_rddata_valid(dfi_rddata_valid[0]),
+    .dfi0_dat_phase(dfi_phase[0]),
+    .dfi1_cmd_cs_n(dfi_cs_n[1]),
+    .dfi1_cmd_act_n(dfi_act_n[1]),
+    .dfi1_cmd_ras_n(dfi_ras_n[1]),
+    .dfi1_cmd_cas_n(dfi_cas_n[1]),
+    .dfi1_cmd_we_n(dfi_we_n[1]),
+    .dfi1_cmd_bank(dfi_bank[1]),
+    .dfi1_cmd_address(dfi_address[1]),
+    .dfi1_dat_wrdata(dfi_wrdata[1]),
+    .dfi1_dat_wrdata_en(dfi_wrdata_en[1]),
+    .dfi1_dat_rddata_en(dfi_rddata_en[1]),
+    .dfi1_dat_rddata(dfi_rddata[1]),
+    .dfi1_dat_rddata_valid(dfi_rddata_valid[1]),
+    .dfi1_dat_phase(dfi_phase[1]),
+    .dfi2_cmd_cs_n(dfi_cs_n[2]),
+    .dfi2_cmd_act_n(dfi_act_n[2]),
+    .dfi2_cmd_ras_n(dfi_ras_n[2]),
+    .dfi2_cmd_cas_n(dfi_cas_n[2]),
+    .dfi2_cmd_we_n(dfi_we_n[2]),
+    .dfi2_cmd_bank(dfi_bank[2]),
+    .dfi2_cmd_address(dfi_address[2]),
+    .dfi2_dat_wrdata(dfi_wrdata[2]),
+    .dfi2_dat_wrdata_en(dfi_wrdata_en[2]),
+    .dfi2_dat_rddata_en(dfi_rddata_en[2]),
+    .dfi2_dat_rddata(dfi_rddata[2]),
+    .dfi2_dat_rddata_valid(dfi_rddata_valid[2]),
+    .dfi2_dat_phase(dfi_phase[2]),
+    .dfi3_cmd_cs_n(dfi_cs_n[3]),
+    .dfi3_cmd_act_n(dfi_act_n[3]),
+    .dfi3_cmd_ras_n(dfi_ras_n[3]),
+    .dfi3_cmd_cas_n(dfi_cas_n[3]),
+    .dfi3_cmd_we_n(dfi_we_n[3]),
+    .dfi3_cmd_bank(dfi_bank[3]),
+    .dfi3_cmd_address(dfi_address[3]),
+    .dfi3_dat_wrdata(dfi_wrdata[3]),
+    .dfi3_dat_wrdata_en(dfi_wrdata_en[3]),
+    .dfi3_dat_rddata_en(dfi_rddata_en[3]),
+    .dfi3_dat_rddata(dfi_rddata[3]),
+    .dfi3_dat_rddata_valid(dfi_rddata_valid[3]),
+    .dfi3_dat_phase(dfi_phase[3])
+  );
+
+  // CLOCKS
+  // SCK runs in every run at its own period, although only scan shift selects it.
+  initial begin
+    ck_cmd = 1'b0;
+    sck = 1'b0;
+    period_ns = 1.1765;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    fork
+      forever #(period_ns / 2.0) ck_cmd = ~ck_cmd;
+      forever #5.0 sck = ~sck;
+    join
+  end
+
+  realtime last_rise = 0;
+  always @(posedge ck_cmd) begin
+    cycle = cycle + 1;
+    last_rise = $realtime;
+  end
+
+  // Times of the last change of each clocked output group, to find changes off a CK_CMD edge.
+  realtime data_changed [4] = '{default: 0};
+  realtime link_changed = 0;
+  for (genvar k = 0; k < 4; k++) begin : g_watch
+    always @(dfi_wrdata[k] or dfi_wrdata_en[k] or dfi_rddata_en[k]) data_changed[k] = $realtime;
+  end
+  always @(lnk_req_ready or lnk_rsp_valid or lnk_rsp_header or lnk_rsp_data) link_changed = $realtime;
+
+  // BENCH STATE
+  event stepped;
+  string test;
+  int seed = 0;
+  Vault vaults [4];
+  bit checks_on = 0;
+
+  Request send_queue[$];
+  Request presenting;
+  Request outstanding[int];
+  Request orphans[int];
+  Request open_writes[$];
+  int request_count = 0;
+  int epoch = 0;
+  longint link_cut = 0;
+  int responses = 0;
+  int read_responses_by_vault [4] = '{default: 0};
+  int status_counts [4] = '{default: 0};
+  int stale_responses = 0;
+  int response_faults = 0;
+  int max_outstanding = 0;
+  Request aborted_writes[$];
+  int read_after_write = 0;             // accepted while an older request to the line was pending
+  int write_after_read = 0;
+  int write_after_write = 0;
+
+  // link driver
+  logic last_lnk_phase = '0;
+  bit link_edge = 0;
+  longint last_link_edge = 0;
+  int gap_percent = 0;
+  int ready_percent = 0;
+  bit ready_forced_low = 0;
+  bit idle_junk = 0;
+  longint valid_blocked_until = 0;
+  int refused_while_stalled = 0;
+
+  // response monitor
+  bit response_stalled = 0;
+  longint stalled_at = 0;
+  logic [11:0] stalled_header = '0;
+  logic [511:0] stalled_data = '0;
+  bit response_taken_last = 0;
+  bit response_valid_last = 0;
+  longint response_valid_since = 0;
+
+  // resets as driven at the ports
+  longint block_asserted = 0;
+  longint block_released = 0;
+  longint link_asserted = 0;
+  longint link_released = 0;
+  longint last_link_reset = 0;
+  Line lines_cut_by_reset[$];           // lines whose pending writes the block reset may have lost
+  Line lines_read_at_reset[$];
+  int link_resets = 0;
+  int data_resets = 0;
+  int block_resets = 0;
+
+  // edge checks
+  logic [147:0] last_data_outputs [4] = '{default: 0};
+  logic [525:0] last_link_outputs = '0;
+  int data_edge_faults = 0;
+  int link_edge_faults = 0;
+  int phase_faults = 0;
+
+  // measurements
+  longint latency_max = 0;
+
+  // DRIVE DEFAULTS
+  initial begin
+    rst_cmd_n = 1'b0;
+    rst_dat_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    lnk_req_valid = 1'b0;
+    lnk_req_header = '0;
+    lnk_req_data = '0;
+    lnk_rsp_ready = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      dfi_rddata[k] = '0;
+      dfi_rddata_valid[k] = '0;
+    end
+  end
+
+  // STEP, AT EVERY CK_CMD FALLING EDGE
+  always @(negedge ck_cmd) begin
+    step();
+    ->stepped;
+  end
+
+  task automatic step();
+    dfi_out_t port;
+    dfi_in_t drive;
+
+    link_edge = (lnk_phase != last_lnk_phase);
+    last_lnk_phase = lnk_phase;
+
+    for (int k = 0; k < 4; k++) begin
+      port.cs_n = dfi_cs_n[k];
+      port.act_n = dfi_act_n[k];
+      port.ras_n = dfi_ras_n[k];
+      port.cas_n = dfi_cas_n[k];
+      port.we_n = dfi_we_n[k];
+      port.bank = dfi_bank[k];
+      port.address = dfi_address[k];
+      port.wrdata = dfi_wrdata[k];
+      port.wrdata_en = dfi_wrdata_en[k];
+      port.rddata_en = dfi_rddata_en[k];
+      port.phase = dfi_phase[k];
+      drive = vaults[k].step(port);
+      dfi_rddata[k] = drive.rddata;
+      dfi_rddata_valid[k] = drive.rddata_valid;
+    end
+
+    if (checks_on) edge_checks();
+    if (link_edge) begin
+      if (checks_on) response_side();
+      request_side();
+      last_link_edge = cycle;
+    end
+    for (int k = 0; k < 4; k++) last_data_outputs[k] = {dfi_wrdata[k], dfi_wrdata_en[k], dfi_rddata_en[k]};
+    last_link_outputs = {lnk_req_ready, lnk_rsp_valid, lnk_rsp_header, lnk_rsp_data};
+  endtask
+
+  // Near a block reset the dividers restart, so edge rules are not judged there.
+  function automatic bit block_window();
+    return (cycle >= block_asserted + 3) && (block_released == FOREVER || cycle < block_released + 12);
+  endfunction
+
+  function automatic bit link_held_in_reset();
+    if (block_released == FOREVER ? cycle >= block_asserted + 6 : (cycle >= block_asserted + 6 && cycle < block_released + 3)) return 1'b1;
+    if (link_released == FOREVER ? cycle >= link_asserted + 6 : (cycle >= link_asserted + 6 && cycle < link_released + 3)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // EDGE RULES
+  function automatic void edge_checks();
+    bit quiet = block_window();
+    for (int k = 0; k < 4; k++) begin
+      if (data_changed[k] > last_rise) begin
+        data_edge_faults++;
+        fail($sformatf("vault %0d: DFI data output changed between CK_CMD edges", k));
+      end
+      if (!quiet && {dfi_wrdata[k], dfi_wrdata_en[k], dfi_rddata_en[k]} != last_data_outputs[k] && !vaults[k].even) begin
+        data_edge_faults++;
+        fail($sformatf("vault %0d: DFI data output changed at a CK_CMD edge that is not a CK_DAT edge", k));
+      end
+      if (!quiet && vaults[k].even != vaults[0].even) begin
+        phase_faults++;
+        fail($sformatf("vault %0d: CK_DAT phase differs from vault 0", k));
+      end
+    end
+    if (link_changed > last_rise) begin
+      link_edge_faults++;
+      fail("link output changed between CK_CMD edges");
+    end
+    if (!quiet && !link_edge && {lnk_req_ready, lnk_rsp_valid, lnk_rsp_header, lnk_rsp_data} != last_link_outputs) begin
+      link_edge_faults++;
+      fail("link output changed at a CK_CMD edge that is not a CK_LNK edge");
+    end
+    if (!quiet) begin
+      if (link_edge && !vaults[0].even) begin
+        phase_faults++;
+        fail("CK_LNK edge that is not a CK_DAT edge");
+      end
+      if (link_edge && cycle - last_link_edge != 4) begin
+        phase_faults++;
+        fail($sformatf("lnk_phase toggled %0d cycles after its last toggle", cycle - last_link_edge));
+      end
+      if (!link_edge && cycle - last_link_edge >= 4) begin
+        phase_faults++;
+        fail("lnk_phase held for more than four CK_CMD cycles");
+      end
+    end
+  endfunction
+
+  // RESPONSE MONITOR, AT EVERY CK_LNK EDGE
+  task automatic response_side();
+    bit valid = lnk_rsp_valid;
+    logic [11:0] header = lnk_rsp_header;
+    logic [511:0] data = lnk_rsp_data;
+
+    if (link_held_in_reset() && valid) begin
+      response_faults++;
+      fail("lnk_rsp_valid high while the link is held in reset");
+    end
+    if (response_stalled && last_link_reset < stalled_at - 8) begin
+      if (!valid) begin
+        response_faults++;
+        fail("response withdrawn before it was taken");
+      end else if (header != stalled_header || data != stalled_data) begin
+        response_faults++;
+        fail("response header or data changed before it was taken");
+      end
+    end
+    if (!valid && (header != 0 || data != 0)) begin
+      response_faults++;
+      fail("lnk_rsp_header or lnk_rsp_data not zero while lnk_rsp_valid is low");
+    end
+    if (valid && (!response_valid_last || response_taken_last)) response_valid_since = cycle;
+    response_valid_last = valid;
+
+    lnk_rsp_ready = !ready_forced_low && ($urandom_range(0, 99) < ready_percent);
+    response_taken_last = valid && lnk_rsp_ready;
+    if (response_taken_last) begin
+      response_stalled = 1'b0;
+      take_response(header, data);
+    end else begin
+      response_stalled = valid;
+      stalled_at = cycle;
+      stalled_header = header;
+      stalled_data = data;
+    end
+  endtask
+
+  // REQUEST DRIVER, AT EVERY CK_LNK EDGE
+  task automatic request_side();
+    bit valid;
+    if (presenting == null && cycle >= valid_blocked_until && $urandom_range(0, 99) >= gap_percent) presenting = next_request();
+    valid = (presenting != null) && (cycle >= valid_blocked_until);
+    lnk_req_valid = valid;
+    if (valid) begin
+      lnk_req_header = {presenting.opcode, presenting.address, presenting.tag};
+      lnk_req_data = presenting.data;
+    end else if (idle_junk) begin
+      lnk_req_header = {$urandom, $urandom};
+      lnk_req_data = random_line();
+    end else begin
+      lnk_req_header = '0;
+      lnk_req_data = '0;
+    end
+    if (checks_on && link_held_in_reset() && lnk_req_ready) begin
+      response_faults++;
+      fail("lnk_req_ready high while the link is held in reset");
+    end
+    if (valid && ready_forced_low && !lnk_req_ready) refused_while_stalled++;
+    if (valid && lnk_req_ready) begin
+      accept(presenting);
+      presenting = null;
+    end
+  endtask
+
+  function automatic Request next_request();
+    Request head;
+    int tag;
+    if (send_queue.size() == 0) return null;
+    head = send_queue[0];
+    if (head.fixed_tag) begin
+      if (outstanding.exists(head.tag)) return null;
+    end else begin
+      if (outstanding.size() >= 240) return null;
+      do tag = $urandom_range(0, 255); while (outstanding.exists(tag));
+      head.tag = 8'(tag);
+    end
+    return send_queue.pop_front();
+  endfunction
+
+  // SCOREBOARD
+  function automatic void accept(Request request);
+    if (trace) $display("TRACE %0d accept tag %0d opcode %0d vault %0d line %h", cycle, request.tag, request.opcode, request.vault, request.line);
+    request.accepted = cycle;
+    request.epoch = epoch;
+    outstanding[request.tag] = request;
+    if (outstanding.size() > max_outstanding) max_outstanding = outstanding.size();
+    for (int k = 0; k < 4; k++)
+      if (!vaults[k].initialised || cycle < vaults[k].prea_cycle + vaults[k].value[R_T_RP])
+        fail($sformatf("request accepted before vault %0d finished its initialisation", k));
+
+    case (request.opcode)
+      OP_READ: begin
+        Line target = vaults[request.vault].line_at(request.line);
+        if (target.writes.size() > 0) read_after_write++;
+        request.expected_known = target.known;
+        request.expected = target.candidates;
+        target.reads_pending++;
+        target.reads_outstanding++;
+      end
+      OP_WRITE: begin
+        Line target = vaults[request.vault].line_at(request.line);
+        if (target.reads_pending > 0) write_after_read++;
+        if (target.writes.size() > 0) write_after_write++;
+        request.prior_known = target.known;
+        request.prior = target.candidates;
+        target.known = 1'b1;
+        target.candidates.delete();
+        target.candidates.push_back(request.data);
+        target.writes.push_back(request);
+        open_writes.push_back(request);
+      end
+      OP_CONFIG: begin
+        for (int k = 0; k < 4; k++)
+          if (request.data[6] || request.data[5:4] == k) vaults[k].config_requested(request.data[3:0], request.data[31:16]);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic take_response(logic [11:0] header, logic [511:0] data);
+    int tag = header[7:0];
+    logic [1:0] opcode = header[9:8];
+    logic [1:0] status = header[11:10];
+    Request request;
+
+    responses++;
+    if (trace) $display("TRACE %0d response tag %0d opcode %0d status %0d", cycle, tag, opcode, status);
+    if (outstanding.exists(tag)) begin
+      request = outstanding[tag];
+      outstanding.delete(tag);
+    end else if (orphans.exists(tag) && cycle < link_cut) begin
+      request = orphans[tag];
+      orphans.delete(tag);
+    end else if (orphans.exists(tag)) begin
+      stale_responses++;
+      response_faults++;
+      fail($sformatf("response for tag %0d of a request from before the last link reset", tag));
+      return;
+    end else begin
+      response_faults++;
+      fail($sformatf("response for tag %0d, which has no outstanding request", tag));
+      return;
+    end
+
+    request.responded = 1'b1;
+    request.status = status;
+    request.response_data = data;
+    status_counts[status]++;
+    if (opcode != request.opcode) begin
+      response_faults++;
+      fail($sformatf("response for tag %0d has opcode %0d, the request had %0d", tag, opcode, request.opcode));
+      return;
+    end
+
+    case (request.opcode)
+      OP_READ: check_read(request, status, data);
+      OP_WRITE: begin
+        if (status == ST_ABORTED) aborted_writes.push_back(request);
+        if (data != 0) fail($sformatf("write response for tag %0d carries data", tag));
+        if (!request.at_dram) begin
+          response_faults++;
+          fail($sformatf("write to vault %0d line %0h answered before its data reached the DRAM", request.vault, request.line));
+        end else if (status == ST_ABORTED && request.cut == 0) begin
+          response_faults++;
+          fail($sformatf("write to vault %0d line %0h answered aborted, but no data-path reset met its window", request.vault, request.line));
+        end else if (status != ST_ABORTED && request.cut == 2) begin
+          response_faults++;
+          fail($sformatf("write to vault %0d line %0h was cut by a data-path reset but answered with status %0d", request.vault, request.line, status));
+        end else if (status != ST_ABORTED && status != ST_CLEAN) begin
+          response_faults++;
+          fail($sformatf("write response with status %0d", status));
+        end
+      end
+      OP_CONFIG: begin
+        if (status != ST_CLEAN || data != 0) begin
+          response_faults++;
+          fail($sformatf("configuration response with status %0d or data", status));
+        end
+        for (int k = 0; k < 4; k++)
+          if (request.data[6] || request.data[5:4] == k) vaults[k].config_landed(request.data[3:0]);
+      end
+      default: begin
+        if (status != ST_ABORTED || data != 0) begin
+          response_faults++;
+          fail($sformatf("reserved opcode answered with status %0d or data", status));
+        end
+      end
+    endcase
+  endtask
+
+  // A read must match one RD of its line issued after it was accepted, decoded by the bench's
+  // own codec, and its correctable beats must hold what link order allows.
+  function automatic void check_read(Request request, logic [1:0] status, logic [511:0] data);
+    Vault vault = vaults[request.vault];
+    Line target = vault.line_at(request.line);
+    Column chosen;
+    Column nearest;
+    line_result_t contents;
+    bit allowed;
+
+    chosen = null;
+    nearest = null;
+    if (request.epoch == epoch) target.reads_outstanding--;
+    foreach (target.reads[i]) begin
+      Column entry = target.reads[i];
+      if (entry.consumed || !entry.finished || entry.issued < request.accepted || entry.cut_by_block_reset) continue;
+      // A reset that starts after the last beats can still cut the read, so its overlap is taken again here.
+      entry.abort = vault.data_reset_overlap(entry.issued, entry.window_end);
+      if (nearest == null) nearest = entry;
+      if (status == ST_ABORTED) begin
+        if (entry.abort > 0) begin
+          chosen = entry;
+          break;
+        end
+      end else if (entry.abort < 2) begin
+        contents = decode_line(entry.raw);
+        if (contents.status == status && contents.data == data) begin
+          chosen = entry;
+          break;
+        end
+      end
+    end
+
+    if (chosen == null) begin
+      response_faults++;
+      if (nearest == null)
+        fail($sformatf("read of vault %0d line %0h (tag %0d) answered with status %0d, but no RD of the line has returned since it was accepted",
+                       request.vault, request.line, request.tag, status));
+      else begin
+        contents = decode_line(nearest.raw);
+        fail($sformatf("read of vault %0d line %0h (tag %0d) answered status %0d, the RD at cycle %0d gives status %0d (abort %0d); beats differing %b",
+                       request.vault, request.line, request.tag, status, nearest.issued, contents.status, nearest.abort, beat_differences(contents.data, data)));
+      end
+    end else begin
+      chosen.consumed = 1'b1;
+      request.latency = response_valid_since - (chosen.last_pair_driven + 2);
+      if (status == ST_ABORTED) begin
+        if (data != 0) fail($sformatf("aborted read of vault %0d line %0h carries data", request.vault, request.line));
+      end else if (request.expected_known) begin
+        contents = decode_line(chosen.raw);
+        allowed = 1'b0;
+        foreach (request.expected[c]) begin
+          bit same = 1'b1;
+          for (int beat = 0; beat < 8; beat++)
+            if (!contents.uncorrectable_beats[beat] && data[64*beat +: 64] != request.expected[c][64*beat +: 64]) same = 1'b0;
+          if (same) allowed = 1'b1;
+        end
+        if (!allowed) begin
+          response_faults++;
+          fail($sformatf("read of vault %0d line %0h (tag %0d) returned data that link order does not allow; beats differing %b",
+                         request.vault, request.line, request.tag, beat_differences(request.expected[0], data)));
+        end
+      end
+    end
+    if (target.reads_outstanding <= 0) begin
+      target.reads_outstanding = 0;
+      target.reads.delete();
+    end
+    read_responses_by_vault[request.vault]++;
+  endfunction
+
+  function automatic logic [7:0] beat_differences(logic [511:0] expected, logic [511:0] seen);
+    logic [7:0] differing;
+    for (int beat = 0; beat < 8; beat++) differing[beat] = (expected[64*beat +: 64] != seen[64*beat +: 64]);
+    return differing;
+  endfunction
+
+  // RESETS
+  function automatic void orphan_outstanding();
+    foreach (outstanding[tag]) begin
+      Request request = outstanding[tag];
+      if (request.opcode == OP_READ) begin
+        Line target = vaults[request.vault].line_at(request.line);
+        if (target.reads_outstanding > 0) target.reads_outstanding--;
+      end
+      orphans[tag] = request;
+    end
+    outstanding.delete();
+    epoch++;
+    link_cut = cycle + 6;
+    valid_blocked_until = cycle + 6;
+    last_link_reset = cycle;
+  endfunction
+
+  // A write that the link reset may have cleared leaves its line with any value from before
+  // the oldest pending write to the newest.
+  function automatic void widen_pending_lines();
+    Request pending[$];
+    foreach (open_writes[i]) if (!open_writes[i].at_dram) pending.push_back(open_writes[i]);
+    open_writes = pending;
+    foreach (open_writes[i]) begin
+      Request request = open_writes[i];
+      Line target = vaults[request.vault].line_at(request.line);
+      request.maybe_dropped = 1'b1;
+      if (target.writes.size() > 0 && target.writes[0] == request) begin
+        target.known = request.prior_known;
+        target.candidates = request.prior;
+        foreach (target.writes[w]) target.candidates.push_back(target.writes[w].data);
+      end
+    end
+  endfunction
+
+  task automatic assert_block_reset();
+    if (trace) $display("TRACE %0d rst_cmd_n asserted", cycle);
+    rst_cmd_n = 1'b0;
+    block_resets++;
+    block_asserted = cycle;
+    block_released = FOREVER;
+    for (int k = 0; k < 4; k++) vaults[k].block_reset_asserted();
+    foreach (outstanding[tag])
+      if (outstanding[tag].opcode == OP_READ) lines_read_at_reset.push_back(vaults[outstanding[tag].vault].line_at(outstanding[tag].line));
+    orphan_outstanding();
+    foreach (open_writes[i]) begin
+      Line target = vaults[open_writes[i].vault].line_at(open_writes[i].line);
+      open_writes[i].maybe_dropped = 1'b1;
+      if (!open_writes[i].at_dram) begin
+        target.known = 1'b0;
+        target.candidates.delete();
+        lines_cut_by_reset.push_back(target);
+      end
+    end
+    open_writes.delete();
+    for (int k = 0; k < 4; k++)
+      foreach (vaults[k].lines[address]) begin
+        vaults[k].lines[address].rewrite_owed = 1'b0;
+        vaults[k].lines[address].repeat_due = 1'b0;
+      end
+  endtask
+
+  task automatic release_block_reset();
+    rst_cmd_n = 1'b1;
+    block_released = cycle;
+    for (int k = 0; k < 4; k++) vaults[k].block_reset_released();
+    foreach (lines_cut_by_reset[i]) lines_cut_by_reset[i].writes.delete();
+    foreach (lines_read_at_reset[i]) lines_read_at_reset[i].reads_pending = 0;
+    lines_cut_by_reset.delete();
+    lines_read_at_reset.delete();
+  endtask
+
+  task automatic assert_link_reset();
+    if (trace) $display("TRACE %0d rst_lnk_n asserted", cycle);
+    rst_lnk_n = 1'b0;
+    link_resets++;
+    link_asserted = cycle;
+    link_released = FOREVER;
+    orphan_outstanding();
+    widen_pending_lines();
+  endtask
+
+  task automatic release_link_reset();
+    rst_lnk_n = 1'b1;
+    link_released = cycle;
+  endtask
+
+  task automatic assert_data_reset();
+    if (trace) $display("TRACE %0d rst_dat_n asserted", cycle);
+    rst_dat_n = 1'b0;
+    data_resets++;
+    for (int k = 0; k < 4; k++) vaults[k].data_reset_asserted();
+  endtask
+
+  task automatic release_data_reset();
+    rst_dat_n = 1'b1;
+    for (int k = 0; k < 4; k++) vaults[k].data_reset_released();
+  endtask
+
+  // REQUEST BUILDERS
+  function automatic Request make_request(logic [1:0] opcode, int vault, int unsigned line);
+    Request request = new();
+    request_count++;
+    request.opcode = opcode;
+    request.vault = vault;
+    request.line = line & 26'h3ffffff;
+    request.address = byte_address(vault, request.line);
+    request.data = '0;
+    return request;
+  endfunction
+
+  function automatic Request read_request(int vault, int unsigned line);
+    return make_request(OP_READ, vault, line);
+  endfunction
+
+  function automatic Request write_request(int vault, int unsigned line);
+    Request request = make_request(OP_WRITE, vault, line);
+    request.data = random_line();
+    return request;
+  endfunction
+
+  function automatic Request config_request(int register, int vault, bit broadcast, int value);
+    Request request = make_request(OP_CONFIG, vault, 0);
+    request.address = {$urandom, $urandom};
+    request.data = random_line();
+    request.data[3:0] = 4'(register);
+    request.data[5:4] = 2'(vault);
+    request.data[6] = broadcast;
+    request.data[31:16] = 16'(value);
+    return request;
+  endfunction
+
+  function automatic Request reserved_request();
+    Request request = make_request(OP_RESERVED, $urandom_range(0, 3), $urandom);
+    request.data = random_line();
+    return request;
+  endfunction
+
+  // PROGRAM HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || presenting != null) @(stepped);
+  endtask
+
+  task automatic wait_answered(Request request, int limit);
+    longint start = cycle;
+    while (!request.responded && cycle - start < limit) @(stepped);
+    if (!request.responded) fail($sformatf("no response to tag %0d (%s) within %0d cycles", request.tag, request.label, limit));
+  endtask
+
+  // Waits until every request of the current epoch has its response, with the link open.
+  task automatic drain(int limit);
+    longint start = cycle;
+    ready_forced_low = 1'b0;
+    ready_percent = 100;
+    while ((send_queue.size() > 0 || presenting != null || outstanding.size() > 0) && cycle - start < limit) @(stepped);
+    if (outstanding.size() > 0 || send_queue.size() > 0 || presenting != null) begin
+      response_faults++;
+      fail($sformatf("%0d requests unanswered and %0d unsent after %0d cycles of draining", outstanding.size(), send_queue.size(), limit));
+      foreach (outstanding[tag])
+        note($sformatf("tag %0d opcode %0d vault %0d line %0h accepted at %0d unanswered", tag, outstanding[tag].opcode,
+                       outstanding[tag].vault, outstanding[tag].line, outstanding[tag].accepted));
+    end
+  endtask
+
+  task automatic start_block();
+    wait_cycles(16);
+    checks_on = 1'b1;
+    for (int k = 0; k < 4; k++) vaults[k].checks_on = 1'b1;
+    wait_cycles(4);
+    release_block_reset();
+    release_data_reset();
+    release_link_reset();
+    wait_for_initialisation(INIT_WAIT + 200);
+  endtask
+
+  task automatic wait_for_initialisation(int limit);
+    longint start = cycle;
+    bit done = 1'b0;
+    while (!done && cycle - start < limit) begin
+      @(stepped);
+      done = 1'b1;
+      for (int k = 0; k < 4; k++) if (!vaults[k].initialised) done = 1'b0;
+    end
+    if (!done) fail($sformatf("a vault sent no PREA within %0d cycles of the end of rst_cmd_n", limit));
+  endtask
+
+  function automatic void set_phy(phy_mode_t mode, int delay, bit junk);
+    for (int k = 0; k < 4; k++) begin
+      vaults[k].phy_mode = mode;
+      vaults[k].phy_delay = delay;
+      vaults[k].junk = junk;
+    end
+  endfunction
+
+  function automatic bit line_idle(int vault, int unsigned line);
+    Line target = vaults[vault].line_at(line);
+    return target.writes.size() == 0 && target.reads_outstanding == 0 && target.reads_pending == 0;
+  endfunction
+
+  // NAMED CHECKS
+  function automatic void report(string name, bit passed, string detail);
+    $display("CHECK %s %s %s", name, passed ? "PASS" : "FAIL", detail);
+    if (!passed) errors++;
+  endfunction
+
+  // TRAFFIC
+  typedef enum int {
+    TRAFFIC_NONE,
+    TRAFFIC_STREAM,
+    TRAFFIC_MIX,
+    TRAFFIC_SPREAD
+  } traffic_t;
+
+  traffic_t traffic = TRAFFIC_NONE;
+  int stream_next [4] = '{default: 0};
+  int stream_vault = 0;
+  int mix_row_base = 0;
+
+  function automatic Request stream_read();
+    int vault = stream_vault;
+    int k = stream_next[vault]++;
+    stream_vault = (stream_vault + 1) % 4;
+    return read_request(vault, line_of(1 + k / 512, (k / 16) % 32, k % 16));
+  endfunction
+
+  // A small set of hot lines per vault makes same-line collisions and row conflicts common.
+  function automatic int unsigned hot_line();
+    int pick = $urandom_range(0, 11);
+    return line_of(mix_row_base + pick % 2, (pick / 2) % 2, (pick / 4 == 0) ? 2 : (pick / 4 == 1) ? 3 : 9);
+  endfunction
+
+  function automatic int unsigned cold_line();
+    return line_of(mix_row_base + 4 + $urandom_range(0, 7), $urandom_range(0, 31), $urandom_range(0, 15));
+  endfunction
+
+  task automatic queue_mix_item();
+    int vault = $urandom_range(0, 3);
+    int unsigned line = ($urandom_range(0, 99) < 70) ? hot_line() : cold_line();
+    int choice = $urandom_range(0, 99);
+    if (choice < 38) send_queue.push_back(read_request(vault, line));
+    else if (choice < 76) send_queue.push_back(write_request(vault, line));
+    else if (choice < 86) begin
+      send_queue.push_back(write_request(vault, line));
+      send_queue.push_back(read_request(vault, line));
+    end else if (choice < 96) begin
+      send_queue.push_back(read_request(vault, line));
+      send_queue.push_back(write_request(vault, line));
+      send_queue.push_back(read_request(vault, line));
+    end else if (choice < 98) begin
+      send_queue.push_back(write_request(vault, line));
+      send_queue.push_back(write_request(vault, line));
+      send_queue.push_back(read_request(vault, line));
+    end else if (choice < 99) send_queue.push_back(reserved_request());
+    else send_queue.push_back(config_request(R_T_RCD, vault, 1'b0, vaults[vault].value[R_T_RCD]));
+  endtask
+
+  function automatic Request spread_item();
+    int vault = $urandom_range(0, 3);
+    int unsigned line = line_of(mix_row_base + $urandom_range(0, 3), $urandom_range(0, 31), $urandom_range(0, 15));
+    if ($urandom_range(0, 1) == 0) return read_request(vault, line);
+    return write_request(vault, line);
+  endfunction
+
+  initial begin : traffic_source
+    traffic = TRAFFIC_NONE;
+    forever begin
+      @(stepped);
+      while (traffic != TRAFFIC_NONE && send_queue.size() < 6) begin
+        case (traffic)
+          TRAFFIC_STREAM: send_queue.push_back(stream_read());
+          TRAFFIC_MIX: queue_mix_item();
+          default: send_queue.push_back(spread_item());
+        endcase
+      end
+    end
+  end
+
+  // Injects a single-bit error into the line that the scrubber reads next, then writes the
+  // line from the link somewhere around the scrub read, so scrub and demand meet.
+  task automatic scrub_chaser(int vault, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int seen = vaults[vault].scrub_reads;
+      int unsigned target;
+      int interval;
+      while (vaults[vault].scrub_reads == seen) @(stepped);
+      if (vaults[vault].scrub_next.size() == 0) continue;
+      target = vaults[vault].scrub_next[0];
+      if (!line_idle(vault, target)) continue;
+      vaults[vault].inject(target, $urandom_range(0, 7), $urandom_range(0, 71), -1);
+      interval = vaults[vault].value[R_SCRUB_INTERVAL];
+      if (round % 2 == 0) wait_cycles($urandom_range(interval - 64, interval + 16));
+      else wait_cycles($urandom_range(interval / 2, interval + interval / 4));
+      send_queue.push_back(write_request(vault, target));
+      send_queue.push_back(read_request(vault, target));
+    end
+  endtask
+
+  // TESTS
+  task automatic test_stream();
+    longint window_start;
+    int counts [4];
+    int slowest;
+    real cycles_per_line;
+    set_phy(PHY_FIXED, 2, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    traffic = TRAFFIC_STREAM;
+    wait_cycles(1500);
+    window_start = cycle;
+    $display("FIGURE stream_start_ns %0.1f", $realtime);
+    for (int k = 0; k < 4; k++) counts[k] = read_responses_by_vault[k];
+    wait_cycles(8000);
+    $display("FIGURE stream_end_ns %0.1f", $realtime);
+    slowest = 1 << 30;
+    for (int k = 0; k < 4; k++) begin
+      counts[k] = read_responses_by_vault[k] - counts[k];
+      if (counts[k] < slowest) slowest = counts[k];
+    end
+    traffic = TRAFFIC_NONE;
+    note($sformatf("lines returned in %0d cycles: %0d %0d %0d %0d", cycle - window_start, counts[0], counts[1], counts[2], counts[3]));
+    cycles_per_line = (slowest > 0) ? real'(cycle - window_start) / real'(slowest) : 1.0e9;
+    $display("FIGURE cycles_per_line %0.2f", cycles_per_line);
+    report("stream_refresh_and_scrub", slowest > 0 && vaults[0].commands["REF"] > 0 && vaults[0].scrub_reads > 0,
+           $sformatf("(%0d REF, %0d scrub reads in vault 0)", vaults[0].commands["REF"], vaults[0].scrub_reads));
+    drain(4000);
+  endtask
+
+  task automatic test_latency();
+    Request reads[$];
+    int errors_before = errors;
+    set_phy(PHY_FAST, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    for (int i = 0; i < 24; i++) begin
+      Request request;
+      if (i % 3 == 0) begin
+        Request write = write_request(i % 4, line_of(30 + i, i % 32, i % 16));
+        send_queue.push_back(write);
+        wait_answered(write, 2000);
+      end
+      request = read_request(i % 4, line_of(30 + i, i % 32, i % 16));
+      send_queue.push_back(request);
+      wait_answered(request, 2000);
+      reads.push_back(request);
+      wait_cycles($urandom_range(5, 40));
+    end
+    latency_max = -1;
+    foreach (reads[i]) if (reads[i].latency > latency_max) latency_max = reads[i].latency;
+    $display("FIGURE read_latency_cycles %0d", latency_max);
+    report("read_latency", latency_max >= 0 && latency_max <= 28 && errors == errors_before,
+           $sformatf("(%0d reads, at most %0d CK_CMD cycles from the last beat, limit 28)", reads.size(), latency_max));
+  endtask
+
+  task automatic test_mix();
+    int errors_before = errors;
+    set_phy(PHY_RANDOM, 1, 1'b1);
+    ready_percent = 85;
+    gap_percent = 20;
+    idle_junk = 1'b1;
+    mix_row_base = 40;
+    if (seed % 2 == 0) begin
+      Request request = config_request(R_SCRUB_INTERVAL, 0, 1'b1, 128);
+      send_queue.push_back(request);
+      wait_answered(request, 2000);
+    end
+    fork
+      scrub_chaser(0, 6);
+      scrub_chaser(1, 6);
+      scrub_chaser(2, 6);
+      scrub_chaser(3, 6);
+    join_none
+    traffic = TRAFFIC_MIX;
+    wait_cycles(11000);
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    report("same_line_order", errors == errors_before && read_after_write > 0 && write_after_read > 0 && write_after_write > 0 && total(2) > 0,
+           $sformatf("(%0d read after write, %0d write after read, %0d write after write, %0d demand writes between scrub read and rewrite)",
+                     read_after_write, write_after_read, write_after_write, total(2)));
+  endtask
+
+  function automatic int total(int what);
+    int sum = 0;
+    for (int k = 0; k < 4; k++) sum += (what == 0) ? vaults[k].scrub_reads : (what == 1) ? vaults[k].scrub_rewrites : vaults[k].rewrites_cancelled;
+    return sum;
+  endfunction
+
+  task automatic test_ecc();
+    Request reads[$];
+    Request mixed [4];
+    int unsigned scrub_lines [4][3];
+    int errors_before = errors;
+    bit scrub_ok = 1'b1;
+    bit demand_ok = 1'b1;
+    set_phy(PHY_RANDOM, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+
+    // demand reads of lines with planted errors
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        int unsigned line = line_of(7, i, (i + k) % 16);
+        Request request;
+        case (i)
+          0: vaults[k].inject(line, 3, 17, -1);
+          1: vaults[k].inject(line, 6, 66, -1);
+          2: vaults[k].inject(line, 1, 5, 40);
+          3: vaults[k].inject(line, 7, 63, 70);
+          4: begin
+            vaults[k].inject(line, 2, 9, -1);
+            vaults[k].inject(line, 5, 12, 13);
+          end
+          5: for (int beat = 0; beat < 8; beat++) vaults[k].inject(line, beat, beat * 9, -1);
+          6: vaults[k].inject(line, 0, 64, 71);
+          default: ;
+        endcase
+        request = read_request(k, line);
+        request.label = $sformatf("ecc case %0d", i);
+        send_queue.push_back(request);
+        reads.push_back(request);
+        if (i == 4) mixed[k] = request;
+      end
+    end
+    wait_sent();
+    foreach (reads[i]) wait_answered(reads[i], 3000);
+    foreach (reads[i]) begin
+      logic [1:0] expected;
+      case (i % 8)
+        0, 1, 5: expected = ST_CORRECTED;
+        2, 3, 4, 6: expected = ST_UNCORRECTABLE;
+        default: expected = ST_CLEAN;
+      endcase
+      if (reads[i].status != expected) begin
+        demand_ok = 1'b0;
+        fail($sformatf("vault %0d %s: status %0d, expected %0d", reads[i].vault, reads[i].label, reads[i].status, expected));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [511:0] good = initial_line(k, mixed[k].line);
+      logic [511:0] seen = mixed[k].response_data;
+      if (seen[64*2 +: 64] != good[64*2 +: 64] || seen[64*5 +: 64] != (good[64*5 +: 64] ^ (64'd3 << 12))) begin
+        demand_ok = 1'b0;
+        fail($sformatf("vault %0d: line with a corrected and an uncorrectable beat returned beats %b differing", k, beat_differences(good, seen)));
+      end
+    end
+
+    // scrub reads of lines with planted errors: one rewrite, two lines left alone
+    for (int k = 0; k < 4; k++) begin
+      int seen = vaults[k].scrub_reads;
+      longint start = cycle;
+      while (vaults[k].scrub_reads == seen && cycle - start < 3000) @(stepped);
+      if (vaults[k].scrub_next.size() == 0) begin
+        scrub_ok = 1'b0;
+        fail($sformatf("vault %0d: no scrub read seen", k));
+        continue;
+      end
+      for (int i = 0; i < 3; i++) scrub_lines[k][i] = (vaults[k].scrub_next[0] + 1 + i) & 26'h3ffffff;
+      vaults[k].inject(scrub_lines[k][0], 4, 30, -1);
+      vaults[k].inject(scrub_lines[k][1], 1, 7, -1);
+      vaults[k].inject(scrub_lines[k][1], 6, 20, 21);
+      vaults[k].inject(scrub_lines[k][2], 3, 2, 3);
+    end
+    begin
+      longint start = cycle;
+      bit done = 1'b0;
+      while (!done && cycle - start < 6000) begin
+        @(stepped);
+        done = 1'b1;
+        for (int k = 0; k < 4; k++)
+          if (!vaults[k].line_at(scrub_lines[k][2]).scrub_read_seen) done = 1'b0;
+      end
+      wait_cycles(300);
+    end
+    for (int k = 0; k < 4; k++) begin
+      Line corrected_line = vaults[k].line_at(scrub_lines[k][0]);
+      Line mixed_line = vaults[k].line_at(scrub_lines[k][1]);
+      Line double_line = vaults[k].line_at(scrub_lines[k][2]);
+      if (!corrected_line.scrub_read_seen || corrected_line.scrub_writes != 1) begin
+        scrub_ok = 1'b0;
+        fail($sformatf("vault %0d: line %0h with one corrected beat: scrub read %0d, rewrites %0d", k, scrub_lines[k][0],
+                       corrected_line.scrub_read_seen, corrected_line.scrub_writes));
+      end
+      if (!mixed_line.scrub_read_seen || mixed_line.scrub_writes != 0 || !double_line.scrub_read_seen || double_line.scrub_writes != 0) begin
+        scrub_ok = 1'b0;
+        fail($sformatf("vault %0d: uncorrectable lines: scrub read %0d %0d, rewrites %0d %0d", k, mixed_line.scrub_read_seen,
+                       double_line.scrub_read_seen, mixed_line.scrub_writes, double_line.scrub_writes));
+      end
+    end
+
+    // read the scrubbed lines back
+    reads.delete();
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 3; i++) begin
+        Request request = read_request(k, scrub_lines[k][i]);
+        send_queue.push_back(request);
+        reads.push_back(request);
+      end
+    wait_sent();
+    foreach (reads[i]) wait_answered(reads[i], 3000);
+    foreach (reads[i]) begin
+      logic [1:0] expected = (i % 3 == 0) ? ST_CLEAN : ST_UNCORRECTABLE;
+      if (reads[i].status != expected) begin
+        scrub_ok = 1'b0;
+        fail($sformatf("vault %0d: scrubbed line %0h read back with status %0d, expected %0d", reads[i].vault, reads[i].line, reads[i].status, expected));
+      end
+    end
+    report("ecc_demand_reads", demand_ok, "(single, double and check-bit errors in every vault)");
+    report("corrected_and_uncorrectable_line", demand_ok && scrub_ok && errors == errors_before,
+           "(status uncorrectable, corrected beat corrected, never rewritten by the scrubber)");
+    report("ecc_scrub_reads", scrub_ok, "(one rewrite of a correctable line, none of uncorrectable lines)");
+  endtask
+
+  task automatic test_stall();
+    int unsigned lines [$];
+    int errors_before = errors;
+    int refused_before;
+    set_phy(PHY_RANDOM, 1, 1'b0);
+    gap_percent = 0;
+    ready_percent = 100;
+    for (int i = 0; i < 600; i++) lines.push_back(line_of(60 + i / 256, (i / 16) % 16, i % 16));
+    refused_before = refused_while_stalled;
+    fork
+      begin
+        for (int round = 0; round < 6; round++) begin
+          ready_forced_low = 1'b1;
+          wait_cycles(800);
+          ready_forced_low = 1'b0;
+          wait_cycles(300);
+        end
+      end
+      begin
+        foreach (lines[i]) send_queue.push_back(write_request(i % 4, lines[i]));
+        wait_sent();
+        foreach (lines[i]) send_queue.push_back(read_request(i % 4, lines[i]));
+        wait_sent();
+      end
+    join
+    drain(8000);
+    $display("FIGURE stall_max_outstanding %0d", max_outstanding);
+    report("one_response_per_request_under_stalls", errors == errors_before && refused_while_stalled - refused_before > 50,
+           $sformatf("(%0d responses, %0d link cycles refused while lnk_rsp_ready was low, at most %0d outstanding)",
+                     responses, refused_while_stalled - refused_before, max_outstanding));
+  endtask
+
+  task automatic send_config_and_wait(int register, int vault, bit broadcast, int value);
+    Request request = config_request(register, vault, broadcast, value);
+    send_queue.push_back(request);
+    wait_answered(request, 3000);
+  endtask
+
+  task automatic test_config();
+    int errors_before = errors;
+    set_phy(PHY_RANDOM, 1, 1'b0);
+    ready_percent = 95;
+    gap_percent = 10;
+    mix_row_base = 80;
+    traffic = TRAFFIC_SPREAD;
+    wait_cycles(800);
+    send_config_and_wait(R_T_CCD, 0, 1'b1, 10);
+    send_config_and_wait(R_T_RCD, 0, 1'b0, 16'h010e);
+    send_config_and_wait(R_T_RP, 0, 1'b0, 16);
+    send_config_and_wait(R_T_RAS, 0, 1'b0, 32);
+    send_config_and_wait(R_T_RC, 0, 1'b0, 48);
+    send_config_and_wait(R_T_RTP, 1, 1'b0, 10);
+    send_config_and_wait(R_T_WTP, 1, 1'b0, 38);
+    send_config_and_wait(R_T_RFC, 1, 1'b0, 60);
+    send_config_and_wait(R_T_RRD, 1, 1'b0, 6);
+    send_config_and_wait(R_T_FAW, 1, 1'b0, 28);
+    send_config_and_wait(R_T_CCD, 2, 1'b0, 4);
+    send_config_and_wait(R_T_WTR, 2, 1'b0, 28);
+    send_config_and_wait(R_T_RTW, 2, 1'b0, 18);
+    send_config_and_wait(R_READ_LATENCY, 2, 1'b0, 19);
+    send_config_and_wait(R_WRITE_LATENCY, 2, 1'b0, 15);
+    send_config_and_wait(R_REFRESH_INTERVAL, 3, 1'b0, 150);
+    send_config_and_wait(R_SCRUB_INTERVAL, 3, 1'b0, 0);
+    wait_cycles(3000);
+    send_config_and_wait(R_SCRUB_INTERVAL, 3, 1'b0, 200);
+    send_config_and_wait(R_READ_LATENCY, 1, 1'b0, 20);
+    send_config_and_wait(R_WRITE_LATENCY, 1, 1'b0, 14);
+    wait_cycles(3000);
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    report("configuration_during_traffic", errors == errors_before && vaults[3].scrub_reads > 0,
+           $sformatf("(t_ccd clamp, latencies and stopped scrubber; %0d column commands)", total_columns()));
+  endtask
+
+  function automatic int total_columns();
+    int sum = 0;
+    for (int k = 0; k < 4; k++) sum += vaults[k].column_commands;
+    return sum;
+  endfunction
+
+  // Asserts rst_cmd_n right after a REF while the vault holds open rows, then reads in the
+  // first cycle after the reset.
+  task automatic test_block_reset();
+    int errors_before;
+    int vault = -1;
+    int open_banks = 0;
+    Request first;
+    Request check_write;
+    longint start;
+    bit reached;
+    set_phy(PHY_RANDOM, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    mix_row_base = 100;
+    check_write = write_request(2, line_of(99, 3, 3));
+    send_queue.push_back(check_write);
+    wait_answered(check_write, 2000);
+    traffic = TRAFFIC_SPREAD;
+    wait_cycles(1000);
+    start = cycle;
+    while (vault < 0 && cycle - start < 4000) begin
+      @(stepped);
+      for (int k = 0; k < 4; k++) begin
+        int count = 0;
+        for (int b = 0; b < 16; b++) count += vaults[k].open[b];
+        for (int b = 0; b < 16; b++)
+          if (vault < 0 && vaults[k].last_ref[b] == cycle && count > 0) begin
+            vault = k;
+            open_banks = count;
+          end
+      end
+    end
+    reached = (vault >= 0);
+    errors_before = errors;
+    traffic = TRAFFIC_NONE;
+    send_queue.delete();
+    assert_block_reset();
+    wait_cycles(2);
+    first = read_request(2, line_of(99, 3, 3));
+    first.label = "first after rst_cmd_n";
+    send_queue.push_back(first);
+    wait_cycles(10);
+    release_block_reset();
+    wait_for_initialisation(INIT_WAIT + 100);
+    wait_answered(first, 2000);
+    if (first.responded && (first.status != ST_CLEAN || first.response_data != check_write.data)) begin
+      fail("first read after rst_cmd_n did not return the line written before it");
+      reached = 1'b0;
+    end
+    traffic = TRAFFIC_SPREAD;
+    wait_cycles(2500);
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    report("rst_cmd_open_rows_refresh", reached && errors == errors_before,
+           $sformatf("(vault %0d had %0d open banks and a REF in flight; PREA after INIT_WAIT, first read answered)", vault, open_banks));
+  endtask
+
+  task automatic test_data_reset();
+    int errors_before = errors;
+    int aborted_before;
+    Request first;
+    Request probe;
+    int vault = -1;
+    int unsigned line;
+    longint start;
+    bit mid_ok;
+    bit scrub_reached;
+    set_phy(PHY_SLOW, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    mix_row_base = 120;
+
+    // mid-traffic reset placed so that a WR sends its first beats 7 cycles after the port
+    traffic = TRAFFIC_SPREAD;
+    wait_cycles(1500);
+    start = cycle;
+    while (vault < 0 && cycle - start < 2000) begin
+      @(stepped);
+      for (int k = 0; k < 4; k++) begin
+        int last = vaults[k].recent.size() - 1;
+        if (vault < 0 && last >= 0 && vaults[k].recent[last].issued == cycle && vaults[k].recent[last].is_write && vaults[k].recent[last].demand)
+          vault = k;
+      end
+    end
+    wait_cycles(vaults[0].value[R_WRITE_LATENCY] - 7);
+    vault = -1;
+    aborted_before = status_counts[ST_ABORTED];
+    assert_data_reset();
+    wait_cycles(10);
+    release_data_reset();
+    first = read_request(1, line_of(mix_row_base, 0, 0));
+    first.label = "first after rst_dat_n";
+    send_queue.push_front(first);
+    wait_cycles(1500);
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+
+    // a write cut by the reset leaves its line uncorrectable
+    begin
+      Request readback[$];
+      int uncorrectable = 0;
+      foreach (aborted_writes[i]) begin
+        Request request = read_request(aborted_writes[i].vault, aborted_writes[i].line);
+        send_queue.push_back(request);
+        readback.push_back(request);
+      end
+      drain(4000);
+      foreach (readback[i]) if (readback[i].status == ST_UNCORRECTABLE) uncorrectable++;
+      mid_ok = (errors == errors_before) && first.responded && (status_counts[ST_ABORTED] > aborted_before) && uncorrectable > 0;
+      report("rst_dat_mid_traffic", mid_ok,
+             $sformatf("(%0d requests aborted, %0d of %0d cut lines read back uncorrectable, first request after the reset answered)",
+                       status_counts[ST_ABORTED] - aborted_before, uncorrectable, readback.size()));
+    end
+
+    // reset during a scrub rewrite, found as a WR that no demand write explains
+    errors_before = errors;
+    set_phy(PHY_FAST, 1, 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      int seen = vaults[k].scrub_reads;
+      start = cycle;
+      while (vaults[k].scrub_reads == seen && cycle - start < 3000) @(stepped);
+      if (vaults[k].scrub_next.size() > 0)
+        for (int i = 0; i < 3; i++) vaults[k].inject((vaults[k].scrub_next[0] + 1 + i) & 26'h3ffffff, i, 11 + i, -1);
+    end
+    start = cycle;
+    while (vault < 0 && cycle - start < 6000) begin
+      @(stepped);
+      for (int k = 0; k < 4; k++) begin
+        int last = vaults[k].recent.size() - 1;
+        if (vault < 0 && last >= 0 && vaults[k].recent[last].issued == cycle && vaults[k].recent[last].is_write && !vaults[k].recent[last].demand) begin
+          vault = k;
+          line = vaults[k].recent[last].line;
+        end
+      end
+    end
+    scrub_reached = (vault >= 0);
+    if (scrub_reached) begin
+      int cut_before = vaults[vault].cut_scrub_rewrites;
+      int repeated_before = vaults[vault].repeated_scrub_rewrites;
+      assert_data_reset();
+      wait_cycles(10);
+      release_data_reset();
+      probe = read_request(vault, line);
+      probe.label = "scrubbed line after rst_dat_n";
+      send_queue.push_front(probe);
+      wait_answered(probe, 3000);
+      wait_cycles(200);
+      if (vaults[vault].cut_scrub_rewrites == cut_before || vaults[vault].repeated_scrub_rewrites == repeated_before) begin
+        scrub_reached = 1'b0;
+        fail($sformatf("vault %0d: scrub rewrite of line %0h: cut %0d, repeated %0d", vault, line,
+                       vaults[vault].cut_scrub_rewrites - cut_before, vaults[vault].repeated_scrub_rewrites - repeated_before));
+      end
+      if (probe.responded && (probe.status != ST_CLEAN || !vaults[vault].line_at(line).known || probe.response_data != vaults[vault].line_at(line).candidates[0])) begin
+        scrub_reached = 1'b0;
+        fail($sformatf("vault %0d: read of line %0h after the cut scrub rewrite returned status %0d", vault, line, probe.status));
+      end
+    end
+    drain(4000);
+    report("rst_dat_scrub_rewrite", scrub_reached && errors == errors_before,
+           $sformatf("(vault %0d line %0h: rewrite cut, repeated before the demand read, read clean)", vault, line));
+  endtask
+
+  // Two link resets in quick succession while completions are held back, then tag reuse.
+  task automatic test_link_reset();
+    int errors_before;
+    Request waiting[$];
+    Request reused[$];
+    int held = 0;
+    int answered = 0;
+    int expected = 0;
+    bit reached;
+    longint first_release;
+    int second_epoch;
+    set_phy(PHY_RANDOM, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    mix_row_base = 140;
+    traffic = TRAFFIC_SPREAD;
+    wait_cycles(600);
+    traffic = TRAFFIC_NONE;
+    wait_sent();
+    ready_forced_low = 1'b1;
+    for (int i = 0; i < 96; i++) begin
+      Request request = read_request(i % 4, line_of(mix_row_base + 8, i / 4, i % 16));
+      send_queue.push_back(request);
+      waiting.push_back(request);
+    end
+    wait_cycles(1500);
+    errors_before = errors;
+    foreach (waiting[i]) if (outstanding.exists(waiting[i].tag) && outstanding[waiting[i].tag] == waiting[i]) held++;
+
+    send_queue.delete();
+    assert_link_reset();
+    ready_forced_low = 1'b0;
+    begin
+      Request request = write_request(0, line_of(mix_row_base + 9, 0, 0));
+      request.tag = waiting[0].tag;
+      request.fixed_tag = 1'b1;
+      request.label = "first after the first link reset";
+      send_queue.push_back(request);
+      reused.push_back(request);
+    end
+    wait_cycles(10);
+    release_link_reset();
+    first_release = cycle;
+    wait_cycles(20);
+    assert_link_reset();
+    second_epoch = epoch;
+    for (int i = 1; i < 33; i++) begin
+      Request request = (i % 2 == 0) ? write_request(i % 4, line_of(mix_row_base + 9, i, i % 16))
+                                     : read_request(i % 4, line_of(mix_row_base + 10, i, i % 16));
+      request.tag = waiting[i].tag;
+      request.fixed_tag = 1'b1;
+      request.label = "reused tag after the second link reset";
+      send_queue.push_back(request);
+      reused.push_back(request);
+    end
+    wait_cycles(10);
+    release_link_reset();
+    reached = (held > 0) && (cycle - first_release < 64);
+
+    // A request taken between the two resets belongs to the dropped epoch and needs no response.
+    wait_sent();
+    foreach (reused[i]) if (reused[i].epoch == second_epoch) begin
+      expected++;
+      wait_answered(reused[i], 4000);
+      if (reused[i].responded) answered++;
+    end
+    traffic = TRAFFIC_SPREAD;
+    wait_cycles(1500);
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    report("link_resets_stale_epoch", reached && expected >= 32 && errors == errors_before && stale_responses == 0 && answered == expected,
+           $sformatf("(%0d reads held across both resets, %0d of %0d reused tags answered, %0d stale responses)", held, answered, expected, stale_responses));
+  endtask
+
+  // WATCHDOG
+  initial begin : watchdog
+    longint limit = 60000;
+    void'($value$plusargs("cycles=%d", limit));
+    @(stepped);
+    while (cycle < limit) @(stepped);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test, limit));
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  // MAIN
+  initial begin : main
+    cycle = 0;
+    errors = 0;
+    errors_printed = 0;
+    presenting = null;
+    if (!$value$plusargs("test=%s", test)) test = "stream";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed * 7919 + test.len()));
+    code_setup();
+    for (int k = 0; k < 4; k++) vaults[k] = new(k);
+    cycle = 0;
+    block_asserted = 0;
+    block_released = FOREVER;
+    link_asserted = 0;
+    link_released = FOREVER;
+    last_link_reset = 0;
+    last_link_edge = 0;
+    ready_percent = 100;
+    valid_blocked_until = 0;
+    for (int k = 0; k < 4; k++) vaults[k].data_reset_asserted();
+    start_block();
+
+    case (test)
+      "stream": test_stream();
+      "latency": test_latency();
+      "mix": test_mix();
+      "ecc": test_ecc();
+      "stall": test_stall();
+      "config": test_config();
+      "rst_cmd": test_block_reset();
+      "rst_dat": test_data_reset();
+      "rst_lnk": test_link_reset();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // END OF RUN
+  task automatic finish_run();
+    int missing = 0;
+    int odd = 0;
+    int columns = 0;
+    drain(6000);
+    foreach (open_writes[i])
+      if (!open_writes[i].at_dram && !open_writes[i].maybe_dropped) begin
+        missing++;
+        fail($sformatf("write to vault %0d line %0h never reached the DRAM", open_writes[i].vault, open_writes[i].line));
+      end
+    for (int k = 0; k < 4; k++) begin
+      odd += vaults[k].odd_columns;
+      columns += vaults[k].column_commands;
+      foreach (vaults[k].lines[address]) begin
+        Line target = vaults[k].lines[address];
+        int interval = vaults[k].longest(R_SCRUB_INTERVAL, target.owed_since);
+        if (target.rewrite_owed && cycle - target.owed_since > 2 * interval + 512)
+          fail($sformatf("vault %0d: scrub read of line %0h found a correctable error at cycle %0d and no rewrite followed", k, address, target.owed_since));
+      end
+      phase_faults += vaults[k].phase_faults;
+    end
+    report("column_commands_even", columns > 0 && odd == 0, $sformatf("(%0d RD and WR, %0d in odd cycles)", columns, odd));
+    report("dfi_data_on_ck_dat_edges", data_edge_faults == 0, $sformatf("(%0d changes off a CK_DAT edge)", data_edge_faults));
+    report("link_on_ck_lnk_edges", link_edge_faults == 0 && phase_faults == 0,
+           $sformatf("(%0d link changes off a CK_LNK edge, %0d phase faults)", link_edge_faults, phase_faults));
+    report("one_response_per_request", response_faults == 0 && missing == 0 && responses > 0,
+           $sformatf("(%0d responses, %0d faults, %0d writes lost)", responses, response_faults, missing));
+    $display("NOTE run %s: %0d cycles, %0d requests, %0d responses (clean %0d, corrected %0d, uncorrectable %0d, aborted %0d), resets cmd %0d dat %0d lnk %0d",
+             test, cycle, request_count, responses, status_counts[0], status_counts[1], status_counts[2], status_counts[3],
+             block_resets, data_resets, link_resets);
+    for (int k = 0; k < 4; k++)
+      $display("NOTE vault %0d: ACT %0d PRE %0d RD %0d WR %0d REF %0d PREA %0d, scrub reads %0d, rewrites %0d (cut %0d, repeated %0d, cancelled %0d), inverted beats %0d",
+               k, vaults[k].commands["ACT"], vaults[k].commands["PRE"], vaults[k].commands["RD"], vaults[k].commands["WR"],
+               vaults[k].commands["REF"], vaults[k].commands["PREA"], vaults[k].scrub_reads, vaults[k].scrub_rewrites,
+               vaults[k].cut_scrub_rewrites, vaults[k].repeated_scrub_rewrites, vaults[k].rewrites_cancelled, vaults[k].inverted_beats);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+endmodule
