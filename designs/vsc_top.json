@@ -7,7 +7,6 @@
     "rtl/vsc_bank_timing.sv",
     "rtl/vsc_buffer_port.sv",
     "rtl/vsc_cfg_regs.sv",
-    "rtl/vsc_clk_delay.sv",
     "rtl/vsc_clk_gate.sv",
     "rtl/vsc_clk_mux.sv",
     "rtl/vsc_clocks.sv",

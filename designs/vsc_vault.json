@@ -43,7 +43,6 @@
     "top": "vsc_tb",
     "files": [
       "rtl/vsc_buffer_port.sv",
-      "rtl/vsc_clk_delay.sv",
       "rtl/vsc_clk_mux.sv",
       "rtl/vsc_clocks.sv",
       "rtl/vsc_link_rx.sv",

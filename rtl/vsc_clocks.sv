@@ -33,13 +33,15 @@ module vsc_clocks (
     reset_seen_last <= reset_seen;
   end
 
-  assign restart = reset_seen & ~reset_seen_last;
+  // Both edges of the reset restart the phase. A reset held from power-up may show no start at all,
+  // and its release still brings all five dividers into step.
+  assign restart = reset_seen ^ reset_seen_last;
 
   // PHASE
-  // The phase runs through reset. CK_LNK rises at the edge that ends the first cycle of the
-  // restart, as CK_DAT does in every vault. The branches test !restart, as the vault's divider
-  // does, so that an unknown restart at power-up loads phase zero in a four-state simulation
-  // and all five dividers stay in step there too.
+  // The phase runs through reset. CK_LNK rises at the edge that ends the restart cycle, as CK_DAT
+  // does in every vault. The branches test !restart, as the vault's divider does, so that an
+  // unknown restart at power-up loads phase zero in a four-state simulation and all five
+  // dividers stay in step there too.
   always_comb begin
     if (!restart) begin
       link_half_next = ~link_half;

@@ -12,10 +12,11 @@ module vsc_dat_clock (
   logic dat_even_next;
 
   // PHASE
-  // Every divider of the block restarts on the same edge, the one that ends the first cycle of rst_cmd.
-  // CK_DAT rises there, so the cycle that starts at that edge is even. The restart sits in the else
-  // branch, so that an unknown restart at power-up still loads phase zero in a four-state simulation.
-  assign restart = rst_cmd && !reset_seen;
+  // Every divider of the block restarts on the same edges, those that end the first cycle of rst_cmd and
+  // the first cycle after it. CK_DAT rises there, so the cycle that starts at that edge is even. The
+  // release counts too because a reset held from power-up may show no start at all. The restart sits in
+  // the else branch, so that an unknown restart still loads phase zero in a four-state simulation.
+  assign restart = rst_cmd ^ reset_seen;
 
   always_ff @(posedge ck_cmd) begin
     reset_seen <= rst_cmd;

@@ -49,7 +49,7 @@ module vsc_link_rx (
   logic [1:0] entry_count_next;
 
   // UNIT RESETS AND PHASE
-  // The phase copy has no reset of its own: the divider restarts it, and the entries below
+  // The phase copy has no reset of its own. The divider restarts it, and the entries below
   // are cleared on this phase while reset is held.
   always_ff @(posedge clk_cmd) begin
     reset <= cmd_reset;
@@ -90,7 +90,7 @@ module vsc_link_rx (
   // CAPTURE INTO CK_CMD
   // The CK_CMD side reads request_* only in the cycle that ends at a CK_LNK edge, which
   // gives the multicycle path of setup 4 and hold 3 (-end) from the request registers.
-  // A link reset leaves the queue alone: the router discards what it still holds.
+  // A link reset leaves the queue alone, and the router discards what it still holds.
   assign capture = link_end & request_valid & room;
   assign entry_count_next = entry_count + {1'b0, capture} - {1'b0, head_pop};
 

@@ -38,7 +38,7 @@ module vsc_link_tx (
   logic take;
 
   // UNIT RESET AND PHASE
-  // The phase copy has no reset of its own: the divider restarts it, and the launch
+  // The phase copy has no reset of its own. The divider restarts it, and the launch
   // registers below are cleared on this phase while reset is held.
   always_ff @(posedge clk_cmd) begin
     reset <= link_reset;
@@ -113,14 +113,18 @@ module vsc_link_tx (
 
   // CHECKS
   // They start once a reset has been seen, because the divider's registers agree with
-  // each other only after its first restart.
+  // each other only after its first restart. The divider restarts again at the release,
+  // two cycles after this unit, so the phase check rests for four cycles after it.
+  logic [3:0] phase_settling;
+
   always_ff @(posedge clk_cmd) begin
     checking <= checking | reset;
+    phase_settling <= {phase_settling[2:0], phase_reset};
   end
 
   // lnk_phase is a CK_LNK register, so its changes show where the CK_LNK edges really
   // are, independent of the phase that this unit derives from the divider.
-  link_phase_aligned: assert property (@(posedge clk_cmd) disable iff (phase_reset || !checking)
+  link_phase_aligned: assert property (@(posedge clk_cmd) disable iff (phase_reset || (|phase_settling) || !checking)
     (lnk_phase != $past(lnk_phase)) == $past(link_end));
 
   load_when_free: assert property (@(posedge clk_cmd) disable iff (reset)

@@ -384,7 +384,7 @@ module vsc_router
     return result;
   endfunction
 
-  // Lowest set bit in two levels: the first non-empty group_index of eight, then the bit in it.
+  // Lowest set bit in two levels, first the lowest non-empty group of eight, then the bit in it.
   function automatic logic [SLOT_BITS-1:0] lowest(input logic [SLOTS-1:0] mask);
     logic [SLOT_BITS-4:0] group_index;
     logic [7:0] bits;

@@ -1,4 +1,4 @@
-// Top level of the scheduler: link, router, buffers, arbiter and four vaults.
+// Top level of the scheduler with its link, router, buffers, arbiter and four vaults.
 module vsc_top
   import vsc_pkg::*;
 (
@@ -289,8 +289,8 @@ module vsc_top
   );
 
   // BUFFERS
-  // Write buffers are filled by the router and read by their vault; read-return buffers
-  // are written by their vault and drained by the arbiter.
+  // The router fills each write buffer and its vault reads it. Each vault writes its
+  // read-return buffer and the arbiter drains it.
 
   vsc_buffer_port #(
     .VAULT_WRITES(1'b0)
