@@ -38,16 +38,15 @@ module vsc_clocks (
   assign restart = reset_seen ^ reset_seen_last;
 
   // PHASE
-  // The phase runs through reset. CK_LNK rises at the edge that ends the restart cycle, as CK_DAT
-  // does in every vault. The branches test !restart, as the vault's divider does, so that an
-  // unknown restart at power-up loads phase zero in a four-state simulation and all five
-  // dividers stay in step there too.
+  // The phase runs through reset. A restart in cycle r loads the state three cycles ahead of a
+  // CK_LNK edge, so CK_LNK next rises at edge r + 4, on a CK_DAT edge of every vault, and never
+  // after a short period.
   always_comb begin
     if (!restart) begin
       link_half_next = ~link_half;
       link_high_next = link_high ^ link_half;
     end else begin
-      link_half_next = 1'b0;
+      link_half_next = 1'b1;
       link_high_next = 1'b1;
     end
   end

@@ -12,10 +12,10 @@ module vsc_dat_clock (
   logic dat_even_next;
 
   // PHASE
-  // Every divider of the block restarts on the same edges, those that end the first cycle of rst_cmd and
-  // the first cycle after it. CK_DAT rises there, so the cycle that starts at that edge is even. The
-  // release counts too because a reset held from power-up may show no start at all. The restart sits in
-  // the else branch, so that an unknown restart still loads phase zero in a four-state simulation.
+  // Every divider of the block restarts on the same edges, at the start of rst_cmd and at its release,
+  // because a reset held from power-up may show no start at all. After a restart in cycle r, CK_DAT
+  // next rises at edge r + 2 and CK_LNK at edge r + 4, so no clock gets a period shorter than its own
+  // and every CK_LNK edge stays on a CK_DAT edge.
   assign restart = rst_cmd ^ reset_seen;
 
   always_ff @(posedge ck_cmd) begin
@@ -26,7 +26,7 @@ module vsc_dat_clock (
     if (!restart)
       dat_even_next = !dat_even;
     else
-      dat_even_next = 1'b1;
+      dat_even_next = 1'b0;
   end
 
   always_ff @(posedge ck_cmd) begin

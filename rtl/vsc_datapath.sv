@@ -163,6 +163,9 @@ module vsc_datapath
   // write_word is the vault's input register for wbuf_rd_data and also the launch register of the
   // 1:2 crossing. It changes only at even edges, so the encoders and the DFI write register have two
   // CK_CMD periods (multicycle setup 2, hold 1, -start).
+  // rst_cmd clears it and the launch registers below in any cycle, because the divider phase is
+  // unknown in a four-state simulation of a reset held from power-up. In silicon the first clear
+  // falls on the restart edge, where CK_DAT rises, and later ones change nothing.
   logic [255:0] write_word;
   logic [255:0] write_source;
 
@@ -176,8 +179,10 @@ module vsc_datapath
   end
 
   always_ff @(posedge ck_cmd) begin
-    if (odd_cycle) begin
-      if (data_reset)
+    if (rst_cmd)
+      write_word <= '0;
+    else if (odd_cycle) begin
+      if (rst_dat)
         write_word <= '0;
       else if (write_timer[5] || write_timer[3])
         write_word <= write_source;
@@ -196,16 +201,14 @@ module vsc_datapath
   logic write_invert;
 
   always_ff @(posedge ck_cmd) begin
-    if (odd_cycle) begin
-      if (rst_cmd) begin
-        write_launch <= 1'b0;
-        write_high <= 1'b0;
-        write_invert <= 1'b0;
-      end else begin
-        write_launch <= |write_timer[5:2];
-        write_high <= write_timer[4] || write_timer[2];
-        write_invert <= (write_timer[5] ? write_abort : write_invert) || rst_dat;
-      end
+    if (rst_cmd) begin
+      write_launch <= 1'b0;
+      write_high <= 1'b0;
+      write_invert <= 1'b0;
+    end else if (odd_cycle) begin
+      write_launch <= |write_timer[5:2];
+      write_high <= write_timer[4] || write_timer[2];
+      write_invert <= (write_timer[5] ? write_abort : write_invert) || rst_dat;
     end
   end
 
@@ -286,12 +289,10 @@ module vsc_datapath
   end
 
   always_ff @(posedge ck_cmd) begin
-    if (odd_cycle) begin
-      if (rst_cmd)
-        read_launch <= 1'b0;
-      else
-        read_launch <= |read_timer[3:0];
-    end
+    if (rst_cmd)
+      read_launch <= 1'b0;
+    else if (odd_cycle)
+      read_launch <= |read_timer[3:0];
   end
 
   read_launch_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
@@ -415,19 +416,17 @@ module vsc_datapath
   end
 
   always_ff @(posedge ck_cmd) begin
-    if (odd_cycle) begin
-      if (data_reset) begin
-        rbuf_wr_data <= '0;
-        line_corrected <= 1'b0;
-        line_uncorrectable <= 1'b0;
-      end else if (read_take) begin
-        if (read_pair_count[0])
-          rbuf_wr_data[255:128] <= read_pair;
-        else
-          rbuf_wr_data[127:0] <= read_pair;
-        line_corrected <= read_pair_corrected || (read_pair_count != 2'd0 && line_corrected);
-        line_uncorrectable <= read_pair_uncorrectable || (read_pair_count != 2'd0 && line_uncorrectable);
-      end
+    if (rst_cmd || (odd_cycle && rst_dat)) begin    // rst_cmd in any cycle, as for the write launch
+      rbuf_wr_data <= '0;
+      line_corrected <= 1'b0;
+      line_uncorrectable <= 1'b0;
+    end else if (read_take) begin
+      if (read_pair_count[0])
+        rbuf_wr_data[255:128] <= read_pair;
+      else
+        rbuf_wr_data[127:0] <= read_pair;
+      line_corrected <= read_pair_corrected || (read_pair_count != 2'd0 && line_corrected);
+      line_uncorrectable <= read_pair_uncorrectable || (read_pair_count != 2'd0 && line_uncorrectable);
     end
   end
 

@@ -49,8 +49,7 @@ module vsc_link_rx (
   logic [1:0] entry_count_next;
 
   // UNIT RESETS AND PHASE
-  // The phase copy has no reset of its own. The divider restarts it, and the entries below
-  // are cleared on this phase while reset is held.
+  // The phase copy has no reset of its own. The divider restarts it.
   always_ff @(posedge clk_cmd) begin
     reset <= cmd_reset;
     link_reset_q <= link_reset;
@@ -112,10 +111,10 @@ module vsc_link_rx (
     end
   end
 
-  // The entries are cleared on the capture phase too, so they change on no other edge.
+  // Outside reset the entries change only on the capture phase.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     always_ff @(posedge clk_cmd) begin
-      if (link_end & reset) begin
+      if (reset) begin                   // off phase only in reset, and the entries feed only CK_CMD logic
         entry_header[i] <= '0;
         entry_data[i] <= '0;
       end else if (capture & (write_pointer == i)) begin
@@ -124,7 +123,7 @@ module vsc_link_rx (
       end
     end
 
-    capture_phase: assert property (@(posedge clk_cmd) disable iff (!checking)
+    capture_phase: assert property (@(posedge clk_cmd) disable iff (reset || !checking)
       $past(link_end) || ((entry_header[i] == $past(entry_header[i])) && (entry_data[i] == $past(entry_data[i]))));
   end
 

@@ -38,8 +38,7 @@ module vsc_link_tx (
   logic take;
 
   // UNIT RESET AND PHASE
-  // The phase copy has no reset of its own. The divider restarts it, and the launch
-  // registers below are cleared on this phase while reset is held.
+  // The phase copy has no reset of its own. The divider restarts it.
   always_ff @(posedge clk_cmd) begin
     reset <= link_reset;
     phase_reset <= cmd_reset;
@@ -47,27 +46,26 @@ module vsc_link_tx (
   end
 
   // LAUNCH REGISTERS
-  // held_*, sent and write_pointer change only at edges that coincide with CK_LNK rising
-  // edges, even in reset. This gives the multicycle path of setup 4 and hold 3 (-start)
-  // into the CK_LNK port registers.
+  // Outside reset, held_*, sent and write_pointer change only at edges that coincide with
+  // CK_LNK rising edges. This gives the multicycle path of setup 4 and hold 3 (-start) into
+  // the CK_LNK port registers. The reset clear does not wait for the phase, which is unknown
+  // in a four-state simulation of a reset held from power-up.
   assign pending = sent ^ taken;
   assign flit_free = ~pending[write_pointer];
 
   always_ff @(posedge clk_cmd) begin
-    if (link_end) begin
-      if (reset) begin
-        sent <= '0;
-        write_pointer <= 1'b0;
-      end else if (flit_load) begin
-        sent[write_pointer] <= ~sent[write_pointer];
-        write_pointer <= ~write_pointer;
-      end
+    if (reset) begin                     // off phase only in reset, when the port registers are in reset too
+      sent <= '0;
+      write_pointer <= 1'b0;
+    end else if (link_end & flit_load) begin
+      sent[write_pointer] <= ~sent[write_pointer];
+      write_pointer <= ~write_pointer;
     end
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
     always_ff @(posedge clk_cmd) begin
-      if (link_end & reset) begin
+      if (reset) begin                   // off phase only in reset, when the port registers are in reset too
         held_header[i] <= '0;
         held_data[i] <= '0;
       end else if (link_end & flit_load & (write_pointer == i)) begin
@@ -76,13 +74,14 @@ module vsc_link_tx (
       end
     end
 
-    launch_phase: assert property (@(posedge clk_cmd) disable iff (!checking)
+    launch_phase: assert property (@(posedge clk_cmd) disable iff (reset || !checking)
       $past(link_end) || ((held_header[i] == $past(held_header[i])) && (held_data[i] == $past(held_data[i])) && (sent[i] == $past(sent[i]))));
   end
 
   // PORT REGISTERS
-  // reset is sampled here at the same edge that clears the launch registers above, so
-  // sent and taken are cleared together. Header and data are zero while valid is low.
+  // reset clears sent at the next CK_CMD edge and taken at the next CK_LNK edge. The port
+  // registers are held in reset from that CK_LNK edge on, so no flit is taken while only
+  // one side is clear. Header and data are zero while valid is low.
   assign take = pending[read_pointer] & (~lnk_rsp_valid | lnk_rsp_ready);
 
   always_ff @(posedge clk_lnk) begin
