@@ -6,10 +6,14 @@ cases through them by hand. The cases covered area and pin counts against the fl
 boundaries and corners, the clock and power plans, and the design's own hazards. Nothing was run. Only faults that
 could be shown with a failing case were kept. Rows R1 to R12 come from the first reading and rows S1 to S5 from a
 second reading of the same documents. The plan was fixed as the table says, and the specification states the result.
+Architecture changes made during implementation (R13, R14) were worked through the same way, by cases on the plan,
+with nothing run for the review itself.
 
-A row is marked covered only once its test or run exists and passes. Every row is open for now. Bench runs are named
-as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``reset_cmd``, ``reset_dat``,
-``reset_lnk``, ``latency``).
+A row is marked covered only once its test or run exists and passes. Bench runs are named as in the testbench
+(``stream``, ``latency``, ``mix`` with seeds 1 and 2, ``ecc``, ``stall``, ``config``, ``rst_cmd``, ``rst_dat``,
+``rst_lnk``), and every one of them passes on the RTL of both levels. Rows whose cover is a layout run (clock tree,
+skew, alignment, utilization after routing, hold-buffer share, the top's sign-off, flat timing) stay open until
+that run exists.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +33,7 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
      - ``cpl_ready`` from the top to each vault. An entry and its credit are freed only when the completion is taken,
        so back-pressure fills the queues and stops admission.
      - ``stall``, with long response stalls under write and read streams, checking one response per request
-     - open
+     - covered
    * - R2
      - Write W and a younger read R go to one line in an open row. Right after a read burst t_rtw holds W while R is a
        ready row hit, so R issues first and returns stale data. Write after read under t_wtr and a scrub read fail
@@ -39,7 +43,7 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
        and is eligible only after that entry's column command. The scrubber checks queued writes the same way.
      - ``mix`` (read after write, write after read, write after write, scrub against write), queue pipeline model in
        Murphi
-     - open
+     - covered
    * - R3
      - ``rst_dat_n`` ends before an issued read's beats arrive, and the next read takes them as its own, so every
        later read of the vault is one line off. A write cut mid-burst leaves zeros, which form a valid codeword.
@@ -47,16 +51,16 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
      - Enable pipelines and beat counters stay on the command side. No column command issues until every window
        opened before the reset has closed. Those beats are dropped, their requests complete aborted, and a cut write
        carries inverted check bits.
-     - ``reset_dat``, in mid-traffic, with a read in the first cycle after the reset
-     - open
+     - ``rst_dat``, in mid-traffic, with a read in the first cycle after the reset
+     - covered
    * - R4
      - A read accepted just before ``rst_lnk_n`` completes about 560 CK_CMD cycles later, after the link partner has
        reused its tag. The stale completion answers the new request, and the real answer follows as a duplicate.
      - serious
      - A link epoch bit travels with every request (``req_epoch``, ``cpl_epoch``). The arbiter drops completions of
        the other epoch and frees their buffer lines and entries.
-     - ``reset_lnk``, in mid-traffic, with tags reused in the first cycle after the reset
-     - open
+     - ``rst_lnk``, in mid-traffic, with tags reused in the first cycle after the reset
+     - covered
    * - R5
      - At the top each vault is a Liberty view, so a CK_DAT declared on the vault's divider matches nothing, and the
        DFI data ports are timed in one CK_CMD cycle, leaving 1,176.5 - 940 - 35.3 = 201 ps for the vault.
@@ -96,8 +100,9 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
        the divider, so the CK_DAT registers get SCK that much early, skew passes 100 ps, and chain hops between the
        two need lockups or 55 to 69 ps of hold delay at FF.
      - serious
-     - The undivided input of each divider's mux passes a delay cell that matches the divider flop. Skew is measured
-       in both modes.
+     - Both divided clocks are clock gates on CK_CMD (R13), held open by ``scan_mode`` in shift mode. The gated
+       clock is one cell behind CK_CMD in both modes, so the trees keep their balance in shift mode without a
+       matched delay. Skew is measured in both modes.
      - the skew script in shift mode, the scan shift simulation
      - open
    * - R10
@@ -105,8 +110,8 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
      - moderate
      - The target follows the depth: 18 cycles per line at 32 or more, 20 at 16, and a straight line between. The
        count rule stays, since the requirements accept 16 to 48 after trial synthesis.
-     - ``stream``, its cycles per line at the chosen depth
-     - open
+     - ``stream``, its cycles per line at the chosen depth (16.03 at depth 16, against 18)
+     - covered
    * - R11
      - A single window of 520 ps plus or minus 30 ps cannot hold at FF, where the tree runs at about 290 ps.
      - moderate
@@ -129,8 +134,9 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
      - serious
      - After the reset each vault sends no command and ignores ``rddata_valid`` for ``INIT_WAIT`` (512) cycles,
        then sends PREA and waits ``t_rp``. ``lnk_req_ready`` stays low until every vault is through.
-     - ``reset_cmd``, with a DRAM model that keeps its rows, refreshes and read data across the block's reset
-     - open
+     - ``rst_cmd`` run (``rst_cmd_open_rows_refresh``), with a DRAM model that keeps its rows, refreshes and read
+       data across the block's reset
+     - covered
    * - S2
      - With a write latency of 12, a WR in odd cycle 101 needs its first beat at 113, but the DFI data registers
        change only at 112 or 114 and move aligned beat pairs, so the line lands one beat off. A read in an odd cycle
@@ -138,9 +144,9 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
      - serious
      - RD and WR issue only in even cycles, through a registered phase term in column eligibility. Read and write
        latencies are even, and bit 0 of each register is ignored.
-     - ``stream`` and ``mix`` with a PHY model that places beats by the programmed latency and checks that every RD
-       and WR falls in an even cycle, ``config`` with odd latencies written
-     - open
+     - the ``column_commands_even`` check of every run, with a PHY model that places beats by the programmed
+       latency, and ``config`` with odd latencies written
+     - covered
    * - S3
      - A read with tag 7 waits in a queue in epoch 0. Two link resets take the epoch to 1 and back to 0 before it
        completes, and the host reuses tag 7. The old completion matches the epoch, so the host takes the wrong data
@@ -148,8 +154,9 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
      - serious
      - At the end of a link reset the epoch toggles only once no request carrying the new value is outstanding, and
        ``lnk_req_ready`` stays low until then. Every completion that arrives before the toggle is dropped.
-     - ``reset_lnk``, with two resets close together while old reads are queued, and their tags reused
-     - open
+     - ``rst_lnk`` run (``link_resets_stale_epoch``), with two resets close together while old reads are queued,
+       and their tags reused
+     - covered
    * - S4
      - ``rst_dat_n`` cuts a scrub rewrite of a line with one corrected bit after three beats. The cut write is
        poisoned, but no request reports or repeats it, so a recoverable line now reads uncorrectable while its data
@@ -157,19 +164,43 @@ as in the testbench (``stream``, ``mix``, ``ecc``, ``stall``, ``config``, ``rese
      - serious
      - The scrubber keeps its line register until the rewrite's window closes with no reset, and repeats a cut
        rewrite before any demand access to the line.
-     - ``reset_dat``, cutting a scrub rewrite after an injected single-bit error, then reading the line at once
-     - open
+     - ``rst_dat`` run (``rst_dat_scrub_rewrite``), cutting a scrub rewrite after an injected single-bit error,
+       then reading the line at once
+     - covered
    * - S5
      - A write cut after four beats leaves beats 4 to 7 poisoned, and later a bit flips in beat 2. A scrub read sees
        one corrected and four uncorrectable beats and rewrites the line, and the encoders give the bad beats valid
        check bits. The next read returns bad data as clean.
      - serious
      - A line with any uncorrectable beat has status uncorrectable and is never rewritten.
-     - ``ecc``, with corrected and uncorrectable beats in one line, a scrub pass, then a read
+     - ``ecc`` run (``corrected_and_uncorrectable_line``), with corrected and uncorrectable beats in one line, a
+       scrub pass, then a read
+     - covered
+   * - R13
+     - CK_DAT is taken from a divider flop on CK_CMD. In a zero-delay netlist simulation the flop's output changes in
+       the same step as the CK_CMD registers, so the CK_DAT registers sample data launched at that very edge. Every
+       transfer from CK_CMD into CK_DAT or CK_LNK is taken one divided-clock edge early, and the netlist runs of the
+       testbench fail on a design that is correct in silicon.
+     - serious
+     - Both divided clocks are CK_CMD through a clock gate (the kit's ICG cell) enabled by a phase register. The
+       gate's output follows CK_CMD through logic, so the divided registers sample the old values.
+     - gate-level simulation of the testbench on the netlist of each level
+     - open
+   * - R14
+     - ``rst_cmd_n`` is held low from power-up. The synchronized reset is asserted from the first cycle, so a divider
+       that restarts on the start of the reset sees no start edge. The four CK_DAT dividers and the CK_LNK divider
+       keep their power-up phases, CK_LNK edges no longer fall on CK_DAT edges, and the multicycle crossings capture
+       at the wrong edges.
+     - serious
+     - Every divider restarts on both edges of the synchronized ``rst_cmd``, in the first cycle of the reset and in
+       the first cycle after it.
+     - the four-state simulation from a reset held from power-up (passes), and gate-level simulation from all-ones
+       starts
      - open
 
 The same readings found these parts sound: the read latency (22 of 28 CK_CMD cycles), the link, DFI and SRAM port
 throughput, the multicycle pairs, the 3% uncertainties, the data widths and beat counts, the vault and link pin
-counts, the IR split, the picker loop in RVT at SS, and the divider phase alignment through the shared reset.
+counts, the IR split, the picker loop in RVT at SS, and the divider phase alignment through the shared reset for a
+reset that has a start edge (R14 covers one that has none).
 
 Later work that changes the architecture gets the same review, and its rows are added here.

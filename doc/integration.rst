@@ -22,14 +22,21 @@ Clocks
      - 100 MHz
      - the tester, scan shift only, selected when ``scan_mode`` is 1
 
-CK_DAT (425 MHz) and CK_LNK (212.5 MHz) are divided from ``ck_cmd`` inside the block and are synchronous to it. No
-divided clock leaves the block. Each divided interface carries its phase instead: ``lnk_phase`` and
-``dfi{k}_dat_phase`` toggle at every rising edge of their clock. A neighbour clocks its side from the same PLL output
-and takes its CK_LNK or CK_DAT phase from that port.
+CK_DAT (425 MHz) and CK_LNK (212.5 MHz) are divided from ``ck_cmd`` inside the block and are synchronous to it. Each
+is CK_CMD through a clock gate whose enable is a phase register, so CK_DAT is high for half a CK_CMD period once in
+two cycles (25% duty) and CK_LNK once in four (12.5% duty). The block uses only their rising edges, which fall on
+CK_CMD rising edges.
 
-The clock mux at the root and in each divider is not specified as glitch-free. Change ``scan_mode`` only while the
-clocks are stopped or ``rst_cmd_n`` is asserted, and assert ``rst_cmd_n`` after a return to func mode, because only
-that reset sets the dividers' phase.
+No divided clock leaves the block. Each divided interface carries its phase instead: ``lnk_phase`` and
+``dfi{k}_dat_phase`` toggle at every rising edge of their clock. A neighbour clocks its side from the same PLL output
+and takes its CK_LNK or CK_DAT phase from that port. It may run on CK_CMD with the phase as an enable, or make its own
+divided clock with any duty cycle, as long as its rising edges fall on the CK_CMD edges that the phase port marks.
+Both phase ports rest at 0 while ``rst_cmd_n`` is in effect, and ``lnk_phase`` keeps toggling through link resets,
+so a neighbour must find the phase again after every ``rst_cmd_n``.
+
+The root clock mux is not specified as glitch-free, and ``scan_mode`` is also the test enable of both clock gates,
+which it holds open in shift mode. Change ``scan_mode`` only while the clocks are stopped or ``rst_cmd_n`` is
+asserted. Assert ``rst_cmd_n`` after a return to func mode, because that reset sets the dividers' phase.
 
 Resets
 ------
@@ -86,7 +93,8 @@ Link partner
   request's valid, header and data until it is taken, and the block does the same for a response.
 - The block accepts nothing while ``rst_cmd_n`` or ``rst_lnk_n`` is in effect and until it raises
   ``lnk_req_ready`` again. Requests wait in order, so one that cannot be admitted holds back those behind it.
-- After a link reset, responses to requests accepted before it never arrive, and their tags may be reused.
+- After a link reset, responses to requests accepted before it never arrive, and their tags may be reused. This
+  includes requests that the block had taken but not yet passed to a vault.
 - Input and output delays at the link ports are 2.1 ns of the 4.706 ns CK_LNK period each, counted from the mean
   clock arrival at the block's port registers.
 
@@ -101,9 +109,9 @@ PHY
    * - ratio
      - 1:2, two 72-bit beats per CK_DAT cycle, phase 0 in [71:0]
    * - write latency (``write_latency``)
-     - even, 12 at reset, CK_CMD cycles from WR to the first ``wrdata_en``
+     - even, 8 to 62, 12 at reset, CK_CMD cycles from WR to the first ``wrdata_en``
    * - read latency (``read_latency``)
-     - even, 16 at reset, CK_CMD cycles from RD to the first ``rddata_en``
+     - even, 4 to 62, 16 at reset, CK_CMD cycles from RD to the first ``rddata_en``
    * - read return
      - beats in command order, two at a time with ``rddata_valid`` at ``11``, 1 to 8 CK_DAT cycles after the
        matching ``rddata_en`` cycle
@@ -115,7 +123,8 @@ PHY
      - per-bank REF, so the device must support refresh of one bank alone
 
 The timing registers reset to values that suit the PHY and device modelled by the testbench. Software must write
-the device's own values by configuration flits before the first read or write.
+the device's own values by configuration flits before the first read or write. The latencies must not be changed
+while reads or writes are in flight, so software writes them while the vaults are idle.
 
 Pins
 ----

@@ -13,10 +13,11 @@ Clocks and cycles
 All timing below is counted in CK_CMD cycles (1.1765 ns). Cycle *n* starts at CK_CMD rising edge *n*. A registered
 output that changes at edge *n* holds its value in cycle *n*.
 
-CK_DAT (divide-by-2) and CK_LNK (divide-by-4) are synchronous to CK_CMD. Their phase is set by ``rst_cmd_n``, so
-every CK_LNK rising edge coincides with a CK_DAT rising edge and every CK_DAT rising edge with a CK_CMD rising edge.
-A CK_CMD cycle that starts at a CK_DAT rising edge is called an even cycle. The ports ``lnk_phase`` and
-``dfi{k}_dat_phase`` toggle at every rising edge of their clock, so a neighbour can find the phase.
+CK_DAT (divide-by-2) and CK_LNK (divide-by-4) are synchronous to CK_CMD. Their phase is set by ``rst_cmd_n`` (see
+`Resets`_), so every CK_LNK rising edge coincides with a CK_DAT rising edge and every CK_DAT rising edge with a
+CK_CMD rising edge. A CK_CMD cycle that starts at a CK_DAT rising edge is called an even cycle. The ports
+``lnk_phase`` and ``dfi{k}_dat_phase`` toggle at every rising edge of their clock, so a neighbour can find the
+phase. Both rest at 0 while ``rst_cmd_n`` is in effect, and ``lnk_phase`` keeps toggling through link resets.
 
 Top ports
 ---------
@@ -240,10 +241,13 @@ Further rules:
 
 - ACT goes only to a precharged bank, RD and WR only to the bank's open row, and REF only to a precharged bank.
 - RD and WR are sent only in even cycles, so that every line starts on a CK_DAT edge.
-- A bank refresh (REF) is due for bank *b* once every 16 refresh intervals (``refresh_interval``, per bank), and the
-  banks are staggered one interval apart. A due refresh may wait while its bank serves demand requests, but every
-  bank is refreshed at least once in every window of 24 refresh intervals, counted from the end of initialisation.
+- A bank refresh (REF) is due for bank *b* first *b* + 1 refresh intervals (``refresh_interval``) after
+  initialisation ends and then once every 16 intervals, so the banks are staggered one interval apart.
+- A due refresh waits while demand requests wait for its bank, for at most ``REFRESH_POSTPONE`` (4) intervals, and
+  then claims the bank. Gaps between refreshes of one bank therefore stay under about 20 intervals, and every bank
+  is refreshed at least once in every window of 24 refresh intervals, counted from the end of initialisation.
 - No command goes to a bank between its REF and the end of ``t_rfc``.
+- At most 16 reads and 16 writes are in flight in a vault, counted from the column command to the outcome.
 
 DFI data interface
 ------------------
@@ -257,9 +261,11 @@ so it takes four CK_DAT cycles. Beat *i* of a line carries bytes 8\ *i* to 8\ *i
 - Read: for a RD in cycle *c*, ``rddata_en`` is ``11`` in the four CK_DAT cycles that start at cycles *c* + RL
   to *c* + RL + 6 (RL = ``read_latency``). The PHY returns the beats in command order, two at a time with
   ``rddata_valid`` at ``11``, from 1 to 8 CK_DAT cycles after the matching ``rddata_en`` cycle. A CK_DAT cycle
-  whose ``rddata_valid`` is not ``11`` carries no beats.
-- Write and read latency must be even. The least write latency is given by the write-buffer fetch (see
-  `Vault partition ports`_).
+  whose ``rddata_valid`` is not ``11`` carries no beats. Beats that arrive while no read is waiting for them are
+  dropped.
+- ``read_latency`` may be set from 4 to 62 and ``write_latency`` from 8 to 62. Both are even, and only bits [5:1]
+  are used. The least write latency is set by the write-buffer fetch (see `Vault partition ports`_).
+- Neither latency may be changed while a data window is open.
 
 Every beat carries a (72,64) SEC-DED code. Data bit *j* (0 to 63) is covered by the check bits set in column
 *h*\ (*j*), where *h*\ (0), *h*\ (1), ... are the 8-bit values of weight 3 or 5 in increasing numeric order
@@ -288,80 +294,148 @@ index  name                      bits   reset    meaning
 6      ``t_rfc``                 8      52
 7      ``t_rrd``                 8      4
 8      ``t_faw``                 8      20
-9      ``t_ccd``                 8      8
+9      ``t_ccd``                 8      8        a value below 8 is stored as 8
 10     ``t_wtr``                 8      26
 11     ``t_rtw``                 8      14
-12     ``read_latency``          8      16       bit 0 is ignored
-13     ``write_latency``         8      12       bit 0 is ignored
+12     ``read_latency``          8      16       4 to 62, bit 0 is cleared on write
+13     ``write_latency``         8      12       8 to 62, bit 0 is cleared on write
 14     ``refresh_interval``      12     207      cycles between bank refreshes (tREFI / 16)
-15     ``scrub_interval``        16     1024     cycles between scrub reads, 0 stops the scrubber
+15     ``scrub_interval``        16     1024     cycles between scrub reads, 0 stops new ones
 =====  ========================  =====  =======  ===============================================
 
-Bits of the value above a register's width are ignored. A configuration write is answered with status clean once
-its register has been written.
+Bits of the value above a register's width are ignored. The router answers a configuration write with status clean
+when it sends the write to the vaults. The response reaches the link at least 8 CK_CMD cycles later, after every
+addressed vault has written the register.
 
 Scrubbing
 ---------
 
 The scrubber of each vault reads the vault's lines in order (bank fastest, then column, then row), one line every
-``scrub_interval`` cycles. A scrub read waits for every write to its line that was queued before it. If the line has
-a corrected beat and no uncorrectable beat, the scrubber writes the corrected line back from its own line register.
-A line with any uncorrectable beat is never written back. A demand write to the line between the scrub read and the
-rewrite cancels the rewrite. Scrub commands take the lowest priority, but a scrub command that has waited one
-``scrub_interval`` goes ahead of demand requests.
+``scrub_interval`` cycles. It has its own queue entry, which holds no credit. Writing 0 to ``scrub_interval`` stops
+new scrub reads, and a scrub read already queued still finishes. A scrub read waits for every demand write to its
+line that was queued before it. It may pass older demand reads, and no demand request waits for it. A scrub read cut
+by a data-path reset is skipped, and the line is read again on the next pass.
+
+If the line has a corrected beat and no uncorrectable beat, a rewrite becomes pending, and the scrubber writes the
+corrected line back from its own line register. A line with any uncorrectable beat is never written back.
+
+- A demand write to the line that enters the queue after the scrub read and before the rewrite's WR is sent cancels
+  the rewrite.
+- Otherwise every demand read and write to the line waits from the time the rewrite is pending until its outcome,
+  which comes after its last beat has been sent.
+- A rewrite cut by a data-path reset is repeated before any demand access to the line. A repeat is never cancelled.
+
+Scrub commands take the lowest priority, but a scrub command that has waited one ``scrub_interval`` goes ahead of
+demand requests (see `Picking order`_).
 
 Where requests meet
 -------------------
 
-=====================================================  ================================================================
+=====================================================  =================================================================
 case                                                   outcome
-=====================================================  ================================================================
+=====================================================  =================================================================
 read after write, same line                            the read returns the write's data
 write after read, same line                            the read returns the data from before the write
 write after write, same line                           the younger write's data remains
 read after read, same line                             order free
-requests to different lines                            order free, the scheduler reorders them (row hits, then oldest)
-responses                                              completion order, free across vaults and lines
-demand request against refresh of its bank             the request waits, the refresh deadline holds
+request arriving as an older one to its line issues    the older column command counts as seen, and order holds
+requests to different lines                            order free, as the `Picking order`_ decides
+completions of one vault                               finished requests are offered round robin, order free
+responses across vaults                                the order in which completions reach the arbiter
+completions reaching the arbiter in one cycle          vault 0 to 3 in that order, then the router's own answers
+demand request against a due refresh of its bank       the refresh waits up to 4 intervals, then claims the bank
 scrub read against an older queued write to the line   the scrub read waits for the write
-demand write between scrub read and rewrite            the rewrite is cancelled, the demand data remains
+scrub read against an older queued read to the line    order free
+demand write between scrub read and rewrite's WR       the rewrite is cancelled, the demand data remains
+demand access while a rewrite is pending               the access waits until the rewrite's outcome
 scrub rewrite cut by a data-path reset                 the rewrite is repeated before any demand access to the line
-demand read during a pending scrub rewrite             the read waits for the rewrite
 vault against router or arbiter at one buffer          the vault's access goes first, the other waits
 configuration write during traffic                     applies to commands issued after it lands, order free
-=====================================================  ================================================================
+=====================================================  =================================================================
+
+Picking order
+~~~~~~~~~~~~~
+
+Each vault picks at most one command per cycle. Among the requests whose command is legal, it takes the first of:
+
+#. a refresh that has claimed its bank, after waiting ``REFRESH_POSTPONE`` intervals
+#. an overdue scrub command, which has waited one ``scrub_interval``
+#. a demand row hit, oldest first
+#. any other demand command, oldest first
+#. the scrub command
+
+ACT and PRE go to a bank only for the bank's owner, which is the first of: a refresh that has claimed the bank, an
+overdue scrub, the oldest waiting entry to the bank, a due refresh, and the scrub. Every other requester uses only
+the row that is open. This avoids livelock between requesters that want different rows of one bank.
+
+Three rules keep the order fair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - rule
+     - effect
+   * - direction turn
+     - A column that has waited ``TURN_WAIT`` (24) cycles for the data bus direction holds back columns of the other
+       kind until it goes.
+   * - miss turn
+     - After ``HIT_STREAK`` (16) columns while a row miss waits, columns are held until an ACT or PRE has gone out.
+   * - fresh row
+     - A newly opened row is not precharged before its first column, except during a miss turn.
 
 Resets
 ------
 
 The three reset ports are asynchronous and active low, and each must stay low for at least 8 CK_CMD cycles.
-Each is synchronized into CK_CMD by two registers at the top and then passes two more CK_CMD registers to every
-unit. A port change in cycle *a* is seen by the CK_CMD logic from cycle *s*, which is *a* + 4 or *a* + 5, so CK_CMD
-outputs follow it from *s* + 1. The data path's CK_DAT registers take it at the second CK_DAT edge after that, so
-the DFI data ports follow it from the first CK_DAT cycle that starts at or after *s* + 3. No port accepts a transfer
-while the logic behind it is in reset.
+Each is synchronized into CK_CMD by two registers at the top and then passes the distribution registers to every
+unit. A port change in cycle *a* is seen by the top's CK_CMD logic from cycle *a* + 4 or *a* + 5, and by each
+vault's CK_CMD logic one cycle later, from cycle *s* (*a* + 5 or *a* + 6), behind the vault's input register.
+CK_CMD outputs follow one cycle after their logic. The data path's CK_DAT registers take it at the second CK_DAT
+edge after *s*, so the DFI data ports follow it from the first CK_DAT cycle that starts at or after *s* + 3. The
+link ports follow it at the first CK_LNK edge after the top sees it, within 9 cycles of the port change. No port accepts a transfer while the logic
+behind it is in reset.
 
-``rst_cmd_n`` resets every register and realigns both dividers. When it ends, each vault waits ``INIT_WAIT`` (512)
-cycles, because the DRAM has no reset of its own and may still hold open rows, a refresh or read data in flight.
-During that wait the vault sends no command and ignores ``rddata_valid``. It then sends PREA, waits ``t_rp`` and
-starts serving. ``lnk_req_ready`` stays low until every vault has finished this sequence.
+``rst_cmd_n``
+~~~~~~~~~~~~~
+
+``rst_cmd_n`` resets every register. Every divider restarts its phase on both edges of the reset as the logic sees
+it, in the first cycle of the reset and in the first cycle after it, so a reset held from power-up also aligns them.
+When the reset ends, each vault waits ``INIT_WAIT`` (512) cycles, because the DRAM has no reset of its own and may
+still hold open rows, a refresh or read data in flight. During that wait the vault sends no command and ignores
+``rddata_valid``. It then sends PREA, waits ``t_rp`` and starts serving. ``lnk_req_ready`` stays low until every
+vault has finished this sequence.
+
+``rst_dat_n``
+~~~~~~~~~~~~~
 
 ``rst_dat_n`` clears the data registers of every vault's data path. The DFI enable pipelines and beat counters
-belong to the command side and keep running. From cycle *s*, no RD or WR is sent until the reset has ended and
-every data window opened before it has closed. A read's window is open from its RD to the cycle in which its second
-word is written to the read-return buffer, and a read whose window contains *s* completes with status aborted and
-its beats are dropped. A write with its WR in cycle *c* is cut when *s* is at most *c* + WL + 3, the last cycle in
-which its final beats can still be changed. A cut write completes with status aborted, and each of its beats sent
-from the first CK_DAT cycle that starts at or after *s* + 3 carries its check bits inverted, so a later read reports
-the line uncorrectable. A write whose last beats had left by then completes clean. A cut scrub rewrite is repeated.
-Refresh goes on.
+belong to the command side and keep running. Refresh goes on. From cycle *s*, no RD or WR is sent until the reset
+has ended and every data window opened before it has closed.
 
-``rst_lnk_n`` clears the link pipelines. While it is asserted, ``lnk_req_ready`` and ``lnk_rsp_valid`` are low.
+- A column command already in the issue stage when the vault sees the reset is dropped and sent again later. It has
+  opened no window, so its request completes normally.
+- A read's window is open from its RD to the cycle in which its second word is written to the read-return buffer. A
+  read whose window contains *s* completes with status aborted and its beats are dropped. Its first word may
+  already be in its buffer line.
+- A write with its WR in cycle *c* is cut when *s* is at most *c* + WL + 3, the last cycle in which its final beats
+  can still be changed. A cut write completes with status aborted, and each of its beats sent from the first CK_DAT
+  cycle that starts at or after *s* + 3 carries its check bits inverted, so a later read reports the line
+  uncorrectable. A write whose last beats had left by then completes clean.
+- A cut scrub read is skipped and a cut scrub rewrite is repeated (see `Scrubbing`_).
+
+``rst_lnk_n``
+~~~~~~~~~~~~~
+
+``rst_lnk_n`` clears the link pipelines. While it is in effect, ``lnk_req_ready`` and ``lnk_rsp_valid`` are low.
+Requests still queued at the link when it takes effect are dropped and never answered.
+
 Every request carries a link epoch bit, which comes back with its completion. At the end of each link reset the
 epoch toggles, as soon as no request of the new epoch value is outstanding, and ``lnk_req_ready`` stays low until it
-has toggled. Every completion and response flit is dropped from the start of a link reset until the epoch has
-toggled, and those of another epoch are dropped afterwards. Their buffer lines and queue entries are freed, and their
-writes still complete in DRAM.
+has toggled. From the start of a link reset until the toggle, the arbiter keeps taking completions from the vaults
+and drops every one, those already in its FIFO included. After the toggle it drops completions and response flits
+of the other epoch, and it compares the epoch again when a completion leaves its FIFO. Dropped requests free their
+buffer lines and queue entries, and their writes still complete in DRAM.
 
 Figures
 -------
@@ -369,7 +443,8 @@ Figures
 - Read latency, from the CK_DAT edge that samples a read's last beats to ``lnk_rsp_valid`` high with no contention,
   is at most 28 CK_CMD cycles (7 CK_LNK cycles).
 - A vault returns at most one line every 16 CK_CMD cycles. With refresh and scrub at their reset values, a streaming
-  read workload over all four vaults sustains one line every 18 cycles or better per vault (at a queue depth of 32).
+  read workload over all four vaults sustains one line every 18 cycles or better per vault, at the block's
+  ``QUEUE_DEPTH`` of 16.
 
 Vault partition ports
 ---------------------
@@ -453,10 +528,18 @@ Rules at the vault's ports:
 
 - After ``rst_cmd_n`` and initialisation the vault pulses ``req_credit`` once for each of its ``QUEUE_DEPTH``
   entries. The top starts with no credit, so it sends a request only against a credit it holds.
+- ``cpl_ready`` is registered on both sides. The vault shows a completion for one cycle, holds ``cpl_valid`` low for
+  the next cycle and then shows the same completion or another. A transfer is a cycle in which ``cpl_valid`` and
+  ``cpl_ready`` are both high, so a vault passes at most one completion every two cycles.
 - A queue entry is freed, and its credit returned, only after its completion has been taken.
 - The top sends a write request only after both words of its line are in the write buffer.
+- For a WR in cycle *c* the vault reads the line's first word in cycle *c* + WL - 6 and its second in *c* + WL - 2,
+  and ``wbuf_free_valid`` pulses in *c* + WL + 2. The first read can come no earlier than *c* + 2, so
+  ``write_latency`` must be at least 8.
 - ``wbuf_rd_en`` in cycle *t* returns the word on ``wbuf_rd_data`` in cycle *t* + 3. The top gives the vault's
   read the buffer's port in that cycle, whatever else is waiting.
 - ``rbuf_wr_en`` in cycle *t* writes the word at the next edge, ahead of any other use of that port. The vault
   raises ``cpl_valid`` for a read only after the cycle in which it wrote the line's second word.
+- In both buffers word 0 of a line (address ``{slot, 0}``) holds line bits [255:0], which are beats 0 to 3, and
+  word 1 holds beats 4 to 7.
 - ``cfg_valid`` writes one register in the cycle after it is seen.

@@ -1,8 +1,8 @@
 Models
 ======
 
-The ordering and reset rules of the scheduler are model-checked with two Murphi models run by rumur. The message model (``model/murphi/vsc_link.m``) follows requests, credits, completions and responses
-between the link partner, the top and one vault, across link resets. The pipeline model
+The ordering and reset rules of the scheduler are model-checked with two Murphi models run by rumur. The
+message model (``model/murphi/vsc_link.m``) follows requests, credits, completions and responses between the link partner, the top and one vault, across link resets. The pipeline model
 (``model/murphi/vsc_vault.m``) steps one vault through CK_CMD cycles: its queue with the same-line
 dependency, the picker, one bank with its timing counters, refresh, the scrubber and the data-path reset. Both run
 at the smallest size at which requests collide. A Python reference model (``model/vsc_model.py``) then runs the
@@ -166,7 +166,8 @@ say otherwise.
 - A link reset makes the link partner count every outstanding request as dropped. No response of an earlier epoch
   may reach it afterwards.
 - A demand write cancels a scrub rewrite when its WR is sent between the scrub's RD and the rewrite's WR. Its arrival
-  alone does not cancel.
+  alone does not cancel. The RTL cancels earlier, when the demand write enters the queue, and holds every demand
+  access to the line while the rewrite is pending. That earlier point is not modelled.
 - A request that enters the queue in the cycle a scrub read is created is younger than the scrub read.
 - A demand read waits while a rewrite is pending or in its window. A demand write waits only during the window and
   while a cut rewrite waits to be repeated. Otherwise it goes and cancels the rewrite.

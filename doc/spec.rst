@@ -49,7 +49,8 @@ There are two levels. The vault partition ``vsc_vault`` is hardened once and pla
      - 2,500
    * -
      - ``vsc_datapath``
-     - CK_DAT write and read paths, the 1:2 and 2:1 crossings, line assembly
+     - CK_DAT write and read paths, the 1:2 and 2:1 crossings, line assembly, the CK_DAT clock gate
+       (``vsc_dat_clock``)
      - 4,500
    * -
      - ``vsc_secded_enc``, ``vsc_secded_dec`` (2 each)
@@ -77,17 +78,38 @@ There are two levels. The vault partition ``vsc_vault`` is hardened once and pla
      - 2,500
    * -
      - ``vsc_clocks``, ``vsc_resets``
-     - root clock mux, divide-by-4, reset synchronizers and distribution
+     - root clock mux, CK_LNK clock gate, reset synchronizers and distribution
      - 500
 
-All cell counts are estimates until the first synthesis. The vault is sized for about 26,000 cells and the top for
-about 16,000 of its own, so the block has 42,000 unique and 4 x 26,000 + 16,000 = 120,000 placed cells. Note that
+The unit counts above are the plan's estimates. The vault was sized for about 26,000 cells and the top for about
+16,000 of its own, so the block would have 42,000 unique and 4 x 26,000 + 16,000 = 120,000 placed cells. Note that
 the vault's units add up to 27,500. The queue depth is set after the first synthesis to bring the vault nearest
 26,000 cells (see `Queue depth`_).
 
+The first synthesis runs without ABC optimization, so its counts are estimates too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+   * - ``vsc_vault`` at ``QUEUE_DEPTH`` 16
+     - 26,000
+     - 33,234
+   * - ``vsc_top``, own logic
+     - 16,000
+     - about 33,400
+
+The top is about twice its plan. It holds 9,001 flops, of which 4,096 are the data registers of the SRAM ports and
+about 3,300 are in the link crossings, which need three registers per direction to run at the full link rate. About
+7,000 more cells are inverters, because every flop is mapped onto a kit flop with only a QN output. Nothing was
+padded or cut to meet the plan. With four vaults the block comes to about 4 x 33,234 + 33,400 = 166,300 cells
+before the flow's own optimization.
+
 SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers: ``vsc_sram_64x256`` (fakeram7_64x256),
-``vsc_clk_gate`` (test enable tied to ``scan_en``), ``vsc_clk_mux``, ``vsc_clk_delay`` and ``vsc_sync`` (two
-flops). Every register has a synchronous reset, because no ASAP7 scan flop has a reset pin.
+``vsc_clk_gate`` (the kit's integrated clock gate), ``vsc_clk_mux`` and ``vsc_sync`` (two flops). Every register
+has a synchronous reset, because no ASAP7 scan flop has a reset pin.
 
 Data flow
 ---------
@@ -101,25 +123,34 @@ A write goes through these steps:
   vault's write buffer has a free line.
 - It writes the line into that line of the write buffer as two words, and then sends the request to the vault with
   its slot number.
-- When the picker issues the write's WR, the vault reads the two words. Its read wins the port, so each word arrives
-  exactly three cycles after ``wbuf_rd_en``.
+- A fixed time after the write's WR, set by the write latency, the vault reads the two words. Its read wins the
+  port, so each word arrives exactly three cycles after ``wbuf_rd_en``.
 - The words pass the vault's CK_CMD port register, the 1:2 crossing, two encoders and the DFI write registers, two
   beats per CK_DAT cycle. ``wbuf_free_valid`` returns the buffer line once both words have been read.
 
-The fetch sets the least write latency. For a WR in cycle *c* the vault raises ``wbuf_rd_en`` in the same cycle,
-the first word arrives in cycle *c* + 3 and is held in the port register from *c* + 4. It crosses into a CK_DAT
-register at *c* + 6 and passes the encoders into the DFI write register at *c* + 8, so ``write_latency`` must be at
-least 8. The reset value of 12 leaves 4 cycles in hand.
+The fetch is timed to the write latency (WL). For a WR in cycle *c* the vault reads the first word in cycle
+*c* + WL - 6 and the second in *c* + WL - 2. Six cycles cover the buffer's three-cycle read and the path through
+the port register, the 1:2 crossing and the encoders to the DFI write register. The fetch is decided from the
+WR's stage in the data path's timing pipeline, which the WR reaches in *c* + 1 at the earliest, and ``wbuf_rd_en``
+is registered, so the first read can come no earlier than *c* + 2 and ``write_latency`` must be at least 8. The
+reset value of 12 leaves 4 cycles in hand. The data path supports latencies up to ``LATENCY_MAX`` = 62, which sets
+the length of its timing pipelines and window queues.
 
 A read is admitted only with a queue credit and a free line in the vault's read-return buffer, so that buffer never
 overflows. The PHY returns two 72-bit beats per CK_DAT cycle. They pass two decoders, are assembled into 256-bit
-words, cross 2:1 into CK_CMD and are written into the read-return buffer. The vault raises ``cpl_valid`` only after
-the second word has been written. The response arbiter then reads the two words and sends the flit.
+words, cross 2:1 into CK_CMD and are written into the read-return buffer. Inside the vault this takes 6 CK_CMD
+cycles, from the cycle in which the PHY starts driving the last pair of beats to the buffer's write registers. The
+vault raises ``cpl_valid`` only after the second word has been written. The response arbiter then reads the two
+words and sends the flit.
 
 Completions are flow controlled by ``cpl_ready``. A queue entry, with the credit that it holds, is freed only when
 its completion has been taken. When the link holds ``lnk_rsp_ready`` low, completions wait in the vault queues, the
 queues fill, credits stop and the router stops admitting. The arbiter's completion FIFO can therefore stay small,
 and no accepted request loses its response.
+
+Because ``cpl_ready`` is registered on both sides, a vault holds ``cpl_valid`` low for one cycle after each cycle in
+which it shows a completion. It passes at most one completion every two cycles, which is 8 in the 16 cycles of a
+line at peak rate. Finished entries are offered round robin.
 
 The picker chooses among all entries in one CK_CMD cycle from registered ready bits, and its choice feeds the next
 pick. No stage can be added to this loop, so every eligibility term below is a register.
@@ -137,24 +168,29 @@ Ordering rules
   most one extra cycle.
 - Responses leave in completion order. Every accepted request gets exactly one response, except those that a link
   reset drops.
-- A scrub read never passes an older queued write to its line. The scrubber makes the same check as the queue.
-- A demand write to a line between its scrub read and its scrub rewrite cancels the rewrite. A demand read of a line
-  whose rewrite is pending waits for the rewrite.
+- The scrubber has its own queue entry, which holds no credit. A scrub read never passes an older queued write to
+  its line, and nothing depends on the scrub entry.
+- A demand write that enters the queue between a scrub read and its rewrite's WR cancels the rewrite. Any other
+  demand access to the line waits from the time the rewrite is pending until its outcome. A rewrite repeated after
+  a cut is never cancelled.
 - A bank takes no command from its REF until t_rfc has passed, and no bank's refresh is postponed past its
   deadline.
 
-The outcome where requests meet is listed in *Aubagne-VSC interface*, section "Where requests meet". The ordering
-rules are model-checked in Murphi before the queue's RTL is written (``make model``), with one model of the messages
-and one of the queue pipeline cycle by cycle.
+The outcome where requests meet, and the picking order with its fairness rules, are listed in *Aubagne-VSC
+interface*, section "Where requests meet". The ordering rules are model-checked in Murphi (``make model``), with
+one model of the messages and one of the queue pipeline cycle by cycle. The rules that the models added, on the
+epoch check at the arbiter's FIFO, completions during a link reset, demand access during a rewrite, insertion in the
+cycle of a column command and the owner of a bank's ACT and PRE, are stated in the interface and in *Models*.
 
 Refresh and scrub
 -----------------
 
 Refresh is per bank. The refresh engine makes one bank's refresh due every ``refresh_interval`` cycles, with the
 banks staggered one interval apart, so each bank is refreshed every 16 intervals while the other 15 keep serving. At
-the reset value of 207 cycles that is 16 x 207 x 1.1765 ns = 3.9 us per bank. A due refresh may wait while its bank
-serves demand requests. When it reaches its deadline it goes ahead of them, so every bank is refreshed at least once
-in every 24 intervals.
+the reset value of 207 cycles that is 16 x 207 x 1.1765 ns = 3.9 us per bank. Bank *b* is first due *b* + 1
+intervals after initialisation. A due refresh may wait while demand requests wait for its bank, for at most
+``REFRESH_POSTPONE`` = 4 intervals, and then claims the bank. A bank's refreshes are then at most about 20 intervals
+apart, inside the deadline of 24.
 
 The scrubber reads the vault's lines in order (bank fastest, then column, then row), one line every
 ``scrub_interval`` cycles. A vault holds 2^26 lines (17 row, 5 column and 4 bank bits), so a full pass at the reset
@@ -228,11 +264,24 @@ Setup uncertainty is 3% of each period and hold uncertainty is 8 ps for every cl
 synchronous to CK_CMD, and no clock is asynchronous.
 
 At the top, ``ck_cmd`` and ``sck`` meet in a ``vsc_clk_mux`` selected by ``scan_mode``. Its output is the CK_CMD
-root, which feeds the top's registers, the SRAMs, the top's divide-by-4 and the ``ck_cmd`` pin of each vault. Each
-divider is a counter on CK_CMD followed by a ``vsc_clk_mux`` that selects the undivided clock when ``scan_mode`` is
-1. The undivided input passes a ``vsc_clk_delay`` that matches the divider flop's clock-to-output, so the trees keep
-their balance in shift mode. CK_DAT and CK_LNK are generated clocks declared at those mux outputs. No partition port
+root, which feeds the top's registers, the SRAMs, the CK_LNK clock gate and the ``ck_cmd`` pin of each vault.
+
+Both divided clocks are CK_CMD passed through a ``vsc_clk_gate``, whose enable is a phase register on CK_CMD. The
+gate in each vault (``vsc_dat_clock``) passes every second CK_CMD pulse and the gate at the top (``vsc_clocks``)
+every fourth. CK_DAT is therefore high for half a CK_CMD period once in two cycles (25% duty), and CK_LNK once in
+four (12.5% duty). Only their rising edges are used. In shift mode the gate's test enable, tied to ``scan_mode``,
+holds it open, so the dividers are bypassed and SCK passes through the same cell. The SDC declares CK_DAT and CK_LNK
+as generated clocks at the gates' GCLK pins, with ``-edges {1 2 5}`` and ``-edges {1 2 9}``. No partition port
 carries a divided clock.
+
+We make the divided clocks with gates for two reasons:
+
+- A divided clock taken from a flop output changes in the same simulation step as the CK_CMD registers. In a
+  zero-delay netlist simulation the divided-domain registers then sample CK_CMD data after it has changed, and every
+  launch into CK_DAT or CK_LNK is captured one divided-clock edge early. The gate's output follows CK_CMD through
+  logic, so those registers sample the old values, as they do in silicon.
+- The gated clock is one cell behind CK_CMD in both modes, so the CK_CMD and divided trees keep their balance in
+  shift mode and no matched delay cell is needed.
 
 .. list-table::
    :header-rows: 1
@@ -253,16 +302,25 @@ carries a divided clock.
 Resets
 ~~~~~~
 
-The three reset ports are asynchronous, active low, and must stay low for at least 8 CK_CMD cycles. Each passes a
-``vsc_sync`` (two flops) into CK_CMD at the top and then two distribution registers. For the vaults the second
-distribution register is the vault's input register, and the top's own units take their reset through two registers
-as well. The logic therefore sees a port change 3 to 5 cycles after it, and all five dividers see it on the same
-edge. The asynchronous reset inputs are bounded by a maximum delay to their first synchronizer flop and have no hold
-check.
+The three reset ports are asynchronous, active low, and must stay low for at least 8 CK_CMD cycles. Each is
+distributed in these steps:
 
-Every divider restarts at phase zero in the first cycle of the internal ``rst_cmd`` and keeps running through the
-reset. Every CK_LNK rising edge then coincides with a CK_DAT rising edge, and the divided domains see their resets on
-live clock edges.
+- a ``vsc_sync`` (two flops) into CK_CMD at the top
+- one register in ``vsc_resets``
+- for a top unit, the unit's own register
+- for a vault, the vault pin register and then the vault's input register
+
+The top's CK_LNK divider takes the copy sent to the vault pins through one more register, which mirrors the vault's
+input register, so all five dividers see the reset on the same edge. The timing at the ports is given in
+*Aubagne-VSC interface*, section "Resets". The asynchronous reset inputs are bounded by a maximum delay to their
+first synchronizer flop and have no hold check.
+
+Every divider restarts its phase on both edges of the synchronized ``rst_cmd``, in the first cycle of the reset and
+in the first cycle after it, and keeps running through the reset. The release counts too, because a reset held from
+power-up may show no start edge, and the five dividers would then keep their power-up phases. After either edge every
+CK_LNK rising edge coincides with a CK_DAT rising edge, and the divided domains see their resets on live clock edges.
+The restart is coded in the else branch of the phase update, so an unknown restart at power-up still loads phase
+zero in a four-state simulation.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +332,7 @@ live clock edges.
      - ports during the reset
    * - ``rst_cmd_n``
      - every register
-     - the dividers, restarted at phase zero
+     - the dividers, restarted at both edges of the reset
      - ``lnk_req_ready`` and ``lnk_rsp_valid`` low, no DFI command, ``rddata_valid`` ignored
    * - ``rst_dat_n``
      - data registers of every vault's data path
@@ -338,7 +396,7 @@ Crossings
 
 Every transfer between the top and a vault is on CK_CMD at both ends. The 2:1 crossing sits right behind the vault's
 port registers and the 4:1 crossing right behind the top's link registers. The phase comes from each divider's own
-counter (``dat_even`` in the vault).
+phase register (``dat_even`` in the vault).
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +453,7 @@ one ratio, measured at the first tree and estimated at about 0.56 (a 520 ps path
    * - top tree to each vault's ``ck_cmd`` pin
      - 180 ps
      -
-   * - vault CK_CMD tree, and vault CK_DAT tree with its divider
+   * - vault CK_CMD tree, and vault CK_DAT tree with its clock gate
      - 340 ps each
      -
    * - every CK_CMD, CK_DAT and CK_LNK register
@@ -426,9 +484,12 @@ buffers and repair, fills 62% of it:
 - outline 4,530 / 0.62 = 7,310 um2 = W x 2W, so W = 60.5 um
 - on the site grid, W = 1,120 sites of 54 nm = 60.48 um and 2W = 448 rows of 270 nm = 120.96 um
 
-W is an estimate and is replaced by the first placed area. Inside the vault, the data path sits along the south edge
-near the DFI pins, the port registers along the north edge, and the queue, picker and bank machines between them. The
-DFI command registers stand at the south edge and drive their pins through one stage.
+W is an estimate and is replaced by the first placed area. The first synthesis gives 4,070 um2 at ``QUEUE_DEPTH``
+16, close to the 4,160 um2 assumed here, so W stands until then.
+
+Inside the vault, the data path sits along the south edge near the DFI pins, the port registers along the north
+edge, and the queue, picker and bank machines between them. The DFI command registers stand at the south edge and
+drive their pins through one stage.
 
 Pins of the vault, placed at 144 nm spacing on M3 and M5 with 1 um kept free at each corner, which gives
 (60.48 - 2) / 0.144 = 406 slots per layer and 812 per edge:
@@ -490,6 +551,10 @@ The link region holds about 11,000 cells, about 1,900 um2 with the flow's additi
 40%). The buffer ports add about 790 um2 to 4 x 27.2 x 93.6 = 10,200 um2 of strips, which are left mostly to
 routing. The top's channels are the gaps between vaults (none, as they abut) and between the vault row and the die
 edge or the buffer band. Each is 10 um or less.
+
+These areas rest on the planned 16,000 cells of the top. The first synthesis gives about 33,400 (see `Levels and
+units`_), most of the extra flops being SRAM port registers in the strips and link crossings in the link region.
+The first placed top decides whether the 20 um link region must grow.
 
 Pins of the top:
 
@@ -553,7 +618,11 @@ CK_LNK cycles, or 28 CK_CMD cycles. The budget in CK_CMD cycles:
    * - total
      - 22
 
-That leaves 6 cycles in hand.
+That leaves 6 cycles in hand. The RTL keeps to the budget. The vault takes 6 cycles, from the cycle in which the PHY
+starts driving the last pair of beats to the read-return buffer's write registers, against the first two rows. The
+top takes 13 to 16 cycles, from the cycle in which ``rbuf_wr_en`` carries the second word to ``lnk_rsp_valid``,
+against the other five rows, and the spread is the wait for the CK_LNK edge. The testbench's ``latency`` run
+measures 22 CK_CMD cycles at ``QUEUE_DEPTH`` 16.
 
 Throughput
 ----------
@@ -580,13 +649,55 @@ bus turnarounds. At smaller depths the picker sees fewer row hits, so the target
 The ``stream`` run of the testbench prints the measured value as ``FIGURE cycles_per_line``: the CK_CMD cycles per
 returned line of the slowest vault over the measured window.
 
+At the chosen depth of 16 the table allows 20 cycles per line, but the specification's limit asks for 18 at every
+depth, so 18 is the target. The ``stream`` run measures 16.03 cycles per line at depth 16, as it did at 32. The link
+sets the rate, and the queues never fill on this workload (see *Models*, section "Reference model").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at ``QUEUE_DEPTH`` 16
+     - target
+     - measured
+     - run
+   * - cycles per line, slowest vault
+     - 18 (20 by the table above)
+     - 16.03
+     - ``stream``
+   * - read latency, CK_CMD cycles
+     - 28
+     - 22
+     - ``latency``
+
 Queue depth
 -----------
 
-``QUEUE_DEPTH`` in ``rtl/vsc_pkg.sv`` is the block's sizing parameter. It is planned at 32 and may lie between 16
+``QUEUE_DEPTH`` in ``rtl/vsc_pkg.sv`` is the block's sizing parameter. It was planned at 32 and may lie between 16
 and 48. After the first synthesis it is set to the value within that range whose vault cell count comes nearest
-26,000. At 32 the queue is about 9,500 cells, about 300 per entry, and its age matrix grows as the square of the
-depth. The throughput target then follows from the table above.
+26,000, and the throughput target follows from the table above.
+
+We synthesized the vault with the flow's synthesis step (ASAP7, hierarchical, no ABC, LVT, RVT and SLVT cells) at two
+depths. The figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - vault cells
+     - cell area
+   * - 32
+     - 46,258
+     - 5,615 um2
+   * - 16
+     - 33,234
+     - 4,070 um2
+   * - plan
+     - 26,000
+     - 26,000 x 0.16 = 4,160 um2
+
+Depth 16 comes nearest the plan both by count and by area, so ``QUEUE_DEPTH`` is 16. Between the two depths each
+entry costs about (46,258 - 33,234) / 16 = 810 cells, against the plan's 300, much of it in the age matrix, which
+grows as the square of the depth.
 
 Scan
 ----
@@ -626,8 +737,10 @@ off with all four vaults placed. Our own scripts measure what the command does n
      - SLVT share script
    * - every chain shifts, with its polarity
      - scan shift simulation
-   * - no control output unknown after reset
+   * - no control output unknown after a reset held from power-up
      - four-state simulation (Icarus)
+   * - the testbench on the synthesized netlist of each level
+     - ``signoff run`` (gate-level simulation)
    * - static IR drop, 1% vault and 2% top
      - ``signoff run``
    * - sustained throughput
