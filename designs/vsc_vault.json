@@ -73,7 +73,9 @@
       "+test=config",
       "+test=rst_cmd",
       "+test=rst_dat",
-      "+test=rst_lnk"
+      "+test=rst_lnk",
+      "+test=timing",
+      "+test=refresh"
     ]
   },
   "spec": "doc/spec.rst",

@@ -442,9 +442,37 @@ Figures
 
 - Read latency, from the CK_DAT edge that samples a read's last beats to ``lnk_rsp_valid`` high with no contention,
   is at most 28 CK_CMD cycles (7 CK_LNK cycles).
-- A vault returns at most one line every 16 CK_CMD cycles. With refresh and scrub at their reset values, a streaming
-  read workload over all four vaults sustains one line every 18 cycles or better per vault, at the block's
-  ``QUEUE_DEPTH`` of 16.
+- The link carries one flit per CK_LNK cycle, so with all four vaults busy each vault returns at most one line every
+  16 CK_CMD cycles. A single busy vault can return one line every 8 cycles, the rate of its DFI data bus. With refresh
+  and scrub at their reset values, a streaming read workload over all four vaults sustains one line every 18 cycles
+  or better per vault, at the block's ``QUEUE_DEPTH`` of 16.
+
+Service guarantees
+------------------
+
+The scheduler never idles while it has legal work, and its background work keeps to a schedule. The testbench holds
+the block to these bounds.
+
+- No command cycle is left empty while the oldest request that owns a bank, or a row hit, has a legal next command.
+  Legal means the DFI rules with the registers in force and the picking order. Commands to one bank are at least 2
+  cycles apart, and an ACT is at least 2 cycles after any ACT or REF.
+- A request taken at the link gets its first command within 24 cycles when no vault has more than 12 older requests
+  outstanding and no response is held back.
+- After ``rst_cmd_n``, PREA is sent in cycle *s* + ``INIT_WAIT`` + 1 and initialisation ends ``t_rp`` later.
+- A REF is never sent before it is due, and owed refreshes are served oldest first. A due refresh whose bank has no
+  demand is sent within max(``t_ras``, ``t_wtp``, ``t_rtp``) + ``t_rp`` + max(``t_rrd``, ``t_faw``) + 16 cycles of its
+  due time, or of the previous REF if refresh has fallen behind. While demand has waited for the bank since before
+  the refresh was due, the refresh waits exactly 4 intervals.
+- After a write to ``refresh_interval`` an idle vault settles within a few intervals to refreshes one new interval
+  apart.
+- Scrub reads are queued at least ``scrub_interval`` apart. On an idle vault they are ``scrub_interval`` apart within
+  ``t_rfc`` + ``t_wtp`` + ``t_rp`` + ``t_rcd`` + 32 cycles, the first counted from the end of initialisation. A new
+  interval applies from the next scrub read.
+- A demand write that reaches the queue at least 20 cycles before a scrub rewrite's WR cancels the rewrite.
+- A column that waits for the other direction of the data bus is sent within 24 + ``TURN_WAIT`` + ``t_rtw`` (or
+  ``t_wtr``) + 2 max(``t_ccd``, 8) + 16 cycles of being taken, plus ``t_rfc`` and the closing time of its bank if the
+  bank is refreshed meanwhile.
+- A register write applies to commands at the latest 64 cycles after its response.
 
 Vault partition ports
 ---------------------

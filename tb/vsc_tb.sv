@@ -185,6 +185,7 @@ module vsc_tb;
   bit response_taken_last = 0;
   bit response_valid_last = 0;
   longint response_valid_since = 0;
+  int response_held = 0;                // CK_LNK edges that a response has waited
 
   // resets as driven at the ports
   longint block_asserted = 0;
@@ -257,6 +258,7 @@ module vsc_tb;
     end
 
     if (checks_on) edge_checks();
+    track_link_queue();
     if (link_edge) begin
       if (checks_on) response_side();
       request_side();
@@ -265,6 +267,30 @@ module vsc_tb;
     for (int k = 0; k < 4; k++) last_data_outputs[k] = {dfi_wrdata[k], dfi_wrdata_en[k], dfi_rddata_en[k]};
     last_link_outputs = {lnk_req_ready, lnk_rsp_valid, lnk_rsp_header, lnk_rsp_data};
   endtask
+
+  // Requests wait in order at the link while a vault or the arbiter is full. A request is surely
+  // in its vault once no vault has more than 12 older requests outstanding and no response is
+  // held back, because every vault then has free queue entries and buffer lines for them.
+  Request link_waiting[$];
+
+  function automatic bit link_clear(Request request);
+    if (response_held != 0) return 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      int older = 0;
+      foreach (vaults[k].pending[i]) if (vaults[k].pending[i] != request && vaults[k].pending[i].accepted <= request.accepted) older++;
+      if (older > 12) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void track_link_queue();
+    while (link_waiting.size() > 0) begin
+      Request head = link_waiting[0];
+      if (!head.orphaned && !head.responded && !link_clear(head)) break;
+      if (!head.orphaned && !head.responded) head.in_vault = cycle;
+      void'(link_waiting.pop_front());
+    end
+  endfunction
 
   // Near a block reset the dividers restart, so edge rules are not judged there.
   function automatic bit block_window();
@@ -346,6 +372,7 @@ module vsc_tb;
 
     lnk_rsp_ready = !ready_forced_low && ($urandom_range(0, 99) < ready_percent);
     response_taken_last = valid && lnk_rsp_ready;
+    response_held = (valid && !lnk_rsp_ready) ? response_held + 1 : 0;
     if (response_taken_last) begin
       response_stalled = 1'b0;
       take_response(header, data);
@@ -410,6 +437,11 @@ module vsc_tb;
       if (!vaults[k].initialised || cycle < vaults[k].prea_cycle + vaults[k].value[R_T_RP])
         fail($sformatf("request accepted before vault %0d finished its initialisation", k));
 
+    if (request.opcode == OP_READ || request.opcode == OP_WRITE) begin
+      if (link_waiting.size() == 0 && link_clear(request)) request.in_vault = cycle;
+      else link_waiting.push_back(request);
+      vaults[request.vault].pending.push_back(request);
+    end
     case (request.opcode)
       OP_READ: begin
         Line target = vaults[request.vault].line_at(request.line);
@@ -430,6 +462,7 @@ module vsc_tb;
         target.candidates.push_back(request.data);
         target.writes.push_back(request);
         open_writes.push_back(request);
+        if (target.write_after_scrub == null) target.write_after_scrub = request;
       end
       OP_CONFIG: begin
         for (int k = 0; k < 4; k++)
@@ -466,6 +499,11 @@ module vsc_tb;
 
     request.responded = 1'b1;
     request.status = status;
+    foreach (vaults[request.vault].pending[i])
+      if (vaults[request.vault].pending[i] == request) begin
+        vaults[request.vault].pending.delete(i);
+        break;
+      end
     request.response_data = data;
     status_counts[status]++;
     if (opcode != request.opcode) begin
@@ -589,8 +627,10 @@ module vsc_tb;
 
   // RESETS
   function automatic void orphan_outstanding();
+    for (int k = 0; k < 4; k++) vaults[k].demand_unknown_until = cycle + 3000;
     foreach (outstanding[tag]) begin
       Request request = outstanding[tag];
+      request.orphaned = 1'b1;
       if (request.opcode == OP_READ) begin
         Line target = vaults[request.vault].line_at(request.line);
         if (target.reads_outstanding > 0) target.reads_outstanding--;
@@ -628,7 +668,10 @@ module vsc_tb;
     block_resets++;
     block_asserted = cycle;
     block_released = FOREVER;
-    for (int k = 0; k < 4; k++) vaults[k].block_reset_asserted();
+    for (int k = 0; k < 4; k++) begin
+      vaults[k].block_reset_asserted();
+      vaults[k].pending.delete();
+    end
     foreach (outstanding[tag])
       if (outstanding[tag].opcode == OP_READ) lines_read_at_reset.push_back(vaults[outstanding[tag].vault].line_at(outstanding[tag].line));
     orphan_outstanding();
@@ -915,6 +958,7 @@ module vsc_tb;
     $display("FIGURE cycles_per_line %0.2f", cycles_per_line);
     report("stream_refresh_and_scrub", slowest > 0 && vaults[0].commands["REF"] > 0 && vaults[0].scrub_reads > 0,
            $sformatf("(%0d REF, %0d scrub reads in vault 0)", vaults[0].commands["REF"], vaults[0].scrub_reads));
+    report("stream_rate", cycles_per_line <= 18.0, $sformatf("(%0.2f cycles per line in the slowest vault, limit 18)", cycles_per_line));
     drain(4000);
   endtask
 
@@ -924,6 +968,7 @@ module vsc_tb;
     set_phy(PHY_FAST, 1, 1'b0);
     ready_percent = 100;
     gap_percent = 0;
+    for (int k = 0; k < 4; k++) vaults[k].eager = 1'b1;
     for (int i = 0; i < 24; i++) begin
       Request request;
       if (i % 3 == 0) begin
@@ -951,10 +996,13 @@ module vsc_tb;
     gap_percent = 20;
     idle_junk = 1'b1;
     mix_row_base = 40;
+    deep_dependency();
     if (seed % 2 == 0) begin
-      Request request = config_request(R_SCRUB_INTERVAL, 0, 1'b1, 128);
-      send_queue.push_back(request);
-      wait_answered(request, 2000);
+      send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 128);
+    end else begin
+      // An ACT may then follow a REF to another bank two cycles later.
+      send_config_and_wait(R_T_RRD, 0, 1'b1, 2);
+      send_config_and_wait(R_T_FAW, 0, 1'b1, 10);
     end
     fork
       scrub_chaser(0, 6);
@@ -963,12 +1011,41 @@ module vsc_tb;
       scrub_chaser(3, 6);
     join_none
     traffic = TRAFFIC_MIX;
-    wait_cycles(11000);
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(2200);
+      ready_forced_low = 1'b1;
+      wait_cycles(500);
+      ready_forced_low = 1'b0;
+    end
+    wait_cycles(200);
     traffic = TRAFFIC_NONE;
     drain(6000);
     report("same_line_order", errors == errors_before && read_after_write > 0 && write_after_read > 0 && write_after_write > 0 && total(2) > 0,
            $sformatf("(%0d read after write, %0d write after read, %0d write after write, %0d demand writes between scrub read and rewrite)",
                      read_after_write, write_after_read, write_after_write, total(2)));
+  endtask
+
+  // With a long tRCD every request stays in the queue while fifteen arrive, so entries are
+  // taken in order. A write at entry 5 is followed by thirteen other requests, a read of its
+  // line at entry 13 and a write to the line at entry 14. Once the first write's WR is out,
+  // the last write could go long before the read, which tWTR holds back, and must not.
+  task automatic deep_dependency();
+    Request requests[$];
+    send_config_and_wait(R_T_RCD, 0, 1'b1, 150);
+    wait_cycles(70);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 15; i++) begin
+        int unsigned line = line_of(mix_row_base + 20, 7, 3);
+        Request request;
+        if (i == 5 || i == 14) request = write_request(k, line);
+        else if (i == 13) request = read_request(k, line);
+        else request = read_request(k, line_of(mix_row_base + 20, i, 4 + i % 12));
+        send_queue.push_back(request);
+        requests.push_back(request);
+      end
+    foreach (requests[i]) wait_answered(requests[i], 3000);
+    send_config_and_wait(R_T_RCD, 0, 1'b1, 12);
+    wait_cycles(70);
   endtask
 
   function automatic int total(int what);
@@ -1100,6 +1177,13 @@ module vsc_tb;
     report("corrected_and_uncorrectable_line", demand_ok && scrub_ok && errors == errors_before,
            "(status uncorrectable, corrected beat corrected, never rewritten by the scrubber)");
     report("ecc_scrub_reads", scrub_ok, "(one rewrite of a correctable line, none of uncorrectable lines)");
+
+    // every queue entry completes a corrected read, then a write, then a clean read
+    errors_before = errors;
+    fill_queues(18, 1'b0, 510, 1'b1);
+    fill_queues(18, 1'b1, 510, 1'b0);
+    fill_queues(18, 1'b0, 510, 1'b0);
+    report("status_of_reused_entries", errors == errors_before, "(18 requests per vault with the responses held, three times)");
   endtask
 
   task automatic test_stall();
@@ -1134,6 +1218,25 @@ module vsc_tb;
                      responses, refused_while_stalled - refused_before, max_outstanding));
   endtask
 
+  // Holds the responses back while each vault takes count requests, so that every queue entry
+  // is used, then lets them go. Reads of lines with a planted single-bit error are corrected.
+  task automatic fill_queues(int count, bit write, int row, bit plant_errors);
+    Request requests[$];
+    ready_forced_low = 1'b1;
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 4; k++) begin
+        int unsigned line = line_of(row, i % 32, (i * 5 + k) % 16);
+        Request request;
+        if (plant_errors) vaults[k].inject(line, i % 8, (i * 7 + k) % 64, -1);
+        request = write ? write_request(k, line) : read_request(k, line);
+        send_queue.push_back(request);
+        requests.push_back(request);
+      end
+    wait_cycles(16 * count + 700);
+    ready_forced_low = 1'b0;
+    foreach (requests[i]) wait_answered(requests[i], 4000);
+  endtask
+
   task automatic send_config_and_wait(int register, int vault, bit broadcast, int value);
     Request request = config_request(register, vault, broadcast, value);
     send_queue.push_back(request);
@@ -1142,6 +1245,8 @@ module vsc_tb;
 
   task automatic test_config();
     int errors_before = errors;
+    int gaps_before [4];
+    bit scrub_ok = 1'b1;
     set_phy(PHY_RANDOM, 1, 1'b0);
     ready_percent = 95;
     gap_percent = 10;
@@ -1161,19 +1266,246 @@ module vsc_tb;
     send_config_and_wait(R_T_CCD, 2, 1'b0, 4);
     send_config_and_wait(R_T_WTR, 2, 1'b0, 28);
     send_config_and_wait(R_T_RTW, 2, 1'b0, 18);
-    send_config_and_wait(R_READ_LATENCY, 2, 1'b0, 19);
-    send_config_and_wait(R_WRITE_LATENCY, 2, 1'b0, 15);
     send_config_and_wait(R_REFRESH_INTERVAL, 3, 1'b0, 150);
     send_config_and_wait(R_SCRUB_INTERVAL, 3, 1'b0, 0);
     wait_cycles(3000);
-    send_config_and_wait(R_SCRUB_INTERVAL, 3, 1'b0, 200);
-    send_config_and_wait(R_READ_LATENCY, 1, 1'b0, 20);
-    send_config_and_wait(R_WRITE_LATENCY, 1, 1'b0, 14);
+
+    // Latencies change only with no data window open, scrub reads included.
+    quiet_latency_change('{20, 20, 19, 16}, '{14, 12, 15, 12});
+    traffic = TRAFFIC_SPREAD;
     wait_cycles(3000);
     traffic = TRAFFIC_NONE;
     drain(6000);
     report("configuration_during_traffic", errors == errors_before && vaults[3].scrub_reads > 0,
            $sformatf("(t_ccd clamp, latencies and stopped scrubber; %0d column commands)", total_columns()));
+
+    // Scrub intervals with bit 11 set, then a write to another register of every vault. An
+    // idle vault must keep each interval to within the time its bank takes.
+    errors_before = errors;
+    for (int k = 0; k < 4; k++) begin
+      send_config_and_wait(R_SCRUB_INTERVAL, k, 1'b0, 16'h0820 + 16'h0024 * k);
+      gaps_before[k] = vaults[k].scrub_gaps_checked;
+    end
+    send_config_and_wait(R_T_RCD, 0, 1'b1, 13);
+    wait_cycles(2 * (16'h0820 + 16'h0024 * 3) + 500);
+    for (int k = 0; k < 4; k++)
+      if (vaults[k].scrub_gaps_checked == gaps_before[k]) begin
+        scrub_ok = 1'b0;
+        fail($sformatf("vault %0d: no two scrub reads in a row on the idle vault", k));
+      end
+    report("scrub_interval_in_force", scrub_ok && errors == errors_before, "(intervals of 2080 to 2188 cycles kept after a write to t_rcd)");
+  endtask
+
+  // Stops the scrubbers, lets every window close and sets new latencies in each vault.
+  task automatic quiet_latency_change(int read_latency [4], int write_latency [4]);
+    int interval [4];
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    for (int k = 0; k < 4; k++) begin
+      interval[k] = vaults[k].value[R_SCRUB_INTERVAL];
+      send_config_and_wait(R_SCRUB_INTERVAL, k, 1'b0, 0);
+    end
+    wait_cycles(400);
+    for (int k = 0; k < 4; k++) begin
+      send_config_and_wait(R_READ_LATENCY, k, 1'b0, read_latency[k]);
+      send_config_and_wait(R_WRITE_LATENCY, k, 1'b0, write_latency[k]);
+    end
+    for (int k = 0; k < 4; k++) send_config_and_wait(R_SCRUB_INTERVAL, k, 1'b0, (k == 3) ? 200 : interval[k]);
+  endtask
+
+  // REFRESH AGAINST DEMAND
+  // Each vault keeps row misses waiting for one bank from before its refresh falls due until
+  // well after, so that refresh waits REFRESH_POSTPONE intervals and then takes the bank. The
+  // banks after it see no demand and must be refreshed as soon as their turn comes.
+  task automatic test_refresh();
+    int errors_before = errors;
+    int banks [4] = '{3, 4, 5, 6};
+    int intervals [4] = '{173, 290, 131, 355};
+    int interval = vaults[0].value[R_REFRESH_INTERVAL];
+    longint due [4];
+    bit waited = 1'b1;
+    bit resumed = 1'b1;
+    set_phy(PHY_FAST, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 0);
+    send_config_and_wait(R_T_RRD, 0, 1'b1, 2);
+    send_config_and_wait(R_T_FAW, 0, 1'b1, 8);
+    send_config_and_wait(R_T_RFC, 0, 1'b1, 61);
+    for (int k = 0; k < 4; k++) begin
+      Vault vault = vaults[k];
+      due[k] = vault.next_due + ((banks[k] - vault.next_due_bank + 16) % 16) * interval;
+    end
+    fork
+      backlog(0, banks[0], due[0] - 300, due[0] + 7 * interval);
+      backlog(1, banks[1], due[1] - 300, due[1] + 7 * interval);
+      backlog(2, banks[2], due[2] - 300, due[2] + 7 * interval);
+      backlog(3, banks[3], due[3] - 300, due[3] + 7 * interval);
+    join
+    drain(4000);
+    for (int k = 0; k < 4; k++) begin
+      longint refreshed = vaults[k].last_ref[banks[k]];
+      if (refreshed < due[k] + REFRESH_POSTPONE * interval - 8) begin
+        waited = 1'b0;
+        fail($sformatf("vault %0d: bank %0d refreshed at cycle %0d, due at %0d, while row misses waited for it", k, banks[k], refreshed, due[k]));
+      end
+    end
+    report("refresh_waits_for_demand", waited && errors == errors_before,
+           "(row misses waiting on one bank per vault, refresh after 4 intervals, later banks on time)");
+
+    // New intervals, then a write to another register. Refresh must settle on each interval.
+    errors_before = errors;
+    for (int k = 0; k < 4; k++) send_config_and_wait(R_REFRESH_INTERVAL, k, 1'b0, intervals[k]);
+    send_config_and_wait(R_T_RCD, 0, 1'b1, 12);
+    wait_cycles(5 * 355 + 200);
+    for (int k = 0; k < 4; k++)
+      if (!vaults[k].schedule_known) begin
+        resumed = 1'b0;
+        fail($sformatf("vault %0d: refresh did not settle on refresh_interval %0d", k, intervals[k]));
+      end
+    report("refresh_interval_in_force", resumed && errors == errors_before, "(intervals of 173, 290, 131 and 355 cycles)");
+  endtask
+
+  // Keeps four row misses queued for one bank of one vault between two cycles.
+  task automatic backlog(int vault, int bank, longint first, longint last);
+    Request queued[$];
+    int count = 0;
+    while (cycle < first) @(stepped);
+    while (cycle < last) begin
+      int waiting = 0;
+      foreach (queued[i]) if (!queued[i].responded) waiting++;
+      if (waiting < 4) begin
+        int unsigned line = line_of(600 + count % 2, count % 32, bank);
+        Request request = (count % 3 == 2) ? write_request(vault, line) : read_request(vault, line);
+        send_queue.push_back(request);
+        queued.push_back(request);
+        count++;
+      end
+      @(stepped);
+    end
+    foreach (queued[i]) wait_answered(queued[i], 4000);
+  endtask
+
+  // TIMING REGISTERS AT THE DFI PORT
+  // Each vault is kept to traffic whose commands the DRAM model can place, so every idle
+  // command slot is judged against the register values in force.
+  task automatic test_timing();
+    int errors_before = errors;
+    int judged = 0;
+    set_phy(PHY_FAST, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    for (int k = 0; k < 4; k++) vaults[k].eager = 1'b1;
+    send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 0);
+
+    act_bursts(8, 64);
+    act_bursts(11, 63);
+    // Few bits set, then many, so that every counter bit is seen both ways. The first set makes
+    // tRAS, tRC, tWTR and tWTP decide, the second tRTP, tRP, tRTW and tWTP.
+    bank_sequences('{16, 16, 64, 128, 4, 64, 64, 8, 64, 16, 32, 16, 32, 16}, 300);
+    bank_sequences('{15, 63, 31, 95, 47, 119, 111, 13, 59, 11, 27, 23, 46, 30}, 310);
+    direction_turns();
+
+    for (int k = 0; k < 4; k++) judged += vaults[k].idle_slots_judged;
+    report("commands_as_soon_as_allowed", errors == errors_before && judged > 1000,
+           $sformatf("(%0d idle command slots judged against tRRD, tFAW, tRCD, tRAS, tRP, tRC, tRTP, tWTP, tCCD, tWTR and tRTW)", judged));
+  endtask
+
+  // Eight reads to closed banks of one vault at a time, faster than tRRD lets them open.
+  task automatic act_bursts(int rrd, int faw);
+    send_config_and_wait(R_T_RRD, 0, 1'b1, rrd);
+    send_config_and_wait(R_T_FAW, 0, 1'b1, faw);
+    wait_cycles(70);
+    for (int k = 0; k < 4; k++) begin
+      Request reads[$];
+      for (int i = 0; i < 8; i++) begin
+        Request request = read_request(k, line_of(200 + rrd, i, 4 + i));
+        send_queue.push_back(request);
+        reads.push_back(request);
+      end
+      foreach (reads[i]) wait_answered(reads[i], 2000);
+    end
+  endtask
+
+  // Values for registers 0 to 13, then per bank: reads to two rows (ACT, RD, RD, PRE, ACT, RD,
+  // WR) on even banks, and a write, a read and a write to another row on odd banks (ACT, WR,
+  // RD, PRE, ACT, WR). Each vault works on one bank at a time.
+  task automatic bank_sequences(int values [14], int row);
+    Request requests[$];
+    for (int r = 0; r < 14; r++) begin
+      Request request = config_request(r, 0, 1'b1, values[r]);
+      send_queue.push_back(request);
+      requests.push_back(request);
+    end
+    foreach (requests[i]) wait_answered(requests[i], 2000);
+    wait_cycles(70);
+    for (int bank = 0; bank < 16; bank++) begin
+      requests.delete();
+      for (int step = 0; step < 4; step++)
+        for (int k = 0; k < 4; k++) begin
+          Request request;
+          if (bank % 2 == 0) begin
+            case (step)
+              0: request = read_request(k, line_of(row, 0, bank));
+              1: request = read_request(k, line_of(row, 1, bank));
+              2: request = read_request(k, line_of(row + 1, 0, bank));
+              default: request = write_request(k, line_of(row + 1, 1, bank));
+            endcase
+          end else begin
+            case (step)
+              0: request = write_request(k, line_of(row, 0, bank));
+              1: request = read_request(k, line_of(row, 1, bank));
+              2: request = write_request(k, line_of(row + 1, 0, bank));
+              default: request = null;
+            endcase
+          end
+          if (request == null) continue;
+          send_queue.push_back(request);
+          requests.push_back(request);
+        end
+      foreach (requests[i]) wait_answered(requests[i], 3000);
+    end
+  endtask
+
+  // A stream of row-hit reads with one write in it, and the reverse. The odd one out must get
+  // the bus once it has waited TURN_WAIT cycles for the direction. The rows are opened first,
+  // so the stream also runs past HIT_STREAK columns with no row miss waiting.
+  task automatic direction_turns();
+    for (int k = 0; k < 4; k++)
+      for (int kind = 0; kind < 2; kind++) begin
+        Request stream[$];
+        Request odd;
+        Request opening [2];
+        Vault vault = vaults[k];
+        Line target;
+        longint sent;
+        int bank = 2 + 2 * kind;
+        int limit;
+        for (int b = 0; b < 2; b++) begin
+          opening[b] = read_request(k, line_of(400, 30, bank + b));
+          send_queue.push_back(opening[b]);
+        end
+        for (int b = 0; b < 2; b++) wait_answered(opening[b], 2000);
+        for (int i = 0; i < 36; i++) begin
+          Request request;
+          if (i == 10) begin
+            odd = (kind == 0) ? write_request(k, line_of(400, 31, bank)) : read_request(k, line_of(400, 31, bank));
+            odd.label = (kind == 0) ? "write among reads" : "read among writes";
+            send_queue.push_back(odd);
+          end
+          request = (kind == 0) ? read_request(k, line_of(400, i % 18, bank + i / 18)) : write_request(k, line_of(400, i % 18, bank + i / 18));
+          send_queue.push_back(request);
+          stream.push_back(request);
+        end
+        wait_answered(odd, 3000);
+        foreach (stream[i]) wait_answered(stream[i], 3000);
+        target = vault.line_at(odd.line);
+        sent = (kind == 0) ? target.last_wr : target.last_rd;
+        limit = REQUEST_READY + TURN_WAIT + vault.value[kind == 0 ? R_T_RTW : R_T_WTR] + 2 * vault.ccd(cycle) + 16;
+        if (vault.last_ref[bank] + vault.value[R_T_RFC] >= odd.accepted) limit += vault.value[R_T_RFC] + vault.close_time();
+        if (sent - odd.accepted > limit)
+          fail($sformatf("vault %0d: %s waited %0d cycles for its column, limit %0d", k, odd.label, sent - odd.accepted, limit));
+      end
   endtask
 
   function automatic int total_columns();
@@ -1416,6 +1748,18 @@ module vsc_tb;
     drain(6000);
     report("link_resets_stale_epoch", reached && expected >= 32 && errors == errors_before && stale_responses == 0 && answered == expected,
            $sformatf("(%0d reads held across both resets, %0d of %0d reused tags answered, %0d stale responses)", held, answered, expected, stale_responses));
+
+    // A third reset leaves the epoch at its other value. Full queues then show an entry that
+    // kept the epoch of an earlier request.
+    errors_before = errors;
+    assert_link_reset();
+    wait_cycles(10);
+    release_link_reset();
+    fill_queues(18, 1'b0, mix_row_base + 12, 1'b0);
+    fill_queues(18, 1'b1, mix_row_base + 12, 1'b0);
+    drain(4000);
+    report("epoch_in_every_entry", errors == errors_before && link_resets == 3 && stale_responses == 0,
+           $sformatf("(third link reset, 144 requests with full queues, %0d stale responses)", stale_responses));
   endtask
 
   // WATCHDOG
@@ -1463,6 +1807,8 @@ module vsc_tb;
       "rst_cmd": test_block_reset();
       "rst_dat": test_data_reset();
       "rst_lnk": test_link_reset();
+      "timing": test_timing();
+      "refresh": test_refresh();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1499,11 +1845,14 @@ module vsc_tb;
     $display("NOTE run %s: %0d cycles, %0d requests, %0d responses (clean %0d, corrected %0d, uncorrectable %0d, aborted %0d), resets cmd %0d dat %0d lnk %0d",
              test, cycle, request_count, responses, status_counts[0], status_counts[1], status_counts[2], status_counts[3],
              block_resets, data_resets, link_resets);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       $display("NOTE vault %0d: ACT %0d PRE %0d RD %0d WR %0d REF %0d PREA %0d, scrub reads %0d, rewrites %0d (cut %0d, repeated %0d, cancelled %0d), inverted beats %0d",
                k, vaults[k].commands["ACT"], vaults[k].commands["PRE"], vaults[k].commands["RD"], vaults[k].commands["WR"],
                vaults[k].commands["REF"], vaults[k].commands["PREA"], vaults[k].scrub_reads, vaults[k].scrub_rewrites,
                vaults[k].cut_scrub_rewrites, vaults[k].repeated_scrub_rewrites, vaults[k].rewrites_cancelled, vaults[k].inverted_beats);
+      $display("NOTE vault %0d: refreshes on time %0d, postponed %0d; idle scrub gaps %0d; idle command slots judged %0d",
+               k, vaults[k].refreshes_on_time, vaults[k].refreshes_postponed, vaults[k].scrub_gaps_checked, vaults[k].idle_slots_judged);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

@@ -114,6 +114,41 @@ package vsc_tb_dram;
     bit scrub_late = 0;
     longint scrub_stopped_at = 0;
 
+    // REQUESTS IN THE VAULT
+    Request pending[$];                 // accepted reads and writes without a response, in link order
+    longint demand_unknown_until = 0;   // a reset left requests whose fate is unknown
+    longint last_busy = 0;              // last cycle with a pending request
+
+    // REFRESH SCHEDULE
+    bit schedule_known = 0;
+    longint next_due = 0;
+    int next_due_bank = 0;
+    longint due_at[$];                  // refreshes owed, oldest first
+    int due_bank[$];
+    bit head_busy = 0;                  // the oldest owed refresh has met demand for its bank
+    bit head_reported = 0;
+    longint last_refresh = 0;
+    longint refresh_starts[$];          // while the schedule is unknown
+    int refreshes_on_time = 0;
+    int refreshes_postponed = 0;
+
+    // SCRUB PACING
+    longint scrub_times[$];             // scrub RDs at the interval in force
+    bit scrub_pacing_hold = 0;          // an interval change is in flight
+    int scrub_rewrites_seen = 0;
+    int scrub_gaps_checked = 0;
+
+    // IDLE COMMAND SLOTS
+    bit eager = 0;                      // the test keeps this vault's traffic simple enough to judge
+    bit fresh_row[16];                  // opened, and no column has used the row yet
+    longint last_bank_command[16];
+    longint last_act_or_ref = 0;
+    longint read_wait_since = 0;        // a read hit has waited for the bus since
+    longint write_wait_since = 0;
+    int miss_streak = 0;                // columns sent while a row miss waited
+    bit miss_waiting = 0;
+    int idle_slots_judged = 0;
+
     // COUNTS
     int commands[string];
     int column_commands = 0;
@@ -144,8 +179,16 @@ package vsc_tb_dram;
         last_actref[b] = NEVER;
         refresh_base[b] = NEVER;
         refresh_late[b] = 1'b0;
+        fresh_row[b] = 1'b0;
+        last_bank_command[b] = NEVER;
       end
       last_prea = NEVER;
+      last_act_or_ref = NEVER;
+      last_refresh = NEVER;
+      last_busy = NEVER;
+      demand_unknown_until = NEVER;
+      read_wait_since = NEVER;
+      write_wait_since = NEVER;
       last_column = NEVER;
       last_read = NEVER;
       last_write = NEVER;
@@ -195,7 +238,12 @@ package vsc_tb_dram;
       value[field] = register_effective(field, new_value);
       requested_at[field] = cycle;
       changed_at[field] = FOREVER;
-      if (field == R_SCRUB_INTERVAL) scrub_stopped_at = FOREVER;
+      if (field == R_SCRUB_INTERVAL) begin
+        scrub_stopped_at = FOREVER;
+        scrub_pacing_hold = 1'b1;
+        scrub_times.delete();
+      end
+      if (field == R_REFRESH_INTERVAL) lose_schedule();
       if (field == R_READ_LATENCY) read_new_from = FOREVER;
       if (field == R_WRITE_LATENCY) write_new_from = FOREVER;
     endfunction
@@ -206,7 +254,14 @@ package vsc_tb_dram;
         if (value[field] == 0) scrub_stopped_at = cycle + previous[field] + 256;
         if (previous[field] == 0) scrub_base = cycle;
         scrub_late = 1'b0;
+        scrub_pacing_hold = 1'b0;
+        scrub_times.delete();
       end
+    endfunction
+
+    function bit registers_moving();
+      foreach (changed_at[i]) if (changed_at[i] == FOREVER || (changed_at[i] != NEVER && cycle < changed_at[i] + 64)) return 1'b1;
+      return 1'b0;
     endfunction
 
     function void registers_reset();
@@ -309,6 +364,7 @@ package vsc_tb_dram;
         command(port);
         data(port);
         deadlines();
+        slots(!port.cs_n);
       end
 
       if (even) phy();
@@ -360,6 +416,9 @@ package vsc_tb_dram;
       scrub_line_known = 1'b0;
       scrub_next.delete();
       scrub_base = FOREVER;
+      lose_schedule();
+      scrub_times.delete();
+      scrub_pacing_hold = 1'b0;
     endfunction
 
     // COMMAND PORT
@@ -441,6 +500,10 @@ package vsc_tb_dram;
       open_row[bank] = row;
       last_act[bank] = n;
       last_actref[bank] = n;
+      fresh_row[bank] = 1'b1;
+      last_bank_command[bank] = n;
+      last_act_or_ref = n;
+      miss_streak = 0;
     endfunction
 
     function void precharge(logic [3:0] bank);
@@ -453,6 +516,9 @@ package vsc_tb_dram;
       refresh_guard(bank, "PRE");
       open[bank] = 1'b0;
       last_pre[bank] = cycle;
+      fresh_row[bank] = 1'b0;
+      last_bank_command[bank] = cycle;
+      miss_streak = 0;
     endfunction
 
     function void precharge_all(bit idle_required);
@@ -462,12 +528,11 @@ package vsc_tb_dram;
         fail($sformatf("vault %0d: PREA while rst_cmd_n is asserted", index));
         return;
       end
-      if (!initialised) begin
-        if (n < block_released + INIT_WAIT)
-          fail($sformatf("vault %0d: PREA %0d cycles after rst_cmd_n ended, before INIT_WAIT", index, n - block_released));
-        else if (n > block_released + INIT_WAIT + 12)
-          fail($sformatf("vault %0d: PREA %0d cycles after rst_cmd_n ended, later than INIT_WAIT and the reset pipeline", index, n - block_released));
-      end
+      // The vault sees the end of the reset from s = a + 5 or a + 6, waits INIT_WAIT cycles and
+      // shows PREA one cycle after its logic.
+      if (!initialised && (n < block_released + 5 + INIT_WAIT + 1 || n > block_released + 6 + INIT_WAIT + 1))
+        fail($sformatf("vault %0d: PREA %0d cycles after rst_cmd_n ended, expected %0d or %0d", index, n - block_released,
+                       5 + INIT_WAIT + 1, 6 + INIT_WAIT + 1));
       for (int b = 0; b < 16; b++) begin
         if (open[b]) begin
           spacing_check($sformatf("ACT to PREA, bank %0d", b), last_act[b], spacing(R_T_RAS, last_act[b]));
@@ -476,6 +541,7 @@ package vsc_tb_dram;
         end
         refresh_guard(b, "PREA");
         open[b] = 1'b0;
+        fresh_row[b] = 1'b0;
       end
       last_prea = n;
       if (!initialised) begin
@@ -488,6 +554,9 @@ package vsc_tb_dram;
         scrub_base = n + value[R_T_RP];
         scrub_late = 1'b0;
         last_scrub_read = NEVER;
+        start_schedule(n + value[R_T_RP]);
+        scrub_times.delete();
+        scrub_times.push_back(n + value[R_T_RP]);
       end
     endfunction
 
@@ -501,10 +570,13 @@ package vsc_tb_dram;
       for (int b = 0; b < 16; b++)
         if (b != bank)
           spacing_check($sformatf("ACT or REF on bank %0d to REF on bank %0d", b, bank), last_actref[b], spacing(R_T_RRD, last_actref[b]));
+      refresh_done(bank);
       last_ref[bank] = n;
       last_actref[bank] = n;
       refresh_base[bank] = n;
       refresh_late[bank] = 1'b0;
+      last_bank_command[bank] = n;
+      last_act_or_ref = n;
     endfunction
 
     function void column(logic [3:0] bank, logic [16:0] address, bit is_write);
@@ -549,6 +621,9 @@ package vsc_tb_dram;
         last_read = n;
         last_rd[bank] = n;
       end
+      fresh_row[bank] = 1'b0;
+      last_bank_command[bank] = n;
+      if (miss_waiting) miss_streak++;
 
       entry = new();
       entry.is_write = is_write;
@@ -574,11 +649,16 @@ package vsc_tb_dram;
 
       if (is_write) begin
         entry.demand = (target.writes.size() > 0);
+        if (entry.demand) claim_column(entry.line, OP_WRITE);
         entry.raw = target.raw;
         entry.scrub_possible = target.repeat_due || target.rewrite_allowed;
         entry.scrub_data = target.repeat_due ? target.repeat_data : target.rewrite_data;
+        entry.scrub_repeat = target.repeat_due;
+        entry.scrub_read_at = target.rewrite_owed ? target.owed_since : NEVER;
+        target.last_wr = n;
       end else begin
         read_issued(entry, target);
+        target.last_rd = n;
       end
     endfunction
 
@@ -586,8 +666,9 @@ package vsc_tb_dram;
       line_result_t contents;
       entry.raw = target.raw;
       contents = decode_line(target.raw);
-      entry.demand = (target.reads_pending > 0);
+      entry.demand = (target.reads_pending > 0) && !demand_reads_held(entry.line);
       if (entry.demand) begin
+        claim_column(entry.line, OP_READ);
         target.reads_pending--;
         note_demand_read_at_scrub_line(entry.line);
       end
@@ -602,8 +683,34 @@ package vsc_tb_dram;
         target.scrub_read_seen = 1'b1;
         target.rewrite_owed = (contents.status == ST_CORRECTED);
         target.owed_since = cycle;
+        target.write_after_scrub = null;
       end
       target.reads.push_back(entry);
+    endfunction
+
+    // A demand read waits for the WR of every older demand write to its line, so a RD that comes
+    // while all such reads wait can only be the scrubber's.
+    function bit demand_reads_held(int unsigned address);
+      bit found = 1'b0;
+      foreach (pending[i]) begin
+        Request read = pending[i];
+        bit held = 1'b0;
+        if (read.opcode != OP_READ || read.line != address || read.column_seen) continue;
+        found = 1'b1;
+        foreach (pending[j])
+          if (pending[j].opcode == OP_WRITE && pending[j].line == address && !pending[j].column_seen
+              && pending[j].accepted < read.accepted) held = 1'b1;
+        if (!held) return 1'b0;
+      end
+      return found;
+    endfunction
+
+    function void claim_column(int unsigned address, logic [1:0] opcode);
+      foreach (pending[i])
+        if (pending[i].opcode == opcode && pending[i].line == address && !pending[i].column_seen) begin
+          pending[i].column_seen = 1'b1;
+          return;
+        end
     endfunction
 
     // A RD that no demand read explains is the scrubber's, and walks the lines in order.
@@ -621,12 +728,39 @@ package vsc_tb_dram;
       scrub_line_known = 1'b1;
       last_scrub_read = n;
       scrub_late = 1'b0;
+      scrub_pacing(n);
+    endfunction
+
+    // Scrub reads are queued at least scrub_interval apart and each is sent within one interval
+    // plus the time to get its bank, so no two reads apart from the neighbours of a third can be
+    // closer than one interval less that time. On an idle vault they keep the interval exactly,
+    // up to the bank's state at each read.
+    function void scrub_pacing(longint n);
+      int interval = value[R_SCRUB_INTERVAL];
+      int bank_time = longest(R_T_RFC, n) + longest(R_T_WTP, n) + longest(R_T_RP, n) + longest(R_T_RCD, n) + 32;
+      int size;
+      if (scrub_pacing_hold || interval == 0) return;
+      scrub_times.push_back(n);
+      size = scrub_times.size();
+      if (size >= 3 && n - scrub_times[size - 3] < interval - bank_time)
+        fail($sformatf("vault %0d: scrub reads at cycles %0d and %0d with one between, below scrub_interval %0d", index,
+                       scrub_times[size - 3], n, interval));
+      if (size >= 2 && interval >= 256 && last_busy < scrub_times[size - 2] - 64 && scrub_rewrites == scrub_rewrites_seen) begin
+        longint gap = n - scrub_times[size - 2];
+        scrub_gaps_checked++;
+        if (gap < interval - bank_time || gap > interval + bank_time)
+          fail($sformatf("vault %0d: idle vault sent scrub reads %0d cycles apart, scrub_interval is %0d", index, gap, interval));
+      end
+      scrub_rewrites_seen = scrub_rewrites;
+      if (size > 3) void'(scrub_times.pop_front());
     endfunction
 
     // A demand RD of the line that the scrubber reads next may have been the scrub read.
     function void note_demand_read_at_scrub_line(int unsigned address);
-      if (scrub_line_known && scrub_next.size() > 0 && scrub_next[0] == address)
+      if (scrub_line_known && scrub_next.size() > 0 && scrub_next[0] == address) begin
         scrub_next.push_back((address + 1) & 26'h3ffffff);
+        scrub_times.delete();
+      end
     endfunction
 
     function void schedule(Column entry, int latency);
@@ -806,6 +940,12 @@ package vsc_tb_dram;
       end
 
       if (scrub_possible && beats_match(entry, scrub_data)) begin
+        // A demand write queued after the scrub read and before the rewrite is picked cancels it.
+        // Twenty cycles cover the way from the link to the queue.
+        if (!entry.scrub_repeat && entry.scrub_read_at != NEVER && target.write_after_scrub != null
+            && target.write_after_scrub.accepted >= entry.scrub_read_at && target.write_after_scrub.in_vault + 20 < entry.issued)
+          fail($sformatf("vault %0d: scrub rewrite of line %0h at cycle %0d was not cancelled by the demand write taken at cycle %0d",
+                         index, entry.line, entry.issued, target.write_after_scrub.accepted));
         scrub_rewrites++;
         target.scrub_writes++;
         if (cut || overlap == 2) begin
@@ -872,6 +1012,7 @@ package vsc_tb_dram;
       longint n = cycle;
       int window;
       if (block_reset || !initialised) return;
+      refresh_schedule();
       for (int b = 0; b < 16; b++) begin
         window = 24 * longest(R_REFRESH_INTERVAL, refresh_base[b]);
         if (!refresh_late[b] && n - refresh_base[b] > window) begin
@@ -887,6 +1028,277 @@ package vsc_tb_dram;
           fail($sformatf("vault %0d: no scrub read for %0d cycles (scrub_interval %0d)", index, n - since, value[R_SCRUB_INTERVAL]));
         end
       end
+    endfunction
+
+    // REFRESH SCHEDULE
+    // Bank b is first due b + 1 intervals after initialisation ends and then every 16 intervals.
+    // A due refresh may wait while demand requests wait for its bank, for REFRESH_POSTPONE
+    // intervals at most. Here due_at is the tick itself, so an idle vault sends the refresh's
+    // first command a few cycles after it.
+    function void start_schedule(longint initialised_at);
+      lose_schedule();
+      schedule_known = 1'b1;
+      next_due = initialised_at + value[R_REFRESH_INTERVAL];
+      next_due_bank = 0;
+    endfunction
+
+    function void lose_schedule();
+      schedule_known = 1'b0;
+      due_at.delete();
+      due_bank.delete();
+      refresh_starts.delete();
+      head_busy = 1'b0;
+      head_reported = 1'b0;
+    endfunction
+
+    // Time for a claimed refresh to close its bank and send REF, with the pick pipeline.
+    function int close_time();
+      longint n = cycle;
+      int hold = longest(R_T_RAS, n);
+      if (longest(R_T_WTP, n) > hold) hold = longest(R_T_WTP, n);
+      if (longest(R_T_RTP, n) > hold) hold = longest(R_T_RTP, n);
+      return hold + longest(R_T_RP, n) + ((longest(R_T_FAW, n) > longest(R_T_RRD, n)) ? longest(R_T_FAW, n) : longest(R_T_RRD, n)) + 16;
+    endfunction
+
+    function bit bank_busy(int bank);
+      foreach (pending[i]) if (bank_of(pending[i].line) == bank) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A demand request that was in the queue before the refresh fell due and still has not
+    // had its column command.
+    function Request demand_waited(int bank, longint due);
+      foreach (pending[i]) begin
+        Request request = pending[i];
+        Line target;
+        if (request.orphaned || bank_of(request.line) != bank || request.in_vault > due - REQUEST_READY) continue;
+        target = line_at(request.line);
+        if ((request.opcode == OP_WRITE ? target.last_wr : target.last_rd) < request.accepted) return request;
+      end
+      return null;
+    endfunction
+
+    function bit data_reset_near(longint from, longint to);
+      foreach (data_resets[i])
+        if (data_resets[i].asserted <= to + 8 && (data_resets[i].released == FOREVER || data_resets[i].released + 16 >= from)) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void refresh_schedule();
+      longint n = cycle;
+      int interval = value[R_REFRESH_INTERVAL];
+      longint start;
+      if (!schedule_known) return;
+      while (n >= next_due) begin
+        due_at.push_back(next_due);
+        due_bank.push_back(next_due_bank);
+        next_due += interval;
+        next_due_bank = (next_due_bank + 1) % 16;
+      end
+      if (due_at.size() == 0 || head_reported) return;
+      start = (last_refresh > due_at[0]) ? last_refresh : due_at[0];
+      if (bank_busy(due_bank[0]) || n < demand_unknown_until) head_busy = 1'b1;
+      if (n > due_at[0] + REFRESH_POSTPONE * interval + close_time()) begin
+        head_reported = 1'b1;
+        fail($sformatf("vault %0d: refresh of bank %0d due at cycle %0d still not sent after %0d intervals", index, due_bank[0],
+                       due_at[0], REFRESH_POSTPONE));
+      end else if (!head_busy && n > start + close_time()) begin
+        head_reported = 1'b1;
+        fail($sformatf("vault %0d: refresh of bank %0d due at cycle %0d not sent by cycle %0d, although no demand request used the bank",
+                       index, due_bank[0], due_at[0], n));
+      end
+    endfunction
+
+    function void refresh_done(int bank);
+      longint n = cycle;
+      int interval = value[R_REFRESH_INTERVAL];
+      int found = -1;
+      Request waiting;
+      if (!schedule_known) begin
+        resynchronise(bank);
+        last_refresh = n;
+        return;
+      end
+      foreach (due_bank[i]) if (found < 0 && due_bank[i] == bank) found = i;
+      if (found < 0) begin
+        fail($sformatf("vault %0d: REF to bank %0d before it was due (bank %0d is due next, at cycle %0d)", index, bank, next_due_bank, next_due));
+        last_refresh = n;
+        return;
+      end
+      waiting = demand_waited(bank, due_at[found]);
+      if (waiting != null && n < due_at[found] + REFRESH_POSTPONE * interval - 8 && n >= demand_unknown_until
+          && !data_reset_near(due_at[found] - 16, n))
+        fail($sformatf("vault %0d: REF to bank %0d %0d cycles after it was due, while the request taken at cycle %0d still waited for the bank",
+                       index, bank, n - due_at[found], waiting.accepted));
+      if (n > due_at[found] + close_time()) refreshes_postponed++;
+      else refreshes_on_time++;
+      due_at.delete(found);
+      due_bank.delete(found);
+      if (found == 0) begin
+        head_busy = 1'b0;
+        head_reported = 1'b0;
+      end
+      last_refresh = n;
+    endfunction
+
+    // After an interval change the schedule is found again from two refreshes of an idle vault
+    // that start exactly one interval apart. A refresh starts with the PRE that closes its bank.
+    function void resynchronise(int bank);
+      longint n = cycle;
+      longint start = (last_pre[bank] >= n - longest(R_T_RP, n) - 8) ? last_pre[bank] : n;
+      int size;
+      if (registers_moving()) return;
+      refresh_starts.push_back(start);
+      size = refresh_starts.size();
+      if (size >= 2 && start - refresh_starts[size - 2] == value[R_REFRESH_INTERVAL] && last_busy < refresh_starts[size - 2] - 64) begin
+        schedule_known = 1'b1;
+        next_due = start - 4 + value[R_REFRESH_INTERVAL];
+        next_due_bank = (bank + 1) % 16;
+        refresh_starts.delete();
+      end
+      if (refresh_starts.size() > 2) void'(refresh_starts.pop_front());
+    endfunction
+
+    // IDLE COMMAND SLOTS
+    // With the vault's own state known, a cycle without a command is wrong when the oldest
+    // request that owns a bank, or a row hit, could legally have used it. Requests held by
+    // rules the bench does not follow in detail are left out.
+    function void slots(bit sent);
+      longint n = cycle;
+      bit read_ready = 1'b0;
+      bit write_ready = 1'b0;
+      bit orphans = 1'b0;
+
+      for (int i = 0; i < pending.size(); i++) begin
+        Request request = pending[i];
+        Line target;
+        bit column_sent;
+        int bank = bank_of(request.line);
+        if (!request.orphaned && !eager) continue;
+        target = line_at(request.line);
+        column_sent = (request.opcode == OP_WRITE ? target.last_wr : target.last_rd) >= request.accepted;
+        if (request.orphaned && (column_sent || n > request.accepted + 3000)) begin
+          pending.delete(i);
+          i--;
+          continue;
+        end
+        orphans |= request.orphaned;
+        if (column_sent || n < request.in_vault + REQUEST_READY) continue;
+        if (open[bank] && open_row[bank] == 17'(row_of(request.line)) && n >= last_act[bank] + value[R_T_RCD]) begin
+          if (request.opcode == OP_WRITE) write_ready = 1'b1;
+          else read_ready = 1'b1;
+        end
+      end
+      if (pending.size() > 0) last_busy = n;
+      if (!eager) return;
+      miss_waiting = any_miss();
+      if (!miss_waiting) miss_streak = 0;
+      if (!read_ready || last_read == n) read_wait_since = NEVER;
+      else if (read_wait_since == NEVER) read_wait_since = n;
+      if (!write_ready || last_write == n) write_wait_since = NEVER;
+      else if (write_wait_since == NEVER) write_wait_since = n;
+
+      if (sent || orphans || block_reset || !initialised || !schedule_known) return;
+      if (n < prea_cycle + value[R_T_RP] + 8 || registers_moving() || data_reset_near(n - 400, n)) return;
+      foreach (pending[i]) begin
+        string name;
+        bit column;
+        longint from = allowed_from(i, name, column);
+        if (from == FOREVER || pending[i].idle_reported || (column && !even)) continue;
+        idle_slots_judged++;
+        if (n >= from) begin
+          pending[i].idle_reported = 1'b1;
+          fail($sformatf("vault %0d: no command in cycle %0d, although %s to bank %0d for the request taken at cycle %0d was allowed from cycle %0d",
+                         index, n, name, bank_of(pending[i].line), pending[i].accepted, from));
+        end
+      end
+    endfunction
+
+    function bit any_miss();
+      foreach (pending[i]) begin
+        Request request = pending[i];
+        Line target = line_at(request.line);
+        int bank = bank_of(request.line);
+        if ((request.opcode == OP_WRITE ? target.last_wr : target.last_rd) >= request.accepted) continue;
+        if (cycle < request.in_vault + REQUEST_READY) continue;
+        if (!open[bank] || open_row[bank] != 17'(row_of(request.line))) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function longint latest(longint a, longint b);
+      return (a > b) ? a : b;
+    endfunction
+
+    // First cycle at which the DFI rules allow the next command of pending[position], or FOREVER.
+    function longint allowed_from(int position, output string name, output bit column);
+      longint n = cycle;
+      Request request = pending[position];
+      Line target = line_at(request.line);
+      int bank = bank_of(request.line);
+      bit is_write = (request.opcode == OP_WRITE);
+      bit owner = 1'b1;
+      longint from;
+      name = "";
+      column = 1'b0;
+
+      if (request.orphaned || n < request.in_vault + REQUEST_READY) return FOREVER;
+      if ((is_write ? target.last_wr : target.last_rd) >= request.accepted) return FOREVER;
+      if (target.rewrite_owed || target.repeat_due || (target.scrub_writes > 0 && n < target.last_wr + 96)) return FOREVER;
+
+      // same-line order and bank ownership
+      for (int k = 0; k < position; k++) begin
+        Request older = pending[k];
+        Line other = line_at(older.line);
+        bit older_sent = (older.opcode == OP_WRITE ? other.last_wr : other.last_rd) >= older.accepted;
+        if (older_sent) continue;
+        if (older.line == request.line && (is_write || older.opcode == OP_WRITE)) return FOREVER;
+        if (bank_of(older.line) == bank) owner = 1'b0;
+      end
+
+      // a refresh owed to the bank may claim it
+      foreach (due_bank[k]) if (due_bank[k] == bank) return FOREVER;
+      if (next_due_bank == bank && next_due <= n + 8) return FOREVER;
+
+      if (open[bank] && open_row[bank] == 17'(row_of(request.line))) begin
+        column = 1'b1;
+        name = is_write ? "WR" : "RD";
+        if (miss_streak >= HIT_STREAK - 2) return FOREVER;
+        if (is_write && read_wait_since != NEVER && n - read_wait_since >= TURN_WAIT - 6) return FOREVER;
+        if (!is_write && write_wait_since != NEVER && n - write_wait_since >= TURN_WAIT - 6) return FOREVER;
+        if (columns_in_flight(is_write) >= 12) return FOREVER;
+        from = last_act[bank] + value[R_T_RCD];
+        from = latest(from, last_column + ccd(n));
+        from = latest(from, is_write ? last_read + value[R_T_RTW] : last_write + value[R_T_WTR]);
+        from = latest(from, last_bank_command[bank] + 2);
+        return from;
+      end
+      if (!owner) return FOREVER;
+      if (open[bank]) begin
+        name = "PRE";
+        if (fresh_row[bank]) return FOREVER;
+        from = last_act[bank] + value[R_T_RAS];
+        from = latest(from, last_rd[bank] + value[R_T_RTP]);
+        from = latest(from, last_wr[bank] + value[R_T_WTP]);
+        from = latest(from, last_bank_command[bank] + 2);
+        return from;
+      end
+      name = "ACT";
+      from = last_pre[bank] + value[R_T_RP];
+      from = latest(from, last_prea + value[R_T_RP]);
+      from = latest(from, last_act[bank] + value[R_T_RC]);
+      from = latest(from, last_ref[bank] + value[R_T_RFC]);
+      from = latest(from, last_bank_command[bank] + 2);
+      from = latest(from, last_act_or_ref + 2);
+      for (int b = 0; b < 16; b++) if (b != bank) from = latest(from, last_actref[b] + value[R_T_RRD]);
+      if (act_history.size() >= 4) from = latest(from, act_history[act_history.size() - 4] + value[R_T_FAW]);
+      return from;
+    endfunction
+
+    function int columns_in_flight(bit is_write);
+      int count = 0;
+      foreach (recent[i]) if (recent[i].is_write == is_write && !recent[i].finished) count++;
+      return count;
     endfunction
 
   endclass

@@ -36,6 +36,10 @@ package vsc_tb_pkg;
   localparam logic [1:0] ST_ABORTED = 2'd3;
 
   localparam int INIT_WAIT = 512;
+  localparam int REFRESH_POSTPONE = 4;  // intervals a due refresh may wait for its bank
+  localparam int TURN_WAIT = 24;        // cycles a column waits for the bus direction
+  localparam int HIT_STREAK = 16;       // columns while a row miss waits
+  localparam int REQUEST_READY = 24;    // from the vault queue to a command, with margin
 
   // REGISTERS
   localparam int REGISTER_COUNT = 16;
@@ -252,7 +256,11 @@ package vsc_tb_pkg;
     longint accepted = 0;
     int epoch = 0;
     bit maybe_dropped = 0;              // a link reset may have cleared it before the vault
+    bit orphaned = 0;                   // a reset cut it off from the link
+    longint in_vault = 0;               // from here it is surely in its vault's queue
     bit responded = 0;
+    bit idle_reported = 0;              // an idle command slot was reported for it
+    bit column_seen = 0;                // a RD or WR of its line has been counted as its own
 
     // expected contents of the line for a read, in link order
     bit expected_known = 0;
@@ -273,6 +281,7 @@ package vsc_tb_pkg;
       expected_known = 1'b1;
       prior_known = 1'b1;
       latency = -1;
+      in_vault = FOREVER;
     endfunction
   endclass
 
@@ -287,6 +296,8 @@ package vsc_tb_pkg;
     int latency = 0;                    // -1 until resolved
     bit demand = 0;                     // a demand request explains it
     bit scrub_possible = 0;             // WR: the line may take a scrub rewrite
+    bit scrub_repeat = 0;               // WR: a cut rewrite is owed, which nothing cancels
+    longint scrub_read_at = 0;          // WR: the scrub RD that found the line correctable
     logic [511:0] scrub_data = '0;
     bit cut_by_block_reset = 0;
     logic [575:0] raw = '0;             // read: contents at the RD; write: beats as received
@@ -302,6 +313,7 @@ package vsc_tb_pkg;
       latency = -1;
       window_end = FOREVER;
       last_pair_driven = NEVER;
+      scrub_read_at = NEVER;
     endfunction
   endclass
 
@@ -322,6 +334,14 @@ package vsc_tb_pkg;
     logic [511:0] repeat_data = '0;
     bit scrub_read_seen = 0;
     int scrub_writes = 0;
+    longint last_rd = 0;                // last RD of the line, scrub or demand
+    longint last_wr = 0;                // last WR of the line
+    Request write_after_scrub;          // first demand write taken since the last scrub read
+    function new();
+      last_rd = NEVER;
+      last_wr = NEVER;
+      owed_since = NEVER;
+    endfunction
   endclass
 
 endpackage
