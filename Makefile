@@ -1,0 +1,134 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+include flow/dont_use.mk
+export DONT_USE_CELLS
+
+OPENROAD := openroad -exit -no_init -no_splash -threads 4
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksum of its file changes, so a stage is redone when the content of an
+# input changes and never for a date alone.
+SUMS := build/flow_sums
+sums = $(patsubst %,$(SUMS)/%.md5,$(1))
+
+$(SUMS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
+# RTL
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null)
+RTL_vsc_vault ?= $(or $(call design_files,vsc_vault),$(wildcard rtl/*.sv))
+RTL_vsc_top ?= $(or $(call design_files,vsc_top),$(wildcard rtl/*.sv))
+
+# SYNTHESIS
+define synthesis
+build/flow_$(1)/1_synth.v: $$(call sums,$$(RTL_$(1)) flow/synth.mk flow/$(1)/config.mk flow/dont_use.mk $$(wildcard flow/$(1)/synth_*.tcl))
+	rm -rf build/flow_$(1)/orfs
+	mkdir -p build/flow_$(1)/orfs
+	cd build/flow_$(1)/orfs && $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk PROJECT_ROOT=$$(CURDIR) WORK_HOME=. NUM_CORES=4 \
+	  RTL_FILES="$$(abspath $$(RTL_$(1)))" DONT_USE_CELLS="$$(DONT_USE_CELLS)" \
+	  results/asap7/$(1)/base/1_2_yosys.v
+	cp build/flow_$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	awk '/design hierarchy/ {found = 1} found && / cells$$$$/ {print; exit}' build/flow_$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
+endef
+
+# OPENROAD STAGES
+# stage(level, output, script, inputs)
+define stage
+build/flow_$(1)/$(2): $$(call sums,$(3) $(4) flow/common.tcl flow/$(1)/settings.tcl flow/dont_use.mk)
+	@mkdir -p build/flow_$(1)/logs
+	LEVEL=$(1) $$(OPENROAD) -log build/flow_$(1)/logs/$$(notdir $(2)).log $(3)
+endef
+
+define level
+$(call synthesis,$(1))
+$(call stage,$(1),2_1_floorplan.odb,flow/$(1)/floorplan.tcl,build/flow_$(1)/1_synth.v flow/$(1)/pins.tcl $(2))
+$(call stage,$(1),2_2_scan_replace.odb,flow/scan_replace.tcl,build/flow_$(1)/2_1_floorplan.odb)
+$(call stage,$(1),2_3_tapcell.odb,flow/tapcell.tcl,build/flow_$(1)/2_2_scan_replace.odb)
+$(call stage,$(1),2_4_pdn.odb,flow/$(1)/pdn.tcl,build/flow_$(1)/2_3_tapcell.odb)
+$(call stage,$(1),3_1_global_place.odb,flow/global_place.tcl,build/flow_$(1)/2_4_pdn.odb flow/$(1)/pins.tcl constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),3_2_scan_stitch.odb,flow/scan_stitch.tcl,build/flow_$(1)/3_1_global_place.odb)
+$(call stage,$(1),3_3_place.odb,flow/place.tcl,build/flow_$(1)/3_2_scan_stitch.odb constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),reports/3_3_place_timing.rpt,flow/report_timing.tcl,build/flow_$(1)/3_3_place.odb constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),3_3_place.png,flow/save_image.tcl,build/flow_$(1)/3_3_place.odb flow/layout_image.py)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place
+$(1)-synth: build/flow_$(1)/1_synth.v
+$(1)-floorplan: build/flow_$(1)/2_4_pdn.odb
+$(1)-global_place: build/flow_$(1)/3_2_scan_stitch.odb
+$(1)-place: build/flow_$(1)/3_3_place.odb build/flow_$(1)/reports/3_3_place_timing.rpt build/flow_$(1)/3_3_place.png
+endef
+
+# The top reads the vault as a macro, from views of its placed run.
+VAULT_VIEWS := build/flow_vsc_vault/vsc_vault.lef build/flow_vsc_vault/vsc_vault_ss.lib build/flow_vsc_vault/vsc_vault_tt.lib \
+  build/flow_vsc_vault/vsc_vault_ff.lib
+
+$(eval $(call level,vsc_vault))
+$(eval $(call level,vsc_top,$(VAULT_VIEWS)))
+
+$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/3_3_place.odb flow/write_views.tcl flow/common.tcl flow/vsc_vault/settings.tcl)
+	@mkdir -p build/flow_vsc_vault/logs
+	for corner in SS TT FF; do \
+	  LEVEL=vsc_vault CORNER=$$corner $(OPENROAD) -log build/flow_vsc_vault/logs/views_$$corner.log flow/write_views.tcl; \
+	done
+
+.PHONY: vsc_vault-views
+vsc_vault-views: $(VAULT_VIEWS)
+
+# CHECKS
+.PHONY: all model bench early check-floorplan ci
+all: vsc_vault-place vsc_top-place
+
+# The reference models bring their own make file.
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/vsc_vault.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants
+
+# The vault is judged on its placed database, the top on its netlist, which CI does not place. The top's run reads
+# the vault's views, so the vault is placed to the end for it.
+.PHONY: early-vsc_vault early-vsc_top
+early: early-vsc_vault early-vsc_top
+early-vsc_vault: build/flow_vsc_vault/3_2_scan_stitch.odb
+	signoff run signoff/vsc_vault.toml --early $<
+early-vsc_top: build/flow_vsc_top/1_synth.v $(VAULT_VIEWS)
+	signoff run signoff/vsc_top.toml --early $<
+
+CHECK_LEVEL ?= vsc_vault
+CHECK_DB ?= build/flow_$(CHECK_LEVEL)/3_2_scan_stitch.odb
+check-floorplan: $(CHECK_DB)
+	LEVEL=$(CHECK_LEVEL) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each case damages a copy of a placed level, and the check must fail on the item that the case names.
+FLOORPLAN_CASES_vsc_vault := floorplan_pin_moved:pins:sides floorplan_chain_cut:scan:chains
+FLOORPLAN_CASES_vsc_top := floorplan_sram_flipped:macro:orientation
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(CHECK_DB)
+	@mkdir -p build/flow_checks
+	@for entry in $(FLOORPLAN_CASES_$(CHECK_LEVEL)); do \
+	  case=$${entry%%:*}; item=$${entry#*:}; \
+	  CHECK_DB=$< BAD_DB=build/flow_checks/$$case.odb $(OPENROAD) tests/cases/$$case.tcl > build/flow_checks/$$case.log; \
+	  if LEVEL=$(CHECK_LEVEL) CHECK_DB=build/flow_checks/$$case.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	      > build/flow_checks/$$case.check.log; then \
+	    echo "FAIL $$case: the check passed a damaged floorplan"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$item" build/flow_checks/$$case.check.log || { echo "FAIL $$case: no failure on $$item"; exit 1; }; \
+	  echo "PASS $$case: the check refused it"; \
+	done
+
+ci: bench early check-floorplan check-floorplan-cases

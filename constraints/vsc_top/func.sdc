@@ -1,0 +1,95 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# CK_CMD passes the root clock mux, which scan_mode holds on ck_cmd in func mode.
+set cmd_period 1176.5
+set lnk_period [expr {4 * $cmd_period}]
+create_clock -name CK_CMD -period $cmd_period [get_ports ck_cmd]
+
+# CK_LNK is the output of the clock gate that passes one CK_CMD rising edge in four, high for half a CK_CMD
+# period. It is declared on the gate's own output so that the tree builder sees one clock at that pin.
+create_generated_clock -name CK_LNK -source [get_ports ck_cmd] -edges {1 2 9} [get_pins u_clocks/u_link_gate/u_cell/GCLK]
+
+# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps.
+set_clock_uncertainty -setup [expr {ceil(0.3 * $cmd_period) / 10}] [get_clocks CK_CMD]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $lnk_period) / 10}] [get_clocks CK_LNK]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Func mode runs the CK_LNK clock gate and holds the scan enable off.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM view is typical only, so its arcs get twice the derate of the cells around them.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# LINK PORTS
+set outside [at_mean_arrival CK_LNK]
+set link_inputs [get_ports -filter "direction == input" lnk_*]
+set link_outputs [get_ports -filter "direction == output" lnk_*]
+set_input_delay {*}$outside -max 2100 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 2100 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# DFI COMMAND
+set outside [at_mean_arrival CK_CMD]
+set dfi_commands [get_ports dfi*_cmd_*]
+set_output_delay {*}$outside -max 470 $dfi_commands
+set_output_delay {*}$outside -min 0 $dfi_commands
+
+# DFI DATA
+# Each vault is a Liberty view here, so CK_DAT cannot be declared inside it, and its DFI data ports are timed
+# against CK_CMD. The vault drives and samples them only at CK_DAT edges, every second CK_CMD edge, so outputs
+# get two CK_CMD periods from the launch edge and inputs two periods to the capture edge. Hold stays on the
+# launch edge for outputs and on the capture edge before it for inputs.
+set dfi_data_inputs [get_ports -filter "direction == input" dfi*_dat_*]
+set dfi_data_outputs [get_ports -filter "direction == output" dfi*_dat_*]
+set_input_delay {*}$outside -max 940 $dfi_data_inputs
+set_input_delay {*}$outside -min 0 $dfi_data_inputs
+set_output_delay {*}$outside -max 940 $dfi_data_outputs
+set_output_delay {*}$outside -min 0 $dfi_data_outputs
+set_multicycle_path -setup 2 -start -to $dfi_data_outputs
+set_multicycle_path -hold 1 -start -to $dfi_data_outputs
+set_multicycle_path -setup 2 -end -from $dfi_data_inputs
+set_multicycle_path -hold 1 -end -from $dfi_data_inputs
+
+# SCAN PORTS
+# In func mode the scan ports reach only scan inputs that the enable turns off. Half a CK_CMD period is kept
+# outside, as for any port that another block drives from a register.
+set scan_budget [expr {0.5 * $cmd_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# RESETS
+# The reset ports are asynchronous and enter the two-flop synchronizers, so their route is bounded to one CK_CMD
+# period instead of a clocked budget, and no hold check applies.
+set resets [get_ports {rst_cmd_n rst_dat_n rst_lnk_n}]
+set_max_delay -ignore_clock_latency $cmd_period -from $resets
+set_false_path -hold -from $resets
+
+# CROSSINGS
+# The link request registers are read in CK_CMD only in the cycle that ends at the next CK_LNK edge, four CK_CMD
+# periods after their launch. Hold stays on the capture edge three periods before it.
+set link_capture [get_cells {u_link_rx/request_valid* u_link_rx/request_header* u_link_rx/request_data*}]
+set_multicycle_path -setup 4 -end -from $link_capture -to [get_clocks CK_CMD]
+set_multicycle_path -hold 3 -end -from $link_capture -to [get_clocks CK_CMD]
+
+# The response flit registers change only at CK_CMD edges that coincide with a CK_LNK edge,
+# so the CK_LNK port registers have four CK_CMD periods. Hold stays on the launch edge.
+set link_launch [get_cells {u_link_tx/held_header* u_link_tx/held_data* u_link_tx/sent* u_link_tx/write_pointer*}]
+set_multicycle_path -setup 4 -start -from $link_launch -to [get_clocks CK_LNK]
+set_multicycle_path -hold 3 -start -from $link_launch -to [get_clocks CK_LNK]

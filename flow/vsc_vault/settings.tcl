@@ -1,0 +1,26 @@
+# OUTLINE
+# W is 1125 sites (60.75 um) and the height 2W is 450 rows. The first placement at QUEUE_DEPTH 16 held about
+# 4260 um2 of cells, and the tree and hold buffers add about 5%, which makes 62% of this core.
+set die_width 60.750
+set die_height 121.500
+set core_margin 0.540
+set macro_halo_x 2.0
+set macro_halo_y 2.0
+set place_density 0.70
+
+# PINS
+set pin_layers {M3 M5}
+set pin_sides {dfi_* south * north}
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_signal_layer M6
+set supply_pin_layers M6
+
+# SCAN
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stages {}
