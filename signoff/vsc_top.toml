@@ -15,6 +15,24 @@ sdc = ["constraints/vsc_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/vsc_top/shift.sdc"]
 
+# The link and DFI budgets are locked. The scan ports carry no budget in the specification: in func mode they get
+# half a CK_CMD period outside, in shift mode 30% of the SCK period, as the SDC gives them.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.58]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
@@ -23,7 +41,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "vsc_vault"
 lef = "build/flow_vsc_vault/vsc_vault.lef"
 gds = "build/flow_vsc_vault/6_final.gds"
-lib = { slow = "build/flow_vsc_vault/vsc_vault_ss.lib", fast = "build/flow_vsc_vault/vsc_vault_ff.lib" }
+lib = { slow = "build/flow_vsc_vault/vsc_vault_ss.lib", typical = "build/flow_vsc_vault/vsc_vault_tt.lib", fast = "build/flow_vsc_vault/vsc_vault_ff.lib" }
 
 [[crossing]]
 scheme = "reset"

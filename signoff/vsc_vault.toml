@@ -14,16 +14,39 @@ sdc = ["constraints/vsc_vault/func.sdc"]
 name = "shift"
 sdc = ["constraints/vsc_vault/shift.sdc"]
 
+# The DFI budgets are the specification's. The partition ports have no budget of their own there: both ends are
+# CK_CMD registers, and 700 ps of the period go to the top's side of each port.
 [[timing.port]]
 name = "dfi_cmd_*"
 modes = ["func"]
 output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[timing.port]]
 name = "dfi_dat_*"
 modes = ["func"]
 input_ns = [0.0, 0.94]
 output_ns = [0.0, 0.94]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In shift mode the top drives and samples every vault port from SCK registers, with 30% of the period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
