@@ -8,25 +8,26 @@ request under its tag, in completion order. It is built in ASAP7 for an 850 MHz 
 
 ![vsc_top after placement](runs/images/vsc_top_place.png)
 
-The picture shows run P2 of `vsc_top`: the four vault abstracts along the south edge, one SRAM column above each vault,
+The picture shows run T1 of `vsc_top`: the four vault abstracts along the south edge, one SRAM column above each vault,
 and the link region along the north edge.
 
 ## Status
 
 The design is **not signed off**. RTL, testbench, models, constraints and both levels through placement exist and are
-checked; clock trees, routing, GDS and the full sign-off run have not been done yet. The figures below come from
-commit `FIGURES_COMMIT` (runs named in `runs/runs.rst`).
+checked. Clock trees, routing, GDS and the full sign-off run have not been done yet. The layout figures below come
+from the RTL of commit `7817f63` (unchanged since) and the runs named in `runs/runs.rst`, the bench and mutant
+figures from commit `40970d3`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| CK_CMD setup at SS, 5% OCV, placed | WNS >= 0 | vault +79.7 ps, top TOP_WNS ps | P1, P2 (ideal clocks) |
-| CK_DAT / CK_LNK setup at SS, placed | WNS >= 0 | +195.9 ps / TOP_LNK ps | P1, P2 |
+| CK_CMD setup at SS, 5% OCV, placed | WNS >= 0 | vault +79.7 ps, top +12.6 ps | P1, T1 (ideal clocks) |
+| CK_DAT / CK_LNK setup at SS, placed | WNS >= 0 | +195.9 ps / +81.5 ps | P1, T1 |
 | sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | bench `test=stream` |
 | read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | bench `test=latency` |
-| vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 33,234 synthesized, 30,926 placed | S1, P1 |
+| vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,234 synthesized, 30,926 placed | S2, P1 |
 | vault utilization | 62% | 59.3% placed (before tree and hold repair) | P1 |
-| SLVT share | at most 25% of cells per level | vault 15.1%, top TOP_SLVT | P1, P2 |
-| mutants caught (30 drawn / 20 control) | 85% / 70% | vault MUT_VAULT, top MUT_TOP | signoff `--only mutants` |
+| SLVT share | at most 25% of cells per level | vault 15.1%, top 8.7% | P1, T1 |
+| mutants caught (30 drawn / 20 control) | 85% / 70% | vault 29/30 and 20/20, top 27/30 and 19/20 | signoff `--only mutants` |
 | RTL coverage, lines and branches | 90% | passes at both levels | signoff `--only coverage` |
 | hold, skew, insertion, crossing alignment, IR, DRC, LVS | see `doc/spec.rst` | not yet measured | needs the clock tree and routing |
 
@@ -36,11 +37,13 @@ Closed:
 - full RTL of both levels, the self-checking testbench, `signoff run --only lock,design,bench` at both levels;
 - constraints for both modes, synthesis, floorplan, power grid, scan replacement and stitching, placement of both levels.
 
-Open (each miss stands in `signoff/pending`):
-- mutant scores below the bars at both levels (better tests under way);
-- clock trees, routing, GDS, the full sign-off run at both levels and the own checks that need a layout (flat timing,
-  insertion, skew, crossing alignment, hold-buffer share, IR share);
-- SLVT share at the top, and the top's size (about twice its estimate, see `doc/spec.rst`).
+Open:
+- clock trees, routing, GDS and the full sign-off run at both levels, and the own checks that need a layout (flat
+  timing, insertion, skew, crossing alignment, hold-buffer share, IR share, scan shift simulation). No full
+  `signoff run` has been made yet, so there is no `signoff/pending` list yet;
+- the scan enable net is not buffered yet at either level (slew report of P1 and T1);
+- gate-level simulation of the netlists (signoff's gatesim) has not been run;
+- the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`).
 
 ## Using it
 
