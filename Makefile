@@ -89,12 +89,11 @@ $(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/3_3_place.odb flow/write_view
 vsc_vault-views: $(VAULT_VIEWS)
 
 # CHECKS
-.PHONY: all model bench early check-floorplan ci
+.PHONY: all bench early check-floorplan ci
 all: vsc_vault-place vsc_top-place
 
-# The reference models bring their own make file.
-model:
-	$(MAKE) -C model
+# The Murphi models and the reference model bring their own make file.
+include mk/model.mk
 
 bench:
 	signoff run signoff/vsc_vault.toml --only lock,design,bench,coverage,mutants

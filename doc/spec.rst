@@ -699,6 +699,10 @@ Depth 16 comes nearest the plan both by count and by area, so ``QUEUE_DEPTH`` is
 entry costs about (46,258 - 33,234) / 16 = 810 cells, against the plan's 300, much of it in the age matrix, which
 grows as the square of the depth.
 
+The sign-off limits plan 52,000 cells for the vault and 32,000 for the top, twice the estimates of this
+specification, and their size check bounds each synthesized netlist at 1.5 times those figures. The depth rule
+above uses the specification's 26,000.
+
 Scan
 ----
 
