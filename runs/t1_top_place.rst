@@ -22,7 +22,12 @@ SLVT share     25.6%         8.7%
 T0 put 25.6% of the cells in SLVT, over the specification's 25%. T1 drops SLVT to 8.7% with CK_CMD still met. A
 trial global route of T1 ended with no overflow on M2 to M7, after 21 extra iterations (13.5 minutes).
 
-The scan enable net is still unbuffered at both levels: the electrical report lists 9,742 pins of the top and 4,688
+T2 is the same floorplan after the placement script's last changes: CK_CMD +21.1 ps, CK_LNK +123.9 ps, 39,840
+cells, SLVT 8.7%. Its worst CK_CMD path runs from ``u_link_rx/read_pointer``, which selects about 550 bits, across
+roughly 200 um to the SRAM port registers of column 3. It will lose slack after the tree and routing, and a copy of
+the pointer per column, or a registered queue head, would shorten it.
+
+The scan enable net is still unbuffered at both levels: the electrical report of T1 lists 9,742 pins of the top and 4,688
 of the vault over the 250 ps slew limit, nearly all on ``scan_en``. Func-mode timing does not see it, because
 ``scan_en`` is held at 0 there, but shift mode and sign-off will. It must be buffered before the clock tree.
 

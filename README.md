@@ -8,7 +8,7 @@ request under its tag, in completion order. It is built in ASAP7 for an 850 MHz 
 
 ![vsc_top after placement](runs/images/vsc_top_place.png)
 
-The picture shows run T1 of `vsc_top`: the four vault abstracts along the south edge, one SRAM column above each vault,
+The picture shows run T2 of `vsc_top`: the four vault abstracts along the south edge, one SRAM column above each vault,
 and the link region along the north edge.
 
 ## Status
@@ -20,13 +20,13 @@ figures from commit `40970d3`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| CK_CMD setup at SS, 5% OCV, placed | WNS >= 0 | vault +79.7 ps, top +12.6 ps | P1, T1 (ideal clocks) |
-| CK_DAT / CK_LNK setup at SS, placed | WNS >= 0 | +195.9 ps / +81.5 ps | P1, T1 |
+| CK_CMD setup at SS, 5% OCV, placed | WNS >= 0 | vault +79.7 ps, top +21.1 ps | P1, T2 (ideal clocks) |
+| CK_DAT / CK_LNK setup at SS, placed | WNS >= 0 | +195.9 ps / +123.9 ps | P1, T2 |
 | sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | bench `test=stream` |
 | read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | bench `test=latency` |
 | vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,234 synthesized, 30,926 placed | S2, P1 |
 | vault utilization | 62% | 59.3% placed (before tree and hold repair) | P1 |
-| SLVT share | at most 25% of cells per level | vault 15.1%, top 8.7% | P1, T1 |
+| SLVT share | at most 25% of cells per level | vault 15.1%, top 8.7% | P1, T2 |
 | mutants caught (30 drawn / 20 control) | 85% / 70% | vault 29/30 and 20/20, top 27/30 and 19/20 | signoff `--only mutants` |
 | RTL coverage, lines and branches | 90% | passes at both levels | signoff `--only coverage` |
 | hold, skew, insertion, crossing alignment, IR, DRC, LVS | see `doc/spec.rst` | not yet measured | needs the clock tree and routing |
@@ -41,7 +41,7 @@ Open:
 - clock trees, routing, GDS and the full sign-off run at both levels, and the own checks that need a layout (flat
   timing, insertion, skew, crossing alignment, hold-buffer share, IR share, scan shift simulation). No full
   `signoff run` has been made yet, so there is no `signoff/pending` list yet;
-- the scan enable net is not buffered yet at either level (slew report of P1 and T1);
+- the scan enable net is not buffered yet at either level (slew reports of P1 and T2);
 - gate-level simulation of the netlists (signoff's gatesim) has not been run;
 - the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`).
 
@@ -53,7 +53,7 @@ needs rumur, from Debian's package of that name.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench at both levels, early sign-off of both levels, the vault through global placement, the floorplan check and its bad cases |
+| `make ci` | the test command: bench, coverage and mutants at both levels, early sign-off of both levels, the vault through placement and its views, the floorplan check and its bad cases |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 | `make vsc_vault-place`, `make vsc_top-place` | synthesis, floorplan, power grid, scan, placement and reports of one level |
