@@ -79,7 +79,8 @@ that run exists.
        runs from the link region to the vault. Channels are the gaps between vaults and between the vault row and
        the die edge or the buffer band, each 10 um or less.
      - the first placed top, with a global route of the buffer band, and the floorplan check in CI
-     - open
+     - covered: runs T1 and T2 place the columns as planned, a trial global route of T1 left no overflow on M2 to
+       M7, and the floorplan check passes the placed top and refuses a mirrored SRAM
    * - R7
      - 2,112 SRAM inputs need 50 ps of hold. Clocked in the same 30 ps window as their launching flops, each needs 26
        to 40 ps of delay at FF, two buffers, 308 to 770 um2 against a cap of about 223 um2 (8% of the top's cells).
