@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 .DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -62,24 +62,45 @@ $(call stage,$(1),2_4_pdn.odb,flow/$(1)/pdn.tcl,build/flow_$(1)/2_3_tapcell.odb)
 $(call stage,$(1),3_1_global_place.odb,flow/global_place.tcl,build/flow_$(1)/2_4_pdn.odb flow/$(1)/pins.tcl constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),3_2_scan_stitch.odb,flow/scan_stitch.tcl,build/flow_$(1)/3_1_global_place.odb)
 $(call stage,$(1),3_3_place.odb,flow/place.tcl,build/flow_$(1)/3_2_scan_stitch.odb constraints/$(1)/func.sdc $(2))
-$(call stage,$(1),reports/3_3_place_timing.rpt,flow/report_timing.tcl,build/flow_$(1)/3_3_place.odb constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),3_3_place.png,flow/save_image.tcl,build/flow_$(1)/3_3_place.odb flow/layout_image.py)
+$(call stage,$(1),4_1_cts.odb,flow/cts.tcl,build/flow_$(1)/3_3_place.odb flow/$(1)/settings_route.tcl flow/$(1)/clock.tcl flow/clock_balance.tcl constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),4_2_hold.odb,flow/hold.tcl,build/flow_$(1)/4_1_cts.odb flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),5_1_global_route.odb,flow/global_route.tcl,build/flow_$(1)/4_2_hold.odb flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.odb flow/$(1)/settings_route.tcl)
+$(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_2_route.odb constraints/$(1)/func.sdc $(2))
+$(foreach stage,3_3_place 4_2_hold 5_1_global_route 6_final,$(foreach corner,ss ff,$(eval $(call report,$(1),$(stage),$(corner),$(2)))))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place
+build/flow_$(1)/6_final.gds: $$(call sums,build/flow_$(1)/6_final.odb flow/gds.sh $(3))
+	flow/gds.sh $(1) > build/flow_$(1)/logs/6_final_gds.log
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-final
 $(1)-synth: build/flow_$(1)/1_synth.v
 $(1)-floorplan: build/flow_$(1)/2_4_pdn.odb
 $(1)-global_place: build/flow_$(1)/3_2_scan_stitch.odb
-$(1)-place: build/flow_$(1)/3_3_place.odb build/flow_$(1)/reports/3_3_place_timing.rpt build/flow_$(1)/3_3_place.png
+$(1)-place: build/flow_$(1)/3_3_place.odb build/flow_$(1)/reports/3_3_place_ss_timing.rpt build/flow_$(1)/3_3_place.png
+$(1)-cts: build/flow_$(1)/4_2_hold.odb build/flow_$(1)/reports/4_2_hold_ss_timing.rpt build/flow_$(1)/reports/4_2_hold_ff_timing.rpt
+$(1)-global_route: build/flow_$(1)/5_1_global_route.odb build/flow_$(1)/reports/5_1_global_route_ss_timing.rpt
+$(1)-route: build/flow_$(1)/5_2_route.odb
+$(1)-final: build/flow_$(1)/6_final.gds build/flow_$(1)/reports/6_final_ss_timing.rpt build/flow_$(1)/reports/6_final_ff_timing.rpt
 endef
 
-# The top reads the vault as a macro, from views of its placed run.
+# report(level, stage, corner, inputs)
+define report
+build/flow_$(1)/reports/$(2)_$(3)_timing.rpt: $$(call sums,build/flow_$(1)/$(2).odb flow/report_timing.tcl flow/common.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc $(4))
+	@mkdir -p build/flow_$(1)/logs
+	LEVEL=$(1) STAGE=$(2) CORNER=$(shell echo $(3) | tr a-z A-Z) $$(OPENROAD) -log build/flow_$(1)/logs/$(2)_$(3)_report.log flow/report_timing.tcl
+endef
+
+# The top reads the vault as a macro, from views of its tree stage, which has the vault's pins, clock tree and hold
+# repair. The vault's own M1 to M6 are blocked over each copy in the top's floorplan, since the abstract of an
+# unrouted vault would leave them open.
 VAULT_VIEWS := build/flow_vsc_vault/vsc_vault.lef build/flow_vsc_vault/vsc_vault_ss.lib build/flow_vsc_vault/vsc_vault_tt.lib \
-  build/flow_vsc_vault/vsc_vault_ff.lib
+  build/flow_vsc_vault/vsc_vault_ff.lib build/flow_vsc_vault/vsc_vault_latency_ss.txt
 
 $(eval $(call level,vsc_vault))
-$(eval $(call level,vsc_top,$(VAULT_VIEWS)))
+$(eval $(call level,vsc_top,$(VAULT_VIEWS),build/flow_vsc_vault/6_final.gds))
 
-$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/3_3_place.odb flow/write_views.tcl flow/common.tcl flow/vsc_vault/settings.tcl)
+$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/4_2_hold.odb flow/write_views.tcl flow/common.tcl flow/vsc_vault/settings.tcl)
 	@mkdir -p build/flow_vsc_vault/logs
 	for corner in SS TT FF; do \
 	  LEVEL=vsc_vault CORNER=$$corner $(OPENROAD) -log build/flow_vsc_vault/logs/views_$$corner.log flow/write_views.tcl; \
@@ -90,7 +111,7 @@ vsc_vault-views: $(VAULT_VIEWS)
 
 # CHECKS
 .PHONY: all bench early check-floorplan ci
-all: vsc_vault-place vsc_top-place
+all: vsc_vault-final vsc_top-final
 
 # The Murphi models and the reference model bring their own make file.
 include mk/model.mk

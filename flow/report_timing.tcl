@@ -1,32 +1,56 @@
 source flow/common.tcl
 
-read_db [stage_db 3_3_place]
-read_libraries SS
-read_constraints func
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_3_place"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+read_db [stage_db $stage]
+read_libraries $corner
 set_parasitics
-estimate_parasitics -placement
 
-set report $build/reports/3_3_place_timing.rpt
+# PARASITICS
+# Placed stages have ideal clocks and estimated wires. From the tree on the clocks are propagated, and a routed
+# stage is extracted.
+if {[string match 3_* $stage]} {
+  read_constraints func
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_constraints func
+  if {[string match 4_* $stage]} {
+    estimate_parasitics -placement
+  } elseif {[string match 5_1_* $stage]} {
+    estimate_parasitics -global_routing
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+}
+
+set name ${stage}_[string tolower $corner]
+set report $build/reports/${name}_timing.rpt
 set out [open $report w]
 
 # SLACK BY CLOCK
 # Paths are grouped by capturing clock. Worst slack is taken over every group that ends at the clock's registers.
-puts $out [format "%-8s %10s %12s %10s" clock wns_ps tns_ps failing]
+puts $out [format "%-8s %10s %12s %10s %10s %12s %10s" clock wns_ps tns_ps failing hold_ps hold_tns_ps failing]
 foreach clock [all_clocks] {
-  set worst ""
-  foreach path [find_timing_paths -path_delay max -to $clock -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+  set row [list [get_name $clock]]
+  foreach delay {max min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -to $clock -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
     }
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay $delay -to $clock -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+      set total [expr {$total + [get_property $path slack]}]
+      incr failing
+    }
+    lappend row [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [format %.1f $total] $failing
   }
-  set total 0.0
-  set failing 0
-  foreach path [find_timing_paths -path_delay max -to $clock -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-    set total [expr {$total + [get_property $path slack]}]
-    incr failing
-  }
-  puts $out [format "%-8s %10.1f %12.1f %10d" [get_name $clock] $worst $total $failing]
+  puts $out [format "%-8s %10s %12s %10s %10s %12s %10s" {*}$row]
 }
 
 # AREA AND THRESHOLD MIX
@@ -62,6 +86,7 @@ puts $out [format "cell area %.1f um2, macros %.1f um2, core %.1f um2, utilizati
   $core_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 close $out
 
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/3_3_place_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/3_3_place_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/${name}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/${name}_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${name}_electrical.rpt
 puts [exec cat $report]

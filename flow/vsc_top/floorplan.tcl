@@ -56,6 +56,23 @@ for {set k 0} {$k < 4} {incr k} {
   place_fixed u_write_buffer_$k/u_sram/u_macro $sram_x $write_y
 }
 
+# VAULT LAYERS
+# Each vault routes its signals on M1 to M6. The abstract of its tree stage, before routing, blocks only the layers
+# that already hold shapes, so the others are blocked here over every copy.
+set vault_blocked {}
+foreach obstruction [$vault_master getObstructions] {
+  dict set vault_blocked [[$obstruction getTechLayer] getName] 1
+}
+set tech [$db getTech]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  if {[dict exists $vault_blocked $layer]} continue
+  for {set k 0} {$k < 4} {incr k} {
+    set box [[$block findInst u_vault_$k] getBBox]
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "vault layers: $layer blocked over the vaults"
+}
+
 source flow/vsc_top/pins.tcl
 
 write_db [stage_db 2_1_floorplan]

@@ -1,0 +1,87 @@
+# CLOCK BALANCE PROCEDURES
+# Shared by the levels' clock scripts, which run right after the tree is built.
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Mean clock arrival in ps at the register clock pins, or at the named pins.
+proc pin_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      dict for {corner seconds} $corners {
+        set total [expr {$total + $seconds}]
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    error "no clock arrival at [llength $pins] pins"
+  }
+  return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+
+proc arrival_gap {late early} {
+  estimate_parasitics -placement
+  return [expr {[mean_clock_arrival $late] - [mean_clock_arrival $early]}]
+}
+
+proc insert_padding {iterm name} {
+  global clock_padding_buffer
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -buffer_cell $clock_padding_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# A clock gate that makes a divided clock is one more sink of the root tree to the tree builder. The gate's clock
+# input climbs the root tree while the divided clock is late, and a padding buffer goes in front of it while it is
+# early. A step that does not bring the two mean arrivals closer is taken back, and the balance ends there.
+proc balance_gate {gate divided root tolerance} {
+  set block [ord::get_db_block]
+  set gate_clock [$block findITerm $gate/CLK]
+  set gap [arrival_gap $divided $root]
+  puts [format "clock balance: $divided %.1f ps after $root" $gap]
+  set padding 0
+  while {abs($gap) > $tolerance} {
+    set before [$gate_clock getNet]
+    if {$gap > 0} {
+      set driver [net_driver $before]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+      $gate_clock disconnect
+      $gate_clock connect [[$driver findITerm A] getNet]
+      set step "gate above [$driver getName]"
+    } else {
+      set name ${divided}_padding_$padding
+      insert_padding $gate_clock $name
+      incr padding
+      set step "padding buffer $name"
+    }
+    set next [arrival_gap $divided $root]
+    puts [format "clock balance: $step, $divided %.1f ps after $root" $next]
+    if {abs($next) >= abs($gap)} {
+      set added [$gate_clock getNet]
+      $gate_clock disconnect
+      $gate_clock connect $before
+      if {$gap < 0} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $added
+      }
+      puts "clock balance: step taken back"
+      break
+    }
+    set gap $next
+  }
+  return [arrival_gap $divided $root]
+}

@@ -1,0 +1,28 @@
+source flow/common.tcl
+
+read_db [stage_db 5_2_route]
+read_libraries SS
+set ::clock_tree_built 1
+read_constraints func
+
+# CHECKS
+check_placement -verbose
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "unrouted net [$net getName]"
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets have no wiring"
+}
+
+# VIEWS
+write_db [stage_db 6_final]
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+write_sdc -no_timestamp $build/6_final.sdc

@@ -1,0 +1,13 @@
+# CLOCK TREE
+# The SRAM clock pins are hung on the register tree one level early after the tree is built.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set early_clock_pins {u_*_buffer_*/u_sram/u_macro/clk}
+set clock_padding_buffer BUFx2_ASAP7_75t_L
+set hold_cells */HB*xp67_ASAP7_75t_*
+
+# ROUTING
+set routing_adjustment 0.25
+set route_threads 8
