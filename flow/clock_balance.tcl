@@ -10,22 +10,18 @@ proc net_driver {net} {
   return NULL
 }
 
-# Mean clock arrival in ps at the register clock pins, or at the named pins.
+# Mean clock arrival in ps at the named pins, midway between early and late.
 proc pin_arrival {pins} {
   set total 0.0
-  set count 0
   foreach pin $pins {
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-      dict for {corner seconds} $corners {
-        set total [expr {$total + $seconds}]
-        incr count
-      }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      error "no clock arrival at [get_full_name $pin]"
     }
+    set total [expr {$total + ($late + $early) / 2.0}]
   }
-  if {!$count} {
-    error "no clock arrival at [llength $pins] pins"
-  }
-  return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+  return [expr {$total / [llength $pins]}]
 }
 
 proc arrival_gap {late early} {

@@ -7,9 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer $top_signal_layer \
-  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
