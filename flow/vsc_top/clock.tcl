@@ -34,61 +34,46 @@ proc loads_toward {net targets} {
   return $found
 }
 
-# REGISTERS AGAINST THE VAULTS
-# A vault's registers arrive its own tree after its ck_cmd pin, which its timing model does not give as a number.
-# The top's registers are balanced to that arrival: whichever side of the root net is early gets padding buffers
-# in front of its loads.
-set vaults [get_pins u_vault_*/ck_cmd]
-set vault_names {}
-foreach pin $vaults {
-  lappend vault_names [get_full_name [get_cells -of_objects $pin]]
-}
-set vault_tree [string trim [read [open build/flow_vsc_vault/vsc_vault_latency_ss.txt]]]
-set root_net [[$block findITerm u_clocks/u_root_mux/u_gate/Y] getNet]
-while {1} {
-  set loads {}
-  foreach iterm [$root_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
-  set root_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-}
-puts "clock balance: vault and register trees part at net [$root_net getName]"
-set tolerance 10.0
-for {set padding 0} {$padding < 12} {incr padding} {
-  estimate_parasitics -placement
-  set gap [expr {[pin_arrival $vaults] + $vault_tree - [mean_clock_arrival CK_CMD]}]
-  puts [format "clock balance: vault registers %.1f ps after the top's registers" $gap]
-  if {abs($gap) <= $tolerance} break
-  set toward_vaults [loads_toward $root_net $vault_names]
-  set late_side {}
-  foreach iterm [$root_net getITerms] {
+# TREE BUILDER DELAY CHAIN
+# The tree builder balances the vaults' branch from their insertion delay and the CK_LNK gate's subtree, and its
+# chain of delay buffers left the vault registers about 490 ps behind the top's. The chain is taken out, and the
+# balance below works from measured arrivals instead.
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {($gap > 0) == ($iterm ni $toward_vaults)} {
-      lappend late_side [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
+    $iterm disconnect
+    $iterm connect $input
   }
-  set location [[lindex [$root_net getITerms] 0] getAvgXY]
-  insert_buffer -buffer_cell $clock_padding_buffer -net [$root_net getName] -load_pins $late_side \
-    -location [list [expr {double([lindex $location 1]) / $micron}] [expr {double([lindex $location 2]) / $micron}]] \
-    -buffer_name clock_root_padding_$padding -net_name clock_root_padding_${padding}_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
-
-# CK_LNK AGAINST CK_CMD
-balance_gate u_clocks/u_link_gate/u_cell CK_LNK CK_CMD 15.0
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin goes on the input net of the register leaf buffer nearest to it, a tree level ahead of the
-# registers around it. Its inputs then meet the macro's hold with few buffers, and its spare setup pays for it.
+# Each SRAM clock pin goes on the CK_CMD register tree ahead of the registers around it, so its inputs meet the
+# macro's hold with few buffers, and its spare setup pays for it. It starts on the input of the nearest leaf buffer
+# and climbs at most two levels while it arrives less than 30 ps before the registers' mean.
+set link_tree {}
+set queue [list [[$block findITerm u_clocks/u_link_gate/u_cell/GCLK] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach sink [$net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    set inst [$sink getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    dict set link_tree [$inst getName] 1
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $link_tree [$inst getName]]} continue
   set output [$inst findITerm Y]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
   foreach sink [[$output getNet] getITerms] {
-    if {[[[$sink getInst] getMaster] isSequential] || [string match SDF* [[[$sink getInst] getMaster] getName]]} {
+    if {[[[$sink getInst] getMaster] isSequential]} {
       lappend leaves $inst
       break
     }
@@ -107,7 +92,98 @@ foreach sink $early_sinks {
     }
   }
   $iterm connect [[$best findITerm A] getNet]
-  puts "early sink: [[$iterm getInst] getName] on the input of [$best getName]"
 }
 estimate_parasitics -placement
+set target [expr {[mean_clock_arrival CK_CMD] - 30.0}]
+for {set level 0} {$level < 2} {incr level} {
+  set moved 0
+  foreach sink $early_sinks {
+    set iterm [lindex $sink 0]
+    set name [[$iterm getInst] getName]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$arrival <= $target} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    $iterm disconnect
+    $iterm connect [[$driver findITerm A] getNet]
+    puts [format "early sink: $name at %.1f ps against %.1f, moved above [$driver getName]" $arrival $target]
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
+# REGISTERS AGAINST THE VAULTS
+# A vault's registers arrive its own tree after its ck_cmd pin, which its timing model does not give as a number.
+# The top's registers are balanced to that arrival: the early side of the root net gets a chain of padding buffers,
+# sized from the delay that the buffers so far have added.
+set vaults [get_pins u_vault_*/ck_cmd]
+set vault_names {}
+foreach pin $vaults {
+  lappend vault_names [get_full_name [get_cells -of_objects $pin]]
+}
+set vault_tree [string trim [read [open build/flow_vsc_vault/vsc_vault_latency_ss.txt]]]
+set root_net [[$block findITerm u_clocks/u_root_mux/u_gate/Y] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+  set root_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+puts "clock balance: vault and register trees part at net [$root_net getName]"
+
+proc vault_gap {} {
+  global vaults vault_tree
+  estimate_parasitics -placement
+  return [expr {[pin_arrival $vaults] + $vault_tree - [mean_clock_arrival CK_CMD]}]
+}
+
+proc pad_early_side {gap count} {
+  global root_net vault_names clock_padding_buffer micron padding
+  set toward_vaults [loads_toward $root_net $vault_names]
+  set early_side {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {($gap > 0) == ($iterm ni $toward_vaults)} {
+      lappend early_side [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [[[ord::get_db_block] findITerm [get_full_name [lindex $early_side 0]]] getAvgXY] valid x y
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell $clock_padding_buffer -net [$root_net getName] -load_pins $early_side \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name clock_root_padding_$padding -net_name clock_root_padding_${padding}_net
+    set early_side [get_pins clock_root_padding_$padding/A]
+    incr padding
+  }
+}
+
+set tolerance 15.0
+set padding 0
+set gap [vault_gap]
+puts [format "clock balance: vault registers %.1f ps after the top's registers" $gap]
+set start $gap
+set count 1
+for {set round 0} {$round < 6 && abs($gap) > $tolerance} {incr round} {
+  pad_early_side $gap $count
+  set gap [vault_gap]
+  puts [format "clock balance: $padding padding buffers, vault registers %.1f ps after the top's registers" $gap]
+  set step [expr {abs($start - $gap) / $padding}]
+  if {$step < 1.0} break
+  set count [expr {max(1, int(round(abs($gap) / $step)))}]
+}
+
+# CK_LNK AGAINST CK_CMD
+balance_gate u_clocks/u_link_gate/u_cell CK_LNK CK_CMD 15.0
+
+estimate_parasitics -placement
+foreach sink $early_sinks {
+  set name [[[lindex $sink 0] getInst] getName]
+  puts [format "early sink: $name at %.1f ps, registers' mean %.1f ps" \
+    [get_property [get_pins $name/clk] arrival_max_rise] [mean_clock_arrival CK_CMD]]
+}
 report_clock_latency -include_internal_latency > $build/reports/4_1_balanced_latency.rpt
