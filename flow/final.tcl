@@ -5,6 +5,16 @@ read_libraries SS
 set ::clock_tree_built 1
 read_constraints func
 
+# FILL
+# Each threshold flavour's rows take fillers of the same implant. Decap cells are left out, since they can break
+# spacing to wires that are already routed.
+set fillers {}
+foreach vt $vts {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+
 # CHECKS
 check_placement -verbose
 set unrouted 0

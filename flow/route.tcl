@@ -9,9 +9,4 @@ set_thread_count $route_threads
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 
-# FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
 write_db [stage_db 5_2_route]

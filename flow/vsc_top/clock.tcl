@@ -95,7 +95,7 @@ foreach sink $early_sinks {
 }
 estimate_parasitics -placement
 set target [expr {[mean_clock_arrival CK_CMD] - 30.0}]
-for {set level 0} {$level < 2} {incr level} {
+for {set climb 0} {$climb < 2} {incr climb} {
   set moved 0
   foreach sink $early_sinks {
     set iterm [lindex $sink 0]
