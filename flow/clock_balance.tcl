@@ -29,6 +29,8 @@ proc arrival_gap {late early} {
   return [expr {[mean_clock_arrival $late] - [mean_clock_arrival $early]}]
 }
 
+# Puts a padding buffer in front of one load and returns it. The resizer appends a number to the name it is given,
+# so the buffer is found as the load's new driver.
 proc insert_padding {iterm name} {
   global clock_padding_buffer
   set block [ord::get_db_block]
@@ -39,6 +41,7 @@ proc insert_padding {iterm name} {
   insert_buffer -buffer_cell $clock_padding_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
     -buffer_name $name -net_name ${name}_net
+  return [net_driver [$iterm getNet]]
 }
 
 # A clock gate that makes a divided clock is one more sink of the root tree to the tree builder. The gate's clock
@@ -59,20 +62,19 @@ proc balance_gate {gate divided root tolerance} {
       $gate_clock connect [[$driver findITerm A] getNet]
       set step "gate above [$driver getName]"
     } else {
-      set name ${divided}_padding_$padding
-      insert_padding $gate_clock $name
+      set added [insert_padding $gate_clock ${divided}_padding_$padding]
       incr padding
-      set step "padding buffer $name"
+      set step "padding buffer [$added getName]"
     }
     set next [arrival_gap $divided $root]
     puts [format "clock balance: $step, $divided %.1f ps after $root" $next]
     if {abs($next) >= abs($gap)} {
-      set added [$gate_clock getNet]
+      set added_net [$gate_clock getNet]
       $gate_clock disconnect
       $gate_clock connect $before
       if {$gap < 0} {
-        odb::dbInst_destroy [$block findInst $name]
-        odb::dbNet_destroy $added
+        odb::dbInst_destroy $added
+        odb::dbNet_destroy $added_net
       }
       puts "clock balance: step taken back"
       break

@@ -113,8 +113,12 @@ if {$level eq "vsc_top"} {
       set band_south [expr {min($band_south, [$box yMin])}]
     }
   }
-  verdict channels:vault_row [expr {$row_west == [$die xMin] && $row_east == [$die xMax] && $row_width == [$die dx]}] \
-    [format "vaults span %.3f to %.3f um of a %.3f um die" [um $row_west] [um $row_east] [um [$die dx]]]
+  # The copies repeat on the 0.144 um pitch of the M3 and M5 tracks, so each gap between them stays under it.
+  set row_gaps [expr {[$die dx] - $row_width}]
+  verdict channels:vault_row [expr {$row_west == [$die xMin] && $row_east == [$die xMax] && $row_gaps >= 0 && \
+      $row_gaps < ([dict get $target vaults] - 1) * 0.144 * $micron}] \
+    [format "vaults span %.3f to %.3f um of a %.3f um die, %.3f um of gaps" [um $row_west] [um $row_east] \
+      [um [$die dx]] [um $row_gaps]]
   # Each vault's column holds its write buffer over its read-return buffer, flush with the column's east edge.
   set misplaced_srams {}
   for {set k 0} {$k < [dict get $target vaults]} {incr k} {

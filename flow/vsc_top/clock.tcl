@@ -51,6 +51,19 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $output
 }
 
+# LONG CLOCK WIRES
+# Without the chain, one buffer drives the four vault pins and the CK_LNK gate across the die, and the vault pins'
+# clock slew was over 350 ps.
+repair_clock_nets
+
+# SCAN MODE NET
+# scan_mode selects the root mux and opens the CK_LNK gate across the die. Case analysis kept it out of electrical
+# repair, and its slew was over 1 ns.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 # SRAM CLOCK PINS
 # Each SRAM clock pin goes on the CK_CMD register tree ahead of the registers around it, so its inputs meet the
 # macro's hold with few buffers, and its spare setup pays for it. It starts on the input of the nearest leaf buffer
@@ -114,7 +127,8 @@ for {set climb 0} {$climb < 2} {incr climb} {
 }
 
 # REGISTERS AGAINST THE VAULTS
-# A vault's registers arrive its own tree after its ck_cmd pin, which its timing model does not give as a number.
+# A vault's registers arrive its own tree after its ck_cmd pin. Its timing model gives only the extremes of that
+# tree, so the vault's mean register latency comes from its views stage.
 # The top's registers are balanced to that arrival: the early side of the root net gets a chain of padding buffers,
 # sized from the delay that the buffers so far have added.
 set vaults [get_pins u_vault_*/ck_cmd]
@@ -153,11 +167,14 @@ proc pad_early_side {gap count} {
     }
   }
   lassign [[[ord::get_db_block] findITerm [get_full_name [lindex $early_side 0]]] getAvgXY] valid x y
+  set load [[ord::get_db_block] findITerm [get_full_name [lindex $early_side 0]]]
   for {set k 0} {$k < $count} {incr k} {
     insert_buffer -buffer_cell $clock_padding_buffer -net [$root_net getName] -load_pins $early_side \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name clock_root_padding_$padding -net_name clock_root_padding_${padding}_net
-    set early_side [get_pins clock_root_padding_$padding/A]
+    set added [net_driver [$load getNet]]
+    set early_side [get_pins [$added getName]/A]
+    set load [$added findITerm A]
     incr padding
   }
 }

@@ -25,7 +25,11 @@ set sram_height [expr {double([$sram_master getHeight]) / $micron}]
 set vault_y $dfi_channel
 set read_y [snap [expr {$vault_y + $vault_height + $band_channel}] $grid_step]
 set write_y [snap [expr {$read_y + $sram_height}] $grid_step]
-set die_width [expr {4 * $vault_width}]
+# The vaults repeat at a multiple of 0.144 um, the common pitch of the M3 and M5 tracks that hold their pins, so
+# every copy's pins sit on the top's tracks exactly as vault 0's do. The 60.75 um vault leaves 18 nm between copies.
+# Off this pitch, the router found no access point for a pin of vaults 1 to 3 (DRT-0073).
+set vault_pitch [snap $vault_width 0.144]
+set die_width [expr {3 * $vault_pitch + $vault_width}]
 set die_height [snap [expr {$write_y + $sram_height + $link_region}] $grid_step]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -49,7 +53,7 @@ proc place_fixed {name x y} {
 
 set site_width 0.054
 for {set k 0} {$k < 4} {incr k} {
-  set column_x [expr {$k * $vault_width}]
+  set column_x [expr {$k * $vault_pitch}]
   place_fixed u_vault_$k $column_x $vault_y
   set sram_x [expr {floor(($column_x + $vault_width - $sram_width) / $site_width) * $site_width}]
   place_fixed u_read_buffer_$k/u_sram/u_macro $sram_x $read_y

@@ -1,0 +1,213 @@
+Aubagne-VSC clock trees
+=======================
+
+The trees of both levels are built in the stage ``4_1_cts``. The tool's tree builder runs first, and then a clock
+script of the level moves sinks and adds padding until the latencies follow the plan in *Aubagne-VSC
+specification*, section "Clock latency plan". The plan has four parts:
+
+- CK_CMD and the divided clocks are balanced to one another at their registers, because each crossing between them
+  needs the divided edge close to the coincident CK_CMD edge.
+- In the vault, CK_DAT runs through its clock gate (``u_dat_clock/u_gate/u_cell``), and the gate's clock input is
+  placed on the CK_CMD tree so that the mean CK_DAT register arrival matches the mean CK_CMD arrival.
+- At the top, the registers are balanced to the arrival at the vault registers, which lie a whole vault tree behind
+  each ``ck_cmd`` pin, and the CK_LNK gate (``u_clocks/u_link_gate/u_cell``) is balanced like the vault's gate.
+- The eight SRAM clock pins are clocked ahead of the registers around them, so the macro's 50 ps hold is met with few
+  buffers. Their spare setup pays for it.
+
+We balance by the mean clock arrival at each group of registers, the same measure from which the SDC counts its port
+budgets. Every step is measured with parasitics estimated from placement.
+
+Tree builder settings
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - vault
+     - top
+   * - root buffer
+     - BUFx12f
+     - BUFx12f
+   * - tree buffers
+     - BUFx4, BUFx8, BUFx12f
+     - BUFx4, BUFx8, BUFx12f
+   * - sink clusters
+     - 20 sinks, 30 um
+     - 20 sinks, 30 um
+   * - padding buffer
+     - BUFx2
+     - BUFx2
+   * - clock routing layers
+     - M4 to M6
+     - M4 to M7
+   * - clock wire estimate
+     - M5
+     - M5
+
+Vault
+-----
+
+The builder sees the CK_CMD register net (4,016 sinks), the CK_DAT net behind the gate (425 sinks) and a third net
+whose only sink is the gate's clock input. It builds and balances the two register nets separately, so CK_DAT starts
+one gate behind CK_CMD and ends late.
+
+``flow/vsc_vault/clock.tcl`` then balances the gate with the shared procedure in ``flow/clock_balance.tcl``:
+
+- While CK_DAT is late by more than the tolerance, the gate's clock input moves to the input net of the buffer that
+  drives it, one level up the root tree.
+- While CK_DAT is early, a padding buffer is placed in front of the gate's clock input.
+- A step that does not bring the two means closer is taken back, and the balance stops there.
+
+Both modes pass the same gate, so the balance also holds in shift mode.
+
+Top
+---
+
+The root is the output of the root mux (``u_clocks/u_root_mux``). The builder sees a register net (7,920 sinks), a
+net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the CK_LNK register net (1,082 sinks).
+``flow/vsc_top/clock.tcl`` works in these steps:
+
+1. The SRAM clock pins are disconnected before the builder runs, so it neither balances them nor builds them a macro
+   tree. The pins are listed in ``early_clock_pins`` of the level's route settings.
+2. The delay buffers that the builder placed in front of the five-sink branch (``delaybuf_*``) are removed. They
+   held the vault registers about 490 ps behind the top's registers.
+3. Each SRAM clock pin is connected to the input net of the nearest CK_CMD leaf buffer. It then climbs one level at a
+   time, at most two levels, while it arrives less than 30 ps before the registers' mean.
+4. The root net is followed through its single-load buffers to the net where the vault branch and the register
+   branch part. The vault registers' arrival is taken as the mean arrival at the four ``ck_cmd`` pins plus the
+   vault's mean register latency from its views. Padding buffers go on the early branch until the two agree.
+5. The CK_LNK gate is balanced against CK_CMD with the same procedure as the vault's gate.
+
+The SRAM pins hang inside the register tree, so the padding of step 4 delays them together with the registers.
+
+Tolerances
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - balance
+     - tolerance
+   * - vault CK_DAT mean against CK_CMD mean
+     - 15 ps
+   * - top CK_LNK mean against CK_CMD mean
+     - 15 ps
+   * - vault registers against top registers
+     - 15 ps
+   * - SRAM clock pin against the top registers' mean
+     - climbs while less than 30 ps early, at most two levels
+
+Repair after the tree
+---------------------
+
+The constraints are read again once the tree is built, so port budgets count from the registers' mean arrival. In
+``4_1_cts`` setup is repaired at SS with a 20 ps margin and hold at SS with a 15 ps margin. The scan enable's case
+analysis is lifted for both repairs, so that the shift paths get hold buffers too. The hold cells (``HB*xp67``) are
+allowed only during hold repair.
+
+Hold at FF is repaired in ``4_2_hold``, a session that loads the FF libraries alone, with a 10 ps margin. We keep one
+corner per session because, with both corners loaded, a generated clock takes the slow latency up to its gate at the
+fast corner as well, and the repair would answer misses that the fast corner does not have.
+
+Vault views
+-----------
+
+The top reads the vault as a macro. Its views are written from the vault's ``4_2_hold`` database, which has the
+pins, the tree and the hold repair of both corners, one session per corner (SS, TT, FF):
+
+- an abstract LEF, written at SS
+- a Liberty timing model per corner
+- the vault's mean CK_CMD register latency behind ``ck_cmd``, in ``vsc_vault_latency_<corner>.txt``
+
+The views are characterized against CK_CMD alone, and the CK_DAT registers count as CK_CMD registers behind their
+gate. No driving cell is set on ``ck_cmd`` in these sessions, because it would go into every arc. The model gives the
+extremes of the vault tree (``min_clock_tree_path`` and ``max_clock_tree_path``) but not its mean, hence the latency
+file.
+
+The vault is not routed when its abstract is written, so the abstract blocks the vault's M1 to M6 over the vault
+(x from 0.54 to 60.21 um, full height). The top's floorplan blocks any of M1 to M6 that the abstract leaves open.
+
+Measured figures
+----------------
+
+The figures come from run C1 (vault) and run C2 (top), after ``4_2_hold``, at SS unless stated. They rest on
+parasitics estimated from placement, before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vault
+     - CK_CMD
+     - CK_DAT
+   * - register arrival, earliest to latest
+     - 195.0 to 241.8 ps
+     - 207.4 to 254.0 ps
+   * - mean after CK_CMD, builder alone and after balance
+     -
+     - 27.1 ps, 12.5 ps
+   * - latency file, SS, TT and FF
+     - 175.6, 136.6, 114.6 ps
+     -
+
+The register arrivals include the BUFx4 driving cell that the vault's SDC puts on ``ck_cmd``, while the latency file
+is measured from an ideal edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - SS
+   * - CK_CMD registers' mean
+     - 464.6 ps
+   * - vault registers (``ck_cmd`` pin plus 175.6 ps)
+     - 6.9 ps after the top's registers
+   * - CK_LNK registers' mean
+     - 12.6 ps before CK_CMD
+   * - SRAM clock pins
+     - 359.6 to 480.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - setup SS
+     - hold SS
+     - hold FF
+     - hold buffers, SS and FF
+   * - vault
+     - CK_CMD
+     - +54.5 ps
+     - +27.8 ps
+     - +10.0 ps
+     - 48 and 309
+   * -
+     - CK_DAT
+     - +228.7 ps
+     - +31.1 ps
+     - +10.4 ps
+     -
+   * - top
+     - CK_CMD
+     - +24.7 ps
+     - +17.2 ps
+     - +6.8 ps
+     - 535 and 2,767
+   * -
+     - CK_LNK
+     - +29.6 ps
+     - +29.8 ps
+     - +9.9 ps
+     -
+
+Open points
+-----------
+
+- Two SRAM clock pins (``u_read_buffer_2``, ``u_write_buffer_3``) end after the registers' mean and two end about
+  100 ps before it, against the plan's 30 to 50 ps ahead.
+- At SS the clock pins of ``u_vault_0`` and ``u_vault_3`` and the SRAM pin of ``u_write_buffer_3`` have over 350 ps
+  of slew, against the 250 ps limit. The vault model's arcs do not depend on the slew at ``ck_cmd``, so a slow edge
+  there makes the vault registers later than the top assumes.
+- Register-only skew, insertion delay, crossing alignment, shift mode and routed parasitics are not yet measured.
+  The tree stages report only the figures above.
