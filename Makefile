@@ -115,6 +115,8 @@ all: vsc_vault-final vsc_top-final
 
 # The Murphi models and the reference model bring their own make file.
 include mk/model.mk
+include mk/checks.mk
+include mk/scan.mk
 
 bench:
 	signoff run signoff/vsc_vault.toml --only lock,design,bench,coverage,mutants
@@ -152,3 +154,41 @@ check-floorplan-cases: $(CHECK_DB)
 	done
 
 ci: bench early check-floorplan check-floorplan-cases
+
+# BUMPS
+# Prints the supply feed points for the [power] table of the top's sign-off configuration.
+.PHONY: bump-sources
+bump-sources: build/flow_vsc_top/2_4_pdn.odb
+	@CHECK_DB=$< $(OPENROAD) scripts/bump_sources.tcl | grep '^sources'
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF, constraints and one Liberty view per corner of each level, in build/flow_LEVEL/handoff.
+define handoff
+build/flow_$(1)/handoff/$(1)_ss.lib: $$(call sums,build/flow_$(1)/6_final.odb build/flow_$(1)/6_final.gds flow/handoff.tcl flow/common.tcl)
+	for corner in SS TT FF; do \
+	  LEVEL=$(1) CORNER=$$$$corner $$(OPENROAD) -log build/flow_$(1)/logs/handoff_$$$$corner.log flow/handoff.tcl; \
+	done
+endef
+$(eval $(call handoff,vsc_vault))
+$(eval $(call handoff,vsc_top))
+
+.PHONY: handoff
+handoff: build/flow_vsc_vault/handoff/vsc_vault_ss.lib build/flow_vsc_top/handoff/vsc_top_ss.lib
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks of what
+# the command does not measure. Run with -k, so that one miss does not hide the others.
+.PHONY: signoff signoff-vsc_vault signoff-vsc_top own-checks x-check
+signoff: signoff-vsc_vault signoff-vsc_top handoff own-checks
+
+signoff-vsc_vault: vsc_vault-final
+	signoff run signoff/vsc_vault.toml
+
+signoff-vsc_top: vsc_top-final signoff-vsc_vault
+	signoff run signoff/vsc_top.toml
+
+x-check:
+	scripts/sim_x_check.sh
+
+own-checks: vsc_vault-final vsc_top-final
+	$(MAKE) -k check-area scan-shift flat-timing clock-report x-check
