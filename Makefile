@@ -67,7 +67,8 @@ $(call stage,$(1),4_1_cts.odb,flow/cts.tcl,build/flow_$(1)/3_3_place.odb flow/$(
 $(call stage,$(1),4_2_hold.odb,flow/hold.tcl,build/flow_$(1)/4_1_cts.odb flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),5_1_global_route.odb,flow/global_route.tcl,build/flow_$(1)/4_2_hold.odb flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.odb flow/$(1)/settings_route.tcl)
-$(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_2_route.odb constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),5_3_eco.odb,flow/eco.tcl,build/flow_$(1)/5_2_route.odb flow/$(1)/settings_route.tcl flow/extract.tcl constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_3_eco.odb constraints/$(1)/func.sdc $(2))
 $(foreach stage,3_3_place 4_2_hold 5_1_global_route 6_final,$(foreach corner,ss ff,$(eval $(call report,$(1),$(stage),$(corner),$(2)))))
 
 build/flow_$(1)/6_final.gds: $$(call sums,build/flow_$(1)/6_final.odb flow/gds.sh $(3))
@@ -86,7 +87,7 @@ endef
 
 # report(level, stage, corner, inputs)
 define report
-build/flow_$(1)/reports/$(2)_$(3)_timing.rpt: $$(call sums,build/flow_$(1)/$(2).odb flow/report_timing.tcl flow/common.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc $(4))
+build/flow_$(1)/reports/$(2)_$(3)_timing.rpt: $$(call sums,build/flow_$(1)/$(2).odb flow/report_timing.tcl flow/extract.tcl flow/common.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc $(4))
 	@mkdir -p build/flow_$(1)/logs
 	LEVEL=$(1) STAGE=$(2) CORNER=$(shell echo $(3) | tr a-z A-Z) $$(OPENROAD) -log build/flow_$(1)/logs/$(2)_$(3)_report.log flow/report_timing.tcl
 endef
@@ -164,7 +165,7 @@ bump-sources: build/flow_vsc_top/2_4_pdn.odb
 # HAND-OFF VIEWS
 # GDS, LEF, netlist, SPEF, constraints and one Liberty view per corner of each level, in build/flow_LEVEL/handoff.
 define handoff
-build/flow_$(1)/handoff/$(1)_ss.lib: $$(call sums,build/flow_$(1)/6_final.odb build/flow_$(1)/6_final.gds flow/handoff.tcl flow/common.tcl)
+build/flow_$(1)/handoff/$(1)_ss.lib: $$(call sums,build/flow_$(1)/6_final.odb build/flow_$(1)/6_final.gds flow/handoff.tcl flow/extract.tcl flow/common.tcl)
 	for corner in SS TT FF; do \
 	  LEVEL=$(1) CORNER=$$$$corner $$(OPENROAD) -log build/flow_$(1)/logs/handoff_$$$$corner.log flow/handoff.tcl; \
 	done

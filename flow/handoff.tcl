@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extract.tcl
 
 # One corner a session, so each timing view carries only its own corner's delays.
 set corner $::env(CORNER)
@@ -18,11 +19,9 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The kit has one set of extraction rules for every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $out/$level.spef
 
 if {$corner eq "SS"} {
-  write_spef $out/$level.spef
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   write_verilog $out/$level.v
   file copy -force constraints/$level/func.sdc constraints/$level/shift.sdc $out

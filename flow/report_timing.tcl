@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extract.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_3_place"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
@@ -20,8 +21,7 @@ if {[string match 3_* $stage]} {
   } elseif {[string match 5_1_* $stage]} {
     estimate_parasitics -global_routing
   } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_routed $build/${stage}_[string tolower $corner].spef
   }
 }
 
@@ -54,7 +54,7 @@ foreach clock [all_clocks] {
 }
 
 # AREA AND THRESHOLD MIX
-# Utilization counts standard cells and taps over the core left free by the macros.
+# Utilization counts standard cells and taps, without fillers, over the core left free by the macros.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set counts {L 0 R 0 SL 0}
@@ -68,8 +68,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  if {[regexp {^TAPCELL} [$master getName]]} continue
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     dict incr counts $vt
     incr cells

@@ -33,7 +33,7 @@ module vsc_link_rx (
   logic read_pointer;
   logic [1:0] entry_count;
   logic room;
-  logic checking;
+  logic checking = 1'b0;              // checks only, from the start of simulation
 
   // CK_LNK STATE
   logic request_reset;

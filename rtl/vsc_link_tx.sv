@@ -28,7 +28,7 @@ module vsc_link_tx (
   logic [1:0][511:0] held_data;
   logic [1:0] sent;                      // toggles when a flit is put into the entry
   logic write_pointer;
-  logic checking;
+  logic checking = 1'b0;              // checks only, from the start of simulation
 
   // CK_LNK STATE
   logic [1:0] taken;                     // toggles when the entry is taken into the port registers

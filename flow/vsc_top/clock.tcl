@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
 # LONG CLOCK WIRES
 # Without the chain, one buffer drives the four vault pins and the CK_LNK gate across the die, and the vault pins'
 # clock slew was over 350 ps.
+estimate_parasitics -placement
 repair_clock_nets
 
 # SCAN MODE NET
