@@ -13,15 +13,10 @@ set_dont_use $dont_use
 
 extract_routed $build/5_3_eco.spef
 
-# SETUP REPAIR
-# Routed wires with their via resistance leave a few picker paths short. Only threshold flavours are swapped, since
-# a cell keeps its footprint and its wiring that way.
-repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_buffering -skip_buffer_removal -skip_pin_swap \
-  -skip_gate_cloning
-
-# HOLD REPAIR
-# Cells that are already placed are locked, so only the new hold buffers move, and only the nets that they split
-# lose their wiring and are routed again.
+# INCREMENTAL ROUTING
+# Cells that are already placed are locked, so only new hold buffers move, and only the nets that they split lose
+# their wiring and are routed again. The incremental router must be open before any cell changes, since its
+# callbacks follow every swap.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -29,6 +24,14 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
+
+# SETUP REPAIR
+# Routed wires with their via resistance leave a few picker paths short. Only threshold flavours are swapped, since
+# a cell keeps its footprint and its wiring that way.
+repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_buffering -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning
+
+# HOLD REPAIR
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement

@@ -20,6 +20,9 @@ module vsc_buffer_port
   output logic [WORD_BITS-1:0] read_data
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   logic reset;
   logic writing;
   logic sram_enable;
@@ -61,7 +64,15 @@ module vsc_buffer_port
   end
 
   // CHECKS
-  vault_first: assert property (@(posedge clk) disable iff (reset)
+  vault_first: assert property (@(posedge clk) disable iff (reset || !checks_on)
     !$past(vault_enable) || $past(reset) || (sram_enable && (sram_address == $past(vault_address))));
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

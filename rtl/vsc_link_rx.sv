@@ -34,6 +34,7 @@ module vsc_link_rx (
   logic [1:0] entry_count;
   logic room;
   logic checking = 1'b0;              // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
 
   // CK_LNK STATE
   logic request_reset;
@@ -133,16 +134,17 @@ module vsc_link_rx (
   assign head_data = entry_data[read_pointer];
 
   // CHECKS
-  // They start once a reset has been seen, because the divider's registers agree with
+  // They start after eight cycles of reset in a row, because the divider's registers agree with
   // each other only after its first restart.
   always_ff @(posedge clk_cmd) begin
-    checking <= checking | reset;
+    reset_cycles <= reset ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checking <= checking | (reset_cycles == 3'd7);
   end
 
   request_overrun: assert property (@(posedge clk_lnk) disable iff (request_reset || !checking)
     !transfer || !request_valid || moved);
 
-  pop_when_empty: assert property (@(posedge clk_cmd) disable iff (reset)
+  pop_when_empty: assert property (@(posedge clk_cmd) disable iff (reset || !checking)
     !head_pop || head_valid);
 
 endmodule

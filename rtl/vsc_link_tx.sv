@@ -29,6 +29,7 @@ module vsc_link_tx (
   logic [1:0] sent;                      // toggles when a flit is put into the entry
   logic write_pointer;
   logic checking = 1'b0;              // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
 
   // CK_LNK STATE
   logic [1:0] taken;                     // toggles when the entry is taken into the port registers
@@ -111,13 +112,14 @@ module vsc_link_tx (
   end
 
   // CHECKS
-  // They start once a reset has been seen, because the divider's registers agree with
+  // They start after eight cycles of reset in a row, because the divider's registers agree with
   // each other only after its first restart. The divider restarts again at the release,
   // two cycles after this unit, so the phase check rests for four cycles after it.
   logic [3:0] phase_settling;
 
   always_ff @(posedge clk_cmd) begin
-    checking <= checking | reset;
+    reset_cycles <= reset ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checking <= checking | (reset_cycles == 3'd7);
     phase_settling <= {phase_settling[2:0], phase_reset};
   end
 
@@ -126,7 +128,7 @@ module vsc_link_tx (
   link_phase_aligned: assert property (@(posedge clk_cmd) disable iff (phase_reset || (|phase_settling) || !checking)
     (lnk_phase != $past(lnk_phase)) == $past(link_end));
 
-  load_when_free: assert property (@(posedge clk_cmd) disable iff (reset)
+  load_when_free: assert property (@(posedge clk_cmd) disable iff (reset || !checking)
     !flit_load || (link_end && flit_free));
 
   response_quiet: assert property (@(posedge clk_lnk) disable iff (!checking)

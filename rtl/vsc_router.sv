@@ -54,6 +54,9 @@ module vsc_router
   output logic [VAULTS-1:0][15:0] cfg_data
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   localparam int COUNT_BITS = $clog2(VAULTS * (QUEUE_DEPTH + 2) + 4);
 
   // ROUTER STATES
@@ -271,7 +274,7 @@ module vsc_router
       end
     end
 
-    credit_bound: assert property (@(posedge clk) disable iff (reset)
+    credit_bound: assert property (@(posedge clk) disable iff (reset || !checks_on)
       credit[v] <= CREDIT_BITS'(QUEUE_DEPTH));
   end
 
@@ -331,13 +334,13 @@ module vsc_router
       end
     end
 
-    read_double_release: assert property (@(posedge clk) disable iff (reset)
+    read_double_release: assert property (@(posedge clk) disable iff (reset || !checks_on)
       (read_free & read_returned) == '0);
-    write_double_release: assert property (@(posedge clk) disable iff (reset)
+    write_double_release: assert property (@(posedge clk) disable iff (reset || !checks_on)
       (write_free & write_returned) == '0);
-    read_line_free: assert property (@(posedge clk) disable iff (reset)
+    read_line_free: assert property (@(posedge clk) disable iff (reset || !checks_on)
       !read_slot_avail[v] || read_free[read_next_slot[v]]);
-    write_line_free: assert property (@(posedge clk) disable iff (reset)
+    write_line_free: assert property (@(posedge clk) disable iff (reset || !checks_on)
       !write_slot_avail[v] || write_free[write_next_slot[v]]);
   end
 
@@ -372,7 +375,7 @@ module vsc_router
       end
     end
 
-    retire_underflow: assert property (@(posedge clk) disable iff (reset)
+    retire_underflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
       !retired || counted || (count != '0));
   end
 
@@ -404,5 +407,13 @@ module vsc_router
     end
     return {group_index, offset};
   endfunction
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

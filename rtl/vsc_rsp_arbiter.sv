@@ -47,6 +47,9 @@ module vsc_rsp_arbiter
   input  logic flit_free
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   localparam int SOURCES = VAULTS + 1;         // the vaults, then the router's own completions
   localparam int COMPLETIONS = 2 * SOURCES;     // two held per source
   localparam int INDEX_BITS = $clog2(COMPLETIONS);
@@ -370,10 +373,10 @@ module vsc_rsp_arbiter
   assign flit_data = {word_high_q, word_low_q};
 
   // CHECKS
-  load_phase: assert property (@(posedge clk) disable iff (reset)
+  load_phase: assert property (@(posedge clk) disable iff (reset || !checks_on)
     !flit_load || (link_end && flit_free));
 
-  arrival_room: assert property (@(posedge clk) disable iff (reset)
+  arrival_room: assert property (@(posedge clk) disable iff (reset || !checks_on)
     (push & ~source_ready) == '0);
 
   function automatic logic [COMPLETIONS-1:0] one_hot(input logic [INDEX_BITS-1:0] index);
@@ -401,5 +404,13 @@ module vsc_rsp_arbiter
     end
     return index;
   endfunction
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

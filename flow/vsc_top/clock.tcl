@@ -73,6 +73,7 @@ set link_tree {}
 set queue [list [[$block findITerm u_clocks/u_link_gate/u_cell/GCLK] getNet]]
 while {[llength $queue]} {
   set queue [lassign $queue net]
+  if {$net eq "NULL"} continue
   foreach sink [$net getITerms] {
     if {[$sink isOutputSignal]} continue
     set inst [$sink getInst]
