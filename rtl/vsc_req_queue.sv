@@ -90,9 +90,6 @@ module vsc_req_queue
   output logic write_space
 );
 
-  logic checks_on = 1'b0;             // checks only, from the start of simulation
-  logic [2:0] reset_cycles = '0;      // checks only
-
   localparam int DEMAND = QUEUE_DEPTH;
   localparam int SCRUB = SCRUB_ENTRY;
 
@@ -578,27 +575,19 @@ module vsc_req_queue
       line_order: assert (!order_broken(int'(issue_index)));
     end
   end
-  credit_held: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  credit_held: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
     req_valid |-> |free && !init_busy);
-  scrub_exclusive: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  scrub_exclusive: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
     !(req_valid && scrub_insert));
-  read_fifo_bound: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  read_fifo_bound: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
     read_count <= (ISSUE_FIFO_BITS+1)'(ISSUE_FIFO_DEPTH) && !(rd_done && read_count == '0));
-  write_fifo_bound: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  write_fifo_bound: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
     write_count <= (ISSUE_FIFO_BITS+1)'(ISSUE_FIFO_DEPTH) && !(wr_done && write_count == '0));
-  pick_eligible: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  pick_eligible: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
     (pick & ~eligible) == '0);
-  outcome_sent: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  outcome_sent: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
     ((read_outcome | write_outcome) & ~issued[DEMAND-1:0]) == '0);
-  completion_done: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  completion_done: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
     cpl_valid |-> $onehot(shown) && (shown & ~done) == '0);
-
-  // CHECK ENABLE
-  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
-  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
-  always_ff @(posedge ck_cmd) begin
-    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
-    checks_on <= checks_on | (reset_cycles == 3'd7);
-  end
 
 endmodule
