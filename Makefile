@@ -68,13 +68,16 @@ $(call stage,$(1),4_2_hold.odb,flow/hold.tcl,build/flow_$(1)/4_1_cts.odb flow/$(
 $(call stage,$(1),5_1_global_route.odb,flow/global_route.tcl,build/flow_$(1)/4_2_hold.odb flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.odb flow/$(1)/settings_route.tcl)
 $(call stage,$(1),5_3_eco.odb,flow/eco.tcl,build/flow_$(1)/5_2_route.odb flow/$(1)/settings_route.tcl flow/extract.tcl constraints/$(1)/func.sdc $(2))
-$(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_3_eco.odb constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_2_route.odb constraints/$(1)/func.sdc $(2))
 $(foreach stage,3_3_place 4_2_hold 5_1_global_route 6_final,$(foreach corner,ss ff,$(eval $(call report,$(1),$(stage),$(corner),$(2)))))
+
+build/flow_$(1)/6_final.png: $$(call sums,build/flow_$(1)/6_final.odb flow/save_image.tcl flow/layout_image.py)
+	LEVEL=$(1) STAGE=6_final $$(OPENROAD) -log build/flow_$(1)/logs/6_final_image.log flow/save_image.tcl
 
 build/flow_$(1)/6_final.gds: $$(call sums,build/flow_$(1)/6_final.odb flow/gds.sh $(3))
 	flow/gds.sh $(1) > build/flow_$(1)/logs/6_final_gds.log
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final
 $(1)-synth: build/flow_$(1)/1_synth.v
 $(1)-floorplan: build/flow_$(1)/2_4_pdn.odb
 $(1)-global_place: build/flow_$(1)/3_2_scan_stitch.odb
@@ -82,7 +85,9 @@ $(1)-place: build/flow_$(1)/3_3_place.odb build/flow_$(1)/reports/3_3_place_ss_t
 $(1)-cts: build/flow_$(1)/4_2_hold.odb build/flow_$(1)/reports/4_2_hold_ss_timing.rpt build/flow_$(1)/reports/4_2_hold_ff_timing.rpt
 $(1)-global_route: build/flow_$(1)/5_1_global_route.odb build/flow_$(1)/reports/5_1_global_route_ss_timing.rpt
 $(1)-route: build/flow_$(1)/5_2_route.odb
-$(1)-final: build/flow_$(1)/6_final.gds build/flow_$(1)/reports/6_final_ss_timing.rpt build/flow_$(1)/reports/6_final_ff_timing.rpt
+$(1)-eco: build/flow_$(1)/5_3_eco.odb
+$(1)-final: build/flow_$(1)/6_final.gds build/flow_$(1)/reports/6_final_ss_timing.rpt build/flow_$(1)/reports/6_final_ff_timing.rpt \
+  build/flow_$(1)/6_final.png
 endef
 
 # report(level, stage, corner, inputs)

@@ -3,6 +3,7 @@ source flow/$level/settings_route.tcl
 source flow/extract.tcl
 
 read_db [stage_db 5_2_route]
+read_guides $build/5_1_global_route.guide
 read_libraries SS
 set ::clock_tree_built 1
 read_constraints func
@@ -51,10 +52,23 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental
-set_thread_count $route_threads
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $added cells added, $unrouted nets to route"
+
+# ROUTING OF THE CHANGES
+# The incremental router drops the wiring of every net whose cells were swapped, so those nets are routed again.
+if {$unrouted} {
+  global_route -end_incremental
+  set_thread_count $route_threads
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 global_connect
 
 write_db [stage_db 5_3_eco]

@@ -1,7 +1,8 @@
 source flow/common.tcl
 
-read_db [stage_db 3_3_place]
-write_def $build/3_3_place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_3_place"}]
+read_db [stage_db $stage]
+write_def $build/$stage.def
 
 # KLayout draws the DEF with the cells' LEF views. It reads relative LEF paths from the DEF's folder.
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -11,5 +12,5 @@ foreach vt $vts {
 if {$level eq "vsc_top"} {
   lappend lefs $platform/lef/fakeram7_64x256.lef [file normalize build/flow_vsc_vault/vsc_vault.lef]
 }
-exec klayout -zz -r flow/layout_image.py -rd def_file=$build/3_3_place.def -rd lefs=[join $lefs ,] \
-  -rd image=$build/3_3_place.png
+exec klayout -zz -r flow/layout_image.py -rd def_file=$build/$stage.def -rd lefs=[join $lefs ,] \
+  -rd image=$build/$stage.png

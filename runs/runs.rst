@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that reached a stage of the flow, newest last. Setup slack is at SS (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, ideal clocks before the tree. Hold, DRC and routed figures wait for the clock tree and
-routing. Cell counts include taps, port buffers and repair buffers.
+specification's uncertainty, ideal clocks before the tree. Slack and TNS are in ps. Hold is the worst of SS and FF,
+on estimated parasitics for the tree stages and from the sign-off run for routed ones. Cell counts include taps,
+port buffers and repair buffers, without fillers.
 
 ===  =========  =======================  =====  ==============  ===  ====  ========  ===  =======================
 run  level      stage reached            depth  WNS CMD / div   TNS  hold  overflow  DRC  area, cells
@@ -15,9 +16,16 @@ P1   vsc_vault  placement, global route  16     +79.7 / +195.9  0    n/a   0    
 T0   vsc_top    placement                16     +7.8 / +283.2   0    n/a   n/a       n/a  6,041 um2, 39,808 cells
 T1   vsc_top    placement, global route  16     +12.6 / +81.5   0    n/a   0         n/a  5,981 um2, 39,866 cells
 T2   vsc_top    placement                16     +21.1 / +123.9  0    n/a   n/a       n/a  5,941 um2, 39,840 cells
+C1   vsc_vault  tree, hold repair        16     +54.5 / +228.7  0    +10.0 n/a       n/a  4,383 um2, 31,829 cells
+C2   vsc_top    tree, hold repair        16     +24.7 / +29.6   0    +6.8  n/a       n/a  6,457 um2, 44,291 cells
+R1   vsc_vault  route, GDS, sign-off     16     -17.9 / n/a     -833 -3.4  0         0    4,385 um2, 31,964 cells
 ===  =========  =======================  =====  ==============  ===  ====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
 The global routes of P1 and T1 were trial runs on the placed databases, not stages of the flow.
 
-Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2).
+The divided clock of R1 is not reported apart, since sign-off gives the worst slack over every clock. Its TNS
+counts the 121 failing endpoints.
+
+Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
+``c1_vault_tree.rst``, ``c2_top_tree.rst``, ``r1_vault_route.rst``.
