@@ -759,5 +759,24 @@ level from a clean checkout and runs the command and all of our own scripts. It 
 RTL freeze
 ----------
 
-The vault and die outlines above are frozen at RTL freeze, when they join the specification's limits. RTL freeze
-has not yet been declared, so W and the die size still follow the first placed area.
+RTL freeze is declared on the RTL of the commit that adds this section. The only RTL changes since the first placed
+runs concern the checks: after the first gate-level runs from random register values, the check enables of the
+top's units wait for eight cycles of reset in a row. The vault's own units keep their first enable until the vault
+is rebuilt, so that the routed vault stands. Synthesis drops the check logic. The outlines are frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size
+     - basis
+   * - vault (``vsc_vault``)
+     - 60.750 x 121.500 um
+     - 1,125 sites by 450 rows; 61.0% utilization after the tree and hold repair (run C1)
+   * - die (``vsc_top``)
+     - 243.054 x 248.400 um
+     - four vaults at a pitch of 60.768 um, a multiple of the 0.144 um M3 and M5 track pitch
+
+W came out 0.27 um wider than the plan's 60.48 um because the first placement at ``QUEUE_DEPTH`` 16 held 4,257 um2 of
+cells, above the plan's 4,160 um2. Any later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.

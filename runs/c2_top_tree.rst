@@ -106,3 +106,43 @@ What failed or was not checked:
 - The latest CK_CMD register (``u_write_buffer_3/read_data[238]``) is at 559.5 ps in the latency report, against a
   mean of 464.6 ps. Register-only skew, insertion delay, crossing alignment, shift mode and the hold-buffer share were
   not measured, and the top has not been routed.
+
+T3: the same stages on the final floorplan
+------------------------------------------
+
+The first global route of C2 stopped with ``[ERROR DRT-0073] No access point for u_vault_1/cfg_addr[0]`` (and the
+same pin of vaults 2 and 3). At a 60.75 um pitch each copy's M3 and M5 pins sat off the top's tracks by a different
+amount, so the vaults now repeat every 60.768 um, a multiple of 0.144 um. The die is 243.054 um wide. The clock
+script also gained a repair of the long clock wires left by the removed chain, and a repair of ``scan_mode``. From
+the tree stage of T3::
+
+    clock balance: vault registers 76.1 ps after the top's registers
+    clock balance: 4 padding buffers, vault registers -1.7 ps after the top's registers
+    clock balance: CK_LNK -81.1 ps after CK_CMD
+    clock balance: padding buffer u_clocks/u_link_gate/CK_LNK_padding_39997, CK_LNK -1.2 ps after CK_CMD
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, estimated parasitics
+     - C2
+     - T3
+   * - setup at SS, CK_CMD / CK_LNK
+     - +24.7 / +29.6 ps
+     - +31.7 / +29.8 ps
+   * - hold at SS / FF
+     - +17.2 / +6.8 ps
+     - +18.2 / +9.7 ps
+   * - cells, cell area
+     - 44,291, 6,457 um2
+     - 44,233, 6,448 um2
+   * - hold buffers (area check)
+     - not measured
+     - 3,139, 4.97% of cell area
+   * - SLVT share
+     - 8.0%
+     - 7.7%
+
+Six of the eight SRAM clock pins arrive 40 to 98 ps ahead of the registers' mean of 473.8 ps.
+``u_read_buffer_2`` arrives with the registers (471.1 ps) and ``u_write_buffer_3`` 49 ps after them (523.2 ps), so
+the climb by arrival is not yet enough for every SRAM.

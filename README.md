@@ -6,44 +6,59 @@ a time across the 3.9 us interval, scrubs every line with a (72,64) SEC-DED code
 request under its tag, in completion order. It is built in ASAP7 for an 850 MHz main clock: a vault partition
 (`vsc_vault`) hardened once and placed four times, and a top (`vsc_top`) with eight 64x256 SRAMs.
 
-![vsc_top after placement](runs/images/vsc_top_place.png)
+![vsc_vault after routing](runs/images/vsc_vault_route.png)
 
-The picture shows run T2 of `vsc_top`: the four vault abstracts along the south edge, one SRAM column above each vault,
-and the link region along the north edge.
+The picture shows the routed vault of run R1 (cells by threshold flavour, wires and fill left out): 60.75 by 121.5
+um, DFI pins on the south edge, the pins toward the top on the north edge.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, models, constraints and both levels through placement exist and are
-checked. Clock trees, routing, GDS and the full sign-off run have not been done yet. The layout figures below come
-from the RTL of commit `7817f63` (unchanged since) and the runs named in `runs/runs.rst`, the bench and mutant
-figures from commit `40970d3`.
+The design is **not signed off**. The vault partition is routed and streamed to GDS. Its full `signoff run` passes
+25 groups and fails slack alone (three items, listed in `signoff/pending`), so with the pending list it reads
+SIGNOFF OPEN. The top has been taken through its clock tree and hold repair on the final floorplan (run T3), but it
+has not been routed yet, so it has no GDS and no full sign-off verdict. RTL freeze is declared (see `doc/spec.rst`). Figures come from
+the runs named in `runs/runs.rst`, on the flow and RTL of the commit that adds them to this file.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| CK_CMD setup at SS, 5% OCV, placed | WNS >= 0 | vault +79.7 ps, top +21.1 ps | P1, T2 (ideal clocks) |
-| CK_DAT / CK_LNK setup at SS, placed | WNS >= 0 | +195.9 ps / +123.9 ps | P1, T2 |
+| setup at SS, 5% OCV, extracted | WNS >= 0 | vault -17.9 ps over 121 endpoints (TNS -833 ps), pending | R1 (sign-off) |
+| hold at SS and FF, both modes | WNS >= 0 | vault func +11.6 ps (SS), +0.25 ps (FF); shift -3.4 ps at FF on 4 inputs, pending | R1 (sign-off) |
+| top after the tree, estimated parasitics | WNS >= 0 | setup +31.7 ps (CK_CMD), +29.8 ps (CK_LNK); hold SS +18.2 ps, FF +9.7 ps | T3 |
 | sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | bench `test=stream` |
 | read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | bench `test=latency` |
-| vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,234 synthesized, 30,926 placed | S2, P1 |
-| vault utilization | 62% | 59.3% placed (before tree and hold repair) | P1 |
-| SLVT share | at most 25% of cells per level | vault 15.1%, top 8.7% | P1, T2 |
-| mutants caught (30 drawn / 20 control) | 85% / 70% | vault 29/30 and 20/20, top 27/30 and 19/20 | signoff `--only mutants` |
-| RTL coverage, lines and branches | 90% | passes at both levels | signoff `--only coverage` |
-| hold, skew, insertion, crossing alignment, IR, DRC, LVS | see `doc/spec.rst` | not yet measured | needs the clock tree and routing |
+| vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,777 synthesized, 31,964 placed | S2, R1 |
+| vault utilization | 62% | 61.6% routed | R1 (sign-off placement figure) |
+| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T3 (area check) |
+| SLVT share | at most 25% of cells per level | vault 14.6%, top 7.7% | R1, T3 (area check) |
+| hold-buffer share | under 8% of cell area | vault 0.82% (357 buffers), top 4.97% (3,139 buffers) | R1, T3 (area check) |
+| vault clock latency and skew (vault alone) | 600 ps, 100 ps | 205.0 ps, 20.8 ps at SS | R1 (sign-off clocks figure) |
+| CK_DAT against CK_CMD, vault means | 60 ps at every crossing pair | 12.5 ps between the means | C1 |
+| CK_LNK and vault registers against the top's CK_CMD | balanced | 1.2 ps and 1.7 ps between the means | T3 |
+| flat insertion, skew and crossing alignment, SS and FF | 600/710 ps, 100 ps, 60 ps | not measured: needs the routed top | `make clock-report` |
+| flat timing across the levels | WNS >= 0 | not measured: needs the routed top | `make flat-timing` |
+| static IR drop | 1% vault, 2% top | vault 0.238% (1.67 mV) | R1 (sign-off) |
+| DRC, router markers, LVS | none | vault 0 and 0, LVS passes | R1 (sign-off) |
+| scan shift through every chain | every bit at scan_out | routed vault 8 of 8; top 40 of 40 on the placed databases | `make scan-shift` |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 29/30 and 20/20 | R1 (sign-off) |
+| RTL coverage, lines and branches | 90% | 99.5% and 99.3% | R1 (sign-off) |
+| no control output unknown after reset | four-state simulation | passes | `make x-check` |
 
 Closed:
-- specification (`doc/spec.rst`), port and register contract (`doc/interface.rst`), review table
-  (`doc/design_review.rst`), integration notes, Murphi models and the Python reference model;
-- full RTL of both levels, the self-checking testbench, `signoff run --only lock,design,bench` at both levels;
-- constraints for both modes, synthesis, floorplan, power grid, scan replacement and stitching, placement of both levels.
+- specification, interface, review table, integration notes, clock tree notes, Murphi models, reference model;
+- RTL of both levels, frozen; the self-checking testbench; coverage and mutants in CI;
+- constraints for both modes; synthesis, floorplan, power grid, scan, placement, clock tree, hold repair, routing,
+  routed ECO, fill and GDS of the vault; its views for the top;
+- own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, each with
+  bad cases that it must refuse.
 
 Open:
-- clock trees, routing, GDS and the full sign-off run at both levels, and the own checks that need a layout (flat
-  timing, insertion, skew, crossing alignment, hold-buffer share, IR share, scan shift simulation). No full
-  `signoff run` has been made yet, so there is no `signoff/pending` list yet;
-- the scan enable net is not buffered yet at either level (slew reports of P1 and T2);
-- gate-level simulation of the netlists (signoff's gatesim) has not been run;
-- the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`).
+- the top: routing, ECO, GDS and its full `signoff run`; the flat timing and flat clock reports, which need it;
+- the checks of the vault's own units still start at the first reset value, so the top's gatesim, which runs the
+  vaults as RTL from random register values, is expected to fail until the vault is rebuilt with the eight-cycle
+  check enable that the top's units already have;
+- `signoff/pending` lists every miss of the vault's last sign-off run with its figure;
+- the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`);
+- the locked cell limits (52,000 and 32,000) are twice the requirements' estimates of 26,000 and 16,000.
 
 ## Using it
 
@@ -53,11 +68,14 @@ needs rumur, from Debian's package of that name.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, early sign-off of both levels, the vault through placement and its views, the floorplan check and its bad cases |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make ci` | the test command: bench, coverage and mutants at both levels, early sign-off of both levels, the vault through its tree stage and views, the floorplan check and its bad cases |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the hand-off views and the own checks (hours; run with `-k`) |
+| `make vsc_vault-final`, `make vsc_top-final` | one level to its final database, GDS and timing reports |
+| `make handoff` | GDS, LEF, netlist, SPEF, constraints and one Liberty view per corner of each level |
+| `make check-area`, `make scan-shift`, `make flat-timing`, `make clock-report`, `make x-check` | the own checks on the final databases |
+| `make check-area-cases`, `make scan-shift-cases`, `make check-floorplan-cases` | the bad inputs that each own check must refuse |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
-| `make vsc_vault-place`, `make vsc_top-place` | synthesis, floorplan, power grid, scan, placement and reports of one level |
-| `bash scripts/sim_x_check.sh` | four-state simulation: no control output unknown after reset |
 
 `build/` holds every result and is rebuilt by `make` from committed files.
 
