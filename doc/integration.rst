@@ -158,7 +158,8 @@ the eight SRAMs counts as 2 mW.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed databases of both levels:
+``make handoff`` writes these views into ``build/flow_vsc_vault/handoff`` and ``build/flow_vsc_top/handoff`` from
+the final databases of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +175,7 @@ The Makefile builds these views from the routed databases of both levels:
      -
    * - Liberty
      - ``vsc_top``, ``vsc_vault``
-     - SS and FF, one file each
+     - SS, TT and FF, one file each, each written in a session with that corner alone
    * - netlist (Verilog)
      - ``vsc_top``, ``vsc_vault``
      -
@@ -185,7 +186,8 @@ The Makefile builds these views from the routed databases of both levels:
      - ``vsc_top``, ``vsc_vault``
      - func and shift
 
-The kit ships no layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of
+The Liberty views are characterized against CK_CMD alone, with port budgets and drivers left to the level above, so
+registers behind a divided clock's gate count as CK_CMD registers. The kit ships no layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of
 the top times the ``dfi{k}_dat_*`` ports on CK_CMD with a multicycle of 2, because a vault drives and samples them
 only at CK_DAT edges.
 
@@ -194,7 +196,7 @@ Estimates
 
 These figures are estimates and may move:
 
-- cell counts, and the vault and die outlines until RTL freeze
+- cell counts
 - every timing figure through the SRAM, since the kit's view of it is typical only and sign-off derates it by 10%
 - FF clock latencies, which scale from SS by a ratio measured at the first clock tree
 - the SRAM's power, taken as 2 mW per macro
