@@ -146,3 +146,18 @@ the tree stage of T3::
 Six of the eight SRAM clock pins arrive 40 to 98 ps ahead of the registers' mean of 473.8 ps.
 ``u_read_buffer_2`` arrives with the registers (471.1 ps) and ``u_write_buffer_3`` 49 ps after them (523.2 ps), so
 the climb by arrival is not yet enough for every SRAM.
+
+T4: global route of T3
+----------------------
+
+The global router needed extra iterations against overflow and ended with none on any layer (M3 46%, M5 42%, M2 35%,
+M6 36%, M4 31%, M7 21% of the resources, 784 mm of wire). Repair on the routed estimates then left, at SS::
+
+    clock        wns_ps       tns_ps    failing    hold_ps  hold_tns_ps    failing
+    CK_CMD         -4.4         -4.4          1      -76.5       -793.3         45
+    CK_LNK         46.3          0.0          0       29.1          0.0          0
+
+The hold misses are scan shift paths, timed here in func mode with the scan enable free: ``scan_in[2]`` and flop
+outputs into the scan inputs of the SRAM port registers (``u_read_buffer_0/sram_data[171]`` at -76.5 ps), which
+hold repair before the route did not see at these lengths. The stage repairs setup only, so hold repair on the routed
+estimates comes next, ahead of detailed routing. Detailed routing of the top was not started.

@@ -15,8 +15,8 @@ um, DFI pins on the south edge, the pins toward the top on the north edge.
 
 The design is **not signed off**. The vault partition is routed and streamed to GDS. Its full `signoff run` passes
 25 groups and fails slack alone (three items, listed in `signoff/pending`), so with the pending list it reads
-SIGNOFF OPEN. The top has been taken through its clock tree and hold repair on the final floorplan (run T3), but it
-has not been routed yet, so it has no GDS and no full sign-off verdict. RTL freeze is declared (see `doc/spec.rst`). Figures come from
+SIGNOFF OPEN. The top has been taken through its clock tree, hold repair and global route on the final floorplan (runs T3,
+T4: no overflow), but it has not been routed in detail yet, so it has no GDS and no full sign-off verdict. RTL freeze is declared (see `doc/spec.rst`). Figures come from
 the runs named in `runs/runs.rst`, on the flow and RTL of the commit that adds them to this file.
 
 | target | specification | measured | run |
@@ -52,7 +52,11 @@ Closed:
   bad cases that it must refuse.
 
 Open:
-- the top: routing, ECO, GDS and its full `signoff run`; the flat timing and flat clock reports, which need it;
+- the top: hold repair of the scan shift paths after global route (-76.5 ps at SS over 45 endpoints in run T4),
+  detailed routing, ECO, GDS and its full `signoff run`; the flat timing and flat clock reports, which need it;
+- the routed ECO stage closes the vault's setup with one threshold swap, but its routing of the swapped cell's nets
+  does not finish yet (run E1);
+- hold is repaired in func mode with the scan enable free, so the vault's shift-mode input hold misses stand;
 - the checks of the vault's own units still start at the first reset value, so the top's gatesim, which runs the
   vaults as RTL from random register values, is expected to fail until the vault is rebuilt with the eight-cycle
   check enable that the top's units already have;
