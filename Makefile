@@ -123,6 +123,7 @@ all: vsc_vault-final vsc_top-final
 include mk/model.mk
 include mk/checks.mk
 include mk/scan.mk
+include mk/flat.mk
 
 bench:
 	signoff run signoff/vsc_vault.toml --only lock,design,bench,coverage,mutants

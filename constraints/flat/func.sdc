@@ -1,0 +1,60 @@
+# CLOCKS
+# Flat, CK_DAT is declared where each vault declares it, before any port budget asks for a mean arrival, so that no
+# CK_DAT register counts as a CK_CMD register. The four vault gates form one clock because every divider restarts on
+# the same CK_CMD edge.
+set cmd_period 1176.5
+set dat_period [expr {2 * $cmd_period}]
+set lnk_period [expr {4 * $cmd_period}]
+create_clock -name CK_CMD -period $cmd_period [get_ports ck_cmd]
+
+# CK_DAT is the output of each vault's clock gate that passes every second CK_CMD rising edge, high for half a
+# CK_CMD period.
+create_generated_clock -name CK_DAT -source [get_ports ck_cmd] -edges {1 2 5} \
+  [get_pins u_vault_*/u_dat_clock/u_gate/u_cell/GCLK]
+
+# CK_LNK is the output of the top's clock gate that passes one CK_CMD rising edge in four, high for half a CK_CMD
+# period.
+create_generated_clock -name CK_LNK -source [get_ports ck_cmd] -edges {1 2 9} \
+  [get_pins u_clocks/u_link_gate/u_cell/GCLK]
+
+# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps.
+set_clock_uncertainty -setup [expr {ceil(0.3 * $cmd_period) / 10}] [get_clocks CK_CMD]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $dat_period) / 10}] [get_clocks CK_DAT]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $lnk_period) / 10}] [get_clocks CK_LNK]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DFI DATA
+# Each vault drives and samples its DFI data ports from CK_DAT registers, so flat they are timed against CK_DAT over
+# one CK_DAT period, as in the vault's own run. The multicycle paths against CK_CMD that the top's run needs for the
+# vault's Liberty view do not apply here.
+set data_outside [at_mean_arrival CK_DAT]
+set dfi_data_inputs [get_ports -filter "direction == input" dfi*_dat_*]
+set dfi_data_outputs [get_ports -filter "direction == output" dfi*_dat_*]
+set_input_delay {*}$data_outside -max 940 $dfi_data_inputs
+set_input_delay {*}$data_outside -min 0 $dfi_data_inputs
+set_output_delay {*}$data_outside -max 940 $dfi_data_outputs
+set_output_delay {*}$data_outside -min 0 $dfi_data_outputs
+
+# VAULT CROSSINGS
+# The cell lists are the vault's own, under each copy's instance. A list that matches nothing stops the run, since a
+# lost multicycle path would show up only as a setup miss.
+foreach vault {u_vault_0 u_vault_1 u_vault_2 u_vault_3} {
+  set write_launch [get_cells [list $vault/u_datapath/write_word* $vault/u_datapath/write_launch* \
+    $vault/u_datapath/write_high* $vault/u_datapath/write_invert* $vault/u_datapath/read_launch*]]
+  set read_capture [get_cells [list $vault/u_datapath/rbuf_wr_data* $vault/u_datapath/rbuf_wr_addr* \
+    $vault/u_datapath/rbuf_wr_en* $vault/u_datapath/read_pair_count* $vault/u_datapath/line_corrected* \
+    $vault/u_datapath/line_uncorrectable* $vault/u_datapath/low_word_save* $vault/u_datapath/line_done*]]
+  if {[llength $write_launch] == 0 || [llength $read_capture] == 0} {
+    error "$vault: the crossing registers of the vault's constraints are not found"
+  }
+
+  # The launch registers of the 1:2 crossing load only in the CK_CMD cycle that starts at a CK_DAT edge, so their
+  # data has two CK_CMD periods to the next CK_DAT edge. Hold stays on the launch edge.
+  set_multicycle_path -setup 2 -start -from $write_launch -to [get_clocks CK_DAT]
+  set_multicycle_path -hold 1 -start -from $write_launch -to [get_clocks CK_DAT]
+
+  # The capture registers of the 2:1 crossing load only at the CK_CMD edge that coincides with the next CK_DAT edge,
+  # two CK_CMD periods after the launch. Hold stays on the capture edge before it.
+  set_multicycle_path -setup 2 -end -from [get_clocks CK_DAT] -to $read_capture
+  set_multicycle_path -hold 1 -end -from [get_clocks CK_DAT] -to $read_capture
+}

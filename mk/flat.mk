@@ -1,0 +1,124 @@
+# FLAT TIMING AND CLOCK REPORT
+# Both read netlists and SPEF written from the levels' databases into build/flat/STAGE/. The databases are read where
+# the flow left them and are not prerequisites, so these targets never start a flow stage. A missing database fails.
+STA := sta -exit -no_init -no_splash
+FLAT := build/flat
+FLAT_STAGE ?= 6_final
+FLAT_VAULT_STAGE ?= $(FLAT_STAGE)
+FLAT_LEVEL ?= vsc_top
+FLAT_CORNERS := ss ff
+
+# views(level, stage)
+define flat_views
+.PHONY: flat-views-$(1)
+flat-views-$(1):
+	@test -f build/flow_$(1)/$(2).odb || { echo "FAIL views: build/flow_$(1)/$(2).odb is missing"; exit 1; }
+	@mkdir -p $(FLAT)/$(2)
+	@if [ ! -f $(FLAT)/$(2)/$(1).spef ] || [ build/flow_$(1)/$(2).odb -nt $(FLAT)/$(2)/$(1).spef ] \
+	    || [ scripts/write_parasitics.tcl -nt $(FLAT)/$(2)/$(1).spef ]; then \
+	  rm -f $(FLAT)/$(2)/$(1).spef $(FLAT)/$(2)/$(1).v; \
+	  echo "writing $(FLAT)/$(2)/$(1).v and .spef"; \
+	  LEVEL=$(1) STAGE=$(2) FLAT_VIEWS=$(FLAT)/$(2) $(OPENROAD) -log $(FLAT)/$(2)/$(1)_views.log \
+	    scripts/write_parasitics.tcl > /dev/null; \
+	fi
+endef
+$(eval $(call flat_views,vsc_vault,$(FLAT_VAULT_STAGE)))
+$(eval $(call flat_views,vsc_top,$(FLAT_STAGE)))
+
+$(FLAT)/sdc/%.sdc: constraints/vsc_top/%.sdc scripts/flat_sdc.tcl $(wildcard constraints/flat/*.sdc)
+	tclsh scripts/flat_sdc.tcl $* $@
+
+FLAT_INPUTS_vsc_vault := flat-views-vsc_vault
+FLAT_INPUTS_vsc_top := flat-views-vsc_vault flat-views-vsc_top $(FLAT)/sdc/func.sdc $(FLAT)/sdc/shift.sdc
+FLAT_INPUTS := $(FLAT_INPUTS_$(FLAT_LEVEL))
+FLAT_LEVEL_STAGE := $(if $(filter vsc_vault,$(FLAT_LEVEL)),$(FLAT_VAULT_STAGE),$(FLAT_STAGE))
+FLAT_TAG := $(if $(filter vsc_vault,$(FLAT_LEVEL)),_vsc_vault)
+FLAT_ENV := LEVEL=$(FLAT_LEVEL) FLAT_VIEWS=$(FLAT)/$(FLAT_LEVEL_STAGE) VAULT_VIEWS=$(FLAT)/$(FLAT_VAULT_STAGE) \
+  FLAT_SDC=$(FLAT)/sdc FLAT_REPORTS=$(FLAT)/paths$(FLAT_TAG)
+
+# summary(logs, file): the verdicts of every run, and a failure for a run that stopped before its last line
+define flat_summary
+	@for log in $(1); do \
+	  grep -E '^(PASS|FAIL) ' $$log || true; \
+	  tail -n 1 $$log | grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' || echo "FAIL $$log: the run stopped early"; \
+	done > $(2)
+	@cat $(2)
+	@! grep -q '^FAIL' $(2)
+endef
+
+# RUNS
+# A run's verdicts stay in its log whatever its exit code, and the summary judges them.
+$(FLAT)/flat_timing$(FLAT_TAG)_%.log: $(FLAT_INPUTS) FORCE
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	$(FLAT_ENV) MODE=$$mode CORNER=$${corner^^} $(STA) scripts/flat_timing.tcl > $@ 2>&1 || true
+
+$(FLAT)/clock$(FLAT_TAG)_%_func.log: $(FLAT_INPUTS) FORCE
+	@corner=$*; $(FLAT_ENV) MODE=func CORNER=$${corner^^} $(STA) scripts/clock_report.tcl > $@ 2>&1 || true
+
+# Shift mode judges insertion by each register's func clock, from the table of the func run.
+$(FLAT)/clock$(FLAT_TAG)_%_shift.log: $(FLAT)/clock$(FLAT_TAG)_%_func.log FORCE
+	@corner=$*; $(FLAT_ENV) MODE=shift CORNER=$${corner^^} $(STA) scripts/clock_report.tcl > $@ 2>&1 || true
+
+$(FLAT)/clock_report$(FLAT_TAG)_%.txt: $(FLAT)/clock$(FLAT_TAG)_%_func.log $(FLAT)/clock$(FLAT_TAG)_%_shift.log
+	@corner=$*; { echo "Clock report of $(FLAT_LEVEL) at $(FLAT_LEVEL_STAGE), corner $${corner^^}"; \
+	  for log in $^; do echo; grep -v '^Warning' $$log; done; } > $@
+
+.PHONY: flat-views flat-timing clock-report flat-cases
+flat-views: $(FLAT_INPUTS)
+
+FLAT_TIMING_LOGS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,\
+  $(FLAT)/flat_timing$(FLAT_TAG)_$(mode)_$(corner).log))
+flat-timing: $(FLAT_TIMING_LOGS)
+	$(call flat_summary,$^,$(FLAT)/flat_timing$(FLAT_TAG)_summary.txt)
+
+clock-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_report$(FLAT_TAG)_$(corner).txt)
+	$(call flat_summary,$(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock$(FLAT_TAG)_$(corner)_func.log \
+	  $(FLAT)/clock$(FLAT_TAG)_$(corner)_shift.log),$(FLAT)/clock_report$(FLAT_TAG)_summary.txt)
+
+# CASES
+# Each case damages a copy of a database or a view, and the run must fail on the item that the case names. The clock
+# cases damage the vault, which is judged alone. The flat cases run at FLAT_LEVEL.
+FLAT_CASES := $(FLAT)/cases
+FLAT_CLOCK_CASES := clock_pin_unbuffered:skew/func/ss/CK_CMD clock_leaf_delay:alignment/func/ss/CK_CMD_to_CK_DAT
+FLAT_VAULT_SPEF := $(FLAT)/$(FLAT_VAULT_STAGE)/vsc_vault.spef
+FLAT_LEVEL_SPEF := $(FLAT)/$(FLAT_LEVEL_STAGE)/$(FLAT_LEVEL).spef
+FLAT_CUT_SPEF := $(FLAT_CASES)/flat_spef_cut/vsc_vault.spef
+FLAT_CUT_SPEFS_vsc_vault := {} $(FLAT_CUT_SPEF)
+FLAT_CUT_SPEFS_vsc_top := {} $(FLAT_LEVEL_SPEF) u_vault_0 $(FLAT_VAULT_SPEF) u_vault_1 $(FLAT_VAULT_SPEF) \
+  u_vault_2 $(FLAT_CUT_SPEF) u_vault_3 $(FLAT_VAULT_SPEF)
+
+flat-cases: $(FLAT_INPUTS)
+	@for entry in $(FLAT_CLOCK_CASES); do \
+	  case=$${entry%%:*}; item=$${entry#*:}; work=$(FLAT_CASES)/$$case; \
+	  mkdir -p $$work; rm -f $$work/bad.odb $$work/vsc_vault.spef; \
+	  LEVEL=vsc_vault CHECK_DB=build/flow_vsc_vault/$(FLAT_VAULT_STAGE).odb BAD_DB=$$work/bad.odb \
+	    $(OPENROAD) tests/cases/$$case.tcl > $$work/case.log || { echo "FAIL $$case: the case did not run"; exit 1; }; \
+	  LEVEL=vsc_vault STAGE=$(FLAT_VAULT_STAGE) DATABASE=$$work/bad.odb FLAT_VIEWS=$$work \
+	    $(OPENROAD) scripts/write_parasitics.tcl > $$work/views.log || { echo "FAIL $$case: no views"; exit 1; }; \
+	  if LEVEL=vsc_vault CORNER=SS MODE=func FLAT_VIEWS=$$work $(STA) scripts/clock_report.tcl \
+	      > $$work/check.log 2>&1; then \
+	    echo "FAIL $$case: the clock report passed a damaged tree"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$item:" $$work/check.log || { echo "FAIL $$case: no failure on $$item"; exit 1; }; \
+	  echo "PASS $$case: the clock report refused it"; \
+	done
+	@mkdir -p $(FLAT_CASES)/flat_spef_cut
+	@tclsh tests/cases/flat_spef_cut.tcl $(FLAT_VAULT_SPEF) $(FLAT_CUT_SPEF) > $(FLAT_CASES)/flat_spef_cut/case.log
+	@if $(FLAT_ENV) FLAT_SPEFS="$(FLAT_CUT_SPEFS_$(FLAT_LEVEL))" MODE=func CORNER=SS $(STA) scripts/flat_timing.tcl \
+	    > $(FLAT_CASES)/flat_spef_cut/check.log 2>&1; then \
+	  echo "FAIL flat_spef_cut: flat timing passed with a vault copy unannotated"; exit 1; \
+	fi
+	@grep '^FAIL parasitics/func/ss:' $(FLAT_CASES)/flat_spef_cut/check.log \
+	  || { echo "FAIL flat_spef_cut: no failure on parasitics"; exit 1; }
+	@echo "PASS flat_spef_cut: flat timing refused it"
+	@mkdir -p $(FLAT_CASES)/flat_netlist_unknown
+	@ln -sf $(abspath $(FLAT_VAULT_SPEF)) $(FLAT_CASES)/flat_netlist_unknown/vsc_vault.spef
+	@tclsh tests/cases/flat_netlist_unknown.tcl $(FLAT)/$(FLAT_VAULT_STAGE)/vsc_vault.v \
+	  $(FLAT_CASES)/flat_netlist_unknown/vsc_vault.v > $(FLAT_CASES)/flat_netlist_unknown/case.log
+	@if $(FLAT_ENV) VAULT_VIEWS=$(FLAT_CASES)/flat_netlist_unknown MODE=func CORNER=SS $(STA) scripts/flat_timing.tcl \
+	    > $(FLAT_CASES)/flat_netlist_unknown/check.log 2>&1; then \
+	  echo "FAIL flat_netlist_unknown: flat timing passed with a black box"; exit 1; \
+	fi
+	@grep '^FAIL netlist/func/ss:' $(FLAT_CASES)/flat_netlist_unknown/check.log \
+	  || { echo "FAIL flat_netlist_unknown: no failure on netlist"; exit 1; }
+	@echo "PASS flat_netlist_unknown: flat timing refused it"

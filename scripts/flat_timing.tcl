@@ -1,0 +1,103 @@
+source scripts/flat_design.tcl
+
+set reports [setting FLAT_REPORTS build/flat]
+file mkdir $reports
+set name flat_timing_${mode}_[string tolower $corner]
+
+# {worst total failing} of the paths that find_timing_paths returns for the arguments; worst is empty without paths.
+proc slack_summary {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths {*}$args -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  return [list $worst $total $failing]
+}
+
+proc judge {item summary} {
+  lassign $summary worst total failing
+  if {$worst eq ""} {
+    verdict $item 0 "no timed path"
+    return
+  }
+  verdict $item [expr {$failing == 0}] \
+    [format "WNS %.1f ps, TNS %.1f ps, %d failing endpoints, limit 0 ps" $worst $total $failing]
+}
+
+# CONSTRAINED ENDPOINTS
+# check_setup also lists an endpoint whose only bound is a set_max_delay, such as a reset synchronizer's first stage.
+# It has a timed setup path, so only endpoints without one are counted.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set lines [split [string trim [sta::redirect_string_end]] \n]
+set unconstrained {}
+set bounded 0
+if {[llength $lines] && ![regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} [lindex $lines 0] -> count]} {
+  verdict constrained/$run 0 "check_setup not understood: [lindex $lines 0]"
+} else {
+  foreach line [lrange $lines 1 end] {
+    set endpoint [get_pins -quiet [string trim $line]]
+    if {![llength $endpoint]} {
+      set endpoint [get_ports -quiet [string trim $line]]
+    }
+    if {[llength $endpoint] && [llength [find_timing_paths -path_delay max -to $endpoint]]} {
+      incr bounded
+    } else {
+      lappend unconstrained [string trim $line]
+    }
+  }
+  if {[llength $lines] && [llength $lines] - 1 != $count} {
+    verdict constrained/$run 0 "check_setup listed [expr {[llength $lines] - 1}] of $count unconstrained endpoints"
+  } else {
+    verdict constrained/$run [expr {[llength $unconstrained] == 0}] \
+      "[llength $unconstrained] unconstrained endpoints, limit 0, $bounded more listed with a timed setup\
+        path[first_of $unconstrained]"
+  }
+}
+
+# SLACK BY CLOCK
+# Paths are grouped by capturing clock, output ports included.
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  judge setup/$run/$clock [slack_summary -path_delay max -to [get_clocks $clock]]
+  judge hold/$run/$clock [slack_summary -path_delay min -to [get_clocks $clock]]
+}
+
+# VAULT BOUNDARY
+# Paths through any pin of a vault copy, which the top's own run times only against the vault's Liberty view.
+if {$level eq "vsc_top"} {
+  set boundary [get_pins {u_vault_0/* u_vault_1/* u_vault_2/* u_vault_3/*}]
+  judge boundary_setup/$run [slack_summary -path_delay max -through $boundary]
+  judge boundary_hold/$run [slack_summary -path_delay min -through $boundary]
+  foreach {check delay} {setup max hold min} {
+    puts "worst $check paths through the vault boundary:"
+    set ranked {}
+    foreach path [find_timing_paths -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1] {
+      lappend ranked [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+      puts [format "  %8.1f ps  %s -> %s" {*}$entry]
+    }
+    report_checks -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${name}_boundary_$check.rpt
+  }
+}
+
+# PATHS
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $reports/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $reports/${name}_hold.rpt
+
+finish

@@ -34,8 +34,8 @@ the runs named in `runs/runs.rst`, on the flow and RTL of the commit that adds t
 | vault clock latency and skew (vault alone) | 600 ps, 100 ps | 205.0 ps, 20.8 ps at SS | R1 (sign-off clocks figure) |
 | CK_DAT against CK_CMD, vault means | 60 ps at every crossing pair | 12.5 ps between the means | C1 |
 | CK_LNK and vault registers against the top's CK_CMD | balanced | 1.2 ps and 1.7 ps between the means | T3 |
-| flat insertion, skew and crossing alignment, SS and FF | 600/710 ps, 100 ps, 60 ps | not measured: needs the routed top | `make clock-report` |
-| flat timing across the levels | WNS >= 0 | not measured: needs the routed top | `make flat-timing` |
+| flat insertion, skew and crossing alignment, SS and FF | 600/710 ps, 100 ps, 60 ps | top at global route (T4) with the routed vault, SS: CK_CMD 646.9 ps and 171.6 ps of skew, CK_DAT 636.0 ps and 150.8 ps, CK_LNK 560.0 ps and 18.2 ps; CK_CMD against CK_DAT 14.7 and 18.0 ps, against CK_LNK 53.5 and 65.6 ps (fails); vault alone 15.0 and 18.3 ps | `make clock-report FLAT_STAGE=5_1_global_route FLAT_VAULT_STAGE=6_final` |
+| flat timing across the levels | WNS >= 0 | same databases: setup -23.9 ps at SS (487 endpoints), hold -83.3 ps at SS and -77.3 ps at FF | `make flat-timing` (same stages) |
 | static IR drop | 1% vault, 2% top | vault 0.238% (1.67 mV) | R1 (sign-off) |
 | DRC, router markers, LVS | none | vault 0 and 0, LVS passes | R1 (sign-off) |
 | scan shift through every chain | every bit at scan_out | routed vault 8 of 8; top 40 of 40 on the placed databases | `make scan-shift` |
@@ -52,6 +52,11 @@ Closed:
   bad cases that it must refuse.
 
 Open:
+- flat CK_CMD skew: the top's tree reaches the four vault pins between 319 and 440 ps, so the balance by the mean
+  arrival leaves 150 to 170 ps of skew across the levels; the vault pins must be balanced to each other;
+- shift mode: with `scan_mode` held at 1 by case analysis, the timer loses the rising edge behind every ICG clock
+  gate, so the registers behind the gates see no rising SCK edge in shift mode (4,433 unconstrained endpoints flat);
+  the shift constraints must leave the gates' test enable to the cell;
 - the top: hold repair of the scan shift paths after global route (-76.5 ps at SS over 45 endpoints in run T4),
   detailed routing, ECO, GDS and its full `signoff run`; the flat timing and flat clock reports, which need it;
 - the routed ECO stage closes the vault's setup with one threshold swap, but its routing of the swapped cell's nets
