@@ -30,6 +30,9 @@ module vsc_bank_fsm
   output logic fresh                        // opened, and no column has used the row yet
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   // A counter holds the cycles left before its command is allowed, plus one, so a
   // command is allowed while the counter is at most 1. The ahead outputs look one
   // cycle further, assuming that no command reaches this bank in the current cycle.
@@ -122,13 +125,21 @@ module vsc_bank_fsm
   end
 
   // PROTOCOL CHECKS
-  act_closed: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  act_closed: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     mine && (pick_act || pick_ref) |-> !open && act_count <= 8'd1);
-  pre_open: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  pre_open: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     mine && pick_pre |-> open && pre_count <= 8'd1);
-  col_open: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  col_open: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     mine && (pick_rd || pick_wr) |-> open && col_count <= 8'd1);
-  one_command: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  one_command: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     $onehot0({pick_act, pick_pre, pick_rd, pick_wr, pick_ref}));
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

@@ -28,6 +28,9 @@ module vsc_bank_timing
   output logic miss_turn          // row misses go ahead of hits
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   // Counters hold the cycles left plus one, as in the bank machines.
 
   logic [7:0] rrd_count;
@@ -152,20 +155,28 @@ module vsc_bank_timing
   end
 
   // PROTOCOL CHECKS
-  act_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  act_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     act_or_ref |-> rrd_count <= 8'd1);
-  faw_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  faw_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     pick_act |-> faw_count[faw_pointer] <= 8'd1);
-  ccd_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  ccd_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     column |-> ccd_count <= 8'd1);
-  wtr_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  wtr_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     pick_rd |-> wtr_count <= 8'd1);
-  rtw_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  rtw_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     pick_wr |-> rtw_count <= 8'd1);
   // A pick may still come two cycles into the hold, and the issue stage drops it.
-  column_held: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  column_held: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     column && column_hold |-> !$past(column_hold, 2));
-  column_even: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  column_even: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     column |-> dat_even);
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

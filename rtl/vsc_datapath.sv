@@ -40,6 +40,9 @@ module vsc_datapath
   output logic dfi_dat_phase
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   // SIZES
   // Latencies up to LATENCY_MAX are supported. A write is queued from its WR until its fetch
   // (write_latency - 7 cycles), and a read from its RD until its completion, at most read_latency + 29
@@ -189,7 +192,7 @@ module vsc_datapath
     end
   end
 
-  write_word_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  write_word_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     dat_even || write_word == $past(write_word));
 
   // WRITE LAUNCH
@@ -212,7 +215,7 @@ module vsc_datapath
     end
   end
 
-  write_launch_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  write_launch_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     dat_even || {write_launch, write_high, write_invert} == $past({write_launch, write_high, write_invert}));
 
   // WRITE OUTCOME
@@ -295,7 +298,7 @@ module vsc_datapath
       read_launch <= |read_timer[3:0];
   end
 
-  read_launch_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  read_launch_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     dat_even || read_launch == $past(read_launch));
 
   always_ff @(posedge ck_dat) begin
@@ -445,10 +448,10 @@ module vsc_datapath
     end
   end
 
-  read_capture_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  read_capture_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     dat_even || {rbuf_wr_data, rbuf_wr_addr, read_pair_count, line_corrected, line_uncorrectable}
       == $past({rbuf_wr_data, rbuf_wr_addr, read_pair_count, line_corrected, line_uncorrectable}));
-  read_pulse_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  read_pulse_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     dat_even || ({rbuf_wr_en, low_word_save, line_done} & ~$past({rbuf_wr_en, low_word_save, line_done})) == 3'b000);
 
   // READ OUTCOME
@@ -494,17 +497,25 @@ module vsc_datapath
   end
 
   // CHECKS
-  column_even: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  column_even: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     !col_valid || dat_even);
-  write_latency_range: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  write_latency_range: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     !(col_valid && col_write) || (write_latency[7:1] >= 7'd4 && write_latency[7:1] <= 7'(LATENCY_MAX / 2)));
-  read_latency_range: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  read_latency_range: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     !(col_valid && !col_write) || (read_latency[7:1] >= 7'd2 && read_latency[7:1] <= 7'(LATENCY_MAX / 2)));
-  pairs_expected: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  pairs_expected: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     !(odd_cycle && read_pair_valid && !init_busy) || read_queued);
-  quiet_initialisation: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  quiet_initialisation: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     !(init_busy && (col_valid || read_queued)));
-  fetch_expected: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  fetch_expected: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     !write_fetch || write_queued);
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

@@ -33,6 +33,9 @@ module vsc_dfi_cmd
   output logic [SLOT_BITS-1:0] col_slot
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   typedef enum logic [1:0] {
     WAIT,
     PRECHARGE,
@@ -139,11 +142,19 @@ module vsc_dfi_cmd
   // INVARIANTS
   // col_valid launches the data path's CK_DAT pipelines, so it may only be set in an
   // even cycle: the cycle in which it is loaded is odd, and dat_even is high next.
-  col_valid_even: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  col_valid_even: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     col_valid |-> dat_even);
-  quiet_in_init: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  quiet_in_init: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     init_busy |-> !(issue_act || issue_pre || issue_rd || issue_wr || issue_ref));
-  one_command: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  one_command: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     $onehot0({issue_act, issue_pre, issue_rd, issue_wr, issue_ref, prea}));
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

@@ -15,6 +15,9 @@ module vsc_dp_window_queue #(
   output logic head_abort
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [INDEX_BITS-1:0] LAST = INDEX_BITS'(DEPTH - 1);
@@ -67,9 +70,17 @@ module vsc_dp_window_queue #(
   assign head_scrub = scrub[head];
   assign head_abort = abort[head];
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset)
+  no_overflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
     !push || pop || count != COUNT_BITS'(DEPTH));
-  no_underflow: assert property (@(posedge clk) disable iff (reset)
+  no_underflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
     !pop || count != '0);
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

@@ -31,6 +31,9 @@ module vsc_picker
   output logic issue_ref
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   // This is the loop that sets the clock: the pick feeds the bank counters and the
   // eligibility registers of the next cycle, so it stays in one cycle. Each demand
   // entry checks its own group against older entries with two reductions in parallel,
@@ -107,9 +110,17 @@ module vsc_picker
   end
 
   // INVARIANTS
-  one_pick: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  one_pick: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     $onehot0({pick, refresh_go}));
-  pick_when_valid: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  pick_when_valid: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     pick_valid == (|pick || refresh_go));
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

@@ -20,6 +20,9 @@ module vsc_refresh
   output logic go_ref                      // REF, else the PRE that closes the bank
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   // Every interval makes one more bank refresh due, in bank order. Refreshes are also
   // done in bank order, so the number owed tells how long the target bank has waited.
   // The target may wait while demand requests use its bank, and once it has waited
@@ -102,7 +105,15 @@ module vsc_refresh
   end
 
   // INVARIANTS
-  go_claimed: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  go_claimed: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     go |-> claimed);
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

@@ -90,6 +90,9 @@ module vsc_req_queue
   output logic write_space
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   localparam int DEMAND = QUEUE_DEPTH;
   localparam int SCRUB = SCRUB_ENTRY;
 
@@ -575,19 +578,27 @@ module vsc_req_queue
       line_order: assert (!order_broken(int'(issue_index)));
     end
   end
-  credit_held: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  credit_held: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     req_valid |-> |free && !init_busy);
-  scrub_exclusive: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  scrub_exclusive: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     !(req_valid && scrub_insert));
-  read_fifo_bound: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  read_fifo_bound: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     read_count <= (ISSUE_FIFO_BITS+1)'(ISSUE_FIFO_DEPTH) && !(rd_done && read_count == '0));
-  write_fifo_bound: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  write_fifo_bound: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     write_count <= (ISSUE_FIFO_BITS+1)'(ISSUE_FIFO_DEPTH) && !(wr_done && write_count == '0));
-  pick_eligible: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  pick_eligible: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     (pick & ~eligible) == '0);
-  outcome_sent: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  outcome_sent: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     ((read_outcome | write_outcome) & ~issued[DEMAND-1:0]) == '0);
-  completion_done: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  completion_done: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     cpl_valid |-> $onehot(shown) && (shown & ~done) == '0);
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

@@ -26,6 +26,9 @@ module vsc_scrub
   output logic [LINE_BITS-1:0] line
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   typedef enum logic [2:0] {
     IDLE,
     READ,
@@ -150,11 +153,19 @@ module vsc_scrub
   end
 
   // INVARIANTS
-  sent_pending: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  sent_pending: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     sent |-> pending);
-  read_outcome: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  read_outcome: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     rd_done |-> phase == READ_WAIT);
-  write_outcome: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  write_outcome: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     wr_done |-> phase == REWRITE_WAIT);
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule

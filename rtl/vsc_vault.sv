@@ -58,6 +58,9 @@ module vsc_vault
   output logic dfi_dat_phase
 );
 
+  logic checks_on = 1'b0;             // checks only, from the start of simulation
+  logic [2:0] reset_cycles = '0;      // checks only
+
   // Scan chains are stitched into the netlist after synthesis, so the scan ports only
   // stand here and scan_out is driven low until then.
   assign scan_out = '0;
@@ -488,7 +491,15 @@ module vsc_vault
   );
 
   // INVARIANTS
-  scrub_outcome: assert property (@(posedge ck_cmd) disable iff (rst_cmd)
+  scrub_outcome: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     rd_done |-> rd_scrub == scrub_rd_done);
+
+  // CHECK ENABLE
+  // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
+  // and the reset's own synchronizer and pipeline registers carry random values for their first few cycles.
+  always_ff @(posedge ck_cmd) begin
+    reset_cycles <= rst_cmd ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    checks_on <= checks_on | (reset_cycles == 3'd7);
+  end
 
 endmodule
