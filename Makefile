@@ -64,11 +64,15 @@ $(call stage,$(1),3_2_scan_stitch.odb,flow/scan_stitch.tcl,build/flow_$(1)/3_1_g
 $(call stage,$(1),3_3_place.odb,flow/place.tcl,build/flow_$(1)/3_2_scan_stitch.odb constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),3_3_place.png,flow/save_image.tcl,build/flow_$(1)/3_3_place.odb flow/layout_image.py)
 $(call stage,$(1),4_1_cts.odb,flow/cts.tcl,build/flow_$(1)/3_3_place.odb flow/$(1)/settings_route.tcl flow/$(1)/clock.tcl flow/clock_balance.tcl constraints/$(1)/func.sdc $(2))
-$(call stage,$(1),4_2_hold.odb,flow/hold.tcl,build/flow_$(1)/4_1_cts.odb flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
+build/flow_$(1)/4_2_hold.odb: $$(call sums,flow/hold.tcl build/flow_$(1)/4_1_cts.odb flow/$(1)/settings_route.tcl \
+  constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl flow/dont_use.mk)
+	@mkdir -p build/flow_$(1)/logs
+	LEVEL=$(1) HOLD_MODE=func $$(OPENROAD) -log build/flow_$(1)/logs/4_2_hold_func.log flow/hold.tcl
+	LEVEL=$(1) HOLD_MODE=shift $$(OPENROAD) -log build/flow_$(1)/logs/4_2_hold.odb.log flow/hold.tcl
 $(call stage,$(1),5_1_global_route.odb,flow/global_route.tcl,build/flow_$(1)/4_2_hold.odb flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.odb flow/$(1)/settings_route.tcl)
 $(call stage,$(1),5_3_eco.odb,flow/eco.tcl,build/flow_$(1)/5_2_route.odb flow/$(1)/settings_route.tcl flow/extract.tcl constraints/$(1)/func.sdc $(2))
-$(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_2_route.odb constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_3_eco.odb constraints/$(1)/func.sdc $(2))
 $(foreach stage,3_3_place 4_2_hold 5_1_global_route 6_final,$(foreach corner,ss ff,$(eval $(call report,$(1),$(stage),$(corner),$(2)))))
 
 build/flow_$(1)/6_final.png: $$(call sums,build/flow_$(1)/6_final.odb flow/save_image.tcl flow/layout_image.py)
@@ -97,16 +101,16 @@ build/flow_$(1)/reports/$(2)_$(3)_timing.rpt: $$(call sums,build/flow_$(1)/$(2).
 	LEVEL=$(1) STAGE=$(2) CORNER=$(shell echo $(3) | tr a-z A-Z) $$(OPENROAD) -log build/flow_$(1)/logs/$(2)_$(3)_report.log flow/report_timing.tcl
 endef
 
-# The top reads the vault as a macro, from views of its tree stage, which has the vault's pins, clock tree and hold
-# repair. The vault's own M1 to M6 are blocked over each copy in the top's floorplan, since the abstract of an
-# unrouted vault would leave them open.
+# The top reads the vault as a macro, from views of the final, routed vault with its extracted parasitics, one
+# corner a session. The vault's own M1 to M6 are also blocked over each copy in the top's floorplan.
 VAULT_VIEWS := build/flow_vsc_vault/vsc_vault.lef build/flow_vsc_vault/vsc_vault_ss.lib build/flow_vsc_vault/vsc_vault_tt.lib \
   build/flow_vsc_vault/vsc_vault_ff.lib build/flow_vsc_vault/vsc_vault_latency_ss.txt
 
 $(eval $(call level,vsc_vault))
 $(eval $(call level,vsc_top,$(VAULT_VIEWS),build/flow_vsc_vault/6_final.gds))
 
-$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/4_2_hold.odb flow/write_views.tcl flow/common.tcl flow/vsc_vault/settings.tcl)
+$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/6_final.odb flow/write_views.tcl flow/extract.tcl flow/common.tcl \
+  flow/vsc_vault/settings.tcl)
 	@mkdir -p build/flow_vsc_vault/logs
 	for corner in SS TT FF; do \
 	  LEVEL=vsc_vault CORNER=$$corner $(OPENROAD) -log build/flow_vsc_vault/logs/views_$$corner.log flow/write_views.tcl; \

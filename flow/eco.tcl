@@ -2,73 +2,130 @@ source flow/common.tcl
 source flow/$level/settings_route.tcl
 source flow/extract.tcl
 
+# ROUTED ECO: THRESHOLD SWAPS
+# The last setup misses on the routed database are closed by swapping threshold flavours. A flavour has the same
+# footprint and pin shapes as the others, so the wiring stands and nothing is routed again. The global router is
+# not opened in this session: its callbacks would drop the wiring of every net on a swapped cell.
 read_db [stage_db 5_2_route]
-read_guides $build/5_1_global_route.guide
 read_libraries SS
 set ::clock_tree_built 1
 read_constraints func
-unset_case_analysis [get_ports $scan_enable]
 set_parasitics
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-extract_routed $build/5_3_eco.spef
+extract_routed $build/5_3_eco_before.spef
+report_worst_slack -max -digits 1
 
-# INCREMENTAL ROUTING
-# Cells that are already placed are locked, so only new hold buffers move, and only the nets that they split lose
-# their wiring and are routed again. The incremental router must be open before any cell changes, since its
-# callbacks follow every swap.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getPlacementStatus]
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   $inst setPlacementStatus LOCKED
 }
-global_route -start_incremental
 
-# SETUP REPAIR
-# Routed wires with their via resistance leave a few picker paths short. Only threshold flavours are swapped, since
-# a cell keeps its footprint and its wiring that way.
-repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_buffering -skip_buffer_removal -skip_pin_swap \
-  -skip_gate_cloning
-
-# HOLD REPAIR
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 10 -setup_margin 10
-detailed_placement
-set touched {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus [dict get $before [$inst getName]]
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
+# GREEDY SWAP
+# The resizer cannot serve here: its threshold moves open the global router's callbacks, which crash or drop the
+# wiring of the swapped cell's nets. So the worst path is read, and the combinational cell on it with the largest
+# expected gain (its delay times the speed-up of the fastest flavour) goes to SLVT, until every endpoint meets the
+# margin, no cell on the worst path can be swapped, or the swap budget is spent. Flops, clock cells and hold
+# buffers keep their flavour.
+set setup_margin 10
+set max_swaps 300
+set speedup {R 0.35 L 0.15}
+set swaps 0
+proc pin_arrival_max {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+while {$swaps < $max_swaps} {
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq ""} break
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {$slack >= $setup_margin} break
+  set pins [lreverse [[$path_end path] pins]]
+  # The data part starts at the launch register's output or at the input port.
+  set first 0
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
+    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      set first [expr {$i + 1}]
     }
   }
+  set best ""
+  set best_gain 0
+  for {set i $first} {$i + 1 < [llength $pins]} {incr i} {
+    set in_pin [lindex $pins $i]
+    set out_pin [lindex $pins [expr {$i + 1}]]
+    if {[get_property $in_pin direction] ne "input" || [get_property $out_pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $out_pin]
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt] || [string match HB* $base]} continue
+    set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$fast eq "NULL"} continue
+    set gain [expr {([pin_arrival_max $out_pin] - [pin_arrival_max $in_pin]) * [dict get $speedup $vt]}]
+    if {$gain > $best_gain} {
+      set best $inst
+      set best_fast $fast
+      set best_gain $gain
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: no cell left to swap on the path to [get_full_name [$path_end pin]] ([format %.1f $slack] ps)"
+    break
+  }
+  $best swapMaster $best_fast
+  incr swaps
 }
-dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
+puts "eco: $swaps swaps"
+report_worst_slack -max -digits 1
+
+# CHECKS
+# Every cell keeps its place and outline, none is added or removed, and every signal net keeps its wiring.
+set swapped 0
+set errors 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    puts "eco: added cell $name"
+    incr errors
+    continue
+  }
+  lassign [dict get $before $name] master x0 y0 x1 y1
+  set box [$inst getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x0 $y0 $x1 $y1]} {
+    puts "eco: cell $name moved or changed outline"
+    incr errors
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    puts "eco: $name $master -> [[$inst getMaster] getName]"
+    incr swapped
+  }
+  $inst setPlacementStatus PLACED
 }
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-set unrouted 0
+if {[llength [$block getInsts]] != [dict size $before]} {
+  puts "eco: cell count changed"
+  incr errors
+}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
-      [$net getWire] eq "NULL"} {
-    incr unrouted
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "eco: net [$net getName] lost its wiring"
+    incr errors
   }
 }
-puts "eco: $added cells added, $unrouted nets to route"
-
-# ROUTING OF THE CHANGES
-# The incremental router drops the wiring of every net whose cells were swapped, so those nets are routed again.
-if {$unrouted} {
-  global_route -end_incremental
-  set_thread_count $route_threads
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {$errors} {
+  error "eco: $errors changes beyond threshold swaps"
 }
-global_connect
+puts "eco: $swapped cells swapped"
+
+# The result on extracted parasitics, as sign-off reads it.
+extract_routed $build/5_3_eco.spef
+report_worst_slack -max -digits 1
+report_tns -digits 1
 
 write_db [stage_db 5_3_eco]

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db [stage_db 5_2_route]
+read_db [stage_db 5_3_eco]
 read_libraries SS
 set ::clock_tree_built 1
 read_constraints func

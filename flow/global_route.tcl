@@ -22,7 +22,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt

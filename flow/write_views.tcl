@@ -1,23 +1,25 @@
 source flow/common.tcl
+source flow/extract.tcl
 
 # One corner a session: with both loaded, the fast view would get the slow clock-to-output and hide hold misses.
 set corner $::env(CORNER)
 
-read_db [stage_db 4_2_hold]
+# The views come from the final, routed vault with its extracted parasitics, so that the top's tree and hold repair
+# see the latency and clock-to-output that the routed vault has.
+read_db [stage_db 6_final]
 read_libraries $corner
-set_parasitics
 set_dont_use $dont_use
 
 # VIEW CONSTRAINTS
 # The views are characterized against CK_CMD alone, so the CK_DAT registers count as CK_CMD registers behind their
 # clock gate, which is how the top times the DFI data ports. With CK_DAT declared, the model would have no arcs to
 # those ports. Port budgets, drivers and derates stay out: the top applies its own, and a driving cell on the clock
-# port would go into every arc.
+# port would go into every arc. The scan enable is left free, so that the views keep the arcs of the scan inputs
+# and the top's hold repair sees the chains that enter the vault.
 create_clock -name CK_CMD -period 1176.5 [get_ports ck_cmd]
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+extract_routed $build/views_[string tolower $corner].spef
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/vsc_vault.lef

@@ -11,3 +11,6 @@ set hold_cells */HB*xp67_ASAP7_75t_*
 # ROUTING
 set routing_adjustment 0.25
 set route_threads 8
+# Setup margin of the repair on global-route parasitics: the routed and extracted vault of run R1 read 28 ps less
+# slack than its global route.
+set grt_setup_margin 30
