@@ -111,6 +111,20 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# SHIFT MODE CLOCK GATES
+# scan_mode is the test enable of every clock gate and holds them open in shift mode. OpenSTA passes no rising edge
+# through an integrated clock gate whose test enable is held at 1 by case analysis, which would leave every register
+# behind a gate without a clock. scan_mode is left free here, so that SCK passes each gate by its clock arc; no clock
+# other than SCK is declared in shift mode, so nothing else reaches the registers through the gates or the root mux.
+# The pin then takes the budget of the other shift-mode inputs, which the tester drives on SCK, so that the gates'
+# test-enable checks are timed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_mode]
+  set shift_budget [expr {0.3 * [get_property [get_clocks SCK] period]}]
+  set_input_delay {*}[at_mean_arrival SCK] -max $shift_budget [get_ports scan_mode]
+  set_input_delay {*}[at_mean_arrival SCK] -min 0 [get_ports scan_mode]
+}
+
 # A port load set after the SPEF is timed wrongly until the net's SPEF is read again. The vault SPEFs are read
 # again too, because a block's nets are stitched to the top's boundary nets only when they follow the top's SPEF.
 read_parasitics $spefs
