@@ -51,9 +51,96 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $output
 }
 
+# VAULT CLOCK TREE
+# The four vaults' ck_cmd pins lie on one line along the vault row's north edge, a vault pitch apart. The tree
+# builder gave them branches of different length (flat arrivals 319 to 440 ps). They get an H-tree of their own in
+# the channel above the row: one buffer midway between the outer pins, and one midway between each pair, so that
+# every pin sees the same wire and the same two buffers. The branches that fed the pins before are taken out.
+set vault_clock_pins {}
+foreach pin [get_pins u_vault_*/ck_cmd] {
+  lappend vault_clock_pins [$block findITerm [get_full_name $pin]]
+}
+set trunk_net [[$block findITerm u_clocks/u_root_mux/u_gate/Y] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+  set trunk_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+foreach iterm $vault_clock_pins {
+  $iterm disconnect
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set dummies {}
+    set live 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+        } else {
+          incr live
+        }
+      }
+      incr live [llength [$net getBTerms]]
+    }
+    if {$live} continue
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    set removed 1
+  }
+}
+
+proc add_clock_buffer {name x y input} {
+  global block clock_root_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+  set master [$inst getMaster]
+  $inst setOrigin [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+set pin_x {}
+foreach iterm $vault_clock_pins {
+  lassign [$iterm getAvgXY] valid x pin_y
+  lappend pin_x $x
+}
+set pin_x [lsort -integer $pin_x]
+set tree_y [expr {$pin_y + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set mid_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2}]
+set center_net [add_clock_buffer clock_vault_trunk $mid_x $tree_y $trunk_net]
+foreach side {0 1} {
+  set a [lindex $pin_x [expr {2 * $side}]]
+  set b [lindex $pin_x [expr {2 * $side + 1}]]
+  set branch_net [add_clock_buffer clock_vault_branch_$side [expr {($a + $b) / 2}] $tree_y $center_net]
+  foreach iterm $vault_clock_pins {
+    lassign [$iterm getAvgXY] valid x y
+    if {$x == $a || $x == $b} {
+      $iterm connect $branch_net
+    }
+  }
+}
+
 # LONG CLOCK WIRES
-# Without the chain, one buffer drives the four vault pins and the CK_LNK gate across the die, and the vault pins'
-# clock slew was over 350 ps.
+# Without the chain, the trunk crosses the die from the root mux to the vault tree and the CK_LNK gate; without
+# repair the vault pins' clock slew was over 350 ps.
 estimate_parasitics -placement
 repair_clock_nets
 
@@ -68,7 +155,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # SRAM CLOCK PINS
 # Each SRAM clock pin goes on the CK_CMD register tree ahead of the registers around it, so its inputs meet the
 # macro's hold with few buffers, and its spare setup pays for it. It starts on the input of the nearest leaf buffer
-# and climbs at most two levels while it arrives less than 30 ps before the registers' mean.
+# and climbs at most three levels while it arrives less than 30 ps before the registers' mean.
 set link_tree {}
 set queue [list [[$block findITerm u_clocks/u_link_gate/u_cell/GCLK] getNet]]
 while {[llength $queue]} {
@@ -110,7 +197,7 @@ foreach sink $early_sinks {
 }
 estimate_parasitics -placement
 set target [expr {[mean_clock_arrival CK_CMD] - 30.0}]
-for {set climb 0} {$climb < 2} {incr climb} {
+for {set climb 0} {$climb < 3} {incr climb} {
   set moved 0
   foreach sink $early_sinks {
     set iterm [lindex $sink 0]
@@ -198,6 +285,11 @@ for {set round 0} {$round < 6 && abs($gap) > $tolerance} {incr round} {
 
 # CK_LNK AGAINST CK_CMD
 balance_gate u_clocks/u_link_gate/u_cell CK_LNK CK_CMD 15.0
+
+estimate_parasitics -placement
+foreach pin [get_pins u_vault_*/ck_cmd] {
+  puts [format "vault clock pin: [get_full_name $pin] at %.1f ps" [pin_arrival [list $pin]]]
+}
 
 estimate_parasitics -placement
 foreach sink $early_sinks {
