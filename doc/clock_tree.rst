@@ -72,12 +72,16 @@ net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the
    tree. The pins are listed in ``early_clock_pins`` of the level's route settings.
 2. The delay buffers that the builder placed in front of the five-sink branch (``delaybuf_*``) are removed. They
    held the vault registers about 490 ps behind the top's registers.
-3. Each SRAM clock pin is connected to the input net of the nearest CK_CMD leaf buffer. It then climbs one level at a
-   time, at most two levels, while it arrives less than 30 ps before the registers' mean.
-4. The root net is followed through its single-load buffers to the net where the vault branch and the register
+3. The four vault ``ck_cmd`` pins leave the builder's branches, whose lengths differed (flat arrivals 319 to 440 ps
+   on the global route of run T4), and get an H-tree of their own in the channel above the vault row: one BUFx12f
+   midway between the outer pins, fed from the net where the register tree parts from the rest, and one midway
+   between each pair of pins. The builder's buffers left without a load are removed.
+4. Each SRAM clock pin is connected to the input net of the nearest CK_CMD leaf buffer. It then climbs one level at a
+   time, at most three levels, while it arrives less than 30 ps before the registers' mean.
+5. The root net is followed through its single-load buffers to the net where the vault branch and the register
    branch part. The vault registers' arrival is taken as the mean arrival at the four ``ck_cmd`` pins plus the
    vault's mean register latency from its views. Padding buffers go on the early branch until the two agree.
-5. The CK_LNK gate is balanced against CK_CMD with the same procedure as the vault's gate.
+6. The CK_LNK gate is balanced against CK_CMD with the same procedure as the vault's gate.
 
 The SRAM pins hang inside the register tree, so the padding of step 4 delays them together with the registers.
 
@@ -96,7 +100,7 @@ Tolerances
    * - vault registers against top registers
      - 15 ps
    * - SRAM clock pin against the top registers' mean
-     - climbs while less than 30 ps early, at most two levels
+     - climbs while less than 30 ps early, at most three levels
 
 Repair after the tree
 ---------------------
@@ -106,15 +110,21 @@ The constraints are read again once the tree is built, so port budgets count fro
 analysis is lifted for both repairs, so that the shift paths get hold buffers too. The hold cells (``HB*xp67``) are
 allowed only during hold repair.
 
-Hold at FF is repaired in ``4_2_hold``, a session that loads the FF libraries alone, with a 10 ps margin. We keep one
-corner per session because, with both corners loaded, a generated clock takes the slow latency up to its gate at the
-fast corner as well, and the repair would answer misses that the fast corner does not have.
+Hold at FF is repaired in ``4_2_hold``, in two sessions that load the FF libraries alone, each with a 10 ps margin:
+first in func mode, then in shift mode on its result. We keep one corner per session because, with both corners
+loaded, a generated clock takes the slow latency up to its gate at the fast corner as well, and the repair would answer
+misses that the fast corner does not have. We keep one mode per session because the two modes declare different
+clocks on the same pins. In both the scan enable is left free. In shift mode ``scan_mode`` is left free as well:
+OpenSTA passes no rising edge through an integrated clock gate whose test enable is held at 1, so with the mode's
+case analysis the registers behind every gate would have no clock and no hold repair. On the routed vault of run R1
+the shift session found 48 endpoints that the func session had left, among them the DFI read-data inputs that
+sign-off's shift mode failed by 3.4 ps.
 
 Vault views
 -----------
 
-The top reads the vault as a macro. Its views are written from the vault's ``4_2_hold`` database, which has the
-pins, the tree and the hold repair of both corners, one session per corner (SS, TT, FF):
+The top reads the vault as a macro. Its views are written from the vault's final database (``6_final``), routed and
+extracted with the cut resistances of ``flow/extract.tcl``, one session per corner (SS, TT, FF):
 
 - an abstract LEF, written at SS
 - a Liberty timing model per corner
@@ -125,8 +135,8 @@ gate. No driving cell is set on ``ck_cmd`` in these sessions, because it would g
 extremes of the vault tree (``min_clock_tree_path`` and ``max_clock_tree_path``) but not its mean, hence the latency
 file.
 
-The vault is not routed when its abstract is written, so the abstract blocks the vault's M1 to M6 over the vault
-(x from 0.54 to 60.21 um, full height). The top's floorplan blocks any of M1 to M6 that the abstract leaves open.
+The scan enable is left free in these sessions, so that the model keeps the arcs of the scan inputs and the top's
+hold repair sees the chains that enter each vault. The top's floorplan still blocks M1 to M6 over each vault copy.
 
 Measured figures
 ----------------
