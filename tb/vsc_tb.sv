@@ -1023,6 +1023,7 @@ module vsc_tb;
     report("same_line_order", errors == errors_before && read_after_write > 0 && write_after_read > 0 && write_after_write > 0 && total(2) > 0,
            $sformatf("(%0d read after write, %0d write after read, %0d write after write, %0d demand writes between scrub read and rewrite)",
                      read_after_write, write_after_read, write_after_write, total(2)));
+    refill_dependency();
   endtask
 
   // With a long tRCD every request stays in the queue while fifteen arrive, so entries are
@@ -1046,6 +1047,72 @@ module vsc_tb;
     foreach (requests[i]) wait_answered(requests[i], 3000);
     send_config_and_wait(R_T_RCD, 0, 1'b1, 12);
     wait_cycles(70);
+  endtask
+
+  // With a long tRCD the queue fills in order, and a row hit at entry 14 finishes long before the
+  // others. A read of the line written at entry 6 waits at the link for that credit, so it is admitted
+  // when the credit returns rather than on the link's beat, and lands in entry 14. It must still wait
+  // for the write at entry 6. The freed entry is a write in one round and a read in the other, which
+  // places the late read in either CK_DAT phase.
+  task automatic refill_dependency();
+    int errors_before = errors;
+    bit hit_first = 1'b1;
+    gap_percent = 0;
+    send_config_and_wait(R_T_RCD, 0, 1'b1, 150);
+    wait_cycles(70);
+    for (int k = 0; k < 4; k++)
+      for (int round = 0; round < 2; round++) begin
+        int hit_bank = 9;
+        int slow_bank;
+        Request opener;
+        Request batch[$];
+        Request late;
+
+        // The hit row must stay open, so its bank is kept clear of the next refreshes and scrub reads.
+        for (int offset = 8; offset < 24; offset++) begin
+          int bank = (vaults[k].next_due_bank + offset) % 16;
+          bit clear = 1'b1;
+          foreach (vaults[k].scrub_next[i]) if ((bank - bank_of(vaults[k].scrub_next[i]) + 16) % 16 < 4) clear = 1'b0;
+          foreach (vaults[k].due_bank[i]) if (vaults[k].due_bank[i] == bank) clear = 1'b0;
+          if (clear) begin
+            hit_bank = bank;
+            break;
+          end
+        end
+        slow_bank = (hit_bank + 1) % 16;
+
+        opener = read_request(k, line_of(mix_row_base + 24 + round, 0, hit_bank));
+        send_queue.push_back(opener);
+        wait_answered(opener, 1000);
+
+        for (int i = 0; i < 16; i++) begin
+          int unsigned line = line_of(mix_row_base + 26 + round, i, slow_bank);
+          Request request;
+          if (i == 14) begin
+            line = line_of(mix_row_base + 24 + round, 1, hit_bank);
+            request = (round == 0) ? write_request(k, line) : read_request(k, line);
+          end else if (i == 6) request = write_request(k, line);
+          else request = read_request(k, line);
+          send_queue.push_back(request);
+          batch.push_back(request);
+        end
+        late = read_request(k, batch[6].line);
+        late.label = "read held for a credit";
+        send_queue.push_back(late);
+
+        wait_answered(batch[14], 1000);
+        foreach (batch[i])
+          if (i != 14 && batch[i].responded) begin
+            hit_first = 1'b0;
+            fail($sformatf("vault %0d: request %0d of the full queue answered before the row hit", k, i));
+          end
+        wait_answered(late, 2000);
+        foreach (batch[i]) wait_answered(batch[i], 2000);
+      end
+    send_config_and_wait(R_T_RCD, 0, 1'b1, 12);
+    wait_cycles(70);
+    report("dependency_in_refilled_entry", hit_first && errors == errors_before,
+           "(a read admitted on a returned credit waits for the older write to its line, two rounds in every vault)");
   endtask
 
   function automatic int total(int what);
