@@ -48,7 +48,7 @@ while {$swaps < $max_swaps} {
   for {set i 0} {$i < [llength $pins]} {incr i} {
     set pin [lindex $pins $i]
     if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst ne "NULL" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
       set first [expr {$i + 1}]
     }
@@ -59,8 +59,7 @@ while {$swaps < $max_swaps} {
     set in_pin [lindex $pins $i]
     set out_pin [lindex $pins [expr {$i + 1}]]
     if {[get_property $in_pin direction] ne "input" || [get_property $out_pin direction] ne "output"} continue
-    set cell [get_cells -of_objects $out_pin]
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $out_pin]]
     if {$inst eq "NULL"} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt] || [string match HB* $base]} continue
@@ -82,6 +81,44 @@ while {$swaps < $max_swaps} {
 }
 puts "eco: $swaps swaps"
 report_worst_slack -max -digits 1
+
+# SLEW
+# Routed wires leave a few high-fanout nets just over the 250 ps transition limit at SS (33 pins of run R2 at up to
+# 255.5 ps). The driver of every pin over 240 ps goes to SLVT, whose output edge is faster on the same footprint.
+# Flops and ports keep their drivers.
+set_max_transition 240 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set over 0
+set drivers {}
+foreach line [split $slew_report \n] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  incr over
+  if {![regexp {^\s*(\S+)\s} $line -> pin_name] || [get_pins -quiet $pin_name] eq ""} {
+    error "eco: slew line not understood: $line"
+  }
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst ne "NULL"} {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+}
+set slew_swaps 0
+dict for {name inst} $drivers {
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} continue
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
+  set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$fast eq "NULL"} continue
+  $inst swapMaster $fast
+  incr slew_swaps
+}
+puts "eco: $over pins over 240 ps, $slew_swaps drivers swapped"
+set_max_transition 250 [current_design]
+report_check_types -max_slew -violators
 
 # CHECKS
 # Every cell keeps its place and outline, none is added or removed, and every signal net keeps its wiring.
