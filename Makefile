@@ -78,7 +78,7 @@ $(foreach stage,3_3_place 4_2_hold 5_1_global_route 6_final,$(foreach corner,ss 
 build/flow_$(1)/6_final.png: $$(call sums,build/flow_$(1)/6_final.odb flow/save_image.tcl flow/layout_image.py)
 	LEVEL=$(1) STAGE=6_final $$(OPENROAD) -log build/flow_$(1)/logs/6_final_image.log flow/save_image.tcl
 
-build/flow_$(1)/6_final.gds: $$(call sums,build/flow_$(1)/6_final.odb flow/gds.sh $(3))
+build/flow_$(1)/6_final.gds: $$(call sums,build/flow_$(1)/6_final.odb flow/gds.sh flow/wire_shapes.tcl flow/gds_wires.py $(3))
 	flow/gds.sh $(1) > build/flow_$(1)/logs/6_final_gds.log
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final

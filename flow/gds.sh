@@ -17,13 +17,13 @@ fi
 "$PYTHON_EXE" $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $build/klayout.lyt --lef-files "${lefs[@]}" --reference-dir $build
 
-# A wire whose first or last segment is shorter than its width lost part of its end when KLayout joined the segments
-# itself (six M2 wires of the vault, missing from the GDS at sign-off). Joined paths keep every segment's extension.
-sed -i 's|<produce-via-geometry>true</produce-via-geometry>|&\n   <joined-paths>true</joined-paths>|' $build/klayout.lyt
-grep -q '<joined-paths>true</joined-paths>' $build/klayout.lyt
-
 # MERGE
 # The SRAM macros have an abstract only, so their cells stay empty in the stream.
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$level -rd in_def=$build/6_final.def \
   -rd in_files="${gds[*]}" -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt \
   -rd layer_map= -r $FLOW_HOME/util/def2stream.py
+
+# DATABASE SEGMENTS
+WIRE_DB=$build/6_final.odb WIRE_SHAPES=$build/6_final_wires.txt openroad -exit -no_init -no_splash -threads 1 \
+  flow/wire_shapes.tcl
+"$PYTHON_EXE" flow/gds_wires.py $build/6_final.gds $build/6_final_wires.txt
