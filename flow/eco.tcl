@@ -165,4 +165,14 @@ extract_routed $build/5_3_eco.spef
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-write_db [stage_db 5_3_eco]
+# SWAP LIST
+# Extraction drops the router's patch wires from the database in memory, so this session writes no database. The
+# swaps are applied to the routed database by flow/eco_apply.tcl.
+set out [open $build/5_3_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  lassign [dict get $before [$inst getName]] master
+  if {[[$inst getMaster] getName] ne $master} {
+    puts $out "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $out
