@@ -22,15 +22,19 @@ R1   vsc_vault  route, GDS, sign-off     16     -17.9 / n/a     -833 -3.4  0    
 E1   vsc_vault  ECO, stopped in routing  16     +25.0 / n/a     0    n/a   n/a       n/a  n/a
 T3   vsc_top    tree, hold repair        16     +31.7 / +29.8   0    +9.7  n/a       n/a  6,448 um2, 44,233 cells
 T4   vsc_top    global route, repair     16     -4.4 / +46.3    -4   -76.5 0         n/a  6,942 um2, 46,456 cells
+R2   vsc_vault  route, GDS, sign-off     16     +28.7 / n/a     0    +2.2  0         0    4,378 um2, 31,903 cells
 ===  =========  =======================  =====  ==============  ===  ====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
 The global routes of P1 and T1 were trial runs on the placed databases, not stages of the flow.
 
 T3 is the top on its final floorplan (vaults at a 60.768 um pitch) and the RTL of the freeze, and T4 its global
-route stage, whose hold figure is at SS with the scan enable free. E1's slack is the ECO session's own, on extracted
+route stage. T4's slack came from a report that read a database alone with ``estimate_parasitics
+-global_routing``, which has no global route to read: its -76.5 ps hold is not a measurement, and the same path read
++52.8 ps on placement estimates of the same database. R2 is the rebuilt vault and its first full sign-off pass. E1's slack is the ECO session's own, on extracted
 parasitics, before its routing failed. The divided clock of R1 is not reported apart, since sign-off gives the worst
 slack over every clock. Its TNS counts the 121 failing endpoints.
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
-``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``.
+``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
+``r2_vault_signoff.rst``.
