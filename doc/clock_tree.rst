@@ -141,83 +141,50 @@ hold repair sees the chains that enter each vault. The top's floorplan still blo
 Measured figures
 ----------------
 
-The figures come from run C1 (vault) and run C2 (top), after ``4_2_hold``, at SS unless stated. They rest on
-parasitics estimated from placement, before routing.
+The vault figures come from sign-off of the routed vault (run R2) and from ``make clock-report
+FLAT_LEVEL=vsc_vault`` on the same database. The top figures come from its tree stage in run T6, on parasitics
+estimated from placement, at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - vault
-     - CK_CMD
-     - CK_DAT
-   * - register arrival, earliest to latest
-     - 195.0 to 241.8 ps
-     - 207.4 to 254.0 ps
-   * - mean after CK_CMD, builder alone and after balance
-     -
-     - 27.1 ps, 12.5 ps
-   * - latency file, SS, TT and FF
-     - 175.6, 136.6, 114.6 ps
-     -
-
-The register arrivals include the BUFx4 driving cell that the vault's SDC puts on ``ck_cmd``, while the latency file
-is measured from an ideal edge at the pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - top
+   * - vault, routed
      - SS
-   * - CK_CMD registers' mean
-     - 464.6 ps
-   * - vault registers (``ck_cmd`` pin plus 175.6 ps)
-     - 6.9 ps after the top's registers
-   * - CK_LNK registers' mean
-     - 12.6 ps before CK_CMD
-   * - SRAM clock pins
-     - 359.6 to 480.8 ps
+     - FF
+   * - CK_CMD register arrival
+     - 190.1 to 204.4 ps
+     - 114.0 to 125.1 ps
+   * - CK_DAT register arrival
+     - 188.9 to 209.9 ps
+     - 110.5 to 130.4 ps
+   * - worst crossing pair, divided edge against CK_CMD
+     - 14.9 ps
+     - 13.5 ps
+   * - latency file (views)
+     - 165.7 ps
+     - 108.6 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - clock
-     - setup SS
-     - hold SS
-     - hold FF
-     - hold buffers, SS and FF
-   * - vault
-     - CK_CMD
-     - +54.5 ps
-     - +27.8 ps
-     - +10.0 ps
-     - 48 and 309
-   * -
-     - CK_DAT
-     - +228.7 ps
-     - +31.1 ps
-     - +10.4 ps
-     -
-   * - top
-     - CK_CMD
-     - +24.7 ps
-     - +17.2 ps
-     - +6.8 ps
-     - 535 and 2,767
-   * -
-     - CK_LNK
-     - +29.6 ps
-     - +29.8 ps
-     - +9.9 ps
-     -
+   * - top, tree stage
+     - SS
+   * - vault ``ck_cmd`` pins
+     - 282.9 to 283.5 ps
+   * - CK_CMD registers' mean
+     - 443.2 ps
+   * - vault registers (pin plus 165.7 ps)
+     - 5.7 ps after the top's registers, within the tolerance, so no padding
+   * - CK_LNK registers' mean
+     - 2.1 ps before CK_CMD, after two padding buffers at the gate
+   * - SRAM clock pins
+     - 350.7 to 404.2 ps, 39 to 92 ps ahead of the registers
 
 Open points
 -----------
 
-- Two SRAM clock pins (``u_read_buffer_2``, ``u_write_buffer_3``) end after the registers' mean and two end about
-  100 ps before it, against the plan's 30 to 50 ps ahead.
-- At SS the clock pins of ``u_vault_0`` and ``u_vault_3`` and the SRAM pin of ``u_write_buffer_3`` have over 350 ps
-  of slew, against the 250 ps limit. The vault model's arcs do not depend on the slew at ``ck_cmd``, so a slow edge
-  there makes the vault registers later than the top assumes.
-- Register-only skew, insertion delay, crossing alignment, shift mode and routed parasitics are not yet measured.
-  The tree stages report only the figures above.
+- Leaf clock nets run on the signal layers, because the global router keeps the clock layer range (M4 to M7) for
+  clock nets that drive no register. A branch whose sinks lie on both sides of an SRAM column is routed around the
+  macro. On the trial route of the top (run T5) one such branch put the leaf buffer of ``u_read_buffer_0``'s port
+  registers 147 ps behind its parent at FF, which failed hold by 107 ps at SS and the port skew limit.
+- Insertion, skew and crossing alignment flat across the levels are not yet measured on a routed top.

@@ -29,9 +29,10 @@ The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a 
 The global routes of P1 and T1 were trial runs on the placed databases, not stages of the flow.
 
 T3 is the top on its final floorplan (vaults at a 60.768 um pitch) and the RTL of the freeze, and T4 its global
-route stage. T4's slack came from a report that read a database alone with ``estimate_parasitics
--global_routing``, which has no global route to read: its -76.5 ps hold is not a measurement, and the same path read
-+52.8 ps on placement estimates of the same database. R2 is the rebuilt vault and its first full sign-off pass. E1's slack is the ECO session's own, on extracted
+route stage. T4's hold figure is at SS on the router's estimates with the scan enable free. The detailed route of
+T4's database (trial run, not in the table) confirmed it: sign-off read -107 ps of hold at SS on the same scan path,
+with the leaf buffer of the SRAM port registers 147 ps behind its parent at FF. R2 is the rebuilt vault and its
+first full sign-off pass. E1's slack is the ECO session's own, on extracted
 parasitics, before its routing failed. The divided clock of R1 is not reported apart, since sign-off gives the worst
 slack over every clock. Its TNS counts the 121 failing endpoints.
 

@@ -13,59 +13,52 @@ um, DFI pins on the south edge, the pins toward the top on the north edge.
 
 ## Status
 
-The design is **not signed off**. The vault partition is routed and streamed to GDS. Its full `signoff run` passes
-25 groups and fails slack alone (three items, listed in `signoff/pending`), so with the pending list it reads
-SIGNOFF OPEN. The top has been taken through its clock tree, hold repair and global route on the final floorplan (runs T3,
-T4: no overflow), but it has not been routed in detail yet, so it has no GDS and no full sign-off verdict. RTL freeze is declared (see `doc/spec.rst`). Figures come from
-the runs named in `runs/runs.rst`, on the flow and RTL of the commit that adds them to this file.
+The vault partition is **signed off**: `signoff run signoff/vsc_vault.toml` on run R2 (flow and RTL of commit
+e354880) reads SIGNOFF PASS with every group passing and nothing pending. The top is **not signed off**. It has
+been placed, clock-treed and routed on trial runs, and a trial sign-off run (T5, on an older vault and clock tree)
+lists what is left: pin placement at the west and east edges, hold and port skew at the SRAM port registers, slew
+on long nets across the SRAM columns, and VSS drop in the channel below the SRAMs. The fixes for the pins, the hold
+repair and the slew margin are in the flow, but the top has not been rebuilt with them. RTL freeze is declared (see
+`doc/spec.rst`). Figures come from the runs named in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, extracted | WNS >= 0 | vault -17.9 ps over 121 endpoints (TNS -833 ps), pending | R1 (sign-off) |
-| hold at SS and FF, both modes | WNS >= 0 | vault func +11.6 ps (SS), +0.25 ps (FF); shift -3.4 ps at FF on 4 inputs, pending | R1 (sign-off) |
-| top after the tree, estimated parasitics | WNS >= 0 | setup +31.7 ps (CK_CMD), +29.8 ps (CK_LNK); hold SS +18.2 ps, FF +9.7 ps | T3 |
-| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | bench `test=stream` |
-| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | bench `test=latency` |
-| vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,777 synthesized, 31,964 placed | S2, R1 |
-| vault utilization | 62% | 61.6% routed | R1 (sign-off placement figure) |
+| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +28.7 ps; top (trial) -35.7 ps before ECO, +11.9 ps after | R2 (sign-off), T5 |
+| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.2 ps (FF); top (trial) -107 ps at SS on scan paths into SRAM port registers | R2, T5 (sign-off) |
+| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | R2 (bench `test=stream`) |
+| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | R2 (bench `test=latency`) |
+| vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,802 synthesized, 31,903 placed | R2 |
+| vault utilization | 62% | 61.5% routed | R2 (sign-off placement figure) |
 | top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T3 (area check) |
-| SLVT share | at most 25% of cells per level | vault 14.6%, top 7.7% | R1, T3 (area check) |
-| hold-buffer share | under 8% of cell area | vault 0.82% (357 buffers), top 4.97% (3,139 buffers) | R1, T3 (area check) |
-| vault clock latency and skew (vault alone) | 600 ps, 100 ps | 205.0 ps, 20.8 ps at SS | R1 (sign-off clocks figure) |
-| CK_DAT against CK_CMD, vault means | 60 ps at every crossing pair | 12.5 ps between the means | C1 |
-| CK_LNK and vault registers against the top's CK_CMD | balanced | 1.2 ps and 1.7 ps between the means | T3 |
-| flat insertion, skew and crossing alignment, SS and FF | 600/710 ps, 100 ps, 60 ps | top at global route (T4) with the routed vault, SS: CK_CMD 646.9 ps and 171.6 ps of skew, CK_DAT 636.0 ps and 150.8 ps, CK_LNK 560.0 ps and 18.2 ps; CK_CMD against CK_DAT 14.7 and 18.0 ps, against CK_LNK 53.5 and 65.6 ps (fails); vault alone 15.0 and 18.3 ps | `make clock-report FLAT_STAGE=5_1_global_route FLAT_VAULT_STAGE=6_final` |
-| flat timing across the levels | WNS >= 0 | same databases: setup -23.9 ps at SS (487 endpoints), hold -83.3 ps at SS and -77.3 ps at FF | `make flat-timing` (same stages) |
-| static IR drop | 1% vault, 2% top | vault 0.238% (1.67 mV) | R1 (sign-off) |
-| DRC, router markers, LVS | none | vault 0 and 0, LVS passes | R1 (sign-off) |
-| scan shift through every chain | every bit at scan_out | routed vault 8 of 8; top 40 of 40 on the placed databases | `make scan-shift` |
-| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 29/30 and 20/20 | R1 (sign-off) |
-| RTL coverage, lines and branches | 90% | 99.5% and 99.3% | R1 (sign-off) |
+| SLVT share | at most 25% of cells per level | vault 14.7%, top 7.7% | R2, T3 (area check) |
+| hold-buffer share | under 8% of cell area | vault 0.93% (404 buffers), top 4.97% (3,139 buffers) | R2, T3 (area check) |
+| vault clock latency and skew (vault alone) | 600 ps, 100 ps | 200.1 ps, 21.1 ps at SS | R2 (sign-off clocks figure) |
+| CK_DAT against CK_CMD at every crossing pair, vault | 60 ps | 14.9 ps at SS, 13.5 ps at FF | R2 (`make clock-report FLAT_LEVEL=vsc_vault`) |
+| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | not measured on a routed top yet; vault pins now within 0.6 ps of each other on the top's tree (estimated) | T6 (tree stage) |
+| flat timing across the levels | WNS >= 0 | not measured on a routed top yet | |
+| static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top (trial) VSS 2.31%, fails | R2, T5 (sign-off) |
+| DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top (trial) 18 router markers at pins, two pin shorts | R2, T5 |
+| scan shift through every chain | every bit at scan_out | routed vault 8 of 8; top 40 of 40 on the placed databases of T3 | `make scan-shift` |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20 | R2 (sign-off) |
+| RTL coverage, lines and branches | 90% | 99.5% and 99.4% | R2 (sign-off) |
 | no control output unknown after reset | four-state simulation | passes | `make x-check` |
 
 Closed:
 - specification, interface, review table, integration notes, clock tree notes, Murphi models, reference model;
 - RTL of both levels, frozen; the self-checking testbench; coverage and mutants in CI;
-- constraints for both modes; synthesis, floorplan, power grid, scan, placement, clock tree, hold repair, routing,
-  routed ECO, fill and GDS of the vault; its views for the top;
-- own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, each with
-  bad cases that it must refuse.
+- constraints for both modes; the vault from synthesis to GDS and its sign-off; its views for the top;
+- own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, flat
+  timing and the clock report, each with bad cases that it must refuse.
 
 Open:
-- flat CK_CMD skew: the top's tree reaches the four vault pins between 319 and 440 ps, so the balance by the mean
-  arrival leaves 150 to 170 ps of skew across the levels; the vault pins must be balanced to each other;
-- shift mode: with `scan_mode` held at 1 by case analysis, the timer loses the rising edge behind every ICG clock
-  gate, so the registers behind the gates see no rising SCK edge in shift mode (4,433 unconstrained endpoints flat);
-  the shift constraints must leave the gates' test enable to the cell;
-- the top: hold repair of the scan shift paths after global route (-76.5 ps at SS over 45 endpoints in run T4),
-  detailed routing, ECO, GDS and its full `signoff run`; the flat timing and flat clock reports, which need it;
-- the routed ECO stage closes the vault's setup with one threshold swap, but its routing of the swapped cell's nets
-  does not finish yet (run E1);
-- hold is repaired in func mode with the scan enable free, so the vault's shift-mode input hold misses stand;
-- the checks of the vault's own units still start at the first reset value, so the top's gatesim, which runs the
-  vaults as RTL from random register values, is expected to fail until the vault is rebuilt with the eight-cycle
-  check enable that the top's units already have;
-- `signoff/pending` lists every miss of the vault's last sign-off run with its figure;
+- the top: rebuild with the new pin placement, hold and slew repair on the global route, then detailed route, ECO,
+  GDS and a passing `signoff run signoff/vsc_top.toml`; the trial sign-off's misses are listed in
+  `runs/t5_top_trial_route.rst`;
+- VSS drop in the channel between the vault row and the SRAM row (2.31% against 2% on the trial top);
+- flat timing and the flat clock and crossing-alignment report on a routed top, at SS and FF in both modes;
+- vault hold at FF is +2.2 ps, while flat timing at the top can read a block's hold a few ps worse than alone;
+- clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
+  that drive no register, and a tree branch with sinks on both sides of an SRAM column is routed around the macro;
 - the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`);
 - the locked cell limits (52,000 and 32,000) are twice the requirements' estimates of 26,000 and 16,000.
 
