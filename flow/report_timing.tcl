@@ -3,24 +3,23 @@ source flow/extract.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_3_place"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-
-# PARASITICS
-# Placed stages have ideal clocks and estimated wires. From the tree on the clocks are propagated, and a routed
-# stage is extracted. A database keeps no global route that the timer could read: estimate_parasitics
-# -global_routing on a database read alone gave a top clock leaf 187 ps where placement estimates gave 59 ps. The
-# global-route stage is therefore reported from placement estimates, and its repair log gives the figures on its
-# own routes.
 read_db [stage_db $stage]
 read_libraries $corner
 set_parasitics
+
+# PARASITICS
+# Placed stages have ideal clocks and estimated wires. From the tree on the clocks are propagated, and a routed
+# stage is extracted.
 if {[string match 3_* $stage]} {
   read_constraints func
   estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
   read_constraints func
-  if {[string match 4_* $stage] || [string match 5_1_* $stage]} {
+  if {[string match 4_* $stage]} {
     estimate_parasitics -placement
+  } elseif {[string match 5_1_* $stage]} {
+    estimate_parasitics -global_routing
   } else {
     extract_routed $build/${stage}_[string tolower $corner].spef
   }
