@@ -1,6 +1,7 @@
 # PINS
 # Each vault's DFI pins stand on the south edge right below it, the link pins on the north edge. Clocks, resets
-# and scan inputs enter from the west and the scan outputs leave east, beside the buffer band.
+# and scan inputs enter from the west, and the scan outputs leave east above the SRAM column, whose macros reach
+# the east edge. Pins on the west and east edges use M4 alone: the top's M6 supply straps run out to both edges.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set micron [$block getDbUnitsPerMicron]
@@ -8,9 +9,13 @@ set die_width [expr {double([$die dx]) / $micron}]
 set die_height [expr {double([$die dy]) / $micron}]
 set vault_width [expr {$die_width / 4}]
 set band_bottom 0.0
+set sram_top 0.0
 foreach inst [$block getInsts] {
+  set top_edge [expr {double([[$inst getBBox] yMax]) / $micron}]
   if {[[$inst getMaster] getName] eq "vsc_vault"} {
-    set band_bottom [expr {max($band_bottom, double([[$inst getBBox] yMax]) / $micron)}]
+    set band_bottom [expr {max($band_bottom, $top_edge)}]
+  } elseif {[[$inst getMaster] isBlock]} {
+    set sram_top [expr {max($sram_top, $top_edge)}]
   }
 }
 
@@ -27,7 +32,7 @@ for {set k 0} {$k < 4} {incr k} {
     -region bottom:[expr {$k * $vault_width + 1}]-[expr {($k + 1) * $vault_width - 1}]
 }
 set_io_pin_constraint -pin_names [port_names lnk_*] -region top:*
-set_io_pin_constraint -pin_names [port_names scan_out*] -region right:[expr {$band_bottom + 1}]-[expr {$die_height - 1}]
+set_io_pin_constraint -pin_names [port_names scan_out*] -region right:[expr {$sram_top + 1}]-[expr {$die_height - 1}]
 set west {}
 foreach name [port_names *] {
   if {![string match dfi* $name] && ![string match lnk_* $name] && ![string match scan_out* $name]} {
@@ -35,4 +40,4 @@ foreach name [port_names *] {
   }
 }
 set_io_pin_constraint -pin_names $west -region left:[expr {$band_bottom + 1}]-[expr {$die_height - 1}]
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.144 -corner_avoidance 1.0
+place_pins -hor_layers {M4} -ver_layers {M3 M5} -min_distance 0.144 -corner_avoidance 1.0
