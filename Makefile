@@ -115,11 +115,14 @@ VAULT_VIEWS := build/flow_vsc_vault/vsc_vault.lef build/flow_vsc_vault/vsc_vault
 $(eval $(call level,vsc_vault))
 $(eval $(call level,vsc_top,$(VAULT_VIEWS),build/flow_vsc_vault/6_final.gds))
 
-$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/6_final.odb flow/write_views.tcl flow/extract.tcl flow/common.tcl \
+# CI's early check of the top takes the views from the vault's tree stage (VIEWS_STAGE=4_2_hold) and never routes.
+VIEWS_STAGE ?= 6_final
+$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/$(VIEWS_STAGE).odb flow/write_views.tcl flow/extract.tcl flow/common.tcl \
   flow/vsc_vault/settings.tcl)
 	@mkdir -p build/flow_vsc_vault/logs
 	for corner in SS TT FF; do \
-	  LEVEL=vsc_vault CORNER=$$corner $(OPENROAD) -log build/flow_vsc_vault/logs/views_$$corner.log flow/write_views.tcl; \
+	  LEVEL=vsc_vault CORNER=$$corner VIEWS_STAGE=$(VIEWS_STAGE) $(OPENROAD) -log build/flow_vsc_vault/logs/views_$$corner.log \
+	    flow/write_views.tcl; \
 	done
 
 .PHONY: vsc_vault-views
@@ -170,7 +173,8 @@ check-floorplan-cases: $(CHECK_DB)
 	  echo "PASS $$case: the check refused it"; \
 	done
 
-ci: bench early check-floorplan check-floorplan-cases
+ci:
+	$(MAKE) bench early check-floorplan check-floorplan-cases VIEWS_STAGE=4_2_hold
 
 # BUMPS
 # Prints the supply feed points for the [power] table of the top's sign-off configuration.

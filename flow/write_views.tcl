@@ -5,8 +5,10 @@ source flow/extract.tcl
 set corner $::env(CORNER)
 
 # The views come from the final, routed vault with its extracted parasitics, so that the top's tree and hold repair
-# see the latency and clock-to-output that the routed vault has.
-read_db [stage_db 6_final]
+# see the latency and clock-to-output that the routed vault has. An earlier stage, for CI's early check, is
+# estimated from placement.
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]
+read_db [stage_db $stage]
 read_libraries $corner
 set_dont_use $dont_use
 
@@ -19,7 +21,12 @@ set_dont_use $dont_use
 create_clock -name CK_CMD -period 1176.5 [get_ports ck_cmd]
 set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
-extract_routed $build/views_[string tolower $corner].spef
+if {$stage eq "6_final"} {
+  extract_routed $build/views_[string tolower $corner].spef
+} else {
+  set_parasitics
+  estimate_parasitics -placement
+}
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/vsc_vault.lef
