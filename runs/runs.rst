@@ -6,24 +6,26 @@ specification's uncertainty, ideal clocks before the tree. Slack and TNS are in 
 on estimated parasitics for the tree stages and from the sign-off run for routed ones. Cell counts include taps,
 port buffers and repair buffers, without fillers.
 
-===  =========  =======================  =====  ==============  ===  ====  ========  ===  =======================
-run  level      stage reached            depth  WNS CMD / div   TNS  hold  overflow  DRC  area, cells
-===  =========  =======================  =====  ==============  ===  ====  ========  ===  =======================
-S1   vsc_vault  synthesis                32     n/a             n/a  n/a   n/a       n/a  5,615 um2, 46,258 cells
-P0   vsc_vault  placement                32     +77.8 / +274.6  0    n/a   n/a       n/a  6,001 um2, 44,136 cells
-S2   vsc_vault  synthesis                16     n/a             n/a  n/a   n/a       n/a  4,070 um2, 33,234 cells
-P1   vsc_vault  placement, global route  16     +79.7 / +195.9  0    n/a   0         n/a  4,257 um2, 30,926 cells
-T0   vsc_top    placement                16     +7.8 / +283.2   0    n/a   n/a       n/a  6,041 um2, 39,808 cells
-T1   vsc_top    placement, global route  16     +12.6 / +81.5   0    n/a   0         n/a  5,981 um2, 39,866 cells
-T2   vsc_top    placement                16     +21.1 / +123.9  0    n/a   n/a       n/a  5,941 um2, 39,840 cells
-C1   vsc_vault  tree, hold repair        16     +54.5 / +228.7  0    +10.0 n/a       n/a  4,383 um2, 31,829 cells
-C2   vsc_top    tree, hold repair        16     +24.7 / +29.6   0    +6.8  n/a       n/a  6,457 um2, 44,291 cells
-R1   vsc_vault  route, GDS, sign-off     16     -17.9 / n/a     -833 -3.4  0         0    4,385 um2, 31,964 cells
-E1   vsc_vault  ECO, stopped in routing  16     +25.0 / n/a     0    n/a   n/a       n/a  n/a
-T3   vsc_top    tree, hold repair        16     +31.7 / +29.8   0    +9.7  n/a       n/a  6,448 um2, 44,233 cells
-T4   vsc_top    global route, repair     16     -4.4 / +46.3    -4   -76.5 0         n/a  6,942 um2, 46,456 cells
-R2   vsc_vault  route, GDS, sign-off     16     +28.7 / n/a     0    +2.2  0         0    4,378 um2, 31,903 cells
-===  =========  =======================  =====  ==============  ===  ====  ========  ===  =======================
+===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
+run  level      stage reached            depth  WNS CMD / div     TNS    hold   overflow  DRC  area, cells
+===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
+S1   vsc_vault  synthesis                32     n/a               n/a    n/a    n/a       n/a  5,615 um2, 46,258 cells
+P0   vsc_vault  placement                32     +77.8 / +274.6    0      n/a    n/a       n/a  6,001 um2, 44,136 cells
+S2   vsc_vault  synthesis                16     n/a               n/a    n/a    n/a       n/a  4,070 um2, 33,234 cells
+P1   vsc_vault  placement, global route  16     +79.7 / +195.9    0      n/a    0         n/a  4,257 um2, 30,926 cells
+T0   vsc_top    placement                16     +7.8 / +283.2     0      n/a    n/a       n/a  6,041 um2, 39,808 cells
+T1   vsc_top    placement, global route  16     +12.6 / +81.5     0      n/a    0         n/a  5,981 um2, 39,866 cells
+T2   vsc_top    placement                16     +21.1 / +123.9    0      n/a    n/a       n/a  5,941 um2, 39,840 cells
+C1   vsc_vault  tree, hold repair        16     +54.5 / +228.7    0      +10.0  n/a       n/a  4,383 um2, 31,829 cells
+C2   vsc_top    tree, hold repair        16     +24.7 / +29.6     0      +6.8   n/a       n/a  6,457 um2, 44,291 cells
+R1   vsc_vault  route, GDS, sign-off     16     -17.9 / n/a       -833   -3.4   0         0    4,385 um2, 31,964 cells
+E1   vsc_vault  ECO, stopped in routing  16     +25.0 / n/a       0      n/a    n/a       n/a  n/a
+T3   vsc_top    tree, hold repair        16     +31.7 / +29.8     0      +9.7   n/a       n/a  6,448 um2, 44,233 cells
+T4   vsc_top    global route, repair     16     -4.4 / +46.3      -4     -76.5  0         n/a  6,942 um2, 46,456 cells
+R2   vsc_vault  route, GDS, sign-off     16     +28.7 / n/a       0      +2.2   0         0    4,378 um2, 31,903 cells
+T5   vsc_top    trial route, sign-off    16     -35.7 / n/a       n/a    -107   0         18   n/a
+T6   vsc_top    global route, repair     16     -712.8 / +114.0   -250k  -446   0         n/a  6,889 um2, 45,533 cells
+===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
 The global routes of P1 and T1 were trial runs on the placed databases, not stages of the flow.
@@ -32,7 +34,8 @@ T3 is the top on its final floorplan (vaults at a 60.768 um pitch) and the RTL o
 route stage. T4's hold figure is at SS on the router's estimates with the scan enable free. The detailed route of
 T4's database (trial run, not in the table) confirmed it: sign-off read -107 ps of hold at SS on the same scan path,
 with the leaf buffer of the SRAM port registers 147 ps behind its parent at FF. R2 is the rebuilt vault and its
-first full sign-off pass. E1's slack is the ECO session's own, on extracted
+first full sign-off pass. T5 is the trial route of T4's database, whose DRC column counts router markers, and T6
+the top on the views of R2 (``t5_top_trial_route.rst``, ``t6_top_route.rst``). E1's slack is the ECO session's own, on extracted
 parasitics, before its routing failed. The divided clock of R1 is not reported apart, since sign-off gives the worst
 slack over every clock. Its TNS counts the 121 failing endpoints.
 

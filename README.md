@@ -18,7 +18,10 @@ e354880) reads SIGNOFF PASS with every group passing and nothing pending. The to
 been placed, clock-treed and routed on trial runs, and a trial sign-off run (T5, on an older vault and clock tree)
 lists what is left: pin placement at the west and east edges, hold and port skew at the SRAM port registers, slew
 on long nets across the SRAM columns, and VSS drop in the channel below the SRAMs. The fixes for the pins, the hold
-repair and the slew margin are in the flow, but the top has not been rebuilt with them. RTL freeze is declared (see
+repair and the slew margin are in the flow, but the top has not been rebuilt with them. The top on the routed
+vault's views (T6) showed one more at global route: the router took the vault clock H-tree's nets far out of
+their channel, so two vault clock pins arrive 928 ps after the edge against 500 ps at the top's registers (setup
+-712.8 ps, hold -445.7 ps on the router's estimates). RTL freeze is declared (see
 `doc/spec.rst`). Figures come from the runs named in `runs/runs.rst`.
 
 | target | specification | measured | run |
@@ -34,7 +37,7 @@ repair and the slew margin are in the flow, but the top has not been rebuilt wit
 | hold-buffer share | under 8% of cell area | vault 0.93% (404 buffers), top 4.97% (3,139 buffers) | R2, T3 (area check) |
 | vault clock latency and skew (vault alone) | 600 ps, 100 ps | 200.1 ps, 21.1 ps at SS | R2 (sign-off clocks figure) |
 | CK_DAT against CK_CMD at every crossing pair, vault | 60 ps | 14.9 ps at SS, 13.5 ps at FF | R2 (`make clock-report FLAT_LEVEL=vsc_vault`) |
-| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | not measured on a routed top yet; vault pins now within 0.6 ps of each other on the top's tree (estimated) | T6 (tree stage) |
+| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | not measured on a routed top yet; vault pins within 0.6 ps of each other on placement estimates, 928 ps against 283 ps on the router's estimates | T6 |
 | flat timing across the levels | WNS >= 0 | not measured on a routed top yet | |
 | static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top (trial) VSS 2.31%, fails | R2, T5 (sign-off) |
 | DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top (trial) 18 router markers at pins, two pin shorts | R2, T5 |
@@ -51,6 +54,8 @@ Closed:
   timing and the clock report, each with bad cases that it must refuse.
 
 Open:
+- the vault clock H-tree at the top must keep its routes in the channel above the vault row or on the upper
+  layers (run T6);
 - the top: rebuild with the new pin placement, hold and slew repair on the global route, then detailed route, ECO,
   GDS and a passing `signoff run signoff/vsc_top.toml`; the trial sign-off's misses are listed in
   `runs/t5_top_trial_route.rst`;
