@@ -38,3 +38,25 @@ Open for the next top run: keep the H-tree's nets in the channel or on the upper
 layer range for those nets, or routing them before the global route), and check the vault pin arrival on the
 router's estimates before the detailed route. The detailed route of this database was started to measure the
 routed result; its figures are not part of this record.
+
+Experiment: a buffer above each vault pin
+-----------------------------------------
+
+The clock script now puts a fourth BUFx12f right above each vault pin, so that the branch nets carry only buffer
+inputs. On T6's placed database, through the tree and both hold sessions and a global route alone (28 minutes, no
+repair), the router's estimates at SS read:
+
+==================================  ===============  ==========================
+figure                              T6, stage        with the pin buffers
+==================================  ===============  ==========================
+vault ``ck_cmd`` pins               up to 928 ps     417.7 to 484.3 ps
+top registers' mean                 n/a              609.8 ps
+worst setup, before repair          -821.5 ps        -490.5 ps
+worst hold, before repair           n/a              -113.6 ps
+==================================  ===============  ==========================
+
+The pins now spread over 66 ps instead of 500 ps, but on the router's estimates every branch of the top's tree
+is about 170 ps later than on placement estimates (registers' mean 443.2 ps after the tree stage), which points at
+the clock nets' routes as a whole: leaf nets on the signal layers, and detours in the channels. The vault registers
+would then sit about 616 ps behind the clock port, over the 600 ps limit. The next top run must route the clock on
+the upper layers before it can close.

@@ -55,7 +55,9 @@ foreach inst [$block getInsts] {
 # The four vaults' ck_cmd pins lie on one line along the vault row's north edge, a vault pitch apart. The tree
 # builder gave them branches of different length (flat arrivals 319 to 440 ps). They get an H-tree of their own in
 # the channel above the row: one buffer midway between the outer pins, and one midway between each pair, so that
-# every pin sees the same wire and the same two buffers. The branches that fed the pins before are taken out.
+# every pin sees the same wire and the same three buffers. The last buffer stands right above its pin, so that the
+# branch nets carry no vault pin load (23 fF each): routed around the channel's congestion, the branch that drove
+# two pins itself put 520 ps on them at global route (run T6). The branches that fed the pins before are taken out.
 set vault_clock_pins {}
 foreach pin [get_pins u_vault_*/ck_cmd] {
   lappend vault_clock_pins [$block findITerm [get_full_name $pin]]
@@ -133,7 +135,7 @@ foreach side {0 1} {
   foreach iterm $vault_clock_pins {
     lassign [$iterm getAvgXY] valid x y
     if {$x == $a || $x == $b} {
-      $iterm connect $branch_net
+      $iterm connect [add_clock_buffer clock_vault_pin_[[$iterm getInst] getName] $x $tree_y $branch_net]
     }
   }
 }
