@@ -74,8 +74,9 @@ net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the
    held the vault registers about 490 ps behind the top's registers.
 3. The four vault ``ck_cmd`` pins leave the builder's branches, whose lengths differed (flat arrivals 319 to 440 ps
    on the global route of run T4), and get an H-tree of their own in the channel above the vault row: one BUFx12f
-   midway between the outer pins, fed from the net where the register tree parts from the rest, and one midway
-   between each pair of pins. The builder's buffers left without a load are removed.
+   midway between the outer pins, fed from the net where the register tree parts from the rest, one midway
+   between each pair of pins, and one right above each pin, so that the branch nets carry no vault pin load (23 fF
+   each). The builder's buffers left without a load are removed.
 4. Each SRAM clock pin is connected to the input net of the nearest CK_CMD leaf buffer. It then climbs one level at a
    time, at most three levels, while it arrives less than 30 ps before the registers' mean.
 5. The root net is followed through its single-load buffers to the net where the vault branch and the register

@@ -54,8 +54,9 @@ Closed:
   timing and the clock report, each with bad cases that it must refuse.
 
 Open:
-- the vault clock H-tree at the top must keep its routes in the channel above the vault row or on the upper
-  layers (run T6);
+- clock routing at the top: with a buffer above each vault pin the pins spread over 66 ps on the router's estimates
+  (run T6), but the whole tree arrives about 170 ps later than on placement estimates, which would put the vault
+  registers over the 600 ps insertion limit; the clock nets need the upper layers;
 - the top: rebuild with the new pin placement, hold and slew repair on the global route, then detailed route, ECO,
   GDS and a passing `signoff run signoff/vsc_top.toml`; the trial sign-off's misses are listed in
   `runs/t5_top_trial_route.rst`;
