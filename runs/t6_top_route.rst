@@ -60,3 +60,6 @@ is about 170 ps later than on placement estimates (registers' mean 443.2 ps afte
 the clock nets' routes as a whole: leaf nets on the signal layers, and detours in the channels. The vault registers
 would then sit about 616 ps behind the clock port, over the 600 ps limit. The next top run must route the clock on
 the upper layers before it can close.
+
+The clock root mux (``u_clocks/u_root_mux/u_gate``, an AO22x2 in LVT) takes 152 to 174 ps on those estimates, with
+68 ps at its input and 21 to 22 fF of load, a third of the way to the registers.
