@@ -63,14 +63,15 @@ $(call stage,$(1),3_1_global_place.odb,flow/global_place.tcl,build/flow_$(1)/2_4
 $(call stage,$(1),3_2_scan_stitch.odb,flow/scan_stitch.tcl,build/flow_$(1)/3_1_global_place.odb)
 $(call stage,$(1),3_3_place.odb,flow/place.tcl,build/flow_$(1)/3_2_scan_stitch.odb constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),3_3_place.png,flow/save_image.tcl,build/flow_$(1)/3_3_place.odb flow/layout_image.py)
-$(call stage,$(1),4_1_cts.odb,flow/cts.tcl,build/flow_$(1)/3_3_place.odb flow/$(1)/settings_route.tcl flow/$(1)/clock.tcl flow/clock_balance.tcl constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),4_1_cts.odb,flow/cts.tcl,build/flow_$(1)/3_3_place.odb flow/$(1)/settings_route.tcl flow/$(1)/clock.tcl flow/clock_balance.tcl \
+  $(wildcard flow/$(1)/clock_padding.tcl) constraints/$(1)/func.sdc $(2))
 build/flow_$(1)/4_2_hold.odb: $$(call sums,flow/hold.tcl build/flow_$(1)/4_1_cts.odb flow/$(1)/settings_route.tcl \
   constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl flow/dont_use.mk)
 	@mkdir -p build/flow_$(1)/logs
 	LEVEL=$(1) HOLD_MODE=func $$(OPENROAD) -log build/flow_$(1)/logs/4_2_hold_func.log flow/hold.tcl
 	LEVEL=$(1) HOLD_MODE=shift $$(OPENROAD) -log build/flow_$(1)/logs/4_2_hold.odb.log flow/hold.tcl
 $(call stage,$(1),5_1_global_route.odb,$(or $(wildcard flow/$(1)/global_route.tcl),flow/global_route.tcl),build/flow_$(1)/4_2_hold.odb \
-  flow/global_route.tcl flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
+  flow/global_route.tcl $(wildcard flow/$(1)/clock_padding.tcl) flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.odb flow/$(1)/settings_route.tcl)
 build/flow_$(1)/5_3_eco.odb: $$(call sums,flow/eco.tcl flow/eco_apply.tcl build/flow_$(1)/5_2_route.odb \
   flow/$(1)/settings_route.tcl flow/extract.tcl constraints/$(1)/func.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl \

@@ -3,36 +3,55 @@ source flow/clock_balance.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Loads of a net that lead, through clock buffers, to any of the given instances.
-proc loads_toward {net targets} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set queue [list $inst]
-    set reached 0
-    while {[llength $queue] && !$reached} {
-      set queue [lassign $queue current]
-      if {[$current getName] in $targets} {
-        set reached 1
-        break
-      }
-      if {![string match BUF* [[$current getMaster] getName]]} continue
-      foreach output [$current getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach sink [[$output getNet] getITerms] {
-          if {![$sink isOutputSignal]} {
-            lappend queue [$sink getInst]
-          }
-        }
-      }
-    }
-    if {$reached} {
-      lappend found $iterm
+source flow/vsc_top/clock_padding.tcl
+
+# ROOT MUX AT THE CLOCK PORT
+# The placer put the root mux near the middle of the die, about 180 um from the ck_cmd port, and the repeater that
+# placement gave the port net left the mux 230 ps of input slew. Mux and port net took 262 ps at global route
+# (run T6). The mux is moved next to the port in SLVT, and a buffer beside it drives the long net to the tree.
+set root_mux [$block findInst u_clocks/u_root_mux/u_gate]
+set port_net [[$block findBTerm ck_cmd] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
     }
   }
-  return $found
+  if {[llength $loads] != 1} break
+  set repeater [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$repeater getMaster] getName]]} break
+  set output [[$repeater findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  puts "root mux: repeater [$repeater getName] taken off the port net"
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output
 }
+
+set port_box [[lindex [[$block findBTerm ck_cmd] getBPins] 0] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set mux_y [expr {([$port_box yMin] / $row_height) * $row_height}]
+set mux_x [expr {3 * $micron}]
+$root_mux swapMaster [[ord::get_db] findMaster [regsub {_L$} [[$root_mux getMaster] getName] _SL]]
+$root_mux setLocation $mux_x $mux_y
+$root_mux setPlacementStatus PLACED
+
+set mux_output [$root_mux findITerm Y]
+set tree_net [$mux_output getNet]
+$mux_output disconnect
+set drive_net [odb::dbNet_create $block clock_root_drive_net]
+$drive_net setSigType CLOCK
+$mux_output connect $drive_net
+set drive [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_drive_buffer] clock_root_drive]
+$drive setLocation [expr {$mux_x + [[$root_mux getMaster] getWidth]}] $mux_y
+$drive setPlacementStatus PLACED
+[$drive findITerm A] connect $drive_net
+[$drive findITerm Y] connect $tree_net
+puts "root mux: [[$root_mux getMaster] getName] and $clock_root_drive_buffer at the port"
 
 # TREE BUILDER DELAY CHAIN
 # The tree builder balances the vaults' branch from their insertion delay and the CK_LNK gate's subtree, and its
@@ -58,6 +77,10 @@ foreach inst [$block getInsts] {
 # every pin sees the same wire and the same three buffers. The last buffer stands right above its pin, so that the
 # branch nets carry no vault pin load (23 fF each): routed around the channel's congestion, the branch that drove
 # two pins itself put 520 ps on them at global route (run T6). The branches that fed the pins before are taken out.
+# The trunk and branch buffers stand in the logic strips just above the SRAM row's lower edge, beside the SRAM that
+# their ideal spot falls on, so that their nets cross the SRAMs on M6. The channel under the SRAMs is filled by
+# the buses between the vaults and the SRAMs: with those buffers in it, the trunk and the west branch went up to
+# 85 um out of their way at global route, and the pins arrived 515 to 685 ps after the edge (run T7, trial).
 set vault_clock_pins {}
 foreach pin [get_pins u_vault_*/ck_cmd] {
   lappend vault_clock_pins [$block findITerm [get_full_name $pin]]
@@ -125,13 +148,48 @@ foreach iterm $vault_clock_pins {
   lappend pin_x $x
 }
 set pin_x [lsort -integer $pin_x]
-set tree_y [expr {$pin_y + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set mid_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2}]
-set center_net [add_clock_buffer clock_vault_trunk $mid_x $tree_y $trunk_net]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tree_y [expr {$pin_y + 2 * $row_height}]
+
+set sram_boxes {}
+set strip_y ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  lappend sram_boxes [list [$box xMin] [$box xMax]]
+  if {$strip_y eq "" || [$box yMin] < $strip_y} {
+    set strip_y [$box yMin]
+  }
+}
+set strip_y [expr {$strip_y + 2 * $row_height}]
+
+proc strip_x {x} {
+  global sram_boxes macro_halo_x micron clock_root_buffer
+  set half [expr {[[[ord::get_db] findMaster $clock_root_buffer] getWidth] / 2}]
+  set halo [expr {round($macro_halo_x * $micron)}]
+  foreach box $sram_boxes {
+    lassign $box low high
+    if {$x + $half > $low - $halo && $x - $half < $high + $halo} {
+      return [expr {$low - $halo - $half - 2 * $half}]
+    }
+  }
+  return $x
+}
+
+set branch_x {}
 foreach side {0 1} {
   set a [lindex $pin_x [expr {2 * $side}]]
   set b [lindex $pin_x [expr {2 * $side + 1}]]
-  set branch_net [add_clock_buffer clock_vault_branch_$side [expr {($a + $b) / 2}] $tree_y $center_net]
+  lappend branch_x [strip_x [expr {($a + $b) / 2}]]
+}
+set mid_x [strip_x [expr {([lindex $branch_x 0] + [lindex $branch_x 1]) / 2}]]
+set center_net [add_clock_buffer clock_vault_trunk $mid_x $strip_y $trunk_net]
+foreach side {0 1} {
+  set a [lindex $pin_x [expr {2 * $side}]]
+  set b [lindex $pin_x [expr {2 * $side + 1}]]
+  set branch_net [add_clock_buffer clock_vault_branch_$side [lindex $branch_x $side] $strip_y $center_net]
+  puts [format "vault clock tree: branch $side at %.2f um, trunk at %.2f um, y %.2f um" \
+    [expr {double([lindex $branch_x $side]) / $micron}] [expr {double($mid_x) / $micron}] [expr {double($strip_y) / $micron}]]
   foreach iterm $vault_clock_pins {
     lassign [$iterm getAvgXY] valid x y
     if {$x == $a || $x == $b} {
@@ -218,72 +276,9 @@ for {set climb 0} {$climb < 3} {incr climb} {
 }
 
 # REGISTERS AGAINST THE VAULTS
-# A vault's registers arrive its own tree after its ck_cmd pin. Its timing model gives only the extremes of that
-# tree, so the vault's mean register latency comes from its views stage.
-# The top's registers are balanced to that arrival: the early side of the root net gets a chain of padding buffers,
-# sized from the delay that the buffers so far have added.
-set vaults [get_pins u_vault_*/ck_cmd]
-set vault_names {}
-foreach pin $vaults {
-  lappend vault_names [get_full_name [get_cells -of_objects $pin]]
-}
-set vault_tree [string trim [read [open build/flow_vsc_vault/vsc_vault_latency_ss.txt]]]
-set root_net [[$block findITerm u_clocks/u_root_mux/u_gate/Y] getNet]
-while {1} {
-  set loads {}
-  foreach iterm [$root_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
-  set root_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-}
-puts "clock balance: vault and register trees part at net [$root_net getName]"
-
-proc vault_gap {} {
-  global vaults vault_tree
-  estimate_parasitics -placement
-  return [expr {[pin_arrival $vaults] + $vault_tree - [mean_clock_arrival CK_CMD]}]
-}
-
-proc pad_early_side {gap count} {
-  global root_net vault_names clock_padding_buffer micron padding
-  set toward_vaults [loads_toward $root_net $vault_names]
-  set early_side {}
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {($gap > 0) == ($iterm ni $toward_vaults)} {
-      lappend early_side [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  lassign [[[ord::get_db_block] findITerm [get_full_name [lindex $early_side 0]]] getAvgXY] valid x y
-  set load [[ord::get_db_block] findITerm [get_full_name [lindex $early_side 0]]]
-  for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell $clock_padding_buffer -net [$root_net getName] -load_pins $early_side \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name clock_root_padding_$padding -net_name clock_root_padding_${padding}_net
-    set added [net_driver [$load getNet]]
-    set early_side [get_pins [$added getName]/A]
-    set load [$added findITerm A]
-    incr padding
-  }
-}
-
-set tolerance 15.0
-set padding 0
-set gap [vault_gap]
-puts [format "clock balance: vault registers %.1f ps after the top's registers" $gap]
-set start $gap
-set count 1
-for {set round 0} {$round < 6 && abs($gap) > $tolerance} {incr round} {
-  pad_early_side $gap $count
-  set gap [vault_gap]
-  puts [format "clock balance: $padding padding buffers, vault registers %.1f ps after the top's registers" $gap]
-  set step [expr {abs($start - $gap) / $padding}]
-  if {$step < 1.0} break
-  set count [expr {max(1, int(round(abs($gap) / $step)))}]
-}
+set clock_estimate -placement
+set clock_padding_prefix clock_root_padding
+balance_vaults
 
 # CK_LNK AGAINST CK_CMD
 balance_gate u_clocks/u_link_gate/u_cell CK_LNK CK_CMD 15.0

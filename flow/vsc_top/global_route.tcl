@@ -1,4 +1,49 @@
-source flow/global_route.tcl
+source flow/common.tcl
+source flow/$level/settings_route.tcl
+source flow/clock_balance.tcl
+source flow/$level/clock_padding.tcl
+
+read_db [stage_db 4_2_hold]
+read_libraries SS
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+unset_case_analysis [get_ports $scan_enable]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+pin_access
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# CLOCK BALANCE ON THE GLOBAL ROUTE
+# The long clock nets cross the channel under the SRAMs and the SRAM row, where the buses between the vaults and
+# the SRAMs take most horizontal tracks, and the router takes them up to 110 um out of their way. On its estimates
+# the vault clock pins arrived 420 to 490 ps later than on placement estimates, and the top's registers 215 ps
+# later (run T7, trial). The top's registers are balanced to the vaults' again before any repair.
+estimate_parasitics -global_routing
+foreach pin [get_pins u_vault_*/ck_cmd] {
+  puts [format "vault clock pin: [get_full_name $pin] at %.1f ps" [pin_arrival [list $pin]]]
+}
+set clock_estimate -global_routing
+set clock_padding_prefix clock_route_padding
+balance_vaults
+estimate_parasitics -global_routing
+puts [format "clock balance: registers' mean %.1f ps" [mean_clock_arrival CK_CMD]]
+report_clock_latency -include_internal_latency > $build/reports/5_1_balanced_latency.rpt
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
 # HOLD ON THE GLOBAL ROUTE
 # Clock branches that pass an SRAM column run on the signal layers around it, and some leaf buffers of the SRAM

@@ -32,9 +32,12 @@ define_pdn_grid -name vaults -macro -cells vsc_vault -voltage_domains CORE
 add_pdn_connect -grid vaults -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
-# The SRAMs block M1 to M4 only, so the top's M5 straps cross them and take their M4 rails.
+# The SRAMs block M1 to M4 only, so the top's M5 straps cross them and take their M4 rails. The grid's halo is half
+# a row above and below: with the placement halo there, the rails of the row under each SRAM lost their vias
+# along the macro and drew their current from its ends (VSS drop 2.31% at a clock buffer there, run T5).
+set sram_grid_halo_y 0.27
 define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -halo [list $macro_halo_x $sram_grid_halo_y $macro_halo_x $sram_grid_halo_y]
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen

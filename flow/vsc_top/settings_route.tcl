@@ -1,6 +1,7 @@
 # CLOCK TREE
 # The SRAM clock pins are hung on the register tree one level early after the tree is built.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_root_drive_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30

@@ -1,0 +1,114 @@
+# Loads of a net that lead, through clock buffers, to any of the given instances.
+proc loads_toward {net targets} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set queue [list $inst]
+    set reached 0
+    while {[llength $queue] && !$reached} {
+      set queue [lassign $queue current]
+      if {[$current getName] in $targets} {
+        set reached 1
+        break
+      }
+      if {![string match BUF* [[$current getMaster] getName]]} continue
+      foreach output [$current getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach sink [[$output getNet] getITerms] {
+          if {![$sink isOutputSignal]} {
+            lappend queue [$sink getInst]
+          }
+        }
+      }
+    }
+    if {$reached} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# REGISTERS AGAINST THE VAULTS
+# A vault's registers arrive its own tree after its ck_cmd pin. Its timing model gives only the extremes of that
+# tree, so the vault's mean register latency comes from its views stage. The top's registers are balanced to that
+# arrival: the early side of the root net gets a chain of padding buffers, sized from the delay that the buffers so
+# far have added. The tree stage balances on placement estimates, the global route stage again on the router's.
+proc clock_root_net {} {
+  set net [[[ord::get_db_block] findITerm u_clocks/u_root_mux/u_gate/Y] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc vault_gap {} {
+  global clock_estimate
+  set vaults [get_pins u_vault_*/ck_cmd]
+  set vault_tree [string trim [read [open build/flow_vsc_vault/vsc_vault_latency_ss.txt]]]
+  estimate_parasitics $clock_estimate
+  return [expr {[pin_arrival $vaults] + $vault_tree - [mean_clock_arrival CK_CMD]}]
+}
+
+proc pad_early_side {root_net gap count} {
+  global clock_padding_buffer clock_padding_prefix clock_estimate padding
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set vault_names {}
+  foreach pin [get_pins u_vault_*/ck_cmd] {
+    lappend vault_names [get_full_name [get_cells -of_objects $pin]]
+  }
+  set toward_vaults [loads_toward $root_net $vault_names]
+  set early_side {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {($gap > 0) == ($iterm ni $toward_vaults)} {
+      lappend early_side [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set load [$block findITerm [get_full_name [lindex $early_side 0]]]
+  lassign [$load getAvgXY] valid x y
+  if {$clock_estimate eq "-global_routing"} {
+    global_route -start_incremental
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell $clock_padding_buffer -net [$root_net getName] -load_pins $early_side \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name ${clock_padding_prefix}_$padding -net_name ${clock_padding_prefix}_${padding}_net
+    set added [net_driver [$load getNet]]
+    set early_side [get_pins [$added getName]/A]
+    set load [$added findITerm A]
+    incr padding
+  }
+  if {$clock_estimate eq "-global_routing"} {
+    detailed_placement
+    global_route -end_incremental
+  }
+}
+
+proc balance_vaults {} {
+  global padding
+  set root_net [clock_root_net]
+  puts "clock balance: vault and register trees part at net [$root_net getName]"
+  set tolerance 15.0
+  set padding 0
+  set gap [vault_gap]
+  puts [format "clock balance: vault registers %.1f ps after the top's registers" $gap]
+  set start $gap
+  set count 1
+  for {set round 0} {$round < 6 && abs($gap) > $tolerance} {incr round} {
+    pad_early_side $root_net $gap $count
+    set gap [vault_gap]
+    puts [format "clock balance: $padding padding buffers, vault registers %.1f ps after the top's registers" $gap]
+    set step [expr {abs($start - $gap) / $padding}]
+    if {$step < 1.0} break
+    set count [expr {max(1, int(round(abs($gap) / $step)))}]
+  }
+}
