@@ -25,6 +25,7 @@ T4   vsc_top    global route, repair     16     -4.4 / +46.3      -4     -76.5  
 R2   vsc_vault  route, GDS, sign-off     16     +28.7 / n/a       0      +2.2   0         0    4,378 um2, 31,903 cells
 T5   vsc_top    trial route, sign-off    16     -35.7 / n/a       n/a    -107   0         18   n/a
 T6   vsc_top    global route, repair     16     -712.8 / +114.0   -250k  -446   0         n/a  6,889 um2, 45,533 cells
+T7   vsc_top    tree, global route       16     +22.7 / +48.8     0      +10.0  28 / 0    n/a  6,350 um2, 43,193 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -34,10 +35,13 @@ T3 is the top on its final floorplan (vaults at a 60.768 um pitch) and the RTL o
 route stage. T4's hold figure is at SS on the router's estimates with the scan enable free. The detailed route of
 T4's database (trial run, not in the table) confirmed it: sign-off read -107 ps of hold at SS on the same scan path,
 with the leaf buffer of the SRAM port registers 147 ps behind its parent at FF. R2 is the rebuilt vault and its
-first full sign-off pass. T5 is the trial route of T4's database, whose DRC column counts router markers, and T6
-the top on the views of R2 (``t5_top_trial_route.rst``, ``t6_top_route.rst``). E1's slack is the ECO session's own, on extracted
-parasitics, before its routing failed. The divided clock of R1 is not reported apart, since sign-off gives the worst
-slack over every clock. Its TNS counts the 121 failing endpoints.
+first full sign-off pass. T5 is the trial route of T4's database, whose DRC column counts router markers, and T6 the
+top on the views of R2 (``t5_top_trial_route.rst``, ``t6_top_route.rst``). T7 is the top rebuilt from its floorplan
+with the clock root at the port; its slack and hold are from the tree stage, and its overflow column gives the first
+global route (28 gcells) and the second, with more horizontal tracks (0). Its global-route stage was stopped in the
+clock balance (``t7_top_route.rst``). E1's slack is the ECO session's own, on extracted parasitics, before its
+routing failed. The divided clock of R1 is not reported apart, since sign-off gives the worst slack over every
+clock. Its TNS counts the 121 failing endpoints.
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,

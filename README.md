@@ -14,14 +14,16 @@ um, DFI pins on the south edge, the pins toward the top on the north edge.
 ## Status
 
 The vault partition is **signed off**: `signoff run signoff/vsc_vault.toml` on run R2 (flow and RTL of commit
-e354880) reads SIGNOFF PASS with every group passing and nothing pending. The top is **not signed off**. It has
-been placed, clock-treed and routed on trial runs, and a trial sign-off run (T5, on an older vault and clock tree)
-lists what is left: pin placement at the west and east edges, hold and port skew at the SRAM port registers, slew
-on long nets across the SRAM columns, and VSS drop in the channel below the SRAMs. The fixes for the pins, the hold
-repair and the slew margin are in the flow, but the top has not been rebuilt with them. The top on the routed
-vault's views (T6) showed one more at global route: the router took the vault clock H-tree's nets far out of
-their channel, so two vault clock pins arrive 928 ps after the edge against 500 ps at the top's registers (setup
--712.8 ps, hold -445.7 ps on the router's estimates). RTL freeze is declared (see
+e354880) reads SIGNOFF PASS with every group passing and nothing pending. The top is **not signed off**, and has no
+detailed route on the current flow. A trial sign-off run (T5, on an older vault and clock tree) listed pin
+placement, hold and port skew at the SRAM port registers, slew on long nets and VSS drop under the SRAMs; the
+fixes for all of them are in the flow. Run T7 rebuilt the top from its floorplan with them, with the clock root mux
+at the `ck_cmd` port and a global route that keeps more horizontal tracks (no overflow). Its tree stage met setup
+(+22.7 ps) and hold (+10.0 ps at FF) on placement estimates, but on the router's estimates the vault clock pins
+arrived at 709 to 805 ps, because every clock net that leaves the west port has to cross the channel under the
+SRAMs, whose horizontal tracks the vault-to-SRAM buses fill. Trials with the vault clock tree in the DFI channel
+kept the four vault pins within 4 ps of each other on the router's estimates; the next top run moves the clock
+ports to the south edge (see `runs/t7_top_route.rst`). RTL freeze is declared (see
 `doc/spec.rst`). Figures come from the runs named in `runs/runs.rst`.
 
 | target | specification | measured | run |
@@ -37,9 +39,9 @@ their channel, so two vault clock pins arrive 928 ps after the edge against 500 
 | hold-buffer share | under 8% of cell area | vault 0.93% (404 buffers), top 4.97% (3,139 buffers) | R2, T3 (area check) |
 | vault clock latency and skew (vault alone) | 600 ps, 100 ps | 200.1 ps, 21.1 ps at SS | R2 (sign-off clocks figure) |
 | CK_DAT against CK_CMD at every crossing pair, vault | 60 ps | 14.9 ps at SS, 13.5 ps at FF | R2 (`make clock-report FLAT_LEVEL=vsc_vault`) |
-| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | not measured on a routed top yet; vault pins within 0.6 ps of each other on placement estimates, 928 ps against 283 ps on the router's estimates | T6 |
+| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | not measured on a routed top yet; on the router's estimates the vault clock pins arrive at 709 to 805 ps (flow of commit 203036c), and at 478 to 480 ps with the vault tree in the DFI channel (trial) | T7 |
 | flat timing across the levels | WNS >= 0 | not measured on a routed top yet | |
-| static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top (trial) VSS 2.31%, fails | R2, T5 (sign-off) |
+| static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top (trial) VSS 2.31%, fails; the SRAM grid's fix is in the flow, not measured yet | R2, T5 (sign-off) |
 | DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top (trial) 18 router markers at pins, two pin shorts | R2, T5 |
 | scan shift through every chain | every bit at scan_out | routed vault 8 of 8; top 40 of 40 on the placed databases of T3 | `make scan-shift` |
 | mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20 | R2 (sign-off) |
@@ -54,17 +56,18 @@ Closed:
   timing and the clock report, each with bad cases that it must refuse.
 
 Open:
-- clock routing at the top: with a buffer above each vault pin the pins spread over 66 ps on the router's estimates
-  (run T6), but the whole tree arrives about 170 ps later than on placement estimates, which would put the vault
-  registers over the 600 ps insertion limit; the clock nets need the upper layers;
-- the top: rebuild with the new pin placement, hold and slew repair on the global route, then detailed route, ECO,
-  GDS and a passing `signoff run signoff/vsc_top.toml`; the trial sign-off's misses are listed in
-  `runs/t5_top_trial_route.rst`;
-- VSS drop in the channel between the vault row and the SRAM row (2.31% against 2% on the trial top);
+- the top's clock entry: the clock ports move to the south edge at the seam between vaults 1 and 2, with the root
+  mux, the vault clock tree and a riser for the register tree in the DFI channel (run T7's trials); the flow still
+  has the vault tree in the logic strips and rebalances the top's registers on the global route, which at T7 would
+  have put the insertion delay near 950 ps against the 600 ps target;
+- the top: detailed route, ECO, GDS and a passing `signoff run signoff/vsc_top.toml` on the current flow; the trial
+  sign-off's misses are listed in `runs/t5_top_trial_route.rst`;
+- VSS drop under the SRAMs: the SRAM grid's halo is now half a row, which gives the rails of the row under each SRAM
+  nine via stacks where they had two, but the drop has not been measured since (2.31% against 2% on the trial top);
 - flat timing and the flat clock and crossing-alignment report on a routed top, at SS and FF in both modes;
 - vault hold at FF is +2.2 ps, while flat timing at the top can read a block's hold a few ps worse than alone;
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
-  that drive no register, and a tree branch with sinks on both sides of an SRAM column is routed around the macro;
+  that drive no register;
 - the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`);
 - the locked cell limits (52,000 and 32,000) are twice the requirements' estimates of 26,000 and 16,000.
 
