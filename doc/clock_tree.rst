@@ -70,21 +70,25 @@ net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the
 
 1. The SRAM clock pins are disconnected before the builder runs, so it neither balances them nor builds them a macro
    tree. The pins are listed in ``early_clock_pins`` of the level's route settings.
-2. The delay buffers that the builder placed in front of the five-sink branch (``delaybuf_*``) are removed. They
+2. The root mux moves next to the ``ck_cmd`` port, in SLVT, with a BUFx12f beside it that drives the long net to the
+   trees, and the repeater that placement put on the port net is removed.
+3. The delay buffers that the builder placed in front of the five-sink branch (``delaybuf_*``) are removed. They
    held the vault registers about 490 ps behind the top's registers.
-3. The four vault ``ck_cmd`` pins leave the builder's branches, whose lengths differed (flat arrivals 319 to 440 ps
-   on the global route of run T4), and get an H-tree of their own in the channel above the vault row: one BUFx12f
-   midway between the outer pins, fed from the net where the register tree parts from the rest, one midway
-   between each pair of pins, and one right above each pin, so that the branch nets carry no vault pin load (23 fF
-   each). The builder's buffers left without a load are removed.
-4. Each SRAM clock pin is connected to the input net of the nearest CK_CMD leaf buffer. It then climbs one level at a
+4. The four vault ``ck_cmd`` pins leave the builder's branches, whose lengths differed (flat arrivals 319 to 440 ps
+   on the global route of run T4), and get an H-tree of their own: one BUFx12f midway between the outer pins, fed
+   from the net where the register tree parts from the rest, one midway between each pair of pins, both in the
+   logic strips just above the SRAM row, and one right above each pin in the channel, so that the branch nets carry
+   no vault pin load (23 fF each). The builder's buffers left without a load are removed.
+5. Each SRAM clock pin is connected to the input net of the nearest CK_CMD leaf buffer. It then climbs one level at a
    time, at most three levels, while it arrives less than 30 ps before the registers' mean.
-5. The root net is followed through its single-load buffers to the net where the vault branch and the register
+6. The root net is followed through its single-load buffers to the net where the vault branch and the register
    branch part. The vault registers' arrival is taken as the mean arrival at the four ``ck_cmd`` pins plus the
    vault's mean register latency from its views. Padding buffers go on the early branch until the two agree.
-6. The CK_LNK gate is balanced against CK_CMD with the same procedure as the vault's gate.
+7. The CK_LNK gate is balanced against CK_CMD with the same procedure as the vault's gate.
 
-The SRAM pins hang inside the register tree, so the padding of step 4 delays them together with the registers.
+The SRAM pins hang inside the register tree, so the padding of step 6 delays them together with the registers. The
+global-route stage repeats step 6 on the router's estimates before any repair, with its own padding buffers
+(``clock_route_padding_*``), because the router takes long clock nets out of the channel under the SRAMs.
 
 Tolerances
 ----------
@@ -188,4 +192,9 @@ Open points
   clock nets that drive no register. A branch whose sinks lie on both sides of an SRAM column is routed around the
   macro. On the trial route of the top (run T5) one such branch put the leaf buffer of ``u_read_buffer_0``'s port
   registers 147 ps behind its parent at FF, which failed hold by 107 ps at SS and the port skew limit.
+- The channel under the SRAMs is full on every horizontal layer, so every clock net that leaves the west port is
+  routed over the SRAM row or through the link region: on the global route of run T7 the vault pins arrived at 709
+  to 805 ps. Trials with the vault tree in the DFI channel and a riser per vault over the vault on M7 kept the four
+  pins within 4 ps of each other; the clock ports are to move to the south edge at the seam between vaults 1 and 2
+  (``runs/t7_top_route.rst``).
 - Insertion, skew and crossing alignment flat across the levels are not yet measured on a routed top.
