@@ -75,13 +75,21 @@ $(call stage,$(1),5_1_global_route.odb,$(or $(wildcard flow/$(1)/global_route.tc
 $(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.odb flow/$(1)/settings_route.tcl)
 build/flow_$(1)/5_3_eco.odb: $$(call sums,flow/eco.tcl flow/eco_apply.tcl build/flow_$(1)/5_2_route.odb \
   flow/$(1)/settings_route.tcl flow/extract.tcl constraints/$(1)/func.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl \
-  flow/dont_use.mk $(wildcard flow/$(1)/eco_hold.tcl) $(if $(wildcard flow/$(1)/eco_hold.tcl),constraints/$(1)/shift.sdc))
+  flow/dont_use.mk $(wildcard flow/$(1)/eco_hold.tcl flow/$(1)/eco_route.tcl) \
+  $(if $(wildcard flow/$(1)/eco_hold.tcl flow/$(1)/eco_route.tcl),constraints/$(1)/shift.sdc))
 	@mkdir -p build/flow_$(1)/logs
 	LEVEL=$(1) $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_swaps.log flow/eco.tcl
 	$(if $(wildcard flow/$(1)/eco_hold.tcl),for mode in func shift; do \
 	  LEVEL=$(1) HOLD_MODE=$$$$mode $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_hold_$$$$mode.log flow/$(1)/eco_hold.tcl; \
 	done)
 	LEVEL=$(1) $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco.odb.log flow/eco_apply.tcl
+	$(if $(wildcard flow/$(1)/eco_route.tcl),rm -f build/flow_$(1)/5_3_eco_route_hold.txt build/flow_$(1)/5_3_eco_route_edits.txt; \
+	for mode in func shift; do \
+	  LEVEL=$(1) ECO_PHASE=hold CORNER=FF HOLD_MODE=$$$$mode $$(OPENROAD) \
+	    -log build/flow_$(1)/logs/5_3_eco_route_hold_$$$$mode.log flow/$(1)/eco_route.tcl; \
+	done; \
+	LEVEL=$(1) ECO_PHASE=setup CORNER=SS $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_route_setup.log flow/$(1)/eco_route.tcl; \
+	LEVEL=$(1) ECO_PHASE=apply $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_route_apply.log flow/$(1)/eco_route.tcl)
 $(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_3_eco.odb constraints/$(1)/func.sdc $(2))
 $(foreach stage,3_3_place 4_2_hold 5_1_global_route 6_final,$(foreach corner,ss ff,$(eval $(call report,$(1),$(stage),$(corner),$(2)))))
 

@@ -9,13 +9,15 @@ set_parasitics
 
 # PARASITICS
 # Placed stages have ideal clocks and estimated wires. From the tree on the clocks are propagated, and a routed
-# stage is extracted.
+# stage is extracted. The parasitics come before the constraints, as in sign-off: the port budgets refer to the
+# register nearest the mean clock arrival, which the constraints choose when they are read. Read before the
+# parasitics, they chose a register 15.5 ps later on the routed top of run T8, and the report read +11.3 ps at
+# scan_out[8] where sign-off read -4.2 ps.
 if {[string match 3_* $stage]} {
-  read_constraints func
   estimate_parasitics -placement
+  read_constraints func
 } else {
   set ::clock_tree_built 1
-  read_constraints func
   if {[string match 4_* $stage]} {
     estimate_parasitics -placement
   } elseif {[string match 5_1_* $stage]} {
@@ -23,6 +25,7 @@ if {[string match 3_* $stage]} {
   } else {
     extract_routed $build/${stage}_[string tolower $corner].spef
   }
+  read_constraints func
 }
 
 set name ${stage}_[string tolower $corner]

@@ -1,3 +1,5 @@
+# scan_mode takes no input delay here (see scripts/flat_design.tcl): only clock arrivals reach the clock pins.
+set ::flat_scan_mode_budget 0
 source scripts/flat_design.tcl
 
 # LIMITS

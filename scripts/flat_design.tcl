@@ -117,9 +117,16 @@ set_propagated_clock [all_clocks]
 # behind a gate without a clock. scan_mode is left free here, so that SCK passes each gate by its clock arc; no clock
 # other than SCK is declared in shift mode, so nothing else reaches the registers through the gates or the root mux.
 # The pin then takes the budget of the other shift-mode inputs, which the tester drives on SCK, so that the gates'
-# test-enable checks are timed.
+# test-enable checks are timed. The clock report leaves the pin without an input delay (flat_scan_mode_budget 0):
+# an arrival from scan_mode passes the root mux and the gates to the clock pins like SCK's, and the timer's late
+# arrival at a clock pin then counted it (about 2.1 ns of insertion at SS on run T8, against 413.5 ps for SCK).
+if {![info exists ::flat_scan_mode_budget]} {
+  set ::flat_scan_mode_budget 1
+}
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_mode]
+}
+if {$mode eq "shift" && $::flat_scan_mode_budget} {
   set shift_budget [expr {0.3 * [get_property [get_clocks SCK] period]}]
   set_input_delay {*}[at_mean_arrival SCK] -max $shift_budget [get_ports scan_mode]
   set_input_delay {*}[at_mean_arrival SCK] -min 0 [get_ports scan_mode]
