@@ -208,6 +208,18 @@ switch $phase {
       puts [format "eco route: vault input %s, edge %.1f ps, setup %.1f ps, split from %s at %.2f %.2f" \
               $pin_name $slew $slack [get_full_name $driver] $x $y]
       lappend edits [list split $pin_name $buffer_cell $x $y]
+      # The driver, which keeps half the wire, goes to SLVT as well (same footprint, no new route). On run T9 the
+      # split alone left flat timing at -1.4 ps behind an RVT BUFx2 (place6873, 155 ps).
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      if {![[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm CLK] eq "NULL" &&
+          [regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+        set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$fast ne "NULL"} {
+          puts "eco route: vault input $pin_name, driver [$inst getName] $master -> [$fast getName]"
+          lappend edits [list swap [$inst getName] [$fast getName]]
+        }
+      }
     }
 
     # HOLD, GUARDED BY SETUP AT SS
@@ -272,6 +284,22 @@ switch $phase {
       exit
     }
 
+    # Threshold swaps keep footprint and pins, and go in before the global router is opened: its callbacks would
+    # drop the wiring of a swapped cell's nets.
+    set swaps 0
+    foreach edit $edits {
+      lassign $edit kind name master_name
+      if {$kind ne "swap"} continue
+      set inst [$block findInst $name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco route: cannot swap $name to $master_name"
+      }
+      $inst swapMaster $master
+      incr swaps
+    }
+    puts "eco route: $swaps threshold swaps"
+
     # Only the new cells may move in legalization.
     set status {}
     foreach inst [$block getInsts] {
@@ -289,6 +317,7 @@ switch $phase {
     set index 0
     foreach edit $edits {
       lassign $edit kind pin_name cell x y
+      if {$kind eq "swap"} continue
       set pin [get_pins $pin_name]
       set net [get_full_name [get_nets -of_objects $pin]]
       set name eco_${kind}_$index
