@@ -27,6 +27,7 @@ T5   vsc_top    trial route, sign-off    16     -35.7 / n/a       n/a    -107   
 T6   vsc_top    global route, repair     16     -712.8 / +114.0   -250k  -446   0         n/a  6,889 um2, 45,533 cells
 T7   vsc_top    tree, global route       16     +22.7 / +48.8     0      +10.0  28 / 0    n/a  6,350 um2, 43,193 cells
 T8   vsc_top    route, GDS, sign-off     16     +11.3 / +95.0     0      -1.6   0         0    6,781 um2, 45,280 cells
+T9   vsc_top    routed ECO, sign-off     16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -44,8 +45,10 @@ clock balance (``t7_top_route.rst``). E1's slack is the ECO session's own, on ex
 routing failed. The divided clock of R1 is not reported apart, since sign-off gives the worst slack over every
 clock. Its TNS counts the 121 failing endpoints. T8 is T7 taken through a resistance-aware global route, detailed
 route, ECO and GDS: its slack is the final stage's at SS on extracted parasitics (func mode), its hold the FF
-miss of three CK_LNK endpoints, and its DRC column counts router markers (``t8_top_route.rst``).
+miss of three CK_LNK endpoints, and its DRC column counts router markers (``t8_top_route.rst``). T9 is T8's routed
+database taken through the routed ECO stage with new cells and an incremental route, then sign-off (SIGNOFF PASS); its
+slack and hold are sign-off's, its DRC column counts router markers after the ECO's route (``t9_top_eco.rst``).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
-``r2_vault_signoff.rst``, ``t8_top_route.rst``.
+``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10).

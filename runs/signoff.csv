@@ -4,20 +4,20 @@ vsc_top,bench_read_latency_cycles,22
 vsc_top,bench_stall_max_outstanding,78
 vsc_top,bench_stream_end_ns,11804.7
 vsc_top,bench_stream_start_ns,2396.7
-vsc_top,cell_area_um2,6671.74
+vsc_top,cell_area_um2,6676.4
 vsc_top,core_area_um2,60112.1
 vsc_top,die_area_um2,60374.6
 vsc_top,excepted_endpoints,5642
 vsc_top,exceptions,16
-vsc_top,hold_slack_ns,-0.001634
+vsc_top,hold_slack_ns,0.004152
 vsc_top,max_delays_ns,11.1765
 vsc_top,multicycles,10
 vsc_top,period_ns,1.1765
-vsc_top,power_mw,83.3785
-vsc_top,setup_slack_ns,-0.004221
+vsc_top,power_mw,83.38
+vsc_top,setup_slack_ns,0.005697
 vsc_top,synth_cells,40152
 vsc_top,timed_endpoints,46574
-vsc_top,wire_length_um,604864
+vsc_top,wire_length_um,604646
 vsc_vault,bench_cycles_per_line,16.03
 vsc_vault,bench_read_latency_cycles,22
 vsc_vault,bench_stall_max_outstanding,78

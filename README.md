@@ -18,33 +18,31 @@ columns above them, the top's cells and wiring around them (shown as one colour 
 
 ## Status
 
-The vault partition is **signed off**: `signoff run signoff/vsc_vault.toml` on run R2 (flow and RTL of commit e354880)
-reads SIGNOFF PASS with every group passing and nothing pending. The top is **not signed off**. Run T8 (flow of commit
-43a517a) took it from its floorplan to a routed database and GDS with all four vaults placed: the global route now
-assigns layers by resistance, which brought the vault clock pins from 566-678 ps to 200.6-202.4 ps on the router's
-estimates, and the detailed route ended with no violation. A full `signoff run signoff/vsc_top.toml --record` on T8
-passed 27 groups, drc, lvs, routing, ir, clocks, bench, coverage, mutants, gatesim, equiv and rtl among them, and
-failed slack (scan_out[8] -4.2 ps in func mode at SS, hold -1.6 ps at FF on three CK_LNK endpoints) and electrical
-(one pin at 254.4 ps of slew). Both misses stand in `signoff/pending` with their figures; the run read its pending
-list before those rows were written, so it ended in SIGNOFF FAIL; a run of those two groups alone (`--only
-slack,electrical`) with the rows in place lists both as open. Its figures are the top's rows of `runs/signoff.csv`.
-RTL freeze is declared (see `doc/spec.rst`). Figures come from the runs named in `runs/runs.rst`.
+Both levels are **signed off**. The vault: `signoff run signoff/vsc_vault.toml` on run R2 (flow and RTL of commit
+e354880) reads SIGNOFF PASS with every group passing and nothing pending. The top: `signoff run signoff/vsc_top.toml
+--record` on run T9 reads SIGNOFF PASS, 29 groups passing (drc, lvs, routing, ir, slack, electrical, clocks, bench,
+coverage, mutants, gatesim, equiv and rtl among them; frozen, antenna, rebuilt, faults and record not applicable)
+with `signoff/pending` empty: setup +5.7 ps and hold +4.2 ps over every mode and corner. T9 is run T8's routed top
+(flow of commit 43a517a to the detailed route) taken through the routed ECO stage of commit 040a65c, whose phases were
+run by hand with that commit's script before `make vsc_top-final` built the final stage, GDS and reports from its
+database (`runs/t9_top_eco.rst`). Its figures are the top's rows of `runs/signoff.csv`. RTL freeze is declared (see
+`doc/spec.rst`). Figures come from the runs named in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +28.7 ps; top -10.0 ps before ECO, +11.3 ps after (registers), scan_out[8] -4.2 ps at sign-off | R2 (sign-off), T8 |
-| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.2 ps (FF); top -1.6 ps at FF (3 CK_LNK endpoints), +11.8 ps at SS | R2, T8 (sign-off) |
+| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +28.7 ps; top +5.7 ps (`scan_out[18]`; T8 read -4.2 ps at `scan_out[8]`) | R2, T9 (sign-off) |
+| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.2 ps (FF); top +4.2 ps (FF; T8 read -1.6 ps) | R2, T9 (sign-off) |
 | sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | R2 (bench `test=stream`) |
 | read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | R2 (bench `test=latency`) |
 | vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,802 synthesized, 31,903 placed | R2 |
 | vault utilization | 62% | 61.5% routed | R2 (sign-off placement figure) |
 | top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T8 (area check) |
-| SLVT share | at most 25% of cells per level | vault 14.7%, top 7.5% | R2, T8 (final report) |
+| SLVT share | at most 25% of cells per level | vault 14.7%, top 7.5% (3,389 of 45,315) | R2, T9 (final report) |
 | hold-buffer share | under 8% of cell area | vault 0.93% (404 buffers), top 3.29% (2,187 buffers) | R2, T8 (area check) |
 | vault clock latency and skew (vault alone) | 600 ps, 100 ps | 200.1 ps, 21.1 ps at SS | R2 (sign-off clocks figure) |
 | CK_DAT against CK_CMD at every crossing pair, vault | 60 ps | 14.9 ps at SS, 13.5 ps at FF | R2 (`make clock-report FLAT_LEVEL=vsc_vault`) |
-| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | insertion 383.4 ps (CK_CMD), 371.1 ps (CK_DAT), 381.5 ps (CK_LNK); skew 70.0, 27.1, 28.8 ps; worst crossing pair 40.9 ps at SS (FF: 251.5 ps, 49.6 ps, 24.7 ps), func mode | T8 |
-| flat timing across the levels | WNS >= 0 | func SS setup -30.6 ps on `scan_in[37]` into a vault 3 scan input (3 endpoints, all scan ports); func FF hold -1.6 ps (the 3 CK_LNK endpoints); shift SS setup and hold pass; shift FF not run | T8 (`make flat-timing`) |
+| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | func SS: insertion 383.8 ps (CK_CMD), 371.0 ps (CK_DAT), 382.3 ps (CK_LNK); skew 70.3, 27.6, 28.8 ps; worst crossing pair 41.5 ps. func FF: 251.9 ps, 49.8 ps, 24.8 ps. shift: CK_CMD registers 396.9 ps at SS, 259.3 ps at FF, skew 70.3 and 49.8 ps | T9 (`make clock-report`) |
+| flat timing across the levels | WNS >= 0 | func SS setup -1.4 ps on `scan_in[37]` into a vault 3 scan input (1 endpoint; T8 -30.6 ps); func FF passes (hold +2.2 ps); shift SS passes; shift FF setup and hold pass, its boundary checks unfinished | T9 (`make flat-timing`) |
 | static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top 1.21% on VDD and on VSS (8.5 mV) | R2, T8 (sign-off) |
 | DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top: router markers 0, LVS passes, DRC passes | R2, T8 (sign-off) |
 | scan shift through every chain | every bit at scan_out | routed vault 8 of 8; routed top 40 of 40 | R2, T8 (`make scan-shift`) |
@@ -56,34 +54,32 @@ Closed:
 - specification, interface, review table, integration notes, clock tree notes, Murphi models, reference model;
 - RTL of both levels, frozen; the self-checking testbench; coverage and mutants in CI;
 - constraints for both modes; the vault from synthesis to GDS and its sign-off; its views for the top;
-- the top from synthesis to a routed database and GDS with all four vaults placed (run T8), with DRC, LVS, routing
-  and IR passing at sign-off; the flat clock report in func mode at SS and FF within every target; scan shift
-  through all 40 chains of the routed top;
+- the top from synthesis to a routed database and GDS with all four vaults placed, and its sign-off (SIGNOFF PASS on
+  run T9); the routed ECO stage with new cells (`flow/vsc_top/eco_route.tcl`);
+- the flat clock report in both modes at SS and FF within every target (T9); scan shift through all 40 chains of
+  the routed top (T8);
 - own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, flat
   timing and the clock report, each with bad cases that it must refuse.
 
 Open:
-- the top's sign-off misses, each in `signoff/pending` with its figure: `scan_out[8]` -4.2 ps in func mode at SS,
-  hold -1.6 ps at FF on three CK_LNK endpoints in `u_link_rx`, and 254.4 ps of slew on one pin of the `scan_mode`
-  net;
-- the flat clock report in shift mode fails insertion at SS: it reads every register at 2,030 to 2,100 ps from `sck`
-  and the vault pins at 1,916 to 1,922 ps, while the timer's own path report on the same flat database in shift mode
-  puts the clock at `u_vault_0/u_req_queue/issued[4]` at 413.5 ps (late) through the same tree as in func mode, so
-  the report script's shift-mode arrival is in doubt; it stays a failing check until the difference is found (the
-  script leaves `scan_mode`, which selects the root mux, free with an input delay referred to SCK);
-- the hold ECO at FF (`flow/vsc_top/eco_hold.tcl`) is in the flow since run T8 but not in T8's databases; by hand on
-  T8's routed database it brought the worst FF hold from -1.6 to -0.0 ps, with 20 endpoints still under its 3 ps
-  margin, so hold at FF needs margin before the route (the hold stage's 10 ps on placement estimates is not enough);
-- the scan ports in func mode: flat timing at SS reads -30.6 and -13.5 ps from `scan_in[37]` and `scan_in[36]` on the
-  west edge into vault 3's chains at the east end, and -2.3 ps from vault 0 to `scan_out[8]` on the east edge,
-  against the half period that the constraints give scan ports in func mode; the chains' ports or their order
-  across the vaults must follow the vaults' positions;
-- flat timing in shift mode at FF had not finished at this record; in shift mode at SS setup and hold pass;
-- vault hold at FF is +2.2 ps alone; flat at the top the vault boundary read +22.0 ps of hold at FF in func mode;
+- flat timing at SS in func mode: -1.4 ps from `scan_in[37]` into vault 3's scan input behind an RVT `BUFx2` on the
+  top (T9); the vault's timing view, characterized from a sharp edge with scalar setup constraints, does not show the
+  cost of a slow edge at a vault input, so the top's sign-off read that path at +45.9 ps on T8. The ECO stage now
+  splits such inputs and swaps their drivers to SLVT; the scan ports still cross the die from the west edge to
+  vault 3 at the east end;
+- flat timing in shift mode at FF: setup and hold pass, the checks through the vault boundary had not ended;
+- vault hold at FF is +2.2 ps alone; flat at the top the vault boundary reads +22.5 ps of hold at FF in func mode;
+- hold at FF before the route: the hold stage's 10 ps on placement estimates left 25 endpoints under 4 ps after the
+  route, mended only by the routed ECO's delay cells;
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
   that drive no register;
+- the flow's own stages before the final report (tree, hold, global route, the threshold-swap ECO) still read the
+  constraints before the parasitics, so their port budgets may refer to another register than sign-off's; only the
+  final report and the routed ECO stage follow sign-off's order;
 - the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`);
-- the locked cell limits (52,000 and 32,000) are twice the requirements' estimates of 26,000 and 16,000.
+- the locked cell settings (52,000 and 32,000) are twice the requirements' estimates of 26,000 and 16,000; against
+  the estimates, sign-off's size bar (1.5 times the setting) would fail the top (40,152 synthesized cells against
+  24,000); listed in `signoff/pending` as a row of the project's own.
 
 ## Using it
 
