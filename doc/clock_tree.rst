@@ -214,6 +214,37 @@ estimated from placement, at SS.
    * - SRAM clock pins
      - 350.7 to 404.2 ps, 39 to 92 ps ahead of the registers
 
+Flat across the levels, routed top
+----------------------------------
+
+``make clock-report`` on run T9, from the top's ``ck_cmd`` (``sck`` in shift mode) through the routed top and the
+four routed vault copies, each with its SPEF. Registers only; the SRAM clock pins are listed apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T9, flat
+     - SS
+     - FF
+   * - CK_CMD insertion, skew
+     - 383.8 ps, 70.3 ps
+     - 251.9 ps, 49.8 ps
+   * - CK_DAT insertion, skew
+     - 371.0 ps, 27.6 ps
+     - 247.6 ps, 24.4 ps
+   * - CK_LNK insertion, skew
+     - 382.3 ps, 28.8 ps
+     - 241.3 ps, 20.8 ps
+   * - worst crossing pair (CK_LNK to CK_CMD)
+     - 41.5 ps
+     - 24.8 ps (CK_CMD to CK_LNK)
+   * - shift mode, SCK at the CK_CMD registers, skew
+     - 396.9 ps, 70.3 ps
+     - 259.3 ps, 49.8 ps
+
+In shift mode the report leaves ``scan_mode`` without an input delay: with one, its arrival passed the root mux and
+the clock gates and was read as about 2.1 ns of latency (run T8).
+
 Open points
 -----------
 
@@ -221,4 +252,6 @@ Open points
   clock nets that drive no register. A branch whose sinks lie on both sides of an SRAM column is routed around the
   macro. On the trial route of the top (run T5) one such branch put the leaf buffer of ``u_read_buffer_0``'s port
   registers 147 ps behind its parent at FF, which failed hold by 107 ps at SS and the port skew limit.
-- Insertion, skew and crossing alignment flat across the levels are not yet measured on a routed top.
+- The vault's timing views are characterized from a sharp edge at each input and give scalar setup constraints, so
+  the top's timer does not see what a slow edge into a vault costs inside it (T8: +45.9 ps at the top, -30.6 ps flat,
+  on a scan input behind a 159 ps edge). The top's routed ECO buffers such inputs; flat timing stays the judge.

@@ -50,7 +50,8 @@ set micron [$block getDbUnitsPerMicron]
 
 # CELL CENSUS
 # Fillers and decaps are left out everywhere. Taps count as area but not as cells, since they have no
-# threshold flavour to choose. Hold repair names its buffers hold1, hold2 and so on.
+# threshold flavour to choose. Hold repair names its buffers hold1, hold2 and so on; the top's routed ECO names its
+# delay cells eco_hold_N followed by a serial number.
 set cell_area 0.0
 set cells 0
 set slvt_cells 0
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt_cells
   }
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {(^|/)(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
     incr hold_buffers
     set hold_area [expr {$hold_area + $area}]
   }
