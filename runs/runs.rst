@@ -28,6 +28,7 @@ T6   vsc_top    global route, repair     16     -712.8 / +114.0   -250k  -446   
 T7   vsc_top    tree, global route       16     +22.7 / +48.8     0      +10.0  28 / 0    n/a  6,350 um2, 43,193 cells
 T8   vsc_top    route, GDS, sign-off     16     +11.3 / +95.0     0      -1.6   0         0    6,781 um2, 45,280 cells
 T9   vsc_top    routed ECO, sign-off     16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
+T10  vsc_top    routed ECO, sign-off     16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -47,7 +48,9 @@ clock. Its TNS counts the 121 failing endpoints. T8 is T7 taken through a resist
 route, ECO and GDS: its slack is the final stage's at SS on extracted parasitics (func mode), its hold the FF
 miss of three CK_LNK endpoints, and its DRC column counts router markers (``t8_top_route.rst``). T9 is T8's routed
 database taken through the routed ECO stage with new cells and an incremental route, then sign-off (SIGNOFF PASS); its
-slack and hold are sign-off's, its DRC column counts router markers after the ECO's route (``t9_top_eco.rst``).
+slack and hold are sign-off's, its DRC column counts router markers after the ECO's route (``t9_top_eco.rst``). T10
+is the same with the drivers of the split vault inputs swapped to SLVT, built by ``make`` from T8's routed database
+(SIGNOFF PASS).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,

@@ -13,7 +13,7 @@ vsc_top,hold_slack_ns,0.004152
 vsc_top,max_delays_ns,11.1765
 vsc_top,multicycles,10
 vsc_top,period_ns,1.1765
-vsc_top,power_mw,83.38
+vsc_top,power_mw,83.3801
 vsc_top,setup_slack_ns,0.005697
 vsc_top,synth_cells,40152
 vsc_top,timed_endpoints,46574

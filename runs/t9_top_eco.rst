@@ -102,3 +102,37 @@ delay; that arrival passes the root mux and the gates like SCK's, and the timer'
 took it. The clock report now sets no input delay on ``scan_mode`` (flat timing keeps it, for the gates'
 test-enable checks). On T8 it then read CK_CMD insertion 396.4 ps and skew 70.0 ps at SS, 258.8 ps and 49.6 ps at
 FF, every item passing.
+
+T10
+---
+
+T10 is the same stage with the driver swap, built by ``make vsc_top-eco`` and ``make vsc_top-final`` from commit
+86bb2a1 on T8's routed database: the whole of stage 5_3 (setup swaps, hold swaps, apply, the routed ECO's phases)
+in 64 minutes with a sign-off run and flat runs beside it, then the final stage, GDS, reports and picture in 8. The
+threshold-swap ECO and hold swaps repeated T9's (22 and 4 swaps); the routed ECO found the same 25 hold endpoints
+and the same 10 splits, and swapped the eight RVT ``BUFx2`` drivers of vault 3's split scan inputs to SLVT (43
+edits). The detailed router went through the same counts as in T9 (178, 34, 21, 2, 2, 0 violations). The final
+reports match T9's, with eight more SLVT cells::
+
+    SS   CK_CMD  setup +5.7    hold +11.2        CK_LNK  setup +95.2   hold +26.0
+    FF   CK_CMD  setup +213.9  hold +4.2         CK_LNK  setup +322.1  hold +4.2
+    cells 45315, SLVT 3397 (7.5%), cell area 6785.4 um2, utilization 37.4%
+
+Flat timing of T10 (``make flat-timing``): func SS passes, setup +8.9 ps (``scan_out[18]``; the ``scan_in[37]`` path
+left the ten worst), hold +11.2 ps; func FF passes, hold +2.2 ps (CK_CMD), +4.2 ps (CK_LNK), boundary hold
++22.5 ps; shift SS passes (hold +11.2 ps, boundary hold +81.4 ps).
+
+Own checks of T10: ``make check-area-vsc_top`` passes 15 of 15 items (SLVT 3,397 of 45,315 cells, 7.5%; 2,212 hold
+buffers and delay cells, 3.31% of the cell area; channels as in T8) after the census learned the ECO's delay-cell
+names; ``make scan-shift-vsc_top`` passes 40 of 40 chains (1,446 shift cycles, 1,158 s); ``make clock-report``
+gives T9's figures in both modes at both corners (``runs/reports/t10_clock_report_{ss,ff}.txt``). Flat timing in
+shift mode at FF printed setup +4526.8 ps and hold +2.2 ps but had not ended its checks through the vault boundary
+when this record was written; on T9 the same checks ran 80 minutes without ending and were stopped.
+
+Sign-off of T10: ``signoff run signoff/vsc_top.toml --record`` with one project row in ``signoff/pending``
+(``lock:cells``, which no check reads), 48 minutes beside the flat runs and the scan shift simulation: **SIGNOFF
+PASS**, 29 groups passed, the same five not applicable. drc passed 3 of 3 items in 2,058 s (the deck on 125 of the
+die's 625 windows; 100,078 markers in 17 rules that stock blocks break too are not judged), lvs 7 of 7, ir 1.21% on
+VDD and VSS (8.5 mV at ``clkbuf_3_3_0_clk_cmd_regs``), slack 36 of 36 (setup +5.697 ps, hold +4.152 ps), mutants
+27 of 30 and 19 of 20 (control), coverage 99.6% of lines and 99.4% of branches. The figures in ``runs/signoff.csv``
+are T10's and equal T9's.

@@ -13,41 +13,42 @@ um, DFI pins on the south edge, the pins toward the top on the north edge.
 
 ![vsc_top after routing](runs/images/vsc_top_route.png)
 
-The routed top of run T8, 243.1 by 248.4 um: the four vault copies along the south edge, the eight SRAMs in four
+The routed top of run T10, 243.1 by 248.4 um: the four vault copies along the south edge, the eight SRAMs in four
 columns above them, the top's cells and wiring around them (shown as one colour at this scale).
 
 ## Status
 
 Both levels are **signed off**. The vault: `signoff run signoff/vsc_vault.toml` on run R2 (flow and RTL of commit
 e354880) reads SIGNOFF PASS with every group passing and nothing pending. The top: `signoff run signoff/vsc_top.toml
---record` on run T9 reads SIGNOFF PASS, 29 groups passing (drc, lvs, routing, ir, slack, electrical, clocks, bench,
-coverage, mutants, gatesim, equiv and rtl among them; frozen, antenna, rebuilt, faults and record not applicable)
-with `signoff/pending` empty: setup +5.7 ps and hold +4.2 ps over every mode and corner. T9 is run T8's routed top
-(flow of commit 43a517a to the detailed route) taken through the routed ECO stage of commit 040a65c, whose phases were
-run by hand with that commit's script before `make vsc_top-final` built the final stage, GDS and reports from its
-database (`runs/t9_top_eco.rst`). Its figures are the top's rows of `runs/signoff.csv`. RTL freeze is declared (see
-`doc/spec.rst`). Figures come from the runs named in `runs/runs.rst`.
+--record` on run T10 reads SIGNOFF PASS, 29 groups passing (drc, lvs, routing, ir, slack, electrical, clocks, bench,
+coverage, mutants, gatesim, equiv and rtl among them; frozen, antenna, rebuilt, faults and record not applicable):
+setup +5.7 ps and hold +4.2 ps over every mode and corner. `signoff/pending` holds one row of the project's own,
+which no check reads (the locked cell settings, under Open). T10 is run T8's routed top (flow of commit 43a517a up to
+the detailed route) taken by `make vsc_top-final` through the ECO stage and final stage of commit 86bb2a1; run T9,
+the same ECO without its driver swaps, also read SIGNOFF PASS (`runs/t9_top_eco.rst`). The top's rows of
+`runs/signoff.csv` are T10's. RTL freeze is declared (see `doc/spec.rst`). Figures come from the runs named in
+`runs/runs.rst`; the hand-off crossing-alignment reports of both levels are in `runs/reports/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +28.7 ps; top +5.7 ps (`scan_out[18]`; T8 read -4.2 ps at `scan_out[8]`) | R2, T9 (sign-off) |
-| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.2 ps (FF); top +4.2 ps (FF; T8 read -1.6 ps) | R2, T9 (sign-off) |
+| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +28.7 ps; top +5.7 ps (`scan_out[18]`; T8 read -4.2 ps at `scan_out[8]`) | R2, T10 (sign-off) |
+| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.2 ps (FF); top +4.2 ps (FF; T8 read -1.6 ps) | R2, T10 (sign-off) |
 | sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | R2 (bench `test=stream`) |
 | read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | R2 (bench `test=latency`) |
 | vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,802 synthesized, 31,903 placed | R2 |
 | vault utilization | 62% | 61.5% routed | R2 (sign-off placement figure) |
-| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T8 (area check) |
-| SLVT share | at most 25% of cells per level | vault 14.7%, top 7.5% (3,389 of 45,315) | R2, T9 (final report) |
-| hold-buffer share | under 8% of cell area | vault 0.93% (404 buffers), top 3.29% (2,187 buffers) | R2, T8 (area check) |
+| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T10 (area check) |
+| SLVT share | at most 25% of cells per level | vault 14.7%, top 7.5% (3,397 of 45,315) | R2, T10 (area check) |
+| hold-buffer share | under 8% of cell area | vault 0.93% (404 buffers), top 3.31% (2,212 buffers and delay cells) | R2, T10 (area check) |
 | vault clock latency and skew (vault alone) | 600 ps, 100 ps | 200.1 ps, 21.1 ps at SS | R2 (sign-off clocks figure) |
 | CK_DAT against CK_CMD at every crossing pair, vault | 60 ps | 14.9 ps at SS, 13.5 ps at FF | R2 (`make clock-report FLAT_LEVEL=vsc_vault`) |
-| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | func SS: insertion 383.8 ps (CK_CMD), 371.0 ps (CK_DAT), 382.3 ps (CK_LNK); skew 70.3, 27.6, 28.8 ps; worst crossing pair 41.5 ps. func FF: 251.9 ps, 49.8 ps, 24.8 ps. shift: CK_CMD registers 396.9 ps at SS, 259.3 ps at FF, skew 70.3 and 49.8 ps | T9 (`make clock-report`) |
-| flat timing across the levels | WNS >= 0 | func SS setup -1.4 ps on `scan_in[37]` into a vault 3 scan input (1 endpoint; T8 -30.6 ps); func FF passes (hold +2.2 ps); shift SS passes; shift FF setup and hold pass, its boundary checks unfinished | T9 (`make flat-timing`) |
-| static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top 1.21% on VDD and on VSS (8.5 mV) | R2, T8 (sign-off) |
-| DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top: router markers 0, LVS passes, DRC passes | R2, T8 (sign-off) |
-| scan shift through every chain | every bit at scan_out | routed vault 8 of 8; routed top 40 of 40 | R2, T8 (`make scan-shift`) |
-| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20 | R2 (sign-off) |
-| RTL coverage, lines and branches | 90% | 99.5% and 99.4% | R2 (sign-off) |
+| flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | func SS: insertion 383.8 ps (CK_CMD), 371.0 ps (CK_DAT), 382.3 ps (CK_LNK); skew 70.3, 27.6, 28.8 ps; worst crossing pair 41.5 ps. func FF: 251.9 ps, 49.8 ps, 24.8 ps. shift: CK_CMD registers 396.9 ps at SS, 259.3 ps at FF, skew 70.3 and 49.8 ps | T10 (`make clock-report`, `runs/reports/`) |
+| flat timing across the levels | WNS >= 0 | func SS passes (setup +8.9 ps, hold +11.2 ps; T8 -30.6 ps); func FF passes (hold +2.2 ps); shift SS passes; shift FF setup +4526.8 ps and hold +2.2 ps, its checks through the vault boundary unfinished (see Open) | T10 (`make flat-timing`) |
+| static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top 1.21% on VDD and on VSS (8.5 mV) | R2, T10 (sign-off) |
+| DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top: router markers 0, LVS passes, DRC passes (sign-off ran the deck on 125 of the die's 625 windows) | R2, T10 (sign-off) |
+| scan shift through every chain | every bit at scan_out | routed vault 8 of 8; routed top 40 of 40 | R2, T10 (`make scan-shift`) |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 (one more proved equivalent) and 19/20 | R2, T10 (sign-off) |
+| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R2, T10 (sign-off) |
 | no control output unknown after reset | four-state simulation | passes | `make x-check` |
 
 Closed:
@@ -62,12 +63,18 @@ Closed:
   timing and the clock report, each with bad cases that it must refuse.
 
 Open:
-- flat timing at SS in func mode: -1.4 ps from `scan_in[37]` into vault 3's scan input behind an RVT `BUFx2` on the
-  top (T9); the vault's timing view, characterized from a sharp edge with scalar setup constraints, does not show the
-  cost of a slow edge at a vault input, so the top's sign-off read that path at +45.9 ps on T8. The ECO stage now
-  splits such inputs and swaps their drivers to SLVT; the scan ports still cross the die from the west edge to
-  vault 3 at the east end;
-- flat timing in shift mode at FF: setup and hold pass, the checks through the vault boundary had not ended;
+- the vault's timing views are characterized from a sharp edge with scalar setup constraints, so the top's timer
+  does not see the cost of a slow edge at a vault input: on T8 the top's sign-off read +45.9 ps where flat timing
+  read -30.6 ps (`scan_in[37]` into vault 3). The routed ECO buffers such inputs and swaps their drivers (flat +8.9
+  ps on T10), but only flat timing judges them; the scan ports still cross the die from the west edge to vault 3 at
+  the east end;
+- flat timing in shift mode at FF: setup and hold pass, but the checks through the vault boundary (`-through` every
+  vault pin) had not ended after 80 minutes on T9 nor at this record on T10, so that run counts as failed;
+- mutants that the bench does not catch at the top (T10 sign-off): `rtl/vsc_rsp_arbiter.sv:234` (`(older[e] &
+  ~in_flight) == '0` stuck at 0), `rtl/vsc_req_queue.sv:426` (`rst_cmd` stuck at 0 in vault 3's `epoch` logic),
+  `rtl/vsc_req_queue.sv:292` (bit 0 of `read_count` stuck at 1, vault 1), and the control mutant
+  `rtl/vsc_scrub.sv:124` (bit 5 of `waited + 1` stuck at 1); each needs a better test;
+- sign-off's DRC ran the deck on 125 of the die's 625 windows, the ones its seed drew;
 - vault hold at FF is +2.2 ps alone; flat at the top the vault boundary reads +22.5 ps of hold at FF in func mode;
 - hold at FF before the route: the hold stage's 10 ps on placement estimates left 25 endpoints under 4 ps after the
   route, mended only by the routed ECO's delay cells;
