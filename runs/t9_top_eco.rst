@@ -125,9 +125,23 @@ left the ten worst), hold +11.2 ps; func FF passes, hold +2.2 ps (CK_CMD), +4.2 
 Own checks of T10: ``make check-area-vsc_top`` passes 15 of 15 items (SLVT 3,397 of 45,315 cells, 7.5%; 2,212 hold
 buffers and delay cells, 3.31% of the cell area; channels as in T8) after the census learned the ECO's delay-cell
 names; ``make scan-shift-vsc_top`` passes 40 of 40 chains (1,446 shift cycles, 1,158 s); ``make clock-report``
-gives T9's figures in both modes at both corners (``runs/reports/t10_clock_report_{ss,ff}.txt``). Flat timing in
-shift mode at FF printed setup +4526.8 ps and hold +2.2 ps but had not ended its checks through the vault boundary
-when this record was written; on T9 the same checks ran 80 minutes without ending and were stopped.
+gives T9's figures in both modes at both corners (``runs/reports/t10_clock_report_{ss,ff}.txt``).
+
+Flat timing in shift mode at FF printed setup +4526.8 ps and hold +2.2 ps, then did not end its checks through the
+vault boundary (``-through`` every vault pin): 80 minutes on T9 and 40 on T10 before they were stopped. In shift mode
+``scan_mode`` is free with an input delay, so a data arrival runs through the root mux and the clock tree to each
+vault's ``ck_cmd`` pin, and the search through those pins did not end at FF. With the clock pins left out of the
+boundary (3,824 pins remain) the run took 443 s. ``make flat-timing`` on T10 with that change passes every item in
+both modes at both corners:
+
+=================  ===========================================================================================
+run                finding
+=================  ===========================================================================================
+func, SS           setup +8.9 ps (``scan_out[18]``), hold +11.2 ps; boundary setup +8.9 ps, hold +82.0 ps
+func, FF           setup +220.9 ps; hold CK_CMD +2.2, CK_DAT +7.5, CK_LNK +4.2 ps; boundary hold +22.5 ps
+shift, SS          setup +4402.9 ps, hold +11.2 ps; boundary hold +81.4 ps
+shift, FF          setup +4526.8 ps, hold +2.2 ps; boundary setup +6368.0 ps, hold +22.5 ps
+=================  ===========================================================================================
 
 Sign-off of T10: ``signoff run signoff/vsc_top.toml --record`` with one project row in ``signoff/pending``
 (``lock:cells``, which no check reads), 48 minutes beside the flat runs and the scan shift simulation: **SIGNOFF

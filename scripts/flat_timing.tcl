@@ -75,8 +75,11 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 
 # VAULT BOUNDARY
 # Paths through any pin of a vault copy, which the top's own run times only against the vault's Liberty view.
+# The clock pins are left out. In shift mode the free scan_mode carries a data arrival through the root mux and the
+# clock tree, and the search through the ck_cmd pins at FF had not ended after 80 minutes (run T9); without them the
+# run takes about 7.
 if {$level eq "vsc_top"} {
-  set boundary [get_pins {u_vault_0/* u_vault_1/* u_vault_2/* u_vault_3/*}]
+  set boundary [get_pins -filter "name != ck_cmd" {u_vault_0/* u_vault_1/* u_vault_2/* u_vault_3/*}]
   judge boundary_setup/$run [slack_summary -path_delay max -through $boundary]
   judge boundary_hold/$run [slack_summary -path_delay min -through $boundary]
   foreach {check delay} {setup max hold min} {

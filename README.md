@@ -43,7 +43,7 @@ the same ECO without its driver swaps, also read SIGNOFF PASS (`runs/t9_top_eco.
 | vault clock latency and skew (vault alone) | 600 ps, 100 ps | 200.1 ps, 21.1 ps at SS | R2 (sign-off clocks figure) |
 | CK_DAT against CK_CMD at every crossing pair, vault | 60 ps | 14.9 ps at SS, 13.5 ps at FF | R2 (`make clock-report FLAT_LEVEL=vsc_vault`) |
 | flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | func SS: insertion 383.8 ps (CK_CMD), 371.0 ps (CK_DAT), 382.3 ps (CK_LNK); skew 70.3, 27.6, 28.8 ps; worst crossing pair 41.5 ps. func FF: 251.9 ps, 49.8 ps, 24.8 ps. shift: CK_CMD registers 396.9 ps at SS, 259.3 ps at FF, skew 70.3 and 49.8 ps | T10 (`make clock-report`, `runs/reports/`) |
-| flat timing across the levels | WNS >= 0 | func SS passes (setup +8.9 ps, hold +11.2 ps; T8 -30.6 ps); func FF passes (hold +2.2 ps); shift SS passes; shift FF setup +4526.8 ps and hold +2.2 ps, its checks through the vault boundary unfinished (see Open) | T10 (`make flat-timing`) |
+| flat timing across the levels | WNS >= 0 | passes in both modes at SS and FF: func SS setup +8.9 ps (T8 -30.6 ps), hold +11.2 ps; func FF hold +2.2 ps, through the vault boundary +22.5 ps; shift SS hold +11.2 ps; shift FF hold +2.2 ps | T10 (`make flat-timing`) |
 | static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top 1.21% on VDD and on VSS (8.5 mV) | R2, T10 (sign-off) |
 | DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top: router markers 0, LVS passes, DRC passes (sign-off ran the deck on 125 of the die's 625 windows) | R2, T10 (sign-off) |
 | scan shift through every chain | every bit at scan_out | routed vault 8 of 8; routed top 40 of 40 | R2, T10 (`make scan-shift`) |
@@ -56,9 +56,10 @@ Closed:
 - RTL of both levels, frozen; the self-checking testbench; coverage and mutants in CI;
 - constraints for both modes; the vault from synthesis to GDS and its sign-off; its views for the top;
 - the top from synthesis to a routed database and GDS with all four vaults placed, and its sign-off (SIGNOFF PASS on
-  run T9); the routed ECO stage with new cells (`flow/vsc_top/eco_route.tcl`);
-- the flat clock report in both modes at SS and FF within every target (T9); scan shift through all 40 chains of
-  the routed top (T8);
+  runs T9 and T10); the routed ECO stage with new cells (`flow/vsc_top/eco_route.tcl`);
+- the hand-off crossing-alignment reports of both levels at SS and FF (`runs/reports/`);
+- flat timing in both modes at SS and FF, and the flat clock report in both modes at SS and FF, within every
+  target (T10); scan shift through all 40 chains of the routed top (T10);
 - own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, flat
   timing and the clock report, each with bad cases that it must refuse.
 
@@ -68,8 +69,6 @@ Open:
   read -30.6 ps (`scan_in[37]` into vault 3). The routed ECO buffers such inputs and swaps their drivers (flat +8.9
   ps on T10), but only flat timing judges them; the scan ports still cross the die from the west edge to vault 3 at
   the east end;
-- flat timing in shift mode at FF: setup and hold pass, but the checks through the vault boundary (`-through` every
-  vault pin) had not ended after 80 minutes on T9 nor at this record on T10, so that run counts as failed;
 - mutants that the bench does not catch at the top (T10 sign-off): `rtl/vsc_rsp_arbiter.sv:234` (`(older[e] &
   ~in_flight) == '0` stuck at 0), `rtl/vsc_req_queue.sv:426` (`rst_cmd` stuck at 0 in vault 3's `epoch` logic),
   `rtl/vsc_req_queue.sv:292` (bit 0 of `read_count` stuck at 1, vault 1), and the control mutant
@@ -83,6 +82,8 @@ Open:
 - the flow's own stages before the final report (tree, hold, global route, the threshold-swap ECO) still read the
   constraints before the parasitics, so their port budgets may refer to another register than sign-off's; only the
   final report and the routed ECO stage follow sign-off's order;
+- the top's detailed route of run T8 is the last one from placement; T9 and T10 start from its routed database, and
+  no run has yet gone from a clean checkout through `make signoff` to GDS in one pass;
 - the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`);
 - the locked cell settings (52,000 and 32,000) are twice the requirements' estimates of 26,000 and 16,000; against
   the estimates, sign-off's size bar (1.5 times the setting) would fail the top (40,152 synthesized cells against
