@@ -844,13 +844,16 @@ module vsc_tb;
     TRAFFIC_NONE,
     TRAFFIC_STREAM,
     TRAFFIC_MIX,
-    TRAFFIC_SPREAD
+    TRAFFIC_SPREAD,
+    TRAFFIC_HITS
   } traffic_t;
 
   traffic_t traffic = TRAFFIC_NONE;
   int stream_next [4] = '{default: 0};
   int stream_vault = 0;
   int mix_row_base = 0;
+  int hit_banks [4][4];
+  int hit_count = 0;
 
   function automatic Request stream_read();
     int vault = stream_vault;
@@ -897,6 +900,14 @@ module vsc_tb;
     return write_request(vault, line);
   endfunction
 
+  // Reads to rows that the test has opened, four banks per vault, so every request is a row hit.
+  function automatic Request backlog_hit();
+    int vault = hit_count % 4;
+    int turn = hit_count / 4;
+    hit_count++;
+    return read_request(vault, line_of(mix_row_base + 30, 1 + (turn / 4) % 31, hit_banks[vault][turn % 4]));
+  endfunction
+
   initial begin : traffic_source
     traffic = TRAFFIC_NONE;
     forever begin
@@ -905,6 +916,7 @@ module vsc_tb;
         case (traffic)
           TRAFFIC_STREAM: send_queue.push_back(stream_read());
           TRAFFIC_MIX: queue_mix_item();
+          TRAFFIC_HITS: send_queue.push_back(backlog_hit());
           default: send_queue.push_back(spread_item());
         endcase
       end
@@ -1361,6 +1373,87 @@ module vsc_tb;
         fail($sformatf("vault %0d: no two scrub reads in a row on the idle vault", k));
       end
     report("scrub_interval_in_force", scrub_ok && errors == errors_before, "(intervals of 2080 to 2188 cycles kept after a write to t_rcd)");
+    overdue_scrub();
+  endtask
+
+  // The scrub read's row is open, but every column slot goes to a backlog of demand row hits,
+  // which a long t_ccd keeps queued. The read is queued when a new scrub_interval lands, so it
+  // must wait one interval from then and must go in the first slots after that.
+  task automatic overdue_scrub();
+    localparam int INTERVAL = 384;
+    int errors_before = errors;
+    int unsigned scrub_line [4];
+    int reads_before [4];
+    Request opening[$];
+    Request interval_write;
+    longint answered;
+    longint start;
+    bit held = 1'b1;
+    bit overtook = 1'b1;
+    bit waiting;
+
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 0);
+    send_config_and_wait(R_T_CCD, 0, 1'b1, 32);
+    wait_cycles(400);
+
+    // scrub row and four hit rows open in every vault
+    for (int k = 0; k < 4; k++) begin
+      int bank;
+      if (vaults[k].scrub_next.size() == 0) begin
+        held = 1'b0;
+        fail($sformatf("vault %0d: next scrub line unknown", k));
+        continue;
+      end
+      scrub_line[k] = vaults[k].scrub_next[0];
+      bank = bank_of(scrub_line[k]);
+      opening.push_back(read_request(k, line_of(row_of(scrub_line[k]), (column_of(scrub_line[k]) + 16) % 32, bank)));
+      for (int i = 0; i < 4; i++) begin
+        hit_banks[k][i] = (bank + 1 + 4 * i) % 16;
+        opening.push_back(read_request(k, line_of(mix_row_base + 30, 0, hit_banks[k][i])));
+      end
+    end
+    foreach (opening[i]) send_queue.push_back(opening[i]);
+    foreach (opening[i]) wait_answered(opening[i], 2000);
+
+    traffic = TRAFFIC_HITS;
+    wait_cycles(600);
+    for (int k = 0; k < 4; k++) reads_before[k] = vaults[k].scrub_reads;
+    interval_write = config_request(R_SCRUB_INTERVAL, 0, 1'b1, INTERVAL);
+    send_queue.push_front(interval_write);
+    wait_answered(interval_write, 2000);
+    answered = cycle;
+    start = cycle;
+    do begin
+      @(stepped);
+      waiting = 1'b0;
+      for (int k = 0; k < 4; k++) if (vaults[k].scrub_reads == reads_before[k]) waiting = 1'b1;
+    end while (waiting && cycle - start < 2 * INTERVAL);
+    traffic = TRAFFIC_NONE;
+
+    for (int k = 0; k < 4; k++) begin
+      Vault vault = vaults[k];
+      longint sent = vault.last_scrub_read;
+      int limit = INTERVAL + 2 * vault.ccd(cycle) + vault.value[R_T_RFC] + vault.value[R_T_RP] + vault.value[R_T_RCD] + 24;
+      if (vault.scrub_reads == reads_before[k]) begin
+        overtook = 1'b0;
+        fail($sformatf("vault %0d: no scrub read within %0d cycles of a write of scrub_interval %0d", k, 2 * INTERVAL, INTERVAL));
+      end else if (sent < interval_write.accepted + INTERVAL) begin
+        held = 1'b0;
+        fail($sformatf("vault %0d: scrub RD of line %0h went ahead of demand row hits %0d cycles after scrub_interval %0d was written",
+                       k, scrub_line[k], sent - interval_write.accepted, INTERVAL));
+      end else if (sent > answered + limit) begin
+        overtook = 1'b0;
+        fail($sformatf("vault %0d: overdue scrub RD of line %0h sent %0d cycles after the write of scrub_interval %0d was answered, limit %0d",
+                       k, scrub_line[k], sent - answered, INTERVAL, limit));
+      end else
+        note($sformatf("vault %0d: scrub RD %0d cycles after the interval write was accepted", k, sent - interval_write.accepted));
+    end
+    drain(6000);
+    send_config_and_wait(R_T_CCD, 0, 1'b1, 8);
+    report("overdue_scrub_ahead_of_demand", held && overtook && errors == errors_before,
+           $sformatf("(scrub read behind row hits in every vault, sent after one scrub_interval of %0d and no later than its slot allows)", INTERVAL));
   endtask
 
   // Stops the scrubbers, lets every window close and sets new latencies in each vault.
