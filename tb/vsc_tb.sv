@@ -186,6 +186,10 @@ module vsc_tb;
   bit response_valid_last = 0;
   longint response_valid_since = 0;
   int response_held = 0;                // CK_LNK edges that a response has waited
+  bit ready_was_forced = 0;
+  int drain_watch = 0;                  // CK_LNK edges still watched after a response stall ends
+  int drain_edges = 0;                  // edges watched in all
+  int drain_gaps = 0;                   // watched edges without a response
 
   // resets as driven at the ports
   longint block_asserted = 0;
@@ -370,6 +374,14 @@ module vsc_tb;
     if (valid && (!response_valid_last || response_taken_last)) response_valid_since = cycle;
     response_valid_last = valid;
 
+    // After a long stall the buffer holds a backlog, which must leave at one flit per CK_LNK cycle.
+    if (drain_watch > 0) begin
+      drain_edges++;
+      if (!valid) drain_gaps++;
+      drain_watch--;
+    end
+    if (ready_was_forced && !ready_forced_low && ready_percent == 100) drain_watch = 16;
+    ready_was_forced = ready_forced_low;
     lnk_rsp_ready = !ready_forced_low && ($urandom_range(0, 99) < ready_percent);
     response_taken_last = valid && lnk_rsp_ready;
     response_held = (valid && !lnk_rsp_ready) ? response_held + 1 : 0;
@@ -851,12 +863,13 @@ module vsc_tb;
   traffic_t traffic = TRAFFIC_NONE;
   int stream_next [4] = '{default: 0};
   int stream_vault = 0;
+  int stream_single = -1;               // a vault that takes the whole stream, or -1 for all four in turn
   int mix_row_base = 0;
   int hit_banks [4][4];
   int hit_count = 0;
 
   function automatic Request stream_read();
-    int vault = stream_vault;
+    int vault = (stream_single >= 0) ? stream_single : stream_vault;
     int k = stream_next[vault]++;
     stream_vault = (stream_vault + 1) % 4;
     return read_request(vault, line_of(1 + k / 512, (k / 16) % 32, k % 16));
@@ -972,6 +985,53 @@ module vsc_tb;
            $sformatf("(%0d REF, %0d scrub reads in vault 0)", vaults[0].commands["REF"], vaults[0].scrub_reads));
     report("stream_rate", cycles_per_line <= 18.0, $sformatf("(%0.2f cycles per line in the slowest vault, limit 18)", cycles_per_line));
     drain(4000);
+    stream_one_vault();
+  endtask
+
+  // One busy vault: the link then leaves it one flit per CK_LNK cycle, so its DFI data bus sets the rate, one line
+  // every 8 CK_CMD cycles, and the buffer port is busy half the time with the vault's own returning lines.
+  task automatic stream_one_vault();
+    int read_latency = vaults[1].value[R_READ_LATENCY];
+    int interval = vaults[1].value[R_SCRUB_INTERVAL];
+    int phy_delay = vaults[1].phy_delay;
+    for (int pass = 0; pass < 3; pass++) begin
+      longint window_start;
+      int count;
+      real cycles_per_line;
+      string setting;
+      if (pass > 0) begin
+        // pass 1: the returning lines two cycles later against the CK_LNK period; pass 2: the longest read latency
+        // and the slowest PHY, so that the most reads are in flight
+        drain(6000);
+        send_config_and_wait(R_SCRUB_INTERVAL, 1, 1'b0, 0);
+        wait_cycles(400);
+        send_config_and_wait(R_READ_LATENCY, 1, 1'b0, (pass == 1) ? read_latency + 2 : 62);
+        if (pass == 2) set_phy(PHY_FIXED, 8, 1'b0);
+        send_config_and_wait(R_SCRUB_INTERVAL, 1, 1'b0, interval);
+      end
+      stream_single = 1;
+      traffic = TRAFFIC_STREAM;
+      wait_cycles(1000);
+      window_start = cycle;
+      count = read_responses_by_vault[1];
+      wait_cycles(4000);
+      count = read_responses_by_vault[1] - count;
+      traffic = TRAFFIC_NONE;
+      stream_single = -1;
+      cycles_per_line = (count > 0) ? real'(cycle - window_start) / real'(count) : 1.0e9;
+      setting = $sformatf("read_latency_%0d_phy_delay_%0d", vaults[1].value[R_READ_LATENCY], vaults[1].phy_delay);
+      $display("FIGURE single_vault_cycles_per_line_%s %0.2f", setting, cycles_per_line);
+      // 8 cycles a line at the DFI data bus, with the same 1/8 allowance for refresh, scrub and turnarounds that the
+      // four-vault target of 18 cycles gives over its peak of 16
+      report($sformatf("single_vault_rate_%s", setting), cycles_per_line <= 9.0,
+             $sformatf("(%0.2f cycles per line from vault 1 alone, limit 9)", cycles_per_line));
+    end
+    drain(6000);
+    set_phy(PHY_FIXED, phy_delay, 1'b0);
+    send_config_and_wait(R_SCRUB_INTERVAL, 1, 1'b0, 0);
+    wait_cycles(400);
+    send_config_and_wait(R_READ_LATENCY, 1, 1'b0, read_latency);
+    send_config_and_wait(R_SCRUB_INTERVAL, 1, 1'b0, interval);
   endtask
 
   task automatic test_latency();
@@ -1292,6 +1352,8 @@ module vsc_tb;
     join
     drain(8000);
     $display("FIGURE stall_max_outstanding %0d", max_outstanding);
+    report("backlog_leaves_at_link_rate", drain_edges > 0 && drain_gaps == 0,
+           $sformatf("(%0d CK_LNK cycles without a response in the first 16 after each of %0d stalls)", drain_gaps, drain_edges / 16));
     report("one_response_per_request_under_stalls", errors == errors_before && refused_while_stalled - refused_before > 50,
            $sformatf("(%0d responses, %0d link cycles refused while lnk_rsp_ready was low, at most %0d outstanding)",
                      responses, refused_while_stalled - refused_before, max_outstanding));
