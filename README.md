@@ -47,7 +47,7 @@ the same ECO without its driver swaps, also read SIGNOFF PASS (`runs/t9_top_eco.
 | static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top 1.21% on VDD and on VSS (8.5 mV) | R2, T10 (sign-off) |
 | DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top: router markers 0, LVS passes, DRC passes (sign-off ran the deck on 125 of the die's 625 windows) | R2, T10 (sign-off) |
 | scan shift through every chain | every bit at scan_out | routed vault 8 of 8; routed top 40 of 40 | R2, T10 (`make scan-shift`) |
-| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 (one more proved equivalent) and 19/20 | R2, T10 (sign-off) |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 (one more proved equivalent) and 20/20 | R2; top at commit df257ee (`signoff run --only ...,mutants`; T10's sign-off read 19/20 before the overdue-scrub test) |
 | RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R2, T10 (sign-off) |
 | no control output unknown after reset | four-state simulation | passes | `make x-check` |
 
@@ -69,10 +69,22 @@ Open:
   read -30.6 ps (`scan_in[37]` into vault 3). The routed ECO buffers such inputs and swaps their drivers (flat +8.9
   ps on T10), but only flat timing judges them; the scan ports still cross the die from the west edge to vault 3 at
   the east end;
-- mutants that the bench does not catch at the top (T10 sign-off): `rtl/vsc_rsp_arbiter.sv:234` (`(older[e] &
-  ~in_flight) == '0` stuck at 0), `rtl/vsc_req_queue.sv:426` (`rst_cmd` stuck at 0 in vault 3's `epoch` logic),
-  `rtl/vsc_req_queue.sv:292` (bit 0 of `read_count` stuck at 1, vault 1), and the control mutant
-  `rtl/vsc_scrub.sv:124` (bit 5 of `waited + 1` stuck at 1); each needs a better test;
+- three mutants of the top's draw that the bench does not catch (`signoff run --only ...,mutants` at commit
+  df257ee; the same three as on T10). Each was given new tests, which the mutant also passes, and each looks
+  unobservable at the ports by the reasoning below, which no proof backs:
+  - `rtl/vsc_rsp_arbiter.sv:234` (`(older[e] & ~in_flight) == '0` stuck at 0): the arbiter then picks no entry in
+    the cycle that the reading entry moves on, and picks it one cycle later, which still leaves the read three
+    cycles for its two buffer-port grants, since the vault writes the buffer only in every other cycle. The
+    `backlog_leaves_at_link_rate` check (stall test) and the single-vault rate at both CK_LNK phases of the
+    returning lines (stream test) read the same with and without it (0 gaps, 8.11 cycles a line);
+  - `rtl/vsc_req_queue.sv:426` (`rst_cmd` stuck at 0 for vault 3's `epoch` registers): `epoch` of an entry is read
+    only while its `done` bit is set, `done` is reset, and an entry is always written, `epoch` included, before it
+    can be done;
+  - `rtl/vsc_req_queue.sv:292` (bit 0 of `read_count` stuck at 1 in vault 1's `read_space`): 14 reads in flight
+    instead of 15. The single-vault stream at the longest read latency (62) and the slowest PHY (8 CK_DAT cycles)
+    runs at 8.10 cycles a line both ways; with the limit lowered by hand it stayed at 8.10 down to 12 reads in flight
+    and fell to 8.81 at 11, so the register limits (`t_ccd` at least 8, `read_latency` at most 62) keep a vault
+    under 14;
 - sign-off's DRC ran the deck on 125 of the die's 625 windows, the ones its seed drew;
 - vault hold at FF is +2.2 ps alone; flat at the top the vault boundary reads +22.5 ps of hold at FF in func mode;
 - hold at FF before the route: the hold stage's 10 ps on placement estimates left 25 endpoints under 4 ps after the
