@@ -29,6 +29,8 @@ T7   vsc_top    tree, global route       16     +22.7 / +48.8     0      +10.0  
 T8   vsc_top    route, GDS, sign-off     16     +11.3 / +95.0     0      -1.6   0         0    6,781 um2, 45,280 cells
 T9   vsc_top    routed ECO, sign-off     16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
 T10  vsc_top    routed ECO, sign-off     16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
+R3   vsc_vault  make signoff, clean      16     +28.7 / n/a       0      +2.2   0         0    4,378 um2, 31,903 cells
+T11  vsc_top    make signoff, clean      16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -50,8 +52,9 @@ miss of three CK_LNK endpoints, and its DRC column counts router markers (``t8_t
 database taken through the routed ECO stage with new cells and an incremental route, then sign-off (SIGNOFF PASS); its
 slack and hold are sign-off's, its DRC column counts router markers after the ECO's route (``t9_top_eco.rst``). T10
 is the same with the drivers of the split vault inputs swapped to SLVT, built by ``make`` from T8's routed database
-(SIGNOFF PASS).
+(SIGNOFF PASS). R3 and T11 are one ``make signoff`` of both levels from a clean checkout of commit bfe8bc9; their
+figures equal R2's and T10's (``r3_t11_release.rst``). T11's hold is the final stage's FF report.
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
-``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10).
+``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``.

@@ -18,16 +18,15 @@ columns above them, the top's cells and wiring around them (shown as one colour 
 
 ## Status
 
-Both levels are **signed off**. The vault: `signoff run signoff/vsc_vault.toml` on run R2 (flow and RTL of commit
-e354880) reads SIGNOFF PASS with every group passing and nothing pending. The top: `signoff run signoff/vsc_top.toml
---record` on run T10 reads SIGNOFF PASS, 29 groups passing (drc, lvs, routing, ir, slack, electrical, clocks, bench,
-coverage, mutants, gatesim, equiv and rtl among them; frozen, antenna, rebuilt, faults and record not applicable):
-setup +5.7 ps and hold +4.2 ps over every mode and corner. `signoff/pending` holds one row of the project's own,
-which no check reads (the locked cell settings, under Open). T10 is run T8's routed top (flow of commit 43a517a up to
-the detailed route) taken by `make vsc_top-final` through the ECO stage and final stage of commit 86bb2a1; run T9,
-the same ECO without its driver swaps, also read SIGNOFF PASS (`runs/t9_top_eco.rst`). The top's rows of
-`runs/signoff.csv` are T10's. RTL freeze is declared (see `doc/spec.rst`). Figures come from the runs named in
-`runs/runs.rst`; the hand-off crossing-alignment reports of both levels are in `runs/reports/`.
+Both levels are **signed off**. One `make signoff` from a clean checkout of commit bfe8bc9 (runs R3 and T11,
+`runs/r3_t11_release.rst`) built both levels to GDS and read SIGNOFF PASS at each: the vault with 26 groups
+passing, the top with 29 (drc, lvs, routing, ir, slack, electrical, clocks, bench, coverage, mutants, gatesim,
+equiv and rtl among them; lock, frozen, antenna, rebuilt and faults not applicable), setup +5.7 ps and hold +4.2 ps
+over every mode and corner. Its figures repeat those of the earlier runs R2 (vault) and T10 (top) exactly, and the
+table below names those runs. `signoff/pending` holds one row of the project's own, which no check reads (the locked
+cell settings, under Open). The top's rows of `runs/signoff.csv` are T10's. RTL freeze is declared (see
+`doc/spec.rst`). Figures come from the runs named in `runs/runs.rst`; the hand-off crossing-alignment reports of
+both levels are in `runs/reports/`. Commits after bfe8bc9 change only the testbench and the documents.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,6 +57,7 @@ Closed:
 - the top from synthesis to a routed database and GDS with all four vaults placed, and its sign-off (SIGNOFF PASS on
   runs T9 and T10); the routed ECO stage with new cells (`flow/vsc_top/eco_route.tcl`);
 - the hand-off crossing-alignment reports of both levels at SS and FF (`runs/reports/`);
+- `make signoff` from a clean checkout to both GDS and SIGNOFF PASS at both levels (R3 and T11, about five hours);
 - flat timing in both modes at SS and FF, and the flat clock report in both modes at SS and FF, within every
   target (T10); scan shift through all 40 chains of the routed top (T10);
 - own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, flat
@@ -94,8 +94,6 @@ Open:
 - the flow's own stages before the final report (tree, hold, global route, the threshold-swap ECO) still read the
   constraints before the parasitics, so their port budgets may refer to another register than sign-off's; only the
   final report and the routed ECO stage follow sign-off's order;
-- the top's detailed route of run T8 is the last one from placement; T9 and T10 start from its routed database, and
-  no run has yet gone from a clean checkout through `make signoff` to GDS in one pass;
 - the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`);
 - the locked cell settings (52,000 and 32,000) are twice the requirements' estimates of 26,000 and 16,000; against
   the estimates, sign-off's size bar (1.5 times the setting) would fail the top (40,152 synthesized cells against
