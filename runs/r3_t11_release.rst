@@ -54,6 +54,9 @@ Own checks of the same run (``make own-checks``):
   vault boundary +22.5 ps of hold at FF);
 - ``x-check``: no control output unknown from the end of reset to cycle 1400.
 
-The flat clock report was still running when these figures were taken, and its result is not part of this record.
+- ``clock-report``: every item passes in both modes at SS and FF, with T10's figures (func SS: CK_CMD insertion
+  383.8 ps and skew 70.3 ps, worst crossing pair 41.5 ps; func FF: 251.9 ps, 49.8 ps and 24.8 ps).
+
+The make ended with no failed target.
 What this run settles: ``make signoff`` rebuilds both levels from committed files to a signed-off GDS in about five
 hours, and the results repeat T10's exactly.
