@@ -104,8 +104,25 @@ The first synthesis runs without ABC optimization, so its counts are estimates t
 The top is about twice its plan. It holds 9,001 flops, of which 4,096 are the data registers of the SRAM ports and
 about 3,300 are in the link crossings, which need three registers per direction to run at the full link rate. About
 7,000 more cells are inverters, because every flop is mapped onto a kit flop with only a QN output. Nothing was
-padded or cut to meet the plan. With four vaults the block comes to about 4 x 33,234 + 33,400 = 166,300 cells
-before the flow's own optimization.
+padded or cut to meet the plan.
+
+The planned sizes are therefore those that trial synthesis measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed, with tree and hold buffers
+   * - ``vsc_vault`` at ``QUEUE_DEPTH`` 16
+     - about 33,000
+     - about 32,000
+   * - ``vsc_top``, own logic
+     - about 40,000
+     - about 45,000
+   * - whole block, four vaults
+     - about 73,000 unique
+     - about 4 x 32,000 + 45,000 = 173,000
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers: ``vsc_sram_64x256`` (fakeram7_64x256),
 ``vsc_clk_gate`` (the kit's integrated clock gate), ``vsc_clk_mux`` and ``vsc_sync`` (two flops). Every register
@@ -699,9 +716,9 @@ Depth 16 comes nearest the plan both by count and by area, so ``QUEUE_DEPTH`` is
 entry costs about (46,258 - 33,234) / 16 = 810 cells, against the plan's 300, much of it in the age matrix, which
 grows as the square of the depth.
 
-The sign-off limits plan 52,000 cells for the vault and 32,000 for the top, twice the estimates of this
-specification, and their size check bounds each synthesized netlist at 1.5 times those figures. The depth rule
-above uses the specification's 26,000.
+The sign-off limits set 52,000 cells for the vault and 32,000 for the top. They are ceilings at twice the first
+estimates, because synthesis settings alone move a count by about half, and the size check bounds each synthesized
+netlist at 1.5 times them. The depth rule above uses the first estimate of 26,000.
 
 Scan
 ----

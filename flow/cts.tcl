@@ -3,10 +3,11 @@ source flow/$level/settings_route.tcl
 
 read_db [stage_db 3_3_place]
 read_libraries SS
-read_constraints func
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+estimate_parasitics -placement
+read_constraints func
 
 # SCAN ENABLE TREE
 # Func mode holds scan_en by case analysis, so placement left it as one unbuffered net. With the case lifted here

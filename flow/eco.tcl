@@ -9,11 +9,11 @@ source flow/extract.tcl
 read_db [stage_db 5_2_route]
 read_libraries SS
 set ::clock_tree_built 1
-read_constraints func
 set_parasitics
 set_dont_use $dont_use
 
 extract_routed $build/5_3_eco_before.spef
+read_constraints func
 report_worst_slack -max -digits 1
 
 set block [ord::get_db_block]

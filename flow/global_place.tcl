@@ -2,8 +2,8 @@ source flow/common.tcl
 
 read_db [stage_db 2_4_pdn]
 read_libraries SS
-read_constraints func
 set_parasitics
+read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 

@@ -4,11 +4,9 @@ source flow/$level/settings_route.tcl
 read_db [stage_db 4_2_hold]
 read_libraries SS
 set ::clock_tree_built 1
-read_constraints func
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-unset_case_analysis [get_ports $scan_enable]
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -16,7 +14,11 @@ pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# The constraints are read once the router's parasitics are in, as in sign-off, so that the port budgets count from
+# the registers' mean arrival on routed estimates.
 estimate_parasitics -global_routing
+read_constraints func
+unset_case_analysis [get_ports $scan_enable]
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -15,18 +15,18 @@ if {$mode eq "func"} {
 }
 read_libraries FF
 set ::clock_tree_built 1
-read_constraints $mode
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+estimate_parasitics -placement
+read_constraints $mode
 
 unset_case_analysis [get_ports $scan_enable]
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_mode]
 }
-estimate_parasitics -placement
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $placed_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,11 +2,11 @@ source flow/common.tcl
 
 read_db [stage_db 3_2_scan_stitch]
 read_libraries SS
-read_constraints func
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 estimate_parasitics -placement
+read_constraints func
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L

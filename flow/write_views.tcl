@@ -31,7 +31,25 @@ if {$stage eq "6_final"} {
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/vsc_vault.lef
 }
-write_timing_model -library_name vsc_vault_[string tolower $corner] $build/vsc_vault_[string tolower $corner].lib
+
+# SLEW-INDEXED CHECKS
+# The model gives each input's setup and hold check as one number, taken at the input slew of the session. One model
+# is written at each slew of view_slews, and flow/merge_views.py joins them into tables over the data pin's slew, so
+# that the top's timer sees the cost of a slow edge at a vault input. On the routed top of run T11, 497 of the 1,916
+# vault input pins had more than 60 ps at SS, up to 233 ps, too many to hold to a sharp edge by buffering. The
+# clock pin is characterized at the slew that the top's vault clock buffers give it.
+file mkdir $build/views
+set data_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_full_name $port] ne "ck_cmd"} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition [dict get $view_clock_slew $corner] [get_ports ck_cmd]
+foreach slew $view_slews {
+  set_input_transition $slew $data_inputs
+  write_timing_model -library_name vsc_vault_[string tolower $corner] $build/views/vsc_vault_[string tolower $corner]_$slew.lib
+}
 
 # REGISTER LATENCY
 # The top balances its own registers to the vault's registers, whose arrival behind the ck_cmd pin the model does

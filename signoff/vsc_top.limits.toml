@@ -57,3 +57,8 @@ output_ns = [0.0, 0.94]
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 18.0
+
+# Outline fixed at RTL freeze: 243.05 x 248.4 um, four vaults abutted along the south edge.
+[[goal]]
+figure = "die_area_um2"
+max = 60375.0

@@ -26,3 +26,8 @@ name = "SCK"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at RTL freeze: 60.75 x 121.5 um, the 1:2 partition at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 7382.0

@@ -66,13 +66,20 @@ set_multicycle_path -setup 2 -end -from $dfi_data_inputs
 set_multicycle_path -hold 1 -end -from $dfi_data_inputs
 
 # SCAN PORTS
-# In func mode the scan ports reach only scan inputs that the enable turns off. Half a CK_CMD period is kept
-# outside, as for any port that another block drives from a register.
+# Nothing drives or samples the scan ports in func mode. The tester holds scan_in still, and scan_in reaches only SI
+# pins of scan flops, whose next state is D while scan_en is held low (the cell's next_state is SE*SI + !SE*D).
+# scan_out carries the last flop of each chain, and no register outside reads it in this mode. Their paths are
+# therefore false here, and shift mode times them against SCK. Each port still gets a delay of half a CK_CMD period,
+# since every port needs one, and the false paths make its value moot.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
 set scan_budget [expr {0.5 * $cmd_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs
 
 # RESETS
 # The reset ports are asynchronous and enter the two-flop synchronizers, so their route is bounded to one CK_CMD

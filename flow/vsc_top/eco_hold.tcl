@@ -20,12 +20,7 @@ set max_swaps 100
 read_db [stage_db 5_2_route]
 read_libraries FF
 set ::clock_tree_built 1
-read_constraints $mode
 set_parasitics
-if {$mode eq "shift"} {
-  # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (see flow/hold.tcl).
-  unset_case_analysis [get_ports scan_mode]
-}
 
 set block [ord::get_db_block]
 set swap_file $build/5_3_eco_swaps.txt
@@ -48,6 +43,11 @@ close $swaps_in
 puts "eco hold ($mode): $applied swaps of the list applied"
 
 extract_routed $build/5_3_eco_hold_$mode.spef
+read_constraints $mode
+if {$mode eq "shift"} {
+  # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (see flow/hold.tcl).
+  unset_case_analysis [get_ports scan_mode]
+}
 report_worst_slack -min -digits 1
 
 set slower {SL L L R}

@@ -263,8 +263,8 @@ switch $phase {
     read_db [stage_db 5_3_eco]
     read_libraries SS
     set ::clock_tree_built 1
-    read_constraints func
     set_parasitics
+    read_constraints func
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_thread_count $route_threads
     set_dont_use $dont_use

@@ -6,11 +6,9 @@ source flow/$level/clock_padding.tcl
 read_db [stage_db 4_2_hold]
 read_libraries SS
 set ::clock_tree_built 1
-read_constraints func
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-unset_case_analysis [get_ports $scan_enable]
 
 # GLOBAL ROUTE
 # The horizontal layers keep more of their tracks. With every layer at the common adjustment, 28 gcells overflowed
@@ -36,6 +34,7 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -allow_co
 # 215 ps later (run T7, trial). The top's registers are balanced to the vaults' again, on the router's estimates,
 # before any repair.
 estimate_parasitics -global_routing
+read_constraints func
 foreach pin [get_pins u_vault_*/ck_cmd] {
   puts [format "vault clock pin: [get_full_name $pin] at %.1f ps" [pin_arrival [list $pin]]]
 }
@@ -47,7 +46,11 @@ puts [format "clock balance: registers' mean %.1f ps" [mean_clock_arrival CK_CMD
 report_clock_latency -include_internal_latency > $build/reports/5_1_balanced_latency.rpt
 
 # REPAIR ON ROUTED PARASITICS
+# The constraints are read once the balance is done and the router's parasitics are in, as in sign-off, so that the
+# port budgets count from the registers' mean arrival on routed estimates.
 estimate_parasitics -global_routing
+read_constraints func
+unset_case_analysis [get_ports $scan_enable]
 repair_design
 global_route -start_incremental
 detailed_placement

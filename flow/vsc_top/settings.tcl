@@ -17,7 +17,18 @@ set place_density 0.70
 
 # PINS
 set pin_layers {M3 M4 M5 M6}
-set pin_sides {lnk_* north dfi* south scan_out* east * west}
+# Vault k's chains are scan bits 8k+8 to 8k+15. The pins of vault 0 stand west, those of vault 3 east and those of
+# vaults 1 and 2 south, each near its copy's own scan pins. The top's chains, bits 0 to 7, enter west and leave east
+# beside the link region.
+set pin_sides {
+  lnk_* north
+  dfi* south
+  {scan_*\[[89]\]} west {scan_*\[1[0-5]\]} west
+  {scan_*\[1[6-9]\]} south {scan_*\[2[0-9]\]} south {scan_*\[3[01]\]} south
+  {scan_*\[3[2-9]\]} east
+  scan_out* east
+  * west
+}
 
 # LAYERS
 set signal_layers M2-M7

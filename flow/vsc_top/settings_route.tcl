@@ -9,8 +9,12 @@ set early_clock_pins {u_*_buffer_*/u_sram/u_macro/clk}
 set clock_padding_buffer BUFx2_ASAP7_75t_L
 set hold_cells */HB*xp67_ASAP7_75t_*
 
+# HOLD
+# Margin of the hold repair at FF on placement estimates, in ps (doc/clock_tree.rst).
+set placed_hold_margin 25
+
 # ROUTING
 set routing_adjustment 0.25
-set route_threads 10
+set route_threads 14
 # Setup margin of the repair on global-route parasitics.
 set grt_setup_margin 20

@@ -1,5 +1,6 @@
 # PINS
-# DFI pins face the PHY on the south edge. Every other pin faces the top's buffer column on the north edge.
+# DFI pins face the PHY on the south edge, and the scan pins join them there, so that the top reaches every copy's
+# chains from its DFI channel. Every other pin faces the top's buffer column on the north edge.
 set sides {north {} south {}}
 foreach port [get_ports *] {
   set name [get_full_name $port]

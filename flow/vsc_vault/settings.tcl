@@ -10,7 +10,7 @@ set place_density 0.70
 
 # PINS
 set pin_layers {M3 M5}
-set pin_sides {dfi_* south * north}
+set pin_sides {dfi_* south scan_in* south scan_out* south * north}
 
 # LAYERS
 set signal_layers M2-M6
@@ -24,3 +24,9 @@ set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stages {}
+
+# VIEWS
+# Input slews of the check tables, in ps, up to the top's transition limit, and the slew at the vault clock pin at
+# each corner on the routed top of run T11.
+set view_slews {5 20 40 80 160 250}
+set view_clock_slew {SS 25 TT 20 FF 15}

@@ -8,6 +8,11 @@ set early_clock_pins {}
 set clock_padding_buffer BUFx2_ASAP7_75t_L
 set hold_cells */HB*xp67_ASAP7_75t_*
 
+# HOLD
+# Margin of the hold repair at FF on placement estimates, in ps: the routed ECO's 4 ps plus the largest gap between
+# estimated and extracted hold at one endpoint, 14.5 ps on the routed vault of run R3 (doc/clock_tree.rst).
+set placed_hold_margin 20
+
 # ROUTING
 set routing_adjustment 0.25
 set route_threads 8
