@@ -176,7 +176,7 @@ check-floorplan: $(CHECK_DB)
 
 # Each case damages a copy of a placed level, and the check must fail on the item that the case names.
 FLOORPLAN_CASES_vsc_vault := floorplan_pin_moved:pins:sides floorplan_chain_cut:scan:chains
-FLOORPLAN_CASES_vsc_top := floorplan_sram_flipped:macro:orientation
+FLOORPLAN_CASES_vsc_top := floorplan_sram_flipped:macro:orientation floorplan_scan_pin_moved:pins:sides
 .PHONY: check-floorplan-cases
 check-floorplan-cases: $(CHECK_DB)
 	@mkdir -p build/flow_checks
@@ -230,4 +230,9 @@ x-check:
 	scripts/sim_x_check.sh
 
 own-checks: vsc_vault-final vsc_top-final
-	$(MAKE) -k check-area scan-shift flat-timing clock-report x-check
+	$(MAKE) -k check-area scan-shift flat-timing clock-report x-check check-floorplan-vsc_top
+
+# The top's floorplan, pin sides by scan chain included, on its placed database, and the bad cases it must refuse.
+.PHONY: check-floorplan-vsc_top
+check-floorplan-vsc_top: build/flow_vsc_top/3_2_scan_stitch.odb
+	$(MAKE) check-floorplan check-floorplan-cases CHECK_LEVEL=vsc_top CHECK_DB=$<

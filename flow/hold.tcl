@@ -20,6 +20,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 estimate_parasitics -placement
 read_constraints $mode
+if {$mode eq "func"} {
+  foreach {from to uncertainty} $placed_hold_crossings {
+    set_clock_uncertainty -hold $uncertainty -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
 
 unset_case_analysis [get_ports $scan_enable]
 if {$mode eq "shift"} {
