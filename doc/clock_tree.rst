@@ -255,3 +255,137 @@ Open points
 - The vault's timing views are characterized from a sharp edge at each input and give scalar setup constraints, so
   the top's timer does not see what a slow edge into a vault costs inside it (T8: +45.9 ps at the top, -30.6 ps flat,
   on a scan input behind a 159 ps edge). The top's routed ECO buffers such inputs; flat timing stays the judge.
+
+Hold margin before the route
+----------------------------
+
+The hold stage repairs FF hold on parasitics estimated from placement, with a 10 ps margin. After the detailed route
+the extracted slack is lower at some endpoints. On the top of run T11, 25 endpoints were under 4 ps after the route,
+and only the delay cells of the routed ECO mended them. The routed ECO is meant to trim, so the margin before the
+route must cover the loss that the route brings.
+
+We measured that loss on the databases of runs R3 (vault) and T11 (top), built from commit bfe8bc9, with
+``scripts/hold_gap.tcl``. Each view is read at FF in one mode, with the scan enable (and ``scan_mode`` in shift)
+left free as in the hold stage:
+
+- ``4_2_hold`` with placement estimates, which is what the hold stage saw
+- ``5_2_route`` with placement estimates
+- ``5_2_route`` with its extracted SPEF (``5_3_eco_before.spef``)
+- ``6_final`` with its FF SPEF, as a check against sign-off (vault +2.23 ps, top +4.15 ps)
+
+The endpoints are the data inputs of registers and macros and the output ports. The gap is the estimated slack less
+the extracted slack, so a positive gap is slack that the route takes away. It is taken over the endpoints whose
+estimate is under 40 ps. The two views of ``5_2_route`` give the error of the estimate alone. Set against the
+extracted ``5_2_route``, the view of ``4_2_hold`` adds the cells that the global-route repair inserts and moves.
+Percentiles are nearest-rank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - endpoints
+     - gap on ``5_2_route``: median, p95, p99, max (ps)
+     - gap from ``4_2_hold`` to ``5_2_route``: median, p95, p99, max (ps)
+   * - vault, func
+     - 4,701
+     - 0.10, 1.81, 4.05, 14.47
+     - 0.10, 1.80, 4.09, 14.36
+   * - vault, shift
+     - 4,796
+     - 0.10, 1.89, 4.05, 14.47
+     - 0.10, 1.90, 4.09, 14.36
+   * - top, func
+     - 11,143
+     - 0.03, 4.46, 10.71, 25.75
+     - 0.02, 6.06, 13.06, 28.54
+   * - top, shift
+     - 11,323
+     - 0.03, 4.95, 11.84, 25.75
+     - 0.00, 6.32, 13.61, 28.55
+
+Most of the gap comes from the estimate, not from the later cell changes. Its tail comes from the clock. The
+extracted register clock arrives earlier than the estimate says, by 10.0 ps at the median in the vault (2.9 to 14.1
+ps) and by 31.1 ps on the top (7.9 to 56.6 ps). The estimate gives every clock wire the RC of M5, and the routed
+clock nets come out faster. On the top the gain differs from region to region, so skew moves. The 300 top endpoints
+that lose more than 8 ps on the same database capture at registers whose clock gains about 15 ps less than the
+median. Of the 25 endpoints under 4 ps after the route, which are exactly those that the routed ECO listed, 20 are
+``lnk_rsp_data`` inputs of the CK_LNK response registers in ``u_link_tx``, two are the link registers ``lnk_phase``
+and ``lnk_req_ready``, and three are scan inputs.
+
+With a margin M, an endpoint leaves the hold stage at the larger of M and its estimate, and we take it to keep its
+measured gap. The count of endpoints under 4 ps after the route follows. For 10 ps it is the measured count, and
+both modes give the same figures. We also ran the hold stage from ``4_1_cts`` with larger margins and counted its
+hold cells (``HB*``) against the standard-cell area of ``4_2_hold``. The run with 10 ps gives exactly the release's
+404 and 2,183 hold cells. This share reads 3.57% on the top where the sign-off area check read 3.31% for T11, so it
+runs somewhat above sign-off's measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - vault, under 4 ps
+     - vault, hold cells
+     - top, under 4 ps
+     - top, hold cells
+   * - 10 ps
+     - 2 (measured)
+     - 404, 0.95%
+     - 25 (measured)
+     - 2,183, 3.57%
+   * - 13 ps
+     - 0
+     - 799, 1.86%
+     - 25
+     - not run
+   * - 15 ps
+     - 0
+     - 1,228, 2.83%
+     - 22
+     - 4,406, 6.95%
+   * - 20 ps
+     - 0
+     - 3,732, 8.14%
+     - 9
+     - 8,384, 12.45%
+   * - 25 ps
+     - 0
+     - 4,488, 9.63%
+     - 1
+     - 9,080, 13.34%
+
+For the vault we take 13 ps. Near the margin (estimate under 15 ps) the vault's gap has a 99th percentile of 5.0 ps
+and a largest value of 8.3 ps, and 4 ps plus 8.3 ps rounds up to 13 ps. On the hold stage run with 13 ps, the worst
+endpoint less its gap comes to +8.3 ps, the hold cells stay under 2% of the area, and the worst setup slack at SS on
+estimates stays at +47.8 ps.
+
+A larger vault margin buys little. With 20 ps the worst endpoint comes to +13.6 ps after the route, but the hold
+cells take 8.14% of the area, about at the 8% limit. The largest gap over all endpoints (14.4 ps) is not the measure,
+because it falls on an endpoint whose estimate is 28.4 ps.
+
+For the top a uniform margin does not pay. With 20 ps the hold stage run leaves 2 endpoints under 4 ps when its own
+estimates are used in place of the model, but its hold cells take 12.45% of the area, over the 8% limit, and 25 ps
+takes 13.34%. With 15 ps it takes 6.95% and still leaves 20. For the top we take 10 ps, with 22 ps at the link port
+registers (the ``lnk_rsp_*`` and ``lnk_phase`` inputs in ``u_link_tx`` and ``lnk_req_ready`` in ``u_link_rx``, 1,054
+endpoints). The model then leaves 4 endpoints under 4 ps, three of them scan inputs, and raises
+538 endpoints. ``repair_timing`` has no margin by endpoint, so the hold stage raises the hold uncertainty of the
+CK_CMD to CK_LNK crossing, which feeds those registers, from the SDC's 8 ps to 20 ps for its repair in func mode
+(``placed_hold_crossings`` in ``flow/vsc_top/settings_route.tcl``). A clock wire estimate that follows the routed
+layers would shrink the top's gap at its source.
+
+The figures assume that every endpoint keeps its measured gap under a larger margin. Setup at SS was read on
+estimates only. Runs R4 and T12 are the first routes with these margins.
+
+To remake the figures, run every view in both modes and then the comparison, from the project's root on a built
+level, with ``LEVEL`` and ``DONT_USE_CELLS`` as the Makefile sets them:
+
+.. code-block:: sh
+
+   for view in hold route_estimate route final; do
+     for mode in func shift; do
+       GAP_VIEW=$view HOLD_MODE=$mode openroad -exit -no_init -no_splash -threads 4 scripts/hold_gap.tcl
+     done
+   done
+   GAP_VIEW=compare openroad -exit -no_init -no_splash -threads 4 scripts/hold_gap.tcl
+
+Each view writes its slacks to ``build/flow_<level>/reports/hold_gap_<view>_<mode>.txt``, and the comparison writes
+``hold_gap.txt`` beside them.

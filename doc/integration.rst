@@ -141,9 +141,21 @@ Pins
    * - south
      - ``dfi{k}_cmd_*`` and ``dfi{k}_dat_*``, vault 0 at the west, each vault's pins under it
      - 1,284
-   * - west and east
-     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 87
+   * - south, in the DFI channel under vaults 1 and 2
+     - ``scan_in`` and ``scan_out`` bits 23 to 16 (vault 1) and 31 to 24 (vault 2)
+     - 32
+   * - west, in the DFI channel
+     - ``scan_in`` and ``scan_out`` bits 15 to 8 (vault 0)
+     - 16
+   * - east, in the DFI channel
+     - ``scan_in`` and ``scan_out`` bits 39 to 32 (vault 3)
+     - 16
+   * - west, beside the link region
+     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in`` bits 7 to 0
+     - 15
+   * - east, above the SRAM column
+     - ``scan_out`` bits 7 to 0
+     - 8
 
 Signals route on M1 to M7, and M8 and M9 carry the block's power, so no chip signal can cross the block.
 
@@ -187,7 +199,10 @@ the final databases of both levels:
      - func and shift
 
 The Liberty views are characterized against CK_CMD alone, with port budgets and drivers left to the level above, so
-registers behind a divided clock's gate count as CK_CMD registers. The kit ships no layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of
+registers behind a divided clock's gate count as CK_CMD registers. The vault's views, which the top's own timing
+reads, give every setup and hold check of an input pin as a table over that pin's slew, from 5 to 250 ps, with
+250 ps as the pin's max_transition. They are merged from models written at six input slews, with the clock pin at
+25, 20 and 15 ps (SS, TT and FF), the slews that the top's vault clock buffers give it. The kit ships no layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of
 the top times the ``dfi{k}_dat_*`` ports on CK_CMD with a multicycle of 2, because a vault drives and samples them
 only at CK_DAT edges.
 

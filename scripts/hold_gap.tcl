@@ -11,7 +11,8 @@ proc list_file {view mode} {
 # VIEWS
 # Each view is one database and one source of parasitics, read at FF in one mode a session, with the scan enable
 # (and scan_mode in shift) left free as in the hold stage. The routed database is seen both ways, so the error of
-# the placement estimate is measured apart from the cells that global routing and the ECO change.
+# the placement estimate is measured apart from the cells that the global-route repair changes. The routed SPEF is
+# the one that flow/eco.tcl extracts from 5_2_route. Extraction has a single RC corner, so it serves FF as well.
 set views {
   hold           {4_2_hold estimate}
   route_estimate {5_2_route estimate}

@@ -12,11 +12,11 @@ set hold_cells */HB*xp67_ASAP7_75t_*
 # HOLD
 # Margin of the hold repair at FF on placement estimates, in ps, and crossings whose hold uncertainty is raised for
 # that repair. On the routed top of run T11, 22 of the 25 endpoints that extraction left under the routed ECO's 4 ps
-# were CK_LNK port registers fed from CK_CMD, whose hold fell up to 20.5 ps below the estimate. That crossing is
-# repaired with the SDC's 8 ps of uncertainty raised by 15 ps, so its margin covers the gap and the ECO's 4 ps. Every
-# other endpoint keeps 10 ps, since a uniform 15 ps would add about 2,400 hold buffers (doc/clock_tree.rst).
+# were CK_LNK port registers fed from CK_CMD. Their crossing is repaired at 20 ps of uncertainty instead of the SDC's
+# 8 ps, so that it gets 22 ps of margin. Every other endpoint keeps 10 ps, since a uniform 15 ps would nearly double
+# the hold cells (doc/clock_tree.rst).
 set placed_hold_margin 10
-set placed_hold_crossings {CK_CMD CK_LNK 23}
+set placed_hold_crossings {CK_CMD CK_LNK 20}
 
 # ROUTING
 set routing_adjustment 0.25

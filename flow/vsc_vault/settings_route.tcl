@@ -9,10 +9,10 @@ set clock_padding_buffer BUFx2_ASAP7_75t_L
 set hold_cells */HB*xp67_ASAP7_75t_*
 
 # HOLD
-# Margin of the hold repair at FF on placement estimates, in ps. Extracted hold on the routed vault of run R3 fell
-# up to 14.4 ps below the hold stage's estimate at one endpoint, and 15 ps is the least margin that leaves no
-# endpoint under the routed ECO's 4 ps (doc/clock_tree.rst).
-set placed_hold_margin 15
+# Margin of the hold repair at FF on placement estimates, in ps. Near the margin the largest gap between estimated
+# and extracted hold on the routed vault of run R3 was 8.3 ps, and 4 ps for the routed ECO comes on top
+# (doc/clock_tree.rst).
+set placed_hold_margin 13
 set placed_hold_crossings {}
 
 # ROUTING
