@@ -129,7 +129,8 @@ $(eval $(call level,vsc_top,$(VAULT_VIEWS),build/flow_vsc_vault/6_final.gds))
 
 # CI's early check of the top takes the views from the vault's tree stage (VIEWS_STAGE=4_2_hold) and never routes.
 VIEWS_STAGE ?= 6_final
-# Each corner's model is written at every slew of view_slews and merged into tables over the input slew.
+# Each corner's model is written without derates and at every slew of view_slews with them, and merged into one
+# with checks tabled over the input slew.
 VIEW_SLEWS = $(shell tclsh <<< 'source flow/vsc_vault/settings.tcl; puts $$view_slews')
 $(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/$(VIEWS_STAGE).odb flow/write_views.tcl flow/merge_views.py flow/extract.tcl \
   flow/common.tcl flow/vsc_vault/settings.tcl)
@@ -140,7 +141,8 @@ $(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/$(VIEWS_STAGE).odb flow/write
 	    flow/write_views.tcl; \
 	  lower=$${corner,,}; \
 	  python3 flow/merge_views.py build/flow_vsc_vault/vsc_vault_$$lower.lib $(lastword $(VIEW_SLEWS)) \
-	    $(foreach slew,$(VIEW_SLEWS),$(slew)=build/flow_vsc_vault/views/vsc_vault_$${lower}_$(slew).lib); \
+	    build/flow_vsc_vault/views/vsc_vault_$${lower}_base.lib build/flow_vsc_vault/views/vsc_vault_$${lower}_offsets.txt \
+	    $(foreach slew,$(VIEW_SLEWS),$(slew)=build/flow_vsc_vault/views/vsc_vault_$${lower}_checks_$(slew).txt); \
 	done
 
 .PHONY: vsc_vault-views

@@ -32,12 +32,10 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/vsc_vault.lef
 }
 
-# SLEW-INDEXED CHECKS
-# The model gives each input's setup and hold check as one number, taken at the input slew of the session. One model
-# is written at each slew of view_slews, and flow/merge_views.py joins them into tables over the data pin's slew, so
-# that the top's timer sees the cost of a slow edge at a vault input. On the routed top of run T11, 497 of the 1,916
-# vault input pins had more than 60 ps at SS, up to 233 ps, too many to hold to a sharp edge by buffering. The
-# clock pin is characterized at the slew that the top's vault clock buffers give it.
+# BASE MODEL
+# Output arcs, clock tree arcs and pin capacitances come from the model. The top's SDC derates those arcs as it
+# does any cell's.
+set lower [string tolower $corner]
 file mkdir $build/views
 set data_inputs {}
 foreach port [get_ports -filter "direction == input" *] {
@@ -46,10 +44,70 @@ foreach port [get_ports -filter "direction == input" *] {
   }
 }
 set_input_transition [dict get $view_clock_slew $corner] [get_ports ck_cmd]
+set_input_transition [lindex $view_slews 0] $data_inputs
+write_timing_model -library_name vsc_vault_$lower $build/views/vsc_vault_${lower}_base.lib
+
+# SLEW-INDEXED CHECKS
+# The model gives each input's setup and hold check as one number, taken at the input slew of its session, and it
+# ignores derates. Each check is therefore read here from the timer at every slew of view_slews, under the top's 5%
+# derates, with the input delay at 0: the setup check is the period less the setup slack and the hold check the
+# negative hold slack, by edge of the data pin. flow/merge_views.py puts them into the model as tables over the data
+# pin's slew, so that the top's timer sees what a slow edge at a vault input costs, and the vault's own on-chip
+# variation, which no derate of the top reaches. On the routed top of run T11, 497 of the 1,916 vault input pins had
+# more than 60 ps at SS, up to 233 ps, too many to hold to a sharp edge by buffering. The clock pin is characterized
+# at the slew that the top's vault clock buffers give it.
+set period [get_property [get_clocks CK_CMD] period]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_input_delay 0 -clock CK_CMD $data_inputs
 foreach slew $view_slews {
   set_input_transition $slew $data_inputs
-  write_timing_model -library_name vsc_vault_[string tolower $corner] $build/views/vsc_vault_[string tolower $corner]_$slew.lib
+  set checks [open $build/views/vsc_vault_${lower}_checks_$slew.txt w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "ck_cmd"} continue
+    set port [get_ports [$bterm getName]]
+    set row [list [$bterm getName]]
+    foreach edge {rise fall} {
+      lappend row [format %.5f [expr {$period - [get_property $port slack_max_$edge]}]]
+    }
+    foreach edge {rise fall} {
+      lappend row [format %.5f [expr {-[get_property $port slack_min_$edge]}]]
+    }
+    puts $checks [join $row " "]
+  }
+  close $checks
 }
+unset_input_delay -clock [get_clocks CK_CMD] $data_inputs
+unset_timing_derate
+
+# EARLIEST OUTPUTS
+# A model's output arc gives the latest arrival, which is right for setup and up to 12.5 ps late for hold (run R3, FF).
+# The view of the hold corner takes the earliest: each output's min less max arrival, by edge, is written here and
+# added to its arcs by the merge.
+set offsets [open $build/views/vsc_vault_${lower}_offsets.txt w]
+if {$corner eq "FF"} {
+  set period [get_property [get_clocks CK_CMD] period]
+  set_output_delay 0 -clock CK_CMD [all_outputs]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set row [$bterm getName]
+    set port [get_ports $row]
+    foreach edge {rise fall} {
+      set late [get_property $port slack_max_$edge]
+      set early [get_property $port slack_min_$edge]
+      if {$late eq "INF" || $early eq "INF"} {
+        set row ""
+        break
+      }
+      lappend row [format %.3f [expr {$early - ($period - $late)}]]
+    }
+    if {$row ne ""} {
+      puts $offsets [join $row " "]
+    }
+  }
+  unset_output_delay -clock [get_clocks CK_CMD] [all_outputs]
+}
+close $offsets
 
 # REGISTER LATENCY
 # The top balances its own registers to the vault's registers, whose arrival behind the ck_cmd pin the model does
