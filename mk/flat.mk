@@ -49,8 +49,24 @@ endef
 # RUNS
 # A run's verdicts stay in its log whatever its exit code, and the summary judges them.
 $(FLAT)/flat_timing$(FLAT_TAG)_%.log: $(FLAT_INPUTS) FORCE
+	@rm -f $(FLAT)/paths$(FLAT_TAG)/flat_timing_$*_boundary_pins.txt
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	$(FLAT_ENV) MODE=$$mode CORNER=$${corner^^} $(STA) scripts/flat_timing.tcl > $@ 2>&1 || true
+
+# The top's own timing of the vault pins on the vault's Liberty views, read as sign-off reads it, for the boundary
+# table. It needs the final top, so the table is made only for FLAT_STAGE 6_final.
+$(FLAT)/view_boundary_%.log: FORCE
+	@rm -f $(FLAT)/paths/view_boundary_$*_pins.txt
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	MODE=$$mode CORNER=$${corner^^} VIEW_PINS=$(FLAT)/paths/view_boundary_$*_pins.txt \
+	  $(STA) scripts/view_boundary.tcl > $@ 2>&1 || true
+
+$(FLAT)/boundary_%.txt: $(FLAT)/flat_timing_%_ss.log $(FLAT)/flat_timing_%_ff.log $(FLAT)/view_boundary_%_ss.log \
+    $(FLAT)/view_boundary_%_ff.log
+	@rm -f $@
+	@tclsh scripts/boundary_table.tcl $* $@ $(FLAT)/paths/flat_timing_$*_ss_boundary_pins.txt \
+	  $(FLAT)/paths/flat_timing_$*_ff_boundary_pins.txt $(FLAT)/paths/view_boundary_$*_ss_pins.txt \
+	  $(FLAT)/paths/view_boundary_$*_ff_pins.txt > $(FLAT)/boundary_$*.log 2>&1 || true
 
 $(FLAT)/clock$(FLAT_TAG)_%_func.log: $(FLAT_INPUTS) FORCE
 	@corner=$*; $(FLAT_ENV) MODE=func CORNER=$${corner^^} $(STA) scripts/clock_report.tcl > $@ 2>&1 || true
@@ -68,7 +84,9 @@ flat-views: $(FLAT_INPUTS)
 
 FLAT_TIMING_LOGS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,\
   $(FLAT)/flat_timing$(FLAT_TAG)_$(mode)_$(corner).log))
-flat-timing: $(FLAT_TIMING_LOGS)
+FLAT_BOUNDARY := $(if $(filter vsc_top,$(FLAT_LEVEL)),$(if $(filter 6_final,$(FLAT_STAGE)),\
+  $(FLAT)/boundary_func.txt $(FLAT)/boundary_shift.txt))
+flat-timing: $(FLAT_TIMING_LOGS) $(FLAT_BOUNDARY)
 	$(call flat_summary,$^,$(FLAT)/flat_timing$(FLAT_TAG)_summary.txt)
 
 clock-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_report$(FLAT_TAG)_$(corner).txt)
@@ -122,3 +140,35 @@ flat-cases: $(FLAT_INPUTS)
 	@grep '^FAIL netlist/func/ss:' $(FLAT_CASES)/flat_netlist_unknown/check.log \
 	  || { echo "FAIL flat_netlist_unknown: no failure on netlist"; exit 1; }
 	@echo "PASS flat_netlist_unknown: flat timing refused it"
+	$(if $(FLAT_BOUNDARY),@$(MAKE) --no-print-directory view-setup-lowered)
+
+# The boundary case times the top again on a view with every setup constraint 60 ps low, and compares it with the
+# flat figures of the last flat-timing run, which it does not repeat. A table that fails already would hide the case,
+# so the worst setup difference at the vault inputs must also rise by about 60 ps over that run's table.
+VIEW_CASE := $(FLAT_CASES)/view_setup_lowered
+VIEW_CASE_FLAT := $(addprefix $(FLAT)/paths/flat_timing_func_,ss_boundary_pins.txt ff_boundary_pins.txt)
+VIEW_CASE_ITEM := views/func/setup/input
+
+.PHONY: view-setup-lowered
+view-setup-lowered:
+	@for file in $(VIEW_CASE_FLAT) $(FLAT)/paths/view_boundary_func_ff_pins.txt $(FLAT)/boundary_func.txt; do \
+	  test -f $$file || { echo "FAIL view_setup_lowered: $$file is missing, run make flat-timing first"; exit 1; }; \
+	done
+	@mkdir -p $(VIEW_CASE)
+	@tclsh tests/cases/view_setup_lowered.tcl build/flow_vsc_vault/vsc_vault_ss.lib $(VIEW_CASE)/vsc_vault_ss.lib \
+	  > $(VIEW_CASE)/case.log
+	@rm -f $(VIEW_CASE)/view_pins.txt
+	@VAULT_VIEW=$(VIEW_CASE)/vsc_vault_ss.lib VIEW_PINS=$(VIEW_CASE)/view_pins.txt MODE=func CORNER=SS \
+	  $(STA) scripts/view_boundary.tcl > $(VIEW_CASE)/view.log 2>&1 \
+	  || { echo "FAIL view_setup_lowered: the top's run on the damaged view stopped"; exit 1; }
+	@if tclsh scripts/boundary_table.tcl func $(VIEW_CASE)/boundary_func.txt $(VIEW_CASE_FLAT) \
+	    $(VIEW_CASE)/view_pins.txt $(FLAT)/paths/view_boundary_func_ff_pins.txt > $(VIEW_CASE)/check.log 2>&1; then \
+	  echo "FAIL view_setup_lowered: the boundary table passed a view 60 ps optimistic"; exit 1; \
+	fi
+	@grep '^FAIL $(VIEW_CASE_ITEM):' $(VIEW_CASE)/check.log \
+	  || { echo "FAIL view_setup_lowered: no failure on $(VIEW_CASE_ITEM)"; exit 1; }
+	@before=$$(sed -n 's|^[A-Z]* $(VIEW_CASE_ITEM): worst difference \([-+.0-9]*\) ps.*|\1|p' $(FLAT)/boundary_func.txt); \
+	after=$$(sed -n 's|^FAIL $(VIEW_CASE_ITEM): worst difference \([-+.0-9]*\) ps.*|\1|p' $(VIEW_CASE)/check.log); \
+	awk -v before="$$before" -v after="$$after" 'BEGIN { exit !(before != "" && after - before > 55) }' \
+	  || { echo "FAIL view_setup_lowered: worst difference $$after ps after, $$before ps before"; exit 1; }
+	@echo "PASS view_setup_lowered: the boundary table refused it"

@@ -95,6 +95,56 @@ if {$level eq "vsc_top"} {
     report_checks -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
       -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${name}_boundary_$check.rpt
   }
+
+  # BOUNDARY PINS
+  # The worst slack through each vault pin, setup at SS and hold at FF, which scripts/boundary_table.tcl sets beside
+  # the top's figure at the same pin. A pin takes the worst slack of its leaf loads on the far side, inside the vault
+  # for an input and in the top for an output. That figure can miss the worst path through the pin (24 ps too high
+  # at wbuf_rd_data inputs, func at SS, on run T11), so the worst pins of each side are timed again by path.
+  set delay [expr {$corner eq "FF" ? "min" : "max"}]
+  set pins {}
+  foreach pin $boundary {
+    set pin_name [get_full_name $pin]
+    set vault [lindex [split $pin_name /] 0]
+    set side [get_property $pin direction]
+    set worst ""
+    set loads [$pin connected_pin_iterator]
+    while {[$loads has_next]} {
+      set load [$loads next]
+      if {[$load is_hierarchical] || ![$load is_load]} continue
+      if {[string match $vault/* [get_full_name $load]] != ($side eq "input")} continue
+      set slack [get_property $load slack_$delay]
+      if {[string is double -strict $slack] && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    $loads finish
+    lappend pins [list $pin_name $side [expr {$worst eq "" ? 1e30 : $worst}]]
+  }
+
+  set lines [list [join {pin side slack source} \t]]
+  foreach side {input output} {
+    set rank 0
+    foreach entry [lsort -real -index 2 [lsearch -all -inline -index 1 $pins $side]] {
+      lassign $entry pin_name side slack
+      set source pin
+      if {[incr rank] <= 75 && $slack < 1e30} {
+        set slack ""
+        foreach path [find_timing_paths -path_delay $delay -through [get_pins $pin_name] -group_path_count 1 \
+            -endpoint_path_count 1] {
+          if {$slack eq "" || [get_property $path slack] < $slack} {
+            set slack [get_property $path slack]
+          }
+        }
+        set source path
+      }
+      set slack [expr {$slack eq "" || $slack >= 1e30 ? "none" : [format %.2f $slack]}]
+      lappend lines [join [list $pin_name $side $slack $source] \t]
+    }
+  }
+  set channel [open $reports/${name}_boundary_pins.txt w]
+  puts $channel [join $lines \n]
+  close $channel
 }
 
 # PATHS
