@@ -59,22 +59,41 @@ write_timing_model -library_name vsc_vault_$lower $build/views/vsc_vault_${lower
 set period [get_property [get_clocks CK_CMD] period]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The scan inputs are read with the scan enable held at 1, since they are timed only in shift mode, where the scan
+# flops' SI checks are those of an enabled scan path (6.75 ps longer at SS on run R3 than with the enable free).
+proc check_row {name} {
+  global period
+  set port [get_ports $name]
+  set row [list $name]
+  foreach edge {rise fall} {
+    lappend row [format %.5f [expr {$period - [get_property $port slack_max_$edge]}]]
+  }
+  foreach edge {rise fall} {
+    lappend row [format %.5f [expr {-[get_property $port slack_min_$edge]}]]
+  }
+  return [join $row " "]
+}
+
 set_input_delay 0 -clock CK_CMD $data_inputs
 foreach slew $view_slews {
   set_input_transition $slew $data_inputs
-  set checks [open $build/views/vsc_vault_${lower}_checks_$slew.txt w]
+  set rows {}
+  set scan_names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "ck_cmd"} continue
-    set port [get_ports [$bterm getName]]
-    set row [list [$bterm getName]]
-    foreach edge {rise fall} {
-      lappend row [format %.5f [expr {$period - [get_property $port slack_max_$edge]}]]
+    if {[string match scan_in* [$bterm getName]]} {
+      lappend scan_names [$bterm getName]
+    } else {
+      lappend rows [check_row [$bterm getName]]
     }
-    foreach edge {rise fall} {
-      lappend row [format %.5f [expr {-[get_property $port slack_min_$edge]}]]
-    }
-    puts $checks [join $row " "]
   }
+  set_case_analysis 1 [get_ports scan_en]
+  foreach name $scan_names {
+    lappend rows [check_row $name]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set checks [open $build/views/vsc_vault_${lower}_checks_$slew.txt w]
+  puts $checks [join $rows \n]
   close $checks
 }
 unset_input_delay -clock [get_clocks CK_CMD] $data_inputs

@@ -41,14 +41,27 @@ read_sdc [need_file constraints/vsc_top/$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # VAULT PINS
-# An input pin is an endpoint of the view's setup and hold checks, and an output pin starts the paths of the view's
-# clock-to-output arc, so the slack at the pin is the top's figure for either. The slew is the slower edge.
+# An input pin is an endpoint of the view's setup and hold checks, so the slack at the pin is the top's figure. An
+# output pin starts the paths of the view's clock-to-output arc, and its figure is the worst path through it: the
+# slack at a macro's output pin read up to 28 ps higher than that path (u_vault_3/cpl_valid, func at SS, run T11).
+# The slew is the slower edge.
 set delay [expr {$corner eq "FF" ? "min" : "max"}]
 set lines [list [join {pin side slack slew net} \t]]
 set timed 0
 set filter "name != ck_cmd && name != VDD && name != VSS"
 foreach pin [get_pins -filter $filter {u_vault_0/* u_vault_1/* u_vault_2/* u_vault_3/*}] {
   set slack [get_property $pin slack_$delay]
+  if {[get_property $pin direction] eq "output" && [string is double -strict $slack] && abs($slack) < 1e20} {
+    set through ""
+    foreach path [find_timing_paths -path_delay $delay -through $pin -group_path_count 1 -endpoint_path_count 1] {
+      if {$through eq "" || [get_property $path slack] < $through} {
+        set through [get_property $path slack]
+      }
+    }
+    if {$through ne ""} {
+      set slack $through
+    }
+  }
   if {[string is double -strict $slack] && abs($slack) < 1e20} {
     set slack [format %.2f $slack]
     incr timed
