@@ -157,6 +157,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/scan.mk
 include mk/flat.mk
+include mk/formal.mk
 
 bench:
 	signoff run signoff/vsc_vault.toml --only lock,design,bench,coverage,mutants
@@ -194,7 +195,7 @@ check-floorplan-cases: $(CHECK_DB)
 	done
 
 ci:
-	$(MAKE) bench early check-floorplan check-floorplan-cases VIEWS_STAGE=4_2_hold
+	$(MAKE) bench early check-floorplan check-floorplan-cases formal-mutants VIEWS_STAGE=4_2_hold
 
 # BUMPS
 # Prints the supply feed points for the [power] table of the top's sign-off configuration.

@@ -1,4 +1,5 @@
 // Assertion and assumption cells of the equivalence proofs.
+
 // The RTL is read without its own checks, which the bench runs, so the proofs keep theirs in these
 // cells. The first read takes them as empty boxes and a second read with FORMAL_CHECKS fills them.
 module formal_assert (

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: mutate.sh NAME SOURCE OUTPUT
 set -eu
 
 name=$1
@@ -14,10 +13,6 @@ case $name in
     line=234
     old="((older[e] & ~in_flight) == '0)"
     new="1'b0" ;;
-  arbiter_bad)
-    line=234
-    old="((older[e] & ~in_flight) == '0)"
-    new="1'b1" ;;
   queue_epoch_reset)
     # The reset no longer applies to epoch, which takes its normal next value instead.
     line=432

@@ -159,9 +159,10 @@ module queue_epoch_miter
   vsc_req_queue_mutant u_mutant (`QUEUE_PORTS(mutant));
 
   // ENVIRONMENT
-  // Both copies leave the same reset, from the same unknown state. The data path reports one
+  // Both copies start from any state and leave the same reset. The data path reports one
   // outcome for each column sent after the last reset, in order, so an outcome never comes
-  // while no column of its kind is outstanding.
+  // while no column of its kind is outstanding. The bank timing permits no column while its
+  // FIFO is full (read_space, write_space).
   logic started = 1'b0;
   logic [ISSUE_FIFO_BITS:0] reads_out;
   logic [ISSUE_FIFO_BITS:0] writes_out;
@@ -180,34 +181,78 @@ module queue_epoch_miter
   formal_assume u_reset_first (.ok(started || rst_cmd));
   formal_assume u_reads_sent (.ok(!started || rst_cmd || !rd_done || reads_out != '0));
   formal_assume u_writes_sent (.ok(!started || rst_cmd || !wr_done || writes_out != '0));
+  formal_assume u_reads_room (.ok(!started || rst_cmd || !(column_sent && issue_rd) || rd_done
+    || reads_out < (ISSUE_FIFO_BITS+1)'(ISSUE_FIFO_DEPTH)));
+  formal_assume u_writes_room (.ok(!started || rst_cmd || !(column_sent && !issue_rd) || wr_done
+    || writes_out < (ISSUE_FIFO_BITS+1)'(ISSUE_FIFO_DEPTH)));
 
   // EQUAL OUTPUTS
   formal_assert u_outputs_equal (.ok(!started || original == mutant));
 
-  // INDUCTION INVARIANTS
-  // Every register but epoch is the same in both copies. An entry whose epoch differs has not been
-  // written since the reset, so it is neither valid, eligible, issued nor done, and no outcome
-  // record waiting in either FIFO names it.
-  logic [QUEUE_DEPTH-1:0] epoch_differs;
-  logic [QUEUE_DEPTH-1:0] entry_recorded;
+  // WRITTEN SINCE THE RESET
+  logic [QUEUE_DEPTH-1:0] written;
 
-  assign epoch_differs = u_original.epoch ^ u_mutant.epoch;
+  always_ff @(posedge ck_cmd) begin
+    if (rst_cmd) begin
+      written <= '0;
+    end else begin
+      written <= written | u_original.insert[QUEUE_DEPTH-1:0];
+    end
+  end
+
+  // INDUCTION INVARIANTS
+  // Every register but epoch is the same in both copies, and epoch differs only for entries not
+  // written since the reset. Such an entry is neither valid, eligible, issued nor done, and no
+  // outcome record waiting in either FIFO names it. An issued column always names one entry.
+  logic [QUEUE_DEPTH-1:0] entry_recorded;
+  logic [ISSUE_FIFO_DEPTH-1:0] read_live;               // positions that hold outcome records
+  logic [ISSUE_FIFO_DEPTH-1:0] write_live;
+  logic read_push;
+  logic write_push;
+
+  assign read_push = column_sent && issue_rd;
+  assign write_push = column_sent && !issue_rd;
+
+  always_ff @(posedge ck_cmd) begin
+    if (rst_cmd) begin
+      read_live <= '0;
+      write_live <= '0;
+    end else begin
+      for (int position = 0; position < ISSUE_FIFO_DEPTH; position++) begin
+        if (read_push && u_original.read_tail == ISSUE_FIFO_BITS'(position)) begin
+          read_live[position] <= 1'b1;
+        end else if (rd_done && u_original.read_head == ISSUE_FIFO_BITS'(position)) begin
+          read_live[position] <= 1'b0;
+        end
+        if (write_push && u_original.write_tail == ISSUE_FIFO_BITS'(position)) begin
+          write_live[position] <= 1'b1;
+        end else if (wr_done && u_original.write_head == ISSUE_FIFO_BITS'(position)) begin
+          write_live[position] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       entry_recorded[entry] = 1'b0;
       for (int position = 0; position < ISSUE_FIFO_DEPTH; position++) begin
-        if (ISSUE_FIFO_BITS'(position - int'(u_original.read_head)) < u_original.read_count
-            && u_original.read_fifo[position] == ENTRY_BITS'(entry)) begin
-          entry_recorded[entry] = 1'b1;
-        end
-        if (ISSUE_FIFO_BITS'(position - int'(u_original.write_head)) < u_original.write_count
-            && u_original.write_fifo[position] == ENTRY_BITS'(entry)) begin
+        if ((read_live[position] && u_original.read_fifo[position] == ENTRY_BITS'(entry))
+            || (write_live[position] && u_original.write_fifo[position] == ENTRY_BITS'(entry))) begin
           entry_recorded[entry] = 1'b1;
         end
       end
     end
   end
+
+  // Positions from the head that hold outcome records
+  function automatic logic [ISSUE_FIFO_DEPTH-1:0] live(input logic [ISSUE_FIFO_BITS-1:0] head,
+                                                      input logic [ISSUE_FIFO_BITS:0] count);
+    logic [2*ISSUE_FIFO_DEPTH-1:0] mask;
+    mask = {{ISSUE_FIFO_DEPTH{1'b0}}, count[ISSUE_FIFO_BITS] ? {ISSUE_FIFO_DEPTH{1'b1}}
+                                      : ~({ISSUE_FIFO_DEPTH{1'b1}} << count[ISSUE_FIFO_BITS-1:0])} << head;
+    return mask[ISSUE_FIFO_DEPTH-1:0] | mask[2*ISSUE_FIFO_DEPTH-1:ISSUE_FIFO_DEPTH];
+  endfunction
 
   logic same_state;
   logic counts_tracked;
@@ -237,10 +282,16 @@ module queue_epoch_miter
     && u_original.write_tail == u_original.write_head + ISSUE_FIFO_BITS'(u_original.write_count);
 
   formal_assert u_same_state (.ok(!started || same_state));
-  formal_assert u_one_issue (.ok(!started || (issue & (issue - 1'b1)) == '0));
+  formal_assert u_live_tracked (.ok(!started || (read_live == live(u_original.read_head, u_original.read_count)
+    && write_live == live(u_original.write_head, u_original.write_count))));
+  formal_assert u_epoch_written (.ok(!started || ((u_original.epoch ^ u_mutant.epoch) & written) == '0));
+  formal_assert u_one_issue (.ok(!started || ((issue & (issue - 1'b1)) == '0
+    && (issue != '0 || !(issue_rd || issue_wr)))));
   formal_assert u_counts_tracked (.ok(!started || counts_tracked));
+  formal_assert u_counts_bounded (.ok(!started || (reads_out <= (ISSUE_FIFO_BITS+1)'(ISSUE_FIFO_DEPTH)
+    && writes_out <= (ISSUE_FIFO_BITS+1)'(ISSUE_FIFO_DEPTH))));
   formal_assert u_fifo_ends (.ok(!started || fifo_ends));
-  formal_assert u_unwritten_idle (.ok(!started || (epoch_differs & (u_original.demand_valid
+  formal_assert u_unwritten_idle (.ok(!started || (~written & (u_original.demand_valid
     | u_original.eligible[QUEUE_DEPTH-1:0] | issue[QUEUE_DEPTH-1:0] | u_original.done | entry_recorded)) == '0));
 
 endmodule
