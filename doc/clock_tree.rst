@@ -252,9 +252,64 @@ Open points
   clock nets that drive no register. A branch whose sinks lie on both sides of an SRAM column is routed around the
   macro. On the trial route of the top (run T5) one such branch put the leaf buffer of ``u_read_buffer_0``'s port
   registers 147 ps behind its parent at FF, which failed hold by 107 ps at SS and the port skew limit.
-- The vault's timing views are characterized from a sharp edge at each input and give scalar setup constraints, so
-  the top's timer does not see what a slow edge into a vault costs inside it (T8: +45.9 ps at the top, -30.6 ps flat,
-  on a scan input behind a 159 ps edge). The top's routed ECO buffers such inputs; flat timing stays the judge.
+
+Vault views
+-----------
+
+The top times each vault from Liberty views of the routed vault, one corner a session. ``write_timing_model`` gives
+an input's setup and hold check as one number, taken at one input slew and without derates, and its clock-to-output
+arcs give the latest arrival. On T11 that made the top read up to 84.9 ps better than flat timing at a slow vault
+input (``u_vault_2/scan_in[4]``, setup at SS, 196 ps of slew), and up to 12.4 ps better for hold at FF on paths from
+vault outputs. About 17 ps of the input figure was the vault's own on-chip variation, which no derate of the top
+reaches, and the rest the slew.
+
+The views stage (``flow/write_views.tcl``, ``flow/merge_views.py``) therefore builds each view in three parts:
+
+- the model itself, for output arcs, clock tree arcs and pin capacitances;
+- every input's setup and hold check, read from the timer at input delay 0 under the top's 5% derates, at input
+  slews of 5, 20, 40, 80, 160 and 250 ps, by edge, and written as a table over the data pin's slew, with 250 ps, the
+  top's transition limit, as each data pin's max_transition (the scan inputs are read with the scan enable held, as
+  shift mode times them);
+- in the FF view, each output arc moved to the earliest arrival, by the min less max arrival at the port (9 to 12 ps
+  earlier on R3).
+
+The clock pin is characterized at 25, 20 and 15 ps (SS, TT and FF), the slews that the top's vault clock buffers
+gave it on T11. Without derates, the timer's checks at 5 ps equal the model's own to 0.0003 ps at all 1,908 checks
+of R3's FF view. The SS and TT views keep the latest output arrival, so hold at SS and TT read from the views is
+optimistic by up to the same 12 ps, and setup at FF the other way.
+
+Flat timing compares the two at the vault pins (``make flat-timing``, ``build/flat/boundary_MODE.txt``). With R3's
+vault in these views on T11's top, the worst differences fell as follows (top less flat, over the 50 worst pins of
+each kind):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check, side
+     - scalar views
+     - tabled views
+   * - func, setup SS, inputs
+     - +84.3 ps
+     - +6.8 ps
+   * - func, setup SS, outputs
+     - +27.4 ps
+     - -2.4 ps
+   * - func, hold FF, inputs
+     - +6.1 ps
+     - -1.2 ps
+   * - func, hold FF, outputs
+     - +12.4 ps
+     - +3.4 ps
+   * - shift, setup SS, inputs
+     - +84.9 ps
+     - +7.4 ps
+   * - shift, hold FF, outputs
+     - +12.4 ps
+     - +3.4 ps
+
+The output figures of the tabled views also take the worst path through each output pin as the top's figure,
+where the first table took the slack property at the pin. The remaining input difference is a constant 6.7 to
+6.8 ps at every ``scan_in`` pin whatever its slew, and is open.
 
 Hold margin before the route
 ----------------------------

@@ -171,40 +171,63 @@ Hand-off views
 --------------
 
 ``make handoff`` writes these views into ``build/flow_vsc_vault/handoff`` and ``build/flow_vsc_top/handoff`` from
-the final databases of both levels:
+the final databases of both levels. Each file name starts with its level (``LEVEL`` below).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
+     - files
      - corners and modes
    * - GDS
-     - ``vsc_top`` with the vaults merged, ``vsc_vault``
+     - ``LEVEL.gds``, the top with the vaults merged
      -
    * - LEF
-     - ``vsc_top``, ``vsc_vault``
+     - ``LEVEL.lef``
      -
    * - Liberty
-     - ``vsc_top``, ``vsc_vault``
-     - SS, TT and FF, one file each, each written in a session with that corner alone
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - SS, TT and FF, each written in a session with that corner alone
    * - netlist (Verilog)
-     - ``vsc_top``, ``vsc_vault``
+     - ``LEVEL.v``
      -
    * - SPEF
-     - ``vsc_top``, ``vsc_vault``
-     - the kit's single RC set
+     - ``LEVEL_ss_tt_ff.spef``
+     - one extraction for SS, TT and FF, since the kit has a single RC set
    * - SDC
-     - ``vsc_top``, ``vsc_vault``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - func and shift
+   * - manifest
+     - ``MANIFEST.txt``
+     -
+
+The manifest gives the size and SHA-256 checksum of every other file, with the commit that built them and whether
+the checkout differed from it. It is written only when every file is present and not empty. ``make handoff-cases``
+shows it refusing a folder with an empty LEF and one without its SPEF.
 
 The Liberty views are characterized against CK_CMD alone, with port budgets and drivers left to the level above, so
-registers behind a divided clock's gate count as CK_CMD registers. The vault's views, which the top's own timing
-reads, give every setup and hold check of an input pin as a table over that pin's slew, from 5 to 250 ps, with
-250 ps as the pin's max_transition. They are merged from models written at six input slews, with the clock pin at
-25, 20 and 15 ps (SS, TT and FF), the slews that the top's vault clock buffers give it. The kit ships no layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of
-the top times the ``dfi{k}_dat_*`` ports on CK_CMD with a multicycle of 2, because a vault drives and samples them
-only at CK_DAT edges.
+registers behind a divided clock's gate count as CK_CMD registers. Every setup and hold check of a data pin is a
+table over that pin's slew, from 5 to 250 ps, with 250 ps as the pin's max_transition. The checks are read from the
+timer at six input slews under 5% derates, the scan inputs with the scan enable held at 1, and the FF view's output
+arcs give the earliest arrival. The vault's hand-off Liberty is a copy of the views that the top's own flow and
+sign-off read, whose clock pin is at 25, 20 and 15 ps (SS, TT and FF), the slews that the top's vault clock buffers
+give it. The top's ``ck_cmd`` is characterized at 15.5, 9.9 and 7.0 ps, the slews that the constraints' driving cell
+(BUFx4_ASAP7_75t_R) gives the pin with its routed load. ``sck`` and ``scan_mode`` take the same slews, because they
+meet ``ck_cmd`` in the root clock mux. In both levels the scan enable is otherwise left free, so that the scan
+inputs keep their arcs.
+
+The netlist leaves out taps, fillers and decaps, which have no Liberty view. The GDS contains them. The kit ships no
+layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of the top times
+the ``dfi{k}_dat_*`` ports on CK_CMD with a multicycle of 2, because a vault drives and samples them only at CK_DAT
+edges.
+
+The SDC files count port budgets from the register nearest the mean clock arrival, which they choose with
+``at_mean_arrival`` from the sign-off command's ``sdc.tcl``. They must therefore be read after the parasitics, with
+``::clock_tree_built`` set and the clocks then propagated. ``make integrator-timing`` times the top in this way from
+the two hand-off folders and the kit alone (``scripts/integrator_sta.tcl``, in OpenSTA), with setup at SS and hold
+at FF in both modes. OpenSTA passes no rising edge through the CK_LNK clock gate while ``scan_mode`` is held at 1, so
+in shift mode the script leaves ``scan_mode`` free with the budget of the other shift inputs. The run stops on any
+endpoint left untimed, except those reached only from ``scan_in``, whose paths are false in func mode.
 
 Estimates
 ---------
