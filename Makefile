@@ -286,7 +286,8 @@ x-check:
 own-checks: vsc_vault-final vsc_top-final
 	$(MAKE) -k check-area scan-shift flat-timing clock-report x-check check-floorplan-vsc_top handoff-cases
 
-# The top's floorplan, pin sides by scan chain included, on its placed database, and the bad cases it must refuse.
+# The top's floorplan, pin sides by scan chain included, and the bad cases it must refuse, on its legalized
+# database: the SRAM halos hold only after detailed placement.
 .PHONY: check-floorplan-vsc_top
-check-floorplan-vsc_top: build/flow_vsc_top/3_2_scan_stitch.odb
+check-floorplan-vsc_top: build/flow_vsc_top/3_3_place.odb
 	$(MAKE) check-floorplan check-floorplan-cases CHECK_LEVEL=vsc_top CHECK_DB=$<
