@@ -1982,6 +1982,89 @@ module vsc_tb;
     drain(4000);
     report("epoch_in_every_entry", errors == errors_before && link_resets == 3 && stale_responses == 0,
            $sformatf("(third link reset, 144 requests with full queues, %0d stale responses)", stale_responses));
+
+    link_reset_sweep();
+  endtask
+
+  // With the link responses held back, counts the requests that the block takes, four vaults in turn.
+  task automatic held_capacity(output int taken, input int row);
+    Request requests[$];
+    ready_forced_low = 1'b1;
+    for (int i = 0; i < 30; i++)
+      for (int k = 0; k < 4; k++) begin
+        Request request = read_request(k, line_of(row, i, (i * 3 + k) % 16));
+        send_queue.push_back(request);
+        requests.push_back(request);
+      end
+    wait_cycles(1200);
+    taken = 0;
+    foreach (requests[i]) if (requests[i].accepted != 0) taken++;
+    ready_forced_low = 1'b0;
+    drain(6000);
+  endtask
+
+  // LINK RESETS ACROSS THE CK_LNK PERIOD
+  // A link reset is asserted at each of 32 CK_CMD cycles after a CK_LNK edge while four vaults
+  // stream reads, half of them with the link taking responses at random, so it meets the
+  // arbiter's reading and deciding stages at every phase. The link must open again within 16
+  // cycles of the release, which is 9 for the ports to follow the reset and one CK_LNK period
+  // for the epoch toggle, as nothing of the new epoch is outstanding 240 cycles on.
+  task automatic link_reset_sweep();
+    int errors_before = errors;
+    int stale_before = stale_responses;
+    int capacity_before;
+    int capacity_after;
+    int reopen_worst = 0;
+    int late_reopen = 0;
+    longint window_start;
+    int counts [4];
+    int slowest;
+    real cycles_per_line;
+    set_phy(PHY_FIXED, 2, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    held_capacity(capacity_before, mix_row_base + 20);
+
+    for (int offset = 0; offset < 32; offset++) begin
+      longint released;
+      ready_percent = ((offset / 4) % 2 == 0) ? 100 : 50;
+      traffic = TRAFFIC_STREAM;
+      wait_cycles(240 + 7 * offset);
+      do @(stepped); while (!link_edge);
+      wait_cycles(offset);
+      traffic = TRAFFIC_NONE;
+      send_queue.delete();
+      assert_link_reset();
+      wait_cycles(8 + offset % 5);
+      release_link_reset();
+      released = cycle;
+      traffic = TRAFFIC_STREAM;
+      while (!(link_edge && lnk_req_ready) && cycle - released < 200) @(stepped);
+      if (cycle - released > reopen_worst) reopen_worst = cycle - released;
+      if (cycle - released > 16) late_reopen++;
+    end
+
+    ready_percent = 100;
+    traffic = TRAFFIC_STREAM;
+    wait_cycles(1000);
+    window_start = cycle;
+    for (int k = 0; k < 4; k++) counts[k] = read_responses_by_vault[k];
+    wait_cycles(3000);
+    traffic = TRAFFIC_NONE;
+    slowest = 1 << 30;
+    for (int k = 0; k < 4; k++) if (read_responses_by_vault[k] - counts[k] < slowest) slowest = read_responses_by_vault[k] - counts[k];
+    cycles_per_line = (slowest > 0) ? real'(cycle - window_start) / real'(slowest) : 1.0e9;
+    drain(6000);
+
+    // Dropped completions free their queue entries, so the block takes as many requests as before.
+    held_capacity(capacity_after, mix_row_base + 21);
+
+    report("link_reset_every_phase", errors == errors_before && stale_responses == stale_before && late_reopen == 0,
+           $sformatf("(32 link resets during a stream, link open again within %0d cycles, %0d stale responses)", reopen_worst, stale_responses - stale_before));
+    report("link_reset_frees_entries", capacity_after == capacity_before && capacity_before >= 64,
+           $sformatf("(%0d requests taken with responses held before the resets, %0d after)", capacity_before, capacity_after));
+    report("link_reset_rate_recovers", cycles_per_line <= 18.0,
+           $sformatf("(%0.2f cycles per line in the slowest vault after the resets, limit 18)", cycles_per_line));
   endtask
 
   // WATCHDOG
