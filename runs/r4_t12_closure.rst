@@ -1,0 +1,55 @@
+R4 and T12: both levels rebuilt with the closure changes
+========================================================
+
+R4 (vault) and T12 (top) are ``make`` runs in the development build, from the commits that carry the closure
+changes. Synthesis of both levels was reused, since its inputs did not change. The vault was rebuilt from its
+floorplan, the top from its floorplan. The changes:
+
+- the vault's scan pins moved to its south edge, and the top places each chain's ports at the die edge nearest its
+  copy (vault 0 west and vault 3 east in the DFI channel, vaults 1 and 2 south under their copy);
+- func-mode scan paths are false, with their reason, in place of a half-period budget;
+- every stage that times reads its parasitics before the constraints, as sign-off does;
+- the hold stage's margin follows the measured gap between estimated and extracted hold (``doc/clock_tree.rst``):
+  vault 13 ps, top 10 ps with the CK_CMD to CK_LNK crossing at 22 ps;
+- the vault's views give every input check as a table over the input slew, read from the timer under the top's
+  derates, and the FF view's output arcs the earliest arrival.
+
+Port slack and the order of constraints and parasitics
+------------------------------------------------------
+
+On the global-route databases of R3 and T11, with the same constraints, the worst port slack at SS moved by a few ps
+when the constraints were read after the parasitics, because the port budgets then count from another register near
+the mean clock arrival (mean arrival 223.0 ps in the vault and 360.8 ps at the top, unchanged):
+
+==========  ============================  ============================
+level       constraints first: in / out   parasitics first: in / out
+==========  ============================  ============================
+vsc_vault   +143.1 / +157.4 ps            +141.9 / +159.3 ps
+vsc_top     +1025.0 / +461.4 ps           +1033.7 / +454.3 ps
+==========  ============================  ============================
+
+R4, the vault
+-------------
+
+``signoff run signoff/vsc_vault.toml`` read every check but ``record`` as passed (27 groups). ``record`` failed
+because ``runs/signoff.csv`` still held R2's figures and lacked the bench's single-vault rates. The run with
+``--record`` wrote the new figures.
+
+=========================================  ===============  ===============
+figure                                     R3               R4
+=========================================  ===============  ===============
+setup at SS (sign-off)                     +28.7 ps         +26.8 ps
+hold, worst mode and corner (sign-off)     +2.2 ps          +2.6 ps (shift, FF)
+hold buffers (area check)                  404, 0.93%       807, 1.85%
+routed ECO: threshold swaps                4                7
+IR drop                                    0.279%           0.276%
+placed cells                               31,903           32,339
+utilization                                61.5%            62.1%
+SLVT share                                 14.7%            14.6%
+CK_CMD latency and skew (vault alone)      200.1 / 21.1 ps  195.9 / 20.3 ps
+die area                                   7,381.1 um2      7,381.1 um2 (goal 7,382)
+=========================================  ===============  ===============
+
+The hold stage inserted 792 hold buffers in func mode at 13 ps, against 387 at 10 ps. The vault's worst hold is
+still a port path: ``scan_in[6]`` into the first flop of its chain (+3.0 ps at FF in the final report), whose
+budget counts from the register nearest the mean clock arrival, so no margin before the route moves it.
