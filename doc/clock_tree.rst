@@ -276,7 +276,7 @@ The views stage (``flow/write_views.tcl``, ``flow/merge_views.py``) therefore bu
 The clock pin is characterized at 25, 20 and 15 ps (SS, TT and FF), the slews that the top's vault clock buffers
 gave it on T11. Without derates, the timer's checks at 5 ps equal the model's own to 0.0003 ps at all 1,908 checks
 of R3's FF view. The SS and TT views keep the latest output arrival, so hold at SS and TT read from the views is
-optimistic by up to the same 12 ps, and setup at FF the other way.
+optimistic by up to the same 12 ps, and so is setup at FF read from the FF view.
 
 Flat timing compares the two at the vault pins (``make flat-timing``, ``build/flat/boundary_MODE.txt``). With R3's
 vault in these views on T11's top, the worst differences fell as follows (top less flat, over the 50 worst pins of

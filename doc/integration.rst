@@ -1,10 +1,15 @@
 Aubagne-VSC integration notes
 =============================
 
-Aubagne-VSC is a hardened block of about 242 by 246 um that schedules four DRAM vaults. The logic die carries eight
-copies. Each copy talks to the link transaction layer on its north edge and to four DFI PHYs on its south edge. Ports,
-protocol rules and registers are specified in *Aubagne-VSC interface*, and the design in *Aubagne-VSC
+Aubagne-VSC is a hardened block of 243.054 by 248.400 um that schedules four DRAM vaults. The logic die carries
+eight copies. Each copy talks to the link transaction layer on its north edge and to four DFI PHYs on its south edge.
+Ports, protocol rules and registers are specified in *Aubagne-VSC interface*, and the design in *Aubagne-VSC
 specification*.
+
+Measured figures below name their run. R3 (vault) and T11 (top) are the last full sign-off, one ``make signoff``
+from a clean checkout that read SIGNOFF PASS at both levels. R4 and T12 are the current rebuild with the closure
+changes (new scan pin placement, hold margins and vault views). R4 has passed the vault's sign-off checks, and T12
+has not yet been routed.
 
 Clocks
 ------
@@ -27,12 +32,41 @@ is CK_CMD through a clock gate whose enable is a phase register, so CK_DAT is hi
 two cycles (25% duty) and CK_LNK once in four (12.5% duty). The block uses only their rising edges, which fall on
 CK_CMD rising edges.
 
-No divided clock leaves the block. Each divided interface carries its phase instead: ``lnk_phase`` and
-``dfi{k}_dat_phase`` toggle at every rising edge of their clock. A neighbour clocks its side from the same PLL output
-and takes its CK_LNK or CK_DAT phase from that port. It may run on CK_CMD with the phase as an enable, or make its own
-divided clock with any duty cycle, as long as its rising edges fall on the CK_CMD edges that the phase port marks.
-Both phase ports rest at 0 while ``rst_cmd_n`` is in effect, and ``lnk_phase`` keeps toggling through link resets,
-so a neighbour must find the phase again after every ``rst_cmd_n``.
+No divided clock leaves the block. Each divided interface carries its phase instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - toggles
+     - while ``rst_cmd_n`` is in effect
+     - through the other resets
+   * - ``lnk_phase``
+     - CK_LNK
+     - at every CK_LNK rising edge, once in 4 CK_CMD cycles
+     - rests at 0
+     - keeps toggling through ``rst_lnk_n``
+   * - ``dfi{k}_dat_phase``
+     - CK_DAT of vault *k*
+     - at every CK_DAT rising edge, once in 2 CK_CMD cycles
+     - rests at 0
+     - keeps toggling through ``rst_dat_n``
+
+A neighbour clocks its side from the same PLL output and takes its CK_LNK or CK_DAT phase from the port. It may run
+on CK_CMD with the phase as an enable, or make its own divided clock with any duty cycle, as long as its rising edges
+fall on the CK_CMD edges that launch the changes of the phase port.
+
+Each phase port is a register of its divided clock and is timed like the other outputs of that clock (see `Port
+budgets`_), so its change is only sure to have arrived by the next edge of its own clock. A neighbour that finds the
+phase by sampling the port on every CK_CMD edge must time that one path as a single CK_CMD cycle in the chip's
+constraints, with the port's clock-to-output arc from the block's Liberty. It then sees each change exactly one
+CK_CMD edge after the divided edge that launched it. On the port's own budget alone, the change may first be seen at
+any CK_CMD edge up to the next divided edge.
+
+Every ``rst_cmd_n`` restarts the dividers at both of its edges. After a restart in cycle *r*, CK_DAT next rises at
+edge *r* + 2 and CK_LNK at edge *r* + 4, so a neighbour must find the phase again after every ``rst_cmd_n``, and
+only then.
 
 The root clock mux is not specified as glitch-free, and ``scan_mode`` is also the test enable of both clock gates,
 which it holds open in shift mode. Change ``scan_mode`` only while the clocks are stopped or ``rst_cmd_n`` is
@@ -58,9 +92,262 @@ Resets
      - link pipelines, with the link partner's own reset
 
 The resets are asynchronous and active low, and ``ck_cmd`` must run while they are low, since every register in the
-block has a synchronous reset. After ``rst_cmd_n`` the block keeps ``lnk_req_ready`` low for at least 512 + 1 +
-``t_rp`` CK_CMD cycles while it brings the DRAM to a known state. The block sends no mode-register, calibration or
-training command, so the PHY must have the DRAM initialised before ``rst_cmd_n`` is released.
+block has a synchronous reset. Each port passes a two-flop synchronizer (``vsc_sync``) into CK_CMD at the top and
+then a fixed pipeline of registers, so the cycle in which the logic sees a port change varies only by the one cycle
+that the synchronizer may take. For a port change in cycle *a*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - logic
+     - sees the change from cycle
+     - ports that follow
+   * - ``rst_cmd_n``, ``rst_lnk_n``
+     - the top's CK_CMD logic, the link pipelines included
+     - *a* + 4 or *a* + 5
+     - link ports at the first CK_LNK edge after that, by cycle *a* + 9
+   * - ``rst_cmd_n``, ``rst_dat_n``
+     - each vault's CK_CMD logic, behind its input register
+     - *s* = *a* + 5 or *a* + 6
+     - DFI command ports from *s* + 1, DFI data ports from the first CK_DAT cycle that starts at or after *s* + 3
+
+What each reset does at the ports, and what follows its release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - reset
+     - while in effect
+     - after the release
+   * - ``rst_cmd_n``
+     - ``lnk_req_ready`` and ``lnk_rsp_valid`` low, no DFI command, ``rddata_valid`` ignored, both phase ports at 0
+     - Each vault sends no command for ``INIT_WAIT`` (512) cycles from *s*, sends PREA in cycle *s* + 513, waits
+       ``t_rp`` (12 at reset) and returns its 16 queue credits. ``lnk_req_ready`` rises once every vault has done
+       so, at least 512 + 1 + ``t_rp`` CK_CMD cycles after *s*.
+   * - ``rst_dat_n``
+     - No RD or WR is sent. Reads whose data window is open complete with status aborted and their beats are
+       dropped. A write cut short completes aborted, and its later beats carry inverted check bits, so a later read
+       of the line reports it uncorrectable.
+     - RD and WR resume once every data window opened before the reset has closed. Refresh never stops.
+   * - ``rst_lnk_n``
+     - ``lnk_req_ready`` and ``lnk_rsp_valid`` low, requests queued at the link dropped
+     - The link epoch toggles once no request of the new epoch value is outstanding, and ``lnk_req_ready`` stays
+       low until it has. Responses to requests from before the reset never arrive, and their writes still complete
+       in DRAM.
+
+The block sends no mode-register, calibration or training command, so the PHY must have the DRAM initialised
+before ``rst_cmd_n`` is released.
+
+Link partner
+------------
+
+- A transfer takes place at a CK_LNK rising edge at which valid and ready are both high. The partner holds a
+  request's valid, header and data until it is taken, and the block does the same for a response.
+- The block accepts nothing while ``rst_cmd_n`` or ``rst_lnk_n`` is in effect and until it raises
+  ``lnk_req_ready`` again. Requests wait in order, so one that cannot be admitted holds back those behind it.
+- After a link reset, responses to requests accepted before it never arrive, and their tags may be reused. This
+  includes requests that the block had taken but not yet passed to a vault.
+
+PHY
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ratio
+     - 1:2, two 72-bit beats per CK_DAT cycle, phase 0 in [71:0]
+   * - write latency (``write_latency``)
+     - even, 8 to 62, 12 at reset, CK_CMD cycles from WR to the first ``wrdata_en``
+   * - read latency (``read_latency``)
+     - even, 4 to 62, 16 at reset, CK_CMD cycles from RD to the first ``rddata_en``
+   * - read return
+     - beats in command order, two at a time with ``rddata_valid`` at ``11``, 1 to 8 CK_DAT cycles after the
+       matching ``rddata_en`` cycle
+   * - command timing
+     - on CK_CMD, at most one command per cycle, RD and WR only in even cycles
+   * - data timing
+     - on CK_DAT, outputs change only at its rising edges and inputs are sampled only there
+   * - refresh
+     - per-bank REF, so the device must support refresh of one bank alone
+
+An even cycle is a CK_CMD cycle that starts at a CK_DAT rising edge, which is where ``dfi{k}_dat_phase`` changes.
+Because RD and WR go out only in even cycles and both latencies are even (bit 0 of each register is ignored), every
+data window starts at a CK_DAT edge. For a WR in cycle *c*, ``wrdata_en`` is ``11`` in the four CK_DAT cycles that
+start at *c* + WL, *c* + WL + 2, *c* + WL + 4 and *c* + WL + 6, and ``rddata_en`` follows a RD in the same way with
+RL. The least write latency of 8 is set by the write-buffer fetch.
+
+The timing registers reset to values that suit the PHY and device modelled by the testbench. Software must write
+the device's own values by configuration flits before the first read or write. The latencies must not be changed
+while reads or writes are in flight, so software writes them while the vaults are idle.
+
+Port budgets
+------------
+
+The SDC gives each port group the delay outside the block, counted from the register nearest the mean arrival of
+its clock at the block's registers. A minimum delay of 0 ps means that an input changes no earlier than that edge,
+and that an output may change right after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports (func mode)
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+   * - ``lnk_*``, ``lnk_phase`` included
+     - CK_LNK, 4,706 ps
+     - 2,100 ps and 0 ps
+     - 2,100 ps and 0 ps
+   * - ``dfi{k}_cmd_*``
+     - CK_CMD, 1,176.5 ps
+     -
+     - 470 ps and 0 ps
+   * - ``dfi{k}_dat_*``, ``dfi{k}_dat_phase`` included
+     - CK_DAT, 2,353 ps
+     - 940 ps and 0 ps
+     - 940 ps and 0 ps
+   * - ``rst_cmd_n``, ``rst_dat_n``, ``rst_lnk_n``
+     - none
+     - at most one CK_CMD period to the first synchronizer flop, no hold check
+     -
+   * - ``scan_in``, ``scan_out``
+     - none
+     - false paths, since nothing drives or samples them in func mode
+     - false paths
+
+The vault's own SDC times its DFI data ports on CK_DAT. At the top each vault is a Liberty view, so the top's SDC
+times ``dfi{k}_dat_*`` on CK_CMD with a multicycle of 2 for setup and 1 for hold.
+
+In shift mode every ``lnk_*``, ``dfi*`` and ``scan_in`` input and every output has 3,000 ps (30% of the SCK period)
+outside, counted from the mean SCK arrival, and the resets are bounded to one SCK period.
+
+Both modes set a setup uncertainty of 3% of each period (35.3, 70.6, 141.2 and 300 ps for CK_CMD, CK_DAT, CK_LNK and
+SCK), a hold uncertainty of 8 ps, derates of 5% early and late (10% on the SRAM), a BUFx4_ASAP7_75t_R driving every
+input, 4 fF on every output, a transition limit of 250 ps and a fanout limit of 32. R3 and T11 signed off with the
+same link and DFI budgets. The false paths of the scan ports in func mode came with R4 and T12, in place of a
+budget of half a CK_CMD period.
+
+Pins
+----
+
+The top's pins are placed by ``place_pins`` at 0.144 um spacing with 1 um kept free at each corner, on M4 at the
+west and east edges and on M3 and M5 at the north and south edges. The counts below are read from T12's placed
+database, where the floorplan check finds all 2,456 signal pins on their edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M3
+     - 558
+     - ``lnk_*``
+   * - north
+     - M5
+     - 527
+     - ``lnk_*``
+   * - south
+     - M3
+     - 688
+     - ``dfi{k}_*`` (164 per vault), ``scan_in`` and ``scan_out`` bits 31 to 16
+   * - south
+     - M5
+     - 628
+     - ``dfi{k}_*`` (157 per vault)
+   * - west
+     - M4
+     - 31
+     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in`` bits 7 to 0, ``scan_in`` and ``scan_out`` bits 15
+       to 8
+   * - east
+     - M4
+     - 24
+     - ``scan_out`` bits 7 to 0, ``scan_in`` and ``scan_out`` bits 39 to 32
+
+Each vault's DFI pins stand on the south edge under that vault, vault 0 at the west, and the link pins spread over
+the north edge. The other pins stand as follows in T12, as pin centres measured from the die's south-west corner.
+The vault row spans 4.32 to 125.82 um, the SRAM columns end at 228.24 um, and the link region lies above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position
+   * - ``scan_in`` and ``scan_out`` bits 15 to 8 (vault 0)
+     - west
+     - y 1.74 to 3.90 um, in the DFI channel
+   * - ``scan_in`` and ``scan_out`` bits 23 to 16 (vault 1)
+     - south
+     - x 64.95 to 74.31 um, under vault 1
+   * - ``scan_in`` and ``scan_out`` bits 31 to 24 (vault 2)
+     - south
+     - x 125.72 to 135.08 um, under vault 2
+   * - ``scan_in`` and ``scan_out`` bits 39 to 32 (vault 3)
+     - east
+     - y 1.74 to 3.90 um, in the DFI channel
+   * - ``ck_cmd``, ``sck``, ``scan_mode``, ``rst_dat_n``
+     - west
+     - y 127.60 to 128.60 um, just above the vault row
+   * - ``rst_cmd_n``, ``rst_lnk_n``
+     - west
+     - y 160.57 and 160.86 um, beside the buffer band
+   * - ``scan_en``, ``scan_in`` bits 7 to 0
+     - west
+     - y 246.11 to 247.26 um, beside the link region
+   * - ``scan_out`` bits 7 to 0
+     - east
+     - y 229.26 to 230.27 um, beside the link region
+
+This follows the current pin script. The released top of T11 placed every ``scan_in`` bit on the west edge and
+every ``scan_out`` bit on the east edge, vaults 1 and 2 included, with 532 link pins on M3 and 553 on M5. Views
+made from T11's database show that arrangement.
+
+The top routes signals up to M7 and carries its power on M8 and M9. Its abstract LEF blocks every layer from M1 to
+M9 over the whole outline, so no chip signal can cross the block.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - vault
+     - top
+   * - supply pins
+     - VDD and VSS on M6, 23 straps each (R4)
+     - VDD and VSS on M9, 12 straps each over the full height, 1.6 um wide and 20 um apart, and the ends of the
+       M8 straps at the west and east edges
+   * - grid
+     - M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.8 um, M8 and M9 at 20 um, M7 down to each vault's
+       M6 pins
+   * - feed in the IR analysis
+     - its M6 pins
+     - bumps on a 40 um pitch for each rail, VSS offset by half a pitch from VDD, each 16 um pad landing on the M9
+       strap of its net
+   * - static IR limit
+     - 1%
+     - 2%
+   * - static IR drop
+     - 0.279% (R3), 0.276% (R4)
+     - 1.21% (T11)
+
+The limit of 3% per rail is split between the levels because their drops add. The chip's grid must feed the block
+at least as densely as those bumps, and any drop above the block's feed points comes on top of the 3%. The abstract
+LEF also lists the ends of the M1, M2 and M6 rails and straps at the die edge as parts of the supply pins, but the
+block's own analysis feeds it only at the bumps on M9.
+
+For IR analysis each of the eight SRAMs counts as 2 mW, and each vault counts with its own run's power from the
+testbench's ``stream`` workload.
 
 Scan
 ----
@@ -81,91 +368,56 @@ Scan
      - 1
      - ``sck`` on every register
 
-``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains of about 700 flops each: bits 7 to 0 are the top's chains,
-then 8 chains for each vault in vault order. ASAP7's scan flop has only an inverted output, so a bit's polarity at
-``scan_out`` depends on its position in the chain. The test program must use the chain order from the stitched
-netlist. Only the two modes above are timed.
+In shift mode ``sck`` passes the root clock mux, and ``scan_mode`` holds every clock gate open, so every register of
+the top and, through their ``ck_cmd`` pins, of the vaults shifts on SCK. The shift SDC runs SCK at 100 MHz (10 ns).
+Only the two modes above are timed.
 
-Link partner
-------------
-
-- A transfer takes place at a CK_LNK rising edge at which valid and ready are both high. The partner holds a
-  request's valid, header and data until it is taken, and the block does the same for a response.
-- The block accepts nothing while ``rst_cmd_n`` or ``rst_lnk_n`` is in effect and until it raises
-  ``lnk_req_ready`` again. Requests wait in order, so one that cannot be admitted holds back those behind it.
-- After a link reset, responses to requests accepted before it never arrive, and their tags may be reused. This
-  includes requests that the block had taken but not yet passed to a vault.
-- Input and output delays at the link ports are 2.1 ns of the 4.706 ns CK_LNK period each, counted from the mean
-  clock arrival at the block's port registers.
-
-PHY
----
+``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains, whose lengths are read from the stitched databases of R4
+(vault) and T12 (top):
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-   * - ratio
-     - 1:2, two 72-bit beats per CK_DAT cycle, phase 0 in [71:0]
-   * - write latency (``write_latency``)
-     - even, 8 to 62, 12 at reset, CK_CMD cycles from WR to the first ``wrdata_en``
-   * - read latency (``read_latency``)
-     - even, 4 to 62, 16 at reset, CK_CMD cycles from RD to the first ``rddata_en``
-   * - read return
-     - beats in command order, two at a time with ``rddata_valid`` at ``11``, 1 to 8 CK_DAT cycles after the
-       matching ``rddata_en`` cycle
-   * - command timing
-     - 470 ps output delay on CK_CMD, at most one command per cycle, RD and WR only in even cycles
-   * - data timing
-     - 940 ps input and output delay on CK_DAT
-   * - refresh
-     - per-bank REF, so the device must support refresh of one bank alone
+   * - bits
+     - chains of
+     - flops per chain
+     - lockup latch
+     - ``scan_out`` against ``scan_in``
+   * - 7 to 0
+     - the top
+     - 1,125, and 1,126 on bit 7
+     - one, on bit 7
+     - inverted, not inverted on bit 7
+   * - 15 to 8
+     - vault 0
+     - 555
+     - one, on bit 15
+     - inverted
+   * - 23 to 16
+     - vault 1
+     - 555
+     - one, on bit 23
+     - inverted
+   * - 31 to 24
+     - vault 2
+     - 555
+     - one, on bit 31
+     - inverted
+   * - 39 to 32
+     - vault 3
+     - 555
+     - one, on bit 39
+     - inverted
 
-The timing registers reset to values that suit the PHY and device modelled by the testbench. Software must write
-the device's own values by configuration flits before the first read or write. The latencies must not be changed
-while reads or writes are in flight, so software writes them while the vaults are idle.
+Vault *k*'s chain *i* is bit 8\ *k* + 8 + *i*. Chains are stitched by location, and a lockup latch (DLLx1 on the
+launching clock) is placed where a chain passes from one clock domain to the other. The latch opens while that clock
+is low, so it adds no shift cycle. A load of the longest chain takes 1,126 SCK cycles, or 11.26 us.
 
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - pins
-   * - north
-     - ``lnk_*``
-     - 1,085
-   * - south
-     - ``dfi{k}_cmd_*`` and ``dfi{k}_dat_*``, vault 0 at the west, each vault's pins under it
-     - 1,284
-   * - south, in the DFI channel under vaults 1 and 2
-     - ``scan_in`` and ``scan_out`` bits 23 to 16 (vault 1) and 31 to 24 (vault 2)
-     - 32
-   * - west, in the DFI channel
-     - ``scan_in`` and ``scan_out`` bits 15 to 8 (vault 0)
-     - 16
-   * - east, in the DFI channel
-     - ``scan_in`` and ``scan_out`` bits 39 to 32 (vault 3)
-     - 16
-   * - west, beside the link region
-     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in`` bits 7 to 0
-     - 15
-   * - east, above the SRAM column
-     - ``scan_out`` bits 7 to 0
-     - 8
-
-Signals route on M1 to M7, and M8 and M9 carry the block's power, so no chip signal can cross the block.
-
-Power
------
-
-M8 and M9 carry only power (VDD and VSS). The block's IR analysis feeds each rail at bumps on a 40 um pitch and
-allows a static drop of 3% inside the block, 1% in each vault and 2% at the top. The chip's grid must feed the block
-at least that densely, and any drop above the block's feed points comes on top of the 3%. For IR analysis each of
-the eight SRAMs counts as 2 mW.
+ASAP7's scan flop has only an inverted output, so every flop inverts the bit that it passes on. A chain with an odd
+number of flops delivers its ``scan_in`` pattern inverted, and the polarity of a bit inside a chain depends on its
+position. The test program must take the chain order from the stitched netlist. The scan shift simulation checks
+each chain's length and polarity, and in R3 and T11 it shifted all 8 chains of the routed vault and all 40 of the
+routed top (26,761 scan flops).
 
 Hand-off views
 --------------
@@ -224,10 +476,77 @@ edges.
 The SDC files count port budgets from the register nearest the mean clock arrival, which they choose with
 ``at_mean_arrival`` from the sign-off command's ``sdc.tcl``. They must therefore be read after the parasitics, with
 ``::clock_tree_built`` set and the clocks then propagated. ``make integrator-timing`` times the top in this way from
-the two hand-off folders and the kit alone (``scripts/integrator_sta.tcl``, in OpenSTA), with setup at SS and hold
-at FF in both modes. OpenSTA passes no rising edge through the CK_LNK clock gate while ``scan_mode`` is held at 1, so
-in shift mode the script leaves ``scan_mode`` free with the budget of the other shift inputs. The run stops on any
-endpoint left untimed, except those reached only from ``scan_in``, whose paths are false in func mode.
+the two hand-off folders and the kit alone (``scripts/integrator_sta.tcl``, in OpenSTA), at SS and FF in both modes,
+and reports the worst setup and hold at each. OpenSTA passes no rising edge through the CK_LNK clock gate while
+``scan_mode`` is held at 1, so in shift mode the script leaves ``scan_mode`` free with the budget of the other shift
+inputs. The run stops on any endpoint left untimed, except those reached only from ``scan_in``, whose paths are
+false in func mode.
+
+Limits of the views
+-------------------
+
+- **Characterization slew.** A data pin's checks are not valid beyond the slews of their table. The clock pin was
+  characterized at one slew per corner, so the views do not follow a slower ``ck_cmd`` edge than the one given
+  above. The chip must drive ``ck_cmd`` at least that sharply or allow for the difference itself.
+- **Checks and arcs.** Only the setup and hold checks are tables over the data pin's slew, and they
+  already hold the block's own 5% derates. The output arcs come from ``write_timing_model``. They are tables over
+  the output load alone, taken at the characterized clock slew and without derates, so the chip's derates apply to
+  them as to any cell. The clock tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``) are single values.
+- **Earliest outputs at FF.** The FF view's output arcs give the earliest arrival, and the SS and TT views the
+  latest. Hold read from the SS or TT view is therefore optimistic by the difference, and so is setup read from
+  the FF view. Read setup at SS and hold at FF. For the vault the difference was 9 to 12 ps (R3). The top's own
+  differences are not part of the hand-off folder, and ``make handoff`` leaves them in
+  ``build/flow_vsc_top/handoff_models/vsc_top_ff_offsets.txt``. Hold at SS is therefore read from the top's netlist
+  and parasitics, not from its Liberty.
+- **Divided-clock ports.** The Liberty views know only CK_CMD, so the checks and arcs of the ``lnk_*`` and
+  ``dfi{k}_dat_*`` ports are against ``ck_cmd``. When the chip times the top from its Liberty, its constraints must
+  give these ports the multicycles of their clock as the top's own SDC does for the vaults: 4 for setup and 3 for
+  hold on ``lnk_*``, and 2 and 1 on ``dfi{k}_dat_*`` (``-start`` for outputs, ``-end`` for inputs).
+- **Vault views against flat timing.** With R3's vault in T11's top, the tabled vault views still read up to
+  7.4 ps better than flat timing for setup at vault inputs (shift mode, SS) and up to 3.4 ps better for hold at vault
+  outputs (FF). The input difference is a constant 6.7 to 6.8 ps at every vault ``scan_in`` pin, whatever its
+  slew, and is still open.
+- **SRAM.** The kit's view of fakeram7_64x256 is typical only. Both SDCs derate its arcs by 10%, twice the 5% of the
+  cells around it, and every timing figure through the macro is an estimate, as is the macro's power.
+- **The SDCs' procedure file.** Both hand-off SDCs begin with ``source /opt/signoff/sdc.tcl``, a file installed
+  with the sign-off command and not shipped in the hand-off. Its ``at_mean_arrival CLOCK`` returns
+  ``-clock CLOCK -reference_pin PIN``, where PIN is the clock pin of the register whose latency lies nearest the
+  clock's mean register latency at every loaded corner, or ``-clock CLOCK`` alone while the clocks are ideal. An
+  integrator needs that file, or a procedure of the same name that returns the same words, before reading the SDCs.
+
+Crossing-alignment reports
+--------------------------
+
+The reports of every divided edge against the coincident CK_CMD edge, at both corners, are kept in
+``runs/reports/``. They were written by ``make clock-report`` (with ``FLAT_LEVEL=vsc_vault`` for the vault alone)
+and copied there. The limit is 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - made on
+     - corner
+     - worst crossing pair
+   * - ``t10_clock_report_ss.txt``
+     - run T10, the routed top flat with its routed vault copies
+     - SS
+     - 41.5 ps, CK_LNK to CK_CMD
+   * - ``t10_clock_report_ff.txt``
+     - run T10
+     - FF
+     - 24.8 ps, CK_CMD to CK_LNK
+   * - ``r2_vault_clock_report_ss.txt``
+     - run R2, the routed vault alone
+     - SS
+     - 14.9 ps, CK_DAT to CK_CMD
+   * - ``r2_vault_clock_report_ff.txt``
+     - run R2
+     - FF
+     - 13.5 ps, CK_DAT to CK_CMD
+
+The clean build of R3 and T11 repeated T10's figures in its own flat clock report. No report of R4 or T12 has been
+kept yet.
 
 Estimates
 ---------
@@ -235,6 +554,5 @@ Estimates
 These figures are estimates and may move:
 
 - cell counts
-- every timing figure through the SRAM, since the kit's view of it is typical only and sign-off derates it by 10%
-- FF clock latencies, which scale from SS by a ratio measured at the first clock tree
-- the SRAM's power, taken as 2 mW per macro
+- every timing figure through the SRAM, whose view is typical only
+- the SRAM's power, and the top's IR drop, which rests on it

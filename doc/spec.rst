@@ -585,14 +585,21 @@ Pins of the top:
      - link request 558, link response and ``lnk_phase`` 527
      - 1,085
    * - south
-     - ``dfi{k}_cmd_*`` and ``dfi{k}_dat_*``, 321 under each vault
-     - 1,284
-   * - west and east
-     - ``ck_cmd``, ``sck``, three resets, ``scan_mode``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
-     - 87
+     - ``dfi{k}_cmd_*`` and ``dfi{k}_dat_*``, 321 under each vault, and the scan pins of vaults 1 and 2 under their
+       copy
+     - 1,316
+   * - west
+     - ``ck_cmd``, ``sck``, three resets, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, and vault 0's scan pins in the
+       DFI channel
+     - 31
+   * - east
+     - ``scan_out[7:0]``, and vault 3's scan pins in the DFI channel
+     - 24
 
 The north edge has about (242 - 2) / 0.144 = 1,666 slots per layer, so the link pins fill 65% of one layer. The
-vault row fills the die's width, so the west and east pins stand beside the buffer band and link region.
+vault row fills the die's width, so the west and east pins stand in the DFI channel below the vaults' edge or beside
+the buffer band and link region. Each vault chain's pins stand at the die edge nearest that copy's own scan pins,
+which sit on the vault's south edge.
 
 Signals of the vault route on M1 to M6 and those of the top on M1 to M7. M8 and M9 carry only power.
 
@@ -724,10 +731,10 @@ Scan
 ----
 
 Scan flops replace plain ones after synthesis, by our own odb script. Chains are stitched by location after global
-placement, and lockup latches join chains where they change clock domain. Each vault has 8 chains and the top 8, of
-about 700 flops each, and the top brings all 40 chains to its ports (``scan_in``, ``scan_out``). ASAP7's scan flop
-has only a QN output, so every flop inverts the shifted bit, and the shift simulation checks each chain's polarity.
-A load at SCK takes about 700 x 10 ns = 7 us.
+placement, and lockup latches join chains where they change clock domain. Each vault has 8 chains of 555 flops and
+the top 8 of 1,125 or 1,126 (runs R4 and T12), and the top brings all 40 chains to its ports (``scan_in``,
+``scan_out``). ASAP7's scan flop has only a QN output, so every flop inverts the shifted bit, and the shift
+simulation checks each chain's polarity. A load at SCK takes 1,126 x 10 ns, about 11.3 us.
 
 Sign-off and own checks
 -----------------------
