@@ -426,8 +426,8 @@ phase register (``dat_even`` in the vault).
    * - CK_CMD to CK_DAT
      - vault write path
      - setup 2, hold 1, ``-start``
-     - The CK_CMD register loads only in an even cycle, so its data is stable for two CK_CMD cycles before the next
-       CK_DAT edge captures it.
+     - The CK_CMD register changes only at an edge that is also a CK_DAT edge, so its data is stable for two CK_CMD
+       cycles before the next CK_DAT edge captures it.
    * - CK_DAT to CK_CMD
      - vault read path
      - setup 2, hold 1, ``-end``
@@ -440,20 +440,150 @@ phase register (``dat_even`` in the vault).
    * - CK_CMD to CK_LNK
      - top transmit
      - setup 4, hold 3, ``-start``
-     - The CK_CMD register loads only in the cycle that starts at a CK_LNK edge.
+     - The CK_CMD register changes only at an edge that coincides with a CK_LNK edge.
    * - ``dfi{k}_dat_*`` on CK_CMD
      - top SDC
      - setup 2, hold 1, ``-start`` out, ``-end`` in
      - At the top each vault is a Liberty view, so CK_DAT cannot be declared. The vault drives and samples these
        ports only at CK_DAT edges.
 
-Each launching or capturing register carries an assertion in the RTL that it changes only on its stated phase, and
-the testbench checks that the ``dfi{k}_dat_*`` outputs change only at CK_DAT edges. The vault's own run and the flat
+Most launching and capturing registers carry an assertion in the RTL that they change only on their stated phase,
+and the testbench checks that the ``dfi{k}_dat_*`` outputs change only at CK_DAT edges. `Timing exceptions`_ names
+each check and the paths that have none. The vault's own run and the flat
 timing script time the DFI data ports against CK_DAT. Without the exception the top would see
 1,176.5 - 940 - 35.3 = 201 ps for the path inside the vault, against 2,353 - 940 - 70.6 = 1,342 ps at the vault.
 
 Each divided-clock interface toward a neighbour carries its phase. ``lnk_phase`` and ``dfi{k}_dat_phase`` are
 registers in the divided domain that toggle at each of its rising edges.
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints (files under ``constraints/``) has its reason written beside it. The multicycle
+paths below rely on a launch or capture phase that timing cannot see, so each is paired with the check that shows
+the phase in simulation. The RTL assertions run in every testbench run and stop it when they fail. The testbench's
+own port checks report as named results at the end of each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 10 22 24
+
+   * - paths
+     - SDC
+     - clocks
+     - constraint
+     - reason
+     - phase check
+   * - from ``u_datapath/write_word``, ``write_launch``, ``write_high``, ``write_invert`` and ``read_launch`` to
+       the DFI write and read-enable registers
+     - ``vsc_vault/func.sdc``, ``flat/func.sdc``
+     - CK_CMD to CK_DAT
+     - setup 2, hold 1, ``-start``
+     - The launch registers are enabled in odd cycles, so they change only at edges that are also CK_DAT edges.
+     - ``write_word_phase``, ``write_launch_phase`` and ``read_launch_phase`` in ``rtl/vsc_datapath.sv``
+   * - from CK_DAT to ``u_datapath/rbuf_wr_data``, ``rbuf_wr_addr``, ``rbuf_wr_en``, ``read_pair_count``,
+       ``line_corrected``, ``line_uncorrectable``, ``low_word_save`` and ``line_done``
+     - ``vsc_vault/func.sdc``, ``flat/func.sdc``
+     - CK_DAT to CK_CMD
+     - setup 2, hold 1, ``-end``
+     - The capture registers take CK_DAT data only in odd cycles, at the edge that coincides with the next CK_DAT
+       edge.
+     - ``read_capture_phase`` and ``read_pulse_phase`` in ``rtl/vsc_datapath.sv``
+   * - from ``u_link_rx/request_valid``, ``request_header`` and ``request_data`` to CK_CMD
+     - ``vsc_top/func.sdc``, flat
+     - CK_LNK to CK_CMD
+     - setup 4, hold 3, ``-end``
+     - The CK_CMD side reads the request registers only in the cycle that ends at a CK_LNK edge (``link_end``).
+     - ``capture_phase`` in ``rtl/vsc_link_rx.sv`` for ``entry_header`` and ``entry_data``. None for
+       ``entry_valid``, ``write_pointer``, ``entry_count`` and ``room``, which see ``request_valid`` only through
+       the ``capture`` term that ``link_end`` gates.
+   * - from ``u_link_tx/held_header``, ``held_data``, ``sent`` and ``write_pointer`` to CK_LNK
+     - ``vsc_top/func.sdc``, flat
+     - CK_CMD to CK_LNK
+     - setup 4, hold 3, ``-start``
+     - The response registers load only in the cycle that ends at a CK_LNK edge, so they change only at edges that
+       coincide with a CK_LNK edge.
+     - ``launch_phase`` in ``rtl/vsc_link_tx.sv`` for ``held_header``, ``held_data`` and ``sent``. None for
+       ``write_pointer``, which has no path into CK_LNK.
+   * - to ``dfi{k}_dat_wrdata``, ``_wrdata_en``, ``_rddata_en`` and ``_phase``
+     - ``vsc_top/func.sdc``
+     - CK_CMD, standing in for CK_DAT
+     - setup 2, hold 1, ``-start``
+     - Each vault is a Liberty view at the top, so CK_DAT cannot be declared. The vault drives these ports from
+       CK_DAT registers.
+     - ``dfi_data_on_ck_dat_edges`` in ``tb/vsc_tb.sv`` for data and enables. The phase output is that check's
+       reference, and its toggle every two cycles is checked in ``tb/vsc_tb_dram.sv`` and reported in
+       ``link_on_ck_lnk_edges``.
+   * - from ``dfi{k}_dat_rddata`` and ``_rddata_valid``
+     - ``vsc_top/func.sdc``
+     - CK_CMD, standing in for CK_DAT
+     - setup 2, hold 1, ``-end``
+     - The PHY launches these ports at CK_DAT edges, and the vault samples them only with CK_DAT registers.
+     - None. The capture is structural (``read_beats`` and ``read_pair_in`` are CK_DAT registers). The
+       testbench's PHY drives the inputs only in cycles that start at a CK_DAT edge, but nothing checks it.
+
+The phase registers that gate the crossings are checked against the clocks themselves. ``link_phase_aligned`` in
+``vsc_link_tx`` checks that ``link_end`` falls exactly in the cycles that end at a toggle of ``lnk_phase``, a
+CK_LNK register, and ``vsc_link_rx`` takes its own ``link_end`` from the same early signal through the same
+register. In the vault, ``dat_even`` is the enable of the CK_DAT gate one cycle late, so it marks the CK_DAT edges
+by construction. Breaking a phase fails the testbench. With ``write_word`` loaded one cycle late,
+``write_word_phase`` fails, and with the response registers of ``vsc_link_tx`` loaded one cycle after the CK_LNK
+edge, ``launch_phase`` fails in every run.
+
+The assertions rest while their unit is in reset, and the write exception does not hold in the first cycle of a
+block reset. The vault clears ``write_word``, ``write_launch``, ``write_high``, ``write_invert`` and ``read_launch`` at
+the first CK_CMD edge after ``rst_cmd`` rises. The divider's restart makes that edge one without CK_DAT, and at the
+next CK_DAT edge the DFI write and read-enable registers are not yet in reset, because ``dat_cmd_reset`` is sampled
+on CK_DAT. That capture has one CK_CMD period where timing allows two. With the check held on through the reset,
+the ``rst_cmd`` run shows it in every vault. Because ``write_launch`` and ``read_launch`` fall at the same edge,
+``wrdata_en`` and ``rddata_en`` go low at that CK_DAT edge through one register-to-register hop, so a wrong
+``wrdata`` value there is not taken by the PHY. The hop itself is timed at two periods and not at one. The read
+capture registers are cleared the same way, which is safe because the clear does not depend on CK_DAT data.
+
+The other exceptions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 38
+
+   * - exception
+     - SDC
+     - objects
+     - reason
+   * - generated clock CK_DAT
+     - ``vsc_vault/func.sdc``, ``flat/func.sdc``
+     - ``u_dat_clock/u_gate/u_cell/GCLK``, in every vault when flat
+     - The clock gate's output is the root of CK_DAT, so the tree builder sees one clock at that pin. Flat, the four
+       gates form one clock because every divider restarts on the same CK_CMD edge.
+   * - generated clock CK_LNK
+     - ``vsc_top/func.sdc``, ``flat/func.sdc``
+     - ``u_clocks/u_link_gate/u_cell/GCLK``
+     - As for CK_DAT, with one edge in four.
+   * - case analysis 0
+     - ``vsc_vault/func.sdc``, ``vsc_top/func.sdc``
+     - ``scan_mode``, ``scan_en``
+     - Func mode runs the clock gates and holds the scan enable off.
+   * - case analysis 1
+     - ``vsc_vault/shift.sdc``, ``vsc_top/shift.sdc``
+     - ``scan_mode``, ``scan_en``
+     - Shift mode holds the gates open and selects the scan input of every flop, so SCK reaches every register.
+   * - false paths
+     - ``vsc_top/func.sdc``
+     - from ``scan_in*``, to ``scan_out*``
+     - Nothing drives or samples the scan ports in func mode. ``scan_in`` reaches only SI pins, whose next state
+       is D while ``scan_en`` is 0, and nothing outside reads ``scan_out``. Shift mode times them against SCK.
+   * - maximum delay of one period with ``-ignore_clock_latency``, and no hold check
+     - ``vsc_top/func.sdc`` (1,176.5 ps), ``vsc_top/shift.sdc`` (10 ns)
+     - from ``rst_cmd_n``, ``rst_dat_n`` and ``rst_lnk_n``
+     - The reset ports are asynchronous and enter two-flop synchronizers, so their route is bounded instead of
+       given a clocked budget.
+
+``scripts/flat_sdc.tcl`` builds the flat constraints from the top's. It replaces the top's clock and DFI data
+sections with those of ``flat/func.sdc`` and adds the vault crossings under each ``u_vault_*``. The top's case
+analysis, scan false paths, reset bounds and link multicycle paths hold flat as written, and the DFI data ports are
+timed there against CK_DAT over one CK_DAT period, as in the vault's own run. The constraints contain no clock
+groups, disabled arcs or minimum delays. The vault's reset and scan ports are timed as synchronous partition ports
+and carry no exception.
 
 Clock latency plan
 ------------------

@@ -48,13 +48,17 @@ foreach vault {u_vault_0 u_vault_1 u_vault_2 u_vault_3} {
     error "$vault: the crossing registers of the vault's constraints are not found"
   }
 
-  # The launch registers of the 1:2 crossing load only in the CK_CMD cycle that starts at a CK_DAT edge, so their
-  # data has two CK_CMD periods to the next CK_DAT edge. Hold stays on the launch edge.
+  # The launch registers of the 1:2 crossing are enabled in odd cycles, so they change only at CK_CMD edges that
+  # are also CK_DAT edges, and their data has two CK_CMD periods to the next CK_DAT edge. Hold stays on the launch
+  # edge. vsc_datapath asserts the phase outside reset (write_word_phase, write_launch_phase, read_launch_phase).
+  # The rst_cmd clear lands one CK_CMD period before a CK_DAT edge at which the DFI write registers are not yet in
+  # reset, and write_launch and read_launch fall on that edge, so wrdata is captured there with wrdata_en low.
   set_multicycle_path -setup 2 -start -from $write_launch -to [get_clocks CK_DAT]
   set_multicycle_path -hold 1 -start -from $write_launch -to [get_clocks CK_DAT]
 
   # The capture registers of the 2:1 crossing load only at the CK_CMD edge that coincides with the next CK_DAT edge,
-  # two CK_CMD periods after the launch. Hold stays on the capture edge before it.
+  # two CK_CMD periods after the launch. Hold stays on the capture edge before it. vsc_datapath asserts the phase
+  # outside reset (read_capture_phase, read_pulse_phase).
   set_multicycle_path -setup 2 -end -from [get_clocks CK_DAT] -to $read_capture
   set_multicycle_path -hold 1 -end -from [get_clocks CK_DAT] -to $read_capture
 }

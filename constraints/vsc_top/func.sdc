@@ -53,7 +53,9 @@ set_output_delay {*}$outside -min 0 $dfi_commands
 # Each vault is a Liberty view here, so CK_DAT cannot be declared inside it, and its DFI data ports are timed
 # against CK_CMD. The vault drives and samples them only at CK_DAT edges, every second CK_CMD edge, so outputs
 # get two CK_CMD periods from the launch edge and inputs two periods to the capture edge. Hold stays on the
-# launch edge for outputs and on the capture edge before it for inputs.
+# launch edge for outputs and on the capture edge before it for inputs. The PHY launches the read data at CK_DAT
+# edges, which dfi{k}_dat_phase marks. The testbench checks that the outputs change only at CK_DAT edges, and
+# nothing checks the launch phase of the inputs.
 set dfi_data_inputs [get_ports -filter "direction == input" dfi*_dat_*]
 set dfi_data_outputs [get_ports -filter "direction == output" dfi*_dat_*]
 set_input_delay {*}$outside -max 940 $dfi_data_inputs
@@ -78,6 +80,7 @@ set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+# False in func mode, for the reason above.
 set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs
 
@@ -90,13 +93,16 @@ set_false_path -hold -from $resets
 
 # CROSSINGS
 # The link request registers are read in CK_CMD only in the cycle that ends at the next CK_LNK edge, four CK_CMD
-# periods after their launch. Hold stays on the capture edge three periods before it.
+# periods after their launch. Hold stays on the capture edge three periods before it. vsc_link_rx asserts this for
+# the entries (capture_phase). The other CK_CMD registers see request_valid only through the capture term that
+# link_end gates.
 set link_capture [get_cells {u_link_rx/request_valid* u_link_rx/request_header* u_link_rx/request_data*}]
 set_multicycle_path -setup 4 -end -from $link_capture -to [get_clocks CK_CMD]
 set_multicycle_path -hold 3 -end -from $link_capture -to [get_clocks CK_CMD]
 
 # The response flit registers change only at CK_CMD edges that coincide with a CK_LNK edge,
-# so the CK_LNK port registers have four CK_CMD periods. Hold stays on the launch edge.
+# so the CK_LNK port registers have four CK_CMD periods. Hold stays on the launch edge. vsc_link_tx asserts this
+# (launch_phase, with link_phase_aligned tying link_end to lnk_phase).
 set link_launch [get_cells {u_link_tx/held_header* u_link_tx/held_data* u_link_tx/sent* u_link_tx/write_pointer*}]
 set_multicycle_path -setup 4 -start -from $link_launch -to [get_clocks CK_LNK]
 set_multicycle_path -hold 3 -start -from $link_launch -to [get_clocks CK_LNK]
