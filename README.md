@@ -18,37 +18,41 @@ columns above them, the top's cells and wiring around them (shown as one colour 
 
 ## Status
 
-Both levels are **signed off**. One `make signoff` from a clean checkout of commit bfe8bc9 (runs R3 and T11,
-`runs/r3_t11_release.rst`) built both levels to GDS and read SIGNOFF PASS at each: the vault with 26 groups
-passing, the top with 29 (drc, lvs, routing, ir, slack, electrical, clocks, bench, coverage, mutants, gatesim,
-equiv and rtl among them; lock, frozen, antenna, rebuilt and faults not applicable), setup +5.7 ps and hold +4.2 ps
-over every mode and corner. Its figures repeat those of the earlier runs R2 (vault) and T10 (top) exactly, and the
-table below names those runs. `signoff/pending` holds one row of the project's own, which no check reads (the locked
-cell settings, under Open). The top's rows of `runs/signoff.csv` are T10's. RTL freeze is declared (see
-`doc/spec.rst`). Figures come from the runs named in `runs/runs.rst`; the hand-off crossing-alignment reports of
-both levels are in `runs/reports/`. Commits after bfe8bc9 change only the testbench and the documents.
+The last full sign-off of both levels is one `make signoff` from a clean checkout of commit bfe8bc9 (runs R3 and T11,
+`runs/r3_t11_release.rst`): SIGNOFF PASS at each level, the vault with 26 groups passing, the top with 29, setup
++5.7 ps and hold +4.2 ps over every mode and corner. The closure changes that followed (`runs/r4_t12_closure.rst`)
+move the scan pins to the die edge nearest their vault, make the func-mode scan paths false, have every timing stage
+read its parasitics before the constraints, set the hold margin before the route from the measured gap, and give
+the vault's views slew-indexed checks that carry the vault's own derates. The vault rebuilt with them reads SIGNOFF
+PASS (run R4, 27 groups; `signoff/pending` is empty and the lock holds the frozen outlines as goals). The top rebuilt
+with them (run T12) is described in the run record; a clean `make signoff` of the current commit has not been run,
+so the current commit is not signed off. The table gives the figures of R4 for the vault and of T10/T11 for the top
+where T12 has none. `runs/runs.rst` names every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +28.7 ps; top +5.7 ps (`scan_out[18]`; T8 read -4.2 ps at `scan_out[8]`) | R2, T10 (sign-off) |
-| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.2 ps (FF); top +4.2 ps (FF; T8 read -1.6 ps) | R2, T10 (sign-off) |
+| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +26.8 ps; top +5.7 ps (`scan_out[18]`, a path that the func-mode constraints now declare false) | R4, T11 (sign-off) |
+| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.6 ps (shift, FF); top +4.2 ps (FF) | R4, T11 (sign-off) |
 | sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | R2 (bench `test=stream`) |
 | read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | R2 (bench `test=latency`) |
-| vault cells (estimate 26,000) | QUEUE_DEPTH nearest 26,000 | 16: 33,802 synthesized, 31,903 placed | R2 |
-| vault utilization | 62% | 61.5% routed | R2 (sign-off placement figure) |
+| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 33,802 synthesized, 32,339 placed | R4 |
+| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,152 synthesized, 45,315 placed | T11 |
+| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,373.6 um2 | R4, T11 |
+| vault utilization | 62% | 62.1% routed | R4 (sign-off placement figure) |
 | top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T10 (area check) |
-| SLVT share | at most 25% of cells per level | vault 14.7%, top 7.5% (3,397 of 45,315) | R2, T10 (area check) |
-| hold-buffer share | under 8% of cell area | vault 0.93% (404 buffers), top 3.31% (2,212 buffers and delay cells) | R2, T10 (area check) |
-| vault clock latency and skew (vault alone) | 600 ps, 100 ps | 200.1 ps, 21.1 ps at SS | R2 (sign-off clocks figure) |
+| SLVT share | at most 25% of cells per level | vault 14.6%, top 7.5% (3,397 of 45,315) | R4, T11 (area check) |
+| hold-buffer share | under 8% of cell area | vault 1.85% (807 buffers), top 3.31% (2,212 buffers and delay cells) | R4, T11 (area check) |
+| vault clock latency and skew (vault alone) | 600 ps, 100 ps | 195.9 ps, 20.3 ps at SS | R4 (sign-off clocks figure) |
 | CK_DAT against CK_CMD at every crossing pair, vault | 60 ps | 14.9 ps at SS, 13.5 ps at FF | R2 (`make clock-report FLAT_LEVEL=vsc_vault`) |
 | flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | func SS: insertion 383.8 ps (CK_CMD), 371.0 ps (CK_DAT), 382.3 ps (CK_LNK); skew 70.3, 27.6, 28.8 ps; worst crossing pair 41.5 ps. func FF: 251.9 ps, 49.8 ps, 24.8 ps. shift: CK_CMD registers 396.9 ps at SS, 259.3 ps at FF, skew 70.3 and 49.8 ps | T10 (`make clock-report`, `runs/reports/`) |
 | flat timing across the levels | WNS >= 0 | passes in both modes at SS and FF: func SS setup +8.9 ps (T8 -30.6 ps), hold +11.2 ps; func FF hold +2.2 ps, through the vault boundary +22.5 ps; shift SS hold +11.2 ps; shift FF hold +2.2 ps | T10 (`make flat-timing`) |
-| static IR drop | 1% vault, 2% top | vault 0.279% (1.96 mV); top 1.21% on VDD and on VSS (8.5 mV) | R2, T10 (sign-off) |
+| static IR drop | 1% vault, 2% top | vault 0.276% (1.93 mV); top 1.21% on VDD and on VSS (8.5 mV) | R4, T11 (sign-off) |
 | DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top: router markers 0, LVS passes, DRC passes (sign-off ran the deck on 125 of the die's 625 windows) | R2, T10 (sign-off) |
 | scan shift through every chain | every bit at scan_out | routed vault 8 of 8; routed top 40 of 40 | R2, T10 (`make scan-shift`) |
-| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 (one more proved equivalent) and 20/20 | R2; top at commit df257ee (`signoff run --only ...,mutants`; T10's sign-off read 19/20 before the overdue-scrub test) |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 and 20/20, and of the three survivors two proved equivalent (`make formal-mutants`, one under stated register and PHY limits) | R2; top at commit df257ee (`signoff run --only ...,mutants`); proofs at commit a16df74 |
 | RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R2, T10 (sign-off) |
 | no control output unknown after reset | four-state simulation | passes | `make x-check` |
+| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | before: up to +84.9 ps at vault inputs (setup), +12.4 ps from vault outputs (hold); with R3's vault in the tabled views on T11's top: outputs and hold within 5 ps, setup at the scan inputs +6.8 ps (func) and +7.4 ps (shift), fails | T11 with R3's views (`make flat-timing`, boundary table; `doc/clock_tree.rst`) |
 
 Closed:
 - specification, interface, review table, integration notes, clock tree notes, Murphi models, reference model;
@@ -61,59 +65,64 @@ Closed:
 - flat timing in both modes at SS and FF, and the flat clock report in both modes at SS and FF, within every
   target (T10); scan shift through all 40 chains of the routed top (T10);
 - own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, flat
-  timing and the clock report, each with bad cases that it must refuse.
+  timing with the vault boundary table, the clock report and the hand-off manifest, each with bad cases that it
+  must refuse;
+- scan pins at the die edge nearest their vault, held to their sides by the top's floorplan check (T12's placed
+  top passes it, T11's fails it on 48 pins); func-mode scan paths false with their reason;
+- every timing stage of the flow reads parasitics before constraints, as sign-off does;
+- the hold margin before the route derived from the measured gap (`doc/clock_tree.rst`);
+- slew-indexed vault views under the top's derates, with the FF view's outputs at the earliest arrival;
+- `make handoff` with a manifest, and the top timed from the hand-off folders alone (`make integrator-timing`,
+  on R3 and T11's databases: hold +4.152 ps as sign-off, setup +25.4 ps);
+- proofs of two surviving top mutants (`make formal-mutants`, in `make ci`);
+- timing exceptions listed with their reasons and phase checks (`doc/spec.rst`); integration notes.
 
 Open:
-- the vault's timing views are characterized from a sharp edge with scalar setup constraints, so the top's timer
-  does not see the cost of a slow edge at a vault input: on T8 the top's sign-off read +45.9 ps where flat timing
-  read -30.6 ps (`scan_in[37]` into vault 3). The routed ECO buffers such inputs and swaps their drivers (flat +8.9
-  ps on T10), but only flat timing judges them; the scan ports still cross the die from the west edge to vault 3 at
-  the east end;
-- three mutants of the top's draw that the bench does not catch (`signoff run --only ...,mutants` at commit
-  df257ee; the same three as on T10). Each was given new tests, which the mutant also passes, and each looks
-  unobservable at the ports by the reasoning below, which no proof backs:
-  - `rtl/vsc_rsp_arbiter.sv:234` (`(older[e] & ~in_flight) == '0` stuck at 0): the arbiter then picks no entry in
-    the cycle that the reading entry moves on, and picks it one cycle later, which still leaves the read three
-    cycles for its two buffer-port grants, since the vault writes the buffer only in every other cycle. The
-    `backlog_leaves_at_link_rate` check (stall test) and the single-vault rate at both CK_LNK phases of the
-    returning lines (stream test) read the same with and without it (0 gaps, 8.11 cycles a line);
-  - `rtl/vsc_req_queue.sv:426` (`rst_cmd` stuck at 0 for vault 3's `epoch` registers): `epoch` of an entry is read
-    only while its `done` bit is set, `done` is reset, and an entry is always written, `epoch` included, before it
-    can be done;
-  - `rtl/vsc_req_queue.sv:292` (bit 0 of `read_count` stuck at 1 in vault 1's `read_space`): 14 reads in flight
-    instead of 15. The single-vault stream at the longest read latency (62) and the slowest PHY (8 CK_DAT cycles)
-    runs at 8.10 cycles a line both ways; with the limit lowered by hand it stayed at 8.10 down to 12 reads in flight
-    and fell to 8.81 at 11, so the register limits (`t_ccd` at least 8, `read_latency` at most 62) keep a vault
-    under 14;
-- sign-off's DRC ran the deck on 125 of the die's 625 windows, the ones its seed drew;
-- vault hold at FF is +2.2 ps alone; flat at the top the vault boundary reads +22.5 ps of hold at FF in func mode;
-- hold at FF before the route: the hold stage's 10 ps on placement estimates left 25 endpoints under 4 ps after the
-  route, mended only by the routed ECO's delay cells;
+- a clean `make signoff` of the current commit, with its before-and-after table against R3 and T11; until then the
+  current commit is not signed off, and the hand-off views under `build/` predate the new pin plan;
+- the boundary table of flat timing fails at the vault's scan inputs: every `scan_in` pin reads 6.7 to 7.4 ps
+  better at the top than flat, whatever its slew (T11's top on R3's tabled views). About 2.5 ps of it is the port
+  budget's reference register, which flat timing picks 2.5 ps later (407.0 against 404.5 ps in shift at SS); the
+  rest is not explained;
+- the SS and TT views give the latest arrival at the vault's outputs and the FF view the earliest, so hold at SS and
+  TT and setup at FF read from the views are optimistic by up to 12 ps (R3); flat timing judges them;
+- the vault's worst hold (+2.6 ps, R4) is a port path from `scan_in` into the first flop of its chain, whose budget
+  counts from the register nearest the mean clock arrival, so the margin before the route does not reach it;
+- the surviving top mutant `rtl/vsc_rsp_arbiter.sv:234` differs at the arbiter's ports after a link reset
+  (`make formal-arbiter-trace`). At the top's ports it moves a response by one CK_LNK cycle, delays
+  `lnk_req_ready` or swaps two responses, none of which the specification constrains; the link reset sweep of the
+  bench reaches its window 4 to 7 times a run and passes with it. `vsc_req_queue.sv:292` is equivalent only under
+  the register and PHY limits that its proof assumes;
+- a scratch run of mixed read and write traffic with link resets failed the same way with and without the arbiter
+  mutant (a scrub read out of order, scrub reads closer than `scrub_interval`); whether the bench's DRAM model or
+  the design is at fault is not known;
+- at block reset the vault's 1:2 write crossing is exercised in one CK_CMD period at its first CK_DAT edge, where
+  the SDC gives two; `wrdata_en` is low at that edge, so the PHY takes no data from it;
+- the DFI read data inputs have no check of their launch phase in the bench;
+- the hand-off SDCs source `/opt/signoff/sdc.tcl` for `at_mean_arrival`;
+- sign-off's DRC ran the deck on 125 of the die's 625 windows, the ones its seed drew (T11);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
-  that drive no register;
-- the flow's own stages before the final report (tree, hold, global route, the threshold-swap ECO) still read the
-  constraints before the parasitics, so their port budgets may refer to another register than sign-off's; only the
-  final report and the routed ECO stage follow sign-off's order;
-- the top's own logic is about 40,000 synthesized cells against its 16,000 estimate (see `doc/spec.rst`);
-- the locked cell settings (52,000 and 32,000) are twice the requirements' estimates of 26,000 and 16,000; against
-  the estimates, sign-off's size bar (1.5 times the setting) would fail the top (40,152 synthesized cells against
-  24,000); listed in `signoff/pending` as a row of the project's own.
+  that drive no register.
 
 ## Using it
 
 The tools are those of the machine: `signoff` (the project's sign-off command), OpenROAD, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 kit. `make model` also
+`$FLOW_HOME`, Yosys with `read_slang`, SymbiYosys with Yices, OpenSTA (`sta`), Verilator, Icarus Verilog and KLayout, with
+the ASAP7 kit. `make model` also
 needs rumur, from Debian's package of that name.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, early sign-off of both levels, the vault through its tree stage and views, the floorplan check and its bad cases |
+| `make ci` | the test command: bench, coverage and mutants at both levels, early sign-off of both levels, the vault through its tree stage and views, the floorplan check and its bad cases, the mutant proofs |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the hand-off views and the own checks (hours; run with `-k`) |
 | `make vsc_vault-final`, `make vsc_top-final` | one level to its final database, GDS and timing reports |
-| `make handoff` | GDS, LEF, netlist, SPEF, constraints and one Liberty view per corner of each level |
+| `make handoff` | GDS, LEF, netlist, SPEF, constraints of both modes and Liberty at SS, TT and FF of each level, with a manifest |
 | `make check-area`, `make scan-shift`, `make flat-timing`, `make clock-report`, `make x-check` | the own checks on the final databases |
 | `make check-area-cases`, `make scan-shift-cases`, `make check-floorplan-cases` | the bad inputs that each own check must refuse |
+| `make check-floorplan-vsc_top`, `make handoff-cases` | the top's floorplan check and the hand-off manifest, each with its bad cases |
+| `make formal-mutants`, `make formal-arbiter-trace` | the equivalence proofs of two surviving mutants, and the trace of the third |
+| `make integrator-timing` | the top timed in OpenSTA from the hand-off folders alone, both modes at SS and FF |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 
 `build/` holds every result and is rebuilt by `make` from committed files.
