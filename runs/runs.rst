@@ -31,6 +31,7 @@ T9   vsc_top    routed ECO, sign-off     16     +5.7 / +95.2      0      +4.2   
 T10  vsc_top    routed ECO, sign-off     16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
 R3   vsc_vault  make signoff, clean      16     +28.7 / n/a       0      +2.2   0         0    4,378 um2, 31,903 cells
 T11  vsc_top    make signoff, clean      16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
+R4   vsc_vault  closure, sign-off        16     +26.8 / n/a       0      +2.6   0         0    4,424 um2, 32,339 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -53,8 +54,11 @@ database taken through the routed ECO stage with new cells and an incremental ro
 slack and hold are sign-off's, its DRC column counts router markers after the ECO's route (``t9_top_eco.rst``). T10
 is the same with the drivers of the split vault inputs swapped to SLVT, built by ``make`` from T8's routed database
 (SIGNOFF PASS). R3 and T11 are one ``make signoff`` of both levels from a clean checkout of commit bfe8bc9; their
-figures equal R2's and T10's (``r3_t11_release.rst``). T11's hold is the final stage's FF report.
+figures equal R2's and T10's (``r3_t11_release.rst``). T11's hold is the final stage's FF report. R4 is the vault rebuilt from its floorplan with the closure
+changes (scan pins south, hold margin 13 ps, slew-tabled views), SIGNOFF PASS; T12 is the top rebuilt from its
+floorplan on R4's views (``r4_t12_closure.rst``).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
-``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``.
+``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
+``r4_t12_closure.rst``.
