@@ -96,6 +96,9 @@ $(foreach stage,3_3_place 4_2_hold 5_1_global_route 6_final,$(foreach corner,ss 
 build/flow_$(1)/6_final.png: $$(call sums,build/flow_$(1)/6_final.odb flow/save_image.tcl flow/layout_image.py)
 	LEVEL=$(1) STAGE=6_final $$(OPENROAD) -log build/flow_$(1)/logs/6_final_image.log flow/save_image.tcl
 
+build/flow_$(1)/6_final_regions.png: $$(call sums,build/flow_$(1)/6_final.odb flow/region_image.tcl flow/region_image.py)
+	LEVEL=$(1) STAGE=6_final $$(OPENROAD) -log build/flow_$(1)/logs/6_final_regions.log flow/region_image.tcl
+
 build/flow_$(1)/6_final.gds: $$(call sums,build/flow_$(1)/6_final.odb flow/gds.sh flow/wire_shapes.tcl flow/gds_wires.py $(3))
 	flow/gds.sh $(1) > build/flow_$(1)/logs/6_final_gds.log
 
@@ -109,7 +112,7 @@ $(1)-global_route: build/flow_$(1)/5_1_global_route.odb build/flow_$(1)/reports/
 $(1)-route: build/flow_$(1)/5_2_route.odb
 $(1)-eco: build/flow_$(1)/5_3_eco.odb
 $(1)-final: build/flow_$(1)/6_final.gds build/flow_$(1)/reports/6_final_ss_timing.rpt build/flow_$(1)/reports/6_final_ff_timing.rpt \
-  build/flow_$(1)/6_final.png
+  build/flow_$(1)/6_final.png build/flow_$(1)/6_final_regions.png
 endef
 
 # report(level, stage, corner, inputs)
