@@ -53,3 +53,26 @@ die area                                   7,381.1 um2      7,381.1 um2 (goal 7,
 The hold stage inserted 792 hold buffers in func mode at 13 ps, against 387 at 10 ps. The vault's worst hold is
 still a port path: ``scan_in[6]`` into the first flop of its chain (+3.0 ps at FF in the final report), whose
 budget counts from the register nearest the mean clock arrival, so no margin before the route moves it.
+
+T12, the top
+------------
+
+The top was rebuilt from its floorplan on R4's views. Its scan pins stand where the floorplan check expects them
+(2,456 of 2,456 signal pins on their edge on the placed top; T11's placed top fails on the 48 scan pins of vaults
+0 to 3 that stood on the wrong edge). The global route used 687,370 um of wire (T11 728,781 um), with no overflow
+after its extra rounds, as in T11. The detailed router's violations fell 19,775, 2,908, 2,254, 89, 5, 5, 1 and 0
+(T11: 20,845, 3,093, 2,416, 88, 15, 15, 0).
+
+==============================================  ==================  ==================
+figure                                          T11                 T12
+==============================================  ==================  ==================
+hold buffers: tree, hold (func, shift), GR      164, 1,541, 478, 4  248, 1,774, 246, 1
+global route wire                               728,781 um          687,370 um
+routed setup at SS before and after the swaps   -10.0 / +11.3 ps    -16.0 / +20.1 ps
+routed hold at FF (func) after the swaps        -1.6 ps             +0.5 ps
+hold endpoints under the ECO's margin           50                  26
+routed ECO edits (hold, split, swap)            43 (25, 10, 8)      17 (14, 3, 0)
+==============================================  ==================  ==================
+
+The CK_LNK port registers, 22 of T11's 25 late endpoints, no longer appear among the routed hold misses. The ones
+left are scan inputs of buffer-port and arbiter registers, with the routed ECO's delay cells as before.
