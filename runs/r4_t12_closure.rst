@@ -72,6 +72,9 @@ routed setup at SS before and after the swaps   -10.0 / +11.3 ps    -16.0 / +20.
 routed hold at FF (func) after the swaps        -1.6 ps             +0.5 ps
 hold endpoints under the ECO's margin           50                  26
 routed ECO edits (hold, split, swap)            43 (25, 10, 8)      17 (14, 3, 0)
+final report, func: setup SS, hold SS, hold FF  +5.7, +11.2, +4.2   +20.0, +14.9, +4.0
+final cells, SLVT share                         45,315, 7.5%        44,885, 8.0%
+cell area, utilization                          6,785 um2, 37.4%    6,700 um2, 36.9%
 ==============================================  ==================  ==================
 
 The CK_LNK port registers, 22 of T11's 25 late endpoints, no longer appear among the routed hold misses. The ones
