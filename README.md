@@ -6,9 +6,9 @@ a time across the 3.9 us interval, scrubs every line with a (72,64) SEC-DED code
 request under its tag, in completion order. It is built in ASAP7 for an 850 MHz main clock: a vault partition
 (`vsc_vault`) hardened once and placed four times, and a top (`vsc_top`) with eight 64x256 SRAMs.
 
-![vsc_top by region](runs/images/vsc_top_regions_place.png)
+![vsc_top by region](runs/images/vsc_top_regions.png)
 
-The placed top of run T12, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
+The routed top of run T12, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
 in four columns above them (light blue), the buffer-port cells in the strips beside each column (orange), the link
 pipeline, router and arbiter (blue) along the north edge and reaching down the strips, and the clock cells
 (yellow). Pictures of the routed vault and top by threshold flavour are in `runs/images/`.
