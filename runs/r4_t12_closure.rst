@@ -79,3 +79,19 @@ cell area, utilization                          6,785 um2, 37.4%    6,700 um2, 3
 
 The CK_LNK port registers, 22 of T11's 25 late endpoints, no longer appear among the routed hold misses. The ones
 left are scan inputs of buffer-port and arbiter registers, with the routed ECO's delay cells as before.
+
+Sign-off of T12, in part
+------------------------
+
+``signoff run signoff/vsc_top.toml --only`` with every layout and timing check but drc, on T12 (commit 1a34d77 for the
+flow; later commits changed only SDC comments and documents): lock, size, structure, grid, placement, parasitics,
+electrical, slack (36 items), corners, macros, power, routing, lvs, ir, clocks, exceptions, constrained, sdc and
+levels passed. Setup slack +19.98 ps and hold slack +3.65 ps over every mode and corner (T11: +5.70 and +4.15 ps),
+cell area 6,591.3 um2, power 81.7 mW. ``crossings`` failed on the 32 vault scan inputs, which the false paths made
+asynchronous inputs in func mode; with them listed as a static crossing in func mode (commit 68907fb) the check
+passed alone, 4 of 4. ``goals`` had no bench figure, since the bench was not run. Not run: design, bench, coverage,
+mutants, gatesim, equiv, rtl, drc and record, so T12 is not signed off.
+
+Own checks on T12: the floorplan check passes on the placed top (all 2,456 signal pins on their edge); the area
+check passes (SLVT 8.0%, 2,283 hold buffers, 3.47% of cell area, channels as before); scan shift passes through 40
+of 40 chains. Flat timing and the clock report were started but had not finished when the session ended.

@@ -22,14 +22,15 @@ move the scan pins to the die edge nearest their vault, make the func-mode scan 
 read its parasitics before the constraints, set the hold margin before the route from the measured gap, and give
 the vault's views slew-indexed checks that carry the vault's own derates. The vault rebuilt with them reads SIGNOFF
 PASS (run R4, 27 groups; `signoff/pending` is empty and the lock holds the frozen outlines as goals). The top rebuilt
-with them (run T12) is described in the run record; a clean `make signoff` of the current commit has not been run,
-so the current commit is not signed off. The table gives the figures of R4 for the vault and of T10/T11 for the top
-where T12 has none. `runs/runs.rst` names every run.
+with them (run T12) passes every layout and timing check that was run (setup +20.0 ps, hold +3.6 ps, routing, LVS,
+IR, clocks, constraints; crossings after listing the scan inputs as static in func mode), but drc, the function
+checks and flat timing were not run on it, so T12 is not signed off, and no clean `make signoff` of the current
+commit has been run. The table gives R4's figures for the vault and T12's or T11's for the top, as named. `runs/runs.rst` names every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +26.8 ps; top +5.7 ps (`scan_out[18]`, a path that the func-mode constraints now declare false) | R4, T11 (sign-off) |
-| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.6 ps (shift, FF); top +4.2 ps (FF) | R4, T11 (sign-off) |
+| setup at SS, 5% OCV, extracted | WNS >= 0 | vault +26.8 ps; top +20.0 ps (T11: +5.7 ps at `scan_out[18]`, a path that the func-mode constraints now declare false) | R4, T12 (sign-off, T12 in part) |
+| hold at SS, TT and FF, both modes | WNS >= 0 | vault +2.6 ps (shift, FF); top +3.6 ps (T11 +4.2 ps) | R4, T12 (sign-off, T12 in part) |
 | sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | R2 (bench `test=stream`) |
 | read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | R2 (bench `test=latency`) |
 | vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 33,802 synthesized, 32,339 placed | R4 |
@@ -37,15 +38,15 @@ where T12 has none. `runs/runs.rst` names every run.
 | outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,373.6 um2 | R4, T11 |
 | vault utilization | 62% | 62.1% routed | R4 (sign-off placement figure) |
 | top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T10 (area check) |
-| SLVT share | at most 25% of cells per level | vault 14.6%, top 7.5% (3,397 of 45,315) | R4, T11 (area check) |
-| hold-buffer share | under 8% of cell area | vault 1.85% (807 buffers), top 3.31% (2,212 buffers and delay cells) | R4, T11 (area check) |
+| SLVT share | at most 25% of cells per level | vault 14.6%, top 8.0% (3,612 of 44,885) | R4, T12 (area check) |
+| hold-buffer share | under 8% of cell area | vault 1.85% (807 buffers), top 3.47% (2,283 buffers and delay cells) | R4, T12 (area check) |
 | vault clock latency and skew (vault alone) | 600 ps, 100 ps | 195.9 ps, 20.3 ps at SS | R4 (sign-off clocks figure) |
 | CK_DAT against CK_CMD at every crossing pair, vault | 60 ps | 14.9 ps at SS, 13.5 ps at FF | R2 (`make clock-report FLAT_LEVEL=vsc_vault`) |
 | flat insertion, skew and crossing alignment across the levels, SS and FF | 600/710 ps, 100 ps, 60 ps | func SS: insertion 383.8 ps (CK_CMD), 371.0 ps (CK_DAT), 382.3 ps (CK_LNK); skew 70.3, 27.6, 28.8 ps; worst crossing pair 41.5 ps. func FF: 251.9 ps, 49.8 ps, 24.8 ps. shift: CK_CMD registers 396.9 ps at SS, 259.3 ps at FF, skew 70.3 and 49.8 ps | T10 (`make clock-report`, `runs/reports/`) |
 | flat timing across the levels | WNS >= 0 | passes in both modes at SS and FF: func SS setup +8.9 ps (T8 -30.6 ps), hold +11.2 ps; func FF hold +2.2 ps, through the vault boundary +22.5 ps; shift SS hold +11.2 ps; shift FF hold +2.2 ps | T10 (`make flat-timing`) |
 | static IR drop | 1% vault, 2% top | vault 0.276% (1.93 mV); top 1.21% on VDD and on VSS (8.5 mV) | R4, T11 (sign-off) |
 | DRC, router markers, LVS | none | vault 0 and 0, LVS passes; top: router markers 0, LVS passes, DRC passes (sign-off ran the deck on 125 of the die's 625 windows) | R2, T10 (sign-off) |
-| scan shift through every chain | every bit at scan_out | routed vault 8 of 8; routed top 40 of 40 | R2, T10 (`make scan-shift`) |
+| scan shift through every chain | every bit at scan_out | routed vault 8 of 8; routed top 40 of 40 | R4, T12 (`make scan-shift`) |
 | mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 and 20/20, and of the three survivors two proved equivalent (`make formal-mutants`, one under stated register and PHY limits) | R2; top at commit df257ee (`signoff run --only ...,mutants`); proofs at commit a16df74 |
 | RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R2, T10 (sign-off) |
 | no control output unknown after reset | four-state simulation | passes | `make x-check` |
