@@ -94,4 +94,22 @@ mutants, gatesim, equiv, rtl, drc and record, so T12 is not signed off.
 
 Own checks on T12: the floorplan check passes on the placed top (all 2,456 signal pins on their edge); the area
 check passes (SLVT 8.0%, 2,283 hold buffers, 3.47% of cell area, channels as before); scan shift passes through 40
-of 40 chains. Flat timing and the clock report were started but had not finished when the session ended.
+of 40 chains. Flat timing's four runs finished; its summary and the clock report had not when the session ended.
+The boundary table, made by hand from those flat runs and four runs of ``scripts/view_boundary.tcl`` on T12 with R4's
+views (top less flat, 50 worst pins of each kind):
+
+=================================  =============================================
+mode, check, side                  worst difference
+=================================  =============================================
+func, setup SS, inputs             +4.8 ps (``u_vault_3/rst_dat_n``), passes
+func, setup SS, outputs            -2.8 ps, passes
+func, hold FF, inputs              -1.1 ps, passes
+func, hold FF, outputs             +24.2 ps (``u_vault_2/dfi_dat_wrdata[77]``), fails
+shift, setup SS, inputs            +13.8 ps (``u_vault_3/scan_in[3]``), fails
+shift, setup SS, outputs           -11.2 ps, passes
+shift, hold FF, inputs             -1.8 ps, passes
+shift, hold FF, outputs            +2.7 ps, passes
+=================================  =============================================
+
+The DFI data outputs are timed on CK_CMD with a multicycle at the top and on CK_DAT flat, so that row compares two
+constraints as much as two models; the scan-input residual grew from T11's 7.4 ps. Neither is explained yet.

@@ -50,7 +50,7 @@ commit has been run. The table gives R4's figures for the vault and T12's or T11
 | mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 and 20/20, and of the three survivors two proved equivalent (`make formal-mutants`, one under stated register and PHY limits) | R2; top at commit df257ee (`signoff run --only ...,mutants`); proofs at commit a16df74 |
 | RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R2, T10 (sign-off) |
 | no control output unknown after reset | four-state simulation | passes | `make x-check` |
-| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | before: up to +84.9 ps at vault inputs (setup), +12.4 ps from vault outputs (hold); with R3's vault in the tabled views on T11's top: outputs and hold within 5 ps, setup at the scan inputs +6.8 ps (func) and +7.4 ps (shift), fails | T11 with R3's views (`make flat-timing`, boundary table; `doc/clock_tree.rst`) |
+| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | before (T11, scalar views): up to +84.9 ps at vault inputs, +12.4 ps from outputs; T12 on R4's tabled views: six of eight rows pass, func hold from the DFI data outputs +24.2 ps and shift setup at the scan inputs +13.8 ps fail | T11, T12 (boundary table; `runs/r4_t12_closure.rst`) |
 
 Closed:
 - specification, interface, review table, integration notes, clock tree notes, Murphi models, reference model;
@@ -78,10 +78,10 @@ Closed:
 Open:
 - a clean `make signoff` of the current commit, with its before-and-after table against R3 and T11; until then the
   current commit is not signed off, and the hand-off views under `build/` predate the new pin plan;
-- the boundary table of flat timing fails at the vault's scan inputs: every `scan_in` pin reads 6.7 to 7.4 ps
-  better at the top than flat, whatever its slew (T11's top on R3's tabled views). About 2.5 ps of it is the port
-  budget's reference register, which flat timing picks 2.5 ps later (407.0 against 404.5 ps in shift at SS); the
-  rest is not explained;
+- the boundary table of flat timing fails in two rows on T12: shift setup at the vault's scan inputs (+13.8 ps; on
+  T11 every `scan_in` pin read 6.7 to 7.4 ps better at the top whatever its slew, about 2.5 ps of it from the port
+  budget's reference register) and func hold from the DFI data outputs (+24.2 ps, where the top times them on
+  CK_CMD with a multicycle and flat timing on CK_DAT); neither is explained;
 - the SS and TT views give the latest arrival at the vault's outputs and the FF view the earliest, so hold at SS and
   TT and setup at FF read from the views are optimistic by up to 12 ps (R3); flat timing judges them;
 - the vault's worst hold (+2.6 ps, R4) is a port path from `scan_in` into the first flop of its chain, whose budget
