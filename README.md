@@ -23,8 +23,8 @@ read its parasitics before the constraints, set the hold margin before the route
 the vault's views slew-indexed checks that carry the vault's own derates. The vault rebuilt with them reads SIGNOFF
 PASS (run R4, 27 groups; `signoff/pending` is empty and the lock holds the frozen outlines as goals). The top rebuilt
 with them (run T12) passes every layout and timing check that was run (setup +20.0 ps, hold +3.6 ps, routing, LVS,
-IR, clocks, constraints; crossings after listing the scan inputs as static in func mode), but drc, the function
-checks and flat timing were not run on it, so T12 is not signed off, and no clean `make signoff` of the current
+IR, clocks, constraints; crossings after listing the scan inputs as static in func mode), but drc and the function
+checks were not run on it and flat timing's summary did not finish, so T12 is not signed off, and no clean `make signoff` of the current
 commit has been run. The table gives R4's figures for the vault and T12's or T11's for the top, as named. `runs/runs.rst` names every run.
 
 | target | specification | measured | run |
