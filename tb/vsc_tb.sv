@@ -1098,6 +1098,45 @@ module vsc_tb;
     refill_dependency();
   endtask
 
+  // Mixed traffic with link resets in the middle of it. Requests still at the link when a reset takes
+  // effect are dropped, so the bench cannot know which orphaned requests reached their vault.
+  task automatic test_mix_link_reset();
+    int errors_before = errors;
+    int resets = 0;
+    set_phy(PHY_RANDOM, 1, 1'b1);
+    ready_percent = 85;
+    gap_percent = 20;
+    idle_junk = 1'b1;
+    mix_row_base = 40;
+    if (seed % 2 == 0) send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 128);
+    fork
+      scrub_chaser(0, 6);
+      scrub_chaser(1, 6);
+      scrub_chaser(2, 6);
+      scrub_chaser(3, 6);
+    join_none
+    traffic = TRAFFIC_MIX;
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(1200 + $urandom_range(0, 400));
+      // held responses fill the queues, so requests are still waiting at the link when the reset comes
+      if (round % 2 == 1) begin
+        ready_forced_low = 1'b1;
+        wait_cycles(300);
+      end
+      assert_link_reset();
+      wait_cycles(8 + $urandom_range(0, 8));
+      ready_forced_low = 1'b0;
+      release_link_reset();
+      resets++;
+    end
+    wait_cycles(1500);
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    report("mix_link_resets", errors == errors_before && resets == 4,
+           $sformatf("(%0d link resets during mixed traffic, %0d read after write, %0d write after read, %0d scrub reads)",
+                     resets, read_after_write, write_after_read, total(0)));
+  endtask
+
   // With a long tRCD every request stays in the queue while fifteen arrive, so entries are
   // taken in order. A write at entry 5 is followed by thirteen other requests, a read of its
   // line at entry 13 and a write to the line at entry 14. Once the first write's WR is out,
@@ -2112,6 +2151,7 @@ module vsc_tb;
       "rst_cmd": test_block_reset();
       "rst_dat": test_data_reset();
       "rst_lnk": test_link_reset();
+      "mix_lnk": test_mix_link_reset();
       "timing": test_timing();
       "refresh": test_refresh();
       default: fail($sformatf("unknown test %s", test));

@@ -689,9 +689,12 @@ package vsc_tb_dram;
     endfunction
 
     // A demand read waits for the WR of every older demand write to its line, so a RD that comes
-    // while all such reads wait can only be the scrubber's.
+    // while all such reads wait can only be the scrubber's. After a reset the bench no longer knows
+    // which orphaned requests reached the vault, because the link drops those it still holds, so no
+    // read counts as held until they have gone.
     function bit demand_reads_held(int unsigned address);
       bit found = 1'b0;
+      if (cycle < demand_unknown_until) return 1'b0;
       foreach (pending[i]) begin
         Request read = pending[i];
         bit held = 1'b0;
