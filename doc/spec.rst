@@ -372,8 +372,8 @@ refresh in progress or read data in flight. When the reset ends, each vault runs
      - CK_CMD cycles
    * - port low
      - 8 or more
-   * - port high to the end of reset in the logic
-     - 3 to 5
+   * - port high to the end of reset in the vault's logic
+     - 5 or 6
    * - no command, ``rddata_valid`` ignored
      - ``INIT_WAIT`` = 512
    * - PREA
@@ -521,6 +521,19 @@ own port checks report as named results at the end of each run.
      - The PHY launches these ports at CK_DAT edges, and the vault samples them only with CK_DAT registers.
      - None. The capture is structural (``read_beats`` and ``read_pair_in`` are CK_DAT registers). The
        testbench's PHY drives the inputs only in cycles that start at a CK_DAT edge, but nothing checks it.
+   * - from CK_DAT to ``dfi{k}_dat_wrdata``, ``_wrdata_en``, ``_rddata_en`` and ``_phase``
+     - ``flat/func.sdc``
+     - CK_DAT to CK_CMD
+     - setup 2, hold 1, ``-end``
+     - Flat timing keeps the top's budgets against CK_CMD, and the registers behind these ports are CK_DAT
+       registers there, so the two CK_CMD periods count at the capture side.
+     - As for the top's row.
+   * - from ``dfi{k}_dat_rddata`` and ``_rddata_valid`` to CK_DAT
+     - ``flat/func.sdc``
+     - CK_CMD to CK_DAT
+     - setup 2, hold 1, ``-start``
+     - As for the outputs, with the two periods counted at the launch side.
+     - None, as for the top's row.
 
 The phase registers that gate the crossings are checked against the clocks themselves. ``link_phase_aligned`` in
 ``vsc_link_tx`` checks that ``link_end`` falls exactly in the cycles that end at a toggle of ``lnk_phase``, a
@@ -580,8 +593,10 @@ The other exceptions:
 
 ``scripts/flat_sdc.tcl`` builds the flat constraints from the top's. It replaces the top's clock and DFI data
 sections with those of ``flat/func.sdc`` and adds the vault crossings under each ``u_vault_*``. The top's case
-analysis, scan false paths, reset bounds and link multicycle paths hold flat as written, and the DFI data ports are
-timed there against CK_DAT over one CK_DAT period, as in the vault's own run. The constraints contain no clock
+analysis, scan false paths, reset bounds and link multicycle paths hold flat as written. The DFI data ports keep
+the top's budgets against CK_CMD, with the multicycle paths written from and to CK_DAT. Every port budget counts
+from the register that the top's own run chose (``at_mean_arrival`` on the vault views), which flat timing reads
+from that run, because with the vaults' registers in the mean the choice moves. The constraints contain no clock
 groups, disabled arcs or minimum delays. The vault's reset and scan ports are timed as synchronous partition ports
 and carry no exception.
 

@@ -47,16 +47,19 @@ define flat_summary
 endef
 
 # RUNS
-# A run's verdicts stay in its log whatever its exit code, and the summary judges them.
-$(FLAT)/flat_timing$(FLAT_TAG)_%.log: $(FLAT_INPUTS) FORCE
+# A run's verdicts stay in its log whatever its exit code, and the summary judges them. On the final top, each run
+# counts its port budgets from the registers that the top's own run chose for the same mode and corner.
+FLAT_PORT_REFS = $(if $(FLAT_BOUNDARY),$(FLAT)/paths/view_boundary_$(1)_refs.txt)
+$(FLAT)/flat_timing$(FLAT_TAG)_%.log: $(FLAT_INPUTS) $(if $(FLAT_BOUNDARY),$(FLAT)/view_boundary_%.log) FORCE
 	@rm -f $(FLAT)/paths$(FLAT_TAG)/flat_timing_$*_boundary_pins.txt
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	$(FLAT_ENV) MODE=$$mode CORNER=$${corner^^} $(STA) scripts/flat_timing.tcl > $@ 2>&1 || true
+	$(FLAT_ENV) FLAT_PORT_REFS=$(call FLAT_PORT_REFS,$*) MODE=$$mode CORNER=$${corner^^} $(STA) \
+	  scripts/flat_timing.tcl > $@ 2>&1 || true
 
 # The top's own timing of the vault pins on the vault's Liberty views, read as sign-off reads it, for the boundary
 # table. It needs the final top, so the table is made only for FLAT_STAGE 6_final.
 $(FLAT)/view_boundary_%.log: FORCE
-	@rm -f $(FLAT)/paths/view_boundary_$*_pins.txt
+	@rm -f $(FLAT)/paths/view_boundary_$*_pins.txt $(FLAT)/paths/view_boundary_$*_refs.txt
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	MODE=$$mode CORNER=$${corner^^} VIEW_PINS=$(FLAT)/paths/view_boundary_$*_pins.txt \
 	  $(STA) scripts/view_boundary.tcl > $@ 2>&1 || true

@@ -100,12 +100,26 @@ proc read_parasitics {spefs} {
 read_parasitics $spefs
 
 # CONSTRAINTS
-# With the tree taken as built, the port budgets count from the registers' mean arrival. The top's flat constraints
-# are merged from its own and the vault's by scripts/flat_sdc.tcl.
+# With the tree taken as built, the port budgets count from the registers' mean arrival, or from the registers that
+# the top's own run chose where FLAT_PORT_REFS names them. The top's flat constraints are merged from its own and
+# the vault's by scripts/flat_sdc.tcl.
 if {$level eq "vsc_top"} {
   set sdc [need_file [setting FLAT_SDC build/flat/sdc]/$mode.sdc]
 } else {
   set sdc [need_file constraints/$level/$mode.sdc]
+}
+set references [setting FLAT_PORT_REFS ""]
+if {$references ne ""} {
+  set ::flat_port_refs [dict create]
+  set channel [open [need_file $references]]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {![regexp {^(\S+)\t(\S+)$} $line -> clock pin]} {
+      error "$references: line not understood: $line"
+    }
+    dict set ::flat_port_refs $clock $pin
+  }
+  close $channel
+  puts "port budgets count from the top's reference registers: $::flat_port_refs"
 }
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -134,6 +148,11 @@ if {$mode eq "shift" && $::flat_scan_mode_budget} {
 
 # A port load set after the SPEF is timed wrongly until the net's SPEF is read again. The vault SPEFs are read
 # again too, because a block's nets are stitched to the top's boundary nets only when they follow the top's SPEF.
+# The design must be timed once in between: read twice without that, the vaults' cells read up to 330 ps slower at
+# SS on T12's top. at_mean_arrival also times it while the SDC is read, but the run does not rely on that.
+sta::redirect_string_begin
+report_worst_slack -max
+sta::redirect_string_end
 read_parasitics $spefs
 
 # ANNOTATION

@@ -47,6 +47,17 @@ if {[file exists $flat_sdc]} {
   }
 }
 
+# PORT REFERENCES
+# Flat timing names the top's reference registers before it reads this file, and they replace the sign-off
+# procedure once it is loaded.
+set source_line "source /opt/signoff/sdc.tcl"
+set head [dict get $merged ""]
+if {[string first $source_line\n $head] < 0} {
+  error "$top_sdc: no line '$source_line' ahead of the first section"
+}
+set references "if {\[info exists ::flat_port_refs\]} {\n  source scripts/flat_port_refs.tcl\n}"
+dict set merged "" [string map [list $source_line\n "$source_line\n$references\n"] $head]
+
 file mkdir [file dirname $output]
 set channel [open $output w]
 puts $channel [join [lmap text [dict values $merged] {string trim $text \n}] \n\n]

@@ -43,6 +43,21 @@ check_setup -verbose -unconstrained_endpoints
 set lines [split [string trim [sta::redirect_string_end]] \n]
 set unconstrained {}
 set bounded 0
+
+# In func mode the paths from scan_in are false, so the first SI pin of each chain has no timed path at all.
+set scan_false 0
+proc scan_input_only {endpoint} {
+  set starts [get_fanin -to $endpoint -startpoints_only -flat]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {![regexp {^scan_in(\[\d+\])?$} [get_full_name $start]]} {
+      return 0
+    }
+  }
+  return 1
+}
 if {[llength $lines] && ![regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} [lindex $lines 0] -> count]} {
   verdict constrained/$run 0 "check_setup not understood: [lindex $lines 0]"
 } else {
@@ -53,6 +68,8 @@ if {[llength $lines] && ![regexp {There (?:is|are) (\d+) unconstrained endpoints
     }
     if {[llength $endpoint] && [llength [find_timing_paths -path_delay max -to $endpoint]]} {
       incr bounded
+    } elseif {$mode eq "func" && [llength $endpoint] && [scan_input_only $endpoint]} {
+      incr scan_false
     } else {
       lappend unconstrained [string trim $line]
     }
@@ -62,7 +79,7 @@ if {[llength $lines] && ![regexp {There (?:is|are) (\d+) unconstrained endpoints
   } else {
     verdict constrained/$run [expr {[llength $unconstrained] == 0}] \
       "[llength $unconstrained] unconstrained endpoints, limit 0, $bounded more listed with a timed setup\
-        path[first_of $unconstrained]"
+        path, $scan_false behind the false paths from scan_in[first_of $unconstrained]"
   }
 }
 

@@ -81,3 +81,27 @@ set channel [open $table w]
 puts $channel [join $lines \n]
 close $channel
 puts "view boundary: [expr {[llength $lines] - 1}] vault pins, $timed timed ($delay), written to $table"
+
+# PORT REFERENCES
+# The register that each port budget of this run counts from, for flat timing to count from the same one.
+set references {}
+set clocks {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set clock [lindex [split $key ,] 0]
+  if {$clock in $clocks} {
+    error "two reference registers for $clock"
+  }
+  lappend clocks $clock
+  lappend references [join [list $clock [get_full_name $::clock_arrival::chosen($key)]] \t]
+}
+if {![llength $references]} {
+  error "no port budget chose a reference register"
+}
+set reference_table [string map {_pins.txt _refs.txt} $table]
+if {$reference_table eq $table} {
+  error "$table: a pin table's name must end in _pins.txt"
+}
+set channel [open $reference_table w]
+puts $channel [join $references \n]
+close $channel
+puts "view boundary: [llength $references] reference registers written to $reference_table"

@@ -24,16 +24,22 @@ set_clock_uncertainty -setup [expr {ceil(0.3 * $lnk_period) / 10}] [get_clocks C
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # DFI DATA
-# Each vault drives and samples its DFI data ports from CK_DAT registers, so flat they are timed against CK_DAT over
-# one CK_DAT period, as in the vault's own run. The multicycle paths against CK_CMD that the top's run needs for the
-# vault's Liberty view do not apply here.
-set data_outside [at_mean_arrival CK_DAT]
+# The top's budgets hold flat, against CK_CMD as at the top, where the vault is a Liberty view and CK_DAT is not
+# seen. Flat, the DFI data registers are clocked by CK_DAT and change or load only at CK_CMD edges that are also
+# CK_DAT edges, so the two CK_CMD periods of the top's multicycle paths are counted from the CK_DAT side. Hold stays
+# on the launch edge for outputs and on the capture edge before it for inputs. The testbench checks that the outputs
+# change only at CK_DAT edges, and nothing checks the launch phase of the inputs.
+set outside [at_mean_arrival CK_CMD]
 set dfi_data_inputs [get_ports -filter "direction == input" dfi*_dat_*]
 set dfi_data_outputs [get_ports -filter "direction == output" dfi*_dat_*]
-set_input_delay {*}$data_outside -max 940 $dfi_data_inputs
-set_input_delay {*}$data_outside -min 0 $dfi_data_inputs
-set_output_delay {*}$data_outside -max 940 $dfi_data_outputs
-set_output_delay {*}$data_outside -min 0 $dfi_data_outputs
+set_input_delay {*}$outside -max 940 $dfi_data_inputs
+set_input_delay {*}$outside -min 0 $dfi_data_inputs
+set_output_delay {*}$outside -max 940 $dfi_data_outputs
+set_output_delay {*}$outside -min 0 $dfi_data_outputs
+set_multicycle_path -setup 2 -end -from [get_clocks CK_DAT] -to $dfi_data_outputs
+set_multicycle_path -hold 1 -end -from [get_clocks CK_DAT] -to $dfi_data_outputs
+set_multicycle_path -setup 2 -start -from $dfi_data_inputs -to [get_clocks CK_DAT]
+set_multicycle_path -hold 1 -start -from $dfi_data_inputs -to [get_clocks CK_DAT]
 
 # VAULT CROSSINGS
 # The cell lists are the vault's own, under each copy's instance. A list that matches nothing stops the run, since a
