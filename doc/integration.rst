@@ -6,10 +6,10 @@ eight copies. Each copy talks to the link transaction layer on its north edge an
 Ports, protocol rules and registers are specified in *Aubagne-VSC interface*, and the design in *Aubagne-VSC
 specification*.
 
-Measured figures below name their run. R3 (vault) and T11 (top) are the last full sign-off, one ``make signoff``
-from a clean checkout that read SIGNOFF PASS at both levels. R4 and T12 are the current rebuild with the closure
-changes (new scan pin placement, hold margins and vault views). R4 has passed the vault's sign-off checks, and T12
-has not yet been routed.
+Measured figures below name their run. R6 (vault) and T14 (top) are release 1.0, one ``make signoff`` from a clean
+checkout, and they repeat R4 and T12, the first build with the closure changes (scan pins at the nearest die edge,
+hold margins from the measured gap, slew-tabled vault views), to the last digit. R3 and T11 are the release before
+those changes.
 
 Clocks
 ------
@@ -338,8 +338,8 @@ Power
      - 1%
      - 2%
    * - static IR drop
-     - 0.279% (R3), 0.276% (R4)
-     - 1.21% (T11)
+     - 0.276% (R6; 0.279% in R3)
+     - 1.16% (T14; 1.21% in T11)
 
 The limit of 3% per rail is split between the levels because their drops add. The chip's grid must feed the block
 at least as densely as those bumps, and any drop above the block's feed points comes on top of the 3%. The abstract
@@ -502,10 +502,12 @@ Limits of the views
   ``dfi{k}_dat_*`` ports are against ``ck_cmd``. When the chip times the top from its Liberty, its constraints must
   give these ports the multicycles of their clock as the top's own SDC does for the vaults: 4 for setup and 3 for
   hold on ``lnk_*``, and 2 and 1 on ``dfi{k}_dat_*`` (``-start`` for outputs, ``-end`` for inputs).
-- **Vault views against flat timing.** With R3's vault in T11's top, the tabled vault views still read up to
-  7.4 ps better than flat timing for setup at vault inputs (shift mode, SS) and up to 3.4 ps better for hold at vault
-  outputs (FF). The input difference is a constant 6.7 to 6.8 ps at every vault ``scan_in`` pin, whatever its
-  slew, and is still open.
+- **Vault views against flat timing.** On T12 with R4's views, counted from the same port reference registers,
+  the top reads every vault input 4.5 to 4.8 ps (func) and 5.5 to 5.7 ps (shift) better than flat timing for setup
+  at SS, and vault outputs up to 2.7 ps better for hold at FF. The top times the buffer that drives each vault's
+  ``ck_cmd`` pin against the view's lumped pin capacitance of 16.39 fF, and that stage takes 30.5 ps there against
+  25.4 ps flat, so the capture clock reaches the vault 5.1 ps late at the top. The smallest setup slack at a vault
+  input is 407 ps at SS in func mode, so no sign-off figure rests on that difference.
 - **SRAM.** The kit's view of fakeram7_64x256 is typical only. Both SDCs derate its arcs by 10%, twice the 5% of the
   cells around it, and every timing figure through the macro is an estimate, as is the macro's power.
 - **The SDCs' procedure file.** Both hand-off SDCs begin with ``source /opt/signoff/sdc.tcl``, a file installed
@@ -528,25 +530,22 @@ and copied there. The limit is 60 ps.
      - made on
      - corner
      - worst crossing pair
-   * - ``t10_clock_report_ss.txt``
-     - run T10, the routed top flat with its routed vault copies
+   * - ``t14_clock_report_ss.txt``
+     - run T14, the routed top flat with its routed vault copies
      - SS
-     - 41.5 ps, CK_LNK to CK_CMD
-   * - ``t10_clock_report_ff.txt``
-     - run T10
+     - 36.8 ps, CK_LNK to CK_CMD
+   * - ``t14_clock_report_ff.txt``
+     - run T14
      - FF
-     - 24.8 ps, CK_CMD to CK_LNK
-   * - ``r2_vault_clock_report_ss.txt``
-     - run R2, the routed vault alone
+     - 26.0 ps, CK_LNK to CK_CMD
+   * - ``r6_vault_clock_report_ss.txt``
+     - run R6, the routed vault alone
      - SS
-     - 14.9 ps, CK_DAT to CK_CMD
-   * - ``r2_vault_clock_report_ff.txt``
-     - run R2
+     - 12.9 ps, CK_DAT to CK_CMD
+   * - ``r6_vault_clock_report_ff.txt``
+     - run R6
      - FF
-     - 13.5 ps, CK_DAT to CK_CMD
-
-The clean build of R3 and T11 repeated T10's figures in its own flat clock report. No report of R4 or T12 has been
-kept yet.
+     - 14.0 ps, CK_DAT to CK_CMD
 
 Estimates
 ---------

@@ -33,6 +33,10 @@ R3   vsc_vault  make signoff, clean      16     +28.7 / n/a       0      +2.2   
 T11  vsc_top    make signoff, clean      16     +5.7 / +95.2      0      +4.2   0         0    6,785 um2, 45,315 cells
 R4   vsc_vault  closure, sign-off        16     +26.8 / n/a       0      +2.6   0         0    4,424 um2, 32,339 cells
 T12  vsc_top    closure, part sign-off   16     +20.0 / n/a       0      +3.6   0         0    6,591 um2, 44,885 cells
+R5   vsc_vault  make signoff, cut off    16     +26.8 / n/a       0      +2.6   0         0    4,424 um2, 32,339 cells
+T13  vsc_top    make signoff, cut off    16     +20.0 / n/a       0      +3.6   0         0    6,591 um2, 44,885 cells
+R6   vsc_vault  make signoff, release    16     +26.8 / n/a       0      +2.6   0         0    4,424 um2, 32,339 cells
+T14  vsc_top    make signoff, release    16     +20.0 / n/a       0      +3.6   0         0    6,591 um2, 44,885 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -57,9 +61,13 @@ is the same with the drivers of the split vault inputs swapped to SLVT, built by
 (SIGNOFF PASS). R3 and T11 are one ``make signoff`` of both levels from a clean checkout of commit bfe8bc9; their
 figures equal R2's and T10's (``r3_t11_release.rst``). T11's hold is the final stage's FF report. R4 is the vault rebuilt from its floorplan with the closure
 changes (scan pins south, hold margin 13 ps, slew-tabled views), SIGNOFF PASS; T12 is the top rebuilt from its
-floorplan on R4's views, signed off in part without drc and the function checks (``r4_t12_closure.rst``).
+floorplan on R4's views, signed off in part without drc and the function checks (``r4_t12_closure.rst``). R5 and
+T13 were one ``make signoff`` of both levels from a clean clone moved from f76a952 to 53bb309 while it ran: both read
+SIGNOFF PASS with R4's and T12's figures, but the machine was replaced before its own checks ended and its logs were
+lost. R6 and T14 are release 1.0, one ``make signoff`` from a clean checkout of 53bb309; their figures equal R4's
+and T12's (``r6_t14_release.rst``).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
-``r4_t12_closure.rst``.
+``r4_t12_closure.rst``, ``r6_t14_release.rst``.
