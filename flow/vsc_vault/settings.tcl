@@ -27,6 +27,9 @@ set sync_first_stages {}
 
 # VIEWS
 # Input slews of the check tables, in ps, up to the top's transition limit, and the slew at the vault clock pin at
-# each corner on the routed top of run T11.
+# each corner. The pin drives one buffer (flow/vsc_vault/clock.tcl), about 3 fF with its wire, and the top's
+# BUFx12f_ASAP7_75t_L right above it gives 10.5, 7.6 and 6.3 ps into 3 fF from a 40 ps input edge at SS, TT and FF
+# (its Liberty tables, read by sta on that one cell). Against the 16.39 fF that the pin carried before, the routed
+# top of run T11 read 25, 20 and 15 ps there.
 set view_slews {5 20 40 80 160 250}
-set view_clock_slew {SS 25 TT 20 FF 15}
+set view_clock_slew {SS 11 TT 8 FF 6}
