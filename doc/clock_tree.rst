@@ -14,7 +14,7 @@ specification*, section "Clock latency plan". The plan has four parts:
 - The eight SRAM clock pins are clocked ahead of the registers around them, so the macro's 50 ps hold is met with few
   buffers. Their spare setup pays for it.
 
-We balance by the mean clock arrival at each group of registers, the same measure from which the SDC counts its port
+The balance uses the mean clock arrival at each group of registers, the same measure from which the SDC counts its port
 budgets. Every step is measured with parasitics estimated from placement.
 
 Tree builder settings
@@ -52,7 +52,14 @@ The builder sees the CK_CMD register net (4,016 sinks), the CK_DAT net behind th
 whose only sink is the gate's clock input. It builds and balances the two register nets separately, so CK_DAT starts
 one gate behind CK_CMD and ends late.
 
-``flow/vsc_vault/clock.tcl`` then balances the gate with the shared procedure in ``flow/clock_balance.tcl``:
+The builder places both roots near the middle of the vault, 60 to 80 um from the ``ck_cmd`` pin in the north-east
+corner. ``flow/vsc_vault/clock.tcl`` first puts one BUFx12f in the row beside the pin and hangs both roots on it, so
+that the pin carries one buffer input and a short wire. Before, the pin carried both root wires, 16.39 fF in the
+views of run R6, which the top timed as one lumped load behind its vault clock buffer: 30.5 ps there against
+25.4 ps in flat timing, where the wire's resistance shields its far end (run T14). With the buffer the views give
+the pin 2.36 fF (run R7).
+
+The script then balances the gate with the shared procedure in ``flow/clock_balance.tcl``:
 
 - While CK_DAT is late by more than the tolerance, the gate's clock input moves to the input net of the buffer that
   drives it, one level up the root tree.
@@ -145,9 +152,9 @@ analysis is lifted for both repairs, so that the shift paths get hold buffers to
 allowed only during hold repair.
 
 Hold at FF is repaired in ``4_2_hold``, in two sessions that load the FF libraries alone, each with a 10 ps margin:
-first in func mode, then in shift mode on its result. We keep one corner per session because, with both corners
+first in func mode, then in shift mode on its result. Each session loads one corner because, with both corners
 loaded, a generated clock takes the slow latency up to its gate at the fast corner as well, and the repair would answer
-misses that the fast corner does not have. We keep one mode per session because the two modes declare different
+misses that the fast corner does not have. Each session times one mode because the two modes declare different
 clocks on the same pins. In both the scan enable is left free. In shift mode ``scan_mode`` is left free as well:
 OpenSTA passes no rising edge through an integrated clock gate whose test enable is held at 1, so with the mode's
 case analysis the registers behind every gate would have no clock and no hold repair. On the routed vault of run R1
@@ -273,8 +280,9 @@ The views stage (``flow/write_views.tcl``, ``flow/merge_views.py``) therefore bu
 - in the FF view, each output arc moved to the earliest arrival, by the min less max arrival at the port (9 to 12 ps
   earlier on R3).
 
-The clock pin is characterized at 25, 20 and 15 ps (SS, TT and FF), the slews that the top's vault clock buffers
-gave it on T11. Without derates, the timer's checks at 5 ps equal the model's own to 0.0003 ps at all 1,908 checks
+The clock pin was characterized at 25, 20 and 15 ps (SS, TT and FF), the slews that the top's vault clock buffers
+gave it on T11 against its 16.39 fF. Since the pin buffer of run R7 it is characterized at 11, 8 and 6 ps, the slews
+that the top's BUFx12f_ASAP7_75t_L gives into 3 fF from a 40 ps edge, by its Liberty tables. Without derates, the timer's checks at 5 ps equal the model's own to 0.0003 ps at all 1,908 checks
 of R3's FF view. The SS and TT views keep the latest output arrival, so hold at SS and TT read from the views is
 optimistic by up to the same 12 ps, and so is setup at FF read from the FF view.
 
@@ -319,7 +327,7 @@ the extracted slack is lower at some endpoints. On the top of run T11, 25 endpoi
 and only the delay cells of the routed ECO mended them. The routed ECO is meant to trim, so the margin before the
 route must cover the loss that the route brings.
 
-We measured that loss on the databases of runs R3 (vault) and T11 (top), built from commit bfe8bc9, with
+That loss was measured on the databases of runs R3 (vault) and T11 (top), built from commit bfe8bc9, with
 ``scripts/hold_gap.tcl``. Each view is read at FF in one mode, with the scan enable (and ``scan_mode`` in shift)
 left free as in the hold stage:
 
@@ -367,9 +375,9 @@ median. Of the 25 endpoints under 4 ps after the route, which are exactly those 
 ``lnk_rsp_data`` inputs of the CK_LNK response registers in ``u_link_tx``, two are the link registers ``lnk_phase``
 and ``lnk_req_ready``, and three are scan inputs.
 
-With a margin M, an endpoint leaves the hold stage at the larger of M and its estimate, and we take it to keep its
+With a margin M, an endpoint leaves the hold stage at the larger of M and its estimate, and it is taken to keep its
 measured gap. The count of endpoints under 4 ps after the route follows. For 10 ps it is the measured count, and
-both modes give the same figures. We also ran the hold stage from ``4_1_cts`` with larger margins and counted its
+both modes give the same figures. The hold stage was also run from ``4_1_cts`` with larger margins and counted its
 hold cells (``HB*``) against the standard-cell area of ``4_2_hold``. The run with 10 ps gives exactly the release's
 404 and 2,183 hold cells. This share reads 3.57% on the top where the sign-off area check read 3.31% for T11, so it
 runs somewhat above sign-off's measure.
@@ -408,7 +416,7 @@ runs somewhat above sign-off's measure.
      - 1
      - 9,080, 13.34%
 
-For the vault we take 13 ps. Near the margin (estimate under 15 ps) the vault's gap has a 99th percentile of 5.0 ps
+The vault takes 13 ps. Near the margin (estimate under 15 ps) the vault's gap has a 99th percentile of 5.0 ps
 and a largest value of 8.3 ps, and 4 ps plus 8.3 ps rounds up to 13 ps. On the hold stage run with 13 ps, the worst
 endpoint less its gap comes to +8.3 ps, the hold cells stay under 2% of the area, and the worst setup slack at SS on
 estimates stays at +47.8 ps.
@@ -419,7 +427,7 @@ because it falls on an endpoint whose estimate is 28.4 ps.
 
 For the top a uniform margin does not pay. With 20 ps the hold stage run leaves 2 endpoints under 4 ps when its own
 estimates are used in place of the model, but its hold cells take 12.45% of the area, over the 8% limit, and 25 ps
-takes 13.34%. With 15 ps it takes 6.95% and still leaves 20. For the top we take 10 ps, with 22 ps at the link port
+takes 13.34%. With 15 ps it takes 6.95% and still leaves 20. The top takes 10 ps, with 22 ps at the link port
 registers (the ``lnk_rsp_*`` and ``lnk_phase`` inputs in ``u_link_tx`` and ``lnk_req_ready`` in ``u_link_rx``, 1,054
 endpoints). The model then leaves 4 endpoints under 4 ps, three of them scan inputs, and raises
 538 endpoints. ``repair_timing`` has no margin by endpoint, so the hold stage raises the hold uncertainty of the

@@ -291,7 +291,7 @@ holds it open, so the dividers are bypassed and SCK passes through the same cell
 as generated clocks at the gates' GCLK pins, with ``-edges {1 2 5}`` and ``-edges {1 2 9}``. No partition port
 carries a divided clock.
 
-We make the divided clocks with gates for two reasons:
+The divided clocks are made with gates for two reasons:
 
 - A divided clock taken from a flop output changes in the same simulation step as the CK_CMD registers. In a
   zero-delay netlist simulation the divided-domain registers then sample CK_CMD data after it has changed, and every
@@ -845,7 +845,7 @@ Queue depth
 and 48. After the first synthesis it is set to the value within that range whose vault cell count comes nearest
 26,000, and the throughput target follows from the table above.
 
-We synthesized the vault with the flow's synthesis step (ASAP7, hierarchical, no ABC, LVT, RVT and SLVT cells) at two
+The vault was synthesized with the flow's synthesis step (ASAP7, hierarchical, no ABC, LVT, RVT and SLVT cells) at two
 depths. The figures are estimates:
 
 .. list-table::
@@ -875,7 +875,7 @@ netlist at 1.5 times them. The depth rule above uses the first estimate of 26,00
 Scan
 ----
 
-Scan flops replace plain ones after synthesis, by our own odb script. Chains are stitched by location after global
+Scan flops replace plain ones after synthesis, by the project's own odb script. Chains are stitched by location after global
 placement, and lockup latches join chains where they change clock domain. Each vault has 8 chains of 555 flops and
 the top 8 of 1,125 or 1,126 (runs R4 and T12), and the top brings all 40 chains to its ports (``scan_in``,
 ``scan_out``). ASAP7's scan flop has only a QN output, so every flop inverts the shifted bit, and the shift
@@ -885,7 +885,7 @@ Sign-off and own checks
 -----------------------
 
 ``signoff run`` judges both levels with ``signoff/vsc_vault.toml`` and ``signoff/vsc_top.toml``. The top is signed
-off with all four vaults placed. Our own scripts measure what the command does not, as listed below.
+off with all four vaults placed. The project's own scripts measure what the command does not, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -923,7 +923,7 @@ CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants 
 coverage from RTL freeze on. It also runs the vault's flow through global placement, ``signoff run --early`` on
 every level, and a script that holds the placed design and the flow settings to the floorplan and scan targets
 (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). ``make signoff`` rebuilds every
-level from a clean checkout and runs the command and all of our own scripts. It takes hours and runs outside CI.
+level from a clean checkout and runs the command and all of the project's own scripts. It takes hours and runs outside CI.
 
 RTL freeze
 ----------

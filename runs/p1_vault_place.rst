@@ -1,7 +1,7 @@
 P1: vault placed at depth 16
 ============================
 
-The vault was taken through our own floorplan, scan replacement, taps, power grid, global placement, scan stitching
+The vault was taken through the project's own floorplan, scan replacement, taps, power grid, global placement, scan stitching
 and placement, with the outline of W = 60.75 um by 2W = 121.5 um (1125 sites by 450 rows). From the placement
 report::
 

@@ -4,7 +4,7 @@ S2: queue depth from the first synthesis
 The plan sets ``QUEUE_DEPTH`` after the first synthesis to the value, within 16 to 48, whose vault comes nearest
 26,000 cells. The plan's figure rests on 0.16 um2 a cell, so it also stands for about 4,160 um2.
 
-We synthesized the full vault with the flow's settings (ORFS, hierarchical, no ABC adder map, LVT and RVT with SLVT
+The full vault was synthesized with the flow's settings (ORFS, hierarchical, no ABC adder map, LVT and RVT with SLVT
 allowed) at depths 32 (S1) and 16 (S2). From the synthesis report::
 
     46258  5615.02 vsc_vault      (QUEUE_DEPTH 32)

@@ -15,7 +15,7 @@ T8's sign-off failed on three items that threshold swaps alone cannot mend:
   port budgets from the register nearest the mean clock arrival (``at_mean_arrival``), chosen when the constraints
   are read. Sign-off reads the parasitics first; the flow's reports and ECO read the constraints first, chose
   ``u_arbiter/cpl_ready[2]`` (clock at 394.6 ps) where sign-off chose ``u_link_tx/held_data[248]`` (379.1 ps), and
-  so saw 15.5 ps more. Reading the extracted parasitics first, a session of our own read -4.2 ps, as sign-off did.
+  so saw 15.5 ps more. Reading the extracted parasitics first, a session of the project's own read -4.2 ps, as sign-off did.
   The path runs from ``u_vault_0/scan_out[0]`` through four SLVT buffers; the wire from ``place6290`` to
   ``wire9457`` alone took 63.2 ps, with a 190 ps edge at its end.
 - ``wire9902/A``, 254.4 ps of slew on the ``scan_mode`` net, behind an SLVT ``BUFx16f`` 52 um away.

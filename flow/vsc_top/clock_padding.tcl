@@ -75,8 +75,12 @@ proc pad_early_side {root_net gap count} {
   }
   set load [$block findITerm [get_full_name [lindex $early_side 0]]]
   lassign [$load getAvgXY] valid x y
+  # In the global route stage nothing has legalized yet when the balance runs, and insert_buffer, which legalizes
+  # each buffer it adds, stopped there on the detailed placer's empty grid (Signal 8 in Opendp::pointOffMacro, run T15
+  # with a 24.5 ps gap). A legalization of the placed database first, with nothing to move, sets that grid up.
   if {$clock_estimate eq "-global_routing"} {
     global_route -start_incremental
+    detailed_placement
   }
   for {set k 0} {$k < $count} {incr k} {
     insert_buffer -buffer_cell $clock_padding_buffer -net [$root_net getName] -load_pins $early_side \
