@@ -6,10 +6,12 @@ source flow/extract.tcl
 # The threshold swaps of flow/eco.tcl and flow/eco_hold.tcl keep every wire, but they cannot reach three kinds of
 # miss on the routed top (run T8, sign-off): a port path whose long wires leave no cell to swap (scan_out[8],
 # -4.2 ps at SS in func mode), a wire over the slew limit behind a driver that is already SLVT (wire9902/A,
-# 254.4 ps on the scan_mode net), and hold endpoints at FF with no cell left to slow (three CK_LNK endpoints in
-# u_link_rx, -1.6 ps). Those need a new cell and a new route. The stage runs in phases, one corner and one mode a
-# session, on the database that flow/eco_apply.tcl wrote:
-#   ECO_PHASE=hold  CORNER=FF HOLD_MODE=func|shift  lists the hold endpoints under hold_margin;
+# 254.4 ps on the scan_mode net), and hold endpoints with no cell left to slow (three CK_LNK endpoints in u_link_rx,
+# -1.6 ps at FF). Those need a new cell and a new route. Hold is listed at both corners: sign-off judges it at SS
+# too, and on run T15 one shift path from scan_in[7] to a CK_LNK register in u_link_tx read -5.7 ps at SS while
+# every FF endpoint had more than the margin. The stage runs in phases, one corner and one mode a session, on the
+# database that flow/eco_apply.tcl wrote:
+#   ECO_PHASE=hold  CORNER=FF|SS HOLD_MODE=func|shift  lists the hold endpoints under hold_margin;
 #   ECO_PHASE=setup CORNER=SS                       lists the setup and slew repairs, and keeps the hold repairs whose
 #                                                   endpoint has setup_guard ps of setup slack at SS;
 #   ECO_PHASE=apply                                 inserts the cells, legalizes only them, routes the changed nets
@@ -71,12 +73,14 @@ proc timing_session {corner mode} {
 
 switch $phase {
   hold {
-    # HOLD ENDPOINTS AT FF
-    # Every data input of a register or a macro with hold slack under the margin, in this mode. In shift mode
+    # HOLD ENDPOINTS
+    # Every data input of a register or a macro with hold slack under the margin, at this corner in this mode. In
+    # shift mode
     # scan_mode is left free, since OpenSTA passes no rising edge through a clock gate whose test enable is held
     # at 1 (see flow/hold.tcl).
     set mode $::env(HOLD_MODE)
-    timing_session FF $mode
+    set corner $::env(CORNER)
+    timing_session $corner $mode
     if {$mode eq "shift"} {
       unset_case_analysis [get_ports scan_mode]
     }
@@ -93,14 +97,14 @@ switch $phase {
         if {$pin eq ""} continue
         set slack [get_property $pin slack_min]
         if {$slack ne "" && $slack ne "INF" && $slack < $hold_margin} {
-          puts $out [format "%s %.2f %s" [get_full_name $pin] $slack $mode]
-          puts [format "eco route: hold endpoint %s at %.2f ps (%s)" [get_full_name $pin] $slack $mode]
+          puts $out [format "%s %.2f %s %s" [get_full_name $pin] $slack $mode $corner]
+          puts [format "eco route: hold endpoint %s at %.2f ps (%s, %s)" [get_full_name $pin] $slack $mode $corner]
           incr count
         }
       }
     }
     close $out
-    puts "eco route: $count hold endpoints under $hold_margin ps in $mode mode"
+    puts "eco route: $count hold endpoints under $hold_margin ps in $mode mode at $corner"
   }
 
   setup {
@@ -223,7 +227,7 @@ switch $phase {
     }
 
     # HOLD, GUARDED BY SETUP AT SS
-    # Each hold endpoint of the FF phases gets a delay cell ahead of its pin, next to it, if its setup slack at SS
+    # Each hold endpoint of the hold phases gets a delay cell ahead of its pin, next to it, if its setup slack at SS
     # is at least the guard.
     if {![file exists $hold_file]} {
       error "eco route: $hold_file is missing; the hold phases write it"
@@ -231,7 +235,7 @@ switch $phase {
     set in [open $hold_file]
     set seen {}
     while {[gets $in line] >= 0} {
-      lassign $line pin_name slack mode
+      lassign $line pin_name slack mode corner
       if {[dict exists $seen $pin_name]} continue
       dict set seen $pin_name 1
       set pin [get_pins $pin_name]
@@ -244,7 +248,8 @@ switch $phase {
         continue
       }
       lassign [pin_location $pin] x y
-      puts [format "eco route: hold %s at %.2f ps (%s), delay cell, setup at SS %.1f ps" $pin_name $slack $mode $setup]
+      puts [format "eco route: hold %s at %.2f ps (%s, %s), delay cell, setup at SS %.1f ps" $pin_name $slack $mode \
+              $corner $setup]
       lappend edits [list hold $pin_name $delay_cell $x $y]
     }
     close $in
