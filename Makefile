@@ -86,7 +86,7 @@ build/flow_$(1)/5_3_eco.odb: $$(call sums,flow/eco.tcl flow/eco_apply.tcl build/
 	$(if $(wildcard flow/$(1)/eco_route.tcl),rm -f build/flow_$(1)/5_3_eco_route_hold.txt build/flow_$(1)/5_3_eco_route_edits.txt; \
 	for corner in FF SS; do for mode in func shift; do \
 	  LEVEL=$(1) ECO_PHASE=hold CORNER=$$$$corner HOLD_MODE=$$$$mode $$(OPENROAD) \
-	    -log build/flow_$(1)/logs/5_3_eco_route_hold_$$$${corner,,}_$$$$mode.log flow/$(1)/eco_route.tcl; \
+	    -log build/flow_$(1)/logs/5_3_eco_route_hold_$$$${corner}_$$$$mode.log flow/$(1)/eco_route.tcl; \
 	done; done; \
 	LEVEL=$(1) ECO_PHASE=setup CORNER=SS $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_route_setup.log flow/$(1)/eco_route.tcl; \
 	LEVEL=$(1) ECO_PHASE=apply $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_route_apply.log flow/$(1)/eco_route.tcl)
