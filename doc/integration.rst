@@ -503,12 +503,12 @@ Limits of the views
   ``dfi{k}_dat_*`` ports are against ``ck_cmd``. When the chip times the top from its Liberty, its constraints must
   give these ports the multicycles of their clock as the top's own SDC does for the vaults: 4 for setup and 3 for
   hold on ``lnk_*``, and 2 and 1 on ``dfi{k}_dat_*`` (``-start`` for outputs, ``-end`` for inputs).
-- **Vault views against flat timing.** On T12 with R4's views, counted from the same port reference registers,
-  the top reads every vault input 4.5 to 4.8 ps (func) and 5.5 to 5.7 ps (shift) better than flat timing for setup
-  at SS, and vault outputs up to 2.7 ps better for hold at FF. The top times the buffer that drives each vault's
-  ``ck_cmd`` pin against the view's lumped pin capacitance of 16.39 fF, and that stage takes 30.5 ps there against
-  25.4 ps flat, so the capture clock reaches the vault 5.1 ps late at the top. The smallest setup slack at a vault
-  input is 407 ps at SS in func mode, so no sign-off figure rests on that difference.
+- **Vault views against flat timing.** On T15 with R7's views, counted from the same port reference registers,
+  the top reads no vault pin more than 2.0 ps more optimistically than flat timing over the 50 worst pins of each
+  kind, mode and check (``u_vault_3/scan_in[6]``, shift setup at SS; func setup at inputs +1.1 ps, hold at FF
+  +0.6 ps). Each vault's ``ck_cmd`` pin drives one clock buffer, so its lumped pin capacitance in the views (2.36 fF)
+  loads the chip's driver as the flat netlist does. On T14, with 16.39 fF of root wires on the pin, the difference
+  was up to 5.7 ps.
 - **SRAM.** The kit's view of fakeram7_64x256 is typical only. Both SDCs derate its arcs by 10%, twice the 5% of the
   cells around it, and every timing figure through the macro is an estimate, as is the macro's power.
 - **The SDCs' procedure file.** Both hand-off SDCs begin with ``source /opt/signoff/sdc.tcl``, a file installed

@@ -37,6 +37,8 @@ R5   vsc_vault  make signoff, cut off    16     +26.8 / n/a       0      +2.6   
 T13  vsc_top    make signoff, cut off    16     +20.0 / n/a       0      +3.6   0         0    6,591 um2, 44,885 cells
 R6   vsc_vault  make signoff, release    16     +26.8 / n/a       0      +2.6   0         0    4,424 um2, 32,339 cells
 T14  vsc_top    make signoff, release    16     +20.0 / n/a       0      +3.6   0         0    6,591 um2, 44,885 cells
+R7   vsc_vault  make signoff, resumed    16     +31.3 / n/a       0      +2.7   0         0    4,425 um2, 32,354 cells
+T15  vsc_top    make signoff, resumed    16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -65,9 +67,11 @@ floorplan on R4's views, signed off in part without drc and the function checks 
 T13 were one ``make signoff`` of both levels from a clean clone moved from f76a952 to 53bb309 while it ran: both read
 SIGNOFF PASS with R4's and T12's figures, but the machine was replaced before its own checks ended and its logs were
 lost. R6 and T14 are release 1.0, one ``make signoff`` from a clean checkout of 53bb309; their figures equal R4's
-and T12's (``r6_t14_release.rst``).
+and T12's (``r6_t14_release.rst``). R7 and T15 are one ``make signoff`` in a clean clone, started at 5e25066 with the
+vault's clock pin buffer and resumed three times in the same ``build/`` after flow fixes, the last at aa118e3
+(``r7_t15_boundary.rst``).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
-``r4_t12_closure.rst``, ``r6_t14_release.rst``.
+``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``.

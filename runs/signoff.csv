@@ -7,20 +7,20 @@ vsc_top,bench_single_vault_cycles_per_line_read_latency_62_phy_delay_8,8.1
 vsc_top,bench_stall_max_outstanding,78
 vsc_top,bench_stream_end_ns,11804.7
 vsc_top,bench_stream_start_ns,2396.7
-vsc_top,cell_area_um2,6591.3
+vsc_top,cell_area_um2,6564.13
 vsc_top,core_area_um2,60112.1
 vsc_top,die_area_um2,60374.6
 vsc_top,excepted_endpoints,5722
 vsc_top,exceptions,18
-vsc_top,hold_slack_ns,0.003645
+vsc_top,hold_slack_ns,0.004592
 vsc_top,max_delays_ns,11.1765
 vsc_top,multicycles,10
 vsc_top,period_ns,1.1765
-vsc_top,power_mw,81.71
-vsc_top,setup_slack_ns,0.019982
+vsc_top,power_mw,81.6341
+vsc_top,setup_slack_ns,0.011542
 vsc_top,synth_cells,40152
 vsc_top,timed_endpoints,46494
-vsc_top,wire_length_um,573029
+vsc_top,wire_length_um,565262
 vsc_vault,bench_cycles_per_line,16.03
 vsc_vault,bench_read_latency_cycles,22
 vsc_vault,bench_single_vault_cycles_per_line_read_latency_16_phy_delay_2,8.11
@@ -29,16 +29,16 @@ vsc_vault,bench_single_vault_cycles_per_line_read_latency_62_phy_delay_8,8.1
 vsc_vault,bench_stall_max_outstanding,78
 vsc_vault,bench_stream_end_ns,11804.7
 vsc_vault,bench_stream_start_ns,2396.7
-vsc_vault,cell_area_um2,4424.11
+vsc_vault,cell_area_um2,4425.09
 vsc_vault,core_area_um2,7185.46
 vsc_vault,die_area_um2,7381.12
 vsc_vault,excepted_endpoints,830
 vsc_vault,exceptions,8
-vsc_vault,hold_slack_ns,0.002616
+vsc_vault,hold_slack_ns,0.002656
 vsc_vault,multicycles,3
 vsc_vault,period_ns,1.1765
-vsc_vault,power_mw,7.22417
-vsc_vault,setup_slack_ns,0.02676
+vsc_vault,power_mw,7.23671
+vsc_vault,setup_slack_ns,0.0313
 vsc_vault,synth_cells,33802
 vsc_vault,timed_endpoints,18720
-vsc_vault,wire_length_um,191154
+vsc_vault,wire_length_um,191266
