@@ -105,8 +105,8 @@ shift FF       +4,534.4    +4.592
 
 Setup and hold equal sign-off's at every corner and mode that sign-off reports.
 
-``signoff run signoff/vsc_vault.toml --release`` on R7's build: SIGNOFF PASS, 27 groups. The top's ``--release``
-run on T15's build was started at 22:05 and had not ended when this record was written.
+``signoff run --release`` on the same build: vault SIGNOFF PASS, 27 groups; top SIGNOFF PASS, 29 groups (drc on the
+same 125 of 625 windows).
 
 What it cost
 ------------

@@ -18,7 +18,7 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 The figures below come from runs R7 and T15 (`runs/r7_t15_boundary.rst`): one `make -k -j2 signoff` in a clean clone
 with an empty `build/`, started at commit 5e25066 and resumed three times in the same `build/` after fixes to the
 flow, the last at commit aa118e3; its hand-off manifests read "commit aa118e3ac722, tree clean", and later commits
-change only documents and records. That run reads SIGNOFF PASS at both levels, `make handoff` passes, and every own
+change only documents and records. That run reads SIGNOFF PASS at both levels, also with `signoff run --release`, `make handoff` passes, and every own
 check passes, the vault boundary table of `make flat-timing` among them. One uninterrupted `make signoff` of the
 current flow from a clean checkout has not run yet. Release 1.0 (tag `v1.0`, runs R6 and T14,
 `runs/r6_t14_release.rst`) is the last release; `runs/runs.rst` names every run.
