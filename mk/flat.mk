@@ -175,3 +175,22 @@ view-setup-lowered:
 	awk -v before="$$before" -v after="$$after" 'BEGIN { exit !(before != "" && after - before > 55) }' \
 	  || { echo "FAIL view_setup_lowered: worst difference $$after ps after, $$before ps before"; exit 1; }
 	@echo "PASS view_setup_lowered: the boundary table refused it"
+
+# VAULT CLOCK PIN SLEW
+# The slew at each vault's ck_cmd pin on the final top, against the slew that the views are characterized at: as
+# sign-off times the top (vault views, sign-off's SPEF at SS, TT and FF) and flat (SS and FF). A measurement, not a
+# verdict; a run that finds no slew at a pin fails.
+VAULT_PIN_SLEW := $(FLAT)/vault_pin_slew.txt
+.PHONY: vault-pin-slew
+vault-pin-slew: flat-views-vsc_vault flat-views-vsc_top $(FLAT)/sdc/func.sdc
+	@rm -f $(VAULT_PIN_SLEW) $(VAULT_PIN_SLEW).log
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner VIEW=1 $(STA) scripts/vault_pin_slew.tcl >> $(VAULT_PIN_SLEW).log 2>&1 \
+	    || { tail -n 3 $(VAULT_PIN_SLEW).log; echo "FAIL vault-pin-slew: view run at $$corner"; exit 1; }; \
+	done
+	@for corner in SS FF; do \
+	  $(FLAT_ENV) CORNER=$$corner VIEW=0 $(STA) scripts/vault_pin_slew.tcl >> $(VAULT_PIN_SLEW).log 2>&1 \
+	    || { tail -n 3 $(VAULT_PIN_SLEW).log; echo "FAIL vault-pin-slew: flat run at $$corner"; exit 1; }; \
+	done
+	@grep -E '^(vault |u_vault_)' $(VAULT_PIN_SLEW).log | awk '!/^vault / || !seen++' > $(VAULT_PIN_SLEW)
+	@cat $(VAULT_PIN_SLEW)

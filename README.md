@@ -67,6 +67,9 @@ Closed:
 - the crossing-alignment reports of both levels at SS and FF (`runs/reports/`, R7 and T15);
 - the vault boundary table: one clock buffer beside the vault's `ck_cmd` pin keeps the pin's load to one buffer
   input (2.36 fF in the views, 16.39 fF before), and the top reads every vault pin within 2.0 ps of flat timing (T15);
+- the vault clock pin's view slews (11, 8 and 6 ps at SS, TT and FF) against the routed top: T15's pins receive 8.9
+  to 9.7, 6.4 to 6.8 and 5.4 to 5.7 ps, as sign-off times them and flat (`make vault-pin-slew`,
+  `runs/reports/t15_vault_pin_slew.txt`);
 - proofs of two surviving top mutants (`make formal-mutants`, in `make ci`);
 - own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, flat
   timing with the vault boundary table, the clock report and the hand-off manifest, each with bad cases that it
@@ -75,8 +78,6 @@ Closed:
 Open:
 - no single uninterrupted `make signoff` of the current flow from a clean checkout has run: R7 and T15 are one build
   resumed three times after flow fixes (`runs/r7_t15_boundary.rst`);
-- the vault clock pin's view slews (11, 8 and 6 ps) come from the Liberty tables of the top's pin buffer into 3 fF,
-  not from a measurement on the routed top;
 - the SS and TT views give the latest arrival at the vault's outputs and the FF view the earliest, so hold at SS and
   TT and setup at FF read from the views are optimistic by up to 12 ps (R3); flat timing judges them;
 - the vault's worst hold (+2.7 ps) is a port path from `scan_in` into the first flop of its chain, whose budget
