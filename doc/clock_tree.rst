@@ -282,10 +282,10 @@ The views stage (``flow/write_views.tcl``, ``flow/merge_views.py``) therefore bu
 
 The clock pin was characterized at 25, 20 and 15 ps (SS, TT and FF), the slews that the top's vault clock buffers
 gave it on T11 against its 16.39 fF. Since the pin buffer of run R7 it is characterized at 11, 8 and 6 ps, the slews
-that the top's BUFx12f_ASAP7_75t_L gives into 3 fF from a 40 ps edge, by its Liberty tables. On the routed top of run
-T15, ``make vault-pin-slew`` measured 8.9 to 9.7 ps at SS, 6.4 to 6.8 ps at TT and 5.4 to 5.7 ps at FF at the four
+that the top's BUFx12f_ASAP7_75t_L gives into 3 fF from a 40 ps edge, by its Liberty tables. On the routed tops of runs
+T15 and T16, ``make vault-pin-slew`` measured 8.9 to 9.7 ps at SS, 6.4 to 6.8 ps at TT and 5.4 to 5.7 ps at FF at the four
 vault clock pins as sign-off times them, and the same to 0.1 ps flat at the vaults' pin buffers
-(``runs/reports/t15_vault_pin_slew.txt``): each view slew is 0.3 to 2.1 ps above the measured one. Without derates, the timer's checks at 5 ps equal the model's own to 0.0003 ps at all 1,908 checks
+(``runs/reports/t16_vault_pin_slew.txt``): each view slew is 0.3 to 2.1 ps above the measured one. Without derates, the timer's checks at 5 ps equal the model's own to 0.0003 ps at all 1,908 checks
 of R3's FF view. The SS and TT views keep the latest output arrival, so hold at SS and TT read from the views is
 optimistic by up to the same 12 ps, and so is setup at FF read from the FF view.
 

@@ -463,7 +463,7 @@ table over that pin's slew, from 5 to 250 ps, with 250 ps as the pin's max_trans
 timer at six input slews under 5% derates, the scan inputs with the scan enable held at 1, and the FF view's output
 arcs give the earliest arrival. The vault's hand-off Liberty is a copy of the views that the top's own flow and
 sign-off read, whose clock pin is at 11, 8 and 6 ps (SS, TT and FF), the slews that the top's vault clock buffer
-(BUFx12f_ASAP7_75t_L, right above the pin) gives into about 3 fF. On the routed top of run T15 the pins received 8.9 to 9.7, 6.4 to 6.8
+(BUFx12f_ASAP7_75t_L, right above the pin) gives into about 3 fF. On the routed top of runs T15 and T16 the pins received 8.9 to 9.7, 6.4 to 6.8
 and 5.4 to 5.7 ps (``make vault-pin-slew``). The pin drives one clock buffer inside the vault,
 and its capacitance in the views is 2.36 fF (run R7). The top's ``ck_cmd`` is characterized at 15.5, 9.9 and 7.0 ps, the slews that the constraints' driving cell
 (BUFx4_ASAP7_75t_R) gives the pin with its routed load. ``sck`` and ``scan_mode`` take the same slews, because they

@@ -150,9 +150,9 @@ worst boundary difference (top less flat)   +84.3 ps              +5.7 ps       
 Not run or not met
 ------------------
 
-- no single uninterrupted ``make signoff`` from a clean checkout of aa118e3 has run; R7 and T15 are one build
-  resumed three times as above;
+- no single uninterrupted ``make signoff`` from a clean checkout of aa118e3 had run; R7 and T15 are one build
+  resumed three times as above. R8 and T16 (``r8_t16_release.rst``) are that run, of bd8ae70, with equal figures;
 - drc judged 125 of 625 windows, those drawn by its seed;
 - the clock pin's view slews (11, 8, 6 ps) come from the Liberty tables of the top's pin buffer into 3 fF; measured
   afterwards on T15's routed top by ``make vault-pin-slew`` (added after this run): 8.9 to 9.7 ps at SS, 6.4 to
-  6.8 ps at TT, 5.4 to 5.7 ps at FF, each under its view slew (``runs/reports/t15_vault_pin_slew.txt``).
+  6.8 ps at TT, 5.4 to 5.7 ps at FF, each under its view slew, equal on T16 (``runs/reports/t16_vault_pin_slew.txt``).

@@ -8,76 +8,75 @@ request under its tag, in completion order. It is built in ASAP7 for an 850 MHz 
 
 ![vsc_top by region](runs/images/vsc_top_regions.png)
 
-The routed top of run T15, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
+The routed top of run T16, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
 in four columns above them (light blue), the buffer-port cells in the strips beside each column (orange), the link
 pipeline, router and arbiter (blue) along the north edge and reaching down the strips, and the clock cells
 (yellow). Pictures of the routed vault and top by threshold flavour are in `runs/images/`.
 
 ## Status
 
-The figures below come from runs R7 and T15 (`runs/r7_t15_boundary.rst`): one `make -k -j2 signoff` in a clean clone
-with an empty `build/`, started at commit 5e25066 and resumed three times in the same `build/` after fixes to the
-flow, the last at commit aa118e3; its hand-off manifests read "commit aa118e3ac722, tree clean", and later commits
-change only documents and records. That run reads SIGNOFF PASS at both levels, also with `signoff run --release`, `make handoff` passes, and every own
-check passes, the vault boundary table of `make flat-timing` among them. One uninterrupted `make signoff` of the
-current flow from a clean checkout has not run yet. Release 1.0 (tag `v1.0`, runs R6 and T14,
-`runs/r6_t14_release.rst`) is the last release; `runs/runs.rst` names every run.
+The figures below come from runs R8 and T16 (`runs/r8_t16_release.rst`), release 1.1: one uninterrupted
+`make -k -j2 signoff` in a fresh clone of commit bd8ae70 with an empty `build/` (2 h 44 min); both hand-off manifests
+read "commit bd8ae705f147, tree clean", and later commits change no stage's input. That run reads SIGNOFF PASS at
+both levels, also with `signoff run --release`, `make handoff` passes, and every own check passes, the vault boundary
+table of `make flat-timing` among them. It repeats runs R7 and T15 (`runs/r7_t15_boundary.rst`, the same flow
+inputs, built in a resumed clone) to the last digit. Release 1.0 (commit 53bb309, record commit b522c83, runs R6
+and T14, `runs/r6_t14_release.rst`) is the release before; `runs/runs.rst` names every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | WNS >= 0, uncertainty 3% of each period | vault +31.3 ps; top +11.5 ps (func) | R7, T15 (sign-off) |
-| hold at SS, TT and FF, both modes | WNS >= 0, uncertainty 8 ps | vault +2.7 ps (func, FF); top +4.6 ps (FF), +9.5 ps in shift mode at SS | R7, T15 (sign-off) |
-| link ports, north edge | input and output delay 2.1 ns | constrained as specified; every port check passes | R7, T15 (sign-off, `slack`) |
-| DFI command outputs, south edge | output delay 470 ps | constrained as specified; every port check passes | R7, T15 (sign-off) |
-| DFI data, south edge | output and input delay 940 ps | constrained as specified, two CK_CMD periods at CK_DAT edges; every port check passes | R7, T15 (sign-off) |
-| clock skew per domain | 100 ps | vault CK_CMD 15.4, CK_DAT 17.2 ps (SS); top flat CK_CMD 73.8, CK_DAT 25.9, CK_LNK 24.7 ps (SS), CK_CMD 57.4 ps (FF) | R7, T15 (`make clock-report`) |
-| insertion delay | CK_CMD 600 ps, divided clocks 710 ps | vault CK_CMD 207.8, CK_DAT 209.5 ps (SS); top flat CK_CMD 431.2 (445.1 in shift mode), CK_DAT 416.1, CK_LNK 409.6 ps (SS) | R7, T15 (`make clock-report`) |
-| divided edge against the coincident CK_CMD edge at every crossing pair, SS and FF | 60 ps | vault 10.9 ps SS, 12.5 ps FF (CK_DAT to CK_CMD); top flat 41.8 ps SS, 33.9 ps FF (CK_LNK to CK_CMD) | R7, T15 (`make clock-report`, `runs/reports/`) |
-| hold-buffer share | under 8% of cell area per level | vault 1.88% (822 buffers), top 3.55% (2,322 buffers and delay cells) | R7, T15 (`make check-area`) |
-| SLVT share | at most 25% of cells per level | vault 14.6%, top 7.7% (3,452 of 44,815) | R7, T15 (`make check-area`) |
-| vault utilization | 62% | 62.1% routed | R7 (`make check-area`) |
-| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T15 (`make check-area`) |
-| routing layers | vault M1 to M6, top up to M7, M8 and M9 for power | vault signal wire on M2 to M6, none above; top on M2 to M7, none on M8 and M9 | R7, T15 (sign-off wire by layer) |
-| static IR drop | 3% per rail | vault 0.413% (2.89 mV); top 1.16% (8.1 mV) | R7, T15 (sign-off) |
-| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | R7 (bench `test=latency`) |
-| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | R7 (bench `test=stream`) |
-| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,374.6 um2 | R7, T15 |
-| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 33,802 synthesized, 32,354 placed | R7 |
-| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,152 synthesized, 44,815 placed | T15 |
-| DRC, router markers, LVS | none | vault 0 violations, LVS passes; top 0 violations on 125 of 625 windows, 0 router markers, LVS passes | R7, T15 (sign-off) |
-| flat timing across the levels | WNS >= 0 | func SS setup +11.5 ps, hold +15.5 ps; func FF hold +4.6 ps; shift SS hold +10.3 ps, shift FF hold +4.4 ps | T15 (`make flat-timing`) |
-| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | 8 of 8 rows pass; worst +2.0 ps (shift setup, `u_vault_3/scan_in[6]`), func setup at inputs +1.1 ps | T15 (`make flat-timing`) |
-| scan shift through every chain | every bit at scan_out | vault 8 of 8 chains; top 40 of 40 chains, 26,761 scan flops shifted | R7, T15 (`make scan-shift`) |
-| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 and 20/20 | R7, T15 (sign-off) |
-| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R7, T15 (sign-off) |
-| no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T15 (`make x-check`) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | WNS >= 0, uncertainty 3% of each period | vault +31.3 ps; top +11.5 ps (func) | R8, T16 (sign-off) |
+| hold at SS, TT and FF, both modes | WNS >= 0, uncertainty 8 ps | vault +2.7 ps (func, FF); top +4.6 ps (FF), +9.5 ps in shift mode at SS | R8, T16 (sign-off) |
+| link ports, north edge | input and output delay 2.1 ns | constrained as specified; every port check passes | R8, T16 (sign-off, `slack`) |
+| DFI command outputs, south edge | output delay 470 ps | constrained as specified; every port check passes | R8, T16 (sign-off) |
+| DFI data, south edge | output and input delay 940 ps | constrained as specified, two CK_CMD periods at CK_DAT edges; every port check passes | R8, T16 (sign-off) |
+| clock skew per domain | 100 ps | vault CK_CMD 15.4, CK_DAT 17.2 ps (SS); top flat CK_CMD 73.8, CK_DAT 25.9, CK_LNK 24.7 ps (SS), CK_CMD 57.4 ps (FF) | R8, T16 (`make clock-report`) |
+| insertion delay | CK_CMD 600 ps, divided clocks 710 ps | vault CK_CMD 207.8, CK_DAT 209.5 ps (SS); top flat CK_CMD 431.2 (445.1 in shift mode), CK_DAT 416.1, CK_LNK 409.6 ps (SS) | R8, T16 (`make clock-report`) |
+| divided edge against the coincident CK_CMD edge at every crossing pair, SS and FF | 60 ps | vault 10.9 ps SS, 12.5 ps FF (CK_DAT to CK_CMD); top flat 41.8 ps SS, 33.9 ps FF (CK_LNK to CK_CMD) | R8, T16 (`make clock-report`, `runs/reports/`) |
+| hold-buffer share | under 8% of cell area per level | vault 1.88% (822 buffers), top 3.55% (2,322 buffers and delay cells) | R8, T16 (`make check-area`) |
+| SLVT share | at most 25% of cells per level | vault 14.6%, top 7.7% (3,452 of 44,815) | R8, T16 (`make check-area`) |
+| vault utilization | 62% | 62.1% routed | R8 (`make check-area`) |
+| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T16 (`make check-area`) |
+| routing layers | vault M1 to M6, top up to M7, M8 and M9 for power | vault signal wire on M2 to M6, none above; top on M2 to M7, none on M8 and M9 | R8, T16 (sign-off wire by layer) |
+| static IR drop | 3% per rail | vault 0.413% (2.89 mV); top 1.16% (8.1 mV) | R8, T16 (sign-off) |
+| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | R8 (bench `test=latency`) |
+| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | R8 (bench `test=stream`) |
+| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,374.6 um2 | R8, T16 |
+| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 33,802 synthesized, 32,354 placed | R8 |
+| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,152 synthesized, 44,815 placed | T16 |
+| DRC, router markers, LVS | none | vault 0 violations, LVS passes; top 0 violations on 125 of 625 windows, 0 router markers, LVS passes | R8, T16 (sign-off) |
+| flat timing across the levels | WNS >= 0 | func SS setup +11.5 ps, hold +15.5 ps; func FF hold +4.6 ps; shift SS hold +10.3 ps, shift FF hold +4.4 ps | T16 (`make flat-timing`) |
+| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | 8 of 8 rows pass; worst +2.0 ps (shift setup, `u_vault_3/scan_in[6]`), func setup at inputs +1.1 ps | T16 (`make flat-timing`) |
+| scan shift through every chain | every bit at scan_out | vault 8 of 8 chains; top 40 of 40 chains, 26,761 scan flops shifted | R8, T16 (`make scan-shift`) |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 and 20/20 | R8, T16 (sign-off) |
+| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R8, T16 (sign-off) |
+| no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T16 (`make x-check`) |
 
 Closed:
 - specification, interface, review table, integration notes, clock tree notes, Murphi models, reference model;
 - RTL of both levels, frozen; the self-checking testbench; coverage and mutants in CI;
 - constraints for both modes, every exception with its written reason and phase check (`doc/spec.rst`);
 - both levels from synthesis to GDS by `make signoff`, with the routed ECO stages, and SIGNOFF PASS at both levels
-  from a clean checkout (R3 and T11; R6 and T14 with the closure changes), and in R7 and T15 (resumed, above);
+  from a clean checkout (R3 and T11; R6 and T14 with the closure changes; R8 and T16 with the vault's clock pin
+  buffer, release 1.1);
 - scan pins at the die edge nearest their vault, held to their sides by the top's floorplan check; func-mode scan
   paths false with their reason;
 - every timing stage of the flow reads parasitics before constraints, as sign-off does;
 - the hold margin before the route derived from the measured gap (`doc/clock_tree.rst`);
 - slew-indexed vault views under the top's derates, with the FF view's outputs at the earliest arrival;
 - `make handoff` with a manifest, and the top timed from the hand-off folders alone (`make integrator-timing`);
-- the crossing-alignment reports of both levels at SS and FF (`runs/reports/`, R7 and T15);
+- the crossing-alignment reports of both levels at SS and FF (`runs/reports/`, R7 and T15, equal on R8 and T16);
 - the vault boundary table: one clock buffer beside the vault's `ck_cmd` pin keeps the pin's load to one buffer
-  input (2.36 fF in the views, 16.39 fF before), and the top reads every vault pin within 2.0 ps of flat timing (T15);
-- the vault clock pin's view slews (11, 8 and 6 ps at SS, TT and FF) against the routed top: T15's pins receive 8.9
+  input (2.36 fF in the views, 16.39 fF before), and the top reads every vault pin within 2.0 ps of flat timing (T15, T16);
+- the vault clock pin's view slews (11, 8 and 6 ps at SS, TT and FF) against the routed top: T16's pins receive 8.9
   to 9.7, 6.4 to 6.8 and 5.4 to 5.7 ps, as sign-off times them and flat (`make vault-pin-slew`,
-  `runs/reports/t15_vault_pin_slew.txt`);
+  `runs/reports/t16_vault_pin_slew.txt`);
 - proofs of two surviving top mutants (`make formal-mutants`, in `make ci`);
 - own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, flat
   timing with the vault boundary table, the clock report and the hand-off manifest, each with bad cases that it
   must refuse.
 
 Open:
-- no single uninterrupted `make signoff` of the current flow from a clean checkout has run: R7 and T15 are one build
-  resumed three times after flow fixes (`runs/r7_t15_boundary.rst`);
 - the SS and TT views give the latest arrival at the vault's outputs and the FF view the earliest, so hold at SS and
   TT and setup at FF read from the views are optimistic by up to 12 ps (R3); flat timing judges them;
 - the vault's worst hold (+2.7 ps) is a port path from `scan_in` into the first flop of its chain, whose budget
@@ -93,13 +92,29 @@ Open:
   the SDC gives two; `wrdata_en` is low at that edge, so the PHY takes no data from it;
 - the DFI read data inputs have no check of their launch phase in the bench;
 - the hand-off SDCs source `/opt/signoff/sdc.tcl` for `at_mean_arrival`;
-- sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T15);
+- sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T16);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
   that drive no register.
 
+## Release 1.1
+
+Release 1.1 hands over both levels as built by R8 and T16 from commit bd8ae70, with the same hand-off
+folders as release 1.0. `signoff run --release` reads SIGNOFF PASS on both levels of that build (vault 27 groups,
+top 29). Changes since release 1.0 (first built as R7 and T15):
+
+- one clock buffer beside each vault's `ck_cmd` pin drives both tree roots, so the views give the pin one buffer
+  input; the vault boundary table passes (worst +2.0 ps, T14 +5.7 ps);
+- the top's global-route clock balance legalizes once before it pads, since `insert_buffer` stopped on the detailed
+  placer's empty grid there;
+- the top's routed ECO lists hold endpoints at SS as well as FF, since sign-off judges both;
+- the vault clock pin's slew on the routed top is measured by `make vault-pin-slew`, under the views' slews at
+  every corner;
+- the cost: the top's flat CK_CMD insertion rose from 388.4 to 431.2 ps at SS and its setup slack fell from +20.0 to
+  +11.5 ps (both within their limits), and the routed ECO made 6 edits (T14 17).
+
 ## Release 1.0
 
-Release 1.0 hands over both levels of the block as built by R6 and T14. `signoff run --release` reads SIGNOFF PASS
+Release 1.0 (commit 53bb309) hands over both levels of the block as built by R6 and T14. `signoff run --release` reads SIGNOFF PASS
 on both levels of that build (vault 27 groups, top 29). `make handoff` writes one folder per level
 under `build/` with the GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each extraction corner and the
 SDC of both modes, with a manifest of sizes, SHA-256 sums and the commit. `doc/integration.rst` gives the pins,
@@ -114,16 +129,6 @@ clocks, resets, DFI timing, scan, power and the limits of the views. Changes sin
   budgets, so that the boundary table compares the views alone;
 - the testbench's DRAM model no longer mistakes a demand read for a scrub read after a link reset, and a new run
   with mixed traffic and four link resets (`test=mix_lnk`) is an extra bench of the top.
-
-Since release 1.0 (R7 and T15):
-
-- one clock buffer beside each vault's `ck_cmd` pin drives both tree roots, so the views give the pin one buffer
-  input; the vault boundary table passes (worst +2.0 ps, T14 +5.7 ps);
-- the top's global-route clock balance legalizes once before it pads, since `insert_buffer` stopped on the detailed
-  placer's empty grid there;
-- the top's routed ECO lists hold endpoints at SS as well as FF, since sign-off judges both;
-- the cost: the top's flat CK_CMD insertion rose from 388.4 to 431.2 ps at SS and its setup slack fell from +20.0 to
-  +11.5 ps (both within their limits), and the routed ECO made 6 edits (T14 17).
 
 ## Using it
 
