@@ -40,8 +40,7 @@ Sign-off
 --------
 
 ``signoff run signoff/vsc_vault.toml`` on R8: **SIGNOFF PASS**, 27 groups passed; lock, frozen, macros, antenna,
-rebuilt, levels and faults had nothing to judge (no lock copy in a clone; ``signoff lock`` in the working tree reads
-LOCK PASS). Setup +31.3 ps, hold +2.656 ps (func, FF), 33,802 cells synthesized, 32,354 placed, 4,425.1 um2 of
+rebuilt, levels and faults had nothing to judge (no lock copy in a clone; see the working tree's run below). Setup +31.3 ps, hold +2.656 ps (func, FF), 33,802 cells synthesized, 32,354 placed, 4,425.1 um2 of
 cells, 1.9127e5 um of wire, 7.24 mW, IR drop 0.413%, clock skew 20.3 ps, mutants 30 of 30 and control 20 of 20.
 
 ``signoff run signoff/vsc_top.toml`` on T16: **SIGNOFF PASS**, 29 groups passed. Setup +11.5 ps (func, SS), hold
@@ -51,7 +50,9 @@ cells, 1.9127e5 um of wire, 7.24 mW, IR drop 0.413%, clock skew 20.3 ps, mutants
 routing 0 violations, LVS (metal traced to pins) passes, DRC 0 on the 125 of 625 windows that its seed drew.
 
 ``signoff run --release`` on the same build, each level in its own output folder: vault **SIGNOFF PASS**, 27 groups;
-top **SIGNOFF PASS**, 29 groups.
+top **SIGNOFF PASS**, 29 groups. Run again from the working tree at 13d49e5 on the same ``build/``, where the lock
+copy is compared: vault **SIGNOFF PASS**, 28 groups, top **SIGNOFF PASS**, 30 groups, ``lock`` 2 of 2 at each
+level.
 
 Own checks
 ----------
@@ -109,4 +110,4 @@ Not run or not met
 ------------------
 
 - drc judged 125 of 625 windows, those drawn by its seed;
-- the lock is compared only in the working tree (``signoff lock``), since a clone has no lock copy beside it.
+- a clone has no lock copy beside it, so the lock was compared in the working tree's run above.

@@ -18,7 +18,7 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 The figures below come from runs R8 and T16 (`runs/r8_t16_release.rst`), release 1.1: one uninterrupted
 `make -k -j2 signoff` in a fresh clone of commit bd8ae70 with an empty `build/` (2 h 44 min); both hand-off manifests
 read "commit bd8ae705f147, tree clean", and later commits change no stage's input. That run reads SIGNOFF PASS at
-both levels, also with `signoff run --release`, `make handoff` passes, and every own check passes, the vault boundary
+both levels, also with `signoff run --release` (and with the lock compared, from the working tree on that build), `make handoff` passes, and every own check passes, the vault boundary
 table of `make flat-timing` among them. It repeats runs R7 and T15 (`runs/r7_t15_boundary.rst`, the same flow
 inputs, built in a resumed clone) to the last digit. Release 1.0 (commit 53bb309, record commit b522c83, runs R6
 and T14, `runs/r6_t14_release.rst`) is the release before; `runs/runs.rst` names every run.
