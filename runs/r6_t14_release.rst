@@ -4,7 +4,7 @@ R6 and T14: release 1.0 from a clean checkout
 R6 (vault) and T14 (top) are one ``make -k -j2 signoff`` in a fresh clone of commit 53bb309 with an empty
 ``build/``, started at 09:51 UTC on an otherwise idle machine (15 cores, 4 threads a job). No file of the clone
 changed during the run, and both hand-off manifests read "commit 53bb3096ea67, tree clean". The release commit,
-tagged ``v1.0``, changes only documents and these records after 53bb309.
+b522c83, changes only documents and these records after 53bb309.
 
 An earlier run of the same flow inputs (R5 and T13, in a clone moved from f76a952 to 53bb309 while it ran) read
 SIGNOFF PASS at both levels with the same figures, but its machine was replaced before its own checks ended, and its
