@@ -206,70 +206,7 @@ ci:
 bump-sources: build/flow_vsc_top/2_4_pdn.odb
 	@CHECK_DB=$< $(OPENROAD) scripts/bump_sources.tcl | grep '^sources'
 
-# HAND-OFF VIEWS
-# GDS, LEF, netlist, SPEF, the constraints of both modes and Liberty at SS, TT and FF of each level, with a manifest of
-# sizes, checksums and the commit, in build/flow_LEVEL/handoff.
-handoff_files = $(1).gds $(1).lef $(1).v $(1)_ss_tt_ff.spef $(1)_func.sdc $(1)_shift.sdc $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib
-# handoff_manifest(level, folder)
-handoff_manifest = python3 scripts/handoff_manifest.py $(2) $(1) $(call handoff_files,$(1)) \
-  --note "$(1)_ss_tt_ff.spef=one extraction from the single RC set of the kit, for SS, TT and FF alike"
-HANDOFF_INPUTS = build/flow_$(1)/6_final.odb build/flow_$(1)/6_final.gds flow/handoff.tcl flow/extract.tcl flow/common.tcl \
-  flow/$(1)/settings.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc scripts/handoff_manifest.py
-
-# The vault's Liberty is a copy of the merged views that the top's own flow and sign-off read.
-build/flow_vsc_vault/handoff/MANIFEST.txt: $(call sums,$(call HANDOFF_INPUTS,vsc_vault)) $(VAULT_VIEWS)
-	@mkdir -p build/flow_vsc_vault/logs
-	rm -rf build/flow_vsc_vault/handoff
-	LEVEL=vsc_vault CORNER=SS $(OPENROAD) -log build/flow_vsc_vault/logs/handoff_SS.log flow/handoff.tcl
-	cp $(filter %.lib,$(VAULT_VIEWS)) build/flow_vsc_vault/handoff
-	$(call handoff_manifest,vsc_vault,build/flow_vsc_vault/handoff)
-
-# The top's Liberty is written at every slew of view_slews, one corner a session, and merged like the vault's views.
-build/flow_vsc_top/handoff/MANIFEST.txt: $(call sums,$(call HANDOFF_INPUTS,vsc_top) flow/merge_views.py) $(VAULT_VIEWS)
-	@mkdir -p build/flow_vsc_top/logs
-	rm -rf build/flow_vsc_top/handoff build/flow_vsc_top/handoff_models
-	for corner in SS TT FF; do \
-	  LEVEL=vsc_top CORNER=$$corner VIEW_SLEWS="$(VIEW_SLEWS)" $(OPENROAD) -log build/flow_vsc_top/logs/handoff_$$corner.log \
-	    flow/handoff.tcl; \
-	  lower=$${corner,,}; \
-	  python3 flow/merge_views.py build/flow_vsc_top/handoff/vsc_top_$$lower.lib $(lastword $(VIEW_SLEWS)) \
-	    build/flow_vsc_top/handoff_models/vsc_top_$${lower}_base.lib build/flow_vsc_top/handoff_models/vsc_top_$${lower}_offsets.txt \
-	    $(foreach slew,$(VIEW_SLEWS),$(slew)=build/flow_vsc_top/handoff_models/vsc_top_$${lower}_checks_$(slew).txt); \
-	done
-	$(call handoff_manifest,vsc_top,build/flow_vsc_top/handoff)
-
-.PHONY: handoff handoff-cases integrator-timing
-handoff: build/flow_vsc_vault/handoff/MANIFEST.txt build/flow_vsc_top/handoff/MANIFEST.txt
-
-# Each case damages a copy of the vault's hand-off folder, and the manifest must refuse it on the item that the case
-# names.
-HANDOFF_CASES := handoff_lef_empty:empty handoff_spef_missing:missing
-handoff-cases: build/flow_vsc_vault/handoff/MANIFEST.txt
-	@mkdir -p build/flow_checks
-	@for entry in $(HANDOFF_CASES); do \
-	  case=$${entry%%:*}; item=$${entry#*:}; bad=build/flow_checks/$$case; \
-	  rm -rf $$bad; \
-	  tclsh tests/cases/$$case.tcl build/flow_vsc_vault/handoff $$bad > build/flow_checks/$$case.log; \
-	  if $(call handoff_manifest,vsc_vault,$$bad) > build/flow_checks/$$case.check.log; then \
-	    echo "FAIL $$case: the manifest passed a damaged hand-off"; exit 1; \
-	  fi; \
-	  grep "^FAIL $$item:" build/flow_checks/$$case.check.log || { echo "FAIL $$case: no failure on $$item"; exit 1; }; \
-	  echo "PASS $$case: the manifest refused it"; \
-	done
-
-# The top timed from the two hand-off folders and the kit alone, as a chip integrator would, in both modes.
-INTEGRATOR := build/integrator
-integrator-timing: build/flow_vsc_vault/handoff/MANIFEST.txt build/flow_vsc_top/handoff/MANIFEST.txt
-	@mkdir -p $(INTEGRATOR)
-	@for mode in func shift; do \
-	  for corner in SS FF; do \
-	    log=$(INTEGRATOR)/$${mode}_$${corner,,}.log; \
-	    TOP_HANDOFF=build/flow_vsc_top/handoff VAULT_HANDOFF=build/flow_vsc_vault/handoff REPORTS=$(INTEGRATOR) \
-	      MODE=$$mode CORNER=$$corner $(STA) -threads 4 scripts/integrator_sta.tcl > $$log 2>&1 \
-	      || { tail -n 5 $$log; echo "FAIL integrator timing $$mode $$corner: see $$log"; exit 1; }; \
-	    grep '^worst ' $$log; \
-	  done; \
-	done
+include mk/handoff.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks of what
@@ -287,7 +224,8 @@ x-check:
 	scripts/sim_x_check.sh
 
 own-checks: vsc_vault-final vsc_top-final
-	$(MAKE) -k check-area scan-shift flat-timing clock-report x-check check-floorplan-vsc_top handoff-cases
+	$(MAKE) -k check-area scan-shift flat-timing clock-report x-check check-floorplan-vsc_top handoff-cases bench-cases \
+	  integrator-timing
 
 # The top's floorplan, pin sides by scan chain included, and the bad cases it must refuse, on its legalized
 # database: the SRAM halos hold only after detailed placement.

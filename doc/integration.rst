@@ -423,7 +423,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes these views into ``build/flow_vsc_vault/handoff`` and ``build/flow_vsc_top/handoff`` from
-the final databases of both levels. Each file name starts with its level (``LEVEL`` below).
+the final databases of both levels. Each file name starts with its level (``LEVEL`` below), and ``CORNER`` is
+``ss``, ``tt`` or ``ff``.
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +439,8 @@ the final databases of both levels. Each file name starts with its level (``LEVE
      - ``LEVEL.lef``
      -
    * - Liberty
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - SS, TT and FF, each written in a session with that corner alone
+     - ``LEVEL_CORNER_early.lib``, ``LEVEL_CORNER_late.lib``
+     - SS, TT and FF, an early and a late view of each, written in a session with that corner alone
    * - netlist (Verilog)
      - ``LEVEL.v``
      -
@@ -447,42 +448,167 @@ the final databases of both levels. Each file name starts with its level (``LEVE
      - ``LEVEL_ss_tt_ff.spef``
      - one extraction for SS, TT and FF, since the kit has a single RC set
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - func and shift
+     - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - func and shift, at SS, TT and FF
    * - manifest
      - ``MANIFEST.txt``
      -
 
 The manifest gives the size and SHA-256 checksum of every other file, with the commit that built them and whether
-the checkout differed from it. It is written only when every file is present and not empty. ``make handoff-cases``
-shows it refusing a folder with an empty LEF and one without its SPEF.
+the checkout differed from it. It is written only when every file is present and not empty, and when no SDC reads
+another file or names an absolute path. ``make handoff-cases`` shows it refusing a folder with an empty LEF, one
+without its SPEF and one whose func SDC at SS sources ``/opt/signoff/sdc.tcl``.
+
+The rules are a make macro over a level's flow folder and the vault's folder (``mk/handoff.mk``), and the scripts
+take both from ``FLOW_DIR`` and ``VAULT_DIR``, so that a second build of both levels gets its hand-off from the same
+rules.
+
+Liberty
+~~~~~~~
 
 The Liberty views are characterized against CK_CMD alone, with port budgets and drivers left to the level above, so
 registers behind a divided clock's gate count as CK_CMD registers. Every setup and hold check of a data pin is a
 table over that pin's slew, from 5 to 250 ps, with 250 ps as the pin's max_transition. The checks are read from the
-timer at six input slews under 5% derates, the scan inputs with the scan enable held at 1, and the FF view's output
-arcs give the earliest arrival. The vault's hand-off Liberty is a copy of the views that the top's own flow and
-sign-off read, whose clock pin is at 11, 8 and 6 ps (SS, TT and FF), the slews that the top's vault clock buffer
-(BUFx12f_ASAP7_75t_L, right above the pin) gives into about 3 fF. On the routed top of runs T15 and T16 the pins received 8.9 to 9.7, 6.4 to 6.8
-and 5.4 to 5.7 ps (``make vault-pin-slew``). The pin drives one clock buffer inside the vault,
-and its capacitance in the views is 2.36 fF (run R7). The top's ``ck_cmd`` is characterized at 15.5, 9.9 and 7.0 ps, the slews that the constraints' driving cell
-(BUFx4_ASAP7_75t_R) gives the pin with its routed load. ``sck`` and ``scan_mode`` take the same slews, because they
-meet ``ck_cmd`` in the root clock mux. In both levels the scan enable is otherwise left free, so that the scan
-inputs keep their arcs.
+timer at six input slews under 5% derates, the scan inputs with the scan enable held at 1.
+
+The early and late views of a corner have the same checks, pin capacitances and clock tree arcs. They differ in the
+output arcs only. The late view gives every output its latest arrival, as ``write_timing_model`` writes it, and the
+early view its earliest, each output's min less max arrival being added to its arcs. The library is named after the
+file (``vsc_vault_ss_early``, for example), because OpenSTA refuses two libraries of one name. An integrator reads
+both views of the corner being timed:
+
+.. code-block:: tcl
+
+   read_liberty -min vsc_vault_ss_early.lib
+   read_liberty -max vsc_vault_ss_late.lib
+
+The vault's views are built from the same base models and check tables as the views that the top's own flow and
+sign-off read. Its late SS and TT views and its early FF view equal those views apart from the library name, and
+``make handoff`` stops if they do not. The views' clock pin is at 11, 8 and 6 ps (SS, TT and FF), the slews that the
+top's vault clock buffer (BUFx12f_ASAP7_75t_L, right above the pin) gives into about 3 fF. On the routed top of
+runs T15 and T16 the pins received 8.9 to 9.7, 6.4 to 6.8 and 5.4 to 5.7 ps (``make vault-pin-slew``). The pin
+drives one clock buffer inside the vault, and its capacitance in the views is 2.36 fF (run R7). The top's ``ck_cmd``
+is characterized at 15.5, 9.9 and 7.0 ps, the slews that the constraints' driving cell (BUFx4_ASAP7_75t_R) gives the
+pin with its routed load. ``sck`` and ``scan_mode`` take the same slews, because they meet ``ck_cmd`` in the root
+clock mux. In both levels the scan enable is otherwise left free, so that the scan inputs keep their arcs.
+
+Netlist, GDS and SDC
+~~~~~~~~~~~~~~~~~~~~
 
 The netlist leaves out taps, fillers and decaps, which have no Liberty view. The GDS contains them. The kit ships no
 layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of the top times
 the ``dfi{k}_dat_*`` ports on CK_CMD with a multicycle of 2, because a vault drives and samples them only at CK_DAT
 edges.
 
-The SDC files count port budgets from the register nearest the mean clock arrival, which they choose with
-``at_mean_arrival`` from the sign-off command's ``sdc.tcl``. They must therefore be read after the parasitics, with
-``::clock_tree_built`` set and the clocks then propagated. ``make integrator-timing`` times the top in this way from
-the two hand-off folders and the kit alone (``scripts/integrator_sta.tcl``, in OpenSTA), at SS and FF in both modes,
-and reports the worst setup and hold at each. OpenSTA passes no rising edge through the CK_LNK clock gate while
-``scan_mode`` is held at 1, so in shift mode the script leaves ``scan_mode`` free with the budget of the other shift
-inputs. The run stops on any endpoint left untimed, except those reached only from ``scan_in``, whose paths are
-false in func mode.
+The SDC files count port budgets from the register nearest the mean clock arrival. The constraints in the repository
+choose that register with ``at_mean_arrival``, a procedure of the sign-off installation. ``make handoff`` reads them
+as sign-off does, on the routed database with its SPEF and the tree taken as built, once for each mode and corner,
+and writes a copy that names the register chosen there (``-reference_pin``) with a comment that gives the run and
+corner. The copies propagate every clock and read nothing outside their folder. The chosen register moves with the
+corner, so each corner has its own pair of SDC files. On R8 and T16 the copies name, in every mode and at every
+corner, the same registers as sign-off's own reading of the constraints.
+
+Integrator timing
+~~~~~~~~~~~~~~~~~
+
+``make integrator-timing`` times the top from the two hand-off folders and the kit alone
+(``scripts/integrator_sta.tcl``, in OpenSTA) at SS and FF in both modes. It reads the vault's early view with
+``-min``, its late view with ``-max`` and the top's SDC of the same mode and corner, and reports the worst setup and
+hold over the whole top and over the paths through the vault pins. OpenSTA passes no rising edge through the
+CK_LNK clock gate while ``scan_mode`` is held at 1, so in shift mode the script leaves ``scan_mode`` free with the
+budget of the other shift inputs, counted from the SDC's SCK reference register. It holds the two select inputs of
+the root clock mux at the values that ``scan_mode`` gives them, because the mux's arcs depend on them. The run stops
+on any endpoint left untimed, except those reached only from ``scan_in``, whose paths are false in func mode.
+
+On T16 with R8's vault (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - ``make integrator-timing``
+     - sign-off
+     - ``make flat-timing``
+   * - func
+     - SS
+     - setup
+     - +11.542
+     - +11.542
+     - +11.5
+   * - func
+     - SS
+     - hold
+     - +15.550
+     - +15.550
+     - +15.5
+   * - func
+     - FF
+     - setup
+     - +282.880
+     - +282.880
+     - +282.9
+   * - func
+     - FF
+     - hold
+     - +4.592
+     - +4.592
+     - +4.6
+   * - shift
+     - SS
+     - setup
+     - +4,404.811
+     - +4,404.810
+     - +4,402.5
+   * - shift
+     - SS
+     - hold
+     - +9.524
+     - +9.524
+     - +10.3
+   * - shift
+     - FF
+     - setup
+     - +4,533.711
+     - +4,533.712
+     - +4,530.7
+   * - shift
+     - FF
+     - hold
+     - +4.592
+     - +4.592
+     - +4.4
+
+The sign-off figures are those of T16's ``signoff run``, and the flat figures those of ``make flat-timing`` on the same
+build. Every figure of the integrator equals sign-off's to 0.001 ps. Release 1.1's own run of this target read
++10.296 ps for shift hold at SS, because it chose the SCK reference register in its own session and left the root
+clock mux free. Hold at SS through the vault pins, against flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - hold at SS through the vault pins
+     - ``make integrator-timing``
+     - ``make flat-timing``
+   * - func
+     - worst path
+     - +74.887 (into ``u_vault_1/dfi_dat_rddata[93]``)
+     - +73.6 (the same path)
+   * - func
+     - worst path from a vault output
+     - +94.484 (``u_vault_3/rbuf_wr_data[49]``), +116.170 on the late view alone
+     - above +81.6, none among its 10 worst
+   * - shift
+     - worst path
+     - +33.868 (into ``u_vault_0/scan_in[5]``)
+     - +34.7
+
+The worst hold through the vault pins at SS is a path into a vault input, whose check is the same in both views. The
+worst path out of a vault reads 21.7 ps less slack on the early view than on the late view alone, which is how the
+top was timed from the release 1.1 hand-off at SS. Flat timing's boundary report lists only its 10 worst paths, so
+the flat slack of that path was not read.
 
 Limits of the views
 -------------------
@@ -493,13 +619,17 @@ Limits of the views
 - **Checks and arcs.** Only the setup and hold checks are tables over the data pin's slew, and they
   already hold the block's own 5% derates. The output arcs come from ``write_timing_model``. They are tables over
   the output load alone, taken at the characterized clock slew and without derates, so the chip's derates apply to
-  them as to any cell. The clock tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``) are single values.
-- **Earliest outputs at FF.** The FF view's output arcs give the earliest arrival, and the SS and TT views the
-  latest. Hold read from the SS or TT view is therefore optimistic by the difference, and so is setup read from
-  the FF view. Read setup at SS and hold at FF. For the vault the difference was 9 to 12 ps (R3). The top's own
-  differences are not part of the hand-off folder, and ``make handoff`` leaves them in
-  ``build/flow_vsc_top/handoff_models/vsc_top_ff_offsets.txt``. Hold at SS is therefore read from the top's netlist
-  and parasitics, not from its Liberty.
+  them as to any cell. The clock tree arcs are single values, ``min_clock_tree_path`` for the earliest register and
+  ``max_clock_tree_path`` for the latest, and are the same in the early and the late view.
+- **Early and late views.** A view's output arcs hold one arrival, so hold read from a late view and setup read from
+  an early view are optimistic. The difference between the views is up to 25.6 ps at SS, 17.1 ps at TT and 12.8 ps
+  at FF for the vault (R8), and up to 38.1, 26.3 and 20.3 ps for the top (T16). A timer that cannot take a min and
+  a max library must time hold on the early view and setup on the late view in separate runs.
+- **Reference registers.** The SDC of each corner names the register that sign-off chose at that corner on R8 and
+  T16. Read with the views of another corner, it counts the port budgets from a register that may lie a few ps from
+  that corner's mean. In shift mode the register is chosen with ``scan_mode`` left free, because OpenSTA with the
+  kit's clock gate views would otherwise leave the registers behind the gates out of the mean. A rebuilt database
+  needs new copies from ``make handoff``.
 - **Divided-clock ports.** The Liberty views know only CK_CMD, so the checks and arcs of the ``lnk_*`` and
   ``dfi{k}_dat_*`` ports are against ``ck_cmd``. When the chip times the top from its Liberty, its constraints must
   give these ports the multicycles of their clock as the top's own SDC does for the vaults: 4 for setup and 3 for
@@ -512,11 +642,6 @@ Limits of the views
   was up to 5.7 ps.
 - **SRAM.** The kit's view of fakeram7_64x256 is typical only. Both SDCs derate its arcs by 10%, twice the 5% of the
   cells around it, and every timing figure through the macro is an estimate, as is the macro's power.
-- **The SDCs' procedure file.** Both hand-off SDCs begin with ``source /opt/signoff/sdc.tcl``, a file installed
-  with the sign-off command and not shipped in the hand-off. Its ``at_mean_arrival CLOCK`` returns
-  ``-clock CLOCK -reference_pin PIN``, where PIN is the clock pin of the register whose latency lies nearest the
-  clock's mean register latency at every loaded corner, or ``-clock CLOCK`` alone while the clocks are ideal. An
-  integrator needs that file, or a procedure of the same name that returns the same words, before reading the SDCs.
 
 Crossing-alignment reports
 --------------------------

@@ -519,8 +519,9 @@ own port checks report as named results at the end of each run.
      - CK_CMD, standing in for CK_DAT
      - setup 2, hold 1, ``-end``
      - The PHY launches these ports at CK_DAT edges, and the vault samples them only with CK_DAT registers.
-     - None. The capture is structural (``read_beats`` and ``read_pair_in`` are CK_DAT registers). The
-       testbench's PHY drives the inputs only in cycles that start at a CK_DAT edge, but nothing checks it.
+     - ``rddata_launch_phase`` and ``rddata_capture_phase`` in ``tb/vsc_tb.sv``, reported as
+       ``dfi_read_data_on_ck_dat_edges``. The CK_DAT edges at which ``read_beats`` and ``read_pair_in`` capture
+       are taken from ``dfi{k}_dat_phase``. A PHY one CK_CMD period late fails both (``make bench-cases``).
    * - from CK_DAT to ``dfi{k}_dat_wrdata``, ``_wrdata_en``, ``_rddata_en`` and ``_phase``
      - ``flat/func.sdc``
      - CK_DAT to CK_CMD
@@ -533,7 +534,7 @@ own port checks report as named results at the end of each run.
      - CK_CMD to CK_DAT
      - setup 2, hold 1, ``-start``
      - As for the outputs, with the two periods counted at the launch side.
-     - None, as for the top's row.
+     - As for the top's row.
 
 The phase registers that gate the crossings are checked against the clocks themselves. ``link_phase_aligned`` in
 ``vsc_link_tx`` checks that ``link_end`` falls exactly in the cycles that end at a toggle of ``lnk_phase``, a

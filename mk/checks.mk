@@ -29,3 +29,12 @@ check-area-cases:
 	  grep "^FAIL $$item:" $$out/check.log || { echo "FAIL $$level $$case: no failure on $$item"; exit 1; }; \
 	  echo "PASS $$level $$case: the check refused it"; \
 	done
+
+# BENCH CASES
+# The case runs the bench with the testbench's PHY launching read data one CK_CMD period late, and the read-data
+# phase assertions must refuse it.
+BENCH_CASE_DIR ?= build/bench_cases
+
+.PHONY: bench-cases
+bench-cases:
+	BENCH_CASE_DIR=$(BENCH_CASE_DIR) tests/cases/phy_launch_late.sh

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -17,6 +19,25 @@ def git(*arguments):
     if result.returncode != 0:
         fail("commit", f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
     return result.stdout
+
+
+# An SDC must read in a plain timer session with nothing but its own folder, so it may read no other file and name no
+# absolute path.
+FILE_COMMAND = re.compile(r"(?:^|[\s\[;])(source|include|read_sdc|open|load)\s+(\S+)")
+ABSOLUTE_PATH = re.compile(r"(?:^|[\s\[{\"'=])(/[\w.+-]+(?:/[\w.+-]+)+)")
+
+
+def outside_references(folder, sdc):
+    found = []
+    with open(folder / sdc) as handle:
+        for number, line in enumerate(handle, 1):
+            code = re.sub(r";\s*#.*$", "", line).strip()
+            if code.startswith("#"):
+                continue
+            match = FILE_COMMAND.search(code) or ABSOLUTE_PATH.search(code)
+            if match:
+                found.append(f"{sdc}:{number} reads or names {match.group(match.lastindex)}")
+    return found
 
 
 def checksum(path):
@@ -50,6 +71,16 @@ def main():
             problems.append(("missing", f"{path} does not exist"))
         elif path.stat().st_size == 0:
             problems.append(("empty", f"{path} has no content"))
+    for item, detail in problems:
+        print(f"FAIL {item}: {detail}")
+    if problems:
+        sys.exit(1)
+
+    # CONSTRAINTS
+    for name in args.files:
+        if name.endswith(".sdc"):
+            for reference in outside_references(args.folder, name):
+                problems.append(("outside", f"{reference}, outside {args.folder}"))
     for item, detail in problems:
         print(f"FAIL {item}: {detail}")
     if problems:

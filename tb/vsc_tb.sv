@@ -348,6 +348,49 @@ module vsc_tb;
     end
   endfunction
 
+  // READ DATA PHASE
+  // The read inputs are timed with two CK_CMD periods, from a PHY launch at a CK_DAT edge to the vault's
+  // read_beats and read_pair_in, which take them at the next CK_DAT edge. Inputs sampled at a CK_CMD edge are
+  // those of the cycle before it, and a CK_CMD edge is a CK_DAT edge when dfi{k}_dat_phase toggles there. At
+  // every CK_DAT edge the inputs must still hold what was launched two CK_CMD periods before.
+  int read_changes = 0;
+  int read_phase_faults = 0;
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_phase
+    logic phase = 1'b0;
+    logic last_phase = 1'b0;
+    logic [2:0] dat_edges = '0;                   // bit i: edge i + 1 before this one was a CK_DAT edge
+    logic [145:0] held [2] = '{default: '0};      // inputs sampled one and two edges before
+
+    // The phase port changes behind the CK_DAT gate in the time step of the CK_CMD edge, so it is read in the
+    // middle of each cycle, where no order of events within that step can matter. The history is kept by hand
+    // because Verilator's $changed in this loop reported the changes of vault 0 in the other vaults.
+    always @(negedge ck_cmd) phase <= dfi_phase[k];
+
+    always @(posedge ck_cmd) begin
+      logic [145:0] sampled;
+      sampled = {dfi_rddata_valid[k], dfi_rddata[k]};
+      dat_edges = {dat_edges[1:0], phase != last_phase};
+      last_phase = phase;
+
+      if (checks_on && !block_window()) begin
+        if (sampled != held[0]) read_changes++;
+        rddata_launch_phase: assert (sampled == held[0] || dat_edges[0])
+        else begin
+          read_phase_faults++;
+          fail($sformatf("vault %0d: DFI read data changed in a cycle that does not start at a CK_DAT edge", k));
+        end
+        rddata_capture_phase: assert (!dat_edges[0] || (dat_edges[2:1] == 2'b10 && held[0] == held[1]))
+        else begin
+          read_phase_faults++;
+          fail($sformatf("vault %0d: DFI read data taken at a CK_DAT edge is not what was launched two CK_CMD periods before", k));
+        end
+      end
+      held[1] = held[0];
+      held[0] = sampled;
+    end
+  end
+
   // RESPONSE MONITOR, AT EVERY CK_LNK EDGE
   task automatic response_side();
     bit valid = lnk_rsp_valid;
@@ -2183,6 +2226,8 @@ module vsc_tb;
     end
     report("column_commands_even", columns > 0 && odd == 0, $sformatf("(%0d RD and WR, %0d in odd cycles)", columns, odd));
     report("dfi_data_on_ck_dat_edges", data_edge_faults == 0, $sformatf("(%0d changes off a CK_DAT edge)", data_edge_faults));
+    report("dfi_read_data_on_ck_dat_edges", read_phase_faults == 0 && read_changes > 0,
+           $sformatf("(%0d read input changes, %0d phase faults)", read_changes, read_phase_faults));
     report("link_on_ck_lnk_edges", link_edge_faults == 0 && phase_faults == 0,
            $sformatf("(%0d link changes off a CK_LNK edge, %0d phase faults)", link_edge_faults, phase_faults));
     report("one_response_per_request", response_faults == 0 && missing == 0 && responses > 0,

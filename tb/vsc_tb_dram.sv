@@ -102,6 +102,8 @@ package vsc_tb_dram;
     int phy_delay = 0;
     bit junk = 0;
     dfi_in_t drive = '0;
+    bit launch_late = $test$plusargs("phy_launch_late");  // bad case, each launch one CK_CMD period late
+    dfi_in_t late_drive = '0;
 
     // LINES
     Line lines[int unsigned];
@@ -368,6 +370,11 @@ package vsc_tb_dram;
       end
 
       if (even) phy();
+      if (launch_late) begin
+        dfi_in_t launched = late_drive;
+        late_drive = drive;
+        return launched;
+      end
       return drive;
     endfunction
 

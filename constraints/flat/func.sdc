@@ -28,7 +28,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # seen. Flat, the DFI data registers are clocked by CK_DAT and change or load only at CK_CMD edges that are also
 # CK_DAT edges, so the two CK_CMD periods of the top's multicycle paths are counted from the CK_DAT side. Hold stays
 # on the launch edge for outputs and on the capture edge before it for inputs. The testbench checks that the outputs
-# change only at CK_DAT edges, and nothing checks the launch phase of the inputs.
+# change only at CK_DAT edges, and that the inputs change only at CK_DAT edges and hold until the capture two CK_CMD
+# periods later (rddata_launch_phase, rddata_capture_phase).
 set outside [at_mean_arrival CK_CMD]
 set dfi_data_inputs [get_ports -filter "direction == input" dfi*_dat_*]
 set dfi_data_outputs [get_ports -filter "direction == output" dfi*_dat_*]
