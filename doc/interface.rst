@@ -243,9 +243,10 @@ Further rules:
 - RD and WR are sent only in even cycles, so that every line starts on a CK_DAT edge.
 - A bank refresh (REF) is due for bank *b* first *b* + 1 refresh intervals (``refresh_interval``) after
   initialisation ends and then once every 16 intervals, so the banks are staggered one interval apart.
-- A due refresh waits while demand requests wait for its bank, for at most ``REFRESH_POSTPONE`` (4) intervals, and
-  then claims the bank. Gaps between refreshes of one bank therefore stay under about 20 intervals, and every bank
-  is refreshed at least once in every window of 24 refresh intervals, counted from the end of initialisation.
+- A due refresh waits while demand requests wait for its bank, for at most ``REFRESH_POSTPONE`` intervals, and
+  then claims the bank. From release 1.2 ``REFRESH_POSTPONE`` is 2, and every bank is refreshed at least once in
+  every window of 20 refresh intervals, counted from the end of initialisation. In release 1.1 the postponement is 4
+  intervals and the window 24. The window is derived in *Aubagne-VSC specification*, section "Refresh and scrub".
 - No command goes to a bank between its REF and the end of ``t_rfc``.
 - At most 16 reads and 16 writes are in flight in a vault, counted from the column command to the outcome.
 
@@ -343,7 +344,7 @@ requests to different lines                            order free, as the `Picki
 completions of one vault                               finished requests are offered round robin, order free
 responses across vaults                                the order in which completions reach the arbiter
 completions reaching the arbiter in one cycle          vault 0 to 3 in that order, then the router's own answers
-demand request against a due refresh of its bank       the refresh waits up to 4 intervals, then claims the bank
+demand request against a due refresh of its bank       the refresh waits up to ``REFRESH_POSTPONE`` intervals, then claims it
 scrub read against an older queued write to the line   the scrub read waits for the write
 scrub read against an older queued read to the line    order free
 demand write between scrub read and rewrite's WR       the rewrite is cancelled, the demand data remains
@@ -462,7 +463,8 @@ the block to these bounds.
 - A REF is never sent before it is due, and owed refreshes are served oldest first. A due refresh whose bank has no
   demand is sent within max(``t_ras``, ``t_wtp``, ``t_rtp``) + ``t_rp`` + max(``t_rrd``, ``t_faw``) + 16 cycles of its
   due time, or of the previous REF if refresh has fallen behind. While demand has waited for the bank since before
-  the refresh was due, the refresh waits exactly 4 intervals.
+  the refresh was due, the refresh claims the bank exactly ``REFRESH_POSTPONE`` intervals after its due time (2 from
+  release 1.2, 4 in release 1.1), and its PRE and REF follow within the same closing time.
 - After a write to ``refresh_interval`` an idle vault settles within a few intervals to refreshes one new interval
   apart.
 - Scrub reads are queued at least ``scrub_interval`` apart. On an idle vault they are ``scrub_interval`` apart within

@@ -209,7 +209,7 @@ Each counterexample and each confirmed rule is a directed case. Names are the ca
 - ``cut_rewrite_repeated``: ``rst_dat_n`` during a rewrite, with demand requests to the line waiting. The first
   demand read after the reset returns the corrected line.
 - ``urgent_refresh_hit_stream``: a steady stream of row hits to one bank. Its refresh still comes within the
-  specification's window of 24 intervals.
+  specification's window (24 intervals in release 1.1, 20 from release 1.2).
 
 Reference model
 ---------------
@@ -217,8 +217,9 @@ Reference model
 The reference model runs four vaults of ``QUEUE_DEPTH`` entries, 16 banks each with every DFI rule at the reset
 values, per-bank refresh staggered one interval apart, the scrubber, the 1:2 data interface, the link at one flit
 per CK_LNK cycle in each direction, credits, buffer lines and completion flow control. The picker follows the rules
-above: row hits oldest first, then ACT and PRE for each bank's owner. A due refresh is forced after four refresh
-intervals. It is written in Python with the standard library only.
+above: row hits oldest first, then ACT and PRE for each bank's owner. A due refresh is forced after
+``REFRESH_POSTPONE`` refresh intervals, four in release 1.1 and two in the patched copy of release 1.2. It is written
+in Python with the standard library only.
 
 Stages not fixed by the interface specification are set as follows, in CK_CMD cycles:
 

@@ -206,8 +206,38 @@ Refresh is per bank. The refresh engine makes one bank's refresh due every ``ref
 banks staggered one interval apart, so each bank is refreshed every 16 intervals while the other 15 keep serving. At
 the reset value of 207 cycles that is 16 x 207 x 1.1765 ns = 3.9 us per bank. Bank *b* is first due *b* + 1
 intervals after initialisation. A due refresh may wait while demand requests wait for its bank, for at most
-``REFRESH_POSTPONE`` = 4 intervals, and then claims the bank. A bank's refreshes are then at most about 20 intervals
-apart, inside the deadline of 24.
+``REFRESH_POSTPONE`` intervals, and then claims the bank. Every bank is refreshed at least once in every window of
+*N* intervals, counted from the end of initialisation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``REFRESH_POSTPONE``
+     - window *N*
+   * - 1.1
+     - 4 intervals
+     - 24 intervals
+   * - 1.2 and later
+     - 2 intervals
+     - 20 intervals (4,140 cycles at the reset value)
+
+Release 1.2 halves the postponement so that the block can serve a DRAM whose refresh window is shorter when it runs
+hot. It is made as an ECO on release 1.1's databases, and its RTL and testbench changes are kept as
+``eco/refresh_postpone_2.patch``, which ``make eco-src`` applies to a copy of the sources in ``build/eco/src``.
+
+The window follows from the postponement *P*. Refreshes are served in bank order and never before they are due, so
+the longest gap between two refreshes of one bank is one that went at its due time followed by one that waited *P*
+intervals. That gap is 16 + *P* intervals plus the few tens of cycles that close the bank and send the REF. The
+first refresh of bank 15, due 16 intervals after initialisation, ends a gap of the same length. The window adds a
+margin of another *P* intervals for the closing, so *N* = 16 + 2\ *P*, which gives 24 intervals for *P* = 4 and 20
+for *P* = 2.
+
+The testbench's ``refresh_postpone`` run keeps bank 15 of vault 0 busy with row hits across its first due refresh.
+The refresh's PRE and REF must both come after the due time plus *P* intervals, less 8 cycles of slack, and within
+the closing time that *Aubagne-VSC interface* gives in section "Service guarantees". The DRAM model holds every
+bank to the window meanwhile. ``make eco-test-on-release-1.1`` runs the patched testbench against release 1.1's
+RTL, where that run must fail on both checks.
 
 The scrubber reads the vault's lines in order (bank fastest, then column, then row), one line every
 ``scrub_interval`` cycles. A vault holds 2^26 lines (17 row, 5 column and 4 bank bits), so a full pass at the reset
@@ -919,6 +949,8 @@ off with all four vaults placed. The project's own scripts measure what the comm
      - ``signoff run``
    * - sustained throughput
      - ``stream`` run
+   * - refresh claims its busy bank exactly ``REFRESH_POSTPONE`` intervals after its due time, from release 1.2
+     - ``refresh_postpone`` run, on the sources that ``make eco-src`` patches
 
 CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants once the testbench passes and
 coverage from RTL freeze on. It also runs the vault's flow through global placement, ``signoff run --early`` on

@@ -94,3 +94,11 @@ endef
 
 $(eval $(call integrator,integrator-timing,build/flow_vsc_top,build/flow_vsc_vault,build/integrator))
 
+# RELEASE 1.2
+# The ECO's hand-off folders, written by the same rules from build/eco, and the integrator's timing of them.
+$(eval $(call handoff,build/eco/flow_vsc_vault,build/eco/flow_vsc_vault,R9))
+$(eval $(call handoff,build/eco/flow_vsc_top,build/eco/flow_vsc_vault,T17))
+$(eval $(call integrator,eco-integrator-timing,build/eco/flow_vsc_top,build/eco/flow_vsc_vault,build/eco/integrator))
+
+.PHONY: eco-handoff
+eco-handoff: build/eco/flow_vsc_vault/handoff/MANIFEST.txt build/eco/flow_vsc_top/handoff/MANIFEST.txt
