@@ -463,6 +463,12 @@ The rules are a make macro over a level's flow folder and the vault's folder (``
 take both from ``FLOW_DIR`` and ``VAULT_DIR``, so that a second build of both levels gets its hand-off from the same
 rules.
 
+Release 1.2 is the refresh postponement ECO on release 1.1's databases (runs R9 and T17, ``runs/r9_t17_eco.rst``).
+``make eco-handoff`` writes its folders, ``build/eco/flow_vsc_vault/handoff`` and ``build/eco/flow_vsc_top/handoff``,
+with the same files, and ``make eco-integrator-timing`` times them as below. The top's GDS, LEF, netlist and SPEF
+are release 1.1's, since the ECO changes nothing at the top and nothing in the vault's abstract. The vault's GDS,
+netlist, SPEF and Liberty are the ECO's.
+
 Liberty
 ~~~~~~~
 

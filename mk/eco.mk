@@ -98,14 +98,14 @@ $(ECO_VAULT_VIEWS) &: $(call sums,$(ECO_VAULT)/6_final.odb flow/write_views.tcl 
 # parasitics, and takes the new vault views, GDS and timing. A changed abstract stops the stage: the top would then
 # need a routed ECO stage of its own.
 ECO_TOP := $(ECO)/flow_vsc_top
+eco_same_abstract = cmp $(1) $(2) || { echo "eco: the vault's abstract changed, and the top's database must be rebuilt on it"; exit 1; }
 ECO_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final_pg.v 6_final.sdc
 build/flow_vsc_top/6_final.def build/flow_vsc_top/6_final.v build/flow_vsc_top/6_final_pg.v \
   build/flow_vsc_top/6_final.sdc: build/flow_vsc_top/6_final.odb ;
 
 $(addprefix $(ECO_TOP)/,$(ECO_TOP_FILES)) &: $(call sums,$(addprefix build/flow_vsc_top/,$(ECO_TOP_FILES)) \
   build/flow_vsc_vault/vsc_vault.lef $(ECO_VAULT)/vsc_vault.lef) | eco-root
-	cmp build/flow_vsc_vault/vsc_vault.lef $(ECO_VAULT)/vsc_vault.lef \
-	  || { echo "eco: the vault's abstract changed, and the top's database must be rebuilt on it"; exit 1; }
+	$(call eco_same_abstract,build/flow_vsc_vault/vsc_vault.lef,$(ECO_VAULT)/vsc_vault.lef)
 	cp $(addprefix build/flow_vsc_top/,$(ECO_TOP_FILES)) $(ECO_TOP)/
 
 $(ECO_TOP)/6_final.gds: $(call sums,$(ECO_TOP)/6_final.odb $(ECO_VAULT)/6_final.gds flow/gds.sh flow/wire_shapes.tcl \
@@ -135,10 +135,27 @@ eco-vsc_vault: $(ECO_VAULT)/6_final.gds $(ECO_VAULT_VIEWS) $(ECO_VAULT)/reports/
 eco-vsc_top: $(ECO_TOP)/6_final.gds $(ECO_TOP)/reports/6_final_ss_timing.rpt $(ECO_TOP)/reports/6_final_ff_timing.rpt \
   $(ECO)/flow_vsc_top/1_synth.v
 
+# Each case gives the ECO's own guards a bad input: flow/eco_diff.py must refuse a patched netlist that equals the
+# released one, and the top's stage a vault abstract that differs from the released one.
+.PHONY: eco-cases
+eco-cases: $(ECO_VAULT)/released.json
+	@if python3 flow/eco_diff.py $< $< $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO)/cases_edits.txt \
+	    > $(ECO)/cases_diff.log 2>&1; then \
+	  echo "FAIL eco_diff: the released netlist against itself gave edits"; exit 1; \
+	fi
+	@grep "^eco_diff: the patched netlist equals the released one" $(ECO)/cases_diff.log
+	@echo "PASS eco_diff: the released netlist against itself is refused"
+	@sed 's/^END LIBRARY/# changed abstract\nEND LIBRARY/' build/flow_vsc_vault/vsc_vault.lef > $(ECO)/cases_vault.lef
+	@if ( $(call eco_same_abstract,build/flow_vsc_vault/vsc_vault.lef,$(ECO)/cases_vault.lef) ) > $(ECO)/cases_top.log; then \
+	  echo "FAIL eco top: a changed vault abstract was taken as unchanged"; exit 1; \
+	fi
+	@grep "^eco: the vault's abstract changed" $(ECO)/cases_top.log
+	@echo "PASS eco top: a changed vault abstract is refused"
+
 # The project's own checks of the ECO run in build/eco_root, on the ECO's databases and the patched RTL.
 .PHONY: eco-own-checks
 eco-own-checks: eco | eco-root
-	$(MAKE) -k eco-test-on-release-1.1 eco-integrator-timing
+	$(MAKE) -k eco-test-on-release-1.1 eco-integrator-timing eco-cases
 	$(MAKE) -C $(ECO_ROOT) -k check-area scan-shift flat-timing clock-report x-check
 
 signoff-eco: signoff-eco-vsc_vault signoff-eco-vsc_top

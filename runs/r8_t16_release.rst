@@ -43,6 +43,15 @@ Sign-off
 rebuilt, levels and faults had nothing to judge (no lock copy in a clone; see the working tree's run below). Setup +31.3 ps, hold +2.656 ps (func, FF), 33,802 cells synthesized, 32,354 placed, 4,425.1 um2 of
 cells, 1.9127e5 um of wire, 7.24 mW, IR drop 0.413%, clock skew 20.3 ps, mutants 30 of 30 and control 20 of 20.
 
+The IR drop rose from R6's 0.276% with the clock pin buffer of R7. The worst static drop of R8 is 2.89 mV on VSS
+at the ground pin of ``clock_pin_buffer`` (59.40, 120.96 um, the M1 rail of the top row), 4.6 um east of the last
+M5 VSS strap at x = 54.84 um. The buffer draws 13.4 uW (19.1 uA), and east of that strap the rails are fed from one
+end only, so its current crosses about 130 ohm of M1 and M2 rail. R6's worst point, 1.93 mV at
+``u_req_queue/line[195]`` (59.43, 52.38 um), lies in the same strip and still reads 1.93 mV in R8. With the buffer's
+power set to zero in a copy of sign-off's R8 script, the drop is 0.276% again. The grid, the supply pins and the
+placement up to the tree stage are equal in R6 and R8; R6 was rebuilt from 53bb309 to find this, and read its
+recorded 0.276%.
+
 ``signoff run signoff/vsc_top.toml`` on T16: **SIGNOFF PASS**, 29 groups passed. Setup +11.5 ps (func, SS), hold
 +4.59 ps (FF; +9.5 ps in shift mode at SS), 40,152 cells synthesized, 44,815 placed, 6,564.1 um2 of cells,
 565,262 um of wire, 81.63 mW, IR drop 1.156%, clock skew 73.8 ps, mutants 27 of 30 (survivors
@@ -72,7 +81,9 @@ All pass, with R7's and T15's figures:
   ``make clock-report FLAT_LEVEL=vsc_vault``: equal to R7's reports byte for byte (CK_CMD insertion 207.8 ps, skew
   15.4 ps at SS; worst crossing pair 10.9 ps at SS, 12.5 ps at FF).
 - ``make integrator-timing`` from the hand-off folders alone: func SS setup +11.542 ps, hold +15.550 ps; func FF
-  hold +4.592 ps; shift SS hold +10.296 ps; shift FF hold +4.592 ps; equal to sign-off's.
+  hold +4.592 ps, equal to sign-off's. In shift mode it read hold +10.296 ps at SS (sign-off +9.524 ps) and setup
+  +4405.737 ps at SS and +4534.418 ps at FF (sign-off +4404.810 and +4533.712 ps), so shift mode was not equal to
+  sign-off. The hand-off of commit aa6da0a gives sign-off's figures in both modes (``doc/integration.rst``).
 - ``make vault-pin-slew`` (added after bd8ae70 and run on this build afterwards; it changes no stage's input): the
   vault clock pins receive 8.9 to 9.7 ps at SS, 6.4 to 6.8 ps at TT and 5.4 to 5.7 ps at FF as sign-off times the
   top, and the same to 0.1 ps flat at each vault's pin buffer, against view slews of 11, 8 and 6 ps

@@ -41,6 +41,8 @@ R7   vsc_vault  make signoff, resumed    16     +31.3 / n/a       0      +2.7   
 T15  vsc_top    make signoff, resumed    16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
 R8   vsc_vault  make signoff, release    16     +31.3 / n/a       0      +2.7   0         0    4,425 um2, 32,354 cells
 T16  vsc_top    make signoff, release    16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
+R9   vsc_vault  ECO, sign-off            16     +31.6 / n/a       0      +2.3   0         0    4,425 um2, 32,354 cells
+T17  vsc_top    ECO views, sign-off      16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -72,9 +74,12 @@ lost. R6 and T14 are release 1.0, one ``make signoff`` from a clean checkout of 
 and T12's (``r6_t14_release.rst``). R7 and T15 are one ``make signoff`` in a clean clone, started at 5e25066 with the
 vault's clock pin buffer and resumed three times in the same ``build/`` after flow fixes, the last at aa118e3
 (``r7_t15_boundary.rst``). R8 and T16 are release 1.1, one uninterrupted ``make signoff`` from a clean checkout of
-bd8ae70, whose flow inputs equal aa118e3's; their figures equal R7's and T15's (``r8_t16_release.rst``).
+bd8ae70, whose flow inputs equal aa118e3's; their figures equal R7's and T15's (``r8_t16_release.rst``). R9 and T17
+are release 1.2, the refresh postponement ECO made by ``make eco`` at 84a82ca on R8's and T16's routed databases:
+R9 adds and removes four cells of the vault, T17 is T16's database on R9's views and GDS (``r9_t17_eco.rst``).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
-``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``.
+``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``,
+``r9_t17_eco.rst``.

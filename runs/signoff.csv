@@ -21,6 +21,28 @@ vsc_top,setup_slack_ns,0.011542
 vsc_top,synth_cells,40152
 vsc_top,timed_endpoints,46494
 vsc_top,wire_length_um,565262
+vsc_top_eco,bench_cycles_per_line,16.03
+vsc_top_eco,bench_read_latency_cycles,22
+vsc_top_eco,bench_single_vault_cycles_per_line_read_latency_16_phy_delay_2,8.11
+vsc_top_eco,bench_single_vault_cycles_per_line_read_latency_18_phy_delay_2,8.11
+vsc_top_eco,bench_single_vault_cycles_per_line_read_latency_62_phy_delay_8,8.1
+vsc_top_eco,bench_stall_max_outstanding,78
+vsc_top_eco,bench_stream_end_ns,11804.7
+vsc_top_eco,bench_stream_start_ns,2396.7
+vsc_top_eco,cell_area_um2,6564.13
+vsc_top_eco,core_area_um2,60112.1
+vsc_top_eco,die_area_um2,60374.6
+vsc_top_eco,excepted_endpoints,5722
+vsc_top_eco,exceptions,18
+vsc_top_eco,hold_slack_ns,0.004592
+vsc_top_eco,max_delays_ns,11.1765
+vsc_top_eco,multicycles,10
+vsc_top_eco,period_ns,1.1765
+vsc_top_eco,power_mw,81.6343
+vsc_top_eco,setup_slack_ns,0.011542
+vsc_top_eco,synth_cells,40152
+vsc_top_eco,timed_endpoints,46494
+vsc_top_eco,wire_length_um,565262
 vsc_vault,bench_cycles_per_line,16.03
 vsc_vault,bench_read_latency_cycles,22
 vsc_vault,bench_single_vault_cycles_per_line_read_latency_16_phy_delay_2,8.11

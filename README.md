@@ -15,13 +15,20 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 
 ## Status
 
-The figures below come from runs R8 and T16 (`runs/r8_t16_release.rst`), release 1.1: one uninterrupted
+Release 1.2 (runs R9 and T17, `runs/r9_t17_eco.rst`) is release 1.1 with one functional change made as an ECO on
+its routed databases: a due bank refresh waits for its bank at most two refresh intervals (`REFRESH_POSTPONE` 2,
+was 4), so every bank is refreshed within 20 intervals (24 in release 1.1). `make eco` built it from the databases
+of R8 and T16 at commit 84a82ca: four cells added and four removed in the vault, no released cell moved, the top's
+layout kept as released. Both ECO configurations read SIGNOFF PASS (vault 28 groups, top 30), with the
+frozen check against release 1.1's layouts. Its figures are in the second table below.
+
+The first table comes from runs R8 and T16 (`runs/r8_t16_release.rst`), release 1.1: one uninterrupted
 `make -k -j2 signoff` in a fresh clone of commit bd8ae70 with an empty `build/` (2 h 44 min); both hand-off manifests
 read "commit bd8ae705f147, tree clean", and later commits change no stage's input. That run reads SIGNOFF PASS at
-both levels, also with `signoff run --release` (and with the lock compared, from the working tree on that build), `make handoff` passes, and every own check passes, the vault boundary
-table of `make flat-timing` among them. It repeats runs R7 and T15 (`runs/r7_t15_boundary.rst`, the same flow
-inputs, built in a resumed clone) to the last digit. Release 1.0 (commit 53bb309, record commit b522c83, runs R6
-and T14, `runs/r6_t14_release.rst`) is the release before; `runs/runs.rst` names every run.
+both levels, also with `signoff run --release` (and with the lock compared, from the working tree on that build),
+`make handoff` passes, and every own check passes, the vault boundary table of `make flat-timing` among them.
+Release 1.0 (commit 53bb309, record commit b522c83, runs R6 and T14, `runs/r6_t14_release.rst`) is the release
+before; `runs/runs.rst` names every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,6 +59,20 @@ and T14, `runs/r6_t14_release.rst`) is the release before; `runs/runs.rst` names
 | RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R8, T16 (sign-off) |
 | no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T16 (`make x-check`) |
 
+Release 1.2, on the ECO's databases (commit 84a82ca):
+
+| figure | R8 / T16 (release 1.1) | R9 / T17 (release 1.2) | run |
+|---|---|---|---|
+| refresh postponement, window | 4 and 24 intervals | 2 and 20 intervals | bench `test=refresh_postpone` |
+| setup at SS | vault +31.3 ps, top +11.5 ps | vault +31.6 ps, top +11.5 ps | R9, T17 (sign-off) |
+| hold, worst corner and mode | vault +2.66 ps, top +4.59 ps | vault +2.34 ps (shift FF), top +4.59 ps (func FF) | R9, T17 (sign-off) |
+| vault cells added, removed, resized, moved | n/a | 4, 4, 0, 0 | R9 (sign-off `frozen`) |
+| vault nets rerouted | n/a | 36 (17 rewired, 19 neighbours) | R9 (sign-off `frozen`) |
+| top cells and nets changed | n/a | 0 cells added, removed, resized or moved, 0 nets rerouted | T17 (sign-off `frozen`) |
+| static IR drop | vault 0.413%, top 1.156% | vault 0.413%, top 1.156% | R9, T17 (sign-off) |
+| sustained throughput, stream workload | 16.03 cycles per line | 16.03 | R9 (bench `test=stream`) |
+| read latency | 22 cycles | 22 | R9 (bench `test=latency`) |
+
 Closed:
 - specification, interface, review table, integration notes, clock tree notes, Murphi models, reference model;
 - RTL of both levels, frozen; the self-checking testbench; coverage and mutants in CI;
@@ -64,7 +85,15 @@ Closed:
 - every timing stage of the flow reads parasitics before constraints, as sign-off does;
 - the hold margin before the route derived from the measured gap (`doc/clock_tree.rst`);
 - slew-indexed vault views under the top's derates, with the FF view's outputs at the earliest arrival;
-- `make handoff` with a manifest, and the top timed from the hand-off folders alone (`make integrator-timing`);
+- `make handoff` with a manifest, and the top timed from the hand-off folders alone (`make integrator-timing`),
+  which gives sign-off's setup and hold in both modes at SS and FF on T16; the hand-off SDCs read nothing outside
+  their folder, and each corner has an early and a late Liberty at both levels (`doc/integration.rst`);
+- the DFI read data's launch and capture phase asserted in the bench, with a PHY one period late refused
+  (`make bench-cases`);
+- the cause of the vault's IR drop rise from R6 to R8 (the clock pin buffer east of the last M5 strap,
+  `runs/r8_t16_release.rst`);
+- release 1.2's refresh postponement as an ECO on release 1.1's databases, with its patch, directed test, frozen
+  check, sign-off at both levels, hand-off folders and own checks (`make eco`, `make signoff-eco`);
 - the crossing-alignment reports of both levels at SS and FF (`runs/reports/`, R7 and T15, equal on R8 and T16);
 - the vault boundary table: one clock buffer beside the vault's `ck_cmd` pin keeps the pin's load to one buffer
   input (2.36 fF in the views, 16.39 fF before), and the top reads every vault pin within 2.0 ps of flat timing (T15, T16);
@@ -77,8 +106,9 @@ Closed:
   must refuse.
 
 Open:
-- the SS and TT views give the latest arrival at the vault's outputs and the FF view the earliest, so hold at SS and
-  TT and setup at FF read from the views are optimistic by up to 12 ps (R3); flat timing judges them;
+- the views that the top's own flow and sign-off read still give one output arrival a corner (the latest at SS and
+  TT, the earliest at FF), so hold read from them at SS and TT is optimistic; flat timing judges them, and the
+  hand-off's early and late views carry both;
 - the vault's worst hold (+2.7 ps) is a port path from `scan_in` into the first flop of its chain, whose budget
   counts from the register nearest the mean clock arrival, so the margin before the route does not reach it;
 - the surviving top mutant `rtl/vsc_rsp_arbiter.sv:234` differs at the arbiter's ports after a link reset
@@ -90,11 +120,32 @@ Open:
   cycles it no longer tells a scrub read from a demand read held behind a write to the same line;
 - at block reset the vault's 1:2 write crossing is exercised in one CK_CMD period at its first CK_DAT edge, where
   the SDC gives two; `wrdata_en` is low at that edge, so the PHY takes no data from it;
-- the DFI read data inputs have no check of their launch phase in the bench;
-- the hand-off SDCs source `/opt/signoff/sdc.tcl` for `at_mean_arrival`;
 - sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T16);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
-  that drive no register.
+  that drive no register;
+- release 1.2's figures come from `make eco` on R8's and T16's databases in their own build; one `make signoff`
+  of release 1.1 and the ECO from a clean checkout with an empty `build/` has not yet been recorded;
+- the top's control mutant 94 (`vsc_scrub.sv:119`) survives under the ECO's configuration, whose proof that set it
+  aside in T16 stopped undecided (19 of 20 control mutants caught);
+- the comment above the top's DFI read-data multicycle (`constraints/vsc_top/func.sdc`) still says that nothing
+  checks the inputs' launch phase; the SDC is an input of every top stage, so it is left as released;
+- one RTL comment in `rtl/vsc_dfi_cmd.sv` says "our reset"; an RTL edit would rebuild every stage.
+
+## Release 1.2
+
+Release 1.2 hands over both levels as the ECO of R9 and T17 built them from release 1.1's databases (commit
+84a82ca). Changes since release 1.1:
+
+- a due refresh waits for its bank at most 2 refresh intervals, and every bank is refreshed within 20 intervals
+  (`doc/spec.rst`, "Refresh and scrub", with release 1.1's rule beside it); the RTL and bench change is
+  `eco/refresh_postpone_2.patch`, which `make eco-src` applies to a copy in `build/eco/src`;
+- the vault's ECO adds an AND3, an INV, an AND5 and a MAJ beside the refresh claim register and removes the four
+  cells of the old condition, on base layers, since the block has no spare cells (a metal-only version would need
+  one spare AND2, `runs/r9_t17_eco.rst`);
+- the top keeps its released database and takes the vault's new views and GDS;
+- the hand-off SDCs name their reference registers and read nothing outside their folder, one per mode and corner,
+  and each corner has an early and a late Liberty (`doc/integration.rst`);
+- the bench asserts the DFI read data's launch and capture phase at every vault.
 
 ## Release 1.1
 
@@ -140,13 +191,16 @@ needs rumur, from Debian's package of that name.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, early sign-off of both levels, the vault through its tree stage and views, the floorplan check and its bad cases, the mutant proofs |
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the hand-off views and the own checks (hours; run with `-k`) |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, for release 1.1 and for the ECO |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the hand-off views and the own checks, then the same for the ECO of release 1.2 (hours; run with `-k`) |
+| `make eco-src`, `make eco-test-on-release-1.1` | the patched copy of the sources, and the patched bench against release 1.1's RTL, which must fail |
+| `make eco`, `make signoff-eco` | the ECO alone from release 1.1's routed databases into `build/eco`, and its sign-off at both levels |
+| `make eco-handoff`, `make eco-own-checks`, `make eco-integrator-timing` | the ECO's hand-off folders, its own checks, and the integrator's timing of its folders |
 | `make vsc_vault-final`, `make vsc_top-final` | one level to its final database, GDS and timing reports |
-| `make handoff` | GDS, LEF, netlist, SPEF, constraints of both modes and Liberty at SS, TT and FF of each level, with a manifest |
+| `make handoff` | GDS, LEF, netlist, SPEF, constraints of both modes and an early and a late Liberty at SS, TT and FF of each level, with a manifest |
 | `make check-area`, `make scan-shift`, `make flat-timing`, `make clock-report`, `make x-check` | the own checks on the final databases |
 | `make check-area-cases`, `make scan-shift-cases`, `make check-floorplan-cases` | the bad inputs that each own check must refuse |
-| `make check-floorplan-vsc_top`, `make handoff-cases` | the top's floorplan check and the hand-off manifest, each with its bad cases |
+| `make check-floorplan-vsc_top`, `make handoff-cases`, `make bench-cases` | the top's floorplan check and the hand-off manifest, each with its bad cases, and the read-data phase assertions against a late PHY |
 | `make formal-mutants`, `make formal-arbiter-trace` | the equivalence proofs of two surviving mutants, and the trace of the third |
 | `make integrator-timing` | the top timed in OpenSTA from the hand-off folders alone, both modes at SS and FF |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
@@ -163,7 +217,8 @@ needs rumur, from Debian's package of that name.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the Tcl stages of both levels |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `designs/` | the design descriptions that `signoff` reads |
+| `designs/` | the design descriptions that `signoff` reads, for release 1.1 and for the patched copy |
+| `eco/` | the patch of release 1.2 |
 | `doc/` | specification, interface, review table, integration notes, models |
 | `runs/` | the run table and a record of each run that decided something |
 | `scripts/`, `tests/cases/` | own checks and the bad inputs that they must refuse |
