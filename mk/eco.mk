@@ -112,6 +112,15 @@ $(ECO_TOP)/6_final.gds: $(call sums,$(ECO_TOP)/6_final.odb $(ECO_VAULT)/6_final.
   flow/gds_wires.py $(ECO_VAULT_VIEWS))
 	cd $(ECO_ROOT) && flow/gds.sh vsc_top > build/flow_vsc_top/logs/6_final_gds.log
 
+# SCAN CHAINS
+# The ECO keeps the release's scan chains, so the own scan shift check reads the release's stitch reports.
+build/flow_vsc_vault/reports/scan_chains.txt: build/flow_vsc_vault/3_2_scan_stitch.odb ;
+build/flow_vsc_top/reports/scan_chains.txt: build/flow_vsc_top/3_2_scan_stitch.odb ;
+
+$(ECO)/flow_%/reports/scan_chains.txt: build/flow_%/reports/scan_chains.txt | eco-root
+	mkdir -p $(@D)
+	cp $< $@
+
 # REPORTS AND PICTURES
 define eco_report
 $(ECO)/flow_$(1)/reports/6_final_$(2)_timing.rpt: $$(call sums,$(ECO)/flow_$(1)/6_final.odb flow/report_timing.tcl \
@@ -131,9 +140,10 @@ $(eval $(call eco_stage,vsc_vault,6_final_eco.png,flow/eco_image.tcl,$(ECO_VAULT
 .PHONY: eco eco-vsc_vault eco-vsc_top signoff-eco signoff-eco-vsc_vault signoff-eco-vsc_top
 eco: eco-vsc_vault eco-vsc_top
 eco-vsc_vault: $(ECO_VAULT)/6_final.gds $(ECO_VAULT_VIEWS) $(ECO_VAULT)/reports/6_final_ss_timing.rpt \
-  $(ECO_VAULT)/reports/6_final_ff_timing.rpt $(ECO_VAULT)/6_final.png $(ECO_VAULT)/6_final_eco.png
+  $(ECO_VAULT)/reports/6_final_ff_timing.rpt $(ECO_VAULT)/6_final.png $(ECO_VAULT)/6_final_eco.png \
+  $(ECO_VAULT)/reports/scan_chains.txt
 eco-vsc_top: $(ECO_TOP)/6_final.gds $(ECO_TOP)/reports/6_final_ss_timing.rpt $(ECO_TOP)/reports/6_final_ff_timing.rpt \
-  $(ECO)/flow_vsc_top/1_synth.v
+  $(ECO)/flow_vsc_top/1_synth.v $(ECO_TOP)/reports/scan_chains.txt
 
 # Each case gives the ECO's own guards a bad input: flow/eco_diff.py must refuse a patched netlist that equals the
 # released one, and the top's stage a vault abstract that differs from the released one.
