@@ -49,6 +49,10 @@ endef
 # RUNS
 # A run's verdicts stay in its log whatever its exit code, and the summary judges them. On the final top, each run
 # counts its port budgets from the registers that the top's own run chose for the same mode and corner.
+# The boundary table is set here, ahead of the rule whose prerequisites read it, so that the reference registers of
+# each mode and corner are written before its flat run reads them.
+FLAT_BOUNDARY := $(if $(filter vsc_top,$(FLAT_LEVEL)),$(if $(filter 6_final,$(FLAT_STAGE)),\
+  $(FLAT)/boundary_func.txt $(FLAT)/boundary_shift.txt))
 FLAT_PORT_REFS = $(if $(FLAT_BOUNDARY),$(FLAT)/paths/view_boundary_$(1)_refs.txt)
 $(FLAT)/flat_timing$(FLAT_TAG)_%.log: $(FLAT_INPUTS) $(if $(FLAT_BOUNDARY),$(FLAT)/view_boundary_%.log) FORCE
 	@rm -f $(FLAT)/paths$(FLAT_TAG)/flat_timing_$*_boundary_pins.txt
@@ -87,8 +91,6 @@ flat-views: $(FLAT_INPUTS)
 
 FLAT_TIMING_LOGS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,\
   $(FLAT)/flat_timing$(FLAT_TAG)_$(mode)_$(corner).log))
-FLAT_BOUNDARY := $(if $(filter vsc_top,$(FLAT_LEVEL)),$(if $(filter 6_final,$(FLAT_STAGE)),\
-  $(FLAT)/boundary_func.txt $(FLAT)/boundary_shift.txt))
 flat-timing: $(FLAT_TIMING_LOGS) $(FLAT_BOUNDARY)
 	$(call flat_summary,$^,$(FLAT)/flat_timing$(FLAT_TAG)_summary.txt)
 

@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+ROOT = Path(__file__).absolute().parent.parent  # a folder of links keeps its own root
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 KIT_FILES = [
