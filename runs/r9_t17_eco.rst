@@ -71,6 +71,25 @@ hold +4.592 ps (func FF), IR drop 1.156%, power 81.634 mW (T16 81.634 mW), as T1
 The vault's ECO run took 9 minutes for its ECO session and 5 for the final stage, GDS and views; its sign-off took
 7 minutes and the top's 17.
 
+``signoff run --release`` on the same build, each level in its own output folder: vault **SIGNOFF PASS**, 29 groups;
+top **SIGNOFF PASS**, 31 groups (record included, against the rows that ``--record`` wrote).
+
+Hand-off and own checks
+-----------------------
+
+``make eco-handoff`` writes both folders (16 files each, manifests passing). ``make eco-own-checks`` passes on this
+build: check-area (vault utilization 62.1%, top channels and shares as T16), scan shift (vault 8 of 8 chains, 4,440
+scan flops; top 40 of 40 chains), flat timing with its boundary table (every row passes, worst difference +2.0 ps
+at ``u_vault_3/scan_in[6]``), the clock report (42 items), the four-state simulation on the patched RTL,
+``eco-test-on-release-1.1`` and ``eco-cases``. The integrator's timing of the ECO's hand-off folders equals sign-off's
+(func SS setup +11.542 ps, hold +15.550 ps; func FF hold +4.592 ps; shift SS hold +9.524 ps). Its hold at SS through
+the vault pins reads +74.991 ps in func mode (flat +73.7 ps) and +33.938 ps in shift mode (flat +34.7 ps).
+
+Two own checks failed at first in ``build/eco_root`` and were fixed before the figures above: the scan shift
+simulation took its root from its resolved path and so found the project's folder, and flat timing read its
+reference registers before the run that writes them, because the variable that adds that prerequisite was set below
+the rule (commits c7e1622 and 88b6edb).
+
 Tests of the change
 -------------------
 
