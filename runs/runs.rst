@@ -43,6 +43,8 @@ R8   vsc_vault  make signoff, release    16     +31.3 / n/a       0      +2.7   
 T16  vsc_top    make signoff, release    16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
 R9   vsc_vault  ECO, sign-off            16     +31.6 / n/a       0      +2.3   0         0    4,425 um2, 32,354 cells
 T17  vsc_top    ECO views, sign-off      16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
+R10  vsc_vault  make signoff, rel. 1.2   16     +31.6 / n/a       0      +2.3   0         0    4,425 um2, 32,354 cells
+T18  vsc_top    make signoff, rel. 1.2   16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -76,10 +78,12 @@ vault's clock pin buffer and resumed three times in the same ``build/`` after fl
 (``r7_t15_boundary.rst``). R8 and T16 are release 1.1, one uninterrupted ``make signoff`` from a clean checkout of
 bd8ae70, whose flow inputs equal aa118e3's; their figures equal R7's and T15's (``r8_t16_release.rst``). R9 and T17
 are release 1.2, the refresh postponement ECO made by ``make eco`` at 84a82ca on R8's and T16's routed databases:
-R9 adds and removes four cells of the vault, T17 is T16's database on R9's views and GDS (``r9_t17_eco.rst``).
+R9 adds and removes four cells of the vault, T17 is T16's database on R9's views and GDS (``r9_t17_eco.rst``). R10
+and T18 are one ``make signoff`` from a clean checkout of 9172216, release 1.1 and then the ECO; their figures equal
+R8's, T16's, R9's and T17's (``r10_t18_release.rst``).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
 ``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``,
-``r9_t17_eco.rst``.
+``r9_t17_eco.rst``, ``r10_t18_release.rst``.

@@ -15,12 +15,15 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 
 ## Status
 
-Release 1.2 (runs R9 and T17, `runs/r9_t17_eco.rst`) is release 1.1 with one functional change made as an ECO on
-its routed databases: a due bank refresh waits for its bank at most two refresh intervals (`REFRESH_POSTPONE` 2,
-was 4), so every bank is refreshed within 20 intervals (24 in release 1.1). `make eco` built it from the databases
-of R8 and T16 at commit 84a82ca: four cells added and four removed in the vault, no released cell moved, the top's
-layout kept as released. Both ECO configurations read SIGNOFF PASS (vault 28 groups, top 30), with the
-frozen check against release 1.1's layouts. Its figures are in the second table below.
+Release 1.2 is release 1.1 with one functional change made as an ECO on its routed databases: a due bank refresh
+waits for its bank at most two refresh intervals (`REFRESH_POSTPONE` 2, was 4), so every bank is refreshed within
+20 intervals (24 in release 1.1). Its figures come from runs R10 and T18 (`runs/r10_t18_release.rst`): one
+`make -k -j2 signoff` in a fresh clone of commit 9172216 with an empty `build/` (3 h 32 min), which built release
+1.1 and then the ECO, and reads SIGNOFF PASS for all four configurations (vault 27 groups, top 29, vault ECO 28, top
+ECO 30) with every own check passing. They equal those of R9 and T17 (`runs/r9_t17_eco.rst`, `make eco` at 84a82ca
+on release 1.1's databases), on which `signoff run --release` passes for both ECO configurations (29 and 31
+groups). The vault's ECO adds four cells and removes four, moves no released cell, and the top keeps its released
+layout. Its figures are in the second table below.
 
 The first table comes from runs R8 and T16 (`runs/r8_t16_release.rst`), release 1.1: one uninterrupted
 `make -k -j2 signoff` in a fresh clone of commit bd8ae70 with an empty `build/` (2 h 44 min); both hand-off manifests
@@ -59,9 +62,9 @@ before; `runs/runs.rst` names every run.
 | RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R8, T16 (sign-off) |
 | no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T16 (`make x-check`) |
 
-Release 1.2, on the ECO's databases (commit 84a82ca):
+Release 1.2, on the ECO's databases (runs R10 and T18 from commit 9172216, equal to R9 and T17):
 
-| figure | R8 / T16 (release 1.1) | R9 / T17 (release 1.2) | run |
+| figure | R8 / T16 (release 1.1) | R10 / T18 (release 1.2) | run |
 |---|---|---|---|
 | refresh postponement, window | 4 and 24 intervals | 2 and 20 intervals | bench `test=refresh_postpone` |
 | setup at SS | vault +31.3 ps, top +11.5 ps | vault +31.6 ps, top +11.5 ps | R9, T17 (sign-off) |
@@ -123,8 +126,6 @@ Open:
 - sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T16);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
   that drive no register;
-- release 1.2's figures come from `make eco` on R8's and T16's databases in their own build; one `make signoff`
-  of release 1.1 and the ECO from a clean checkout with an empty `build/` has not yet been recorded;
 - the top's control mutant 94 (`vsc_scrub.sv:119`) survives under the ECO's configuration, whose proof that set it
   aside in T16 stopped undecided (19 of 20 control mutants caught);
 - the comment above the top's DFI read-data multicycle (`constraints/vsc_top/func.sdc`) still says that nothing
@@ -133,8 +134,8 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 hands over both levels as the ECO of R9 and T17 built them from release 1.1's databases (commit
-84a82ca). Changes since release 1.1:
+Release 1.2 hands over both levels as R10 and T18 built them from a clean checkout of commit 9172216, the ECO of
+R9 and T17 (commit 84a82ca) made again on release 1.1's databases. Changes since release 1.1:
 
 - a due refresh waits for its bank at most 2 refresh intervals, and every bank is refreshed within 20 intervals
   (`doc/spec.rst`, "Refresh and scrub", with release 1.1's rule beside it); the RTL and bench change is
