@@ -28,7 +28,7 @@ UTC       step
 09:36     top routed ECO and GDS
 09:52     top sign-off: SIGNOFF PASS; hand-off folders of release 1.1
 09:53     top ECO on R10's views and GDS; 10:13 its sign-off: SIGNOFF PASS; 10:23 ECO hand-off
-10:59     ECO hand-off folders and the ECO's own checks end; every check passes
+10:59     the own checks of both releases end; every check passes
 ========  =====================================================================
 
 The whole run took 3 h 32 min (``real 212m12s``) on 15 cores, with other runs beside it for much of it.
