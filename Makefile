@@ -164,12 +164,10 @@ include mk/formal.mk
 include mk/eco_src.mk
 include mk/eco.mk
 
-# Release 1.1's configurations, then release 1.2's on the patched copy of the sources.
-bench: eco-src
+# Both levels' configurations, on the locked testbench.
+bench:
 	signoff run signoff/vsc_vault.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/vsc_vault_eco.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/vsc_top_eco.toml --only lock,design,bench,coverage,mutants
 
 # The vault is judged on its placed database, the top on its netlist, which CI does not place. The top's run reads
 # the vault's views, so the vault is placed to the end for it.
@@ -215,10 +213,9 @@ include mk/handoff.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks of what
-# the command does not measure, for release 1.1 and then for the ECO of release 1.2 on its databases. Run with -k,
-# so that one miss does not hide the others.
+# the command does not measure. Run with -k, so that one miss does not hide the others.
 .PHONY: signoff signoff-vsc_vault signoff-vsc_top own-checks x-check
-signoff: signoff-vsc_vault signoff-vsc_top handoff own-checks signoff-eco eco-handoff eco-own-checks
+signoff: signoff-vsc_vault signoff-vsc_top handoff own-checks
 
 signoff-vsc_vault: vsc_vault-final
 	signoff run signoff/vsc_vault.toml

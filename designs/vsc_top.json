@@ -84,7 +84,7 @@
       "+test=rst_dat",
       "+test=rst_lnk",
       "+test=timing",
-      "+test=refresh"
+      "+test=refresh_postpone"
     ]
   },
   "spec": "doc/spec.rst",

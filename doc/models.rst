@@ -218,7 +218,7 @@ The reference model runs four vaults of ``QUEUE_DEPTH`` entries, 16 banks each w
 values, per-bank refresh staggered one interval apart, the scrubber, the 1:2 data interface, the link at one flit
 per CK_LNK cycle in each direction, credits, buffer lines and completion flow control. The picker follows the rules
 above: row hits oldest first, then ACT and PRE for each bank's owner. A due refresh is forced after
-``REFRESH_POSTPONE`` refresh intervals, four in release 1.1 and two in the patched copy of release 1.2. It is written
+``REFRESH_POSTPONE`` refresh intervals, four in release 1.1 and two from release 1.2 on. It is written
 in Python with the standard library only.
 
 Stages not fixed by the interface specification are set as follows, in CK_CMD cycles:

@@ -223,8 +223,8 @@ intervals after initialisation. A due refresh may wait while demand requests wai
      - 20 intervals (4,140 cycles at the reset value)
 
 Release 1.2 halves the postponement so that the block can serve a DRAM whose refresh window is shorter when it runs
-hot. It is made as an ECO on release 1.1's databases, and its RTL and testbench changes are kept as
-``eco/refresh_postpone_2.patch``, which ``make eco-src`` applies to a copy of the sources in ``build/eco/src``.
+hot. It was made as an ECO on release 1.1's databases. From release 2.0 the change is part of the RTL, the model and
+the testbench, and release 1.1's rule (four intervals, a window of 24) holds only for release 1.1 itself.
 
 The window follows from the postponement *P*. Refreshes are served in bank order and never before they are due, so
 the longest gap between two refreshes of one bank is one that went at its due time followed by one that waited *P*
@@ -236,8 +236,8 @@ for *P* = 2.
 The testbench's ``refresh_postpone`` run keeps bank 15 of vault 0 busy with row hits across its first due refresh.
 The refresh's PRE and REF must both come after the due time plus *P* intervals, less 8 cycles of slack, and within
 the closing time that *Aubagne-VSC interface* gives in section "Service guarantees". The DRAM model holds every
-bank to the window meanwhile. ``make eco-test-on-release-1.1`` runs the patched testbench against release 1.1's
-RTL, where that run must fail on both checks.
+bank to the window meanwhile. In release 1.2 the run was also made against release 1.1's RTL, where it failed on both
+checks (run R9, ``runs/r9_t17_eco.rst``).
 
 The scrubber reads the vault's lines in order (bank fastest, then column, then row), one line every
 ``scrub_interval`` cycles. A vault holds 2^26 lines (17 row, 5 column and 4 bank bits), so a full pass at the reset
@@ -950,7 +950,7 @@ off with all four vaults placed. The project's own scripts measure what the comm
    * - sustained throughput
      - ``stream`` run
    * - refresh claims its busy bank exactly ``REFRESH_POSTPONE`` intervals after its due time, from release 1.2
-     - ``refresh_postpone`` run, on the sources that ``make eco-src`` patches
+     - ``refresh_postpone`` run
 
 CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants once the testbench passes and
 coverage from RTL freeze on. It also runs the vault's flow through global placement, ``signoff run --early`` on

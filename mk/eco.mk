@@ -1,5 +1,5 @@
-# RELEASE 1.2 ECO
-# The refresh postponement change, made on release 1.1's routed databases. The release's RTL, bench, constraints
+# ECO ON THE RELEASE
+# A functional change (ECO_PATCH) made on the release's routed databases. The release's RTL, bench, constraints
 # and flow stay as they are. The patched RTL is synthesized with the release's settings and serves as the reference
 # of the change. Every ECO result lands in build/eco/flow_LEVEL, under the same file names as build/flow_LEVEL.
 #
@@ -165,7 +165,7 @@ eco-cases: $(ECO_VAULT)/released.json
 # The project's own checks of the ECO run in build/eco_root, on the ECO's databases and the patched RTL.
 .PHONY: eco-own-checks
 eco-own-checks: eco | eco-root
-	$(MAKE) -k eco-test-on-release-1.1 eco-integrator-timing eco-cases
+	$(MAKE) -k eco-integrator-timing eco-cases
 	$(MAKE) -C $(ECO_ROOT) -k check-area scan-shift flat-timing clock-report x-check
 
 signoff-eco: signoff-eco-vsc_vault signoff-eco-vsc_top

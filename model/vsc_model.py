@@ -44,8 +44,8 @@ REQUEST_PORT = 2            # router to vault queue, both port registers
 CREDIT_RETURN = 2           # req_credit pulse to the top's counter
 WRITE_FETCH = 3             # wbuf_rd_en to wbuf_rd_data
 ARBITER_FIFO = 4
-REFRESH_POSTPONE = 4        # refresh intervals a due refresh may wait before it is forced
-REFRESH_WINDOW = 24         # the specification's deadline, in refresh intervals
+REFRESH_POSTPONE = 2        # refresh intervals a due refresh may wait before it is forced
+REFRESH_WINDOW = 16 + 2 * REFRESH_POSTPONE  # the specification's deadline, in refresh intervals
 PHY_DELAY = 2               # CK_DAT cycles from rddata_en to rddata_valid in the testbench PHY
 
 NEVER = -(10 ** 9)
@@ -822,7 +822,7 @@ def check_trace(vault, timing, end):
             last[name] = cycle
         last[(name, bank)] = cycle
 
-    # every bank refreshed in each window of 24 intervals after initialisation
+    # every bank refreshed in each window of REFRESH_WINDOW intervals after initialisation
     window = REFRESH_WINDOW * timing["refresh_interval"]
     for bank in range(BANKS):
         times = [vault.serving] + vault.refresh_done[bank] + [end]

@@ -95,7 +95,7 @@ package vsc_pkg;
   parameter int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
   parameter int ISSUE_FIFO_DEPTH = 16;           // column commands waiting for their outcome
   parameter int ISSUE_FIFO_BITS = $clog2(ISSUE_FIFO_DEPTH);
-  parameter int REFRESH_POSTPONE = 4;            // intervals a due refresh may wait for its bank
+  parameter int REFRESH_POSTPONE = 2;            // intervals a due refresh may wait for its bank
   parameter int T_CCD_MIN = 8;                   // one line on the data bus
   parameter int TURN_WAIT = 24;                  // cycles a column waits for the bus direction
   parameter int HIT_STREAK = 16;                 // row hits picked while a row miss waits

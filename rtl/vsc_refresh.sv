@@ -27,9 +27,10 @@ module vsc_refresh
   // done in bank order, so the number owed tells how long the target bank has waited.
   // The target may wait while demand requests use its bank, and once it has waited
   // REFRESH_POSTPONE intervals it claims the bank. Bank b is first due one interval
-  // after initialisation ends plus b intervals, so with a postponement of 4 every bank
-  // is refreshed within 16 + 4 intervals of the previous refresh, plus the few tens of
-  // cycles needed to close the bank, well inside the 24 intervals allowed.
+  // after initialisation ends plus b intervals, so with a postponement of 2 every bank
+  // is refreshed within 16 + 2 intervals of the previous refresh, plus the few tens of
+  // cycles needed to close the bank. The window allowed is 16 + 2 x REFRESH_POSTPONE,
+  // 20 intervals, so the closing has a margin of two intervals.
 
   localparam int OWED_BITS = 5;
 

@@ -1655,7 +1655,7 @@ module vsc_tb;
       end
     end
     report("refresh_waits_for_demand", waited && errors == errors_before,
-           "(row misses waiting on one bank per vault, refresh after 4 intervals, later banks on time)");
+           $sformatf("(row misses waiting on one bank per vault, refresh after %0d intervals, later banks on time)", REFRESH_POSTPONE));
 
     // New intervals, then a write to another register. Refresh must settle on each interval.
     errors_before = errors;
@@ -1670,7 +1670,7 @@ module vsc_tb;
     report("refresh_interval_in_force", resumed && errors == errors_before, "(intervals of 173, 290, 131 and 355 cycles)");
   endtask
 
-  // Keeps four row misses queued for one bank of one vault between two cycles.
+  // Keeps eight row misses queued for one bank of one vault between two cycles.
   task automatic backlog(int vault, int bank, longint first, longint last);
     Request queued[$];
     int count = 0;
@@ -1678,9 +1678,79 @@ module vsc_tb;
     while (cycle < last) begin
       int waiting = 0;
       foreach (queued[i]) if (!queued[i].responded) waiting++;
-      if (waiting < 4) begin
+      if (waiting < 8) begin
         int unsigned line = line_of(600 + count % 2, count % 32, bank);
         Request request = (count % 3 == 2) ? write_request(vault, line) : read_request(vault, line);
+        send_queue.push_back(request);
+        queued.push_back(request);
+        count++;
+      end
+      @(stepped);
+    end
+    foreach (queued[i]) wait_answered(queued[i], 4000);
+  endtask
+
+  // REFRESH POSTPONEMENT
+  // Row hits keep bank 15 of vault 0 busy from before its first refresh falls due until well
+  // after. The refresh must close the bank exactly REFRESH_POSTPONE intervals after it fell due.
+  // Bank 15 is first due 16 intervals after initialisation, so its refresh also ends the longest
+  // gap that the DRAM model holds to REFRESH_WINDOW.
+  task automatic test_refresh_postpone();
+    int errors_before = errors;
+    int bank = 15;
+    Vault vault = vaults[0];
+    int interval = vault.value[R_REFRESH_INTERVAL];
+    longint due;
+    longint claim;
+    longint latest;
+    longint closed;
+    longint refreshed;
+    int reads_at_due = 0;
+    int reads_waited = 0;
+    bit exact;
+    bit busy;
+    set_phy(PHY_FAST, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 0);
+    due = vault.next_due + ((bank - vault.next_due_bank + 16) % 16) * interval;
+    claim = due + REFRESH_POSTPONE * interval;
+    latest = claim + vault.close_time();
+
+    fork
+      hit_backlog(0, bank, due - 300, claim + 3 * interval);
+      begin
+        while (cycle < due) @(stepped);
+        reads_at_due = vault.commands["RD"];
+        while (cycle < claim - 8) @(stepped);
+        reads_waited = vault.commands["RD"] - reads_at_due;
+      end
+    join
+    closed = vault.last_pre[bank];
+    refreshed = vault.last_ref[bank];
+    drain(4000);
+
+    exact = closed >= claim - 8 && closed <= latest && refreshed > closed && refreshed <= latest;
+    if (!exact)
+      fail($sformatf("vault 0: refresh of bank %0d due at cycle %0d closed the bank at cycle %0d (%0.2f intervals) and sent REF at cycle %0d, expected both between cycles %0d and %0d (%0d intervals)",
+                     bank, due, closed, real'(closed - due) / interval, refreshed, claim - 8, latest, REFRESH_POSTPONE));
+    busy = reads_waited >= REFRESH_POSTPONE * interval / 16;
+    if (!busy)
+      fail($sformatf("vault 0: only %0d row hits to bank %0d while its refresh waited", reads_waited, bank));
+    report("refresh_claims_after_postponement", exact && busy && errors == errors_before,
+           $sformatf("(bank %0d of vault 0 closed %0.2f and refreshed %0.2f intervals after it fell due, REFRESH_POSTPONE %0d, %0d row hits in between)",
+                     bank, real'(closed - due) / interval, real'(refreshed - due) / interval, REFRESH_POSTPONE, reads_waited));
+  endtask
+
+  // Keeps 24 row hits to one row queued for one bank of one vault between two cycles.
+  task automatic hit_backlog(int vault, int bank, longint first, longint last);
+    Request queued[$];
+    int count = 0;
+    while (cycle < first) @(stepped);
+    while (cycle < last) begin
+      while (queued.size() > 0 && queued[0].responded) void'(queued.pop_front());
+      if (queued.size() < 24) begin
+        Request request = read_request(vault, line_of(700, count % 32, bank));
         send_queue.push_back(request);
         queued.push_back(request);
         count++;
@@ -2197,6 +2267,10 @@ module vsc_tb;
       "mix_lnk": test_mix_link_reset();
       "timing": test_timing();
       "refresh": test_refresh();
+      "refresh_postpone": begin
+        test_refresh_postpone();
+        test_refresh();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1024,7 +1024,7 @@ package vsc_tb_dram;
       if (block_reset || !initialised) return;
       refresh_schedule();
       for (int b = 0; b < 16; b++) begin
-        window = 24 * longest(R_REFRESH_INTERVAL, refresh_base[b]);
+        window = REFRESH_WINDOW * longest(R_REFRESH_INTERVAL, refresh_base[b]);
         if (!refresh_late[b] && n - refresh_base[b] > window) begin
           refresh_late[b] = 1'b1;
           fail($sformatf("vault %0d: bank %0d not refreshed for %0d cycles (limit %0d)", index, b, n - refresh_base[b], window));

@@ -36,7 +36,8 @@ package vsc_tb_pkg;
   localparam logic [1:0] ST_ABORTED = 2'd3;
 
   localparam int INIT_WAIT = 512;
-  localparam int REFRESH_POSTPONE = 4;  // intervals a due refresh may wait for its bank
+  localparam int REFRESH_POSTPONE = 2;  // intervals a due refresh may wait for its bank
+  localparam int REFRESH_WINDOW = 16 + 2 * REFRESH_POSTPONE;  // intervals within which every bank is refreshed
   localparam int TURN_WAIT = 24;        // cycles a column waits for the bus direction
   localparam int HIT_STREAK = 16;       // columns while a row miss waits
   localparam int REQUEST_READY = 24;    // from the vault queue to a command, with margin

@@ -15,6 +15,15 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 
 ## Status
 
+Release 2.0 is in progress: release 1.2's function as the new base, with the refresh postponement of release 1.2
+folded into `rtl/`, `model/` and `tb/`, and the testbench of release 1.2 locked (`signoff lock`). Clock gating of idle
+register groups and spare-cell clusters for metal-only ECOs are the work of this release; no figure of release 2.0
+exists yet, and the tables below are those of releases 1.1 and 1.2. `make signoff`, `make ci` and the sign-off
+configurations `signoff/vsc_vault.toml` and `signoff/vsc_top.toml` serve release 2.0.
+
+Release 1.2 is commit 8d5cb06, and stays buildable from it: `git checkout 8d5cb06 && make -k -j2 signoff` builds
+release 1.1 and its ECO from an empty `build/` (about 3 h 30 min).
+
 Release 1.2 is release 1.1 with one functional change made as an ECO on its routed databases: a due bank refresh
 waits for its bank at most two refresh intervals (`REFRESH_POSTPONE` 2, was 4), so every bank is refreshed within
 20 intervals (24 in release 1.1). Its figures come from runs R10 and T18 (`runs/r10_t18_release.rst`): one
@@ -138,8 +147,8 @@ Release 1.2 hands over both levels as R10 and T18 built them from a clean checko
 R9 and T17 (commit 84a82ca) made again on release 1.1's databases. Changes since release 1.1:
 
 - a due refresh waits for its bank at most 2 refresh intervals, and every bank is refreshed within 20 intervals
-  (`doc/spec.rst`, "Refresh and scrub", with release 1.1's rule beside it); the RTL and bench change is
-  `eco/refresh_postpone_2.patch`, which `make eco-src` applies to a copy in `build/eco/src`;
+  (`doc/spec.rst`, "Refresh and scrub", with release 1.1's rule beside it); the RTL and bench change was
+  `eco/refresh_postpone_2.patch` in commit 8d5cb06, which `make eco-src` applied to a copy in `build/eco/src`;
 - the vault's ECO adds an AND3, an INV, an AND5 and a MAJ beside the refresh claim register and removes the four
   cells of the old condition, on base layers, since the block has no spare cells (a metal-only version would need
   one spare AND2, `runs/r9_t17_eco.rst`);
@@ -192,10 +201,10 @@ needs rumur, from Debian's package of that name.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, early sign-off of both levels, the vault through its tree stage and views, the floorplan check and its bad cases, the mutant proofs |
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, for release 1.1 and for the ECO |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the hand-off views and the own checks, then the same for the ECO of release 1.2 (hours; run with `-k`) |
-| `make eco-src`, `make eco-test-on-release-1.1` | the patched copy of the sources, and the patched bench against release 1.1's RTL, which must fail |
-| `make eco`, `make signoff-eco` | the ECO alone from release 1.1's routed databases into `build/eco`, and its sign-off at both levels |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the hand-off views and the own checks (hours; run with `-k`) |
+| `make eco-src ECO_PATCH=FILE` | the ECO machinery's patched copy of the sources in `build/eco/src`, for the next functional change |
+| `make eco ECO_PATCH=FILE`, `make signoff-eco` | that change as an ECO on the release's routed databases into `build/eco`, and its sign-off at both levels (`signoff/*_eco.toml`, whose frozen exceptions and goals are release 1.2's until the next change rewrites them) |
 | `make eco-handoff`, `make eco-own-checks`, `make eco-integrator-timing` | the ECO's hand-off folders, its own checks, and the integrator's timing of its folders |
 | `make vsc_vault-final`, `make vsc_top-final` | one level to its final database, GDS and timing reports |
 | `make handoff` | GDS, LEF, netlist, SPEF, constraints of both modes and an early and a late Liberty at SS, TT and FF of each level, with a manifest |
@@ -218,8 +227,7 @@ needs rumur, from Debian's package of that name.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the Tcl stages of both levels |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `designs/` | the design descriptions that `signoff` reads, for release 1.1 and for the patched copy |
-| `eco/` | the patch of release 1.2 |
+| `designs/` | the design descriptions that `signoff` reads, for the release and for the ECO machinery's patched copy |
 | `doc/` | specification, interface, review table, integration notes, models |
 | `runs/` | the run table and a record of each run that decided something |
 | `scripts/`, `tests/cases/` | own checks and the bad inputs that they must refuse |
