@@ -6,7 +6,7 @@ cases through them by hand. The cases covered area and pin counts against the fl
 boundaries and corners, the clock and power plans, and the design's own hazards. Nothing was run. Only faults that
 could be shown with a failing case were kept. Rows R1 to R12 come from the first reading and rows S1 to S5 from a
 second reading of the same documents. The plan was fixed as the table says, and the specification states the result.
-Architecture changes made during implementation (R13, R14) were worked through the same way, by cases on the plan,
+Architecture changes made during implementation (D1, D2) were worked through the same way, by cases on the plan,
 with nothing run for the review itself.
 
 A row is marked covered only once its test or run exists and passes. Bench runs are named as in the testbench
@@ -101,7 +101,7 @@ that run exists.
        the divider, so the CK_DAT registers get SCK that much early, skew passes 100 ps, and chain hops between the
        two need lockups or 55 to 69 ps of hold delay at FF.
      - serious
-     - Both divided clocks are clock gates on CK_CMD (R13), held open by ``scan_mode`` in shift mode. The gated
+     - Both divided clocks are clock gates on CK_CMD (D1), held open by ``scan_mode`` in shift mode. The gated
        clock is one cell behind CK_CMD in both modes, so the trees keep their balance in shift mode without a
        matched delay. Skew is measured in both modes.
      - the skew script in shift mode, the scan shift simulation
@@ -177,7 +177,7 @@ that run exists.
      - ``ecc`` run (``corrected_and_uncorrectable_line``), with corrected and uncorrectable beats in one line, a
        scrub pass, then a read
      - covered
-   * - R13
+   * - D1
      - CK_DAT is taken from a divider flop on CK_CMD. In a zero-delay netlist simulation the flop's output changes in
        the same step as the CK_CMD registers, so the CK_DAT registers sample data launched at that very edge. Every
        transfer from CK_CMD into CK_DAT or CK_LNK is taken one divided-clock edge early, and the netlist runs of the
@@ -187,7 +187,7 @@ that run exists.
        gate's output follows CK_CMD through logic, so the divided registers sample the old values.
      - gate-level simulation of the testbench on the netlist of each level
      - open
-   * - R14
+   * - D2
      - ``rst_cmd_n`` is held low from power-up. The synchronized reset is asserted from the first cycle, so a divider
        that restarts on the start of the reset sees no start edge. The four CK_DAT dividers and the CK_LNK divider
        keep their power-up phases, CK_LNK edges no longer fall on CK_DAT edges, and the multicycle crossings capture
@@ -202,6 +202,69 @@ that run exists.
 The same readings found these parts sound: the read latency (22 of 28 CK_CMD cycles), the link, DFI and SRAM port
 throughput, the multicycle pairs, the 3% uncertainties, the data widths and beat counts, the vault and link pin
 counts, the IR split, the picker loop in RVT at SS, and the divider phase alignment through the shared reset for a
-reset that has a start edge (R14 covers one that has none).
+reset that has a start edge (D2 covers one that has none).
 
 Later work that changes the architecture gets the same review, and its rows are added here.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (clock gating and spare cells) was read against the requirements in one round, before any
+design work on it. Rows R13 to R15 are faults found and fixed in the plan. R16 and R17 were checked and are not
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R13
+     - Every register resets synchronously, and a gate enabled only by its functional event stays closed through
+       ``rst_cmd_n``, since no port accepts a transfer then. The configuration registers keep their power-up state,
+       so a read in the first cycle after reset loads tRCD from an unknown register and never issues. A warm
+       ``rst_cmd_n``, or a ``rst_dat_n`` with no data window open, leaves gated groups uncleared.
+     - high
+     - Each gate's enable is its functional enable or the synchronous reset of the group's domain.
+     - the locked bench's reset runs (each reset alone in mid-traffic, and an access in the first cycle after), and
+       the four-state simulation, which must reach every gated group
+     - open
+   * - R14
+     - An age matrix gate enabled by the issue puts the pick itself on a gate's enable pin. From the ready bits
+       through the pick to the gate, the path meets the gate's earlier clock and setup in place of a flop's, and the
+       picker loop of 1,141 ps can take no added stage.
+     - medium
+     - The age matrix stays free, with every other register that the picker loop reads (256 flops at depth 16).
+     - setup at SS in sign-off, and the picker's worst path in the run record
+     - open
+   * - R15
+     - A gated CK_CMD branch at 550 ps and a gated CK_DAT branch at 490 ps each meet a 520 +/- 30 ps window, yet
+       their pair is 60 ps apart, the whole limit, and a pair up to 100 ps apart passes a skew check by domain.
+     - medium
+     - The clock stage checks the alignment of every crossing pair at SS and FF, gated ends included, and stops
+       above 50 ps, which leaves 10 ps for the route.
+     - the clock stage's own report, and the crossing-alignment reports of the final databases
+     - open
+   * - R16
+     - Claim: the vault views carry no power, so the top's total counts each vault at zero and 74.0 mW cannot be
+       met.
+     - none
+     - Sign-off counts each copy of a hardened block at its own run's power. Release 1.1 agrees: 81.63 mW is
+       17.2 mW of the top's own logic, 4 x 7.24 mW of vaults and 35.5 mW for the eight SRAMs.
+     - T16 sign-off power
+     - not a fault
+   * - R17
+     - Claim: the top stays above its planned cell count, about 38,000 cells against 32,000.
+     - none
+     - The planned count lets the synthesized netlist hold 1.5 times it (48,000). Release 1.1's top synthesizes to
+       40,152 cells and passes, and gating lowers that.
+     - T16 synthesis
+     - not a fault
+
+The same reading dropped the link transmit payload from the gated groups, since a read stream keeps it loaded in
+about 0.9 of CK_LNK cycles.
+

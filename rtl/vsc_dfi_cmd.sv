@@ -51,7 +51,7 @@ module vsc_dfi_cmd
   logic [DFI_ADDR_BITS-1:0] address;
 
   // INITIALISATION
-  // The DRAM keeps its state through our reset, so nothing is sent for INIT_WAIT
+  // The DRAM keeps its state through the block's reset, so nothing is sent for INIT_WAIT
   // cycles, then PREA closes every bank and t_rp passes before the first command.
   assign prea = init_state == PRECHARGE;
 

@@ -54,8 +54,8 @@ set_output_delay {*}$outside -min 0 $dfi_commands
 # against CK_CMD. The vault drives and samples them only at CK_DAT edges, every second CK_CMD edge, so outputs
 # get two CK_CMD periods from the launch edge and inputs two periods to the capture edge. Hold stays on the
 # launch edge for outputs and on the capture edge before it for inputs. The PHY launches the read data at CK_DAT
-# edges, which dfi{k}_dat_phase marks. The testbench checks that the outputs change only at CK_DAT edges, and
-# nothing checks the launch phase of the inputs.
+# edges, which dfi{k}_dat_phase marks. The testbench asserts that the outputs change only at CK_DAT edges and
+# that the read data hold from their CK_DAT launch edge to the capture edge two periods later.
 set dfi_data_inputs [get_ports -filter "direction == input" dfi*_dat_*]
 set dfi_data_outputs [get_ports -filter "direction == output" dfi*_dat_*]
 set_input_delay {*}$outside -max 940 $dfi_data_inputs
