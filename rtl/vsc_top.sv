@@ -154,6 +154,7 @@ module vsc_top
   vsc_link_rx u_link_rx (
     .clk_cmd(clk_cmd),
     .clk_lnk(clk_lnk),
+    .scan_en(scan_en),
     .cmd_reset(cmd_reset),
     .link_reset(link_reset),
     .link_end_early(link_end_early),
@@ -297,6 +298,7 @@ module vsc_top
   ) u_write_buffer_0 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
+    .scan_en(scan_en),
     .vault_enable(wbuf_rd_en[0]),
     .vault_address(wbuf_rd_addr[0]),
     .shared_request(fill_request[0]),
@@ -311,6 +313,7 @@ module vsc_top
   ) u_write_buffer_1 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
+    .scan_en(scan_en),
     .vault_enable(wbuf_rd_en[1]),
     .vault_address(wbuf_rd_addr[1]),
     .shared_request(fill_request[1]),
@@ -325,6 +328,7 @@ module vsc_top
   ) u_write_buffer_2 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
+    .scan_en(scan_en),
     .vault_enable(wbuf_rd_en[2]),
     .vault_address(wbuf_rd_addr[2]),
     .shared_request(fill_request[2]),
@@ -339,6 +343,7 @@ module vsc_top
   ) u_write_buffer_3 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
+    .scan_en(scan_en),
     .vault_enable(wbuf_rd_en[3]),
     .vault_address(wbuf_rd_addr[3]),
     .shared_request(fill_request[3]),
@@ -353,6 +358,7 @@ module vsc_top
   ) u_read_buffer_0 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
+    .scan_en(scan_en),
     .vault_enable(rbuf_wr_en[0]),
     .vault_address(rbuf_wr_addr[0]),
     .shared_request(drain_request[0]),
@@ -367,6 +373,7 @@ module vsc_top
   ) u_read_buffer_1 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
+    .scan_en(scan_en),
     .vault_enable(rbuf_wr_en[1]),
     .vault_address(rbuf_wr_addr[1]),
     .shared_request(drain_request[1]),
@@ -381,6 +388,7 @@ module vsc_top
   ) u_read_buffer_2 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
+    .scan_en(scan_en),
     .vault_enable(rbuf_wr_en[2]),
     .vault_address(rbuf_wr_addr[2]),
     .shared_request(drain_request[2]),
@@ -395,6 +403,7 @@ module vsc_top
   ) u_read_buffer_3 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
+    .scan_en(scan_en),
     .vault_enable(rbuf_wr_en[3]),
     .vault_address(rbuf_wr_addr[3]),
     .shared_request(drain_request[3]),

@@ -46,6 +46,11 @@ set targets {
 }
 set target [dict get $targets $level]
 
+# Spare clusters: every point of the core outside macros, halos and port strips lies within the reach of one, and
+# each holds these functions, with one AO22 for the MUX2 that the kit lacks.
+set spare_reach 20.0
+set spare_cluster {NAND2x 2 NOR2x 2 INVx 2 AND2x 1 OR2x 1 AOI22x 1 OAI22x 1 AO22x 1 DFFHQNx 1 TIELOx 1 TIEHIx 1}
+
 # SETTINGS
 verdict settings:signal_layer [expr {$top_signal_layer eq [dict get $target signal_top]}] \
   "flow routes signals up to $top_signal_layer, target [dict get $target signal_top]"
@@ -379,6 +384,180 @@ verdict scan:synchronizers [expr {[llength $sync_faults] == 0}] \
   "first stages matching {$sync_first_stages} each followed by their second stage[offenders $sync_faults]"
 verdict scan:coverage [expr {$loose == 0 && [dict size $scan_flops] > 0}] \
   "$loose of [dict size $scan_flops] scan flops on no chain"
+
+# SPARES
+# The spares stage records the port strips that it kept clear and where it put each spare cell.
+set spare_report build/flow_$level/reports/spares.txt
+set strips {}
+set recorded {}
+if {[file readable $spare_report]} {
+  set handle [open $spare_report]
+  foreach line [split [read $handle] "\n"] {
+    switch [lindex $line 0] {
+      strip {lappend strips [lmap value [lrange $line 2 5] {expr {round($value * $micron)}}]}
+      cell {dict set recorded [lindex $line 1] [list [lindex $line 2] [lindex $line 3] [lindex $line 4]]}
+    }
+  }
+  close $handle
+}
+set found [expr {[file readable $spare_report] ? "[dict size $recorded] spare cells in" : "not found:"}]
+verdict spares:record [expr {[dict size $recorded] > 0}] "$found $spare_report"
+
+set clusters {}
+set stray {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_\w+$} [$inst getName] -> prefix]} {
+    dict lappend clusters $prefix $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend stray [$inst getName]
+  }
+}
+
+proc function_of {cell} {
+  global spare_cluster
+  foreach {pattern count} $spare_cluster {
+    if {[string match $pattern* $cell]} {
+      return $pattern
+    }
+  }
+  return $cell
+}
+
+set wrong_contents $stray
+set unfixed {}
+set moved {}
+set misplaced {}
+set bad_ties {}
+set centres {}
+set halo_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set vault [expr {[[$inst getMaster] getName] eq "vsc_vault"}]
+  set halo_x [expr {$vault ? 0 : round($macro_halo_x * $micron)}]
+  set halo_y [expr {$vault ? 0 : round($macro_halo_y * $micron)}]
+  lappend halo_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+proc inside {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+dict for {prefix members} $clusters {
+  set counts {}
+  foreach inst $members {
+    set name [$inst getName]
+    set cell [[$inst getMaster] getName]
+    dict incr counts [function_of $cell]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend unfixed "$name [$inst getPlacementStatus]"
+    }
+    set box [$inst getBBox]
+    if {![dict exists $recorded $name]} {
+      lappend moved "$name not placed by the spares stage"
+    } else {
+      lassign [dict get $recorded $name] master x y
+      if {$master ne $cell || abs([$box xMin] - round($x * $micron)) > 1 || \
+          abs([$box yMin] - round($y * $micron)) > 1} {
+        lappend moved "$name $cell at ([um [$box xMin]], [um [$box yMin]]), recorded $master at ($x, $y)"
+      }
+    }
+    if {[inside [$box xMin] [$box yMin] [$box xMax] [$box yMax] [concat $halo_boxes $strips]]} {
+      lappend misplaced "$name in a macro, halo or port strip"
+    }
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+
+    # Inputs on the cluster's own tie nets, which nothing else loads, and outputs open.
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend bad_ties "$name/$pin open"
+          continue
+        }
+        set drivers {}
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [[$other getInst] getName]
+          } elseif {![string match ${prefix}_* [[$other getInst] getName]]} {
+            lappend bad_ties "[$net getName] also loads [[$other getInst] getName]"
+          }
+        }
+        set tie [lindex $drivers 0]
+        if {[llength [$net getBTerms]] || [llength $drivers] != 1 || ![regexp "^${prefix}_tie_(lo|hi)\$" $tie]} {
+          lappend bad_ties "$name/$pin on [$net getName], driven by {$drivers}"
+        } elseif {$pin eq "CLK" && $tie ne "${prefix}_tie_lo"} {
+          lappend bad_ties "$name/CLK not tied low"
+        }
+      } elseif {$net ne "NULL" && ![string match ${prefix}_tie_* $name]} {
+        lappend bad_ties "$name/$pin drives [$net getName]"
+      }
+    }
+  }
+  set complete [expr {[dict size $counts] == [dict size $spare_cluster]}]
+  dict for {pattern count} $spare_cluster {
+    if {![dict exists $counts $pattern] || [dict get $counts $pattern] != $count} {
+      set complete 0
+    }
+  }
+  if {!$complete} {
+    lappend wrong_contents "$prefix holds {$counts}"
+  }
+  lappend centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  unset xs ys
+}
+set spare_count [llength [concat {*}[dict values $clusters]]]
+dict for {name place} $recorded {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend moved "$name removed"
+  }
+}
+verdict spares:clusters [expr {[dict size $clusters] > 0 && [llength $wrong_contents] == 0}] \
+  "[dict size $clusters] clusters, $spare_count cells[offenders $wrong_contents]"
+verdict spares:fixed [expr {$spare_count > 0 && [llength $unfixed] == 0}] \
+  "[expr {$spare_count - [llength $unfixed]}] of $spare_count spare cells fixed[offenders $unfixed]"
+verdict spares:unmoved [expr {$spare_count > 0 && [llength $moved] == 0}] \
+  "[expr {$spare_count - [llength $moved]}] of $spare_count where the spares stage put them[offenders $moved]"
+verdict spares:keepouts [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] spare cells in macros, halos or the [llength $strips] port strips[offenders $misplaced]"
+verdict spares:ties [expr {$spare_count > 0 && [llength $bad_ties] == 0}] \
+  "inputs on their cluster's tie cells, flop clocks tied low, outputs open[offenders $bad_ties]"
+
+# Every point of the core on a 1 um grid, outside macros, halos and port strips, must lie within reach of the
+# centre of a cluster.
+set step $micron
+set reach [expr {$spare_reach * $micron}]
+set points 0
+set far {}
+for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    if {[inside $x $y [expr {$x + 1}] [expr {$y + 1}] [concat $halo_boxes $strips]]} continue
+    incr points
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq ""} {
+      lappend far [format "(%.1f, %.1f) um" [um $x] [um $y]]
+    } elseif {$nearest > $reach} {
+      lappend far [format "(%.1f, %.1f) um %.1f um away" [um $x] [um $y] [um $nearest]]
+    }
+  }
+}
+verdict spares:reach [expr {$points > 0 && [llength $centres] > 0 && [llength $far] == 0}] \
+  "[expr {$points - [llength $far]}] of $points core points within $spare_reach um of a cluster[offenders $far]"
 
 puts "floorplan: $passed passed, $failed failed"
 if {$failed} {

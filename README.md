@@ -15,11 +15,29 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 
 ## Status
 
-Release 2.0 is in progress: release 1.2's function as the new base, with the refresh postponement of release 1.2
-folded into `rtl/`, `model/` and `tb/`, and the testbench of release 1.2 locked (`signoff lock`). Clock gating of idle
-register groups and spare-cell clusters for metal-only ECOs are the work of this release; no figure of release 2.0
-exists yet, and the tables below are those of releases 1.1 and 1.2. `make signoff`, `make ci` and the sign-off
-configurations `signoff/vsc_vault.toml` and `signoff/vsc_top.toml` serve release 2.0.
+Release 2.0 is in progress: release 1.2's function as the new base, with clock gating of idle register groups and
+spare-cell clusters for metal-only ECOs. Its RTL, bench results, gate checks and flow stages have landed, and no
+release run of 2.0 exists yet, so the tables below are those of releases 1.1 and 1.2. What stands now:
+
+- the refresh postponement of release 1.2 is folded into `rtl/`, `model/` and `tb/`, and the testbench of release
+  1.2 is locked (`signoff lock` passes);
+- 21 clock gates in the vault (1,928 of 4,441 flops) and 18 at the top (5,196 of 9,012 flops), each a
+  `vsc_clk_gate` named for its group with its test enable on `scan_en` and its enable the group's load or its
+  domain's reset (`doc/spec.rst`, "Clock gating"); the bench passes at both levels with throughput 16.03 cycles per
+  line and read latency 22, mutants are caught 30 of 30 and 19 of 20 (vault) and 27 of 30 and 19 of 20 (top),
+  line and branch coverage are 99.4% or more at both levels, and the four-state simulation finds all 102 gated groups known after reset;
+- three measured candidates stay free because their enable would not come from registers of the gate's own clock:
+  the vault's DFI write register and read word, and the top's CK_LNK request payload;
+- synthesis gives 30,973 vault cells (release 1.1: 33,802) and 39,721 top cells (40,152);
+- spare clusters on a 21.6 um grid, placed as fixed cells before global placement (`flow/spares.tcl`): 18 clusters
+  (252 cells) in the vault and 72 (1,008 cells) at the top, known to the area, floorplan and scan shift checks;
+- the clock stage builds a branch below each gate, levels and balances it against the free registers, and checks
+  skew and crossing alignment at SS and FF before the route (`doc/clock_tree.rst`);
+- the enable rates (`make enable-rates`), the power by group (`make power-groups`) and the gate check
+  (`make check-gates`), each with its bad cases.
+
+Open for release 2.0: the layout of both levels with gates and spares, the power goals (vault 6.2 mW, top 74.0 mW,
+the top's own logic 13.0 mW) and every layout figure, the release run, and the rows of `signoff/pending`.
 
 Release 1.2 is commit 8d5cb06, and stays buildable from it: `git checkout 8d5cb06 && make -k -j2 signoff` builds
 release 1.1 and its ECO from an empty `build/` (about 3 h 30 min).
