@@ -183,7 +183,7 @@ every group gate (skew). ``make clock-report`` also counts the gated registers i
 Trial with three gates
 ----------------------
 
-The released RTL has no group gate yet. A trial build of the vault added three gates in a working copy only:
+Before the gated RTL existed, a trial build of the vault added three gates in a working copy only:
 the scrubber line register (``u_scrub/u_line_gate``, 513 registers), the configuration registers
 (``u_cfg_regs/u_config_gate``, 138) and the CK_CMD read capture registers of the 2:1 crossing
 (``u_datapath/u_capture_gate``, 259), each enabled by its load or ``rst_cmd`` with the test enable on ``scan_en``.

@@ -39,7 +39,7 @@ if {[llength $gates]} {
     }
     [$gate findITerm CLK] connect $net
   }
-  clock_tree_synthesis -clk_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
+  clock_tree_synthesis -clk_nets [join [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] " "] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets -dont_use_dummy_load
