@@ -74,11 +74,18 @@ proc edge_latency {pin clock} {
 
 set sinks [dict create]
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set iterm [db_iterm $pin]
   if {$iterm eq "NULL" || ![is_register [$iterm getInst]]} continue
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+
+  # Spare flops have their clock tied low by design. The floorplan check holds them so.
+  if {[llength $clocks] == 0 && [regexp {(^|/)spare_\d+_\d+_dff/CLK$} $name]} {
+    incr spare_flops
+    continue
+  }
   set latency [expr {[llength $clocks] == 1 ? [edge_latency $pin [lindex $clocks 0]] : ""}]
   if {$latency eq ""} {
     lappend unclocked $name
@@ -87,8 +94,8 @@ foreach pin [all_registers -clock_pins] {
   dict set sinks $name [list [lindex $clocks 0] $latency $pin]
 }
 verdict clocks/$corner [expr {[llength $unclocked] == 0 && [dict size $sinks] > 0}] \
-  "[dict size $sinks] registers with one clock each, [llength $unclocked] with none or several, limit 0[expr \
-    {[llength $unclocked] ? " ([lindex $unclocked 0] ...)" : ""}]"
+  "[dict size $sinks] registers with one clock each, [llength $unclocked] with none or several, limit 0,\
+    $spare_flops spare flops with tied clocks left out[expr {[llength $unclocked] ? " ([lindex $unclocked 0] ...)" : ""}]"
 
 # A vault copy enters the top's CK_CMD figures at its mean register arrival: the arrival at its ck_cmd pin plus the
 # vault's mean register latency from its views.
@@ -162,7 +169,7 @@ foreach gate $gates {
     verdict gates/$corner/$name 0 "no register behind the gate is clocked"
     continue
   }
-  set clock [lindex [dict get $sinks [lindex [dict keys [dict filter $gate_of value $name]] 0]] 0]
+  set clock [lindex [dict get $sinks [lindex [dict keys [dict filter $gate_of script {pin gate} {expr {$gate eq $name}}]] 0]] 0]
   lassign [span [dict get $groups $name]] low mean high
   set gap [expr {$mean - [lindex [span [dict get $free $clock]] 1]}]
   puts $report [format "%-36s %-36s %-7s %9d %9.1f %9.1f %9.1f" $name [$net getName] $clock \
