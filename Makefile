@@ -176,7 +176,7 @@ VIEWS_STAGE ?= 6_final
 # Each corner's model is written without derates and at every slew of view_slews with them, and merged into one
 # with checks tabled over the input slew.
 VIEW_SLEWS = $(shell tclsh <<< 'source flow/vsc_vault/settings.tcl; puts $$view_slews')
-$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/$(VIEWS_STAGE).odb flow/write_views.tcl flow/merge_views.py flow/extract.tcl \
+$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/$(VIEWS_STAGE).odb flow/write_views.tcl flow/scan_select.tcl flow/merge_views.py flow/extract.tcl \
   flow/common.tcl flow/vsc_vault/settings.tcl)
 	@mkdir -p build/flow_vsc_vault/logs
 	rm -rf build/flow_vsc_vault/views

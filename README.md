@@ -25,7 +25,8 @@ release run of 2.0 exists yet, so the tables below are those of releases 1.1 and
   `vsc_clk_gate` named for its group with its test enable on `scan_en` and its enable the group's load or its
   domain's reset (`doc/spec.rst`, "Clock gating"); the bench passes at both levels with throughput 16.03 cycles per
   line and read latency 22, mutants are caught 30 of 30 and 19 of 20 (vault) and 27 of 30 and 19 of 20 (top),
-  line and branch coverage are 99.4% or more at both levels, and the four-state simulation finds all 102 gated groups known after reset;
+  line and branch coverage are 99.4% or more at both levels, and the four-state simulation finds all 102 gated
+  groups known after reset;
 - three measured candidates stay free because their enable would not come from registers of the gate's own clock:
   the vault's DFI write register and read word, and the top's CK_LNK request payload;
 - synthesis gives 30,973 vault cells (release 1.1: 33,802) and 39,721 top cells (40,152);
