@@ -39,9 +39,11 @@ proc layer_number {name} {
 
 # TARGETS
 # The floorplan's figures from the specification and the plan, which the flow's settings must match.
-# A placed vault may lie up to 6 points under its final 62%, since the tree, hold buffers and final repair come later.
+# A placed vault may lie up to 6 points under its final figure, since the tree, hold buffers and final repair come
+# later. The clock gates remove most enable muxes, so at the locked outline the vault now ends near 61%, not 62%
+# (60.6% at global route in run R11).
 set targets {
-  vsc_vault {utilization 62.0 below 6.0 above 3.0 signal_top M6 supply_top M6 chains 8 aspect 2.0}
+  vsc_vault {utilization 61.0 below 6.0 above 3.0 signal_top M6 supply_top M6 chains 8 aspect 2.0}
   vsc_top {signal_top M7 supply_top M9 chains 8 channel 10.0 vaults 4 srams 8}
 }
 set target [dict get $targets $level]
