@@ -45,6 +45,8 @@ R9   vsc_vault  ECO, sign-off            16     +31.6 / n/a       0      +2.3   
 T17  vsc_top    ECO views, sign-off      16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
 R10  vsc_vault  make signoff, rel. 1.2   16     +31.6 / n/a       0      +2.3   0         0    4,425 um2, 32,354 cells
 T18  vsc_top    make signoff, rel. 1.2   16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
+R11  vsc_vault  gates, spares, glob. rt  16     +32.2 / +113.8    0      +9.7   0         n/a  4,354 um2, 31,054 cells
+T19  vsc_top    tree, glob. rt, cut off  16     -55.3 / n/a       -16k   n/a    n/a       n/a  n/a
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -86,4 +88,4 @@ Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_t
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
 ``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``,
-``r9_t17_eco.rst``, ``r10_t18_release.rst``.
+``r9_t17_eco.rst``, ``r10_t18_release.rst``, ``r11_t19_gating.rst``.
