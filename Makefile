@@ -53,55 +53,26 @@ build/flow_$(1)/$(2): $$(call sums,$(3) $(4) flow/common.tcl flow/$(1)/settings.
 	LEVEL=$(1) $$(OPENROAD) -log build/flow_$(1)/logs/$$(notdir $(2)).log $(3)
 endef
 
-# clock_check(level, stage, inputs)
-define clock_check
-build/flow_$(1)/reports/$(2)_clock_check.txt: $$(call sums,build/flow_$(1)/$(2).odb flow/clock_check.tcl flow/clock_balance.tcl \
-  constraints/$(1)/func.sdc $(3) flow/common.tcl flow/$(1)/settings.tcl)
-	@mkdir -p build/flow_$(1)/logs build/flow_$(1)/reports
-	@status=0; for corner in SS FF; do \
-	  LEVEL=$(1) STAGE=$(2) CORNER=$$$$corner $$(OPENROAD) -log build/flow_$(1)/logs/$(2)_clock_check_$$$$corner.log \
-	    flow/clock_check.tcl > /dev/null || status=1; \
-	  grep -E '^(PASS|FAIL) ' build/flow_$(1)/logs/$(2)_clock_check_$$$$corner.log || status=1; \
-	done; \
-	if [ $$$$status -ne 0 ]; then echo "FAIL clock check of $(1) at $(2): see build/flow_$(1)/logs/$(2)_clock_check_*.log"; exit 1; fi
-	cat build/flow_$(1)/reports/$(2)_clock_check_ss.rpt build/flow_$(1)/reports/$(2)_clock_check_ff.rpt > $$@
-endef
-
 define level
 $(call synthesis,$(1))
 $(call stage,$(1),2_1_floorplan.odb,flow/$(1)/floorplan.tcl,build/flow_$(1)/1_synth.v flow/$(1)/pins.tcl $(2))
 $(call stage,$(1),2_2_scan_replace.odb,flow/scan_replace.tcl,build/flow_$(1)/2_1_floorplan.odb)
 $(call stage,$(1),2_3_tapcell.odb,flow/tapcell.tcl,build/flow_$(1)/2_2_scan_replace.odb)
 $(call stage,$(1),2_4_pdn.odb,flow/$(1)/pdn.tcl,build/flow_$(1)/2_3_tapcell.odb)
-$(call stage,$(1),2_5_spares.odb,flow/spares.tcl,build/flow_$(1)/2_4_pdn.odb)
-$(call stage,$(1),3_1_global_place.odb,flow/global_place.tcl,build/flow_$(1)/2_5_spares.odb flow/$(1)/pins.tcl constraints/$(1)/func.sdc $(2))
+$(call stage,$(1),3_1_global_place.odb,flow/global_place.tcl,build/flow_$(1)/2_4_pdn.odb flow/$(1)/pins.tcl constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),3_2_scan_stitch.odb,flow/scan_stitch.tcl,build/flow_$(1)/3_1_global_place.odb)
 $(call stage,$(1),3_3_place.odb,flow/place.tcl,build/flow_$(1)/3_2_scan_stitch.odb constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),3_3_place.png,flow/save_image.tcl,build/flow_$(1)/3_3_place.odb flow/layout_image.py)
-# The gated branches are built in a second session, since the tree builder runs only once in a session.
-build/flow_$(1)/4_1_cts.odb: $$(call sums,flow/cts.tcl flow/cts_gates.tcl build/flow_$(1)/3_3_place.odb \
-  flow/$(1)/settings_route.tcl flow/$(1)/clock.tcl flow/clock_balance.tcl $(wildcard flow/$(1)/clock_padding.tcl) \
-  constraints/$(1)/func.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl flow/dont_use.mk)
-	@mkdir -p build/flow_$(1)/logs
-	LEVEL=$(1) $$(OPENROAD) -log build/flow_$(1)/logs/4_1_cts_tree.log flow/cts.tcl
-	LEVEL=$(1) $$(OPENROAD) -log build/flow_$(1)/logs/4_1_cts.odb.log flow/cts_gates.tcl
+$(call stage,$(1),4_1_cts.odb,flow/cts.tcl,build/flow_$(1)/3_3_place.odb flow/$(1)/settings_route.tcl flow/$(1)/clock.tcl flow/clock_balance.tcl \
+  $(wildcard flow/$(1)/clock_padding.tcl) constraints/$(1)/func.sdc $(2))
 build/flow_$(1)/4_2_hold.odb: $$(call sums,flow/hold.tcl build/flow_$(1)/4_1_cts.odb flow/$(1)/settings_route.tcl \
   constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl flow/dont_use.mk)
 	@mkdir -p build/flow_$(1)/logs
 	LEVEL=$(1) HOLD_MODE=func $$(OPENROAD) -log build/flow_$(1)/logs/4_2_hold_func.log flow/hold.tcl
 	LEVEL=$(1) HOLD_MODE=shift $$(OPENROAD) -log build/flow_$(1)/logs/4_2_hold.odb.log flow/hold.tcl
-# Skew, insertion and crossing pairs at SS and FF, gated registers included, on the tree stage's placement
-# estimates and on global route. A crossing pair above 50 ps stops the flow: at the vault before global route, at
-# both levels before the detailed route. The top's placement estimates of its long clock nets read up to 20 ps
-# worse than the routed top (T16), so its tree-stage check is a report. The logs keep the verdicts on a failure.
-$(call clock_check,$(1),4_2_hold,$(2))
-$(call clock_check,$(1),5_1_global_route,$(2))
-
 $(call stage,$(1),5_1_global_route.odb,$(or $(wildcard flow/$(1)/global_route.tcl),flow/global_route.tcl),build/flow_$(1)/4_2_hold.odb \
-  $(if $(filter vsc_vault,$(1)),build/flow_$(1)/reports/4_2_hold_clock_check.txt) \
   flow/global_route.tcl $(wildcard flow/$(1)/clock_padding.tcl) flow/$(1)/settings_route.tcl constraints/$(1)/func.sdc $(2))
-$(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.odb build/flow_$(1)/reports/5_1_global_route_clock_check.txt \
-  flow/$(1)/settings_route.tcl)
+$(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.odb flow/$(1)/settings_route.tcl)
 build/flow_$(1)/5_3_eco.odb: $$(call sums,flow/eco.tcl flow/eco_apply.tcl build/flow_$(1)/5_2_route.odb \
   flow/$(1)/settings_route.tcl flow/extract.tcl constraints/$(1)/func.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl \
   flow/dont_use.mk $(wildcard flow/$(1)/eco_hold.tcl flow/$(1)/eco_route.tcl) \
@@ -128,33 +99,21 @@ build/flow_$(1)/6_final.png: $$(call sums,build/flow_$(1)/6_final.odb flow/save_
 build/flow_$(1)/6_final_regions.png: $$(call sums,build/flow_$(1)/6_final.odb flow/region_image.tcl flow/region_image.py)
 	LEVEL=$(1) STAGE=6_final $$(OPENROAD) -log build/flow_$(1)/logs/6_final_regions.log flow/region_image.tcl
 
-build/flow_$(1)/$(SPARE_IMAGE_STAGE)_spares.png: $$(call sums,build/flow_$(1)/$(SPARE_IMAGE_STAGE).odb flow/spare_image.tcl \
-  flow/region_image.py flow/common.tcl flow/$(1)/settings.tcl)
-	LEVEL=$(1) STAGE=$(SPARE_IMAGE_STAGE) $$(OPENROAD) -log build/flow_$(1)/logs/$(SPARE_IMAGE_STAGE)_spares.log flow/spare_image.tcl
-
 build/flow_$(1)/6_final.gds: $$(call sums,build/flow_$(1)/6_final.odb flow/gds.sh flow/wire_shapes.tcl flow/gds_wires.py $(3))
 	flow/gds.sh $(1) > build/flow_$(1)/logs/6_final_gds.log
 
-.PHONY: $(1)-spare-image
-$(1)-spare-image: build/flow_$(1)/$(SPARE_IMAGE_STAGE)_spares.png
-
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final
 $(1)-synth: build/flow_$(1)/1_synth.v
-$(1)-floorplan: build/flow_$(1)/2_5_spares.odb
+$(1)-floorplan: build/flow_$(1)/2_4_pdn.odb
 $(1)-global_place: build/flow_$(1)/3_2_scan_stitch.odb
 $(1)-place: build/flow_$(1)/3_3_place.odb build/flow_$(1)/reports/3_3_place_ss_timing.rpt build/flow_$(1)/3_3_place.png
-$(1)-cts: build/flow_$(1)/4_2_hold.odb build/flow_$(1)/reports/4_2_hold_ss_timing.rpt build/flow_$(1)/reports/4_2_hold_ff_timing.rpt \
-  build/flow_$(1)/reports/4_2_hold_clock_check.txt
-$(1)-global_route: build/flow_$(1)/5_1_global_route.odb build/flow_$(1)/reports/5_1_global_route_ss_timing.rpt \
-  build/flow_$(1)/reports/5_1_global_route_clock_check.txt
+$(1)-cts: build/flow_$(1)/4_2_hold.odb build/flow_$(1)/reports/4_2_hold_ss_timing.rpt build/flow_$(1)/reports/4_2_hold_ff_timing.rpt
+$(1)-global_route: build/flow_$(1)/5_1_global_route.odb build/flow_$(1)/reports/5_1_global_route_ss_timing.rpt
 $(1)-route: build/flow_$(1)/5_2_route.odb
 $(1)-eco: build/flow_$(1)/5_3_eco.odb
 $(1)-final: build/flow_$(1)/6_final.gds build/flow_$(1)/reports/6_final_ss_timing.rpt build/flow_$(1)/reports/6_final_ff_timing.rpt \
   build/flow_$(1)/6_final.png build/flow_$(1)/6_final_regions.png
 endef
-
-# The spare map is drawn on the placed database unless SPARE_IMAGE_STAGE names another stage.
-SPARE_IMAGE_STAGE ?= 3_3_place
 
 # report(level, stage, corner, inputs)
 define report
@@ -176,7 +135,7 @@ VIEWS_STAGE ?= 6_final
 # Each corner's model is written without derates and at every slew of view_slews with them, and merged into one
 # with checks tabled over the input slew.
 VIEW_SLEWS = $(shell tclsh <<< 'source flow/vsc_vault/settings.tcl; puts $$view_slews')
-$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/$(VIEWS_STAGE).odb flow/write_views.tcl flow/scan_select.tcl flow/merge_views.py flow/extract.tcl \
+$(VAULT_VIEWS) &: $(call sums,build/flow_vsc_vault/$(VIEWS_STAGE).odb flow/write_views.tcl flow/merge_views.py flow/extract.tcl \
   flow/common.tcl flow/vsc_vault/settings.tcl)
 	@mkdir -p build/flow_vsc_vault/logs
 	rm -rf build/flow_vsc_vault/views
@@ -204,7 +163,6 @@ include mk/flat.mk
 include mk/formal.mk
 include mk/eco_src.mk
 include mk/eco.mk
-include mk/power.mk
 
 # Both levels' configurations, on the locked testbench.
 bench:
@@ -220,33 +178,14 @@ early-vsc_vault: build/flow_vsc_vault/3_2_scan_stitch.odb
 early-vsc_top: build/flow_vsc_top/1_synth.v $(VAULT_VIEWS)
 	signoff run signoff/vsc_top.toml --early $<
 
-# Each case damages a copy of the vault's tree, and the clock check before the route must fail on the item that the
-# case names.
-CLOCK_CHECK_CASES := clock_leaf_delay:alignment/SS/CK_CMD_to_CK_DAT clock_gate_padded:skew/SS/CK_CMD
-.PHONY: clock-check-cases
-clock-check-cases: build/flow_vsc_vault/4_2_hold.odb
-	@for entry in $(CLOCK_CHECK_CASES); do \
-	  case=$${entry%%:*}; item=$${entry#*:}; work=build/flow_checks/$$case; \
-	  mkdir -p $$work; rm -f $$work/bad.odb; \
-	  LEVEL=vsc_vault CHECK_DB=$< BAD_DB=$$work/bad.odb $(OPENROAD) tests/cases/$$case.tcl > $$work/case.log \
-	    || { echo "FAIL $$case: the case did not run"; exit 1; }; \
-	  if LEVEL=vsc_vault CORNER=SS CHECK_DB=$$work/bad.odb CHECK_REPORT=$$work/check.rpt $(OPENROAD) \
-	      flow/clock_check.tcl > $$work/check.log 2>&1; then \
-	    echo "FAIL $$case: the clock check passed a damaged tree"; exit 1; \
-	  fi; \
-	  grep "^FAIL $$item:" $$work/check.log || { echo "FAIL $$case: no failure on $$item"; exit 1; }; \
-	  echo "PASS $$case: the clock check refused it"; \
-	done
-
 CHECK_LEVEL ?= vsc_vault
 CHECK_DB ?= build/flow_$(CHECK_LEVEL)/3_2_scan_stitch.odb
 check-floorplan: $(CHECK_DB)
 	LEVEL=$(CHECK_LEVEL) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Each case damages a copy of a placed level, and the check must fail on the item that the case names.
-FLOORPLAN_CASES_vsc_vault := floorplan_pin_moved:pins:sides floorplan_chain_cut:scan:chains floorplan_spare_removed:spares:reach
-FLOORPLAN_CASES_vsc_top := floorplan_sram_flipped:macro:orientation floorplan_scan_pin_moved:pins:sides \
-  floorplan_spare_removed:spares:reach
+FLOORPLAN_CASES_vsc_vault := floorplan_pin_moved:pins:sides floorplan_chain_cut:scan:chains
+FLOORPLAN_CASES_vsc_top := floorplan_sram_flipped:macro:orientation floorplan_scan_pin_moved:pins:sides
 .PHONY: check-floorplan-cases
 check-floorplan-cases: $(CHECK_DB)
 	@mkdir -p build/flow_checks
@@ -289,7 +228,7 @@ x-check:
 
 own-checks: vsc_vault-final vsc_top-final
 	$(MAKE) -k check-area scan-shift flat-timing clock-report x-check check-floorplan-vsc_top handoff-cases bench-cases \
-	  integrator-timing check-gates
+	  integrator-timing
 
 # The top's floorplan, pin sides by scan chain included, and the bad cases it must refuse, on its legalized
 # database: the SRAM halos hold only after detailed placement.

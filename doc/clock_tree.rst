@@ -126,132 +126,6 @@ tree stage's database of run T7 the three global routes below differ only in the
      - 384.8 ps
      -
 
-Gated register groups
----------------------
-
-A register group behind a clock gate (a ``vsc_clk_gate`` instance whose name ends in ``_gate``) belongs to the
-clock of its gate's input and is balanced with the free registers of that clock to one insertion target. The gates
-are found by query as the ICG cells whose output carries no generated clock, so the dividers' gates
-(``u_dat_clock/u_gate`` and ``u_clocks/u_link_gate``) stay with the latency plan above.
-
-The stock tree builder puts group gates on a macro tree of its own, next to the root, builds the tree behind each
-gate apart and then balances it against the free registers with delay buffers (``delaybuf_*``) in front of the gate.
-With ``-clk_nets`` it does not balance gated branches at all. The stage therefore builds the gated branches itself,
-in two sessions:
-
-1. ``flow/cts.tcl`` places each gate at the mean location of its registers and disconnects its clock input before
-   the builder runs, so that the builder sees the free registers alone. The level's latency plan follows as before,
-   and the stage writes ``4_1_cts_tree.odb`` with the gates' clock nets in ``4_1_cts_gates.txt``.
-2. ``flow/cts_gates.tcl`` reconnects the gates and lets the builder build one tree below each gate
-   (``-clk_nets`` with the gates' output nets). The builder cannot run twice in one session (CTS-0065), hence the
-   second session, and dummy loads are left out there because their names would repeat those of the free tree.
-3. Each gate's clock input moves to a net of its domain's free tree at depth *n* - 1 - *m*, where *n* is the most
-   common number of cells between the domain's root and a free register and *m* the same count below the gate. A
-   gated register then passes as many cells as a free one. Of the nets at that depth that lead to free registers,
-   the one nearest the gate is taken, and a port net is never taken, so the vault's clock pin keeps its one buffer.
-4. The balance of the dividers' gates is extended to group gates (``balance_clock_input``). While the group's mean
-   arrival is more than 10 ps after the mean of the free registers on its clock, the gate's input climbs one level;
-   while it is early, it drops to the output of the nearest tree buffer on its net, or takes a BUFx2 padding
-   buffer. A step that does not bring the means closer is taken back.
-
-``reports/4_1_clock_gates.rpt`` lists every gate with its output net, clock, register count, location, the cells
-above and below it, and its group's gap to the free registers. The timing repair of the stage runs after the gated
-branches are in place.
-
-Clock check before the route
-----------------------------
-
-``flow/clock_check.tcl`` reads ``4_2_hold.odb`` with parasitics estimated from placement, and ``5_1_global_route.odb``
-with parasitics estimated from the global route, one corner a session (SS, then FF), and judges every register of
-the level, gated or free:
-
-- skew by clock, 100 ps;
-- insertion, 600 ps for CK_CMD and 710 ps for the divided clocks, less 180 ps at the vault, as in the clock report;
-- every crossing pair, the divided edge against the coincident CK_CMD edge, 50 ps. This keeps 10 ps of the 60 ps
-  limit for the route.
-
-At the top each vault copy enters CK_CMD at its pin arrival plus the vault's mean register latency from its views.
-The check writes ``reports/STAGE_clock_check_ss.rpt`` and ``_ff.rpt`` with a table of gated registers per clock and
-per gate, and ``reports/STAGE_clock_check.txt`` only when both corners pass. The detailed route of both levels
-depends on the global route's check, and the vault's global route on the tree stage's. At the top the tree stage's
-check is a report only, because placement estimates of the top's long clock nets are pessimistic and uneven: on
-T16's ``4_2_hold`` it read CK_CMD skew 99.5 ps and crossing pairs of 63.5 and 61.7 ps, where the routed top read
-41.8 ps. ``make clock-check-cases`` damages copies of the vault's ``4_2_hold.odb`` and
-expects the check to refuse them: six buffers in front of a crossing launch register (alignment) and six in front of
-every group gate (skew). ``make clock-report`` also counts the gated registers in each figure and per clock.
-
-Trial with three gates
-----------------------
-
-Before the gated RTL existed, a trial build of the vault added three gates in a working copy only:
-the scrubber line register (``u_scrub/u_line_gate``, 513 registers), the configuration registers
-(``u_cfg_regs/u_config_gate``, 138) and the CK_CMD read capture registers of the 2:1 crossing
-(``u_datapath/u_capture_gate``, 259), each enabled by its load or ``rst_cmd`` with the test enable on ``scan_en``.
-It ran from synthesis through the global route. The figures below are at SS and FF on placement estimates:
-release 1.1 on its own ``4_2_hold`` (no gate), the stock builder on the trial's placement (its tree before repair,
-``4_1``), and this stage on the trial (``4_2_hold``, ``flow/clock_check.tcl`` and ``make clock-report``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure, SS / FF
-     - release 1.1, no gate
-     - trial, stock builder
-     - trial, this stage
-   * - CK_CMD skew (gated registers)
-     - 14.1 / 9.6 ps (0)
-     - 19.0 / 10.7 ps (910)
-     - 22.2 / 15.0 ps (910)
-   * - CK_CMD insertion, largest
-     - 212.9 / 135.5 ps
-     - 229.9 / 139.5 ps
-     - 230.9 / 144.2 ps
-   * - CK_DAT skew
-     - 13.5 / 11.3 ps
-     - 45.6 / 26.9 ps
-     - 15.3 / 13.3 ps
-   * - worst pair, CK_DAT to CK_CMD (pairs with a gated end)
-     - 9.2 / 11.1 ps (0 of 527)
-     - 27.1 / 16.3 ps (516 of 527)
-     - 27.5 / 18.8 ps (516 of 527)
-   * - worst pair, CK_CMD to CK_DAT
-     - 6.9 / 5.7 ps
-     - 24.8 / 16.8 ps
-     - 16.0 / 13.1 ps
-   * - delay buffers in front of gates
-     - 0
-     - 19
-     - 1 padding buffer
-
-On the trial's global route (``make clock-report FLAT_LEVEL=vsc_vault FLAT_STAGE=5_1_global_route``, router
-estimates, limits of the specification) every item passes in both modes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - trial, global route
-     - SS
-     - FF
-   * - CK_CMD insertion, skew (910 of 4,018 registers gated)
-     - 236.3 ps, 23.4 ps
-     - 148.9 ps, 16.3 ps
-   * - CK_DAT insertion, skew
-     - 223.6 ps, 16.9 ps
-     - 143.0 ps, 15.4 ps
-   * - worst pair, CK_DAT to CK_CMD (516 of 527 with a gated end)
-     - 28.9 ps
-     - 20.5 ps
-   * - worst pair, CK_CMD to CK_DAT
-     - 20.6 ps
-     - 17.4 ps
-   * - setup and hold at SS after the repair, CK_CMD
-     - +48.9 ps, +23.9 ps
-     -
-
-The stock builder held CK_CMD skew with 19 delay buffers, which clock at every edge, and left CK_DAT 45.6 ps wide at
-SS. This stage needs none of them, but a BUFx2 step is about 24 ps at SS, so a group can stay up to 12 ps from the
-free registers' mean. The capture group ends 9.8 ps late, and its crossing pairs are the worst at 27.5 ps.
-
 Tolerances
 ----------
 
@@ -268,8 +142,6 @@ Tolerances
      - 15 ps
    * - SRAM clock pin against the top registers' mean
      - climbs while less than 30 ps early, at most three levels
-   * - gated group's mean against the free registers of its clock
-     - 10 ps
 
 Repair after the tree
 ---------------------
@@ -383,12 +255,6 @@ the clock gates and was read as about 2.1 ns of latency (run T8).
 Open points
 -----------
 
-- The clock check before the route refuses release 1.1's own top. On the ``4_2_hold`` database of run T16 at SS
-  it reads CK_CMD skew 99.5 ps (334.7 to 434.2 ps over 7,924 registers, the vault copies at 398.8 to 400.3 ps)
-  and crossing pairs of 63.5 ps (``u_link_tx/held_data[490]`` to ``lnk_rsp_data[490]``) and 61.7 ps
-  (``u_link_rx/request_data[296]`` to ``entry_data[808]``), where the routed flat report of T16 read 41.8 ps.
-  Placement estimates put too much delay on the top's long clock nets, and unevenly, as the hold gap below shows.
-  The check was not run at FF on the top, and no top was built with it in the flow.
 - Leaf clock nets run on the signal layers, because the global router keeps the clock layer range (M4 to M7) for
   clock nets that drive no register. A branch whose sinks lie on both sides of an SRAM column is routed around the
   macro. On the trial route of the top (run T5) one such branch put the leaf buffer of ``u_read_buffer_0``'s port

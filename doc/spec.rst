@@ -525,8 +525,8 @@ own port checks report as named results at the end of each run.
      - setup 4, hold 3, ``-end``
      - The CK_CMD side reads the request registers only in the cycle that ends at a CK_LNK edge (``link_end``).
      - ``capture_phase`` in ``rtl/vsc_link_rx.sv`` for ``entry_header`` and ``entry_data``. None for
-       ``entry_valid``, ``write_pointer``, ``entry_count``, ``room`` and ``entry_open``, which see
-       ``request_valid`` only through the ``capture`` term that ``link_end`` gates.
+       ``entry_valid``, ``write_pointer``, ``entry_count`` and ``room``, which see ``request_valid`` only through
+       the ``capture`` term that ``link_end`` gates.
    * - from ``u_link_tx/held_header``, ``held_data``, ``sent`` and ``write_pointer`` to CK_LNK
      - ``vsc_top/func.sdc``, flat
      - CK_CMD to CK_LNK
@@ -666,470 +666,6 @@ The vault's CK_CMD tree is built to match its CK_DAT tree, and the top's registe
 arrival (180 + 340 = 520 ps), not to the shortest tree. The SRAMs are clocked early on purpose. Their inputs then
 meet the macro's 50 ps hold with few buffers, and about 600 ps of spare setup at the SRAM pays for it. The kit's
 view of the SRAM is typical only and sign-off derates it by 10%, so every figure through the macro is an estimate.
-
-Clock gating
-------------
-
-Register groups that are loaded in a small share of cycles have their clock gated by a ``vsc_clk_gate`` (the kit's
-ICGx1). Every gate follows the same rules:
-
-- The test enable is ``scan_en``, so a gated register shifts in shift mode and captures under its functional
-  enable otherwise.
-- The enable is the group's load condition or the synchronous reset of the group's domain. Every gated register
-  therefore takes its reset value during ``rst_cmd_n``, and during ``rst_dat_n`` where the data path clears it,
-  whatever the traffic.
-- The enable comes from registers of the gate's own clock through at most two levels of logic, buffers and
-  inverters aside. No enable depends on the current pick. Three measured candidates fail this rule and stay free:
-  the vault's DFI write register and read word, and the top's CK_LNK request payload.
-- A gate on CK_DAT takes ``ck_dat`` as its clock, so it sits below the divider's gate.
-- Where the enable equals a register's own load condition, the register is written without its recirculating mux.
-  Where the enable is wider, the register keeps its condition.
-
-Vault
-~~~~~
-
-The vault has 21 gates in front of 1,928 of its 4,441 flops (``make vsc_vault-synth``). The flop counts are those of
-the synthesized netlist, where constant bits are gone (bit 4 of each entry's dependency index, for example). The
-rates are the share of the gate's own clock edges with the enable high, in vault 0 of the bench runs ``stream``
-(within its measurement window) and ``mix`` with seeds 1 and 2.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 8 7 35 8 8 8
-
-   * - gate
-     - clock
-     - flops
-     - enable
-     - stream
-     - mix 1
-     - mix 2
-   * - ``u_req_queue.g_entry[i].u_entry_gate``, 16 gates
-     - CK_CMD
-     - 40 each
-     - insertion into entry *i* (``req_valid`` and ``free[i]``), or ``rst_cmd``
-     - 0.004
-     - 0.003
-     - 0.003
-   * - ``u_scrub.u_scrub_line_gate``
-     - CK_CMD
-     - 512
-     - ``line_armed`` (the scrubber waits for its read), or ``rst_cmd``
-     - 0.034
-     - 0.042
-     - 0.281
-   * - ``u_cfg_regs.u_cfg_gate``
-     - CK_CMD
-     - 134
-     - ``cfg_valid`` or ``rst_cmd``
-     - 0
-     - 0.002
-     - 0.002
-   * - ``u_datapath.u_write_word_gate``
-     - CK_CMD
-     - 256
-     - ``write_timer[5]``, ``write_timer[3]``, ``rst_cmd`` or ``rst_dat``
-     - 0
-     - 0.053
-     - 0.054
-   * - ``u_datapath.u_read_pair_gate``
-     - CK_DAT
-     - 130
-     - ``read_pair_in`` or ``dat_data_reset``
-     - 0.508
-     - 0.140
-     - 0.187
-   * - ``u_datapath.u_scrub_low_gate``
-     - CK_CMD
-     - 256
-     - ``low_word_save``, ``rst_cmd`` or ``rst_dat``
-     - 0.001
-     - 0.002
-     - 0.008
-
-The entry gates hold each demand entry's tag, slot, epoch, row and column and dependency index. The configuration
-registers and the scrubber's first word lose their recirculating muxes, since their gates open exactly when they
-load. The others keep a narrower condition behind a wider gate:
-
-- The scrub line loads at a corrected scrub read's outcome, which is decoded too deep for an enable. Its gate is
-  open for the whole wait for that read, from ``line_armed``, a copy of the phase register (asserted as
-  ``line_gate_phase``).
-- ``write_word`` is gated in both cycles of each load stage and keeps its odd-cycle condition.
-- ``read_pair`` loads only with a valid pair. A pair held in place of an idle one is never used, because the
-  capture reads it only under ``read_pair_valid``, which is the same flag one CK_DAT cycle later.
-
-
-These groups stay on the free clock:
-
-- the age matrix and every register that the picker reads (``eligible``, ``hit``, ``open``, the write flags and the
-  bank bits of each entry's line), so that nothing is added to the picker's loop;
-- the scrub entry's row, column and dependency index (27 flops), because ``scrub_insert`` is decided in its own
-  cycle from the scrub interval compare, and no register holds it a cycle ahead;
-- ``read_beats``, the DFI read input register (144 flops on CK_DAT), whose only enable is the PHY's
-  ``rddata_valid``, which arrives at the port with the beats;
-- the DFI write register ``dfi_dat_wrdata`` (144 flops on CK_DAT), whose load is decided by ``write_launch``, the
-  CK_CMD launch register of the 1:2 crossing, with no CK_DAT register a cycle ahead;
-- the read word ``rbuf_wr_data`` (256 flops on CK_CMD), whose load follows ``read_pair_valid``, a CK_DAT register;
-- the outcome FIFOs, window queues, completion and port registers, which have fewer than 16 flops per enable or
-  load from the ports in every cycle.
-
-Top
-~~~
-
-The top gates the data registers of its SRAM ports and the CK_CMD entries of the link request payload, 5,196 of the
-9,012 flops in its synthesized netlist. The rates in the table are the fraction of the gate's clock edges on which it opens. They were
-counted on the gates' enables in the testbench's ``stream`` run, over its measured window, and in both ``mix`` runs.
-A free register is clocked on every edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 8 12 32 11 11
-
-   * - gate
-     - clock
-     - flops
-     - enable, or the unit's reset
-     - ``stream``
-     - ``mix``
-   * - ``u_write_buffer_k/u_sram_data_gate``
-     - CK_CMD
-     - 4 x 256
-     - ``fill_request[k] & ~wbuf_rd_en[k]``
-     - 0
-     - 0.024 to 0.028
-   * - ``u_write_buffer_k/g_held/u_read_data_gate``
-     - CK_CMD
-     - 4 x 256
-     - ``read_pending``
-     - 0
-     - 0.024 to 0.028
-   * - ``u_read_buffer_k/u_sram_data_gate``
-     - CK_CMD
-     - 4 x 256
-     - ``rbuf_wr_en[k]``
-     - 0.125
-     - 0.031 to 0.036
-   * - ``u_read_buffer_k/g_cleared/u_read_data_gate``
-     - CK_CMD
-     - 4 x 256
-     - ``read_pending | read_loaded``
-     - 0.188
-     - 0.052 to 0.098
-   * - ``u_link_rx/g_entry[i]/u_entry_gate``
-     - CK_CMD
-     - 2 x 550
-     - ``entry_open[i]``
-     - 0.125
-     - 0.11 to 0.12
-
-The SRAM write-data register (``sram_data``) keeps its last word between writes, because the macro ignores its data
-pins in a cycle without a write. ``fill_request`` is a register in the router, the decode of ``state`` and
-``fill_vault`` one cycle ahead (assertion ``fill_request_decode``), so the write buffers' enables start at registers.
-
-The read-data registers of the two buffer kinds differ:
-
-- A read-return buffer's word must be zero except in the cycle after its read, because the arbiter ORs the words of
-  the four buffers. Its gate therefore also opens in the cycle after a load (``read_loaded``), and the register
-  keeps its own select, which loads zero then.
-- A write buffer's word is held after its read. The vault takes ``wbuf_rd_data`` only three cycles after its
-  ``wbuf_rd_en``, which is the cycle in which the read's word arrives.
-
-The two queue entries take the payload into CK_CMD. Their gates cannot see ``request_valid`` or the opcode, which are
-CK_LNK registers, so ``entry_open[i]`` marks the capture cycle of entry *i* whether or not a request waits. It is
-registered one cycle ahead from ``link_end_early``, the next entry count and the next write pointer, and equals
-``link_end & room & (write_pointer == i)`` (assertion ``entry_open_phase``). Each entry gate therefore opens in at
-most one CK_CMD cycle in four, and the entry keeps its capture select.
-
-These stay free:
-
-- the CK_LNK payload ``request_data`` (512 flops), whose load is decided at the link ports in the same cycle, with
-  no CK_LNK register a cycle ahead;
-- ``request_header`` (38 flops), loaded by every flit, and under ``stream`` a request arrives in nearly every CK_LNK
-  cycle;
-- the link transmit payload, loaded in about 0.9 of CK_LNK cycles under a read stream;
-- the SRAM ports' enable, write and address registers (8 flops per port), the arbiter, counters and state
-  machines.
-
-Each SRAM is enabled only in a cycle with an access. ``sram_enable`` is set for a vault access or for a router or
-arbiter request, which takes the port whenever the vault does not, so every enabled cycle reads or writes a word.
-In the ``stream`` run a read-return buffer is enabled in 0.25 of the cycles (two writes and two reads per line) and
-a write buffer in none.
-
-Enable rates before gating
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Before any gate was added, we measured how often each candidate group loads and what its flops draw, on the RTL
-of release 1.2 and on the databases of release 1.1.
-
-
-The enable of a group is the condition under which its registers load today, read from the RTL. ``make
-enable-rates`` (``scripts/enable_rates.py``) builds the locked testbench under Verilator with counters bound to these
-enables (``scripts/enable_probe.sv``) and runs ``stream`` and ``mix`` with seeds 1 and 2. A rate is the share of
-the group's own clock cycles in which its enable is asserted. The vault's figures are those of ``u_vault_0``, whose
-activity gives the vault's power. The vault's ``stream`` figure covers the whole run, as the vault's power check does,
-and the top's covers the window from ``stream_start_ns`` to ``stream_end_ns`` (2,396.7 to 11,804.7 ns), as the top's
-power check does. Counting the reset's cycles as enabled adds 0.0007 to 0.0013 to a whole-run rate and nothing
-inside the window.
-
-Where a group's registers load in every cycle today (``dfi_dat_wrdata``, ``read_beats``, ``read_pair`` and the
-top's port data registers), the enable given is the condition under which their value can change. The port read
-registers return to zero after each read, because the arbiter ORs the four words, so their enable includes the
-cycle after the access. A gate on ``read_beats`` and ``read_pair`` keeps them from following an idle DFI bus, which
-changes register values that nothing reads, so equivalence must be proved sequentially there.
-
-The picker reads the bank bits of each entry's line and its write flag in the loop that no stage can enter. They
-are counted with the free registers, so the queue's payload per entry is the row and column bits of ``line``,
-``tag``, ``slot``, ``epoch`` and ``dep_index`` (40 flops for a demand entry, 26 for the scrub entry).
-
-Flop power and expected saving
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make power-groups`` (``scripts/power_groups.py``) reads a level's sign-off folder: the power categories of the
-power check, its power by instance and the final netlist. The flop power of a group is the internal and leakage
-power of its flops, by instance name. Its enable muxes are the cells between each flop's own output and its D
-input, found in the netlist. The figures below come from the sign-off power check of release 1.1 (runs R8 and T16,
-``stream``, TT), the last signed-off build.
-
-A gated flop keeps most of its internal power while its gate is open and loses its clock pin's share while it is
-closed. We take that share from the level itself: the least internal power of any flop of the same cell in the same
-clock domain, where data never moves (``SDFHx1_ASAP7_75t_L``: 0.971 uW on CK_CMD, 0.533 uW on CK_DAT, 0.244 uW on
-CK_LNK). The expected saving of a group is (1 - rate) times that share for each flop, with the reset's cycles counted
-in the rate, plus the power of the enable muxes that the gate replaces. The gates' own cells and the clock tree
-below them are left out. The tree would add to the saving, since the leaf buffers below a closed gate stand still.
-
-Power of release 1.1 by category (mW):
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - total
-     - internal
-     - switching
-     - leakage
-     - clock
-     - sequential
-     - combinational
-     - macros
-   * - vault (R8)
-     - 7.237
-     - 5.475
-     - 1.671
-     - 0.091
-     - 2.289
-     - 4.512
-     - 0.436
-     - 0
-   * - top (T16)
-     - 81.634
-     - 30.065
-     - 5.518
-     - 1.104
-     - 4.672
-     - 9.410
-     - 3.122
-     - 64.431
-
-The enable muxes draw little, 1.6 uW in the vault's groups and 80 uW in the top's, because their inputs rarely
-move while the group is idle. The saving is almost all clock pin power.
-
-Vault groups (rates of ``u_vault_0``, flop power and saving in uW on ``stream``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - flops
-     - enable
-     - ``stream``
-     - ``mix`` seeds 1, 2
-     - flop power
-     - saving
-   * - request queue payload, one gate per entry (17)
-     - 666
-     - ``insert[entry]``
-     - 0.0013 mean, 0.0069 most
-     - 0.0017, 0.0021 mean
-     - 707.1
-     - 645.5
-   * - scrubber line register (``line``)
-     - 512
-     - ``load_line``
-     - 0.0000
-     - 0.0001, 0.0002
-     - 546.9
-     - 497.0
-   * - write path, CK_CMD ``write_word``
-     - 256
-     - odd cycle with ``write_timer[5]`` or ``write_timer[3]``
-     - 0.0000
-     - 0.0249, 0.0253
-     - 273.5
-     - 249.0
-   * - write path, CK_DAT ``dfi_dat_wrdata``
-     - 144
-     - ``write_launch`` or ``wrdata_enable``
-     - 0.0000
-     - 0.1179, 0.1191
-     - 77.1
-     - 76.6
-   * - read path, CK_DAT ``read_beats``
-     - 144
-     - both bits of ``dfi_dat_rddata_valid``
-     - 0.1822
-     - 0.1318, 0.1840
-     - 85.8
-     - 62.7
-   * - read path, CK_DAT ``read_pair``
-     - 128
-     - ``read_pair_in``
-     - 0.1822
-     - 0.1318, 0.1840
-     - 76.6
-     - 55.7
-   * - read path, CK_CMD ``rbuf_wr_data``
-     - 256
-     - ``read_take``
-     - 0.0911
-     - 0.0659, 0.0919
-     - 257.3
-     - 225.7
-   * - read path, CK_CMD ``scrub_low``
-     - 256
-     - ``low_word_save``
-     - 0.0010
-     - 0.0009, 0.0061
-     - 250.6
-     - 248.4
-   * - configuration registers (``timing``)
-     - 138
-     - ``cfg_valid``
-     - 0.0000
-     - 0.0005, 0.0005
-     - 147.4
-     - 134.1
-   * - all groups
-     - 2,500
-     -
-     -
-     -
-     - 2,422
-     - 2,195
-
-Top groups (rates over the ``stream`` window, means over the four ports of a kind, power in uW):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - flops
-     - enable
-     - ``stream``
-     - ``mix`` seeds 1, 2
-     - flop power
-     - saving
-   * - write buffer ports, ``sram_data``
-     - 1,024
-     - ``writing``
-     - 0.0000
-     - 0.0259, 0.0236
-     - 1,093.7
-     - 994.5
-   * - write buffer ports, ``read_data``
-     - 1,024
-     - ``read_pending`` and the cycle after
-     - 0.0000
-     - 0.0519, 0.0472
-     - 1,094.4
-     - 994.5
-   * - read buffer ports, ``sram_data``
-     - 1,024
-     - ``writing``
-     - 0.1248
-     - 0.0319, 0.0337
-     - 1,231.8
-     - 870.4
-   * - read buffer ports, ``read_data``
-     - 1,024
-     - ``read_pending`` and the cycle after
-     - 0.1874
-     - 0.0692, 0.0672
-     - 1,192.4
-     - 808.1
-   * - link receive, CK_LNK ``request_data``
-     - 512
-     - ``transfer`` of a write or configuration flit
-     - 0.0000
-     - 0.2116, 0.1935
-     - 137.9
-     - 124.7
-   * - link receive, CK_CMD ``entry_data`` (2 entries)
-     - 1,024
-     - ``capture`` of a write or configuration flit into the entry
-     - 0.0000
-     - 0.0265, 0.0242 mean
-     - 1,094.1
-     - 1,074.0
-   * - all gated groups
-     - 5,632
-     -
-     -
-     -
-     - 5,844
-     - 4,866
-   * - link transmit, CK_LNK ``lnk_rsp_data`` (free)
-     - 512
-     - ``take``, or the clear after ``lnk_rsp_ready``
-     - 1.0000 (0.9098 over the whole run)
-     - 0.5189, 0.5157
-     - 216.3
-     -
-   * - link transmit, CK_CMD ``held_data`` (free, 2 entries)
-     - 1,024
-     - ``flit_load`` at ``link_end`` into the entry
-     - 0.1248 mean
-     - 0.0589, 0.0583 mean
-     - 1,076.6
-     - 961.6 if gated
-   * - arbiter ``word_low_q`` and ``word_high_q`` (free)
-     - 512
-     - ``take_low`` or ``take_high``, or ``clear_words``
-     - 0.2496
-     - 0.1189, 0.1179
-     - 578.4
-     - 373.2 if gated
-
-Every flit of the ``stream`` window is a read, so the write-side groups are idle there and save their whole clock
-pin power. Before the gates' own power, the estimates give 7.237 - 2.195 = 5.04 mW for the vault (goal 6.2 mW),
-17.20 - 4.87 = 12.34 mW for the top's own logic (goal 13.0 mW) and 81.63 - 4.87 - 4 x 2.195 = 67.98 mW for the top
-(goal 74.0 mW). The top's own logic has the smallest margin, 0.66 mW. The CK_CMD launch registers of the link
-transmit payload load in one CK_CMD cycle in eight on ``stream``, against about 0.9 for its CK_LNK port registers, so
-they are the largest group that stays free.
-
-Gate checks
-~~~~~~~~~~~
-
-``make check-gates`` (``scripts/check_gates.tcl``) lists every integrated clock gate of a level's final database:
-its clock and gated clock nets, the registers that it clocks directly or through clock buffers, its enable's depth
-and its test enable's source port. The depth counts logic cells from registers, tie cells or macro outputs to the
-ENA pin, not buffers or inverters. The check fails when a group gate's enable is more than two levels deep, comes
-from a port or from a register on another clock, or when its SE pin does not lead to ``scan_en``. A register's clock
-is the first cell behind its clock pin that is not a buffer, an inverter or a group gate, so a divider starts a clock
-of its own. The dividers ``u_dat_clock/u_gate`` and ``u_clocks/u_link_gate`` are listed as divider gates and must
-take ``scan_mode``. Release 1.1's databases hold the dividers alone. ``make check-gates-cases`` adds a gate with its
-enable three AND2 levels deep, one with its test enable on ``scan_mode`` and one on CK_CMD with its enable from a
-CK_DAT register, each to a copy of the vault, and the check must refuse all three.
-
-Note that the load enable of the CK_LNK ``request_data`` register today is ``transfer``, which is
-``lnk_req_valid`` and ``lnk_req_ready``, and the data-carrying test reads the opcode from ``lnk_req_header``. Both
-come from ports, so a gate there fails the check unless its enable is taken from registers.
-
-The four-state simulation (``make x-check``) finds the gated registers from the gate instances of the elaborated
-top: every ``vsc_clk_gate`` named ``u_*_gate`` outside the dividers, with the registers on its gated clock. It fails
-when any of them is unknown in any cycle after the reset ends, and when the RTL instantiates group gates that the
-elaborated design does not show. It prints the number of gated groups found, 0 on the RTL of this base. ``make
-x-check-cases`` gates the scrubber's line register with ``load_line`` alone, which the reset does not open, and the
-simulation must refuse it.
 
 Floorplan
 ---------
@@ -1376,165 +912,6 @@ the top 8 of 1,125 or 1,126 (runs R4 and T12), and the top brings all 40 chains 
 ``scan_out``). ASAP7's scan flop has only a QN output, so every flop inverts the shifted bit, and the shift
 simulation checks each chain's polarity. A load at SCK takes 1,126 x 10 ns, about 11.3 us.
 
-Spare cells
------------
-
-Each level carries spare cells, so that a later functional change can be made in metal only. They stand in clusters
-on a regular grid, and every cluster contains the same cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - cell (``_ASAP7_75t_R``)
-     - count
-     - inputs tied
-   * - NAND2
-     - ``NAND2x1``
-     - 2
-     - low
-   * - NOR2
-     - ``NOR2x1``
-     - 2
-     - high
-   * - inverter
-     - ``INVx1``
-     - 2
-     - low
-   * - AND2
-     - ``AND2x2``
-     - 1
-     - low
-   * - OR2
-     - ``OR2x2``
-     - 1
-     - high
-   * - AOI22
-     - ``AOI22x1``
-     - 1
-     - low
-   * - OAI22
-     - ``OAI22x1``
-     - 1
-     - high
-   * - MUX2
-     - ``AO22x1``
-     - 1
-     - low
-   * - flop
-     - ``DFFHQNx1``
-     - 1
-     - low, clock included
-   * - tie cells
-     - ``TIELOx1``, ``TIEHIx1``
-     - 1 each
-     - none
-
-These are the smallest cells of each function that the flow's dont-use list allows (it bars the ``xp`` and ``x1p``
-drives), in RVT for the lowest leakage. The kit has no MUX2, so an AO22 stands in: the ECO drives the select into one
-AND input and its inverse, from one of the cluster's inverters, into the other. Every input is held by the cluster's
-own tie cell at the value that turns off the gate's series stack, which gives the least leakage. Outputs are left
-open. The flop's clock and data are tied low, so it draws no clock power and stays outside the tree. It is a plain
-``DFFHQNx1``: scan replacement runs before the spare stage, and the stitch takes only SDFH and SDFL, so no spare
-reaches a chain.
-
-Placement
-~~~~~~~~~
-
-``flow/spares.tcl`` runs as stage ``2_5_spares`` between the power grid and global placement. The grid pitch is
-21.6 um (80 rows by 400 sites) in both directions, centred on the core. A point of the core is then at most
-21.6 / sqrt(2) = 15.3 um from a grid point, which leaves room within the 20 um reach for clusters that had to move
-off a blocked point.
-
-The script finds by query what a cluster must avoid:
-
-- macros, with the halo of each SRAM (the rows are already cut there by the tap stage);
-- placement blockages and regions;
-- a port strip along each edge that carries signal pins, as deep as the port buffers and port registers need at the
-  placement density of 0.70, with at least four rows. The registers counted are the flops whose data pin or output
-  reaches a port's net directly or through one gate. In the vault these are the rows of its port registers along
-  the north edge and of its DFI registers along the south edge.
-
-A grid point that falls in one of these takes the nearest free sites within its own square of the grid, and is left
-out when the square has none. The flop is placed first, at the free site nearest the point, and the other cells
-are packed around it. Every spare is placed FIXED and marked dont_touch, and so are its tie nets, so that repair,
-the clock tree, hold repair and detailed placement neither move, resize nor buffer them. Supply pins are joined
-before the dont_touch mark, because ``global_connect`` skips such cells.
-
-Spares are named ``spare_<row>_<column>_<cell>``, where row and column index the grid and the cell is one of
-``dff``, ``aoi22``, ``oai22``, ``mux2``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``and2``, ``or2``,
-``inv_0``, ``inv_1``, ``tie_lo`` and ``tie_hi``. The tie nets are ``spare_<row>_<column>_lo`` and ``_hi``. The stage
-writes the port strips and every spare's place to ``reports/spares.txt``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - grid
-     - clusters
-     - spare cells
-     - share of cells
-     - share of cell area
-     - port strips
-   * - vault
-     - 3 x 6
-     - 18
-     - 252
-     - 0.77% of 32,570
-     - 0.57% (25.5 of 4,488.7 um2)
-     - north 4.86 um (620 ports, 361 flops), south 3.78 um (337 ports, 316 flops)
-   * - top
-     - 12 x 12, 72 points in macros left out
-     - 72
-     - 1,008
-     - 2.47% of 40,745
-     - 1.69% (101.8 of 6,036.2 um2)
-     - north 1.89 um (1,085 ports, 526 flops), south, west and east 1.08 um
-
-The vault's figures come from ``make check-area-vsc_vault`` on the routed vault, built through ``6_final`` from
-release 1.1's synthesized netlist with the spare stage added. The top's come from ``make check-area-vsc_top
-CHECK_STAGE=3_3_place`` on the placed top, from release 1.1's netlist and vault views. Spares count in utilization,
-since they hold their sites, and the area check leaves them out of the SLVT and hold-buffer shares.
-
-At the top the 20 um reach, not the cell count, sets the number of clusters. Its cells stand in narrow channels and
-strips between the macros (the DFI channel is 3.2 um of rows and 243 um long), and a channel needs a cluster about
-every 40 um along it whatever its width. The top therefore carries about 2.5% of its cells as spares, against the
-1% first estimated. A pitch of 25.92 or 28.08 um would give 51 clusters (714 cells) and still pass the floorplan
-check's reach on this floorplan, with less margin for a cluster that has to move.
-
-Finding a spare
-~~~~~~~~~~~~~~~
-
-An ECO script sources ``flow/spare_find.tcl`` in a session with the database read. ``spare_find FUNCTION X Y``
-returns the nearest unused spare of that function to the point (X, Y) in um, as its instance, cell and distance. A
-spare is unused while all its inputs are on its cluster's tie nets and its outputs are open, so a spare that an ECO
-has taken is not offered again. The functions are NAND2, NOR2, INV, AND2, OR2, AOI22, OAI22, MUX2 and DFF. On the
-vault above:
-
-.. code-block:: text
-
-   spare_find NAND2 30.0 60.0   ->  spare_2_1_nand2_0 NAND2x1_ASAP7_75t_R 10.46
-   spare_find MUX2 5.0 118.0    ->  spare_5_0_mux2 AO22x1_ASAP7_75t_R 5.48
-   spare_find DFF 59.0 2.0      ->  spare_0_2_dff DFFHQNx1_ASAP7_75t_R 8.38
-
-The ECO then clears the spare's dont_touch mark, takes its pins off the tie nets and connects them to the new
-logic. The ECO's ``[frozen]`` check lists the rewired spares under ``except``.
-
-Checks
-~~~~~~
-
-- The floorplan check finds every cluster by name and fails unless each holds the cells above, is FIXED where the
-  spare stage put it, lies outside macros, halos and port strips, has every input on its own tie nets with the flop
-  clocked low and every output open, and unless every point of the core outside macros, halos and port strips lies
-  within 20 um of a cluster's centre. ``tests/cases/floorplan_spare_removed.tcl`` removes the middle cluster, and
-  the check must refuse it.
-- The area check counts the spares and gives their share of cells and of cell area, and fails when a level has
-  none (``tests/cases/area_spares_removed.tcl``).
-- The scan shift simulation walks every chain in the netlist and fails if a spare flop is on one or is clocked by
-  anything but its tie-low cell. ``tests/cases/scan_spare_in_chain.tcl`` splices a spare flop into vault chain 2.
-- ``make vsc_vault-spare-image`` and ``make vsc_top-spare-image`` draw each level with its clusters and the 20 um
-  circle around each.
-
 Sign-off and own checks
 -----------------------
 
@@ -1564,16 +941,8 @@ off with all four vaults placed. The project's own scripts measure what the comm
      - SLVT share script
    * - every chain shifts, with its polarity
      - scan shift simulation
-   * - no spare flop on a chain
-     - scan shift simulation
-   * - a spare cluster within 20 um of every point of the core, fixed, tied and outside keep-outs
-     - floorplan script
-   * - spare share of cells and cell area
-     - area script
-   * - no control output unknown after a reset held from power-up, and every gated register known after it
+   * - no control output unknown after a reset held from power-up
      - four-state simulation (Icarus)
-   * - every group gate's enable at most two levels of logic from registers, and its test enable on ``scan_en``
-     - gate check
    * - the testbench on the synthesized netlist of each level
      - ``signoff run`` (gate-level simulation)
    * - static IR drop, 1% vault and 2% top
@@ -1586,7 +955,7 @@ off with all four vaults placed. The project's own scripts measure what the comm
 CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants once the testbench passes and
 coverage from RTL freeze on. It also runs the vault's flow through global placement, ``signoff run --early`` on
 every level, and a script that holds the placed design and the flow settings to the floorplan and scan targets
-(utilization, keep-outs, pin sides, macro orientation, chains, routing layers and the spare grid). ``make signoff`` rebuilds every
+(utilization, keep-outs, pin sides, macro orientation, chains and routing layers). ``make signoff`` rebuilds every
 level from a clean checkout and runs the command and all of the project's own scripts. It takes hours and runs outside CI.
 
 RTL freeze

@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/$level/settings_route.tcl
-source flow/clock_balance.tcl
 
 read_db [stage_db 3_3_place]
 read_libraries SS
@@ -30,21 +29,6 @@ foreach pattern $early_clock_pins {
   }
 }
 
-# GROUP CLOCK GATES
-# The tree builder puts the gates of register groups on a macro tree of their own and balances their branches
-# against the free registers only coarsely, with delay buffers in front of the gates. Each gate is placed in the
-# middle of its registers instead and taken off the clock, so that the builder sees the free registers alone.
-# flow/cts_gates.tcl hangs the gates back once the level's latency plan is in place.
-set gates [group_gates]
-place_gates $gates
-detailed_placement
-set gate_nets {}
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  lappend gate_nets [[$clock_pin getNet] getName]
-  $clock_pin disconnect
-}
-
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -55,11 +39,24 @@ report_clock_latency -include_internal_latency > $build/reports/4_1_tree_latency
 
 # LATENCY PLAN
 source flow/$level/clock.tcl
-
 detailed_placement
-write_db [stage_db 4_1_cts_tree]
-set channel [open $build/4_1_cts_gates.txt w]
-foreach gate $gates name $gate_nets {
-  puts $channel [list [$gate getName] $name]
-}
-close $channel
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# The constraints are read again with the tree built, so port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints func
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 15 -setup_margin 10
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db [stage_db 4_1_cts]

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db [stage_db 2_5_spares]
+read_db [stage_db 2_4_pdn]
 read_libraries SS
 set_parasitics
 read_constraints func

@@ -10,11 +10,8 @@ set_dont_use $dont_use
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-# Layers are assigned by resistance here and in every incremental route. The router holds only clock nets that reach
-# no register clock pin to the clock layers, so the leaf nets take the signal range, and by plain assignment their
-# guides lay on M2 and M3 alone. Resistance-aware assignment puts about half of their wire on M4 to M6.
 pin_access
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -resistance_aware -verbose
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
 # The constraints are read once the router's parasitics are in, as in sign-off, so that the port budgets count from
@@ -25,12 +22,12 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
 check_placement -verbose
 global_connect

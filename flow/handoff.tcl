@@ -92,8 +92,6 @@ if {$level eq "vsc_top"} {
 
   set scan_inputs [get_ports scan_in*]
   set_input_delay 0 -clock CK_CMD $data_inputs
-  source flow/scan_select.tcl
-  set scan_select [scan_select_pins]
   foreach slew $view_slews {
     set_input_transition $slew $data_inputs
     set rows {}
@@ -102,11 +100,11 @@ if {$level eq "vsc_top"} {
         lappend rows [check_row $port]
       }
     }
-    set_case_analysis 1 $scan_select
+    set_case_analysis 1 [get_ports scan_en]
     foreach port $scan_inputs {
       lappend rows [check_row $port]
     }
-    unset_case_analysis $scan_select
+    unset_case_analysis [get_ports scan_en]
     set checks [open $models/${level}_${lower}_checks_$slew.txt w]
     puts $checks [join $rows \n]
     close $checks

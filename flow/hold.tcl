@@ -30,17 +30,6 @@ unset_case_analysis [get_ports $scan_enable]
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_mode]
 }
-
-# SCAN INPUT MARGIN
-# The repair takes the scan inputs to a margin of their own. Their first flops sit far from the pins, and the
-# placement estimate of that long wire is slower than the routed one, so the route takes more of their hold than of
-# any register path. The min input delay is lowered by the difference for this session only, from the same
-# reference register, and the SDC is left as it is.
-if {[info exists placed_port_hold_margin]} {
-  set outside [at_mean_arrival [dict get $placed_port_hold_clocks $mode]]
-  set_input_delay {*}$outside -min [expr {$placed_hold_margin - $placed_port_hold_margin}] [get_ports $scan_in_port*]
-}
-
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $placed_hold_margin
 detailed_placement

@@ -2,8 +2,8 @@ import pya
 
 # Boxes in um by region, one layer each, drawn filled on black.
 COLOURS = {"die": 0x303030, "vault": 0xc03030, "sram": 0x40c0e0, "strip": 0xf0a020, "link": 0x3070ff,
-           "clock": 0xf0f040, "other": 0x909090, "reach": 0xff40ff, "spare": 0xff40ff}
-ORDER = ["die", "vault", "sram", "other", "strip", "link", "clock", "reach", "spare"]
+           "clock": 0xf0f040, "other": 0x909090}
+ORDER = ["die", "vault", "sram", "other", "strip", "link", "clock"]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -16,8 +16,6 @@ with open(boxes) as handle:
         shape = pya.DBox(x0, y0, x1, y1)
         if region == "die":
             top.shapes(indices[region]).insert(pya.DPolygon(shape))
-        elif region == "reach":
-            top.shapes(indices[region]).insert(pya.DPolygon.ellipse(shape, 64))
         else:
             top.shapes(indices[region]).insert(shape)
 
@@ -33,8 +31,8 @@ for name in ORDER:
     properties.source_datatype = 0
     properties.fill_color = COLOURS[name]
     properties.frame_color = 0x000000 if name in ("vault", "sram") else COLOURS[name]
-    properties.dither_pattern = 1 if name == "reach" else 0
-    properties.width = 2 if name in ("vault", "sram") else 1 if name == "reach" else 0
+    properties.dither_pattern = 0
+    properties.width = 2 if name in ("vault", "sram") else 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

@@ -59,8 +59,8 @@ write_timing_model -library_name vsc_vault_$lower $build/views/vsc_vault_${lower
 set period [get_property [get_clocks CK_CMD] period]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The scan inputs are read with the scan flops' SE pins held at 1, since they are timed only in shift mode, where the
-# scan flops' SI checks are those of an enabled scan path (6.75 ps longer at SS on run R3 than with the enable free).
+# The scan inputs are read with the scan enable held at 1, since they are timed only in shift mode, where the scan
+# flops' SI checks are those of an enabled scan path (6.75 ps longer at SS on run R3 than with the enable free).
 proc check_row {name} {
   global period
   set port [get_ports $name]
@@ -75,8 +75,6 @@ proc check_row {name} {
 }
 
 set_input_delay 0 -clock CK_CMD $data_inputs
-source flow/scan_select.tcl
-set scan_select [scan_select_pins]
 foreach slew $view_slews {
   set_input_transition $slew $data_inputs
   set rows {}
@@ -89,11 +87,11 @@ foreach slew $view_slews {
       lappend rows [check_row [$bterm getName]]
     }
   }
-  set_case_analysis 1 $scan_select
+  set_case_analysis 1 [get_ports scan_en]
   foreach name $scan_names {
     lappend rows [check_row $name]
   }
-  unset_case_analysis $scan_select
+  unset_case_analysis [get_ports scan_en]
   set checks [open $build/views/vsc_vault_${lower}_checks_$slew.txt w]
   puts $checks [join $rows \n]
   close $checks

@@ -11,8 +11,7 @@ check-area-vsc_vault check-area-vsc_top: check-area-%:
 	  $(OPENROAD) scripts/check_area.tcl
 
 # Each case damages a copy of a level's database, and the check must fail on the item that the case names.
-AREA_CASES_vsc_vault := area_utilization_high:utilization area_slvt_swapped:slvt:share area_hold_buffers:hold:share \
-  area_spares_removed:spares:count
+AREA_CASES_vsc_vault := area_utilization_high:utilization area_slvt_swapped:slvt:share area_hold_buffers:hold:share
 AREA_CASES_vsc_top := area_channel_opened:channel:u_vault_2:south area_slvt_swapped:slvt:share \
   area_hold_buffers:hold:share
 

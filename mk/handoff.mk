@@ -2,7 +2,7 @@
 # GDS, LEF, netlist and SPEF of each level, and at SS, TT and FF the constraints of both modes and an early and a late
 # Liberty, with a manifest of sizes, checksums and the commit, in FLOW_FOLDER/handoff.
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/scan_select.tcl flow/handoff_session.tcl flow/handoff_sdc.tcl flow/handoff_liberty.py \
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_session.tcl flow/handoff_sdc.tcl flow/handoff_liberty.py \
   flow/merge_views.py flow/extract.tcl flow/common.tcl scripts/handoff_manifest.py
 handoff_files = $(1).gds $(1).lef $(1).v $(1)_ss_tt_ff.spef \
   $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)) \

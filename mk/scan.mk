@@ -17,9 +17,8 @@ scan-shift-vsc_top:
 	$(SCAN_SHIFT) vsc_top --db $(SCAN_DB_vsc_top) --vault-db $(SCAN_DB_vsc_vault)
 
 # Each case damages a copy of the vault database, and the simulation must fail on every chain that the case names,
-# for the reason that it names. A spare case fails the spares item, which names the chain.
-SCAN_CASES := scan_si_swapped:2,5:pattern scan_chain_short:6:length scan_chain_inverted:1:polarity \
-  scan_spare_in_chain:2:spare
+# for the reason that it names.
+SCAN_CASES := scan_si_swapped:2,5:pattern scan_chain_short:6:length scan_chain_inverted:1:polarity
 
 scan-shift-cases:
 	@for entry in $(SCAN_CASES); do \
@@ -30,9 +29,8 @@ scan-shift-cases:
 	    echo "FAIL $$case: the scan shift passed a damaged chain"; exit 1; \
 	  fi; \
 	  for chain in $${chains//,/ }; do \
-	    if [ $$reason = spare ]; then pattern="^FAIL spares: .*on chain $$chain\b"; \
-	    else pattern="^FAIL chain $$chain (.*): wrong $$reason"; fi; \
-	    grep "$$pattern" $$work/check.log || { echo "FAIL $$case: no $$reason failure on chain $$chain"; exit 1; }; \
+	    grep "^FAIL chain $$chain (.*): wrong $$reason" $$work/check.log || \
+	      { echo "FAIL $$case: no $$reason failure on chain $$chain"; exit 1; }; \
 	  done; \
 	  echo "PASS $$case: the scan shift refused it"; \
 	done

@@ -6,7 +6,6 @@ module vsc_buffer_port
 ) (
   input  logic clk,
   input  logic cmd_reset,
-  input  logic scan_en,
 
   // VAULT SIDE
   input  logic vault_enable,
@@ -32,8 +31,6 @@ module vsc_buffer_port
   logic [WORD_BITS-1:0] sram_data;
   logic [WORD_BITS-1:0] sram_read;
   logic read_pending;
-  logic clk_sram_data;
-  logic clk_read_data;
 
   // PRIORITY
   // The vault's access always takes the port, which gives the vault a fixed latency.
@@ -47,20 +44,7 @@ module vsc_buffer_port
     sram_enable <= ~reset & (vault_enable | shared_request);
     sram_write <= ~reset & writing;
     sram_address <= reset ? '0 : (vault_enable ? vault_address : (shared_request ? shared_address : '0));
-  end
-
-  // WRITE DATA REGISTER
-  // The gate opens for a write or the reset, so the register keeps its last word between writes.
-  // The macro ignores its data pins in every cycle without a write.
-  vsc_clk_gate u_sram_data_gate (
-    .clk(clk),
-    .enable(writing | reset),
-    .test_enable(scan_en),
-    .clk_gated(clk_sram_data)
-  );
-
-  always_ff @(posedge clk_sram_data) begin
-    sram_data <= reset ? '0 : write_data;
+    sram_data <= (writing & ~reset) ? write_data : '0;
   end
 
   vsc_sram_64x256 u_sram (
@@ -73,41 +57,10 @@ module vsc_buffer_port
   );
 
   // READ DATA REGISTER
+  // Zero except in the cycle after a read, so the idle macro output is never passed on.
   always_ff @(posedge clk) begin
     read_pending <= ~reset & sram_enable & ~sram_write;
-  end
-
-  // A read-return buffer's word is zero except in the cycle after a read, because the arbiter ORs
-  // the four buffers. Its gate also opens in the cycle after a load, to clear the word. The vault
-  // takes a write buffer's word only in the cycle that its read returns it, so that word is held.
-  if (VAULT_WRITES) begin : g_cleared
-    logic read_loaded;
-
-    always_ff @(posedge clk) begin
-      read_loaded <= ~reset & read_pending;
-    end
-
-    vsc_clk_gate u_read_data_gate (
-      .clk(clk),
-      .enable(read_pending | read_loaded | reset),
-      .test_enable(scan_en),
-      .clk_gated(clk_read_data)
-    );
-
-    always_ff @(posedge clk_read_data) begin
-      read_data <= (read_pending & ~reset) ? sram_read : '0;
-    end
-  end else begin : g_held
-    vsc_clk_gate u_read_data_gate (
-      .clk(clk),
-      .enable(read_pending | reset),
-      .test_enable(scan_en),
-      .clk_gated(clk_read_data)
-    );
-
-    always_ff @(posedge clk_read_data) begin
-      read_data <= reset ? '0 : sram_read;
-    end
+    read_data <= (read_pending & ~reset) ? sram_read : '0;
   end
 
   // CHECKS

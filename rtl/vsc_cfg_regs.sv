@@ -4,7 +4,6 @@ module vsc_cfg_regs
 (
   input  logic ck_cmd,
   input  logic rst_cmd,
-  input  logic scan_en,
   input  logic cfg_valid,
   input  logic [3:0] cfg_addr,
   input  logic [15:0] cfg_data,
@@ -19,21 +18,10 @@ module vsc_cfg_regs
   assign even_value = {value[7:1], 1'b0};
   assign ccd_value = (value < 8'(T_CCD_MIN)) ? 8'(T_CCD_MIN) : value;
 
-  // CLOCK GATE
-  // The gate opens for any configuration write, so each register keeps its own address decode.
-  logic cfg_clock;
-
-  vsc_clk_gate u_cfg_gate (
-    .clk(ck_cmd),
-    .enable(cfg_valid || rst_cmd),
-    .test_enable(scan_en),
-    .clk_gated(cfg_clock)
-  );
-
-  always_ff @(posedge cfg_clock) begin
+  always_ff @(posedge ck_cmd) begin
     if (rst_cmd) begin
       timing <= TIMING_RESET;
-    end else begin
+    end else if (cfg_valid) begin
       case (cfg_addr)
         REG_T_RCD: timing.t_rcd <= value;
         REG_T_RP: timing.t_rp <= value;

@@ -6,7 +6,6 @@ module vsc_datapath
   input  logic ck_dat,
   input  logic rst_cmd,
   input  logic rst_dat,
-  input  logic scan_en,
   input  logic dat_even,
   input  logic init_busy,               // checked only: no read is queued during initialisation
   /* verilator lint_off UNUSEDSIGNAL */
@@ -172,7 +171,6 @@ module vsc_datapath
   // falls on the restart edge, where CK_DAT rises, and later ones change nothing.
   logic [255:0] write_word;
   logic [255:0] write_source;
-  logic write_word_clock;
 
   always_comb begin
     if (!write_scrub)
@@ -183,22 +181,13 @@ module vsc_datapath
       write_source = scrub_line[255:0];
   end
 
-  // The gate opens for both cycles of each load stage and for the resets, so the register keeps its odd-cycle
-  // condition.
-  vsc_clk_gate u_write_word_gate (
-    .clk(ck_cmd),
-    .enable(rst_cmd || rst_dat || write_timer[5] || write_timer[3]),
-    .test_enable(scan_en),
-    .clk_gated(write_word_clock)
-  );
-
-  always_ff @(posedge write_word_clock) begin
+  always_ff @(posedge ck_cmd) begin
     if (rst_cmd)
       write_word <= '0;
     else if (odd_cycle) begin
       if (rst_dat)
         write_word <= '0;
-      else
+      else if (write_timer[5] || write_timer[3])
         write_word <= write_source;
     end
   end
@@ -266,21 +255,16 @@ module vsc_datapath
   );
 
   always_ff @(posedge ck_dat) begin
-    if (dat_cmd_reset)
+    if (dat_cmd_reset) begin
       wrdata_enable <= 1'b0;
-    else
+      dfi_dat_wrdata <= '0;
+    end else begin
       wrdata_enable <= write_launch;
-  end
-
-  // The write register stays on the free CK_DAT clock. Its load is decided by write_launch, a CK_CMD register, and
-  // no CK_DAT register holds it a cycle ahead for a gate's enable.
-  always_ff @(posedge ck_dat) begin
-    if (dat_cmd_reset)
-      dfi_dat_wrdata <= '0;
-    else if (write_launch)
-      dfi_dat_wrdata <= write_beats;
-    else
-      dfi_dat_wrdata <= '0;
+      if (write_launch)
+        dfi_dat_wrdata <= write_beats;
+      else
+        dfi_dat_wrdata <= '0;
+    end
   end
 
   assign dfi_dat_wrdata_en = {2{wrdata_enable}};
@@ -375,7 +359,6 @@ module vsc_datapath
   logic read_pair_corrected;
   logic read_pair_uncorrectable;
   logic read_pair_valid;
-  logic read_pair_clock;
 
   vsc_secded_dec u_decode_0 (
     .beat(read_beats[71:0]),
@@ -391,16 +374,7 @@ module vsc_datapath
     .uncorrectable(beat_uncorrectable[1])
   );
 
-  // The decoded pair is loaded only with its valid flag. It is read only under read_pair_valid, which is that
-  // flag one CK_DAT cycle later, so a pair held in place of an idle one is never used.
-  vsc_clk_gate u_read_pair_gate (
-    .clk(ck_dat),
-    .enable(dat_data_reset || read_pair_in),
-    .test_enable(scan_en),
-    .clk_gated(read_pair_clock)
-  );
-
-  always_ff @(posedge read_pair_clock) begin
+  always_ff @(posedge ck_dat) begin
     if (dat_data_reset) begin
       read_pair <= '0;
       read_pair_corrected <= 1'b0;
@@ -431,7 +405,6 @@ module vsc_datapath
   logic line_done;
   logic low_word_save;
   logic [255:0] scrub_low;
-  logic scrub_low_clock;
 
   // Beats count only against a queued read. The queue is empty during initialisation, so beats that
   // arrive then are dropped.
@@ -445,8 +418,6 @@ module vsc_datapath
       read_pair_count <= read_pair_count + 2'd1;
   end
 
-  // The read word stays on the free clock. Its load follows read_pair_valid, a CK_DAT register, and a CK_CMD gate
-  // takes its enable from registers of its own clock only.
   always_ff @(posedge ck_cmd) begin
     if (rst_cmd || (odd_cycle && rst_dat)) begin    // rst_cmd in any cycle, as for the write launch
       rbuf_wr_data <= '0;
@@ -485,17 +456,10 @@ module vsc_datapath
 
   // READ OUTCOME
   // The first word of a scrub line is kept for the scrubber, which takes both words with rd_done.
-  vsc_clk_gate u_scrub_low_gate (
-    .clk(ck_cmd),
-    .enable(low_word_save || data_reset),
-    .test_enable(scan_en),
-    .clk_gated(scrub_low_clock)
-  );
-
-  always_ff @(posedge scrub_low_clock) begin
+  always_ff @(posedge ck_cmd) begin
     if (data_reset)
       scrub_low <= '0;
-    else
+    else if (low_word_save)
       scrub_low <= rbuf_wr_data;
   end
 

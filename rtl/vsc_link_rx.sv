@@ -2,7 +2,6 @@
 module vsc_link_rx (
   input  logic clk_cmd,
   input  logic clk_lnk,
-  input  logic scan_en,
   input  logic cmd_reset,
   input  logic link_reset,
   input  logic link_end_early,
@@ -34,7 +33,6 @@ module vsc_link_rx (
   logic read_pointer;
   logic [1:0] entry_count;
   logic room;
-  logic [1:0] entry_open;              // the capture cycle of each entry, ahead of request_valid
   logic checking = 1'b0;              // checks only, from the start of simulation
   logic [2:0] reset_cycles = '0;      // checks only
 
@@ -79,8 +77,6 @@ module vsc_link_rx (
     request_valid <= request_valid_next;
   end
 
-  // The payload stays on the free CK_LNK clock. Its load is decided at the link ports in the same cycle, and a gate
-  // takes its enable from registers of its own clock only.
   always_ff @(posedge clk_lnk) begin
     if (request_reset) begin
       request_header <= '0;
@@ -105,11 +101,9 @@ module vsc_link_rx (
       read_pointer <= 1'b0;
       entry_count <= 2'd0;
       room <= 1'b0;
-      entry_open <= '0;
     end else begin
       for (int i = 0; i < 2; i++) begin
         entry_valid[i] <= (capture & (write_pointer == i[0])) | (entry_valid[i] & ~(head_pop & (read_pointer == i[0])));
-        entry_open[i] <= link_end_early & (entry_count_next != 2'd2) & ((write_pointer ^ capture) == i[0]);
       end
       write_pointer <= write_pointer ^ capture;
       read_pointer <= read_pointer ^ head_pop;
@@ -119,19 +113,8 @@ module vsc_link_rx (
   end
 
   // Outside reset the entries change only on the capture phase.
-  // An entry's gate opens in the capture cycle of that entry whether or not a request waits,
-  // because request_valid is a CK_LNK register and stays off the CK_CMD gate's enable.
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic clk_entry;
-
-    vsc_clk_gate u_entry_gate (
-      .clk(clk_cmd),
-      .enable(entry_open[i] | reset),
-      .test_enable(scan_en),
-      .clk_gated(clk_entry)
-    );
-
-    always_ff @(posedge clk_entry) begin
+    always_ff @(posedge clk_cmd) begin
       if (reset) begin                   // off phase only in reset, and the entries feed only CK_CMD logic
         entry_header[i] <= '0;
         entry_data[i] <= '0;
@@ -140,9 +123,6 @@ module vsc_link_rx (
         entry_data[i] <= request_data;
       end
     end
-
-    entry_open_phase: assert property (@(posedge clk_cmd) disable iff (reset || !checking)
-      entry_open[i] == (link_end & room & (write_pointer == i)));
 
     capture_phase: assert property (@(posedge clk_cmd) disable iff (reset || !checking)
       $past(link_end) || ((entry_header[i] == $past(entry_header[i])) && (entry_data[i] == $past(entry_data[i]))));

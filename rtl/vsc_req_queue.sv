@@ -4,7 +4,6 @@ module vsc_req_queue
 (
   input  logic ck_cmd,
   input  logic rst_cmd,
-  input  logic scan_en,
   input  logic init_busy,
 
   // requests and credits
@@ -104,11 +103,6 @@ module vsc_req_queue
   logic [ENTRIES-1:0][ENTRY_BITS-1:0] dep_index;
   logic [ENTRIES-1:0] open;                             // its bank has a row open
   logic [ENTRIES-1:0][LINE_ADDR_BITS-1:0] line;
-  logic [ENTRIES-1:0][BANK_BITS-1:0] line_bank;
-  logic [DEMAND-1:0][ROW_BITS+COLUMN_BITS-1:0] demand_row_column;
-  logic [DEMAND-1:0][ENTRY_BITS-1:0] demand_dep_index;
-  logic [ROW_BITS+COLUMN_BITS-1:0] scrub_row_column;
-  logic [ENTRY_BITS-1:0] scrub_dep_index;
   logic [DEMAND-1:0] demand_valid;
   logic [DEMAND-1:0] demand_write;
   logic [DEMAND-1:0] done;
@@ -122,16 +116,11 @@ module vsc_req_queue
   assign write = {scrub_rewrite, demand_write};
   assign act = ~open;
 
-  assign dep_index = {scrub_dep_index, demand_dep_index};
-
   always_comb begin
-    for (int entry = 0; entry < DEMAND; entry++) begin
-      line[entry] = {demand_row_column[entry], line_bank[entry]};
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      bank[entry] = line[entry][BANK_BITS-1:0];
     end
-    line[SCRUB] = {scrub_row_column, line_bank[SCRUB]};
   end
-
-  assign bank = line_bank;
 
   // INSERTION
   // A read waits for the youngest older write to its line, a write for the youngest
@@ -438,6 +427,9 @@ module vsc_req_queue
       demand_valid <= '0;
       demand_write <= '0;
       done <= '0;
+      tag <= '0;
+      slot <= '0;
+      epoch <= '0;
       status <= '0;
       scrub_line <= '0;
     end else begin
@@ -445,6 +437,9 @@ module vsc_req_queue
       for (int entry = 0; entry < DEMAND; entry++) begin
         if (insert[entry]) begin
           demand_write[entry] <= req_write;
+          tag[entry] <= req_tag;
+          slot[entry] <= req_slot;
+          epoch[entry] <= req_epoch;
           scrub_line[entry] <= match[SCRUB];
         end else if (scrub_insert) begin
           scrub_line[entry] <= match[entry];
@@ -462,71 +457,26 @@ module vsc_req_queue
     end
   end
 
-  // DEMAND ENTRY PAYLOAD
-  // One gate per entry, open for its insertion. The bank bits and the write flag are read by the picker,
-  // so they stay on the free clock.
-  for (genvar entry = 0; entry < DEMAND; entry++) begin : g_entry
-    logic entry_clock;
-    logic [TAG_BITS-1:0] payload_tag;
-    logic [SLOT_BITS-1:0] payload_slot;
-    logic payload_epoch;
-    logic [ROW_BITS+COLUMN_BITS-1:0] payload_row_column;
-    logic [ENTRY_BITS-1:0] payload_dep_index;
-
-    vsc_clk_gate u_entry_gate (
-      .clk(ck_cmd),
-      .enable(insert[entry] || rst_cmd),
-      .test_enable(scan_en),
-      .clk_gated(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      if (rst_cmd) begin
-        payload_tag <= '0;
-        payload_slot <= '0;
-        payload_epoch <= 1'b0;
-        payload_row_column <= '0;
-        payload_dep_index <= '0;
-      end else begin
-        payload_tag <= req_tag;
-        payload_slot <= req_slot;
-        payload_epoch <= req_epoch;
-        payload_row_column <= new_line[LINE_ADDR_BITS-1:BANK_BITS];
-        payload_dep_index <= new_dep_index;
-      end
-    end
-
-    assign tag[entry] = payload_tag;
-    assign slot[entry] = payload_slot;
-    assign epoch[entry] = payload_epoch;
-    assign demand_row_column[entry] = payload_row_column;
-    assign demand_dep_index[entry] = payload_dep_index;
-  end
-
   // SHARED ENTRY FIELDS
   // Bank flags follow each ACT and PRE from the issue stage. They lag the bank machine
   // by a cycle, which is safe because every permission also checks the bank's state.
   always_ff @(posedge ck_cmd) begin
     if (rst_cmd) begin
-      line_bank <= '0;
-      scrub_row_column <= '0;
-      scrub_dep_index <= '0;
+      line <= '0;
       open <= '0;
       hit <= '0;
       issued <= '0;
       dep_wait <= '0;
+      dep_index <= '0;
     end else begin
-      if (insert[SCRUB]) begin
-        scrub_row_column <= new_line[LINE_ADDR_BITS-1:BANK_BITS];
-        scrub_dep_index <= new_dep_index;
-      end
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (insert[entry]) begin
-          line_bank[entry] <= new_bank;
+          line[entry] <= new_line;
           open[entry] <= new_open;
           hit[entry] <= new_hit;
           issued[entry] <= 1'b0;
           dep_wait[entry] <= new_dep_wait;
+          dep_index[entry] <= new_dep_index;
         end else begin
           if (issue_act && bank[entry] == issue_bank) begin
             open[entry] <= 1'b1;

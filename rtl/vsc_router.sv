@@ -148,7 +148,6 @@ module vsc_router
       fill_vault <= '0;
       fill_slot <= '0;
       fill_epoch <= 1'b0;
-      fill_request <= '0;
     end else begin
       case (state)
         IDLE: state <= (admit & is_write) ? FILL_FIRST : IDLE;
@@ -161,16 +160,14 @@ module vsc_router
         fill_slot <= write_next_slot[vault];
         fill_epoch <= epoch;
       end
-      for (int v = 0; v < VAULTS; v++) begin
-        fill_request[v] <= (admit & is_write & (vault == v[1:0])) | (fill_request[v] & ~fill_done);
-      end
     end
   end
 
-  // fill_request is the decode of state and fill_vault, kept in a register because it drives
-  // the enables of the write buffers' data gates.
-  fill_request_decode: assert property (@(posedge clk) disable iff (reset || !checks_on)
-    fill_request == ((state != IDLE) ? VAULTS'(1) << fill_vault : '0));
+  always_comb begin
+    for (int v = 0; v < VAULTS; v++) begin
+      fill_request[v] = (state != IDLE) & (fill_vault == v[1:0]);
+    end
+  end
 
   assign fill_address = {fill_slot, state == FILL_SECOND};
   assign fill_data = (state == FILL_SECOND) ? head_data[LINE_BITS-1:WORD_BITS] : head_data[WORD_BITS-1:0];

@@ -4,7 +4,6 @@ module vsc_scrub
 (
   input  logic ck_cmd,
   input  logic rst_cmd,
-  input  logic scan_en,
   input  logic init_busy,
   input  logic [15:0] scrub_interval,
   input  logic demand_insert,                  // the queue takes a demand request now
@@ -145,28 +144,7 @@ module vsc_scrub
   end
 
   // LINE REGISTER
-  // The line loads only at a scrub read's outcome, whose decode is too deep for a gate enable. The gate is
-  // open instead for the whole READ_WAIT phase, taken from a copy of the phase register, and the load
-  // condition stays on the register.
-  logic line_armed;                // phase == READ_WAIT
-  logic line_clock;
-
   always_ff @(posedge ck_cmd) begin
-    if (rst_cmd) begin
-      line_armed <= 1'b0;
-    end else begin
-      line_armed <= phase_next == READ_WAIT;
-    end
-  end
-
-  vsc_clk_gate u_scrub_line_gate (
-    .clk(ck_cmd),
-    .enable(line_armed || rst_cmd),
-    .test_enable(scan_en),
-    .clk_gated(line_clock)
-  );
-
-  always_ff @(posedge line_clock) begin
     if (rst_cmd) begin
       line <= '0;
     end else if (load_line) begin
@@ -181,8 +159,6 @@ module vsc_scrub
     rd_done |-> phase == READ_WAIT);
   write_outcome: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     wr_done |-> phase == REWRITE_WAIT);
-  line_gate_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
-    line_armed == (phase == READ_WAIT));
 
   // CHECK ENABLE
   // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,

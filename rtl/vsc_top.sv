@@ -154,7 +154,6 @@ module vsc_top
   vsc_link_rx u_link_rx (
     .clk_cmd(clk_cmd),
     .clk_lnk(clk_lnk),
-    .scan_en(scan_en),
     .cmd_reset(cmd_reset),
     .link_reset(link_reset),
     .link_end_early(link_end_early),
@@ -298,7 +297,6 @@ module vsc_top
   ) u_write_buffer_0 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .scan_en(scan_en),
     .vault_enable(wbuf_rd_en[0]),
     .vault_address(wbuf_rd_addr[0]),
     .shared_request(fill_request[0]),
@@ -313,7 +311,6 @@ module vsc_top
   ) u_write_buffer_1 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .scan_en(scan_en),
     .vault_enable(wbuf_rd_en[1]),
     .vault_address(wbuf_rd_addr[1]),
     .shared_request(fill_request[1]),
@@ -328,7 +325,6 @@ module vsc_top
   ) u_write_buffer_2 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .scan_en(scan_en),
     .vault_enable(wbuf_rd_en[2]),
     .vault_address(wbuf_rd_addr[2]),
     .shared_request(fill_request[2]),
@@ -343,7 +339,6 @@ module vsc_top
   ) u_write_buffer_3 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .scan_en(scan_en),
     .vault_enable(wbuf_rd_en[3]),
     .vault_address(wbuf_rd_addr[3]),
     .shared_request(fill_request[3]),
@@ -358,7 +353,6 @@ module vsc_top
   ) u_read_buffer_0 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .scan_en(scan_en),
     .vault_enable(rbuf_wr_en[0]),
     .vault_address(rbuf_wr_addr[0]),
     .shared_request(drain_request[0]),
@@ -373,7 +367,6 @@ module vsc_top
   ) u_read_buffer_1 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .scan_en(scan_en),
     .vault_enable(rbuf_wr_en[1]),
     .vault_address(rbuf_wr_addr[1]),
     .shared_request(drain_request[1]),
@@ -388,7 +381,6 @@ module vsc_top
   ) u_read_buffer_2 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .scan_en(scan_en),
     .vault_enable(rbuf_wr_en[2]),
     .vault_address(rbuf_wr_addr[2]),
     .shared_request(drain_request[2]),
@@ -403,7 +395,6 @@ module vsc_top
   ) u_read_buffer_3 (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .scan_en(scan_en),
     .vault_enable(rbuf_wr_en[3]),
     .vault_address(rbuf_wr_addr[3]),
     .shared_request(drain_request[3]),

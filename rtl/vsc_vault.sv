@@ -6,8 +6,8 @@ module vsc_vault
   input  logic rst_cmd_n,
   input  logic rst_dat_n,
   input  logic scan_mode,
-  input  logic scan_en,                 // clock gates' test enable, and the chains stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic scan_en,                 // used by the chains stitched after synthesis
   input  logic [7:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0] scan_out,
@@ -127,7 +127,6 @@ module vsc_vault
   vsc_cfg_regs u_cfg_regs (
     .ck_cmd(ck_cmd),
     .rst_cmd(rst_cmd),
-    .scan_en(scan_en),
     .cfg_valid(config_valid),
     .cfg_addr(config_addr),
     .cfg_data(config_data),
@@ -213,7 +212,6 @@ module vsc_vault
   vsc_req_queue u_req_queue (
     .ck_cmd(ck_cmd),
     .rst_cmd(rst_cmd),
-    .scan_en(scan_en),
     .init_busy(init_busy),
     .req_valid(request_valid),
     .req_write(request_write),
@@ -399,7 +397,6 @@ module vsc_vault
   vsc_scrub u_scrub (
     .ck_cmd(ck_cmd),
     .rst_cmd(rst_cmd),
-    .scan_en(scan_en),
     .init_busy(init_busy),
     .scrub_interval(timing.scrub_interval),
     .demand_insert(request_valid),
@@ -461,7 +458,6 @@ module vsc_vault
     .ck_dat(ck_dat),
     .rst_cmd(rst_cmd),
     .rst_dat(rst_dat),
-    .scan_en(scan_en),
     .dat_even(dat_even),
     .init_busy(init_busy),
     .read_latency(timing.read_latency),

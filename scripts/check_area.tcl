@@ -51,16 +51,12 @@ set micron [$block getDbUnitsPerMicron]
 # CELL CENSUS
 # Fillers and decaps are left out everywhere. Taps count as area but not as cells, since they have no
 # threshold flavour to choose. Hold repair names its buffers hold1, hold2 and so on; the top's routed ECO names its
-# delay cells eco_hold_N followed by a serial number. Spare cells (spare_*) count in utilization, since they hold
-# their sites, and stay out of the SLVT and hold-buffer shares, which are about the cells that the flow chose.
+# delay cells eco_hold_N followed by a serial number.
 set cell_area 0.0
 set cells 0
 set slvt_cells 0
 set hold_buffers 0
 set hold_area 0.0
-set spare_cells 0
-set spare_area 0.0
-set spare_flops 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -75,14 +71,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] eq "CORE_WELLTAP" || [regexp {^TAPCELL} $name]} continue
 
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_cells
-    set spare_area [expr {$spare_area + $area}]
-    if {[$master isSequential]} {
-      incr spare_flops
-    }
-    continue
-  }
   incr cells
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt_cells
@@ -91,19 +79,6 @@ foreach inst [$block getInsts] {
     incr hold_buffers
     set hold_area [expr {$hold_area + $area}]
   }
-}
-set design_area [expr {$cell_area - $spare_area}]
-
-# SPARES
-# Each cluster holds one flop, so the flops count the clusters.
-if {$spare_cells == 0 || $spare_flops == 0} {
-  verdict spares:count 0 "no spare cells (spare_*) found"
-} else {
-  set all_cells [expr {$cells + $spare_cells}]
-  verdict spares:count 1 [format \
-    "%d clusters, %d spare cells (%.2f%% of %d cells), %.1f um2 (%.2f%% of %.1f um2 of cells)" $spare_flops \
-    $spare_cells [expr {100.0 * $spare_cells / $all_cells}] $all_cells $spare_area \
-    [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 }
 
 # UTILIZATION
@@ -117,8 +92,8 @@ if {[dict exists $target utilization]} {
   } else {
     set utilization [expr {100.0 * $cell_area / $core_area}]
     verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-      [format "%.1f%% (%.1f of %.1f um2 of core, spares included), target %.1f%% (%.1f to %.1f)" $utilization \
-        $cell_area $core_area [dict get $target utilization] $low $high]
+      [format "%.1f%% (%.1f of %.1f um2 of core), target %.1f%% (%.1f to %.1f)" $utilization $cell_area $core_area \
+        [dict get $target utilization] $low $high]
   }
 }
 
@@ -182,19 +157,18 @@ if {$cells == 0} {
 } else {
   set share [expr {100.0 * $slvt_cells / $cells}]
   verdict slvt:share [expr {$share <= [dict get $target slvt]}] \
-    [format "%d of %d cells SLVT, spares left out (%.1f%%), limit %.1f%%" $slvt_cells $cells $share \
-      [dict get $target slvt]]
+    [format "%d of %d cells SLVT (%.1f%%), limit %.1f%%" $slvt_cells $cells $share [dict get $target slvt]]
 }
 
 # HOLD BUFFERS
 if {$cells == 0} {
   verdict hold:share 0 "no standard cells to count"
 } else {
-  set share [expr {100.0 * $hold_area / $design_area}]
+  set share [expr {100.0 * $hold_area / $cell_area}]
   set found [expr {$hold_buffers ? "$hold_buffers hold buffers" : "no hold buffer found"}]
   verdict hold:share [expr {$share < [dict get $target hold]}] \
-    [format "%s, %.1f of %.1f um2 of cells without spares (%.2f%%), limit under %.1f%%" $found $hold_area \
-      $design_area $share [dict get $target hold]]
+    [format "%s, %.1f of %.1f um2 of cells (%.2f%%), limit under %.1f%%" $found $hold_area $cell_area $share \
+      [dict get $target hold]]
 }
 
 finish

@@ -2,13 +2,6 @@
 set ::flat_scan_mode_budget 0
 source scripts/flat_design.tcl
 
-# The scan enable is the test enable of every register-group gate, and held at 1 in shift mode it would leave their
-# registers without a rising edge, as scan_mode would at the dividers (see scripts/flat_design.tcl). It is left free
-# for the same reason.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # LIMITS
 # Latencies count from the clock's source port. The vault alone leaves out the top's tree to its ck_cmd pin, planned
 # at 180 ps, so its insertion is held that much under the flat limits.
@@ -54,19 +47,12 @@ proc edge_latency {pin clock edge} {
 set sinks [dict create]
 set registers [dict create]
 set unclocked {}
-set spare_flops 0
 set macro_pins {}
 set falling_only {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $pin]
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-
-  # Spare flops have their clock tied low by design. The floorplan check holds them so.
-  if {[llength $clocks] == 0 && [regexp {(^|/)spare_\d+_\d+_dff/CLK$} $name]} {
-    incr spare_flops
-    continue
-  }
   if {[llength $clocks] != 1} {
     lappend unclocked "$name ([llength $clocks] clocks)"
     continue
@@ -90,7 +76,7 @@ foreach pin [all_registers -clock_pins] {
 }
 verdict clocks/$run [expr {[llength $unclocked] == 0 && [dict size $sinks] > 0}] \
   "[dict size $sinks] registers with one clock each, [llength $unclocked] with none or several, limit\
-    0 ($spare_flops spare flops with tied clocks left out)[first_of $unclocked]"
+    0[first_of $unclocked]"
 
 # In shift mode the ICG's SE pin is held at 1 by case analysis. OpenSTA then keeps only the cell's conditional
 # arcs, which the kit gives for the falling edge alone, so registers behind a clock gate see no rising SCK edge.
@@ -106,58 +92,19 @@ if {[llength $falling_only]} {
   }
 }
 
-# GATED REGISTERS
-# A register is gated when its clock passes, through clock buffers, an integrated clock gate other than a divider's.
-# The dividers are named, because shift mode declares no divided clock to find them by.
-set divider_gates {*u_dat_clock/u_gate/u_cell *u_clocks/u_link_gate/u_cell}
-set gate_of [dict create]
-set group_gates {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set gate_name [get_full_name $gate]
-  if {[llength [lmap pattern $divider_gates {expr {[string match $pattern $gate_name] ? 1 : [continue]}}]]} continue
-  lappend group_gates $gate_name
-  set queue [list [get_pins $gate_name/GCLK]]
-  while {[llength $queue]} {
-    set queue [lassign $queue driver]
-    foreach load [get_fanout -from $driver -flat -pin_levels 1] {
-      if {[get_property $load direction] ne "input"} continue
-      set cell [get_cells -of_objects $load]
-      if {[string match BUF* [get_property $cell ref_name]]} {
-        lappend queue [get_pins [get_full_name $cell]/Y]
-      } else {
-        dict set gate_of [get_full_name $load] $gate_name
-      }
-    }
-  }
-}
-
 set by_clock [dict create]
 set by_group [dict create]
-set gated_by_clock [dict create]
-set gated_by_group [dict create]
 dict for {name entry} $sinks {
   lassign $entry clock latency
   dict lappend by_clock $clock $latency
   dict lappend by_group [list $clock [group_of $name]] $latency
-  if {[dict exists $gate_of $name]} {
-    dict incr gated_by_clock $clock
-    dict incr gated_by_group [list $clock [group_of $name]]
-  }
-}
-proc gated {counts key} {
-  return [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
 }
 
 # LATENCY TABLE
-puts [format "%-8s %-10s %9s %9s %9s %9s %9s" clock group registers gated min_ps mean_ps max_ps]
+puts [format "%-8s %-10s %9s %9s %9s %9s" clock group registers min_ps mean_ps max_ps]
 foreach key [lsort [dict keys $by_group]] {
   set values [dict get $by_group $key]
-  puts [format "%-8s %-10s %9d %9d %9.1f %9.1f %9.1f" {*}$key [llength $values] [gated $gated_by_group $key] \
-    {*}[span $values]]
-}
-foreach clock [lsort [dict keys $by_clock]] {
-  puts "gated registers on $clock: [gated $gated_by_clock $clock] of [llength [dict get $by_clock $clock]],\
-    behind [llength $group_gates] group gates in the design"
+  puts [format "%-8s %-10s %9d %9.1f %9.1f %9.1f" {*}$key [llength $values] {*}[span $values]]
 }
 foreach entry [lsort -index 0 $macro_pins] {
   puts [format "macro clock pin %s: %.1f ps" {*}$entry]
@@ -211,14 +158,12 @@ foreach clock $expected {
   lassign [span [dict get $by_clock $clock]] low mean high
   set skew [expr {$high - $low}]
   verdict skew/$run/$clock [expr {$skew <= $skew_limit}] \
-    [format "%.1f ps over %d registers, %d of them gated (%.1f to %.1f ps, %s edge), limit %.1f ps" $skew \
-      [llength [dict get $by_clock $clock]] [gated $gated_by_clock $clock] $low $high \
-      [dict get {rise rising fall falling} $edge] $skew_limit]
+    [format "%.1f ps over %d registers (%.1f to %.1f ps, %s edge), limit %.1f ps" $skew \
+      [llength [dict get $by_clock $clock]] $low $high [dict get {rise rising fall falling} $edge] $skew_limit]
   if {$mode eq "func"} {
     set limit [dict get $insertion_limits $clock]
     verdict insertion/$run/$clock [expr {$high <= $limit}] \
-      [format "%.1f ps, mean %.1f ps over %d registers, %d of them gated, limit %.1f ps" $high $mean \
-        [llength [dict get $by_clock $clock]] [gated $gated_by_clock $clock] $limit]
+      [format "%.1f ps, mean %.1f ps, limit %.1f ps" $high $mean $limit]
   }
 }
 foreach clock [dict keys $by_clock] {
@@ -242,14 +187,10 @@ if {$mode eq "shift"} {
     }
     close $channel
     set by_func [dict create]
-    set gated_by_func [dict create]
     set missing 0
     dict for {name entry} $sinks {
       if {[dict exists $func_clock $name]} {
         dict lappend by_func [dict get $func_clock $name] [lindex $entry 1]
-        if {[dict exists $gate_of $name]} {
-          dict incr gated_by_func [dict get $func_clock $name]
-        }
       } else {
         incr missing
       }
@@ -259,8 +200,8 @@ if {$mode eq "shift"} {
       lassign [span $values] low mean high
       set limit [dict get $insertion_limits $clock]
       verdict insertion/$run/$clock [expr {$high <= $limit}] \
-        [format "%.1f ps, mean %.1f ps over %d %s registers, %d of them gated (%s edge), limit %.1f ps" $high $mean \
-          [llength $values] $clock [gated $gated_by_func $clock] [dict get {rise rising fall falling} $edge] $limit]
+        [format "%.1f ps, mean %.1f ps over %d %s registers (%s edge), limit %.1f ps" $high $mean [llength $values] \
+          $clock [dict get {rise rising fall falling} $edge] $limit]
     }
   }
 }
@@ -308,7 +249,6 @@ if {$mode eq "func"} {
 
   # The divided edge against the coincident CK_CMD edge: the difference of the two registers' latencies.
   set by_crossing [dict create]
-  set gated_pairs [dict create]
   set ranked {}
   foreach pair [dict keys $pairs] {
     lassign $pair launch capture
@@ -316,9 +256,6 @@ if {$mode eq "func"} {
     lassign [dict get $sinks $capture] capture_clock capture_latency
     set offset [expr {$launch_latency - $capture_latency}]
     dict lappend by_crossing "$launch_clock to $capture_clock" $offset
-    if {[dict exists $gate_of $launch] || [dict exists $gate_of $capture]} {
-      dict incr gated_pairs "$launch_clock to $capture_clock"
-    }
     lappend ranked [list [expr {abs($offset)}] $offset $launch $capture]
   }
   set crossings {{CK_CMD to CK_DAT} {CK_DAT to CK_CMD}}
@@ -335,16 +272,15 @@ if {$mode eq "func"} {
     set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
     lassign [span $offsets] low mean high
     verdict $item [expr {$worst <= $alignment_limit}] \
-      [format "worst %.1f ps over %d pairs, %d with a gated end (launch minus capture %.1f to %.1f ps), limit %.1f ps" \
-        $worst [llength $offsets] [gated $gated_pairs $crossing] $low $high $alignment_limit]
+      [format "worst %.1f ps over %d pairs (launch minus capture %.1f to %.1f ps), limit %.1f ps" $worst \
+        [llength $offsets] $low $high $alignment_limit]
   }
 
   puts ""
   puts "worst crossing pairs, launch minus capture latency:"
   foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 9] {
     lassign $entry size offset launch capture
-    set ends [lmap end [list $launch $capture] {expr {[dict exists $gate_of $end] ? "gated" : "free"}}]
-    puts [format "  %7.1f ps  %s -> %s (%s)" $offset $launch $capture [join $ends ", "]]
+    puts [format "  %7.1f ps  %s -> %s" $offset $launch $capture]
   }
 }
 

@@ -3,9 +3,9 @@ source flow/common.tcl
 set view $::env(GAP_VIEW)
 set lists $build/reports/hold_gap
 
-proc list_file {view mode {kind ""}} {
+proc list_file {view mode} {
   global lists
-  return ${lists}_${view}_$mode$kind.txt
+  return ${lists}_${view}_$mode.txt
 }
 
 # VIEWS
@@ -70,23 +70,6 @@ if {$view ne "compare"} {
   }
   close $out
   puts "hold gap: $count endpoints in [list_file $view $mode]"
-
-  # INPUT PORTS
-  # The worst hold path from each data input port, kept apart because a port's launch is its budget's reference
-  # register and the wire to its first register can be long.
-  set out [open [list_file $view $mode _ports] w]
-  set count 0
-  foreach port [get_ports -filter "direction == input"] {
-    set paths [find_timing_paths -path_delay min -from $port -group_path_count 1]
-    if {![llength $paths]} continue
-    set slack [get_property [lindex $paths 0] slack]
-    if {[string is double -strict $slack] && abs($slack) < 1e6} {
-      puts $out [format "%s %.2f" [get_full_name $port] $slack]
-      incr count
-    }
-  }
-  close $out
-  puts "hold gap: $count input ports in [list_file $view $mode _ports]"
   exit
 }
 
@@ -97,10 +80,6 @@ if {$view ne "compare"} {
 set near_limit 40.0
 set floor 4.0
 set margins {10 15 20 25}
-source flow/$level/settings_route.tcl
-if {[info exists placed_port_hold_margin]} {
-  set port_margin $placed_port_hold_margin
-}
 
 proc read_list {file} {
   if {![file exists $file]} {
@@ -178,37 +157,5 @@ foreach mode {func shift} {
   puts $report $line
   puts $report [format "%s %-5s final (6_final): worst hold %.2f ps" $level $mode \
                   [tcl::mathfunc::min {*}[dict values $slacks(final)]]]
-
-  # Input ports, with the scan inputs apart: the gap from the hold stage to the route, and the worst port after the
-  # route as measured and as predicted for the scan input margin.
-  set hold_ports [read_list [list_file hold $mode _ports]]
-  set route_ports [read_list [list_file route $mode _ports]]
-  foreach group {scan other} {
-    set gaps {}
-    set worst {}
-    set predicted {}
-    dict for {port slack} $hold_ports {
-      if {[string match ${scan_in_port}* $port] != ($group eq "scan")} continue
-      if {![dict exists $route_ports $port]} continue
-      set routed [dict get $route_ports $port]
-      lappend gaps [expr {$slack - $routed}]
-      lappend worst $routed
-      if {$group eq "scan" && [info exists port_margin]} {
-        lappend predicted [expr {max($slack, $port_margin) - ($slack - $routed)}]
-      }
-    }
-    if {![llength $gaps]} {
-      error "hold gap: no $group input port matched in $mode mode"
-    }
-    set gaps [lsort -real $gaps]
-    set line [format "%s %-5s %-5s input ports %4d  gap ps: median %6.2f  max %6.2f  worst after the route %6.2f" \
-                $level $mode $group [llength $gaps] [quantile $gaps 0.5] [lindex $gaps end] \
-                [tcl::mathfunc::min {*}$worst]]
-    if {[llength $predicted]} {
-      append line [format ", margin %d ps %.2f" $port_margin [tcl::mathfunc::min {*}$predicted]]
-    }
-    puts $line
-    puts $report $line
-  }
 }
 close $report

@@ -190,76 +190,6 @@ def vault_scan_bits():
     return bits
 
 
-# SPARES
-# Spare cells (spare_*) must stay off the chains. Every chain is walked in the netlist from its scan_in pin, through
-# buffers and inverters, to each SI pin, lockup latch D pin or spare flop D pin that it reaches.
-def read_instances(netlist):
-    text = Path(netlist).read_text()
-    instances = {}
-    loads = {}
-    for cell, name, body in re.findall(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);", text, re.M | re.S):
-        name = name.strip().lstrip("\\")
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
-        instances[name] = (cell, pins)
-        for pin, net in pins.items():
-            loads.setdefault(net, []).append((name, pin))
-    return instances, loads
-
-
-def next_stage(net, instances, loads):
-    nets = [net]
-    seen = set()
-    for _ in range(100):
-        following = []
-        for net in nets:
-            if not net:
-                continue
-            for name, pin in loads.get(net, []):
-                cell = instances[name][0]
-                if (pin == "SI" and cell.startswith("SDF")) or (pin == "D" and cell.startswith("DLL")):
-                    return name, instances[name][1].get("QN" if cell.startswith("SDF") else "Q")
-                if pin == "D" and name.startswith("spare_"):
-                    return name, instances[name][1].get("QN", instances[name][1].get("Q"))
-                if pin == "A" and re.match(r"(BUF|HB|INV)", cell) and instances[name][1].get("Y") not in seen:
-                    seen.add(instances[name][1].get("Y"))
-                    following.append(instances[name][1].get("Y"))
-        if not following:
-            return None, None
-        nets = following
-    return None, None
-
-
-def check_spares(netlist, chains, where):
-    instances, loads = read_instances(netlist)
-    spare_flops = {name for name, (cell, pins) in instances.items()
-                   if name.startswith("spare_") and re.match(r"(DFF|SDF)", cell)}
-    if not spare_flops:
-        return False, f"FAIL spares: no spare flop (spare_*) in {netlist}"
-    faults = []
-    for name in sorted(spare_flops):
-        cell, pins = instances[name]
-        clock = pins.get("CLK", "")
-        drivers = [driver for driver, pin in loads.get(clock, []) if pin in ("L", "H", "Y", "Q", "QN")]
-        if cell.startswith("SDF") or "SI" in pins:
-            faults.append(f"{name} is a scan flop ({cell})")
-        if len(drivers) != 1 or not instances[drivers[0]][0].startswith("TIELO"):
-            faults.append(f"{name} clocked from {clock or 'nothing'}, not a tie-low cell")
-    walked = 0
-    for chain in chains:
-        net = f"scan_in[{chain['input']}]"
-        for _ in range(chain["flops"] + 64):
-            stage, net = next_stage(net, instances, loads)
-            if stage is None or not net:
-                break
-            walked += 1
-            if stage in spare_flops:
-                faults.append(f"spare flop {stage} on chain {chain['label']}")
-    if faults:
-        return False, f"FAIL spares: {'; '.join(faults[:5])}{'; ...' if len(faults) > 5 else ''}{where}"
-    return True, (f"PASS spares: {len(spare_flops)} spare flops, each clocked by a tie-low cell, none among the "
-                  f"{walked} stages of {len(chains)} chains{where}")
-
-
 # CHAIN CHECK
 def read_trace(path, width, cycles):
     require(path, "simulation")
@@ -412,16 +342,6 @@ def main():
         inputs, outputs = read_trace(trace, width, cycles)
 
         # Verdicts
-        if level == "vsc_top":
-            spare_checks = [(netlist, [chain for chain in chains if chain["where"] == ""], ""),
-                            (vault_netlist, [dict(entry, label=str(entry["chain"])) for entry in vault_chains],
-                             " (vault)")]
-        else:
-            spare_checks = [(netlist, chains, "")]
-        for path, walked_chains, where in spare_checks:
-            ok, line = check_spares(path, walked_chains, where)
-            passed &= ok
-            emit(line)
         total = 0
         for chain in sorted(chains, key=lambda entry: entry["output"]):
             ok, line, length = check_chain(chain, inputs, outputs, cycles)

@@ -3,20 +3,11 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-work=${X_CHECK_WORK:-build/x_check}
+work=build/x_check
 mkdir -p "$work"
 
 # RTL FILES
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/vsc_top.json"))["files"]))')
-
-# A bad case gives a patch, which is applied to a copy of the RTL.
-if [ -n "${X_CHECK_PATCH:-}" ]; then
-  rm -rf "$work/src"
-  mkdir -p "$work/src"
-  cp -r rtl "$work/src/"
-  patch -s -p1 -d "$work/src" < "$X_CHECK_PATCH"
-  rtl=$(for file in $rtl; do printf "%s " "$work/src/$file"; done)
-fi
 
 # KIT CELLS UNDER THE NAMES THE RTL USES
 # The kit's Verilog models exist only for RVT cells, so each LVT cell of the RTL's wrappers
@@ -54,17 +45,12 @@ proc
 bwmuxmap
 opt_clean
 write_verilog -noattr $work/vsc_top_elaborated.v
-write_json $work/vsc_top_elaborated.json
 EOF
 yosys -q -l "$work/elaborate.log" -s "$work/elaborate.ys"
 
-# GATED GROUPS
-# The registers behind every register-group clock gate must be known from the end of reset on.
-python3 scripts/x_check_groups.py "$work/vsc_top_elaborated.json" "$work/gated_groups.vh" $rtl
-
 # SIMULATE
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-iverilog -g2012 -gno-specify -I "$work" -o "$work/x_check.vvp" -s vsc_x_check \
+iverilog -g2012 -gno-specify -o "$work/x_check.vvp" -s vsc_x_check \
   "$work/vsc_top_elaborated.v" "$work/cells_lvt.v" \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   tb/models/fakeram7_64x256.sv scripts/sim_x_check.sv

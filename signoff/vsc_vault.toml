@@ -58,9 +58,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the RTL ties scan_out low"
-
-# POWER GOALS
-# Release 2.0 gates the clocks of idle register groups. Release 1.1 read 7.24 mW on the stream workload (run R8).
-[[goal]]
-figure = "power_mw"
-max = 6.2

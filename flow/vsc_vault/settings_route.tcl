@@ -14,11 +14,6 @@ set hold_cells */HB*xp67_ASAP7_75t_*
 # (doc/clock_tree.rst).
 set placed_hold_margin 13
 set placed_hold_crossings {}
-# The scan inputs take their own margin. From the hold stage to the extracted final vault of run R8 they lost up to
-# 19.5 ps (scan_in[6]), and 4 ps plus that rounds up to 24 ps. Their budgets count from CK_CMD in func mode and from
-# SCK in shift mode.
-set placed_port_hold_margin 24
-set placed_port_hold_clocks {func CK_CMD shift SCK}
 
 # ROUTING
 set routing_adjustment 0.25

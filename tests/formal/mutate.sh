@@ -15,19 +15,19 @@ case $name in
     new="1'b0" ;;
   queue_epoch_reset)
     # The reset no longer applies to epoch, which takes its normal next value instead.
-    line=487
-    old="payload_epoch <= 1'b0;"
-    new="payload_epoch <= req_epoch;" ;;
+    line=432
+    old="epoch <= '0;"
+    new="epoch <= (epoch & ~insert[DEMAND-1:0]) | ({DEMAND{req_epoch}} & insert[DEMAND-1:0]);" ;;
   queue_epoch_bad)
-    line=368
+    line=357
     old="cpl_epoch <= choice_epoch;"
     new="cpl_epoch <= choice_epoch | choice_write;" ;;
   queue_read_space)
-    line=303
+    line=292
     old="read_space = read_count <="
     new="read_space = {read_count[ISSUE_FIFO_BITS:1], 1'b1} <=" ;;
   queue_read_space_bad)
-    line=303
+    line=292
     old="read_space = read_count <="
     new="read_space = {read_count[ISSUE_FIFO_BITS:2], 2'b11} <=" ;;
   *)

@@ -133,7 +133,7 @@ module queue_epoch_miter
 
   // QUEUES
   `define QUEUE_PORTS(out) \
-    .ck_cmd(ck_cmd), .scan_en(1'b0), .rst_cmd(rst_cmd), .init_busy(init_busy), \
+    .ck_cmd(ck_cmd), .rst_cmd(rst_cmd), .init_busy(init_busy), \
     .req_valid(req_valid), .req_write(req_write), .req_address(req_address), .req_tag(req_tag), \
     .req_slot(req_slot), .req_epoch(req_epoch), .req_credit(out.req_credit), \
     .cpl_valid(out.cpl_valid), .cpl_ready(cpl_ready), .cpl_tag(out.cpl_tag), .cpl_opcode(out.cpl_opcode), \

@@ -15,40 +15,11 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 
 ## Status
 
-Release 2.0 is in progress: release 1.2's function as the new base, with clock gating of idle register groups and
-spare-cell clusters for metal-only ECOs. Its RTL, bench results, gate checks and flow stages have landed, and no
-release run of 2.0 exists yet, so the tables below are those of releases 1.1 and 1.2. What stands now:
-
-- the refresh postponement of release 1.2 is folded into `rtl/`, `model/` and `tb/`, and the testbench of release
-  1.2 is locked (`signoff lock` passes);
-- 21 clock gates in the vault (1,928 of 4,441 flops) and 18 at the top (5,196 of 9,012 flops), each a
-  `vsc_clk_gate` named for its group with its test enable on `scan_en` and its enable the group's load or its
-  domain's reset (`doc/spec.rst`, "Clock gating"); the bench passes at both levels with throughput 16.03 cycles per
-  line and read latency 22, mutants are caught 30 of 30 and 19 of 20 (vault) and 27 of 30 and 19 of 20 (top),
-  line and branch coverage are 99.4% or more at both levels, and the four-state simulation finds all 102 gated
-  groups known after reset;
-- three measured candidates stay free because their enable would not come from registers of the gate's own clock:
-  the vault's DFI write register and read word, and the top's CK_LNK request payload;
-- synthesis gives 30,973 vault cells (release 1.1: 33,802) and 39,721 top cells (40,152);
-- spare clusters on a 21.6 um grid, placed as fixed cells before global placement (`flow/spares.tcl`): 18 clusters
-  (252 cells) in the vault and 72 (1,008 cells) at the top, known to the area, floorplan and scan shift checks;
-- the clock stage builds a branch below each gate, levels and balances it against the free registers, and checks
-  skew and crossing alignment at SS and FF before the route (`doc/clock_tree.rst`);
-- the enable rates (`make enable-rates`), the power by group (`make power-groups`) and the gate check
-  (`make check-gates`), each with its bad cases.
-
-Runs R11 and T19 (`runs/r11_t19_gating.rst`, sources of commits 82ae917 and 5b54756) took both levels as far as
-global route. The vault passes its clock check at the tree stage and at global route (CK_CMD skew 47.0 ps, worst
-crossing pair 42.6 ps at SS, both within limits but three to four times release 1.1's), with setup +32.2 ps, hold
-+9.7 ps at FF, no overflow and 60.6% utilization at global route. The top's tree with gates is far too long: at
-global route its registers' mean arrival is 724.7 ps, over the 600 ps insertion limit, and setup was -55.3 ps
-before repair when the run was cut off.
-
-Open for release 2.0: the top's clock tree with gates, the detailed route and sign-off of both levels, the power
-goals (vault 6.2 mW, top 74.0 mW, the top's own logic 13.0 mW, none measured yet), every routed figure, the own
-checks in shift mode on the gated design, the top's spare picture, the release run, and the rows of
-`signoff/pending` (three surviving mutants that the locked bench cannot catch, and the vault's utilization below
-62%).
+Release 2.0 is in progress: release 1.2's function as the new base, with the refresh postponement of release 1.2
+folded into `rtl/`, `model/` and `tb/`, and the testbench of release 1.2 locked (`signoff lock`). Clock gating of idle
+register groups and spare-cell clusters for metal-only ECOs are the work of this release; no figure of release 2.0
+exists yet, and the tables below are those of releases 1.1 and 1.2. `make signoff`, `make ci` and the sign-off
+configurations `signoff/vsc_vault.toml` and `signoff/vsc_top.toml` serve release 2.0.
 
 Release 1.2 is commit 8d5cb06, and stays buildable from it: `git checkout 8d5cb06 && make -k -j2 signoff` builds
 release 1.1 and its ECO from an empty `build/` (about 3 h 30 min).
@@ -150,9 +121,8 @@ Open:
 - the views that the top's own flow and sign-off read still give one output arrival a corner (the latest at SS and
   TT, the earliest at FF), so hold read from them at SS and TT is optimistic; flat timing judges them, and the
   hand-off's early and late views carry both;
-- the vault's worst hold (+2.7 ps) is a port path from `scan_in` into the first flop of its chain; release 2.0's
-  hold stage repairs the scan inputs to 24 ps (the measured 19.5 ps loss to the route plus 4 ps), and the routed
-  result is not yet measured;
+- the vault's worst hold (+2.7 ps) is a port path from `scan_in` into the first flop of its chain, whose budget
+  counts from the register nearest the mean clock arrival, so the margin before the route does not reach it;
 - the surviving top mutant `rtl/vsc_rsp_arbiter.sv:234` differs at the arbiter's ports after a link reset
   (`make formal-arbiter-trace`). At the top's ports it moves a response by one CK_LNK cycle, delays
   `lnk_req_ready` or swaps two responses, none of which the specification constrains; the link reset sweep of the
@@ -164,10 +134,12 @@ Open:
   the SDC gives two; `wrdata_en` is low at that edge, so the PHY takes no data from it;
 - sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T16);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
-  that drive no register; with resistance-aware layer assignment (release 2.0's flow) 54% of the vault's leaf wire
-  lies on M4 to M6 at global route, at 1.9% more vias, and detailed routing of that is not yet measured;
-- the top's control mutant 94 (`vsc_scrub.sv:120`) survives, its set-aside proof stops undecided, and the locked
-  bench has no test for it (listed in `signoff/pending`);
+  that drive no register;
+- the top's control mutant 94 (`vsc_scrub.sv:119`) survives under the ECO's configuration, whose proof that set it
+  aside in T16 stopped undecided (19 of 20 control mutants caught);
+- the comment above the top's DFI read-data multicycle (`constraints/vsc_top/func.sdc`) still says that nothing
+  checks the inputs' launch phase; the SDC is an input of every top stage, so it is left as released;
+- one RTL comment in `rtl/vsc_dfi_cmd.sv` says "our reset"; an RTL edit would rebuild every stage.
 
 ## Release 1.2
 
