@@ -18,6 +18,8 @@ CK_DAT (divide-by-2) and CK_LNK (divide-by-4) are synchronous to CK_CMD. Their p
 CK_CMD rising edge. A CK_CMD cycle that starts at a CK_DAT rising edge is called an even cycle. The ports
 ``lnk_phase`` and ``dfi{k}_dat_phase`` toggle at every rising edge of their clock, so a neighbour can find the
 phase. Both rest at 0 while ``rst_cmd_n`` is in effect, and ``lnk_phase`` keeps toggling through link resets.
+After the release of ``rst_cmd_n``, ``lnk_phase`` first toggles at edge *s* or *s* + 4 and ``dfi{k}_dat_phase`` at
+*s* + 4 (*s* as in `Resets`_), and then at every rising edge of its clock.
 
 Top ports
 ---------
@@ -155,6 +157,8 @@ bits       field       values
 [43:42]    opcode      0 read, 1 write, 2 configuration write, 3 reserved
 =========  ==========  =====================================================
 
+The block never compares tags, so outstanding requests may share one.
+
 The address selects one 64-byte line. Its bits [5:0] are ignored. The rest are decoded as:
 
 =========  ==============================================
@@ -237,16 +241,19 @@ WR to RD, any bank                                  ``t_wtr``
 RD to WR, any bank                                  ``t_rtw``
 ==================================================  ============================
 
+A spacing counts with the value in force when its first command is issued. A ``t_ccd`` raised between two columns,
+for example, first applies to the spacing that starts at the second of them.
+
 Further rules:
 
 - ACT goes only to a precharged bank, RD and WR only to the bank's open row, and REF only to a precharged bank.
 - RD and WR are sent only in even cycles, so that every line starts on a CK_DAT edge.
 - A bank refresh (REF) is due for bank *b* first *b* + 1 refresh intervals (``refresh_interval``) after
   initialisation ends and then once every 16 intervals, so the banks are staggered one interval apart.
-- A due refresh waits while demand requests wait for its bank, for at most ``REFRESH_POSTPONE`` intervals, and
-  then claims the bank. From release 1.2 ``REFRESH_POSTPONE`` is 2, and every bank is refreshed at least once in
-  every window of 20 refresh intervals, counted from the end of initialisation. In release 1.1 the postponement is 4
-  intervals and the window 24. The window is derived in *Aubagne-VSC specification*, section "Refresh and scrub".
+- A due refresh claims its bank as given in `Picking order`_. From release 1.2 ``REFRESH_POSTPONE`` is 2, and
+  every bank is refreshed at least once in every window of 20 refresh intervals, counted from the end of
+  initialisation. In release 1.1 the postponement is 4 intervals and the window 24. The window is derived in
+  *Aubagne-VSC specification*, section "Refresh and scrub".
 - No command goes to a bank between its REF and the end of ``t_rfc``.
 - At most 16 reads and 16 writes are in flight in a vault, counted from the column command to the outcome.
 
@@ -262,8 +269,8 @@ so it takes four CK_DAT cycles. Beat *i* of a line carries bytes 8\ *i* to 8\ *i
 - Read: for a RD in cycle *c*, ``rddata_en`` is ``11`` in the four CK_DAT cycles that start at cycles *c* + RL
   to *c* + RL + 6 (RL = ``read_latency``). The PHY returns the beats in command order, two at a time with
   ``rddata_valid`` at ``11``, from 1 to 8 CK_DAT cycles after the matching ``rddata_en`` cycle. A CK_DAT cycle
-  whose ``rddata_valid`` is not ``11`` carries no beats. Beats that arrive while no read is waiting for them are
-  dropped.
+  whose ``rddata_valid`` is not ``11`` carries no beats. Outside ``INIT_WAIT`` the PHY sends no beats while no
+  read waits, and the assertion ``pairs_expected`` (``rtl/vsc_datapath.sv``) reports any.
 - ``read_latency`` may be set from 4 to 62 and ``write_latency`` from 8 to 62. Both are even, and only bits [5:1]
   are used. The least write latency is set by the write-buffer fetch (see `Vault partition ports`_).
 - Neither latency may be changed while a data window is open.
@@ -320,8 +327,8 @@ by a data-path reset is skipped, and the line is read again on the next pass.
 If the line has a corrected beat and no uncorrectable beat, a rewrite becomes pending, and the scrubber writes the
 corrected line back from its own line register. A line with any uncorrectable beat is never written back.
 
-- A demand write to the line that enters the queue after the scrub read and before the rewrite's WR is sent cancels
-  the rewrite.
+- A demand write to the line that enters the queue after the scrub read was queued and before the rewrite's WR is
+  sent cancels the rewrite.
 - Otherwise every demand read and write to the line waits from the time the rewrite is pending until its outcome,
   which comes after its last beat has been sent.
 - A rewrite cut by a data-path reset is repeated before any demand access to the line. A repeat is never cancelled.
@@ -359,7 +366,7 @@ Picking order
 
 Each vault picks at most one command per cycle. Among the requests whose command is legal, it takes the first of:
 
-#. a refresh that has claimed its bank, after waiting ``REFRESH_POSTPONE`` intervals
+#. a refresh that has claimed its bank
 #. an overdue scrub command, which has waited one ``scrub_interval``
 #. a demand row hit, oldest first
 #. any other demand command, oldest first
@@ -368,6 +375,9 @@ Each vault picks at most one command per cycle. Among the requests whose command
 ACT and PRE go to a bank only for the bank's owner, which is the first of: a refresh that has claimed the bank, an
 overdue scrub, the oldest waiting entry to the bank, a due refresh, and the scrub. Every other requester uses only
 the row that is open. This avoids livelock between requesters that want different rows of one bank.
+
+A due refresh claims its bank at once when no demand request waits for it, and otherwise ``REFRESH_POSTPONE``
+intervals after its due time. A claimed refresh keeps the bank until its REF.
 
 Three rules keep the order fair:
 
@@ -379,9 +389,12 @@ Three rules keep the order fair:
      - effect
    * - direction turn
      - A column that has waited ``TURN_WAIT`` (24) cycles for the data bus direction holds back columns of the other
-       kind until it goes.
+       kind until it goes or no column of its kind waits any more. When a PRE closes the row of the waiting column,
+       columns of the other kind go again 6 cycles after the PRE.
    * - miss turn
-     - After ``HIT_STREAK`` (16) columns while a row miss waits, columns are held until an ACT or PRE has gone out.
+     - After ``HIT_STREAK`` (16) columns while any queued request that is not held by a same-line dependency needs
+       an ACT or PRE, columns are held until an ACT or PRE has gone out. Columns go again 4 cycles after that ACT or
+       PRE.
    * - fresh row
      - A newly opened row is not precharged before its first column, except during a miss turn.
 
@@ -407,6 +420,10 @@ still hold open rows, a refresh or read data in flight. During that wait the vau
 ``rddata_valid``. It then sends PREA, waits ``t_rp`` and starts serving. ``lnk_req_ready`` stays low until every
 vault has finished this sequence.
 
+The refresh window restarts at the end of initialisation. Across ``rst_cmd_n`` a bank can therefore go up to
+2 (16 + ``REFRESH_POSTPONE``) intervals plus the reset and ``INIT_WAIT`` without a REF, and DRAM contents are not
+kept.
+
 ``rst_dat_n``
 ~~~~~~~~~~~~~
 
@@ -429,7 +446,8 @@ has ended and every data window opened before it has closed.
 ~~~~~~~~~~~~~
 
 ``rst_lnk_n`` clears the link pipelines. While it is in effect, ``lnk_req_ready`` and ``lnk_rsp_valid`` are low.
-Requests still queued at the link when it takes effect are dropped and never answered.
+Requests still queued at the link when it takes effect are dropped and never answered. A request taken up to and at
+the CK_LNK edge at which ``lnk_req_ready`` falls is dropped too.
 
 Every request carries a link epoch bit, which comes back with its completion. At the end of each link reset the
 epoch toggles, as soon as no request of the new epoch value is outstanding, and ``lnk_req_ready`` stays low until it
@@ -458,13 +476,16 @@ the block to these bounds.
   Legal means the DFI rules with the registers in force and the picking order. Commands to one bank are at least 2
   cycles apart, and an ACT is at least 2 cycles after any ACT or REF.
 - A request taken at the link gets its first command within 24 cycles when no vault has more than 12 older requests
-  outstanding and no response is held back.
+  outstanding, no response is held back, and no older request or refresh wants its bank.
 - After ``rst_cmd_n``, PREA is sent in cycle *s* + ``INIT_WAIT`` + 1 and initialisation ends ``t_rp`` later.
 - A REF is never sent before it is due, and owed refreshes are served oldest first. A due refresh whose bank has no
   demand is sent within max(``t_ras``, ``t_wtp``, ``t_rtp``) + ``t_rp`` + max(``t_rrd``, ``t_faw``) + 16 cycles of its
   due time, or of the previous REF if refresh has fallen behind. While demand has waited for the bank since before
   the refresh was due, the refresh claims the bank exactly ``REFRESH_POSTPONE`` intervals after its due time (2 from
-  release 1.2, 4 in release 1.1), and its PRE and REF follow within the same closing time.
+  release 1.2, 4 in release 1.1), and its PRE and REF follow within the same closing time. Commands to the bank that
+  were picked before the claim still reach the DFI up to 4 cycles after it.
+- When refresh has fallen behind, only the oldest owed refresh claims its bank, ``REFRESH_POSTPONE`` intervals after
+  its due time or right after the previous REF, whichever is later.
 - After a write to ``refresh_interval`` an idle vault settles within a few intervals to refreshes one new interval
   apart.
 - Scrub reads are queued at least ``scrub_interval`` apart. On an idle vault they are ``scrub_interval`` apart within
@@ -504,7 +525,7 @@ and ``rst_dat_n`` are synchronous to CK_CMD, active low, and come from the top's
    * - ``req_valid``
      - in
      - 1
-     - a request enters the queue in this cycle
+     - a request for the queue is presented in this cycle
    * - ``req_opcode``
      - in
      - 1
@@ -558,6 +579,8 @@ Rules at the vault's ports:
 
 - After ``rst_cmd_n`` and initialisation the vault pulses ``req_credit`` once for each of its ``QUEUE_DEPTH``
   entries. The top starts with no credit, so it sends a request only against a credit it holds.
+- A request on ``req_valid`` in cycle *x* is in the queue from *x* + 2, and its first command reaches the DFI in
+  *x* + 5 at the earliest.
 - ``cpl_ready`` is registered on both sides. The vault shows a completion for one cycle, holds ``cpl_valid`` low for
   the next cycle and then shows the same completion or another. A transfer is a cycle in which ``cpl_valid`` and
   ``cpl_ready`` are both high, so a vault passes at most one completion every two cycles.

@@ -156,9 +156,9 @@ the length of its timing pipelines and window queues.
 A read is admitted only with a queue credit and a free line in the vault's read-return buffer, so that buffer never
 overflows. The PHY returns two 72-bit beats per CK_DAT cycle. They pass two decoders, are assembled into 256-bit
 words, cross 2:1 into CK_CMD and are written into the read-return buffer. Inside the vault this takes 6 CK_CMD
-cycles, from the cycle in which the PHY starts driving the last pair of beats to the buffer's write registers. The
-vault raises ``cpl_valid`` only after the second word has been written. The response arbiter then reads the two
-words and sends the flit.
+cycles, from the cycle in which the PHY starts driving the last pair of beats to the cycle in which ``rbuf_wr_en``
+carries the second word. The vault raises ``cpl_valid`` only after the second word has been written. The response
+arbiter then reads the two words and sends the flit.
 
 Completions are flow controlled by ``cpl_ready``. A queue entry, with the credit that it holds, is freed only when
 its completion has been taken. When the link holds ``lnk_rsp_ready`` low, completions wait in the vault queues, the
@@ -187,9 +187,9 @@ Ordering rules
   reset drops.
 - The scrubber has its own queue entry, which holds no credit. A scrub read never passes an older queued write to
   its line, and nothing depends on the scrub entry.
-- A demand write that enters the queue between a scrub read and its rewrite's WR cancels the rewrite. Any other
-  demand access to the line waits from the time the rewrite is pending until its outcome. A rewrite repeated after
-  a cut is never cancelled.
+- A demand write that enters the queue after a scrub read was queued and before the rewrite's WR cancels the
+  rewrite. Any other demand access to the line waits from the time the rewrite is pending until its outcome. A
+  rewrite repeated after a cut is never cancelled.
 - A bank takes no command from its REF until t_rfc has passed, and no bank's refresh is postponed past its
   deadline.
 
@@ -818,11 +818,13 @@ CK_LNK cycles, or 28 CK_CMD cycles. The budget in CK_CMD cycles:
    * - total
      - 22
 
-That leaves 6 cycles in hand. The RTL keeps to the budget. The vault takes 6 cycles, from the cycle in which the PHY
-starts driving the last pair of beats to the read-return buffer's write registers, against the first two rows. The
-top takes 13 to 16 cycles, from the cycle in which ``rbuf_wr_en`` carries the second word to ``lnk_rsp_valid``,
-against the other five rows, and the spread is the wait for the CK_LNK edge. The testbench's ``latency`` run
-measures 22 CK_CMD cycles at ``QUEUE_DEPTH`` 16.
+That leaves 6 cycles in hand. The vault takes 4 cycles from the sampling CK_DAT edge to the cycle in which
+``rbuf_wr_en`` carries the second word, against 6 for the first two rows. Counted from the cycle in which the PHY
+starts driving the last pair of beats, these are the 6 cycles given in `Data flow`_. The top takes 16 or 18 cycles from
+the cycle in which ``rbuf_wr_en`` carries the second word to ``lnk_rsp_valid``, against 16 for the other five rows, and
+the spread is the wait for the CK_LNK edge. A single read on an idle block therefore takes 20 or 22 cycles from the
+sampling edge, within the total of 22, for every vault and PHY delays of 1 to 8 CK_DAT cycles. The testbench's
+``latency`` run measures 22 CK_CMD cycles at ``QUEUE_DEPTH`` 16.
 
 Throughput
 ----------
