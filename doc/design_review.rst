@@ -65,9 +65,10 @@ that run exists.
      - At the top each vault is a Liberty view, so a CK_DAT declared on the vault's divider matches nothing, and the
        DFI data ports are timed in one CK_CMD cycle, leaving 1,176.5 - 940 - 35.3 = 201 ps for the vault.
      - serious
-     - The top's SDC times ``dfi{k}_dat_*`` on CK_CMD with a multicycle of 2 for setup and 1 for hold, with a written
-       reason and a check that these ports change only at CK_DAT edges. The vault's run and the flat timing script
-       time them on CK_DAT.
+     - The top's SDC times ``dfi{k}_dat_*`` against a virtual CK_DAT with CK_DAT's period and 70.6 ps of setup
+       uncertainty, with a multicycle of 2 for setup and 1 for hold from and to CK_CMD, a written reason and a
+       check that these ports change only at CK_DAT edges. Flat timing uses the same virtual clock, and the vault's
+       run times them on its CK_DAT with 70 ps of the budget left to the top's port buffer and channel wire.
      - the top's sign-off run in func mode, the flat timing script
      - open
    * - R6

@@ -207,7 +207,7 @@ and that an output may change right after it.
      -
      - 470 ps and 0 ps
    * - ``dfi{k}_dat_*``, ``dfi{k}_dat_phase`` included
-     - CK_DAT, 2,353 ps
+     - CK_DAT, 2,353 ps (virtual at the top)
      - 940 ps and 0 ps
      - 940 ps and 0 ps
    * - ``rst_cmd_n``, ``rst_dat_n``, ``rst_lnk_n``
@@ -219,17 +219,19 @@ and that an output may change right after it.
      - false paths, since nothing drives or samples them in func mode
      - false paths
 
-The vault's own SDC times its DFI data ports on CK_DAT. At the top each vault is a Liberty view, so the top's SDC
-times ``dfi{k}_dat_*`` on CK_CMD with a multicycle of 2 for setup and 1 for hold.
+The vault's own SDC times its DFI data ports on CK_DAT with 1,010 ps outside, the 940 ps of the die's pins and
+70 ps for the top's port buffer and channel wire. At the top each vault is a Liberty view against ``ck_cmd``, so
+the top's SDC times ``dfi{k}_dat_*`` against a virtual CK_DAT whose latency is the mean CK_CMD arrival, with a
+multicycle of 2 for setup and 1 for hold from and to CK_CMD.
 
 In shift mode every ``lnk_*``, ``dfi*`` and ``scan_in`` input and every output has 3,000 ps (30% of the SCK period)
 outside, counted from the mean SCK arrival, and the resets are bounded to one SCK period.
 
 Both modes set a setup uncertainty of 3% of each period (35.3, 70.6, 141.2 and 300 ps for CK_CMD, CK_DAT, CK_LNK and
-SCK), a hold uncertainty of 8 ps, derates of 5% early and late (10% on the SRAM), a BUFx4_ASAP7_75t_R driving every
-input, 4 fF on every output, a transition limit of 250 ps and a fanout limit of 32. R3 and T11 signed off with the
-same link and DFI budgets. The false paths of the scan ports in func mode came with R4 and T12, in place of a
-budget of half a CK_CMD period.
+SCK), the larger of the two on paths between clocks, a hold uncertainty of 8 ps, derates of 5% early and late (10% on
+the SRAM), a BUFx4_ASAP7_75t_R driving every input, 4 fF on every output, a transition limit of 250 ps and a fanout
+limit of 32. R3 and T11 signed off with the same link and DFI command budgets. The false paths of the scan ports in
+func mode came with R4 and T12, in place of a budget of half a CK_CMD period.
 
 Pins
 ----
@@ -503,8 +505,9 @@ Netlist, GDS and SDC
 
 The netlist leaves out taps, fillers and decaps, which have no Liberty view. The GDS contains them. The kit ships no
 layout for the SRAM macro (fakeram7_64x256), so the GDS refers to it by cell name only. The SDC of the top times
-the ``dfi{k}_dat_*`` ports on CK_CMD with a multicycle of 2, because a vault drives and samples them only at CK_DAT
-edges.
+the ``dfi{k}_dat_*`` ports against a virtual CK_DAT with a multicycle of 2 from and to CK_CMD, because a vault
+drives and samples them only at CK_DAT edges. Its latency is written in as the mean CK_CMD arrival that the session
+measured at that corner.
 
 The SDC files count port budgets from the register nearest the mean clock arrival. The constraints in the repository
 choose that register with ``at_mean_arrival``, a procedure of the sign-off installation. ``make handoff`` reads them
@@ -639,7 +642,8 @@ Limits of the views
 - **Divided-clock ports.** The Liberty views know only CK_CMD, so the checks and arcs of the ``lnk_*`` and
   ``dfi{k}_dat_*`` ports are against ``ck_cmd``. When the chip times the top from its Liberty, its constraints must
   give these ports the multicycles of their clock as the top's own SDC does for the vaults: 4 for setup and 3 for
-  hold on ``lnk_*``, and 2 and 1 on ``dfi{k}_dat_*`` (``-start`` for outputs, ``-end`` for inputs).
+  hold on ``lnk_*``, and 2 and 1 on ``dfi{k}_dat_*`` (``-start`` for outputs, ``-end`` for inputs), with the setup
+  uncertainty of the divided clock, 141.2 ps and 70.6 ps.
 - **Vault views against flat timing.** On T15 with R7's views, counted from the same port reference registers,
   the top reads no vault pin more than 2.0 ps more optimistically than flat timing over the 50 worst pins of each
   kind, mode and check (``u_vault_3/scan_in[6]``, shift setup at SS; func setup at inputs +1.1 ps, hold at FF

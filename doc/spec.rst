@@ -307,8 +307,10 @@ Clocks, modes and resets
      - 300 ps
      - scan shift only
 
-Setup uncertainty is 3% of each period and hold uncertainty is 8 ps for every clock. The divided clocks are
-synchronous to CK_CMD, and no clock is asynchronous.
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps for every clock. A path between two clocks of
+different periods takes the larger setup uncertainty of the two, in both directions, because the multicycle paths
+of `Crossings`_ give it a full period of the slower clock. The divided clocks are synchronous to CK_CMD, and no
+clock is asynchronous.
 
 At the top, ``ck_cmd`` and ``sck`` meet in a ``vsc_clk_mux`` selected by ``scan_mode``. Its output is the CK_CMD
 root, which feeds the top's registers, the SRAMs, the CK_LNK clock gate and the ``ck_cmd`` pin of each vault.
@@ -471,17 +473,43 @@ phase register (``dat_even`` in the vault).
      - top transmit
      - setup 4, hold 3, ``-start``
      - The CK_CMD register changes only at an edge that coincides with a CK_LNK edge.
-   * - ``dfi{k}_dat_*`` on CK_CMD
+   * - CK_CMD to and from ``dfi{k}_dat_*``
      - top SDC
      - setup 2, hold 1, ``-start`` out, ``-end`` in
-     - At the top each vault is a Liberty view, so CK_DAT cannot be declared. The vault drives and samples these
-       ports only at CK_DAT edges.
+     - At the top each vault is a Liberty view whose arcs and checks are against ``ck_cmd``, and the ports are
+       timed against a virtual CK_DAT. The vault drives and samples them only at CK_DAT edges.
 
 Most launching and capturing registers carry an assertion in the RTL that they change only on their stated phase,
 and the testbench checks that the ``dfi{k}_dat_*`` outputs change only at CK_DAT edges. `Timing exceptions`_ names
-each check and the paths that have none. The vault's own run and the flat
-timing script time the DFI data ports against CK_DAT. Without the exception the top would see
-1,176.5 - 940 - 35.3 = 201 ps for the path inside the vault, against 2,353 - 940 - 70.6 = 1,342 ps at the vault.
+each check and the paths that have none.
+
+DFI data budget
+~~~~~~~~~~~~~~~
+
+The DFI data ports are timed against CK_DAT in every run that sees them, with 940 ps outside the die's pins and
+70.6 ps of setup uncertainty. A write-data output therefore has to arrive 2,353 - 940 - 70.6 = 1,342.4 ps after its
+CK_DAT edge, and a read-data input has the same time from the die's pin to its capture register. The top has no
+CK_DAT of its own, so its SDC declares a virtual CK_DAT with the divider's edges for these ports. Its latency is
+the top's mean CK_CMD arrival, from which every other port budget of the top counts, and the latency plan puts the
+vaults' CK_DAT registers at the same 520 ps. Flat timing uses the same virtual clock under the name CK_DAT_PHY,
+since the vaults' CK_DAT is declared there.
+
+Part of the 1,342.4 ps is spent at the top, between the vault's pin and the die's pin, so the vault's own run
+counts its DFI data budget from its pin with the top's share added. The share comes from the floorplan. The die's
+DFI pins of vault *k* stand on the south edge within the vault's own x span, 1 um in from each end, and the vault's
+DFI pins on its south edge within the same span, 4.32 um higher across the DFI channel. The longest route between
+the two is therefore 58.75 + 4.32 = 63.1 um. It holds one port buffer of the top (BUFx4_ASAP7_75t_L, placed by
+``buffer_ports``) and the wire. At SS, with the flow's signal wire (32.3 ohm and 0.173 fF per um):
+
+- the wire is 10.9 fF and 2.04 kohm, 12.4 ps by Elmore with the next buffer's 0.53 fF input
+- the vault's port buffer takes 44.3 ps into the wire where its own run gives it 34.6 ps into 4 fF
+- the top's port buffer takes 40.5 ps into the 4 fF at the die's pin
+
+Together that is 12.4 + (44.3 - 34.6) + 40.5 = 62.6 ps for an output, and the same for an input, where the top's
+buffer drives the wire into the vault's port buffer. With the 5% late derate it is 65.7 ps. We give the top 70 ps,
+so the vault's SDC and sign-off configuration set 940 + 70 = 1,010 ps outside its DFI data pins. The vault then has
+2,353 - 1,010 - 70.6 = 1,272.4 ps from its CK_DAT edge to its pin. The minimum delays stay at 0 ps at both levels,
+since the top's share only adds to hold.
 
 Each divided-clock interface toward a neighbour carries its phase. ``lnk_phase`` and ``dfi{k}_dat_phase`` are
 registers in the divided domain that toggle at each of its rising edges.
@@ -535,36 +563,23 @@ own port checks report as named results at the end of each run.
        coincide with a CK_LNK edge.
      - ``launch_phase`` in ``rtl/vsc_link_tx.sv`` for ``held_header``, ``held_data`` and ``sent``. None for
        ``write_pointer``, which has no path into CK_LNK.
-   * - to ``dfi{k}_dat_wrdata``, ``_wrdata_en``, ``_rddata_en`` and ``_phase``
+   * - from CK_CMD to ``dfi{k}_dat_wrdata``, ``_wrdata_en``, ``_rddata_en`` and ``_phase``
      - ``vsc_top/func.sdc``
-     - CK_CMD, standing in for CK_DAT
+     - CK_CMD to the virtual CK_DAT
      - setup 2, hold 1, ``-start``
-     - Each vault is a Liberty view at the top, so CK_DAT cannot be declared. The vault drives these ports from
-       CK_DAT registers.
+     - Each vault is a Liberty view at the top, so its output arcs start at every CK_CMD edge. The vault drives
+       these ports from CK_DAT registers.
      - ``dfi_data_on_ck_dat_edges`` in ``tb/vsc_tb.sv`` for data and enables. The phase output is that check's
        reference, and its toggle every two cycles is checked in ``tb/vsc_tb_dram.sv`` and reported in
        ``link_on_ck_lnk_edges``.
-   * - from ``dfi{k}_dat_rddata`` and ``_rddata_valid``
+   * - from ``dfi{k}_dat_rddata`` and ``_rddata_valid`` to CK_CMD
      - ``vsc_top/func.sdc``
-     - CK_CMD, standing in for CK_DAT
+     - the virtual CK_DAT to CK_CMD
      - setup 2, hold 1, ``-end``
      - The PHY launches these ports at CK_DAT edges, and the vault samples them only with CK_DAT registers.
      - ``rddata_launch_phase`` and ``rddata_capture_phase`` in ``tb/vsc_tb.sv``, reported as
        ``dfi_read_data_on_ck_dat_edges``. The CK_DAT edges at which ``read_beats`` and ``read_pair_in`` capture
        are taken from ``dfi{k}_dat_phase``. A PHY one CK_CMD period late fails both (``make bench-cases``).
-   * - from CK_DAT to ``dfi{k}_dat_wrdata``, ``_wrdata_en``, ``_rddata_en`` and ``_phase``
-     - ``flat/func.sdc``
-     - CK_DAT to CK_CMD
-     - setup 2, hold 1, ``-end``
-     - Flat timing keeps the top's budgets against CK_CMD, and the registers behind these ports are CK_DAT
-       registers there, so the two CK_CMD periods count at the capture side.
-     - As for the top's row.
-   * - from ``dfi{k}_dat_rddata`` and ``_rddata_valid`` to CK_DAT
-     - ``flat/func.sdc``
-     - CK_CMD to CK_DAT
-     - setup 2, hold 1, ``-start``
-     - As for the outputs, with the two periods counted at the launch side.
-     - As for the top's row.
 
 The phase registers that gate the crossings are checked against the clocks themselves. ``link_phase_aligned`` in
 ``vsc_link_tx`` checks that ``link_end`` falls exactly in the cycles that end at a toggle of ``lnk_phase``, a
@@ -603,6 +618,16 @@ The other exceptions:
      - ``vsc_top/func.sdc``, ``flat/func.sdc``
      - ``u_clocks/u_link_gate/u_cell/GCLK``
      - As for CK_DAT, with one edge in four.
+   * - virtual clock CK_DAT, with the mean CK_CMD arrival as its latency
+     - ``vsc_top/func.sdc``, and ``flat/func.sdc`` as CK_DAT_PHY
+     - ``dfi{k}_dat_*`` port delays
+     - The top has no CK_DAT of its own. The latency keeps these budgets counted from the same arrival as the
+       top's other ports (see `DFI data budget`_).
+   * - setup uncertainty between clocks
+     - every ``func.sdc``
+     - CK_CMD and CK_DAT, CK_CMD and CK_LNK, both directions
+     - The larger figure of the two clocks, since the crossings' multicycle paths give a period of the slower
+       clock. From CK_DAT and CK_LNK to CK_CMD this is more than the capture clock's 35.3 ps.
    * - case analysis 0
      - ``vsc_vault/func.sdc``, ``vsc_top/func.sdc``
      - ``scan_mode``, ``scan_en``
@@ -625,10 +650,11 @@ The other exceptions:
 ``scripts/flat_sdc.tcl`` builds the flat constraints from the top's. It replaces the top's clock and DFI data
 sections with those of ``flat/func.sdc`` and adds the vault crossings under each ``u_vault_*``. The top's case
 analysis, scan false paths, reset bounds and link multicycle paths hold flat as written. The DFI data ports keep
-the top's budgets against CK_CMD, with the multicycle paths written from and to CK_DAT. Every port budget counts
-from the register that the top's own run chose (``at_mean_arrival`` on the vault views), which flat timing reads
-from that run, because with the vaults' registers in the mean the choice moves. The constraints contain no clock
-groups, disabled arcs or minimum delays. The vault's reset and scan ports are timed as synchronous partition ports
+the top's budgets against CK_DAT_PHY, whose edges coincide with the vaults' CK_DAT, so they need no multicycle path
+flat. Every port budget counts from the register that the top's own run chose (``at_mean_arrival`` on the vault
+views), which flat timing reads from that run, because with the vaults' registers in the mean the choice moves.
+CK_DAT_PHY takes its latency from the CK_CMD register chosen there. The constraints contain no clock groups,
+disabled arcs or minimum delays. The vault's reset and scan ports are timed as synchronous partition ports
 and carry no exception.
 
 Clock latency plan

@@ -46,8 +46,9 @@ if {![dict size $reference]} {
 }
 
 # HAND-OFF COPY
-# Every at_mean_arrival becomes the register clock pin that it returned, and the helper's source line goes. The
-# clocks are propagated at the end, as at_mean_arrival did for the built tree.
+# Every at_mean_arrival becomes the register clock pin that it returned, every mean_clock_arrival the number that it
+# returns in this session, and the helper's source line goes. The clocks are propagated at the end, as
+# at_mean_arrival did for the built tree.
 set input [open $source]
 set lines [split [string trimright [read $input]] \n]
 close $input
@@ -75,6 +76,11 @@ foreach line $lines {
     lappend copy "# Reference register of $clock, nearest its mean register latency on $run at $corner"
     set line [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] \
       $line]
+  }
+  if {[regexp {\[mean_clock_arrival\s+(\S+)\]} $line -> clock]} {
+    set arrival [format %.3f [mean_clock_arrival $clock]]
+    lappend copy "# Mean arrival of $clock at its registers on $run at $corner"
+    set line [string map [list "\[mean_clock_arrival $clock\]" $arrival] $line]
   }
   if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/} $line]} {
     error "$source still needs the sign-off helper after the copy: $line"

@@ -15,3 +15,14 @@ proc at_mean_arrival {clock} {
   }
   return [list -clock $clock -reference_pin $pin]
 }
+
+# A virtual clock's latency is read at the same register, as the arrival of the clock's rising edge there.
+proc mean_clock_arrival {clock {corner ""}} {
+  set pin [lindex [at_mean_arrival $clock] end]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set name [get_name [get_clocks $clock]]
+  if {![dict exists $arrivals $name] || [dict size [dict get $arrivals $name]] != 1} {
+    error "mean_clock_arrival: no single arrival of $clock at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [lindex [dict get $arrivals $name] 1]]
+}

@@ -16,8 +16,10 @@ sdc = ["constraints/vsc_vault/func.sdc"]
 name = "shift"
 sdc = ["constraints/vsc_vault/shift.sdc"]
 
-# The DFI budgets are the specification's. The partition ports have no budget of their own there: both ends are
-# CK_CMD registers, and 700 ps of the period go to the top's side of each port.
+# The DFI command budget is the specification's. The DFI data ports add to the specification's 940 ps the 70 ps
+# that the top's port buffer and channel wire take between this pin and the die's. The partition ports have no
+# budget of their own there: both ends are CK_CMD registers, and 700 ps of the period go to the top's side of each
+# port.
 [[timing.port]]
 name = "dfi_cmd_*"
 modes = ["func"]
@@ -28,8 +30,8 @@ load_ff = 4
 [[timing.port]]
 name = "dfi_dat_*"
 modes = ["func"]
-input_ns = [0.0, 0.94]
-output_ns = [0.0, 0.94]
+input_ns = [0.0, 1.01]
+output_ns = [0.0, 1.01]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

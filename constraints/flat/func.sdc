@@ -17,30 +17,35 @@ create_generated_clock -name CK_DAT -source [get_ports ck_cmd] -edges {1 2 5} \
 create_generated_clock -name CK_LNK -source [get_ports ck_cmd] -edges {1 2 9} \
   [get_pins u_clocks/u_link_gate/u_cell/GCLK]
 
-# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps.
-set_clock_uncertainty -setup [expr {ceil(0.3 * $cmd_period) / 10}] [get_clocks CK_CMD]
-set_clock_uncertainty -setup [expr {ceil(0.3 * $dat_period) / 10}] [get_clocks CK_DAT]
-set_clock_uncertainty -setup [expr {ceil(0.3 * $lnk_period) / 10}] [get_clocks CK_LNK]
+# The die's DFI data pins are timed against a virtual clock with CK_DAT's edges, which stands for the top's CK_DAT.
+create_clock -name CK_DAT_PHY -period $dat_period -waveform [list 0 [expr {0.5 * $cmd_period}]]
+
+# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps. A path between two clocks of different
+# periods takes the larger of their two figures in both directions, because its multicycle gives it a period of the
+# slower clock.
+set cmd_uncertainty [expr {ceil(0.3 * $cmd_period) / 10}]
+set dat_uncertainty [expr {ceil(0.3 * $dat_period) / 10}]
+set lnk_uncertainty [expr {ceil(0.3 * $lnk_period) / 10}]
+set_clock_uncertainty -setup $cmd_uncertainty [get_clocks CK_CMD]
+set_clock_uncertainty -setup $dat_uncertainty [get_clocks {CK_DAT CK_DAT_PHY}]
+set_clock_uncertainty -setup $lnk_uncertainty [get_clocks CK_LNK]
+set_clock_uncertainty -setup $dat_uncertainty -from [get_clocks CK_CMD] -to [get_clocks CK_DAT]
+set_clock_uncertainty -setup $dat_uncertainty -from [get_clocks CK_DAT] -to [get_clocks CK_CMD]
+set_clock_uncertainty -setup $lnk_uncertainty -from [get_clocks CK_CMD] -to [get_clocks CK_LNK]
+set_clock_uncertainty -setup $lnk_uncertainty -from [get_clocks CK_LNK] -to [get_clocks CK_CMD]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # DFI DATA
-# The top's budgets hold flat, against CK_CMD as at the top, where the vault is a Liberty view and CK_DAT is not
-# seen. Flat, the DFI data registers are clocked by CK_DAT and change or load only at CK_CMD edges that are also
-# CK_DAT edges, so the two CK_CMD periods of the top's multicycle paths are counted from the CK_DAT side. Hold stays
-# on the launch edge for outputs and on the capture edge before it for inputs. The testbench checks that the outputs
-# change only at CK_DAT edges, and that the inputs change only at CK_DAT edges and hold until the capture two CK_CMD
-# periods later (rddata_launch_phase, rddata_capture_phase).
-set outside [at_mean_arrival CK_CMD]
+# The top's budgets hold flat, counted from the top's mean CK_CMD arrival as at the top. Flat, the registers behind
+# these ports are CK_DAT registers, whose edges coincide with those of CK_DAT_PHY, so the paths have one CK_DAT
+# period and need no multicycle.
+set_clock_latency [mean_clock_arrival CK_CMD] [get_clocks CK_DAT_PHY]
 set dfi_data_inputs [get_ports -filter "direction == input" dfi*_dat_*]
 set dfi_data_outputs [get_ports -filter "direction == output" dfi*_dat_*]
-set_input_delay {*}$outside -max 940 $dfi_data_inputs
-set_input_delay {*}$outside -min 0 $dfi_data_inputs
-set_output_delay {*}$outside -max 940 $dfi_data_outputs
-set_output_delay {*}$outside -min 0 $dfi_data_outputs
-set_multicycle_path -setup 2 -end -from [get_clocks CK_DAT] -to $dfi_data_outputs
-set_multicycle_path -hold 1 -end -from [get_clocks CK_DAT] -to $dfi_data_outputs
-set_multicycle_path -setup 2 -start -from $dfi_data_inputs -to [get_clocks CK_DAT]
-set_multicycle_path -hold 1 -start -from $dfi_data_inputs -to [get_clocks CK_DAT]
+set_input_delay -clock CK_DAT_PHY -max 940 $dfi_data_inputs
+set_input_delay -clock CK_DAT_PHY -min 0 $dfi_data_inputs
+set_output_delay -clock CK_DAT_PHY -max 940 $dfi_data_outputs
+set_output_delay -clock CK_DAT_PHY -min 0 $dfi_data_outputs
 
 # VAULT CROSSINGS
 # The cell lists are the vault's own, under each copy's instance. A list that matches nothing stops the run, since a

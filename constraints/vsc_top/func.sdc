@@ -3,6 +3,7 @@ source /opt/signoff/sdc.tcl
 # CLOCKS
 # CK_CMD passes the root clock mux, which scan_mode holds on ck_cmd in func mode.
 set cmd_period 1176.5
+set dat_period [expr {2 * $cmd_period}]
 set lnk_period [expr {4 * $cmd_period}]
 create_clock -name CK_CMD -period $cmd_period [get_ports ck_cmd]
 
@@ -10,9 +11,23 @@ create_clock -name CK_CMD -period $cmd_period [get_ports ck_cmd]
 # period. It is declared on the gate's own output so that the tree builder sees one clock at that pin.
 create_generated_clock -name CK_LNK -source [get_ports ck_cmd] -edges {1 2 9} [get_pins u_clocks/u_link_gate/u_cell/GCLK]
 
-# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps.
-set_clock_uncertainty -setup [expr {ceil(0.3 * $cmd_period) / 10}] [get_clocks CK_CMD]
-set_clock_uncertainty -setup [expr {ceil(0.3 * $lnk_period) / 10}] [get_clocks CK_LNK]
+# CK_DAT is divided inside each vault, which is a Liberty view here, so it is declared as a virtual clock with the
+# divider's edges and times only the DFI data ports.
+create_clock -name CK_DAT -period $dat_period -waveform [list 0 [expr {0.5 * $cmd_period}]]
+
+# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps. A path between two clocks of different
+# periods takes the larger of their two figures in both directions, because its multicycle gives it a period of the
+# slower clock.
+set cmd_uncertainty [expr {ceil(0.3 * $cmd_period) / 10}]
+set dat_uncertainty [expr {ceil(0.3 * $dat_period) / 10}]
+set lnk_uncertainty [expr {ceil(0.3 * $lnk_period) / 10}]
+set_clock_uncertainty -setup $cmd_uncertainty [get_clocks CK_CMD]
+set_clock_uncertainty -setup $dat_uncertainty [get_clocks CK_DAT]
+set_clock_uncertainty -setup $lnk_uncertainty [get_clocks CK_LNK]
+set_clock_uncertainty -setup $dat_uncertainty -from [get_clocks CK_CMD] -to [get_clocks CK_DAT]
+set_clock_uncertainty -setup $dat_uncertainty -from [get_clocks CK_DAT] -to [get_clocks CK_CMD]
+set_clock_uncertainty -setup $lnk_uncertainty -from [get_clocks CK_CMD] -to [get_clocks CK_LNK]
+set_clock_uncertainty -setup $lnk_uncertainty -from [get_clocks CK_LNK] -to [get_clocks CK_CMD]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
@@ -50,22 +65,27 @@ set_output_delay {*}$outside -max 470 $dfi_commands
 set_output_delay {*}$outside -min 0 $dfi_commands
 
 # DFI DATA
-# Each vault is a Liberty view here, so CK_DAT cannot be declared inside it, and its DFI data ports are timed
-# against CK_CMD. The vault drives and samples them only at CK_DAT edges, every second CK_CMD edge, so outputs
-# get two CK_CMD periods from the launch edge and inputs two periods to the capture edge. Hold stays on the
-# launch edge for outputs and on the capture edge before it for inputs. The PHY launches the read data at CK_DAT
-# edges, which dfi{k}_dat_phase marks. The testbench asserts that the outputs change only at CK_DAT edges and
-# that the read data hold from their CK_DAT launch edge to the capture edge two periods later.
+# The vault drives and samples these ports only with CK_DAT registers. They count from the top's mean CK_CMD
+# arrival, as the other port budgets do, so CK_DAT takes that arrival as its latency. The PHY launches the read
+# data at CK_DAT edges, which dfi{k}_dat_phase marks.
+set_clock_latency [mean_clock_arrival CK_CMD] [get_clocks CK_DAT]
 set dfi_data_inputs [get_ports -filter "direction == input" dfi*_dat_*]
 set dfi_data_outputs [get_ports -filter "direction == output" dfi*_dat_*]
-set_input_delay {*}$outside -max 940 $dfi_data_inputs
-set_input_delay {*}$outside -min 0 $dfi_data_inputs
-set_output_delay {*}$outside -max 940 $dfi_data_outputs
-set_output_delay {*}$outside -min 0 $dfi_data_outputs
-set_multicycle_path -setup 2 -start -to $dfi_data_outputs
-set_multicycle_path -hold 1 -start -to $dfi_data_outputs
-set_multicycle_path -setup 2 -end -from $dfi_data_inputs
-set_multicycle_path -hold 1 -end -from $dfi_data_inputs
+set_input_delay -clock CK_DAT -max 940 $dfi_data_inputs
+set_input_delay -clock CK_DAT -min 0 $dfi_data_inputs
+set_output_delay -clock CK_DAT -max 940 $dfi_data_outputs
+set_output_delay -clock CK_DAT -min 0 $dfi_data_outputs
+
+# The vault's view puts its CK_DAT registers behind ck_cmd, so these paths start or end at every CK_CMD edge. The
+# vault changes the outputs only at CK_CMD edges that are also CK_DAT edges, so they get two CK_CMD periods from the
+# launch edge, one CK_DAT period, with hold on the launch edge. It samples the inputs only at those edges, so they
+# get two CK_CMD periods to the capture edge, with hold on the edge of their launch. The testbench asserts that the
+# outputs change only at CK_DAT edges and that the read data hold from their CK_DAT launch edge to the capture edge
+# two CK_CMD periods later.
+set_multicycle_path -setup 2 -start -from [get_clocks CK_CMD] -to $dfi_data_outputs
+set_multicycle_path -hold 1 -start -from [get_clocks CK_CMD] -to $dfi_data_outputs
+set_multicycle_path -setup 2 -end -from $dfi_data_inputs -to [get_clocks CK_CMD]
+set_multicycle_path -hold 1 -end -from $dfi_data_inputs -to [get_clocks CK_CMD]
 
 # SCAN PORTS
 # Nothing drives or samples the scan ports in func mode. The tester holds scan_in still, and scan_in reaches only SI

@@ -9,9 +9,15 @@ create_clock -name CK_CMD -period $cmd_period [get_ports ck_cmd]
 # period. It is declared on the gate's own output so that the tree builder sees one clock at that pin.
 create_generated_clock -name CK_DAT -source [get_ports ck_cmd] -edges {1 2 5} [get_pins u_dat_clock/u_gate/u_cell/GCLK]
 
-# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps.
-set_clock_uncertainty -setup [expr {ceil(0.3 * $cmd_period) / 10}] [get_clocks CK_CMD]
-set_clock_uncertainty -setup [expr {ceil(0.3 * $dat_period) / 10}] [get_clocks CK_DAT]
+# Setup uncertainty is 3% of each period, rounded up to the next 0.1 ps. A path between two clocks of different
+# periods takes the larger of their two figures in both directions, because its multicycle gives it a period of the
+# slower clock.
+set cmd_uncertainty [expr {ceil(0.3 * $cmd_period) / 10}]
+set dat_uncertainty [expr {ceil(0.3 * $dat_period) / 10}]
+set_clock_uncertainty -setup $cmd_uncertainty [get_clocks CK_CMD]
+set_clock_uncertainty -setup $dat_uncertainty [get_clocks CK_DAT]
+set_clock_uncertainty -setup $dat_uncertainty -from [get_clocks CK_CMD] -to [get_clocks CK_DAT]
+set_clock_uncertainty -setup $dat_uncertainty -from [get_clocks CK_DAT] -to [get_clocks CK_CMD]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
@@ -47,12 +53,15 @@ set_output_delay {*}$outside -max 470 [get_ports dfi_cmd_*]
 set_output_delay {*}$outside -min 0 [get_ports dfi_cmd_*]
 
 # DFI DATA
+# The 940 ps outside count from the die's pins. The top's port buffer and the channel wire between this pin and the
+# die's pin take 70 ps of the period, so the vault sees 1,010 ps outside.
+set dfi_data_budget 1010
 set outside [at_mean_arrival CK_DAT]
 set dfi_data_inputs [get_ports -filter "direction == input" dfi_dat_*]
 set dfi_data_outputs [get_ports -filter "direction == output" dfi_dat_*]
-set_input_delay {*}$outside -max 940 $dfi_data_inputs
+set_input_delay {*}$outside -max $dfi_data_budget $dfi_data_inputs
 set_input_delay {*}$outside -min 0 $dfi_data_inputs
-set_output_delay {*}$outside -max 940 $dfi_data_outputs
+set_output_delay {*}$outside -max $dfi_data_budget $dfi_data_outputs
 set_output_delay {*}$outside -min 0 $dfi_data_outputs
 
 # CROSSINGS
