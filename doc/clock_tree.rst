@@ -11,8 +11,8 @@ specification*, section "Clock latency plan". The plan has four parts:
   placed on the CK_CMD tree so that the mean CK_DAT register arrival matches the mean CK_CMD arrival.
 - At the top, the registers are balanced to the arrival at the vault registers, which lie a whole vault tree behind
   each ``ck_cmd`` pin, and the CK_LNK gate (``u_clocks/u_link_gate/u_cell``) is balanced like the vault's gate.
-- The eight SRAM clock pins are clocked ahead of the registers around them, so the macro's 50 ps hold is met with few
-  buffers. Their spare setup pays for it.
+- The eight SRAM clock pins are clocked 20 to 50 ps ahead of the registers' mean, so the macro's 50 ps hold is met
+  with few buffers. Their spare setup pays for it. They count in the domain's skew, which bounds their lead.
 
 The balance uses the mean clock arrival at each group of registers, the same measure from which the SDC counts its port
 budgets. Every step is measured with parasitics estimated from placement.
@@ -87,7 +87,9 @@ net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the
    logic strips just above the SRAM row, and one right above each pin in the channel, so that the branch nets carry
    no vault pin load (23 fF each). The builder's buffers left without a load are removed.
 5. Each SRAM clock pin is connected to the input net of the nearest CK_CMD leaf buffer. It then climbs one level at a
-   time, at most three levels, while it arrives less than 30 ps before the registers' mean.
+   time, at most three levels, while it arrives less than 30 ps before the registers' mean. A pin that ends more
+   than 50 ps ahead gets padding buffers (``clock_sram_lead_*``) in front of it, one a round, and a buffer that takes
+   it under 20 ps is taken back (``early_clock_lead`` in the route settings).
 6. The root net is followed through its single-load buffers to the net where the vault branch and the register
    branch part. The vault registers' arrival is taken as the mean arrival at the four ``ck_cmd`` pins plus the
    vault's mean register latency from its views. Padding buffers go on the early branch until the two agree.
@@ -95,7 +97,9 @@ net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the
 
 The SRAM pins hang inside the register tree, so the padding of step 6 delays them together with the registers. The
 global-route stage repeats step 6 on the router's estimates before any repair, with its own padding buffers
-(``clock_route_padding_*``).
+(``clock_route_padding_*``), and then bounds each SRAM pin's lead to the same 20 to 50 ps window
+(``clock_route_sram_lead_*``). With the bound at the tree stage alone, on placement estimates, the routed SRAM pins of
+run T16 arrived 96 to 145 ps before the registers' mean, and CK_CMD spanned 176.8 ps with them.
 
 The top's global route assigns layers by resistance (``global_route -resistance_aware``, in every incremental
 route too). The channel under the SRAMs is full on every horizontal layer, and without it the router took the long
@@ -141,7 +145,7 @@ Tolerances
    * - vault registers against top registers
      - 15 ps
    * - SRAM clock pin against the top registers' mean
-     - climbs while less than 30 ps early, at most three levels
+     - 20 to 50 ps early: climbs while less than 30 ps early, at most three levels, and is padded while more than 50
 
 Repair after the tree
 ---------------------

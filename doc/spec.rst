@@ -679,9 +679,9 @@ one ratio, measured at the first tree and estimated at about 0.56 (a 520 ps path
      - 520 ps, within 30 ps
      - 600 ps CK_CMD, 710 ps divided
    * - SRAM clock pins
-     - one tree level (30 to 50 ps) ahead of the registers
+     - one tree level (20 to 50 ps) ahead of the registers' mean
      -
-   * - skew in one domain, registers only, func and shift
+   * - skew in one domain, registers and SRAM clock pins, func and shift
      - 60 ps
      - 100 ps
    * - divided edge against the coincident CK_CMD edge at each crossing pair, SS and FF
@@ -690,7 +690,9 @@ one ratio, measured at the first tree and estimated at about 0.56 (a 520 ps path
 
 The vault's CK_CMD tree is built to match its CK_DAT tree, and the top's registers are balanced to the vaults'
 arrival (180 + 340 = 520 ps), not to the shortest tree. The SRAMs are clocked early on purpose. Their inputs then
-meet the macro's 50 ps hold with few buffers, and about 600 ps of spare setup at the SRAM pays for it. The kit's
+meet the macro's 50 ps hold with few buffers, and about 600 ps of spare setup at the SRAM pays for it. The SRAM
+clock pins are sinks of CK_CMD and count in its skew, so their lead is held to 50 ps at most. With the top's
+registers spread about 37 ps on either side of their mean (run T16), that keeps the domain near 90 ps. The kit's
 view of the SRAM is typical only and sign-off derates it by 10%, so every figure through the macro is an estimate.
 
 Floorplan

@@ -31,7 +31,8 @@ proc span {values} {
 
 # REGISTER CLOCK PINS
 # A latency is the mean of the early and late arrival of a clock edge, which takes the OCV derates out. Only
-# standard cells count as registers. The SRAM clock pins are clocked early on purpose and are listed apart.
+# standard cells count as registers. The SRAM clock pins are listed apart and count in their clock's skew and
+# insertion.
 proc edge_latency {pin clock edge} {
   set early [get_property $pin arrival_min_$edge]
   set late [get_property $pin arrival_max_$edge]
@@ -68,7 +69,7 @@ foreach pin [all_registers -clock_pins] {
     lappend falling_only $name
   }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name]]} {
-    lappend macro_pins [list $name [expr {$rise ne "" ? $rise : $fall}]]
+    lappend macro_pins [list $name $clock $rise $fall]
     continue
   }
   dict set sinks $name [list $clock $rise $pin $fall]
@@ -100,13 +101,27 @@ dict for {name entry} $sinks {
   dict lappend by_group [list $clock [group_of $name]] $latency
 }
 
+# MACRO CLOCK PINS
+set macro_by_clock [dict create]
+set macro_latencies {}
+foreach entry $macro_pins {
+  lassign $entry name clock rise fall
+  set latency [expr {$edge eq "rise" && $rise ne "" ? $rise : $fall}]
+  if {$latency eq ""} {
+    verdict clocks/$run/$name 0 "macro clock pin $name receives no [dict get {rise rising fall falling} $edge] edge"
+    continue
+  }
+  dict lappend macro_by_clock $clock $latency
+  lappend macro_latencies [list $name $latency]
+}
+
 # LATENCY TABLE
 puts [format "%-8s %-10s %9s %9s %9s %9s" clock group registers min_ps mean_ps max_ps]
 foreach key [lsort [dict keys $by_group]] {
   set values [dict get $by_group $key]
   puts [format "%-8s %-10s %9d %9.1f %9.1f %9.1f" {*}$key [llength $values] {*}[span $values]]
 }
-foreach entry [lsort -index 0 $macro_pins] {
+foreach entry [lsort -index 0 $macro_latencies] {
   puts [format "macro clock pin %s: %.1f ps" {*}$entry]
 }
 
@@ -155,15 +170,23 @@ foreach clock $expected {
     verdict insertion/$run/$clock 0 "no register is clocked by $clock"
     continue
   }
+  set macros [expr {[dict exists $macro_by_clock $clock] ? [dict get $macro_by_clock $clock] : {}}]
   lassign [span [dict get $by_clock $clock]] low mean high
+  lassign [span [concat [dict get $by_clock $clock] $macros]] low - high
   set skew [expr {$high - $low}]
   verdict skew/$run/$clock [expr {$skew <= $skew_limit}] \
-    [format "%.1f ps over %d registers (%.1f to %.1f ps, %s edge), limit %.1f ps" $skew \
-      [llength [dict get $by_clock $clock]] $low $high [dict get {rise rising fall falling} $edge] $skew_limit]
+    [format "%.1f ps over %d registers and %d macro clock pins (%.1f to %.1f ps, %s edge), limit %.1f ps" $skew \
+      [llength [dict get $by_clock $clock]] [llength $macros] $low $high [dict get {rise rising fall falling} $edge] \
+      $skew_limit]
+  if {[llength $macros]} {
+    lassign [span $macros] macro_low - macro_high
+    puts [format "%s macro clock pins %.1f to %.1f ps, %.1f to %.1f ps before the registers' mean of %.1f ps" \
+      $clock $macro_low $macro_high [expr {$mean - $macro_high}] [expr {$mean - $macro_low}] $mean]
+  }
   if {$mode eq "func"} {
     set limit [dict get $insertion_limits $clock]
     verdict insertion/$run/$clock [expr {$high <= $limit}] \
-      [format "%.1f ps, mean %.1f ps, limit %.1f ps" $high $mean $limit]
+      [format "%.1f ps, registers' mean %.1f ps, limit %.1f ps" $high $mean $limit]
   }
 }
 foreach clock [dict keys $by_clock] {

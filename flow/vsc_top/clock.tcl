@@ -215,7 +215,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # SRAM CLOCK PINS
 # Each SRAM clock pin goes on the CK_CMD register tree ahead of the registers around it, so its inputs meet the
 # macro's hold with few buffers, and its spare setup pays for it. It starts on the input of the nearest leaf buffer
-# and climbs at most three levels while it arrives less than 30 ps before the registers' mean.
+# and climbs at most three levels while it arrives less than 30 ps before the registers' mean. The pins count in
+# the domain's skew, so their lead is also bounded from above (early_clock_lead).
 set link_tree {}
 set queue [list [[$block findITerm u_clocks/u_link_gate/u_cell/GCLK] getNet]]
 while {[llength $queue]} {
@@ -275,8 +276,12 @@ for {set climb 0} {$climb < 3} {incr climb} {
   estimate_parasitics -placement
 }
 
-# REGISTERS AGAINST THE VAULTS
+# The climb leaves some pins a whole level early. Those get padding up to the window.
 set clock_estimate -placement
+set clock_padding_prefix clock_sram_lead
+bound_early_leads [lmap sink $early_sinks {lindex $sink 0}] {*}$early_clock_lead
+
+# REGISTERS AGAINST THE VAULTS
 set clock_padding_prefix clock_root_padding
 balance_vaults
 

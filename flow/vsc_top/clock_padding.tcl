@@ -116,3 +116,93 @@ proc balance_vaults {} {
     set count [expr {max(1, int(round(abs($gap) / $step)))}]
   }
 }
+
+# SRAM CLOCK LEAD
+# The SRAM clock pins hang on the register tree ahead of the registers. Each pin that arrives more than the
+# window's upper end before the registers' mean gets a padding buffer in front of it, one a round, beside the pin
+# and outside the macro's halo. A buffer that takes its pin past the window's lower end is taken back, and that pin
+# is left there.
+proc bound_early_leads {iterms low high} {
+  global clock_padding_buffer clock_padding_prefix clock_estimate macro_halo_x
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set count 0
+  set settled {}
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics $clock_estimate
+    set mean [mean_clock_arrival CK_CMD]
+    set early {}
+    foreach iterm $iterms {
+      set name [[$iterm getInst] getName]
+      set lead [expr {$mean - [pin_arrival [get_pins $name/clk]]}]
+      if {$lead > $high && $name ni $settled} {
+        lappend early [list $iterm $lead]
+      }
+    }
+    if {![llength $early]} break
+
+    if {$clock_estimate eq "-global_routing"} {
+      global_route -start_incremental
+      detailed_placement
+    }
+    set added {}
+    foreach entry $early {
+      lassign $entry iterm lead
+      set name [[$iterm getInst] getName]
+      lassign [$iterm getAvgXY] valid x y
+      set buffer_name ${clock_padding_prefix}_$count
+      insert_buffer -buffer_cell $clock_padding_buffer -net [[$iterm getNet] getName] \
+        -load_pins [get_pins $name/clk] \
+        -location [list [expr {double($x) / $micron - $macro_halo_x - 1.0}] [expr {double($y) / $micron}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      lappend added [list $iterm [net_driver [$iterm getNet]] $lead]
+      incr count
+    }
+    if {$clock_estimate eq "-global_routing"} {
+      detailed_placement
+      global_route -end_incremental -allow_congestion -resistance_aware
+    }
+
+    estimate_parasitics $clock_estimate
+    set mean [mean_clock_arrival CK_CMD]
+    set late {}
+    foreach entry $added {
+      lassign $entry iterm buffer before
+      set name [[$iterm getInst] getName]
+      set lead [expr {$mean - [pin_arrival [get_pins $name/clk]]}]
+      puts [format "clock lead: $name %.1f ps before the registers' mean behind [$buffer getName], was %.1f ps" \
+        $lead $before]
+      if {$lead < $low} {
+        lappend late [list $iterm $buffer]
+      }
+    }
+    if {[llength $late]} {
+      if {$clock_estimate eq "-global_routing"} {
+        global_route -start_incremental
+      }
+      foreach entry $late {
+        lassign $entry iterm buffer
+        set name [[$iterm getInst] getName]
+        set input [[$buffer findITerm A] getNet]
+        set output_net [$iterm getNet]
+        puts "clock lead: $name is under [format %.1f $low] ps, so [$buffer getName] is taken back"
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        $iterm connect $input
+        lappend settled $name
+      }
+      if {$clock_estimate eq "-global_routing"} {
+        global_route -end_incremental -allow_congestion -resistance_aware
+      }
+    }
+  }
+  estimate_parasitics $clock_estimate
+  set mean [mean_clock_arrival CK_CMD]
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    set arrival [pin_arrival [get_pins $name/clk]]
+    puts [format "clock lead: $name at %.1f ps, %.1f ps before the registers' mean of %.1f ps" $arrival \
+      [expr {$mean - $arrival}] $mean]
+  }
+}

@@ -41,6 +41,14 @@ foreach pin [get_pins u_vault_*/ck_cmd] {
 set clock_estimate -global_routing
 set clock_padding_prefix clock_route_padding
 balance_vaults
+
+# SRAM CLOCK LEAD ON THE GLOBAL ROUTE
+# The SRAM clock pins count in CK_CMD's skew. With only the tree stage's bound from below, on placement estimates,
+# they arrived 96 to 145 ps before the registers' mean once routed, and the domain spanned 176.8 ps (run T16).
+# They are padded back into the window here, on the router's estimates.
+set clock_padding_prefix clock_route_sram_lead
+set sram_clock_pins [lmap pin [get_pins $early_clock_pins] {[ord::get_db_block] findITerm [get_full_name $pin]}]
+bound_early_leads $sram_clock_pins {*}$early_clock_lead
 estimate_parasitics -global_routing
 puts [format "clock balance: registers' mean %.1f ps" [mean_clock_arrival CK_CMD]]
 report_clock_latency -include_internal_latency > $build/reports/5_1_balanced_latency.rpt
