@@ -174,6 +174,7 @@ module vsc_tb;
   int ready_percent = 0;
   bit ready_forced_low = 0;
   bit idle_junk = 0;
+  bit partner_held = 0;                 // a test drives the request port itself
   longint valid_blocked_until = 0;
   int refused_while_stalled = 0;
 
@@ -442,6 +443,7 @@ module vsc_tb;
   // REQUEST DRIVER, AT EVERY CK_LNK EDGE
   task automatic request_side();
     bit valid;
+    if (partner_held) return;
     if (presenting == null && cycle >= valid_blocked_until && $urandom_range(0, 99) >= gap_percent) presenting = next_request();
     valid = (presenting != null) && (cycle >= valid_blocked_until);
     lnk_req_valid = valid;
@@ -2219,6 +2221,415 @@ module vsc_tb;
            $sformatf("(%0.2f cycles per line in the slowest vault after the resets, limit 18)", cycles_per_line));
   endtask
 
+  // BANK OWNER
+  // Read hits to banks 0 to 3 keep the data bus in the read direction. A write hit to the open row
+  // of another bank then waits for the direction, or a read hit waits for its turn among the others,
+  // when a read of another row of that bank arrives one to four CK_LNK cycles later. The older
+  // request is the bank's oldest waiting entry, so no PRE or ACT may reach the bank before its column.
+  bit hits_running = 0;
+
+  task automatic bank_owner();
+    int errors_before = errors;
+    int judged = 0;
+    int contested [2] = '{0, 0};
+    int taken_early = 0;
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    set_phy(PHY_FAST, 1, 1'b0);
+    for (int k = 0; k < 4; k++) vaults[k].eager = 1'b0;
+    for (int r = 0; r < 14; r++) send_config_and_wait(r, 0, 1'b1, register_reset(r));
+    send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 0);
+    wait_cycles(70);
+
+    for (int k = 0; k < 4; k++) begin
+      Vault vault = vaults[k];
+      hits_running = 1'b1;
+      fork
+        feed_hits(k, 850);
+      join_none
+      wait_cycles(200);
+      for (int round = 0; round < 8; round++) begin
+        bit write_first = (round < 4);
+        int gap = 1 + round % 4;
+        int row_open = 860 + 8 * k + round;
+        int row_other = 900 + 8 * k + round;
+        int bank = -1;
+        Request opener;
+        Request older;
+        Request younger;
+        Line target;
+        longint start;
+        longint column_at;
+        longint stray = NEVER;
+        string stray_name;
+        bit hit;
+
+        // a bank whose refresh is not due during the round
+        while (bank < 0) begin
+          for (int i = 0; i < 8 && bank < 0; i++)
+            if (refresh_clear(vault, 8 + (round + i) % 8, 800)) bank = 8 + (round + i) % 8;
+          if (bank < 0) wait_cycles(50);
+        end
+
+        opener = read_request(k, line_of(row_open, 0, bank));
+        send_queue.push_back(opener);
+        wait_answered(opener, 2000);
+        wait_cycles(30);
+
+        older = write_first ? write_request(k, line_of(row_open, 1, bank)) : read_request(k, line_of(row_open, 1, bank));
+        older.label = write_first ? "write hit" : "read hit";
+        younger = read_request(k, line_of(row_other, 1, bank));
+        younger.label = "read of another row";
+        send_queue.push_back(older);
+        for (int i = 1; i < gap; i++) send_queue.push_back(read_request(k, line_of(850, 31 - i, i % 4)));
+        send_queue.push_back(younger);
+
+        start = cycle;
+        while (older.accepted == 0 && cycle - start < 2000) @(stepped);
+        hit = vault.open[bank] && vault.open_row[bank] == 17'(row_open);
+        target = vault.line_at(older.line);
+        column_at = NEVER;
+        while (column_at == NEVER && cycle - start < 3000) begin
+          @(stepped);
+          if ((write_first ? target.last_wr : target.last_rd) >= older.accepted) column_at = cycle;
+          else if (stray == NEVER && vault.last_pre[bank] >= older.accepted) begin
+            stray = vault.last_pre[bank];
+            stray_name = "PRE";
+          end else if (stray == NEVER && vault.last_act[bank] >= older.accepted) begin
+            stray = vault.last_act[bank];
+            stray_name = "ACT";
+          end
+        end
+        wait_answered(older, 3000);
+        wait_answered(younger, 3000);
+
+        // A refresh of the bank during the round is a rightful owner, so such a round is not judged.
+        if (!hit || vault.last_ref[bank] >= older.accepted) continue;
+        judged++;
+        if (younger.accepted != 0 && column_at > younger.accepted + 8) contested[write_first]++;
+        if (stray != NEVER) begin
+          taken_early++;
+          fail($sformatf("vault %0d: %s to bank %0d in cycle %0d, while the %s taken at cycle %0d to its open row waited for its column (sent in cycle %0d) and a read of another row was taken at cycle %0d",
+                         k, stray_name, bank, stray, older.label, older.accepted, column_at, younger.accepted));
+        end
+      end
+      hits_running = 1'b0;
+      wait_cycles(400);
+    end
+    drain(4000);
+    report("bank_owner_keeps_its_row", errors == errors_before && judged >= 24 && contested[0] > 0 && contested[1] > 0,
+           $sformatf("(%0d rounds judged, %0d with a waiting read hit and %0d with a waiting write hit still waiting when the read of another row arrived, %0d PRE or ACT before the older column)",
+                     judged, contested[0], contested[1], taken_early));
+  endtask
+
+  function automatic bit refresh_clear(Vault vault, int bank, int span);
+    longint due;
+    if (!vault.schedule_known) return 1'b0;
+    foreach (vault.due_bank[i]) if (vault.due_bank[i] == bank) return 1'b0;
+    due = vault.next_due + ((bank - vault.next_due_bank + 16) % 16) * vault.value[R_REFRESH_INTERVAL];
+    return due > cycle + span;
+  endfunction
+
+  // Keeps up to ten read hits to one row of banks 0 to 3 of one vault outstanding.
+  task automatic feed_hits(int vault, int row);
+    Request live[$];
+    int count = 0;
+    while (hits_running) begin
+      int waiting = 0;
+      while (live.size() > 0 && live[0].responded) void'(live.pop_front());
+      foreach (live[i]) if (!live[i].responded) waiting++;
+      if (send_queue.size() == 0 && waiting < 10) begin
+        Request request = read_request(vault, line_of(row, (count / 4) % 24, count % 4));
+        send_queue.push_back(request);
+        live.push_back(request);
+        count++;
+      end
+      @(stepped);
+    end
+    foreach (live[i]) wait_answered(live[i], 4000);
+  endtask
+
+  // LINK PORTS AT A BLOCK RESET
+  // The partner keeps writes presented back to back while rst_cmd_n is asserted in each cycle of
+  // the CK_LNK period, alone and one cycle after rst_lnk_n. The bench changes a reset port half a
+  // cycle before a CK_CMD edge, so the first synchronizer flop takes it at once: for a change of
+  // rst_cmd_n in cycle c the dividers restart in c + 5, and CK_LNK rises at the edges of its old
+  // phase up to there and next at c + 9. The top's logic sees rst_cmd_n by c + 5 and the whole link
+  // is then in reset, so a transfer at a CK_LNK edge from c + 6 on is a fault. Both lnk_req_ready
+  // and lnk_rsp_valid must be low from 9 cycles after the first port change.
+  task automatic link_ready_at_block_reset();
+    int errors_before = errors;
+    int judged = 0;
+    int taken_in_time = 0;
+    int taken_late = 0;
+    int responses_late = 0;
+    int ports_late = 0;
+    set_phy(PHY_RANDOM, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+
+    for (int round = 0; round < 8; round++) begin
+      bit link_first = (round >= 4);
+      int offset = round % 4;
+      int written = 0;
+      longint first_change;
+      longint command_change;
+      longint restart;
+      longint old_edge;
+      bit request_open;
+      bit response_open;
+      bit port_reported = 1'b0;
+      Request shown;
+      string resets = link_first ? "rst_lnk_n, and rst_cmd_n a cycle later," : "rst_cmd_n";
+
+      for (int i = 0; i < 48; i++) send_queue.push_back(write_request(i % 4, line_of(520 + round, i / 4, (i + round) % 16)));
+      wait_cycles(80);
+      do @(stepped); while (!link_edge);
+      wait_cycles(offset);
+
+      // The bench takes over the request port with what it shows. When the bench has already
+      // counted that request as taken at the next CK_LNK edge, presenting is null.
+      partner_held = 1'b1;
+      shown = presenting;
+      presenting = null;
+      send_queue.delete();
+      old_edge = last_link_edge;
+      first_change = cycle;
+      if (link_first) assert_link_reset();
+      else assert_block_reset();
+      command_change = link_first ? first_change + 1 : first_change;
+      restart = command_change + 5;
+      request_open = lnk_req_valid && lnk_req_ready;
+      response_open = lnk_rsp_valid && lnk_rsp_ready;
+
+      while (cycle < first_change + 40) begin
+        bit link_rise;
+        @(stepped);
+        if (link_first && cycle == first_change + 1) assert_block_reset();
+        if (link_first && cycle == first_change + 12) release_link_reset();
+        if (cycle == command_change + 12) release_block_reset();
+
+        link_rise = (cycle <= restart) ? (cycle - old_edge) % 4 == 0 : (cycle - restart) % 4 == 0;
+        if (link_rise && request_open) begin
+          if (cycle >= command_change + 6) begin
+            taken_late++;
+            fail($sformatf("request taken at the CK_LNK edge of cycle %0d, %0d cycles after %s was asserted at the port",
+                           cycle, cycle - first_change, resets));
+          end else taken_in_time++;
+          shown = write_request(round % 4, line_of(540 + round, written, written % 16));
+          written++;
+          do shown.tag = 8'($urandom_range(0, 255)); while (outstanding.exists(shown.tag));
+          lnk_req_valid = 1'b1;
+          lnk_req_header = {shown.opcode, shown.address, shown.tag};
+          lnk_req_data = shown.data;
+        end
+        if (link_rise && response_open && cycle >= command_change + 6) begin
+          responses_late++;
+          fail($sformatf("response taken at the CK_LNK edge of cycle %0d, %0d cycles after %s was asserted at the port",
+                         cycle, cycle - first_change, resets));
+        end
+        if (cycle >= first_change + 9 && cycle <= command_change + 12 + 9 && (lnk_req_ready || lnk_rsp_valid) && !port_reported) begin
+          port_reported = 1'b1;
+          ports_late++;
+          fail($sformatf("lnk_req_ready %0d and lnk_rsp_valid %0d in cycle %0d, %0d cycles after %s was asserted at the port, limit 9",
+                         lnk_req_ready, lnk_rsp_valid, cycle, cycle - first_change, resets));
+        end
+        request_open = lnk_req_valid && lnk_req_ready;
+        response_open = lnk_rsp_valid && lnk_rsp_ready;
+      end
+
+      // The request still shown is taken once the block is ready again.
+      partner_held = 1'b0;
+      presenting = shown;
+      wait_for_initialisation(INIT_WAIT + 100);
+      if (shown != null) wait_answered(shown, 2000);
+      judged++;
+    end
+    drain(4000);
+    report("link_closed_at_block_reset", errors == errors_before && judged == 8,
+           $sformatf("(%0d block resets at four CK_LNK phases with writes presented, alone and after rst_lnk_n; %0d requests taken in time, %0d after the top saw rst_cmd_n, %0d responses after it, %0d ports high beyond 9 cycles)",
+                     judged, taken_in_time, taken_late, responses_late, ports_late));
+  endtask
+
+  // TWO DATA-PATH RESETS CLOSE TOGETHER
+  // R1 and R2 read open rows of two banks. A reset from the cycle after R1's RD cuts R1 and holds R2,
+  // and a second reset is asserted around the cycle in which R1's window closes and the hold falls,
+  // so that it meets R2 in the pick or issue stage. R2 must then be sent after the second reset and
+  // complete clean. The second reset moves over eight cycles before the close in every vault.
+  task automatic data_resets_close_together();
+    int errors_before = errors;
+    int held_over = 0;
+    int judged = 0;
+    set_phy(PHY_FIXED, 4, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+    send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 0);
+    wait_cycles(400);
+
+    for (int round = 0; round < 32; round++) begin
+      int k = round % 4;
+      int shift = round / 4 - 6;
+      int bank = (2 * round) % 16;
+      int row = 560 + round;
+      Vault vault = vaults[k];
+      Request openers [2];
+      Request first;
+      Request second;
+      Column cut;
+      Line first_line;
+      Line second_line;
+      longint start;
+      longint sent;
+      longint second_reset;
+
+      for (int b = 0; b < 2; b++) begin
+        openers[b] = read_request(k, line_of(row, 0, bank + b));
+        send_queue.push_back(openers[b]);
+      end
+      for (int b = 0; b < 2; b++) wait_answered(openers[b], 2000);
+      wait_cycles(40);
+
+      first = read_request(k, line_of(row, 1, bank));
+      first.label = "read cut by the first data-path reset";
+      second = read_request(k, line_of(row, 1, bank + 1));
+      second.label = "read held by the first data-path reset";
+      send_queue.push_back(first);
+      send_queue.push_back(second);
+      first_line = vault.line_at(first.line);
+      second_line = vault.line_at(second.line);
+
+      // first reset from the cycle after R1's RD
+      start = cycle;
+      while (!(first.accepted != 0 && first_line.last_rd >= first.accepted) && cycle - start < 2000) @(stepped);
+      sent = first_line.last_rd;
+      wait_cycles(1);
+      if (second_line.last_rd >= second.accepted && second.accepted != 0) begin
+        wait_answered(first, 2000);
+        wait_answered(second, 2000);
+        continue;
+      end
+      cut = null;
+      foreach (vault.recent[i]) if (vault.recent[i].issued == sent && vault.recent[i].line == first.line) cut = vault.recent[i];
+      assert_data_reset();
+      wait_cycles(8);
+      release_data_reset();
+
+      // second reset around the close of R1's window
+      start = cycle;
+      while (cut != null && !cut.finished && cycle - start < 400) @(stepped);
+      if (cut == null || !cut.finished) begin
+        fail($sformatf("vault %0d: the window of the RD at cycle %0d did not close", k, sent));
+        continue;
+      end
+      while (cycle < cut.window_end + shift) @(stepped);
+      second_reset = cycle;
+      assert_data_reset();
+      wait_cycles(8);
+      release_data_reset();
+
+      wait_answered(first, 2000);
+      wait_answered(second, 2000);
+      judged++;
+      if (first.responded && first.status != ST_ABORTED)
+        fail($sformatf("vault %0d: read with its RD in cycle %0d, cut by the data-path reset from cycle %0d, answered status %0d",
+                       k, sent, sent + 1, first.status));
+      if (second_line.last_rd >= second_reset + 6) begin
+        held_over++;
+        if (second.responded && second.status != ST_CLEAN)
+          fail($sformatf("vault %0d: read held over two data-path resets (cycles %0d and %0d) and sent in cycle %0d answered status %0d",
+                         k, sent + 1, second_reset, second_line.last_rd, second.status));
+      end
+    end
+    drain(4000);
+    report("data_resets_close_together", errors == errors_before && judged >= 24 && held_over >= 16,
+           $sformatf("(%0d rounds, second reset from 6 cycles before to 1 after the cut read's window closed; %0d held reads sent after the second reset, all clean)",
+                     judged, held_over));
+  endtask
+
+  // rst_cmd_n INSIDE rst_dat_n
+  // rst_dat_n is asserted, rst_cmd_n follows and ends while rst_dat_n is still low. Reads and writes
+  // after both resets must be right, idle or in mid-traffic. The gaps cover both CK_DAT phases of
+  // each release.
+  task automatic block_reset_inside_data_reset();
+    int errors_before = errors;
+    int lead [8] = '{0, 3, 10, 1, 6, 2, 7, 4};
+    int length [8] = '{8, 13, 30, 9, 21, 8, 16, 11};
+    int trail [8] = '{1, 40, 2, 7, 1, 16, 33, 4};
+    int checked = 0;
+    set_phy(PHY_RANDOM, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+
+    for (int round = 0; round < 8; round++) begin
+      bit busy = round % 2;
+      Request earlier [4];
+      Request writes [4];
+      Request reads [4];
+      Request kept [4];
+
+      for (int k = 0; k < 4; k++) begin
+        earlier[k] = write_request(k, line_of(620 + round, 2, k + 4));
+        send_queue.push_back(earlier[k]);
+      end
+      for (int k = 0; k < 4; k++) wait_answered(earlier[k], 2000);
+      if (busy) begin
+        mix_row_base = 160;
+        traffic = TRAFFIC_SPREAD;
+        wait_cycles(300);
+      end
+
+      assert_data_reset();
+      wait_cycles(lead[round]);
+      traffic = TRAFFIC_NONE;
+      send_queue.delete();
+      assert_block_reset();
+      wait_cycles(length[round]);
+      release_block_reset();
+      wait_cycles(trail[round]);
+      release_data_reset();
+
+      // a write, a read of it and a read of a line written before the resets, in every vault
+      for (int k = 0; k < 4; k++) begin
+        writes[k] = write_request(k, line_of(640 + round, 3, k + 8));
+        reads[k] = read_request(k, writes[k].line);
+        kept[k] = read_request(k, earlier[k].line);
+        writes[k].label = "write after rst_cmd_n inside rst_dat_n";
+        send_queue.push_back(writes[k]);
+        send_queue.push_back(reads[k]);
+        send_queue.push_back(kept[k]);
+      end
+      wait_for_initialisation(INIT_WAIT + 100);
+      for (int k = 0; k < 4; k++) begin
+        wait_answered(writes[k], 2000);
+        wait_answered(reads[k], 2000);
+        wait_answered(kept[k], 2000);
+        if (writes[k].responded && writes[k].status != ST_CLEAN)
+          fail($sformatf("vault %0d: write after the resets answered status %0d", k, writes[k].status));
+        if (reads[k].responded && (reads[k].status != ST_CLEAN || reads[k].response_data != writes[k].data))
+          fail($sformatf("vault %0d: read after the resets did not return the write before it (status %0d)", k, reads[k].status));
+        if (kept[k].responded && (kept[k].status != ST_CLEAN || kept[k].response_data != earlier[k].data))
+          fail($sformatf("vault %0d: line written before the resets read back with status %0d, beats differing %b", k, kept[k].status,
+                         beat_differences(earlier[k].data, kept[k].response_data)));
+        checked++;
+      end
+      if (busy) begin
+        traffic = TRAFFIC_SPREAD;
+        wait_cycles(300);
+        traffic = TRAFFIC_NONE;
+        drain(4000);
+      end
+    end
+    drain(4000);
+    report("rst_cmd_inside_rst_dat", errors == errors_before && checked == 32,
+           $sformatf("(8 rounds, rst_cmd_n from 0 to 10 cycles into rst_dat_n for 8 to 30 cycles, rst_dat_n released 1 to 40 cycles later, half in mid-traffic; %0d vaults read back right)", checked));
+  endtask
+
   // WATCHDOG
   initial begin : watchdog
     longint limit = 60000;
@@ -2261,11 +2672,21 @@ module vsc_tb;
       "ecc": test_ecc();
       "stall": test_stall();
       "config": test_config();
-      "rst_cmd": test_block_reset();
-      "rst_dat": test_data_reset();
+      "rst_cmd": begin
+        test_block_reset();
+        link_ready_at_block_reset();
+      end
+      "rst_dat": begin
+        test_data_reset();
+        data_resets_close_together();
+        block_reset_inside_data_reset();
+      end
       "rst_lnk": test_link_reset();
       "mix_lnk": test_mix_link_reset();
-      "timing": test_timing();
+      "timing": begin
+        test_timing();
+        bank_owner();
+      end
       "refresh": test_refresh();
       "refresh_postpone": begin
         test_refresh_postpone();
