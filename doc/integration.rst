@@ -65,7 +65,8 @@ CK_CMD edge after the divided edge that launched it. On the port's own budget al
 any CK_CMD edge up to the next divided edge.
 
 Every ``rst_cmd_n`` restarts the dividers at both of its edges. After a restart in cycle *r*, CK_DAT next rises at
-edge *r* + 2 and CK_LNK at edge *r* + 4, so a neighbour must find the phase again after every ``rst_cmd_n``, and
+edge *r* + 2. CK_LNK next rises at edge *r* + 2 or *r* + 4 at the start of the reset, by its old phase, and at edge
+*r* + 4 at its release, so a neighbour must find the phase again after every ``rst_cmd_n``, and
 only then.
 
 The root clock mux is not specified as glitch-free, and ``scan_mode`` is also the test enable of both clock gates,
@@ -106,7 +107,7 @@ that the synchronizer may take. For a port change in cycle *a*:
    * - ``rst_cmd_n``, ``rst_lnk_n``
      - the top's CK_CMD logic, the link pipelines included
      - *a* + 4 or *a* + 5
-     - link ports at the first CK_LNK edge after that, by cycle *a* + 9
+     - link ports at the first CK_LNK edge after the first reset register sees it, by cycle *a* + 8
    * - ``rst_cmd_n``, ``rst_dat_n``
      - each vault's CK_CMD logic, behind its input register
      - *s* = *a* + 5 or *a* + 6

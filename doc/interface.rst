@@ -329,8 +329,9 @@ corrected line back from its own line register. A line with any uncorrectable be
 
 - A demand write to the line that enters the queue after the scrub read was queued and before the rewrite's WR is
   sent cancels the rewrite.
-- Otherwise every demand read and write to the line waits from the time the rewrite is pending until its outcome,
-  which comes after its last beat has been sent.
+- Otherwise the column of every demand read and write to the line waits from the time the rewrite is pending until
+  its outcome, which comes after its last beat has been sent. Its ACT or PRE may go, because it opens the
+  rewrite's row.
 - A rewrite cut by a data-path reset is repeated before any demand access to the line. A repeat is never cancelled.
 
 Scrub commands take the lowest priority, but a scrub command that has waited one ``scrub_interval`` goes ahead of
@@ -392,9 +393,9 @@ Three rules keep the order fair:
        kind until it goes or no column of its kind waits any more. When a PRE closes the row of the waiting column,
        columns of the other kind go again 6 cycles after the PRE.
    * - miss turn
-     - After ``HIT_STREAK`` (16) columns while any queued request that is not held by a same-line dependency needs
-       an ACT or PRE, columns are held until an ACT or PRE has gone out. Columns go again 4 cycles after that ACT or
-       PRE.
+     - After ``HIT_STREAK`` (16) columns while any queued request that owns its bank and is not held by a
+       same-line dependency needs an ACT or PRE, columns are held until an ACT or PRE has gone out. Columns go again
+       4 cycles after that ACT or PRE.
    * - fresh row
      - A newly opened row is not precharged before its first column, except during a miss turn.
 
@@ -407,8 +408,11 @@ unit. A port change in cycle *a* is seen by the top's CK_CMD logic from cycle *a
 vault's CK_CMD logic one cycle later, from cycle *s* (*a* + 5 or *a* + 6), behind the vault's input register.
 CK_CMD outputs follow one cycle after their logic. The data path's CK_DAT registers take it at the second CK_DAT
 edge after *s*, so the DFI data ports follow it from the first CK_DAT cycle that starts at or after *s* + 3. The
-link ports follow it at the first CK_LNK edge after the top sees it, within 9 cycles of the port change. No port accepts a transfer while the logic
-behind it is in reset.
+link port registers take it from the top's first reset register, one cycle before the rest of the top's logic, and
+the ports follow it at the first CK_LNK edge after that, by cycle *a* + 8. At the start of ``rst_cmd_n`` the CK_LNK
+divider keeps an edge within two cycles of its restart for this. After the edge at which the link ports follow a
+reset, no port accepts a transfer while the logic behind it is in reset. A request or response flit taken at that edge
+itself is dropped with the rest of the block's or link's state.
 
 ``rst_cmd_n``
 ~~~~~~~~~~~~~

@@ -589,15 +589,13 @@ by construction. Breaking a phase fails the testbench. With ``write_word`` loade
 ``write_word_phase`` fails, and with the response registers of ``vsc_link_tx`` loaded one cycle after the CK_LNK
 edge, ``launch_phase`` fails in every run.
 
-The assertions rest while their unit is in reset, and the write exception does not hold in the first cycle of a
-block reset. The vault clears ``write_word``, ``write_launch``, ``write_high``, ``write_invert`` and ``read_launch`` at
-the first CK_CMD edge after ``rst_cmd`` rises. The divider's restart makes that edge one without CK_DAT, and at the
-next CK_DAT edge the DFI write and read-enable registers are not yet in reset, because ``dat_cmd_reset`` is sampled
-on CK_DAT. That capture has one CK_CMD period where timing allows two. With the check held on through the reset,
-the ``rst_cmd`` run shows it in every vault. Because ``write_launch`` and ``read_launch`` fall at the same edge,
-``wrdata_en`` and ``rddata_en`` go low at that CK_DAT edge through one register-to-register hop, so a wrong
-``wrdata`` value there is not taken by the PHY. The hop itself is timed at two periods and not at one. The read
-capture registers are cleared the same way, which is safe because the clear does not depend on CK_DAT data.
+The launch and capture phase assertions of the data path stay on through a block reset, and the other assertions
+rest while their unit is in reset. ``rst_cmd`` clears ``write_word``, ``write_launch``, ``write_high``,
+``write_invert``, ``read_launch`` and the read capture registers in every cycle of the reset except the divider's
+restart cycle, and data and ``rst_dat`` load them only in cycles that end at a CK_DAT edge (``dat_rise_next``, the
+gate's enable, which is low in the restart cycle). The restart cycle ends at no CK_DAT edge, so no launch or capture
+register of the crossings loads in it, and the first clear of a block reset falls on edge *r* + 2, where CK_DAT
+rises. A reset held from power-up still clears them, because only the restart cycle is left out.
 
 The other exceptions:
 

@@ -165,9 +165,9 @@ module vsc_bank_timing
     pick_rd |-> wtr_count <= 8'd1);
   rtw_spacing: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     pick_wr |-> rtw_count <= 8'd1);
-  // A pick may still come two cycles into the hold, and the issue stage drops it.
+  // A column picked as the hold rises is dropped in the issue stage, so none is sent while it is up.
   column_held: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
-    column && column_hold |-> !$past(column_hold, 2));
+    $past(column) && !rst_dat |-> !column_hold);
   column_even: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     column |-> dat_even);
 

@@ -38,13 +38,19 @@ module vsc_clocks (
   assign restart = reset_seen ^ reset_seen_last;
 
   // PHASE
-  // The phase runs through reset. A restart in cycle r loads the state three cycles ahead of a
-  // CK_LNK edge, so CK_LNK next rises at edge r + 4, on a CK_DAT edge of every vault, and never
-  // after a short period.
+  // The phase runs through reset. After a restart in cycle r every vault's CK_DAT rises at
+  // edges r + 2 and r + 4. At the start of a reset CK_LNK keeps an edge that falls on r + 2 and
+  // moves one due at r + 1 to r + 2, so the link port registers get an edge soon after the reset,
+  // and other phases next rise at r + 4. At the release CK_LNK always next rises at r + 4, since
+  // a reset held from power-up leaves the old phase unknown in a four-state simulation. No period
+  // is shorter than four cycles.
   always_comb begin
     if (!restart) begin
       link_half_next = ~link_half;
       link_high_next = link_high ^ link_half;
+    end else if (reset_seen && !link_high) begin
+      link_half_next = 1'b1;
+      link_high_next = 1'b0;
     end else begin
       link_half_next = 1'b1;
       link_high_next = 1'b1;

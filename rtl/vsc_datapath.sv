@@ -7,6 +7,8 @@ module vsc_datapath
   input  logic rst_cmd,
   input  logic rst_dat,
   input  logic dat_even,
+  input  logic dat_rise_next,           // the cycle ends at a CK_DAT edge, low in a restart cycle
+  input  logic dat_restart,
   input  logic init_busy,               // checked only: no read is queued during initialisation
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0] read_latency,       // bit 0 is ignored
@@ -166,9 +168,10 @@ module vsc_datapath
   // write_word is the vault's input register for wbuf_rd_data and also the launch register of the
   // 1:2 crossing. It changes only at even edges, so the encoders and the DFI write register have two
   // CK_CMD periods (multicycle setup 2, hold 1, -start).
-  // rst_cmd clears it and the launch registers below in any cycle, because the divider phase is
-  // unknown in a four-state simulation of a reset held from power-up. In silicon the first clear
-  // falls on the restart edge, where CK_DAT rises, and later ones change nothing.
+  // The launch registers take data and rst_dat only in cycles that end at a CK_DAT edge. rst_cmd
+  // clears them in every cycle but the restart cycle, which ends at no CK_DAT edge: the first clear
+  // then falls on edge r + 2, where CK_DAT rises, and a reset held from power-up, whose phase is
+  // unknown in a four-state simulation, still clears them.
   logic [255:0] write_word;
   logic [255:0] write_source;
 
@@ -182,9 +185,9 @@ module vsc_datapath
   end
 
   always_ff @(posedge ck_cmd) begin
-    if (rst_cmd)
+    if (rst_cmd && !dat_restart)
       write_word <= '0;
-    else if (odd_cycle) begin
+    else if (dat_rise_next) begin
       if (rst_dat)
         write_word <= '0;
       else if (write_timer[5] || write_timer[3])
@@ -192,7 +195,7 @@ module vsc_datapath
     end
   end
 
-  write_word_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  write_word_phase: assert property (@(posedge ck_cmd) disable iff (!checks_on)
     dat_even || write_word == $past(write_word));
 
   // WRITE LAUNCH
@@ -204,18 +207,18 @@ module vsc_datapath
   logic write_invert;
 
   always_ff @(posedge ck_cmd) begin
-    if (rst_cmd) begin
+    if (rst_cmd && !dat_restart) begin
       write_launch <= 1'b0;
       write_high <= 1'b0;
       write_invert <= 1'b0;
-    end else if (odd_cycle) begin
+    end else if (dat_rise_next) begin
       write_launch <= |write_timer[5:2];
       write_high <= write_timer[4] || write_timer[2];
       write_invert <= (write_timer[5] ? write_abort : write_invert) || rst_dat;
     end
   end
 
-  write_launch_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  write_launch_phase: assert property (@(posedge ck_cmd) disable iff (!checks_on)
     dat_even || {write_launch, write_high, write_invert} == $past({write_launch, write_high, write_invert}));
 
   // WRITE OUTCOME
@@ -292,13 +295,13 @@ module vsc_datapath
   end
 
   always_ff @(posedge ck_cmd) begin
-    if (rst_cmd)
+    if (rst_cmd && !dat_restart)
       read_launch <= 1'b0;
-    else if (odd_cycle)
+    else if (dat_rise_next)
       read_launch <= |read_timer[3:0];
   end
 
-  read_launch_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  read_launch_phase: assert property (@(posedge ck_cmd) disable iff (!checks_on)
     dat_even || read_launch == $past(read_launch));
 
   always_ff @(posedge ck_dat) begin
@@ -407,19 +410,21 @@ module vsc_datapath
   logic [255:0] scrub_low;
 
   // Beats count only against a queued read. The queue is empty during initialisation, so beats that
-  // arrive then are dropped.
-  assign read_take = odd_cycle && read_pair_valid && read_queued;
+  // arrive then are dropped. The capture registers take beats and rst_dat only in cycles that end at
+  // a CK_DAT edge, and rst_cmd clears them in every cycle but the restart cycle, as for the launch
+  // registers.
+  assign read_take = dat_rise_next && read_pair_valid && read_queued;
   assign read_keep = !read_head_abort && !rst_dat && !read_head_scrub;
 
   always_ff @(posedge ck_cmd) begin
-    if (rst_cmd)
+    if (rst_cmd && !dat_restart)
       read_pair_count <= '0;
     else if (read_take)
       read_pair_count <= read_pair_count + 2'd1;
   end
 
   always_ff @(posedge ck_cmd) begin
-    if (rst_cmd || (odd_cycle && rst_dat)) begin    // rst_cmd in any cycle, as for the write launch
+    if ((rst_cmd && !dat_restart) || (dat_rise_next && rst_dat)) begin
       rbuf_wr_data <= '0;
       line_corrected <= 1'b0;
       line_uncorrectable <= 1'b0;
@@ -435,10 +440,12 @@ module vsc_datapath
 
   always_ff @(posedge ck_cmd) begin
     if (rst_cmd) begin
-      rbuf_wr_en <= 1'b0;
-      rbuf_wr_addr <= '0;
-      low_word_save <= 1'b0;
-      line_done <= 1'b0;
+      if (!dat_restart) begin
+        rbuf_wr_en <= 1'b0;
+        rbuf_wr_addr <= '0;
+        low_word_save <= 1'b0;
+        line_done <= 1'b0;
+      end
     end else begin
       rbuf_wr_en <= read_take && read_pair_count[0] && read_keep;
       if (read_take && read_pair_count[0])
@@ -448,10 +455,10 @@ module vsc_datapath
     end
   end
 
-  read_capture_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  read_capture_phase: assert property (@(posedge ck_cmd) disable iff (!checks_on)
     dat_even || {rbuf_wr_data, rbuf_wr_addr, read_pair_count, line_corrected, line_uncorrectable}
       == $past({rbuf_wr_data, rbuf_wr_addr, read_pair_count, line_corrected, line_uncorrectable}));
-  read_pulse_phase: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
+  read_pulse_phase: assert property (@(posedge ck_cmd) disable iff (!checks_on)
     dat_even || ({rbuf_wr_en, low_word_save, line_done} & ~$past({rbuf_wr_en, low_word_save, line_done})) == 3'b000);
 
   // READ OUTCOME

@@ -65,8 +65,9 @@ module vsc_link_rx (
   assign request_valid_next = ~request_reset & ((request_valid & ~moved) | transfer);
 
   // Ready promises that the request register is free at the next CK_LNK edge, counting no
-  // queue pop that has not happened yet.
-  assign ready_next = ~link_reset_q & accepting &
+  // queue pop that has not happened yet. It takes link_reset a cycle before this unit's own copy,
+  // so the port is low at the CK_LNK edge that a divider restart keeps after the reset.
+  assign ready_next = ~link_reset & ~link_reset_q & accepting &
                       (~request_valid_next | (entry_count == 2'd0) | ((entry_count == 2'd1) & ~moved));
 
   // The data registers are reset one CK_LNK cycle after ready falls, so a transfer is
@@ -94,13 +95,15 @@ module vsc_link_rx (
   assign capture = link_end & request_valid & room;
   assign entry_count_next = entry_count + {1'b0, capture} - {1'b0, head_pop};
 
+  // In reset the queue shows room and drops what it is offered, so a request taken at the last
+  // CK_LNK edge before the port follows the reset leaves the request register and is never overrun.
   always_ff @(posedge clk_cmd) begin
     if (reset) begin
       entry_valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       entry_count <= 2'd0;
-      room <= 1'b0;
+      room <= 1'b1;
     end else begin
       for (int i = 0; i < 2; i++) begin
         entry_valid[i] <= (capture & (write_pointer == i[0])) | (entry_valid[i] & ~(head_pop & (read_pointer == i[0])));

@@ -80,13 +80,13 @@ module vsc_link_tx (
   end
 
   // PORT REGISTERS
-  // reset clears sent at the next CK_CMD edge and taken at the next CK_LNK edge. The port
-  // registers are held in reset from that CK_LNK edge on, so no flit is taken while only
-  // one side is clear. Header and data are zero while valid is low.
+  // reset clears sent at the next CK_CMD edge. The port registers and taken take link_reset a
+  // cycle earlier and are held from the first CK_LNK edge that sees either copy, so no flit is
+  // taken while only one side is clear. Header and data are zero while valid is low.
   assign take = pending[read_pointer] & (~lnk_rsp_valid | lnk_rsp_ready);
 
   always_ff @(posedge clk_lnk) begin
-    if (reset) begin
+    if (reset || link_reset) begin
       taken <= '0;
       read_pointer <= 1'b0;
       lnk_rsp_valid <= 1'b0;

@@ -32,6 +32,7 @@ module vsc_req_queue
   input  logic scrub_rewrite,
   input  logic scrub_block,
   input  logic scrub_rearm,
+  input  logic scrub_urgent,
   output logic scrub_hit,                               // a demand write to the scrub line
   output logic scrub_taken,
   output logic scrub_sent,
@@ -51,7 +52,7 @@ module vsc_req_queue
   input  logic wr_ahead,
   output logic read_waiting,                            // a column waits only for its direction
   output logic write_waiting,
-  output logic miss_waiting,                            // an entry needs ACT or PRE
+  output logic miss_waiting,                            // a bank owner needs ACT or PRE
   input  logic [BANKS-1:0] claim,
   input  logic [BANK_BITS-1:0] refresh_target,
   output logic refresh_pending,
@@ -498,6 +499,39 @@ module vsc_req_queue
     end
   end
 
+  // BANK OWNERS
+  // ACT and PRE go to a bank only for its owner: an overdue scrub, else the oldest demand
+  // entry of the bank that has not had its column, else the scrub entry. A column in the
+  // issue stage still counts, because a data-path reset may drop it there. Every term
+  // comes from registers, so the owner adds nothing to the pick loop.
+  logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0][DEMAND-1:0] same_bank;
+  logic [ENTRIES-1:0] owner;
+  logic scrub_owns;
+
+  assign waiting = valid & (~issued | issue);
+  assign scrub_owns = scrub_urgent && waiting[SCRUB];
+
+  for (genvar row = 0; row < ENTRIES; row++) begin : g_bank_row
+    for (genvar column = 0; column < DEMAND; column++) begin : g_bank_column
+      if (column < row) begin : g_compare
+        assign same_bank[row][column] = bank[row] == bank[column];
+      end else if (column == row) begin : g_self
+        assign same_bank[row][column] = 1'b0;
+      end else begin : g_mirror
+        assign same_bank[row][column] = same_bank[column][row];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < DEMAND; entry++) begin
+      owner[entry] = !(|(older[entry] & same_bank[entry] & waiting[DEMAND-1:0]))
+                     && !(scrub_owns && same_bank[SCRUB][entry]);
+    end
+    owner[SCRUB] = scrub_owns || !(|(same_bank[SCRUB] & waiting[DEMAND-1:0]));
+  end
+
   // ELIGIBILITY
   // Registered for the next cycle's pick. The permissions are those of the next cycle
   // without the current pick, so a pick in this cycle blocks its own bank, and an ACT
@@ -525,12 +559,14 @@ module vsc_req_queue
       if (hit[entry]) begin
         allowed = col_ok[bank[entry]] && (write[entry] ? wr_ahead : rd_ahead);
       end else begin
-        allowed = open[entry] ? pre_ok[bank[entry]] : act_ok[bank[entry]];
+        allowed = owner[entry] && (open[entry] ? pre_ok[bank[entry]] : act_ok[bank[entry]]);
       end
+      // A held demand miss may still open its row, which is the rewrite's row, so an
+      // owner held by the rewrite never stalls its bank.
       if (entry == SCRUB) begin
         held = !scrub_pending || scrub_hit;             // a cancel leaves it idle next cycle
       end else begin
-        held = scrub_block && scrub_line[entry];
+        held = scrub_block && scrub_line[entry] && hit[entry];
       end
       ready[entry] = valid[entry] && !issued[entry] && !dep_wait[entry] && !init_busy && !held;
       blocked = (pick_valid && pick_bank == bank[entry]) || (pick_act_or_ref && !open[entry]);
@@ -548,7 +584,7 @@ module vsc_req_queue
       eligible <= eligible_next;
       read_waiting <= |(ready & column_ready & ~write);
       write_waiting <= |(ready & column_ready & write);
-      miss_waiting <= |(ready & ~hit);
+      miss_waiting <= |(ready & ~hit & owner);
     end
   end
 

@@ -114,6 +114,8 @@ module vsc_vault
   // CLOCKS AND CONFIGURATION
   logic ck_dat;
   logic dat_even;
+  logic dat_rise_next;
+  logic dat_restart;
   timing_t timing;
 
   vsc_dat_clock u_dat_clock (
@@ -121,7 +123,9 @@ module vsc_vault
     .rst_cmd(rst_cmd),
     .scan_mode(scan_mode),
     .ck_dat(ck_dat),
-    .dat_even(dat_even)
+    .dat_even(dat_even),
+    .dat_rise_next(dat_rise_next),
+    .dat_restart(dat_restart)
   );
 
   vsc_cfg_regs u_cfg_regs (
@@ -234,6 +238,7 @@ module vsc_vault
     .scrub_rewrite(scrub_rewrite),
     .scrub_block(scrub_block),
     .scrub_rearm(scrub_rearm),
+    .scrub_urgent(scrub_urgent),
     .scrub_hit(scrub_hit),
     .scrub_taken(scrub_taken),
     .scrub_sent(scrub_sent),
@@ -459,6 +464,8 @@ module vsc_vault
     .rst_cmd(rst_cmd),
     .rst_dat(rst_dat),
     .dat_even(dat_even),
+    .dat_rise_next(dat_rise_next),
+    .dat_restart(dat_restart),
     .init_busy(init_busy),
     .read_latency(timing.read_latency),
     .write_latency(timing.write_latency),

@@ -15,19 +15,19 @@ case $name in
     new="1'b0" ;;
   queue_epoch_reset)
     # The reset no longer applies to epoch, which takes its normal next value instead.
-    line=432
+    line=433
     old="epoch <= '0;"
     new="epoch <= (epoch & ~insert[DEMAND-1:0]) | ({DEMAND{req_epoch}} & insert[DEMAND-1:0]);" ;;
   queue_epoch_bad)
-    line=357
+    line=358
     old="cpl_epoch <= choice_epoch;"
     new="cpl_epoch <= choice_epoch | choice_write;" ;;
   queue_read_space)
-    line=292
+    line=293
     old="read_space = read_count <="
     new="read_space = {read_count[ISSUE_FIFO_BITS:1], 1'b1} <=" ;;
   queue_read_space_bad)
-    line=292
+    line=293
     old="read_space = read_count <="
     new="read_space = {read_count[ISSUE_FIFO_BITS:2], 2'b11} <=" ;;
   *)

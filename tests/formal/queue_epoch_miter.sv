@@ -140,7 +140,8 @@ module queue_epoch_miter
     .cpl_status(out.cpl_status), .cpl_slot(out.cpl_slot), .cpl_epoch(out.cpl_epoch), \
     .scrub_insert(scrub_insert), .scrub_address(scrub_address), .scrub_active(scrub_active), \
     .scrub_pending(scrub_pending), .scrub_rewrite(scrub_rewrite), .scrub_block(scrub_block), \
-    .scrub_rearm(scrub_rearm), .scrub_hit(out.scrub_hit), .scrub_taken(out.scrub_taken), \
+    .scrub_rearm(scrub_rearm), .scrub_urgent(scrub_urgent), .scrub_hit(out.scrub_hit), \
+    .scrub_taken(out.scrub_taken), \
     .scrub_sent(out.scrub_sent), .scrub_rd_done(out.scrub_rd_done), .scrub_wr_done(out.scrub_wr_done), \
     .bank_open(bank_open), .open_row(open_row), .act_ahead(act_ahead), .pre_ahead(pre_ahead), \
     .col_ahead(col_ahead), .fresh(fresh), .miss_turn(miss_turn), .vault_act_ahead(vault_act_ahead), \
