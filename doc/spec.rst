@@ -206,7 +206,8 @@ Refresh is per bank. The refresh engine makes one bank's refresh due every ``ref
 banks staggered one interval apart, so each bank is refreshed every 16 intervals while the other 15 keep serving. At
 the reset value of 207 cycles that is 16 x 207 x 1.1765 ns = 3.9 us per bank. Bank *b* is first due *b* + 1
 intervals after initialisation. A due refresh may wait while demand requests wait for its bank, for at most
-``REFRESH_POSTPONE`` intervals, and then claims the bank. Every bank is refreshed at least once in every window of
+``REFRESH_POSTPONE`` intervals, and then claims the bank. When refresh has fallen behind, only the oldest owed
+refresh claims its bank, and it may then claim it later, right after the previous REF. Every bank is refreshed at least once in every window of
 *N* intervals, counted from the end of initialisation.
 
 .. list-table::
