@@ -87,9 +87,12 @@ net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the
    logic strips just above the SRAM row, and one right above each pin in the channel, so that the branch nets carry
    no vault pin load (23 fF each). The builder's buffers left without a load are removed.
 5. Each SRAM clock pin is connected to the input net of the nearest CK_CMD leaf buffer. It then climbs one level at a
-   time, at most three levels, while it arrives less than 30 ps before the registers' mean. A pin that ends more
-   than 50 ps ahead gets padding buffers (``clock_sram_lead_*``) in front of it, one a round, and a buffer that takes
-   it under 20 ps is taken back (``early_clock_lead`` in the route settings).
+   time, at most three levels, while it arrives less than 30 ps before the registers' mean. A level is worth 45 to
+   60 ps there, more than the 20 to 50 ps window (``early_clock_lead`` in the route settings), so a pin that ends
+   more than 50 ps ahead gets a buffer of its own beside it (``clock_sram_lead_*``). The buffer starts as a
+   BUFx12f and is weakened one size a round (BUFx8, BUFx4, BUFx2) while the pin is still early, and a second one
+   follows when the weakest is not enough. A size that takes the pin under 20 ps is kept only if it lands nearer
+   the window than the size before it.
 6. The root net is followed through its single-load buffers to the net where the vault branch and the register
    branch part. The vault registers' arrival is taken as the mean arrival at the four ``ck_cmd`` pins plus the
    vault's mean register latency from its views. Padding buffers go on the early branch until the two agree.
@@ -97,8 +100,8 @@ net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the
 
 The SRAM pins hang inside the register tree, so the padding of step 6 delays them together with the registers. The
 global-route stage repeats step 6 on the router's estimates before any repair, with its own padding buffers
-(``clock_route_padding_*``), and then bounds each SRAM pin's lead to the same 20 to 50 ps window
-(``clock_route_sram_lead_*``). With the bound at the tree stage alone, on placement estimates, the routed SRAM pins of
+(``clock_route_padding_*``), and then bounds each SRAM pin's lead to the same 20 to 50 ps window in the same way,
+resizing the tree stage's buffers first and adding ``clock_route_sram_lead_*`` where they are not enough. With the bound at the tree stage alone, on placement estimates, the routed SRAM pins of
 run T16 arrived 96 to 145 ps before the registers' mean, and CK_CMD spanned 176.8 ps with them.
 
 The top's global route assigns layers by resistance (``global_route -resistance_aware``, in every incremental

@@ -82,8 +82,8 @@ set_output_delay -clock CK_DAT -min 0 $dfi_data_outputs
 # get two CK_CMD periods to the capture edge, with hold on the edge of their launch. The testbench asserts that the
 # outputs change only at CK_DAT edges and that the read data hold from their CK_DAT launch edge to the capture edge
 # two CK_CMD periods later.
-set_multicycle_path -setup 2 -start -from [get_clocks CK_CMD] -to $dfi_data_outputs
-set_multicycle_path -hold 1 -start -from [get_clocks CK_CMD] -to $dfi_data_outputs
+set_multicycle_path -setup 2 -start -to $dfi_data_outputs
+set_multicycle_path -hold 1 -start -to $dfi_data_outputs
 set_multicycle_path -setup 2 -end -from $dfi_data_inputs -to [get_clocks CK_CMD]
 set_multicycle_path -hold 1 -end -from $dfi_data_inputs -to [get_clocks CK_CMD]
 

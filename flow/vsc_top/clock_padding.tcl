@@ -118,91 +118,114 @@ proc balance_vaults {} {
 }
 
 # SRAM CLOCK LEAD
-# The SRAM clock pins hang on the register tree ahead of the registers. Each pin that arrives more than the
-# window's upper end before the registers' mean gets a padding buffer in front of it, one a round, beside the pin
-# and outside the macro's halo. A buffer that takes its pin past the window's lower end is taken back, and that pin
-# is left there.
+# The SRAM clock pins hang on the register tree ahead of the registers, and a tree level there is worth 45 to 60 ps,
+# more than the window. A pin that arrives more than the window's upper end before the registers' mean gets a
+# buffer of its own beside it, outside the macro's halo, which is then weakened one size a round while the pin is
+# still early, and a second buffer once the weakest is not enough. A size that takes the pin past the window's lower
+# end is kept only if it lands nearer the window than the size before it.
+proc sram_lead {iterm mean} {
+  return [expr {$mean - [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
+}
+
+proc window_distance {lead low high} {
+  return [expr {$lead > $high ? $lead - $high : ($lead < $low ? $low - $lead : 0.0)}]
+}
+
 proc bound_early_leads {iterms low high} {
-  global clock_padding_buffer clock_padding_prefix clock_estimate macro_halo_x
+  global early_clock_lead_buffers clock_padding_prefix clock_estimate macro_halo_x
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set count 0
+  set own [dict create]
   set settled {}
-  for {set round 0} {$round < 8} {incr round} {
+
+  # Buffers that an earlier stage put in front of a pin are resized first. Their lead before is not known.
+  foreach iterm $iterms {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match *sram_lead* [$driver getName]]} continue
+    set size [lsearch -exact $early_clock_lead_buffers [[$driver getMaster] getName]]
+    if {$size >= 0} {
+      dict set own [[$iterm getInst] getName] [list $driver $size ""]
+    }
+  }
+
+  for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics $clock_estimate
     set mean [mean_clock_arrival CK_CMD]
-    set early {}
+    set changes {}
     foreach iterm $iterms {
       set name [[$iterm getInst] getName]
-      set lead [expr {$mean - [pin_arrival [get_pins $name/clk]]}]
-      if {$lead > $high && $name ni $settled} {
-        lappend early [list $iterm $lead]
+      if {$name in $settled} continue
+      set lead [sram_lead $iterm $mean]
+      if {$lead >= $low && $lead <= $high} {
+        lappend settled $name
+        continue
+      }
+      if {$lead < $low} {
+        if {[dict exists $own $name]} {
+          lassign [dict get $own $name] buffer size before
+          if {$before eq "" || [window_distance $before $low $high] < [window_distance $lead $low $high]} {
+            lappend changes [list [expr {$size ? "back" : "remove"}] $iterm $buffer [expr {$size - 1}] $lead]
+          }
+        }
+        lappend settled $name
+        continue
+      }
+      if {[dict exists $own $name] && [lindex [dict get $own $name] 1] < [llength $early_clock_lead_buffers] - 1} {
+        lassign [dict get $own $name] buffer size
+        lappend changes [list weaken $iterm $buffer [expr {$size + 1}] $lead]
+      } else {
+        lappend changes [list add $iterm {} 0 $lead]
       }
     }
-    if {![llength $early]} break
+    if {![llength $changes]} break
 
     if {$clock_estimate eq "-global_routing"} {
       global_route -start_incremental
       detailed_placement
     }
-    set added {}
-    foreach entry $early {
-      lassign $entry iterm lead
+    foreach change $changes {
+      lassign $change action iterm buffer size lead
       set name [[$iterm getInst] getName]
-      lassign [$iterm getAvgXY] valid x y
-      set buffer_name ${clock_padding_prefix}_$count
-      insert_buffer -buffer_cell $clock_padding_buffer -net [[$iterm getNet] getName] \
-        -load_pins [get_pins $name/clk] \
-        -location [list [expr {double($x) / $micron - $macro_halo_x - 1.0}] [expr {double($y) / $micron}]] \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net
-      lappend added [list $iterm [net_driver [$iterm getNet]] $lead]
-      incr count
+      if {$action eq "remove"} {
+        puts [format "clock lead: $name %.1f ps early, [$buffer getName] taken out" $lead]
+        set input [[$buffer findITerm A] getNet]
+        set output_net [$iterm getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        $iterm connect $input
+        dict unset own $name
+        continue
+      }
+      set master [[ord::get_db] findMaster [lindex $early_clock_lead_buffers $size]]
+      if {$action eq "add"} {
+        lassign [$iterm getAvgXY] valid x y
+        set buffer_name ${clock_padding_prefix}_$count
+        incr count
+        insert_buffer -buffer_cell [lindex $early_clock_lead_buffers 0] -net [[$iterm getNet] getName] \
+          -load_pins [get_pins $name/[[$iterm getMTerm] getName]] \
+          -location [list [expr {double($x) / $micron - $macro_halo_x - 1.0}] [expr {double($y) / $micron}]] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set buffer [net_driver [$iterm getNet]]
+      } else {
+        $buffer swapMaster $master
+      }
+      dict set own $name [list $buffer $size $lead]
+      puts [format "clock lead: $name %.1f ps early, $action [$buffer getName] as [$master getName]" $lead]
     }
     if {$clock_estimate eq "-global_routing"} {
       detailed_placement
       global_route -end_incremental -allow_congestion -resistance_aware
     }
-
-    estimate_parasitics $clock_estimate
-    set mean [mean_clock_arrival CK_CMD]
-    set late {}
-    foreach entry $added {
-      lassign $entry iterm buffer before
-      set name [[$iterm getInst] getName]
-      set lead [expr {$mean - [pin_arrival [get_pins $name/clk]]}]
-      puts [format "clock lead: $name %.1f ps before the registers' mean behind [$buffer getName], was %.1f ps" \
-        $lead $before]
-      if {$lead < $low} {
-        lappend late [list $iterm $buffer]
-      }
-    }
-    if {[llength $late]} {
-      if {$clock_estimate eq "-global_routing"} {
-        global_route -start_incremental
-      }
-      foreach entry $late {
-        lassign $entry iterm buffer
-        set name [[$iterm getInst] getName]
-        set input [[$buffer findITerm A] getNet]
-        set output_net [$iterm getNet]
-        puts "clock lead: $name is under [format %.1f $low] ps, so [$buffer getName] is taken back"
-        $iterm disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output_net
-        $iterm connect $input
-        lappend settled $name
-      }
-      if {$clock_estimate eq "-global_routing"} {
-        global_route -end_incremental -allow_congestion -resistance_aware
-      }
-    }
   }
+
   estimate_parasitics $clock_estimate
   set mean [mean_clock_arrival CK_CMD]
   foreach iterm $iterms {
     set name [[$iterm getInst] getName]
-    set arrival [pin_arrival [get_pins $name/clk]]
-    puts [format "clock lead: $name at %.1f ps, %.1f ps before the registers' mean of %.1f ps" $arrival \
-      [expr {$mean - $arrival}] $mean]
+    set lead [sram_lead $iterm $mean]
+    puts [format "clock lead: $name %.1f ps before the registers' mean of %.1f ps, window %.1f to %.1f ps" $lead $mean \
+      $low $high]
   }
 }

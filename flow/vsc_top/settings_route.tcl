@@ -6,8 +6,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set early_clock_pins {u_*_buffer_*/u_sram/u_macro/clk}
-# Window of the SRAM clock pins' lead on the registers' mean arrival, in ps (doc/clock_tree.rst).
+# Window of the SRAM clock pins' lead on the registers' mean arrival, in ps, and the sizes of the buffer that sets it,
+# from the least delay into the 25 fF clock pin to the most (doc/clock_tree.rst).
 set early_clock_lead {20.0 50.0}
+set early_clock_lead_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_padding_buffer BUFx2_ASAP7_75t_L
 set hold_cells */HB*xp67_ASAP7_75t_*
 
