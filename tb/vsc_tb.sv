@@ -263,6 +263,7 @@ module vsc_tb;
     end
 
     if (checks_on) edge_checks();
+    if (checks_on) release_phases();
     track_link_queue();
     if (link_edge) begin
       if (checks_on) response_side();
@@ -347,6 +348,51 @@ module vsc_tb;
         fail("lnk_phase held for more than four CK_CMD cycles");
       end
     end
+  endfunction
+
+  // PHASES AFTER rst_cmd_n
+  // From the release in cycle a, the vaults see it from cycle s (a + 5 or a + 6). Every dfi{k}_dat_phase
+  // first toggles at edge s + 4 and lnk_phase at edge s or s + 4, and then at every edge of their clock.
+  longint phase_watch_from = FOREVER;
+  longint link_toggles[$];
+  longint data_toggles[4][$];
+  int releases_judged = 0;
+  int release_phase_faults = 0;
+
+  function automatic void release_phases();
+    longint n = cycle;
+    longint first;
+    longint seen;
+    bit right = 1'b1;
+    if (phase_watch_from == FOREVER || n <= phase_watch_from) return;
+    if (block_released != phase_watch_from) begin
+      phase_watch_from = FOREVER;
+      return;
+    end
+    // Changes before a + 3 still come from the start of a short reset.
+    if (n < phase_watch_from + 3) return;
+    if (link_edge) link_toggles.push_back(n);
+    for (int k = 0; k < 4; k++) if (vaults[k].even) data_toggles[k].push_back(n);
+    if (n < phase_watch_from + 18) return;
+
+    first = (data_toggles[0].size() > 0) ? data_toggles[0][0] : FOREVER;
+    seen = first - 4;
+    if (first != phase_watch_from + 9 && first != phase_watch_from + 10) right = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (data_toggles[k].size() != (n - first) / 2 + 1) right = 1'b0;
+      foreach (data_toggles[k][i]) if (data_toggles[k][i] != first + 2 * i) right = 1'b0;
+    end
+    if (link_toggles.size() < 3) right = 1'b0;
+    foreach (link_toggles[i]) if (link_toggles[i] < seen || (link_toggles[i] - seen) % 4 != 0) right = 1'b0;
+    releases_judged++;
+    if (right)
+      for (int k = 0; k < 4; k++) vaults[k].reset_delay = int'(seen - phase_watch_from);
+    if (!right) begin
+      release_phase_faults++;
+      fail($sformatf("after the release of rst_cmd_n in cycle %0d, dfi0_dat_phase toggled at %p and lnk_phase at %p",
+                     phase_watch_from, data_toggles[0], link_toggles));
+    end
+    phase_watch_from = FOREVER;
   endfunction
 
   // READ DATA PHASE
@@ -752,6 +798,9 @@ module vsc_tb;
   task automatic release_block_reset();
     rst_cmd_n = 1'b1;
     block_released = cycle;
+    phase_watch_from = cycle;
+    link_toggles.delete();
+    for (int k = 0; k < 4; k++) data_toggles[k].delete();
     for (int k = 0; k < 4; k++) vaults[k].block_reset_released();
     foreach (lines_cut_by_reset[i]) lines_cut_by_reset[i].writes.delete();
     foreach (lines_read_at_reset[i]) lines_read_at_reset[i].reads_pending = 0;
@@ -1947,6 +1996,38 @@ module vsc_tb;
            $sformatf("(vault %0d had %0d open banks and a REF in flight; PREA after INIT_WAIT, first read answered)", vault, open_banks));
   endtask
 
+  // One write to each vault, then rst_cmd_n in the write's burst, 3 to 12 cycles after vault 0's
+  // WR. The writes to the other vaults follow at the link's pace, so the reset meets every pair of
+  // a burst in both CK_DAT phases. Pairs that leave before the data port follows the reset must
+  // be the write's own.
+  task automatic writes_cut_by_block_reset();
+    int errors_before = errors;
+    int in_flight = 0;
+    traffic = TRAFFIC_NONE;
+    drain(4000);
+    set_phy(PHY_FAST, 1, 1'b0);
+    for (int round = 0; round < 10; round++) begin
+      Request writes [4];
+      Line target;
+      longint start = cycle;
+      for (int k = 0; k < 4; k++) begin
+        writes[k] = write_request(k, line_of(700 + round, 3, 4 * k + round % 4));
+        send_queue.push_back(writes[k]);
+      end
+      target = vaults[0].line_at(writes[0].line);
+      while ((writes[0].accepted == 0 || target.last_wr < writes[0].accepted) && cycle - start < 2000) @(stepped);
+      wait_cycles(3 + round);
+      for (int k = 0; k < 4; k++)
+        if (writes[k].accepted != 0 && vaults[k].line_at(writes[k].line).last_wr >= writes[k].accepted) in_flight++;
+      assert_block_reset();
+      wait_cycles(10);
+      release_block_reset();
+      wait_for_initialisation(INIT_WAIT + 100);
+    end
+    report("writes_cut_by_block_reset", errors == errors_before && in_flight >= 20,
+           $sformatf("(10 block resets, %0d WRs sent before the reset, their pairs before the DFI data port followed it checked)", in_flight));
+  endtask
+
   task automatic test_data_reset();
     int errors_before = errors;
     int aborted_before;
@@ -2322,6 +2403,43 @@ module vsc_tb;
                      judged, contested[0], contested[1], taken_early));
   endtask
 
+  // A write hit passes the bank's older read of another row, whose PRE is held by tRAS when the
+  // write goes. The PRE must then wait tWTP after the WR. Every bank of every vault, one bank at a time.
+  task automatic write_before_older_miss();
+    int errors_before = errors;
+    int judged = 0;
+    traffic = TRAFFIC_NONE;
+    drain(4000);
+    for (int bank = 0; bank < 16; bank++) begin
+      Request first [4];
+      Request miss [4];
+      Request second [4];
+      int row = 600 + 2 * bank;
+      for (int k = 0; k < 4; k++) begin
+        first[k] = write_request(k, line_of(row, 0, bank));
+        miss[k] = read_request(k, line_of(row + 1, 0, bank));
+        second[k] = write_request(k, line_of(row, 1, bank));
+        send_queue.push_back(first[k]);
+        send_queue.push_back(miss[k]);
+        send_queue.push_back(second[k]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        Line written;
+        Line missed;
+        wait_answered(first[k], 3000);
+        wait_answered(miss[k], 3000);
+        wait_answered(second[k], 3000);
+        written = vaults[k].line_at(second[k].line);
+        missed = vaults[k].line_at(miss[k].line);
+        if (vaults[k].last_ref[bank] < first[k].accepted && written.last_wr >= second[k].accepted && written.last_wr < missed.last_rd)
+          judged++;
+      end
+    end
+    drain(4000);
+    report("write_hit_then_older_miss", errors == errors_before && judged >= 48,
+           $sformatf("(%0d of 64 banks where the younger write hit went before the older read's PRE, which waited tWTP)", judged));
+  endtask
+
   function automatic bit refresh_clear(Vault vault, int bank, int span);
     longint due;
     if (!vault.schedule_known) return 1'b0;
@@ -2675,6 +2793,7 @@ module vsc_tb;
       "rst_cmd": begin
         test_block_reset();
         link_ready_at_block_reset();
+        writes_cut_by_block_reset();
       end
       "rst_dat": begin
         test_data_reset();
@@ -2686,6 +2805,7 @@ module vsc_tb;
       "timing": begin
         test_timing();
         bank_owner();
+        write_before_older_miss();
       end
       "refresh": test_refresh();
       "refresh_postpone": begin
@@ -2725,6 +2845,8 @@ module vsc_tb;
            $sformatf("(%0d read input changes, %0d phase faults)", read_changes, read_phase_faults));
     report("link_on_ck_lnk_edges", link_edge_faults == 0 && phase_faults == 0,
            $sformatf("(%0d link changes off a CK_LNK edge, %0d phase faults)", link_edge_faults, phase_faults));
+    report("phases_after_rst_cmd", release_phase_faults == 0 && releases_judged > 0,
+           $sformatf("(%0d releases of rst_cmd_n, %0d with lnk_phase or dfi{k}_dat_phase off their first edges)", releases_judged, release_phase_faults));
     report("one_response_per_request", response_faults == 0 && missing == 0 && responses > 0,
            $sformatf("(%0d responses, %0d faults, %0d writes lost)", responses, response_faults, missing));
     $display("NOTE run %s: %0d cycles, %0d requests, %0d responses (clean %0d, corrected %0d, uncorrectable %0d, aborted %0d), resets cmd %0d dat %0d lnk %0d",

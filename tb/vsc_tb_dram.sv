@@ -72,6 +72,10 @@ package vsc_tb_dram;
     longint block_released = 0;
     bit block_cut_done = 0;
     longint block_data_idle_from = 0;   // first CK_DAT edge at which the data port must be idle
+    int reset_delay = 6;                // cycles from a change of rst_cmd_n to s, as the last release showed
+    longint block_pairs_until = 0;      // last write pair that leaves before the DFI data port follows the reset
+    Column cut_writes[$];               // WRs whose windows the block reset cut
+    longint cut_writes_judged_at = FOREVER;
     bit initialised = 0;
     longint prea_cycle = 0;
     bit checks_on = 0;
@@ -199,6 +203,7 @@ package vsc_tb_dram;
       block_released = FOREVER;
       block_cut_done = 1'b1;
       block_data_idle_from = FOREVER;
+      cut_writes_judged_at = FOREVER;
       initialised = 1'b0;
       prea_cycle = NEVER;
       checks_on = 1'b0;
@@ -305,6 +310,7 @@ package vsc_tb_dram;
       block_released = FOREVER;
       block_cut_done = 1'b0;
       block_data_idle_from = FOREVER;
+      block_pairs_until = cycle + reset_delay + 2;
     endfunction
 
     function void block_reset_released();
@@ -361,6 +367,7 @@ package vsc_tb_dram;
       track_phase(port.phase);
 
       if (block_reset && !block_cut_done && n >= block_asserted + 6) cut_for_block_reset();
+      if (n >= cut_writes_judged_at) judge_cut_writes();
 
       if (checks_on) begin
         command(port);
@@ -396,9 +403,12 @@ package vsc_tb_dram;
       last_phase = phase;
     endfunction
 
-    // Drop the data windows that the block reset has cut; the DRAM keeps its banks.
+    // Drop the data windows that the block reset has cut; the DRAM keeps its banks. The DFI data
+    // port follows the reset from the first CK_DAT cycle at or after s + 3, so write pairs due up
+    // to s + 2 still leave, with their own write's data.
     function void cut_for_block_reset();
       longint n = cycle;
+      longint late[$];
       block_cut_done = 1'b1;
       foreach (recent[i]) begin
         if (!recent[i].finished) begin
@@ -409,13 +419,18 @@ package vsc_tb_dram;
             Line target = line_at(recent[i].line);
             target.known = 1'b0;
             target.candidates.delete();
+            cut_writes.push_back(recent[i]);
           end
         end
       end
+      cut_writes_judged_at = block_pairs_until + 1;
       read_slot.delete();
       read_pair.delete();
-      write_slot.delete();
-      write_pair.delete();
+      foreach (write_slot[at]) if (at > block_pairs_until) late.push_back(at);
+      foreach (late[i]) begin
+        write_slot.delete(late[i]);
+        write_pair.delete(late[i]);
+      end
       unresolved.delete();
       recent.delete();
       registers_reset();
@@ -661,6 +676,8 @@ package vsc_tb_dram;
         entry.scrub_possible = target.repeat_due || target.rewrite_allowed;
         entry.scrub_data = target.repeat_due ? target.repeat_data : target.rewrite_data;
         entry.scrub_repeat = target.repeat_due;
+        foreach (target.writes[k]) entry.sources.push_back(target.writes[k].data);
+        if (entry.scrub_possible) entry.sources.push_back(entry.scrub_data);
         entry.scrub_read_at = target.rewrite_owed ? target.owed_since : NEVER;
         target.last_wr = n;
       end else begin
@@ -843,7 +860,7 @@ package vsc_tb_dram;
         Column entry = write_slot[n];
         int pair = write_pair[n];
         if (port.wrdata_en != 2'b11) begin
-          if (!relaxed)
+          if (!relaxed || (block_reset && n <= block_pairs_until))
             fail($sformatf("vault %0d: wrdata_en low at cycle WR+%0d (WR at cycle %0d)", index, n - entry.issued, entry.issued));
         end else begin
           write_beats(entry, pair, port.wrdata);
@@ -898,6 +915,23 @@ package vsc_tb_dram;
           fail($sformatf("vault %0d: WR beat %0d of line %0h sent after the data-path reset without inverted check bits", index, beat, entry.line));
         end
       end
+    endfunction
+
+    // Beats of a cut WR that reached the port must belong to one of the lines it could carry.
+    function void judge_cut_writes();
+      cut_writes_judged_at = FOREVER;
+      foreach (cut_writes[i]) begin
+        Column entry = cut_writes[i];
+        bit explained = 1'b1;
+        if (entry.beats_received != 0 && entry.sources.size() > 0) begin
+          explained = 1'b0;
+          foreach (entry.sources[k]) if (beats_match(entry, entry.sources[k])) explained = 1'b1;
+        end
+        if (!explained)
+          fail($sformatf("vault %0d: WR at cycle %0d to line %0h, cut by rst_cmd_n, sent beats (received %b) that match none of its writes",
+                         index, entry.issued, entry.line, entry.beats_received));
+      end
+      cut_writes.delete();
     endfunction
 
     function bit beats_match(Column entry, logic [511:0] expected);

@@ -300,6 +300,7 @@ package vsc_tb_pkg;
     bit scrub_repeat = 0;               // WR: a cut rewrite is owed, which nothing cancels
     longint scrub_read_at = 0;          // WR: the scrub RD that found the line correctable
     logic [511:0] scrub_data = '0;
+    logic [511:0] sources[$];           // WR: lines whose data it may carry
     bit cut_by_block_reset = 0;
     logic [575:0] raw = '0;             // read: contents at the RD; write: beats as received
     logic [7:0] beats_inverted = '0;    // write beats with inverted check bits
