@@ -122,7 +122,8 @@ proc balance_vaults {} {
 # more than the window. A pin that arrives more than the window's upper end before the registers' mean gets a
 # buffer of its own beside it, outside the macro's halo, which is then weakened one size a round while the pin is
 # still early, and a second buffer once the weakest is not enough. A size that takes the pin past the window's lower
-# end is kept only if it lands nearer the window than the size before it.
+# end is kept only if it lands nearer the window than the size before it, and that pin is then left as it is. The
+# other pins are judged again every round, since each change moves the registers' mean and the routes nearby.
 proc sram_lead {iterm mean} {
   return [expr {$mean - [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
 }
@@ -157,10 +158,7 @@ proc bound_early_leads {iterms low high} {
       set name [[$iterm getInst] getName]
       if {$name in $settled} continue
       set lead [sram_lead $iterm $mean]
-      if {$lead >= $low && $lead <= $high} {
-        lappend settled $name
-        continue
-      }
+      if {$lead >= $low && $lead <= $high} continue
       if {$lead < $low} {
         if {[dict exists $own $name]} {
           lassign [dict get $own $name] buffer size before
