@@ -100,8 +100,10 @@ net with five sinks (the four vault ``ck_cmd`` pins and the CK_LNK gate) and the
 
 The SRAM pins hang inside the register tree, so the padding of step 6 delays them together with the registers. The
 global-route stage repeats step 6 on the router's estimates before any repair, with its own padding buffers
-(``clock_route_padding_*``), and then bounds each SRAM pin's lead to the same 20 to 50 ps window in the same way,
-resizing the tree stage's buffers first and adding ``clock_route_sram_lead_*`` where they are not enough. With the bound at the tree stage alone, on placement estimates, the routed SRAM pins of
+(``clock_route_padding_*``), and then bounds each SRAM pin's lead to the same 20 to 50 ps window. There a pin that
+is still more than 50 ps early only gets further BUFx12f in front of it (``clock_route_sram_lead_*``), about 15 to
+20 ps each, because a cell resized or removed between incremental routes left the parasitics estimator inconsistent
+and stopped the next repair (EST-0104, run T20). With the bound at the tree stage alone, on placement estimates, the routed SRAM pins of
 run T16 arrived 96 to 145 ps before the registers' mean, and CK_CMD spanned 176.8 ps with them.
 
 The top's global route assigns layers by resistance (``global_route -resistance_aware``, in every incremental

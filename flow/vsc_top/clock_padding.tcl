@@ -124,6 +124,9 @@ proc balance_vaults {} {
 # still early, and a second buffer once the weakest is not enough. A size that takes the pin past the window's lower
 # end is kept only if it lands nearer the window than the size before it, and that pin is then left as it is. The
 # other pins are judged again every round, since each change moves the registers' mean and the routes nearby.
+# On the router's estimates a cell resized or removed between incremental routes left the estimator inconsistent,
+# and the next repair stopped (EST-0104, run T20). There a pin only gets another BUFx12f in front of it, a step of
+# 15 to 20 ps, less than the window.
 proc sram_lead {iterm mean} {
   return [expr {$mean - [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
 }
@@ -139,17 +142,7 @@ proc bound_early_leads {iterms low high} {
   set count 0
   set own [dict create]
   set settled {}
-
-  # Buffers that an earlier stage put in front of a pin are resized first. Their lead before is not known.
-  foreach iterm $iterms {
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq "NULL" || ![string match *sram_lead* [$driver getName]]} continue
-    set size [lsearch -exact $early_clock_lead_buffers [[$driver getMaster] getName]]
-    if {$size >= 0} {
-      dict set own [[$iterm getInst] getName] [list $driver $size ""]
-    }
-  }
-
+  set resize [expr {$clock_estimate eq "-placement"}]
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics $clock_estimate
     set mean [mean_clock_arrival CK_CMD]
@@ -160,16 +153,16 @@ proc bound_early_leads {iterms low high} {
       set lead [sram_lead $iterm $mean]
       if {$lead >= $low && $lead <= $high} continue
       if {$lead < $low} {
-        if {[dict exists $own $name]} {
+        if {$resize && [dict exists $own $name]} {
           lassign [dict get $own $name] buffer size before
-          if {$before eq "" || [window_distance $before $low $high] < [window_distance $lead $low $high]} {
+          if {[window_distance $before $low $high] < [window_distance $lead $low $high]} {
             lappend changes [list [expr {$size ? "back" : "remove"}] $iterm $buffer [expr {$size - 1}] $lead]
           }
         }
         lappend settled $name
         continue
       }
-      if {[dict exists $own $name] && [lindex [dict get $own $name] 1] < [llength $early_clock_lead_buffers] - 1} {
+      if {$resize && [dict exists $own $name] && [lindex [dict get $own $name] 1] < [llength $early_clock_lead_buffers] - 1} {
         lassign [dict get $own $name] buffer size
         lappend changes [list weaken $iterm $buffer [expr {$size + 1}] $lead]
       } else {
