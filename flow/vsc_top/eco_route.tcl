@@ -33,7 +33,11 @@ set min_wire_delay 15.0
 # Vault inputs: slew over vault_pin_slew ps where the setup slack at SS is under vault_pin_guard ps.
 set vault_pin_slew 100.0
 set vault_pin_guard 150.0
-set max_edits 60
+# The routed ECO stops above max_edits, since a pre-route margin that is off should be mended before the route. Run
+# T20 needed 326 delay cells, 324 of them for shift-mode hold at FF from input ports (u_link_rx request registers and
+# the vaults' dfi_dat_rddata pins), which the global-route stage repairs in func mode only, each with over 1 ns of
+# setup slack at SS.
+set max_edits 400
 
 set buffer_cell BUFx16f_ASAP7_75t_SL
 set delay_cell HB1xp67_ASAP7_75t_R
