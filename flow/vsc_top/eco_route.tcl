@@ -38,6 +38,8 @@ set vault_pin_guard 150.0
 # the vaults' dfi_dat_rddata pins), which the global-route stage repairs in func mode only, each with over 1 ns of
 # setup slack at SS.
 set max_edits 400
+# Cells within this many um of a new cell have their nets routed again.
+set neighbour_reach 1.0
 
 set buffer_cell BUFx16f_ASAP7_75t_SL
 set delay_cell HB1xp67_ASAP7_75t_R
@@ -323,6 +325,7 @@ switch $phase {
     }
     global_route -start_incremental
     set touched {}
+    set new_cells {}
     set index 0
     foreach edit $edits {
       lassign $edit kind pin_name cell x y
@@ -339,6 +342,7 @@ switch $phase {
       }
       dict set touched $net 1
       dict set touched $new_net 1
+      lappend new_cells $name
       incr index
     }
     detailed_placement
@@ -349,6 +353,51 @@ switch $phase {
       }
     }
     check_placement -verbose
+
+    # NEIGHBOURS OF THE NEW CELLS
+    # A new cell can take the access point of a pin beside it whose net keeps its old wire. On run T20, with 326
+    # delay cells, the detailed route stopped on such a pin (DRT-1231, u_arbiter/entry_slot[8] SE). Every signal net
+    # of a standard cell within neighbour_reach um of a new cell is routed again as well. Clock nets keep their wires.
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {round($neighbour_reach * $micron)}]
+    set bucket [expr {4 * $reach}]
+    set grid [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+          dict lappend grid "$bx $by" $inst
+        }
+      }
+    }
+    set neighbours 0
+    foreach name $new_cells {
+      set box [[$block findInst $name] getBBox]
+      set x0 [expr {[$box xMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          if {![dict exists $grid "$bx $by"]} continue
+          foreach inst [dict get $grid "$bx $by"] {
+            set other [$inst getBBox]
+            if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+              if {![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] 1
+                incr neighbours
+              }
+            }
+          }
+        }
+      }
+    }
+    puts "eco route: $neighbours nets of neighbouring cells routed again"
+
     # The changed nets lose their wires and are routed again.
     dict for {net_name _} $touched {
       set net [$block findNet $net_name]
