@@ -47,6 +47,8 @@ R10  vsc_vault  make signoff, rel. 1.2   16     +31.6 / n/a       0      +2.3   
 T18  vsc_top    make signoff, rel. 1.2   16     +11.5 / n/a       0      +4.6   0         0    6,564 um2, 44,815 cells
 R11  vsc_vault  gates, spares, glob. rt  16     +32.2 / +113.8    0      +9.7   0         n/a  4,354 um2, 31,054 cells
 T19  vsc_top    tree, glob. rt, cut off  16     -55.3 / n/a       -16k   n/a    n/a       n/a  n/a
+R12  vsc_vault  route, GDS, sign-off     16     +31.1 / +257.0    0      +6.1   0         0    4,558 um2, 33,422 cells
+T20  vsc_top    route, routed ECO        16     -66.9 / n/a       -15k   -11.5  0         n/a  n/a
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -84,8 +86,13 @@ R9 adds and removes four cells of the vault, T17 is T16's database on R9's views
 and T18 are one ``make signoff`` from a clean checkout of 9172216, release 1.1 and then the ECO; their figures equal
 R8's, T16's, R9's and T17's (``r10_t18_release.rst``).
 
+R12 and T20 are the repair of release 1.2 (bank owner, link ports at a block reset, two reset assertions, the DFI
+data uncertainty and the SRAM clock lead), one ``make signoff`` in a clean clone started at a06615f and resumed in
+the same ``build/`` after flow fixes up to 33e9f57. T20's WNS is that at the start of the global-route repair and
+its hold the worst routed shift-mode FF endpoint before the routed ECO (``r12_t20_repair.rst``).
+
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
 ``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``,
-``r9_t17_eco.rst``, ``r10_t18_release.rst``, ``r11_t19_gating.rst``.
+``r9_t17_eco.rst``, ``r10_t18_release.rst``, ``r11_t19_gating.rst``, ``r12_t20_repair.rst``.

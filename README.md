@@ -15,14 +15,60 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 
 ## Status
 
-Release 2.0 is in progress: release 1.2's function as the new base, with the refresh postponement of release 1.2
-folded into `rtl/`, `model/` and `tb/`, and the testbench of release 1.2 locked (`signoff lock`). Clock gating of idle
-register groups and spare-cell clusters for metal-only ECOs are the work of this release; no figure of release 2.0
-exists yet, and the tables below are those of releases 1.1 and 1.2. `make signoff`, `make ci` and the sign-off
-configurations `signoff/vsc_vault.toml` and `signoff/vsc_top.toml` serve release 2.0.
+Release 1.3 is in progress: release 1.2 with six repairs, laid out again (runs R12 and T20,
+`runs/r12_t20_repair.rst`). The vault is signed off; the top is routed, and its routed ECO, sign-off, hand-off and
+own checks are open. Until the top signs off, the released design is release 1.2 (commit 8d5cb06, figures in the
+tables below).
+
+The repairs:
+
+- a younger request never sends ACT or PRE to a bank whose oldest waiting entry wants the open row: a registered
+  owner term in the queue's ACT and PRE eligibility (the oldest waiting entry of the bank, an overdue scrub, or the
+  scrub), outside the picker's loop, and miss turns count bank owners only;
+- the link port registers take the top's first reset register, and at the start of `rst_cmd_n` CK_LNK keeps an
+  edge within two cycles of the dividers' restart, so `lnk_req_ready` and `lnk_rsp_valid` follow by cycle *a* + 8
+  at every divider phase and the request register is never overrun (`doc/interface.rst`, "Resets");
+- `column_held` states that no RD or WR leaves while the column hold is up;
+- no launch or capture register of the vault's 1:2 crossings loads in the divider's restart cycle, and their phase
+  assertions stay on through a block reset;
+- the DFI data ports are timed against CK_DAT, with 70.6 ps of setup uncertainty, in every run that sees them (a
+  virtual CK_DAT at the top and in flat timing), paths between clocks take the larger uncertainty of the two, and
+  the vault's own DFI data budget leaves 70 ps to the top's port buffer and channel wire (`doc/spec.rst`,
+  "DFI data budget");
+- the SRAM clock pins count in CK_CMD's skew in the clock report, and the clock stage and the global route bound
+  their lead on the registers' mean to 20 to 50 ps with buffers of their own (`doc/clock_tree.rst`).
+
+Each RTL repair has a bench phase that fails on the RTL before it (`tb/vsc_tb.sv`: `bank_owner`,
+`link_ready_at_block_reset`, `data_resets_close_together`, `block_reset_inside_data_reset`), and three more phases
+catch surviving mutants. Both levels pass bench, coverage and mutants (vault 30 of 30 and 19 of 20, top 27 of 30 and
+19 of 20), the four-state simulation and the formal mutant proofs; throughput stays 16.03 cycles per line and read
+latency 22. The documents also take fourteen corrections of the interface and specification (read latency of the
+top 16 or 18 cycles, the first-command bound, refresh claims, fairness turns and others).
+
+R12, the vault of commit a06615f (its flow inputs are unchanged since), reads SIGNOFF PASS (27 groups) with the new
+figures recorded in `runs/signoff.csv`:
+
+| figure | R8 (release 1.1) | R12 |
+|---|---|---|
+| setup at SS | +31.3 ps | +31.1 ps |
+| hold, worst corner and mode | +2.66 ps | +6.13 ps (func, FF) |
+| cells, synthesized and placed | 33,802 and 32,354 | 35,008 and 33,422 |
+| cell area, utilization | 4,425 um2, 62.1% | 4,558 um2, 64.0% |
+| static IR drop | 0.413% | 0.417% |
+| power, stream workload | 7.24 mW | 7.26 mW |
+
+T20, the top, reached its routed ECO. At global route the eight SRAM clock pins were 11.1 to 46.4 ps before the
+registers' mean (T16's routed pins: 96 to 145 ps, which made CK_CMD span 176.8 ps with them). The routed ECO needed
+326 delay cells for shift-mode hold at FF from input ports and stopped twice, on its edit cap and on a pin access
+beside a new cell (DRT-1231); both are mended in the flow, and the third run had not finished at this commit.
+
+Release 2.0's clock gating and spare cells stand at commit 1cc3b3d (runs R11 and T19, `runs/r11_t19_gating.rst`) and
+were set aside so that the repair goes first; they return on top of it.
 
 Release 1.2 is commit 8d5cb06, and stays buildable from it: `git checkout 8d5cb06 && make -k -j2 signoff` builds
-release 1.1 and its ECO from an empty `build/` (about 3 h 30 min).
+release 1.1 and its ECO from an empty `build/` (about 3 h 30 min). Its RTL and bench change,
+`eco/refresh_postpone_2.patch`, runs at that commit only: the RTL now holds the change, so the new layout does not
+need it, and it stays outside the default build and CI, as do the ECO configurations (`signoff/*_eco.toml`).
 
 Release 1.2 is release 1.1 with one functional change made as an ECO on its routed databases: a due bank refresh
 waits for its bank at most two refresh intervals (`REFRESH_POSTPONE` 2, was 4), so every bank is refreshed within
@@ -118,28 +164,35 @@ Closed:
   must refuse.
 
 Open:
+- the top's routed ECO, final database, sign-off, hand-off folders and own checks for release 1.3 (T20), and with
+  them the routed CK_CMD skew with the SRAM clock pins at SS and FF in both modes;
+- the global-route stage of the top repairs hold in func mode only, and its vault balance pads the top's registers
+  after the tree stage's shift-mode repair, so T20 left 326 shift-mode hold endpoints at FF (worst -11.5 ps, input
+  ports to `u_link_rx` and to the vaults' `dfi_dat_rddata` pins) to the routed ECO, whose edit cap was raised from
+  60 to 400 for them; a shift-mode hold repair at global route is the fix;
+- the rule that a path between clocks takes the larger setup uncertainty charges the single-cycle CK_LNK to CK_CMD
+  paths (`u_link_tx/taken` into the arbiter) 141.2 ps; they were the top's worst paths at global route (-66.9 ps
+  before repair);
+- the vault's utilization is 64.0% at the locked outline, the top of the area check's 60 to 64%, since the bank
+  owner term adds about 1,200 cells;
+- the link ports still take one transfer at the CK_LNK edge at which they follow a block reset, where the top's
+  logic has already seen it: a registered port learns of the reset only at an edge, and every edge is also the
+  partner's sampling edge. The request or response taken there is dropped with the rest of the block's state
+  (`doc/interface.rst`, "Resets");
+- at the tree stage one SRAM clock pin (`u_write_buffer_3`) could not climb further and stayed 11.7 ps after the
+  registers' mean on placement estimates; the bound only adds delay;
+- surviving mutants with no catching test: vault `vsc_datapath.sv:443` (a reset clear one cycle earlier, which no
+  port shows); top `vsc_rsp_arbiter.sv:234` (response timing only, traced equal at every port),
+  `vsc_req_queue.sv:427` and `vsc_bank_fsm.sv:112` (not observable, by argument), and `vsc_scrub.sv:119`, which is
+  reachable with a picking-order test aligned to the scrubber's pacing that has not been written;
 - the views that the top's own flow and sign-off read still give one output arrival a corner (the latest at SS and
   TT, the earliest at FF), so hold read from them at SS and TT is optimistic; flat timing judges them, and the
   hand-off's early and late views carry both;
-- the vault's worst hold (+2.7 ps) is a port path from `scan_in` into the first flop of its chain, whose budget
-  counts from the register nearest the mean clock arrival, so the margin before the route does not reach it;
-- the surviving top mutant `rtl/vsc_rsp_arbiter.sv:234` differs at the arbiter's ports after a link reset
-  (`make formal-arbiter-trace`). At the top's ports it moves a response by one CK_LNK cycle, delays
-  `lnk_req_ready` or swaps two responses, none of which the specification constrains; the link reset sweep of the
-  bench reaches its window 4 to 7 times a run and passes with it. `vsc_req_queue.sv:292` is equivalent only under
-  the register and PHY limits that its proof assumes;
 - after a link or block reset the DRAM model cannot tell which orphaned requests reached a vault, so for 3,000
   cycles it no longer tells a scrub read from a demand read held behind a write to the same line;
-- at block reset the vault's 1:2 write crossing is exercised in one CK_CMD period at its first CK_DAT edge, where
-  the SDC gives two; `wrdata_en` is low at that edge, so the PHY takes no data from it;
 - sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T16);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
-  that drive no register;
-- the top's control mutant 94 (`vsc_scrub.sv:119`) survives under the ECO's configuration, whose proof that set it
-  aside in T16 stopped undecided (19 of 20 control mutants caught);
-- the comment above the top's DFI read-data multicycle (`constraints/vsc_top/func.sdc`) still says that nothing
-  checks the inputs' launch phase; the SDC is an input of every top stage, so it is left as released;
-- one RTL comment in `rtl/vsc_dfi_cmd.sv` says "our reset"; an RTL edit would rebuild every stage.
+  that drive no register.
 
 ## Release 1.2
 
