@@ -342,7 +342,12 @@ switch $phase {
       }
       dict set touched $net 1
       dict set touched $new_net 1
-      lappend new_cells $name
+      # The resizer appends a number to the name it is given, so the new cell is found as the driver of its net.
+      foreach iterm [[$block findNet $new_net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend new_cells [$iterm getInst]
+        }
+      }
       incr index
     }
     detailed_placement
@@ -372,8 +377,8 @@ switch $phase {
       }
     }
     set neighbours 0
-    foreach name $new_cells {
-      set box [[$block findInst $name] getBBox]
+    foreach cell $new_cells {
+      set box [$cell getBBox]
       set x0 [expr {[$box xMin] - $reach}]
       set x1 [expr {[$box xMax] + $reach}]
       set y0 [expr {[$box yMin] - $reach}]
