@@ -16,6 +16,8 @@ UTC         commit   what changed, and what make redid
                      redone to an identical database, global route redone
 08:35       9ead5d1  the routed ECO's edit cap raised to 400; top routed ECO redone
 10:35       33e9f57  the routed ECO also routes the nets beside each new cell; top routed ECO redone
+10:58       b6a7c4d  the new cells are found as their nets' drivers (the resizer appends a number to a given
+                     name, and the neighbour search stopped on ``invalid command name "NULL"``); routed ECO redone
 ==========  =======  ==================================================================================
 
 The vault's flow inputs did not change after a06615f, so R12 is the vault of that commit.
@@ -71,8 +73,9 @@ With the cap at 400 the ECO's detailed route stopped on a pin beside a new delay
 
     [ERROR DRT-1231] Pin u_arbiter/entry_slot\[8\]$_SDFFE_PP0P_/SE does not have access point
 
-The ECO now routes again the signal nets of the standard cells beside each new cell. That run had not finished when
-this record was written, so T20 has no final database, sign-off, clock report or own checks.
+The ECO now routes again the signal nets of the standard cells beside each new cell. Its first run stopped on a
+name lookup in that code, and the run after the fix had not finished when this record was written, so T20 has no
+final database, sign-off, clock report or own checks.
 
 Trial
 -----

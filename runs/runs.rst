@@ -88,7 +88,7 @@ R8's, T16's, R9's and T17's (``r10_t18_release.rst``).
 
 R12 and T20 are the repair of release 1.2 (bank owner, link ports at a block reset, two reset assertions, the DFI
 data uncertainty and the SRAM clock lead), one ``make signoff`` in a clean clone started at a06615f and resumed in
-the same ``build/`` after flow fixes up to 33e9f57. T20's WNS is that at the start of the global-route repair and
+the same ``build/`` after flow fixes up to b6a7c4d. T20's WNS is that at the start of the global-route repair and
 its hold the worst routed shift-mode FF endpoint before the routed ECO (``r12_t20_repair.rst``).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),

@@ -59,8 +59,9 @@ figures recorded in `runs/signoff.csv`:
 
 T20, the top, reached its routed ECO. At global route the eight SRAM clock pins were 11.1 to 46.4 ps before the
 registers' mean (T16's routed pins: 96 to 145 ps, which made CK_CMD span 176.8 ps with them). The routed ECO needed
-326 delay cells for shift-mode hold at FF from input ports and stopped twice, on its edit cap and on a pin access
-beside a new cell (DRT-1231); both are mended in the flow, and the third run had not finished at this commit.
+326 delay cells for shift-mode hold at FF from input ports and stopped three times, on its edit cap, on a pin access
+beside a new cell (DRT-1231) and on a name lookup in the mend of the second; all three are mended in the flow, and
+the fourth run (commit b6a7c4d) had not finished at this commit.
 
 Release 2.0's clock gating and spare cells stand at commit 1cc3b3d (runs R11 and T19, `runs/r11_t19_gating.rst`) and
 were set aside so that the repair goes first; they return on top of it.
