@@ -76,6 +76,7 @@ $(call stage,$(1),5_2_route.odb,flow/route.tcl,build/flow_$(1)/5_1_global_route.
 build/flow_$(1)/5_3_eco.odb: $$(call sums,flow/eco.tcl flow/eco_apply.tcl build/flow_$(1)/5_2_route.odb \
   flow/$(1)/settings_route.tcl flow/extract.tcl constraints/$(1)/func.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl \
   flow/dont_use.mk $(wildcard flow/$(1)/eco_hold.tcl flow/$(1)/eco_route.tcl) \
+  $(if $(wildcard flow/$(1)/eco_route.tcl),flow/eco_route_apply.sh) \
   $(if $(wildcard flow/$(1)/eco_hold.tcl flow/$(1)/eco_route.tcl),constraints/$(1)/shift.sdc))
 	@mkdir -p build/flow_$(1)/logs
 	LEVEL=$(1) $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_swaps.log flow/eco.tcl
@@ -89,7 +90,7 @@ build/flow_$(1)/5_3_eco.odb: $$(call sums,flow/eco.tcl flow/eco_apply.tcl build/
 	    -log build/flow_$(1)/logs/5_3_eco_route_hold_$$$${corner}_$$$$mode.log flow/$(1)/eco_route.tcl; \
 	done; done; \
 	LEVEL=$(1) ECO_PHASE=setup CORNER=SS $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_route_setup.log flow/$(1)/eco_route.tcl; \
-	LEVEL=$(1) ECO_PHASE=apply $$(OPENROAD) -log build/flow_$(1)/logs/5_3_eco_route_apply.log flow/$(1)/eco_route.tcl)
+	flow/eco_route_apply.sh $(1) $$(OPENROAD))
 $(call stage,$(1),6_final.odb,flow/final.tcl,build/flow_$(1)/5_3_eco.odb constraints/$(1)/func.sdc $(2))
 $(foreach stage,3_3_place 4_2_hold 5_1_global_route 6_final,$(foreach corner,ss ff,$(eval $(call report,$(1),$(stage),$(corner),$(2)))))
 

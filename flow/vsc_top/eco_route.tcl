@@ -403,6 +403,29 @@ switch $phase {
     }
     puts "eco route: $neighbours nets of neighbouring cells routed again"
 
+    # PINS WITHOUT ACCESS
+    # flow/eco_route_apply.sh names here the pins on which an earlier attempt's detailed route stopped (DRT-1231).
+    # Their nets are routed again as well. A name that matches no pin is an error.
+    set access_file $build/5_3_eco_route_access.txt
+    if {[file exists $access_file]} {
+      set in [open $access_file]
+      foreach line [split [read $in] \n] {
+        if {$line eq ""} continue
+        set cut [string last / $line]
+        set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+        if {$cut < 0 || $inst eq "NULL"} {
+          error "eco route: no instance for the access pin $line"
+        }
+        set iterm [$inst findITerm [string range $line [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "eco route: no net at the access pin $line"
+        }
+        dict set touched [[$iterm getNet] getName] 1
+        puts "eco route: net [[$iterm getNet] getName] of $line routed again"
+      }
+      close $in
+    }
+
     # The changed nets lose their wires and are routed again.
     dict for {net_name _} $touched {
       set net [$block findNet $net_name]
