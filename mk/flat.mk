@@ -103,6 +103,8 @@ clock-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_report$(FLAT_TAG)_$
 # cases damage the vault, which is judged alone. The flat cases run at FLAT_LEVEL.
 FLAT_CASES := $(FLAT)/cases
 FLAT_CLOCK_CASES := clock_pin_unbuffered:skew/func/ss/CK_CMD clock_leaf_delay:alignment/func/ss/CK_CMD_to_CK_DAT
+# The SRAM case damages the final top, since only the top has SRAMs: their clock pins count in CK_CMD's skew.
+FLAT_TOP_CLOCK_CASES := $(if $(filter vsc_top,$(FLAT_LEVEL)),clock_sram_late:skew/func/ss/CK_CMD)
 FLAT_VAULT_SPEF := $(FLAT)/$(FLAT_VAULT_STAGE)/vsc_vault.spef
 FLAT_LEVEL_SPEF := $(FLAT)/$(FLAT_LEVEL_STAGE)/$(FLAT_LEVEL).spef
 FLAT_CUT_SPEF := $(FLAT_CASES)/flat_spef_cut/vsc_vault.spef
@@ -120,6 +122,19 @@ flat-cases: $(FLAT_INPUTS)
 	    $(OPENROAD) scripts/write_parasitics.tcl > $$work/views.log || { echo "FAIL $$case: no views"; exit 1; }; \
 	  if LEVEL=vsc_vault CORNER=SS MODE=func FLAT_VIEWS=$$work $(STA) scripts/clock_report.tcl \
 	      > $$work/check.log 2>&1; then \
+	    echo "FAIL $$case: the clock report passed a damaged tree"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$item:" $$work/check.log || { echo "FAIL $$case: no failure on $$item"; exit 1; }; \
+	  echo "PASS $$case: the clock report refused it"; \
+	done
+	@for entry in $(FLAT_TOP_CLOCK_CASES); do \
+	  case=$${entry%%:*}; item=$${entry#*:}; work=$(FLAT_CASES)/$$case; \
+	  mkdir -p $$work; rm -f $$work/bad.odb $$work/vsc_top.spef; \
+	  LEVEL=vsc_top CHECK_DB=build/flow_vsc_top/$(FLAT_STAGE).odb BAD_DB=$$work/bad.odb \
+	    $(OPENROAD) tests/cases/$$case.tcl > $$work/case.log || { echo "FAIL $$case: the case did not run"; exit 1; }; \
+	  LEVEL=vsc_top STAGE=$(FLAT_STAGE) DATABASE=$$work/bad.odb FLAT_VIEWS=$$work \
+	    $(OPENROAD) scripts/write_parasitics.tcl > $$work/views.log || { echo "FAIL $$case: no views"; exit 1; }; \
+	  if $(FLAT_ENV) FLAT_VIEWS=$$work MODE=func CORNER=SS $(STA) scripts/clock_report.tcl > $$work/check.log 2>&1; then \
 	    echo "FAIL $$case: the clock report passed a damaged tree"; exit 1; \
 	  fi; \
 	  grep "^FAIL $$item:" $$work/check.log || { echo "FAIL $$case: no failure on $$item"; exit 1; }; \

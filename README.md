@@ -263,7 +263,7 @@ needs rumur, from Debian's package of that name.
 | `make vsc_vault-final`, `make vsc_top-final` | one level to its final database, GDS and timing reports |
 | `make handoff` | GDS, LEF, netlist, SPEF, constraints of both modes and an early and a late Liberty at SS, TT and FF of each level, with a manifest |
 | `make check-area`, `make scan-shift`, `make flat-timing`, `make clock-report`, `make x-check` | the own checks on the final databases |
-| `make check-area-cases`, `make scan-shift-cases`, `make check-floorplan-cases` | the bad inputs that each own check must refuse |
+| `make check-area-cases`, `make scan-shift-cases`, `make check-floorplan-cases`, `make flat-cases` | the bad inputs that each own check must refuse (`flat-cases`: the clock report on a damaged vault tree and on an SRAM clock pin made late at the top, flat timing on a cut SPEF, a black box and a lowered view) |
 | `make check-floorplan-vsc_top`, `make handoff-cases`, `make bench-cases` | the top's floorplan check and the hand-off manifest, each with its bad cases, and the read-data phase assertions against a late PHY |
 | `make formal-mutants`, `make formal-arbiter-trace` | the equivalence proofs of two surviving mutants, and the trace of the third |
 | `make integrator-timing` | the top timed in OpenSTA from the hand-off folders alone, both modes at SS and FF |
