@@ -28,20 +28,20 @@ Vault, R12
 ``signoff run signoff/vsc_vault.toml --record`` wrote the new figures to ``runs/signoff.csv`` and read SIGNOFF PASS
 (26 groups, record not compared); the next run in the same build compared them and read SIGNOFF PASS, 27 groups.
 
-======================  ===============  ===============
+======================  ================  ===============
 figure                  R8 (release 1.1)  R12
-======================  ===============  ===============
-cells, synthesized      33,802           35,008
-cells, placed           32,354           33,422
-cell area               4,425.1 um2      4,558.2 um2
-utilization             62.1%            64.0%
-setup at SS             +31.3 ps         +31.1 ps
-hold, worst             +2.66 ps         +6.13 ps (func FF)
-static IR drop          0.413%           0.417%
-power, stream           7.24 mW          7.26 mW
-wire                    191,266 um       201,824 um
-mutants                 30/30, 20/20     30/30, 19/20
-======================  ===============  ===============
+======================  ================  ===============
+cells, synthesized      33,802            35,008
+cells, placed           32,354            33,422
+cell area               4,425.1 um2       4,558.2 um2
+utilization             62.1%             64.0%
+setup at SS             +31.3 ps          +31.1 ps
+hold, worst             +2.66 ps          +6.13 ps (func FF)
+static IR drop          0.413%            0.417%
+power, stream           7.24 mW           7.26 mW
+wire                    191,266 um        201,824 um
+mutants                 30/30, 20/20      30/30, 19/20
+======================  ================  ===============
 
 The bank-owner term adds about 1,200 cells to the queue, which takes the vault from 62.1% to 64.0% of its locked
 outline, the top of the 60 to 64% that the area check accepts.
@@ -69,7 +69,8 @@ The routed ECO then listed 423 hold endpoints under its 4 ps margin, 326 of them
 -11.5 ps), from input ports to the ``u_link_rx`` request registers and to the vaults' ``dfi_dat_rddata`` pins, and
 stopped at its cap of 60 edits. The global-route stage repairs hold in func mode only, and its vault balance put one
 padding buffer ahead of the top's registers after the tree stage's shift-mode repair, which is the likely cause.
-With the cap at 400 the ECO's detailed route stopped on a pin beside a new delay cell::
+With the cap at 400 the ECO's detailed route stopped on a pin, taken at first for one beside a new delay cell (run
+T21 found no new cell within 30 um of it, ``t21_top_release.rst``)::
 
     [ERROR DRT-1231] Pin u_arbiter/entry_slot\[8\]$_SDFFE_PP0P_/SE does not have access point
 

@@ -49,6 +49,7 @@ R11  vsc_vault  gates, spares, glob. rt  16     +32.2 / +113.8    0      +9.7   
 T19  vsc_top    tree, glob. rt, cut off  16     -55.3 / n/a       -16k   n/a    n/a       n/a  n/a
 R12  vsc_vault  route, GDS, sign-off     16     +31.1 / +257.0    0      +6.1   0         0    4,558 um2, 33,422 cells
 T20  vsc_top    route, routed ECO        16     -66.9 / n/a       -15k   -11.5  0         n/a  n/a
+T21  vsc_top    routed ECO, sign-off     16     +11.4 / n/a       0      +2.9   0         0    6,797 um2, 46,353 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -89,10 +90,14 @@ R8's, T16's, R9's and T17's (``r10_t18_release.rst``).
 R12 and T20 are the repair of release 1.2 (bank owner, link ports at a block reset, two reset assertions, the DFI
 data uncertainty and the SRAM clock lead), one ``make signoff`` in a clean clone started at a06615f and resumed in
 the same ``build/`` after flow fixes up to b6a7c4d. T20's WNS is that at the start of the global-route repair and
-its hold the worst routed shift-mode FF endpoint before the routed ECO (``r12_t20_repair.rst``).
+its hold the worst routed shift-mode FF endpoint before the routed ECO (``r12_t20_repair.rst``). T21 is T20's routed
+database taken through the routed ECO (with the apply phase repeated on a stop at a pin without access point),
+the final stage, sign-off (SIGNOFF PASS, 29 groups), the hand-off and the own checks, in the same ``build/``
+resumed at 5c22994 (``t21_top_release.rst``).
 
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
 ``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``,
-``r9_t17_eco.rst``, ``r10_t18_release.rst``, ``r11_t19_gating.rst``, ``r12_t20_repair.rst``.
+``r9_t17_eco.rst``, ``r10_t18_release.rst``, ``r11_t19_gating.rst``, ``r12_t20_repair.rst``,
+``t21_top_release.rst``.

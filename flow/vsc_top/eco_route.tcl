@@ -360,9 +360,10 @@ switch $phase {
     check_placement -verbose
 
     # NEIGHBOURS OF THE NEW CELLS
-    # A new cell can take the access point of a pin beside it whose net keeps its old wire. On run T20, with 326
-    # delay cells, the detailed route stopped on such a pin (DRT-1231, u_arbiter/entry_slot[8] SE). Every signal net
-    # of a standard cell within neighbour_reach um of a new cell is routed again as well. Clock nets keep their wires.
+    # A new cell can take the access point of a pin beside it whose net keeps its old wire, so every signal net of a
+    # standard cell within neighbour_reach um of a new cell is routed again as well. Clock nets keep their wires.
+    # (The stop of run T20 on u_arbiter/entry_slot[8] SE, DRT-1231, was not such a pin: no new cell lay within 30 um
+    # of it. flow/eco_route_apply.sh handles those stops.)
     set micron [$block getDbUnitsPerMicron]
     set reach [expr {round($neighbour_reach * $micron)}]
     set bucket [expr {4 * $reach}]

@@ -8,17 +8,23 @@ request under its tag, in completion order. It is built in ASAP7 for an 850 MHz 
 
 ![vsc_top by region](runs/images/vsc_top_regions.png)
 
-The routed top of run T16, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
+The routed top of run T21, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
 in four columns above them (light blue), the buffer-port cells in the strips beside each column (orange), the link
 pipeline, router and arbiter (blue) along the north edge and reaching down the strips, and the clock cells
 (yellow). Pictures of the routed vault and top by threshold flavour are in `runs/images/`.
 
 ## Status
 
-Release 1.3 is in progress: release 1.2 with six repairs, laid out again (runs R12 and T20,
-`runs/r12_t20_repair.rst`). The vault is signed off; the top is routed, and its routed ECO, sign-off, hand-off and
-own checks are open. Until the top signs off, the released design is release 1.2 (commit 8d5cb06, figures in the
-tables below).
+Release 1.3 is the released design: release 1.2 with six repairs, laid out again. The vault is run R12 and the top
+run T21 (T20's routed database taken through the routed ECO, `runs/r12_t20_repair.rst`, `runs/t21_top_release.rst`).
+Both levels read SIGNOFF PASS (vault 27 groups, top 29, with the record compared), also with
+`signoff run --release`, `make handoff` passes (manifests "commit 5c22994e5c3c, tree clean"), and every own check
+passes except the shift-mode half of `make flat-timing`, which had not ended (see Open). The figures in the
+first table come from that build, one `make -k -j2 signoff` in a clone started at commit a06615f and resumed in the
+same `build/` after each flow fix up to commit 5c22994; make redid only the stages whose inputs had changed. Later
+commits change records, documents, a comment in `flow/vsc_top/eco_route.tcl` and the bad cases of `make flat-cases`,
+and no stage's behaviour. One uninterrupted `make -k -j2 signoff` of the final commit from an empty `build/` has not
+been run yet.
 
 The repairs:
 
@@ -36,32 +42,17 @@ The repairs:
   the vault's own DFI data budget leaves 70 ps to the top's port buffer and channel wire (`doc/spec.rst`,
   "DFI data budget");
 - the SRAM clock pins count in CK_CMD's skew in the clock report, and the clock stage and the global route bound
-  their lead on the registers' mean to 20 to 50 ps with buffers of their own (`doc/clock_tree.rst`).
+  their lead on the registers' mean to 20 to 50 ps with buffers of their own (`doc/clock_tree.rst`): on T21 they
+  arrive 26.6 to 63.8 ps before the registers' mean at SS, and CK_CMD spans 85.6 ps with them (T16: 176.8 ps).
 
 Each RTL repair has a bench phase that fails on the RTL before it (`tb/vsc_tb.sv`: `bank_owner`,
 `link_ready_at_block_reset`, `data_resets_close_together`, `block_reset_inside_data_reset`), and three more phases
-catch surviving mutants. Both levels pass bench, coverage and mutants (vault 30 of 30 and 19 of 20, top 27 of 30 and
-19 of 20), the four-state simulation and the formal mutant proofs; throughput stays 16.03 cycles per line and read
-latency 22. The documents also take fourteen corrections of the interface and specification (read latency of the
-top 16 or 18 cycles, the first-command bound, refresh claims, fairness turns and others).
+catch surviving mutants. The documents also take fourteen corrections of the interface and specification (read
+latency of the top 16 or 18 cycles, the first-command bound, refresh claims, fairness turns and others).
 
-R12, the vault of commit a06615f (its flow inputs are unchanged since), reads SIGNOFF PASS (27 groups) with the new
-figures recorded in `runs/signoff.csv`:
-
-| figure | R8 (release 1.1) | R12 |
-|---|---|---|
-| setup at SS | +31.3 ps | +31.1 ps |
-| hold, worst corner and mode | +2.66 ps | +6.13 ps (func, FF) |
-| cells, synthesized and placed | 33,802 and 32,354 | 35,008 and 33,422 |
-| cell area, utilization | 4,425 um2, 62.1% | 4,558 um2, 64.0% |
-| static IR drop | 0.413% | 0.417% |
-| power, stream workload | 7.24 mW | 7.26 mW |
-
-T20, the top, reached its routed ECO. At global route the eight SRAM clock pins were 11.1 to 46.4 ps before the
-registers' mean (T16's routed pins: 96 to 145 ps, which made CK_CMD span 176.8 ps with them). The routed ECO needed
-326 delay cells for shift-mode hold at FF from input ports and stopped three times, on its edit cap, on a pin access
-beside a new cell (DRT-1231) and on a name lookup in the mend of the second; all three are mended in the flow, and
-the fourth run (commit b6a7c4d) had not finished at this commit.
+The top's routed ECO stopped twice on a scan-enable pin without an access point (DRT-1231) on nets that it had not
+touched; the stage now repeats its apply phase with the named pin's net routed again (`flow/eco_route_apply.sh`), and
+routed on the third attempt.
 
 Release 2.0's clock gating and spare cells stand at commit 1cc3b3d (runs R11 and T19, `runs/r11_t19_gating.rst`) and
 were set aside so that the repair goes first; they return on top of it.
@@ -70,53 +61,41 @@ Release 1.2 is commit 8d5cb06, and stays buildable from it: `git checkout 8d5cb0
 release 1.1 and its ECO from an empty `build/` (about 3 h 30 min). Its RTL and bench change,
 `eco/refresh_postpone_2.patch`, runs at that commit only: the RTL now holds the change, so the new layout does not
 need it, and it stays outside the default build and CI, as do the ECO configurations (`signoff/*_eco.toml`).
+Release 1.2's figures come from runs R10 and T18 (`runs/r10_t18_release.rst`), release 1.1's from R8 and T16
+(`runs/r8_t16_release.rst`, commit bd8ae70), release 1.0's from R6 and T14 (commit 53bb309); `runs/runs.rst` names
+every run.
 
-Release 1.2 is release 1.1 with one functional change made as an ECO on its routed databases: a due bank refresh
-waits for its bank at most two refresh intervals (`REFRESH_POSTPONE` 2, was 4), so every bank is refreshed within
-20 intervals (24 in release 1.1). Its figures come from runs R10 and T18 (`runs/r10_t18_release.rst`): one
-`make -k -j2 signoff` in a fresh clone of commit 9172216 with an empty `build/` (3 h 32 min), which built release
-1.1 and then the ECO, and reads SIGNOFF PASS for all four configurations (vault 27 groups, top 29, vault ECO 28, top
-ECO 30) with every own check passing. They equal those of R9 and T17 (`runs/r9_t17_eco.rst`, `make eco` at 84a82ca
-on release 1.1's databases), on which `signoff run --release` passes for both ECO configurations (29 and 31
-groups). The vault's ECO adds four cells and removes four, moves no released cell, and the top keeps its released
-layout. Its figures are in the second table below.
-
-The first table comes from runs R8 and T16 (`runs/r8_t16_release.rst`), release 1.1: one uninterrupted
-`make -k -j2 signoff` in a fresh clone of commit bd8ae70 with an empty `build/` (2 h 44 min); both hand-off manifests
-read "commit bd8ae705f147, tree clean", and later commits change no stage's input. That run reads SIGNOFF PASS at
-both levels, also with `signoff run --release` (and with the lock compared, from the working tree on that build),
-`make handoff` passes, and every own check passes, the vault boundary table of `make flat-timing` among them.
-Release 1.0 (commit 53bb309, record commit b522c83, runs R6 and T14, `runs/r6_t14_release.rst`) is the release
-before; `runs/runs.rst` names every run.
+Release 1.3 (runs R12 and T21; figures of the top from the build at 5c22994):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | WNS >= 0, uncertainty 3% of each period | vault +31.3 ps; top +11.5 ps (func) | R8, T16 (sign-off) |
-| hold at SS, TT and FF, both modes | WNS >= 0, uncertainty 8 ps | vault +2.7 ps (func, FF); top +4.6 ps (FF), +9.5 ps in shift mode at SS | R8, T16 (sign-off) |
-| link ports, north edge | input and output delay 2.1 ns | constrained as specified; every port check passes | R8, T16 (sign-off, `slack`) |
-| DFI command outputs, south edge | output delay 470 ps | constrained as specified; every port check passes | R8, T16 (sign-off) |
-| DFI data, south edge | output and input delay 940 ps | constrained as specified, two CK_CMD periods at CK_DAT edges; every port check passes | R8, T16 (sign-off) |
-| clock skew per domain | 100 ps | vault CK_CMD 15.4, CK_DAT 17.2 ps (SS); top flat CK_CMD 73.8, CK_DAT 25.9, CK_LNK 24.7 ps (SS), CK_CMD 57.4 ps (FF) | R8, T16 (`make clock-report`) |
-| insertion delay | CK_CMD 600 ps, divided clocks 710 ps | vault CK_CMD 207.8, CK_DAT 209.5 ps (SS); top flat CK_CMD 431.2 (445.1 in shift mode), CK_DAT 416.1, CK_LNK 409.6 ps (SS) | R8, T16 (`make clock-report`) |
-| divided edge against the coincident CK_CMD edge at every crossing pair, SS and FF | 60 ps | vault 10.9 ps SS, 12.5 ps FF (CK_DAT to CK_CMD); top flat 41.8 ps SS, 33.9 ps FF (CK_LNK to CK_CMD) | R8, T16 (`make clock-report`, `runs/reports/`) |
-| hold-buffer share | under 8% of cell area per level | vault 1.88% (822 buffers), top 3.55% (2,322 buffers and delay cells) | R8, T16 (`make check-area`) |
-| SLVT share | at most 25% of cells per level | vault 14.6%, top 7.7% (3,452 of 44,815) | R8, T16 (`make check-area`) |
-| vault utilization | 62% | 62.1% routed | R8 (`make check-area`) |
-| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T16 (`make check-area`) |
-| routing layers | vault M1 to M6, top up to M7, M8 and M9 for power | vault signal wire on M2 to M6, none above; top on M2 to M7, none on M8 and M9 | R8, T16 (sign-off wire by layer) |
-| static IR drop | 3% per rail | vault 0.413% (2.89 mV); top 1.16% (8.1 mV) | R8, T16 (sign-off) |
-| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | R8 (bench `test=latency`) |
-| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | R8 (bench `test=stream`) |
-| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,374.6 um2 | R8, T16 |
-| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 33,802 synthesized, 32,354 placed | R8 |
-| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,152 synthesized, 44,815 placed | T16 |
-| DRC, router markers, LVS | none | vault 0 violations, LVS passes; top 0 violations on 125 of 625 windows, 0 router markers, LVS passes | R8, T16 (sign-off) |
-| flat timing across the levels | WNS >= 0 | func SS setup +11.5 ps, hold +15.5 ps; func FF hold +4.6 ps; shift SS hold +10.3 ps, shift FF hold +4.4 ps | T16 (`make flat-timing`) |
-| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | 8 of 8 rows pass; worst +2.0 ps (shift setup, `u_vault_3/scan_in[6]`), func setup at inputs +1.1 ps | T16 (`make flat-timing`) |
-| scan shift through every chain | every bit at scan_out | vault 8 of 8 chains; top 40 of 40 chains, 26,761 scan flops shifted | R8, T16 (`make scan-shift`) |
-| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 20/20; top 27/30 and 20/20 | R8, T16 (sign-off) |
-| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R8, T16 (sign-off) |
-| no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T16 (`make x-check`) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | WNS >= 0, uncertainty 3% of each period | vault +31.1 ps; top +11.4 ps (func) | R12, T21 (sign-off) |
+| hold at SS, TT and FF, both modes | WNS >= 0, uncertainty 8 ps | vault +6.1 ps (func, FF); top +2.9 ps (shift, FF), +4.8 ps in func mode at FF | R12, T21 (sign-off) |
+| link ports, north edge | input and output delay 2.1 ns | constrained as specified; every port check passes | R12, T21 (sign-off, `slack`) |
+| DFI command outputs, south edge | output delay 470 ps | constrained as specified; every port check passes | R12, T21 (sign-off) |
+| DFI data, south edge | output and input delay 940 ps | constrained as specified, two CK_CMD periods at CK_DAT edges, CK_DAT's 70.6 ps of setup uncertainty; every port check passes | R12, T21 (sign-off) |
+| clock skew per domain, SRAM clock pins included | 100 ps | vault CK_CMD 17.0, CK_DAT 14.9 ps (SS); top flat CK_CMD 85.6 ps with the eight SRAM pins, CK_DAT 22.8, CK_LNK 21.3 ps (SS), CK_CMD 74.4 ps (FF); SCK in shift mode 93.5 ps (SS), 75.0 ps (FF) | R12, T21 (`make clock-report`) |
+| insertion delay | CK_CMD 600 ps, divided clocks 710 ps | vault CK_CMD 216.9, CK_DAT 224.8 ps (SS); top flat CK_CMD 422.7 (448.7 in shift mode), CK_DAT 430.6, CK_LNK 425.7 ps (SS) | R12, T21 (`make clock-report`) |
+| divided edge against the coincident CK_CMD edge at every crossing pair, SS and FF | 60 ps | vault 21.0 ps SS, 13.0 ps FF (CK_CMD to CK_DAT); top flat 59.3 ps SS, 34.4 ps FF (CK_LNK to CK_CMD) | R12, T21 (`make clock-report`, `runs/reports/`) |
+| hold-buffer share | under 8% of cell area per level | vault 1.69% (762 buffers), top 4.25% (3,016 buffers and delay cells) | R12, T21 (`make check-area`) |
+| SLVT share | at most 25% of cells per level | vault 16.2%, top 8.3% (3,832 of 46,353) | R12, T21 (`make check-area`) |
+| vault utilization | 62% | 64.0% routed (area check window 60 to 64%) | R12 (`make check-area`) |
+| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T21 (`make check-area`) |
+| routing layers | vault M1 to M6, top up to M7, M8 and M9 for power | vault: no signal net above M6; top: no signal net above M7 | R12, T21 (sign-off `routing`) |
+| static IR drop | 3% per rail | vault 0.417% (2.92 mV); top 1.158% (8.1 mV) | R12, T21 (sign-off) |
+| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | T21 (bench `test=latency`) |
+| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | T21 (bench `test=stream`) |
+| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,374.6 um2 | R12, T21 |
+| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 35,008 synthesized, 33,422 placed | R12 |
+| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,158 synthesized, 46,353 placed | T21 |
+| DRC, router markers, LVS | none | vault 0 violations, LVS passes; top 0 violations on 125 of 625 windows, 0 router violations, LVS passes | R12, T21 (sign-off) |
+| flat timing across the levels | WNS >= 0 | func SS setup +11.2 ps, hold +19.8 ps; func FF hold +4.8 ps; shift SS hold +8.2 ps, shift FF hold +0.7 ps | T21 (`make flat-timing`) |
+| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | func: 6 of 6 rows pass, worst +2.4 ps (setup at outputs, `u_vault_1/wbuf_rd_en`); shift: not made, since flat timing's shift-mode search through the vault pins had not ended (see Open) | T21 (`make flat-timing`) |
+| scan shift through every chain | every bit at scan_out | vault 8 of 8 chains; top 40 of 40 chains, 26,761 scan flops shifted | R12, T21 (`make scan-shift`) |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 19/20; top 27/30 and 19/20 | R12, T21 (sign-off) |
+| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R12, T21 (sign-off) |
+| no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T21 (`make x-check`) |
+| integrator timing from the hand-off folders | equal to sign-off | func SS setup +11.447 ps, func FF hold +4.827 ps, shift FF hold +2.893 ps, each equal to sign-off's | T21 (`make integrator-timing`) |
 
 Release 1.2, on the ECO's databases (runs R10 and T18 from commit 9172216, equal to R9 and T17):
 
@@ -138,14 +117,16 @@ Closed:
 - constraints for both modes, every exception with its written reason and phase check (`doc/spec.rst`);
 - both levels from synthesis to GDS by `make signoff`, with the routed ECO stages, and SIGNOFF PASS at both levels
   from a clean checkout (R3 and T11; R6 and T14 with the closure changes; R8 and T16 with the vault's clock pin
-  buffer, release 1.1);
+  buffer, release 1.1), and for release 1.3 in a resumed build (R12 and T21);
+- the six repairs of release 1.3, each RTL repair with a bench phase that fails before it, laid out and signed off,
+  with CK_CMD's skew at the top counting the SRAM clock pins (85.6 ps at SS, 74.4 ps at FF);
 - scan pins at the die edge nearest their vault, held to their sides by the top's floorplan check; func-mode scan
   paths false with their reason;
 - every timing stage of the flow reads parasitics before constraints, as sign-off does;
 - the hold margin before the route derived from the measured gap (`doc/clock_tree.rst`);
 - slew-indexed vault views under the top's derates, with the FF view's outputs at the earliest arrival;
 - `make handoff` with a manifest, and the top timed from the hand-off folders alone (`make integrator-timing`),
-  which gives sign-off's setup and hold in both modes at SS and FF on T16; the hand-off SDCs read nothing outside
+  which gives sign-off's setup and hold in both modes at SS and FF on T16 and T21; the hand-off SDCs read nothing outside
   their folder, and each corner has an early and a late Liberty at both levels (`doc/integration.rst`);
 - the DFI read data's launch and capture phase asserted in the bench, with a PHY one period late refused
   (`make bench-cases`);
@@ -162,15 +143,26 @@ Closed:
 - proofs of two surviving top mutants (`make formal-mutants`, in `make ci`);
 - own checks: floorplan, area (utilization, channels, SLVT and hold-buffer share), scan shift simulation, flat
   timing with the vault boundary table, the clock report and the hand-off manifest, each with bad cases that it
-  must refuse.
+  must refuse (the clock report also on the top with one SRAM clock pin made late, `make flat-cases`).
 
 Open:
-- the top's routed ECO, final database, sign-off, hand-off folders and own checks for release 1.3 (T20), and with
-  them the routed CK_CMD skew with the SRAM clock pins at SS and FF in both modes;
+- one uninterrupted `make -k -j2 signoff` of the final commit from an empty `build/`: release 1.3's figures come
+  from a build resumed after flow fixes (R12, T20 and T21);
+- `make flat-timing` has not ended on T21: both shift-mode runs printed their setup and hold verdicts (all pass;
+  hold +8.2 ps at SS, +0.7 ps at FF), but their search through the vault pins had not ended after two hours (T16:
+  about 7 minutes), so the shift rows of the boundary table and the target's summary are missing; the cause is not
+  known (the func rows pass, and the views are unchanged in kind);
 - the global-route stage of the top repairs hold in func mode only, and its vault balance pads the top's registers
-  after the tree stage's shift-mode repair, so T20 left 326 shift-mode hold endpoints at FF (worst -11.5 ps, input
-  ports to `u_link_rx` and to the vaults' `dfi_dat_rddata` pins) to the routed ECO, whose edit cap was raised from
-  60 to 400 for them; a shift-mode hold repair at global route is the fix;
+  after the tree stage's shift-mode repair, so T20 and T21 left 325 shift-mode hold endpoints at FF (worst
+  -10.1 ps, input ports to `u_link_rx` and to the vaults' `dfi_dat_rddata` pins) to the routed ECO, whose edit cap
+  was raised from 60 to 400 for them; a shift-mode hold repair at global route is the fix. Shift-mode hold at FF is
+  the top's worst figure (+2.9 ps at sign-off, +0.7 ps in flat timing);
+- the routed ECO's detailed route stops on a pin without an access point (DRT-1231) on scan-enable nets that it did
+  not touch (T21: `u_arbiter/entry_slot[8]` and `u_link_rx/entry_data[134]`, SE); the cause is not known, and the
+  stage repeats itself with the named pin's net routed again, at about 8 minutes an attempt;
+- the worst crossing pair of the top is 59.3 ps at SS (CK_LNK to CK_CMD, `u_link_rx/request_valid` to
+  `entry_header[39]`), within 0.7 ps of the 60 ps limit, and SCK's shift-mode skew with the SRAM pins is 93.5 ps at
+  SS against 100 ps;
 - the rule that a path between clocks takes the larger setup uncertainty charges the single-cycle CK_LNK to CK_CMD
   paths (`u_link_tx/taken` into the arbiter) 141.2 ps; they were the top's worst paths at global route (-66.9 ps
   before repair);
@@ -191,9 +183,25 @@ Open:
   hand-off's early and late views carry both;
 - after a link or block reset the DRAM model cannot tell which orphaned requests reached a vault, so for 3,000
   cycles it no longer tells a scrub read from a demand read held behind a write to the same line;
-- sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T16);
+- sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T16 and T21);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
   that drive no register.
+
+## Release 1.3
+
+Release 1.3 hands over both levels as R12 and T21 built them (the vault at commit a06615f, the top resumed up to
+commit 5c22994, hand-off manifests "commit 5c22994e5c3c, tree clean"). Changes since release 1.2:
+
+- the six repairs listed under Status: the bank owner in the queue's ACT and PRE eligibility, the link ports at a
+  block reset, `column_held`, no crossing register loads in the restart cycle, the DFI data ports on a virtual
+  CK_DAT with the larger uncertainty between clocks, and the SRAM clock pins in CK_CMD's skew with their lead bound
+  to 20 to 50 ps;
+- release 1.2's refresh postponement is in the RTL, so the layout needs no ECO;
+- the cost: the vault grows by about 1,200 cells to 64.0% utilization (release 1.2: 62.1%), the top by 1,538 placed
+  cells (326 of them the routed ECO's delay cells) and 10% of wire; the top's worst hold falls from +4.6 to +2.9 ps
+  (shift mode, FF), its setup stays +11.4 ps (+11.5);
+- the routed ECO takes up to 400 edits, routes the nets beside each new cell again, and repeats its apply phase
+  where the router stops on a pin without an access point.
 
 ## Release 1.2
 
