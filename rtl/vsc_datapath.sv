@@ -438,13 +438,16 @@ module vsc_datapath
     end
   end
 
+  // The pulses fall in every reset cycle, the restart cycle included, since read_pulse_phase
+  // allows a fall at any edge: rbuf_wr_en is low from the cycle after the vault's logic sees the
+  // reset. Only the address waits for the restart cycle to end, as it may change in even cycles only.
   always_ff @(posedge ck_cmd) begin
     if (rst_cmd) begin
+      rbuf_wr_en <= 1'b0;
+      low_word_save <= 1'b0;
+      line_done <= 1'b0;
       if (!dat_restart) begin
-        rbuf_wr_en <= 1'b0;
         rbuf_wr_addr <= '0;
-        low_word_save <= 1'b0;
-        line_done <= 1'b0;
       end
     end else begin
       rbuf_wr_en <= read_take && read_pair_count[0] && read_keep;

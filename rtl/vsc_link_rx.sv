@@ -14,6 +14,7 @@ module vsc_link_rx (
   input  logic [43:0] lnk_req_header,    // address bits [5:0] pick bytes in a line and are ignored
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [511:0] lnk_req_data,
+  output logic link_reset_taken,         // the link logic's reset, from the CK_LNK edge at which the port closes
 
   // QUEUE HEAD
   output logic head_valid,
@@ -23,8 +24,6 @@ module vsc_link_rx (
 );
 
   // CK_CMD STATE
-  logic reset;
-  logic link_reset_q;
   logic link_end;                      // the CK_CMD cycle that ends at a CK_LNK rising edge
   logic [1:0] entry_valid;
   logic [1:0][37:0] entry_header;
@@ -37,7 +36,8 @@ module vsc_link_rx (
   logic [2:0] reset_cycles = '0;      // checks only
 
   // CK_LNK STATE
-  logic request_reset;
+  logic request_reset;                 // link or block reset, taken with the port
+  logic queue_reset;                   // block reset, taken with the port
   logic request_valid;
   logic [37:0] request_header;
   logic [511:0] request_data;
@@ -49,13 +49,25 @@ module vsc_link_rx (
   logic capture;
   logic [1:0] entry_count_next;
 
-  // UNIT RESETS AND PHASE
+  // PHASE
   // The phase copy has no reset of its own. The divider restarts it.
   always_ff @(posedge clk_cmd) begin
-    reset <= cmd_reset;
-    link_reset_q <= link_reset;
     link_end <= link_end_early;
   end
+
+  // UNIT RESETS
+  // The logic behind the port takes a reset at the CK_LNK edge at which the port closes: both
+  // registers below and lnk_req_ready sample the top's first reset registers at the same CK_LNK
+  // edge, whatever the divider's phase or restart. A request taken at that edge enters a request
+  // register that is not yet in reset and is dropped with it; none is taken after it. The queue
+  // takes the block reset only, since a link reset leaves it to the router. The router and the
+  // arbiter follow request_reset as the link reset, one CK_CMD cycle later.
+  always_ff @(posedge clk_lnk) begin
+    request_reset <= link_reset;
+    queue_reset <= cmd_reset;
+  end
+
+  assign link_reset_taken = request_reset;
 
   // LINK SIDE
   // room and entry_count are CK_CMD registers that the CK_LNK registers sample in one CK_CMD
@@ -65,15 +77,14 @@ module vsc_link_rx (
   assign request_valid_next = ~request_reset & ((request_valid & ~moved) | transfer);
 
   // Ready promises that the request register is free at the next CK_LNK edge, counting no
-  // queue pop that has not happened yet. It takes link_reset a cycle before this unit's own copy,
-  // so the port is low at the CK_LNK edge that a divider restart keeps after the reset.
-  assign ready_next = ~link_reset & ~link_reset_q & accepting &
+  // queue pop that has not happened yet. It falls at the edge at which request_reset rises, and
+  // rises again one CK_LNK cycle after request_reset has fallen.
+  assign ready_next = ~link_reset & ~request_reset & accepting &
                       (~request_valid_next | (entry_count == 2'd0) | ((entry_count == 2'd1) & ~moved));
 
-  // The data registers are reset one CK_LNK cycle after ready falls, so a transfer is
-  // never taken into a register that is held in reset.
+  // The data registers are in reset from the edge at which ready falls, and clear at the next
+  // edge, so a transfer is never taken into a register that is held in reset.
   always_ff @(posedge clk_lnk) begin
-    request_reset <= link_reset_q;
     lnk_req_ready <= ready_next;
     request_valid <= request_valid_next;
   end
@@ -95,10 +106,9 @@ module vsc_link_rx (
   assign capture = link_end & request_valid & room;
   assign entry_count_next = entry_count + {1'b0, capture} - {1'b0, head_pop};
 
-  // In reset the queue shows room and drops what it is offered, so a request taken at the last
-  // CK_LNK edge before the port follows the reset leaves the request register and is never overrun.
+  // In reset the queue shows room and drops what it is offered.
   always_ff @(posedge clk_cmd) begin
-    if (reset) begin
+    if (queue_reset) begin
       entry_valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
@@ -118,7 +128,7 @@ module vsc_link_rx (
   // Outside reset the entries change only on the capture phase.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     always_ff @(posedge clk_cmd) begin
-      if (reset) begin                   // off phase only in reset, and the entries feed only CK_CMD logic
+      if (queue_reset) begin             // off phase only in reset, and the entries feed only CK_CMD logic
         entry_header[i] <= '0;
         entry_data[i] <= '0;
       end else if (capture & (write_pointer == i)) begin
@@ -127,7 +137,7 @@ module vsc_link_rx (
       end
     end
 
-    capture_phase: assert property (@(posedge clk_cmd) disable iff (reset || !checking)
+    capture_phase: assert property (@(posedge clk_cmd) disable iff (queue_reset || !checking)
       $past(link_end) || ((entry_header[i] == $past(entry_header[i])) && (entry_data[i] == $past(entry_data[i]))));
   end
 
@@ -140,14 +150,17 @@ module vsc_link_rx (
   // They start after eight cycles of reset in a row, because the divider's registers agree with
   // each other only after its first restart.
   always_ff @(posedge clk_cmd) begin
-    reset_cycles <= reset ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
+    reset_cycles <= queue_reset ? reset_cycles + 3'(reset_cycles != 3'd7) : '0;
     checking <= checking | (reset_cycles == 3'd7);
   end
+
+  port_closed_in_reset: assert property (@(posedge clk_lnk) disable iff (!checking)
+    !transfer || !(request_reset || queue_reset));
 
   request_overrun: assert property (@(posedge clk_lnk) disable iff (request_reset || !checking)
     !transfer || !request_valid || moved);
 
-  pop_when_empty: assert property (@(posedge clk_cmd) disable iff (reset || !checking)
+  pop_when_empty: assert property (@(posedge clk_cmd) disable iff (queue_reset || !checking)
     !head_pop || head_valid);
 
 endmodule

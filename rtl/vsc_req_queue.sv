@@ -500,17 +500,21 @@ module vsc_req_queue
   end
 
   // BANK OWNERS
-  // ACT and PRE go to a bank only for its owner: an overdue scrub, else the oldest demand
-  // entry of the bank that has not had its column, else the scrub entry. A column in the
-  // issue stage still counts, because a data-path reset may drop it there. Every term
-  // comes from registers, so the owner adds nothing to the pick loop.
+  // ACT and PRE go to a bank only for its owner: an overdue scrub that waits for no demand
+  // write, else the oldest demand entry of the bank that has not had its column, else the
+  // scrub entry. A column in the issue stage still counts, because a data-path reset may drop
+  // it there. No owner waits for a requester that is not the owner: a scrub read held behind
+  // a demand write to its line leaves the bank to the demand entries until that write's
+  // column has gone, and a demand entry waits only for older demand entries of its line,
+  // which are the bank's owner or have had their column. Every term comes from registers,
+  // so the owner adds nothing to the pick loop.
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0][DEMAND-1:0] same_bank;
   logic [ENTRIES-1:0] owner;
   logic scrub_owns;
 
   assign waiting = valid & (~issued | issue);
-  assign scrub_owns = scrub_urgent && waiting[SCRUB];
+  assign scrub_owns = scrub_urgent && waiting[SCRUB] && !dep_wait[SCRUB];
 
   for (genvar row = 0; row < ENTRIES; row++) begin : g_bank_row
     for (genvar column = 0; column < DEMAND; column++) begin : g_bank_column

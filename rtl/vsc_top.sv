@@ -89,6 +89,7 @@ module vsc_top
   logic link_end_early;
   logic cmd_reset;
   logic link_reset;
+  logic link_reset_taken;           // the link logic's reset, taken at the CK_LNK edge at which the link ports close
   logic vault_rst_cmd_n;
   logic vault_rst_dat_n;
 
@@ -162,6 +163,7 @@ module vsc_top
     .lnk_req_ready(lnk_req_ready),
     .lnk_req_header(lnk_req_header),
     .lnk_req_data(lnk_req_data),
+    .link_reset_taken(link_reset_taken),
     .head_valid(head_valid),
     .head_header(head_header),
     .head_data(head_data),
@@ -187,7 +189,7 @@ module vsc_top
   vsc_router u_router (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .link_reset(link_reset),
+    .link_reset(link_reset_taken),
     .head_valid(head_valid),
     .head_header(head_header),
     .head_data(head_data),
@@ -238,7 +240,7 @@ module vsc_top
   vsc_rsp_arbiter u_arbiter (
     .clk(clk_cmd),
     .cmd_reset(cmd_reset),
-    .link_reset(link_reset),
+    .link_reset(link_reset_taken),
     .link_end_early(link_end_early),
     .cpl_valid(cpl_valid),
     .cpl_ready(cpl_ready),

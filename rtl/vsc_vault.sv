@@ -500,6 +500,8 @@ module vsc_vault
   // INVARIANTS
   scrub_outcome: assert property (@(posedge ck_cmd) disable iff (rst_cmd || !checks_on)
     rd_done |-> rd_scrub == scrub_rd_done);
+  outputs_quiet_in_reset: assert property (@(posedge ck_cmd) disable iff (!checks_on)
+    $past(rst_cmd) |-> !(req_credit || cpl_valid || wbuf_free_valid || wbuf_rd_en || rbuf_wr_en));
 
   // CHECK ENABLE
   // The checks start after eight cycles of reset in a row. A gate-level run starts from random register values,
