@@ -2028,6 +2028,67 @@ module vsc_tb;
            $sformatf("(10 block resets, %0d WRs sent before the reset, their pairs before the DFI data port followed it checked)", in_flight));
   endtask
 
+  // READ RETURN AT A BLOCK RESET
+  // rst_cmd_n is asserted 18 to 28 cycles after the RD of a read, with no scrub and the PHY returning
+  // beats 2 CK_DAT cycles after rddata_en, so the vaults see the reset in and around the cycles in which
+  // the read's words go to the read-return buffer. The vault's own assertion judges the cycle after
+  // each reset cycle, and a read of the same line must come back clean after the reset.
+  task automatic read_cut_by_block_reset();
+    int errors_before = errors;
+    int served = 0;
+    Request writes [4];
+    traffic = TRAFFIC_NONE;
+    ready_percent = 100;
+    gap_percent = 0;
+    drain(4000);
+    set_phy(PHY_FIXED, 2, 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      writes[k] = write_request(k, line_of(720, 5, 2 * k + 1));
+      send_queue.push_back(writes[k]);
+    end
+    for (int k = 0; k < 4; k++) wait_answered(writes[k], 2000);
+
+    for (int round = 0; round < 11; round++) begin
+      int k = round % 4;
+      int offset = 18 + round;
+      Request cut;
+      Request after;
+      Line target = vaults[k].line_at(writes[k].line);
+      longint start;
+      longint issued;
+
+      send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 0);
+      wait_cycles(64);
+      cut = read_request(k, writes[k].line);
+      cut.label = "read cut by rst_cmd_n";
+      send_queue.push_back(cut);
+      start = cycle;
+      while (!(cut.accepted != 0 && target.last_rd >= cut.accepted) && cycle - start < 2000) @(stepped);
+      if (cut.accepted == 0 || target.last_rd < cut.accepted) begin
+        fail($sformatf("vault %0d: no RD for the read of line %0h within 2000 cycles", k, cut.line));
+        continue;
+      end
+      issued = target.last_rd;
+      while (cycle < issued + offset) @(stepped);
+      assert_block_reset();
+      wait_cycles(10);
+      release_block_reset();
+      wait_for_initialisation(INIT_WAIT + 100);
+
+      after = read_request(k, writes[k].line);
+      after.label = "read after rst_cmd_n";
+      send_queue.push_back(after);
+      wait_answered(after, 2000);
+      if (after.responded && (after.status != ST_CLEAN || after.response_data != writes[k].data))
+        fail($sformatf("vault %0d: read after rst_cmd_n %0d cycles after a RD answered status %0d, beats differing %b",
+                       k, offset, after.status, beat_differences(writes[k].data, after.response_data)));
+      else if (after.responded) served++;
+    end
+    drain(4000);
+    report("read_cut_by_block_reset", errors == errors_before && served == 11,
+           $sformatf("(11 block resets from 18 to 28 cycles after a read's RD, PHY at 2 CK_DAT cycles, no scrub; %0d reads after them clean)", served));
+  endtask
+
   task automatic test_data_reset();
     int errors_before = errors;
     int aborted_before;
@@ -2401,6 +2462,78 @@ module vsc_tb;
     report("bank_owner_keeps_its_row", errors == errors_before && judged >= 24 && contested[0] > 0 && contested[1] > 0,
            $sformatf("(%0d rounds judged, %0d with a waiting read hit and %0d with a waiting write hit still waiting when the read of another row arrived, %0d PRE or ACT before the older column)",
                      judged, contested[0], contested[1], taken_early));
+  endtask
+
+  // SCRUB READ BEHIND A DEMAND WRITE
+  // After a scrub RD, a read of another row of the next scrub line's bank and then a write to that
+  // line, sent 0 to 10 cycles later as the rounds go, so the write is queued just before the scrub
+  // read of its line. A long tRP keeps the write waiting for its ACT after that scrub read is overdue.
+  // Every request must be answered and the scrubber must go on reading.
+  task automatic scrub_waits_for_write();
+    localparam int INTERVAL = 24;
+    localparam int T_RP = 45;
+    int errors_before = errors;
+    int rounds = 0;
+    int met = 0;
+    bit stuck = 1'b0;
+    traffic = TRAFFIC_NONE;
+    drain(4000);
+    send_config_and_wait(R_T_RP, 0, 1'b1, T_RP);
+    send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, INTERVAL);
+
+    for (int k = 0; k < 4 && !stuck; k++) begin
+      Vault vault = vaults[k];
+      for (int round = 0; round < 6 && !stuck; round++) begin
+        int seen = vault.scrub_reads;
+        int unsigned next;
+        int bank;
+        longint start = cycle;
+        longint write_act;
+        Request other;
+        Request write;
+        Line target;
+
+        while (vault.scrub_reads == seen && cycle - start < 1000) @(stepped);
+        if (vault.scrub_reads == seen || vault.scrub_next.size() == 0) begin
+          stuck = 1'b1;
+          fail($sformatf("vault %0d: no scrub read within 1000 cycles of round %0d", k, round));
+          break;
+        end
+        next = vault.scrub_next[0];
+        bank = bank_of(next);
+        seen = vault.scrub_reads;
+        wait_cycles(2 * round);
+
+        other = read_request(k, line_of(row_of(next) + 40 + round, 7, bank));
+        other.label = "read of another row";
+        write = write_request(k, next);
+        write.label = "write to the next scrub line";
+        send_queue.push_back(other);
+        send_queue.push_back(write);
+        wait_answered(other, 2000);
+        wait_answered(write, 2000);
+        if (!write.responded) begin
+          stuck = 1'b1;
+          break;
+        end
+        target = vault.line_at(next);
+        write_act = vault.last_act[bank];
+        start = cycle;
+        while (vault.scrub_reads < seen + 2 && cycle - start < 1000) @(stepped);
+        if (vault.scrub_reads < seen + 2) begin
+          stuck = 1'b1;
+          fail($sformatf("vault %0d: the scrubber stopped after the write to line %0h was answered", k, next));
+        end
+        rounds++;
+        if (target.last_rd > target.last_wr && write_act > write.accepted + INTERVAL) met++;
+      end
+    end
+    send_config_and_wait(R_SCRUB_INTERVAL, 0, 1'b1, 0);
+    send_config_and_wait(R_T_RP, 0, 1'b1, register_reset(R_T_RP));
+    drain(4000);
+    report("scrub_waits_for_write", errors == errors_before && !stuck && met >= 12,
+           $sformatf("(%0d rounds, %0d with the scrub RD after the write's WR and the write's ACT more than scrub_interval %0d after it was taken)",
+                     rounds, met, INTERVAL));
   endtask
 
   // A write hit passes the bank's older read of another row, whose PRE is held by tRAS when the
@@ -2794,6 +2927,7 @@ module vsc_tb;
         test_block_reset();
         link_ready_at_block_reset();
         writes_cut_by_block_reset();
+        read_cut_by_block_reset();
       end
       "rst_dat": begin
         test_data_reset();
@@ -2805,6 +2939,7 @@ module vsc_tb;
       "timing": begin
         test_timing();
         bank_owner();
+        scrub_waits_for_write();
         write_before_older_miss();
       end
       "refresh": test_refresh();
