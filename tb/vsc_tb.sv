@@ -2363,6 +2363,103 @@ module vsc_tb;
            $sformatf("(%0.2f cycles per line in the slowest vault after the resets, limit 18)", cycles_per_line));
   endtask
 
+  // RESETS TAKEN WITH THE LINK PORT
+  // The partner keeps writes presented back to back while rst_cmd_n or rst_lnk_n alone falls 1 to 4
+  // cycles after a CK_LNK edge, in cycle a, and is held low for 12 cycles. lnk_req_ready must fall at
+  // the first CK_LNK edge at or after a + 4 and stay low to the release. The request taken at that
+  // edge is dropped and never answered, and the one still presented is answered after the reset.
+  task automatic reset_taken_with_port();
+    int errors_before = errors;
+    int stale_before = stale_responses;
+    int judged = 0;
+    int falls [8];
+    set_phy(PHY_RANDOM, 1, 1'b0);
+    ready_percent = 100;
+    gap_percent = 0;
+    traffic = TRAFFIC_NONE;
+    drain(6000);
+
+    for (int round = 0; round < 8; round++) begin
+      bit block = (round < 4);
+      int offset = round % 4 + 1;
+      int written = 0;
+      longint changed;
+      longint closing;
+      longint fell = FOREVER;
+      longint last_taken = 0;
+      bit request_open;
+      bit reported = 1'b0;
+      Request shown;
+      string port = block ? "rst_cmd_n" : "rst_lnk_n";
+
+      for (int i = 0; i < 48; i++) send_queue.push_back(write_request(i % 4, line_of(560 + round, i / 4, (i + round) % 16)));
+      wait_cycles(80);
+      do @(stepped); while (!link_edge);
+      wait_cycles(offset);
+
+      // The dividers restart in a + 5 at the start of rst_cmd_n and move an edge due at a + 6 to a + 7.
+      changed = cycle;
+      closing = last_link_edge + 4;
+      while (closing < changed + 4) closing += 4;
+      if (block && closing == changed + 6) closing++;
+
+      // Takes over the request port. shown is null when the bench has already counted the request
+      // on the port as taken at the next CK_LNK edge, and the reset then orphans it.
+      partner_held = 1'b1;
+      shown = presenting;
+      presenting = null;
+      send_queue.delete();
+      if (block) assert_block_reset();
+      else assert_link_reset();
+      request_open = lnk_req_valid && lnk_req_ready;
+
+      // lnk_req_ready changes only at CK_LNK edges, so the cycle in which it is first seen low is the
+      // edge at which it fell. The bench sees the edges before it on lnk_phase.
+      while (cycle < changed + 12) begin
+        @(stepped);
+        if (fell == FOREVER && !lnk_req_ready) fell = cycle;
+        if ((link_edge || cycle == fell) && request_open) begin
+          if (shown != null) orphans[shown.tag] = shown;
+          last_taken = cycle;
+          shown = write_request(round % 4, line_of(576 + round, written, written % 16));
+          shown.tag = 8'(16 * round + written);
+          written++;
+          lnk_req_valid = 1'b1;
+          lnk_req_header = {shown.opcode, shown.address, shown.tag};
+          lnk_req_data = shown.data;
+        end
+        if (fell != FOREVER && cycle > fell && lnk_req_ready && !reported) begin
+          reported = 1'b1;
+          fail($sformatf("lnk_req_ready high again in cycle %0d, a + %0d, while %s is held low", cycle, cycle - changed, port));
+        end
+        request_open = lnk_req_valid && lnk_req_ready;
+      end
+      if (block) release_block_reset();
+      else release_link_reset();
+
+      falls[round] = int'(fell - changed);
+      if (fell != closing)
+        fail($sformatf("lnk_req_ready fell in cycle a + %0d after %s was asserted at the port, the first CK_LNK edge at or after a + 4 is a + %0d",
+                       fell - changed, port, closing - changed));
+      else if (last_taken != fell)
+        fail($sformatf("no request taken at the CK_LNK edge at which lnk_req_ready fell, a + %0d after %s", fell - changed, port));
+      else judged++;
+
+      partner_held = 1'b0;
+      presenting = shown;
+      wait_for_initialisation(INIT_WAIT + 100);
+      if (shown != null) wait_answered(shown, 2000);
+      if (shown != null && shown.accepted <= changed + 12) fail($sformatf("request taken in cycle %0d, before the release of %s", shown.accepted, port));
+
+      // A late response to a dropped request must arrive before the next round's traffic may reuse its tag.
+      wait_cycles(200);
+    end
+    drain(4000);
+    report("reset_taken_with_port", errors == errors_before && judged == 8 && stale_responses == stale_before,
+           $sformatf("(lnk_req_ready fell at a + %0d %0d %0d %0d for rst_cmd_n and a + %0d %0d %0d %0d for rst_lnk_n, 1 to 4 cycles after a CK_LNK edge; %0d stale responses)",
+                     falls[0], falls[1], falls[2], falls[3], falls[4], falls[5], falls[6], falls[7], stale_responses - stale_before));
+  endtask
+
   // BANK OWNER
   // Read hits to banks 0 to 3 keep the data bus in the read direction. A write hit to the open row
   // of another bank then waits for the direction, or a read hit waits for its turn among the others,
@@ -2934,7 +3031,10 @@ module vsc_tb;
         data_resets_close_together();
         block_reset_inside_data_reset();
       end
-      "rst_lnk": test_link_reset();
+      "rst_lnk": begin
+        test_link_reset();
+        reset_taken_with_port();
+      end
       "mix_lnk": test_mix_link_reset();
       "timing": begin
         test_timing();
