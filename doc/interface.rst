@@ -374,8 +374,11 @@ Each vault picks at most one command per cycle. Among the requests whose command
 #. the scrub command
 
 ACT and PRE go to a bank only for the bank's owner, which is the first of: a refresh that has claimed the bank, an
-overdue scrub, the oldest waiting entry to the bank, a due refresh, and the scrub. Every other requester uses only
-the row that is open. This avoids livelock between requesters that want different rows of one bank.
+overdue scrub that waits for no demand write, the oldest waiting entry to the bank, a due refresh, and the scrub.
+Every other requester uses only the row that is open. This avoids livelock between requesters that want different
+rows of one bank. An owner never waits for a requester that does not own the bank, because a scrub read that waits
+for an older demand write leaves the bank to the demand entries, and a demand entry waits only for older demand
+entries to its line.
 
 A due refresh claims its bank at once when no demand request waits for it, and otherwise ``REFRESH_POSTPONE``
 intervals after its due time. A claimed refresh keeps the bank until its REF.
@@ -407,12 +410,15 @@ Each is synchronized into CK_CMD by two registers at the top and then passes the
 unit. A port change in cycle *a* is seen by the top's CK_CMD logic from cycle *a* + 4 or *a* + 5, and by each
 vault's CK_CMD logic one cycle later, from cycle *s* (*a* + 5 or *a* + 6), behind the vault's input register.
 CK_CMD outputs follow one cycle after their logic. The data path's CK_DAT registers take it at the second CK_DAT
-edge after *s*, so the DFI data ports follow it from the first CK_DAT cycle that starts at or after *s* + 3. The
-link port registers take it from the top's first reset register, one cycle before the rest of the top's logic, and
-the ports follow it at the first CK_LNK edge after that, by cycle *a* + 8. At the start of ``rst_cmd_n`` the CK_LNK
-divider keeps an edge within two cycles of its restart for this. After the edge at which the link ports follow a
-reset, no port accepts a transfer while the logic behind it is in reset. A request or response flit taken at that edge
-itself is dropped with the rest of the block's or link's state.
+edge after *s*, so the DFI data ports follow it from the first CK_DAT cycle that starts at or after *s* + 3.
+
+No port accepts a transfer while the logic behind it is in reset. The link ports and the logic behind them take a
+reset at the first CK_LNK edge from cycle *a* + 4 (or *a* + 5), by cycle *a* + 8: ``lnk_req_ready`` and
+``lnk_rsp_valid`` fall at that edge, the link request registers and queue enter reset at it, and the router and the
+arbiter take a link reset one cycle later. At the start of ``rst_cmd_n`` the CK_LNK divider keeps an edge within two
+cycles of its restart for this. A request taken at that edge enters logic that is not yet in reset and is dropped with
+it. At the end of a reset the link logic leaves reset at the first CK_LNK edge after the top's logic does, and
+``lnk_req_ready`` rises one CK_LNK cycle later at the earliest.
 
 ``rst_cmd_n``
 ~~~~~~~~~~~~~

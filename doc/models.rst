@@ -145,8 +145,9 @@ name in ``model/murphi/mutants.py`` takes the rule out again.
   bank. The older row is opened, but its RD must wait for an even cycle, and in the odd cycle the younger read, as the
   oldest entry with a ready command, precharges the bank. The two open and close the bank in turn forever. The same
   livelock appeared between an overdue scrub and a demand miss, and between an overdue scrub and a due refresh. ACT
-  and PRE to a bank must go only for its owner, the first of: an urgent refresh, an overdue scrub, the oldest waiting
-  entry to the bank, a due refresh, and the scrub. Every other requester only uses the row that is open.
+  and PRE to a bank must go only for its owner, the first of: an urgent refresh, an overdue scrub whose dependency is
+  met, the oldest waiting entry to the bank, a due refresh, and the scrub. Every other requester only uses the row
+  that is open.
 
 The models also confirmed the rules of the interface specification that they rest on. Each has a mutant that fails:
 the epoch toggle waits for old requests (``epoch_waits_for_old_requests``), the same-line dependency
