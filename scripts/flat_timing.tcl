@@ -92,24 +92,26 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 
 # VAULT BOUNDARY
 # Paths through any pin of a vault copy, which the top's own run times only against the vault's Liberty view.
-# The clock pins are left out. In shift mode the free scan_mode carries a data arrival through the root mux and the
-# clock tree, and the search through the ck_cmd pins at FF had not ended after 80 minutes (run T9); without them the
-# run takes about 7.
+# The clock pins are left out, and the path searches also leave out the scan_mode pins, which the top holds at a
+# constant in both modes. In shift mode this run frees scan_mode, whose arrival then passes the vaults' clock gates
+# and the whole clock tree: the search through the ck_cmd pins at FF had not ended after 80 minutes (run T9), and
+# the one through u_vault_0/scan_mode alone not after 10 (T21's netlist).
 if {$level eq "vsc_top"} {
   set boundary [get_pins -filter "name != ck_cmd" {u_vault_0/* u_vault_1/* u_vault_2/* u_vault_3/*}]
-  judge boundary_setup/$run [slack_summary -path_delay max -through $boundary]
-  judge boundary_hold/$run [slack_summary -path_delay min -through $boundary]
+  set searched [get_pins -filter "name != ck_cmd && name != scan_mode" {u_vault_0/* u_vault_1/* u_vault_2/* u_vault_3/*}]
+  judge boundary_setup/$run [slack_summary -path_delay max -through $searched]
+  judge boundary_hold/$run [slack_summary -path_delay min -through $searched]
   foreach {check delay} {setup max hold min} {
     puts "worst $check paths through the vault boundary:"
     set ranked {}
-    foreach path [find_timing_paths -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $delay -through $searched -group_path_count 10 -endpoint_path_count 1] {
       lappend ranked [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]]
     }
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
       puts [format "  %8.1f ps  %s -> %s" {*}$entry]
     }
-    report_checks -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    report_checks -path_delay $delay -through $searched -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
       -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${name}_boundary_$check.rpt
   }
 
@@ -145,7 +147,7 @@ if {$level eq "vsc_top"} {
     foreach entry [lsort -real -index 2 [lsearch -all -inline -index 1 $pins $side]] {
       lassign $entry pin_name side slack
       set source pin
-      if {[incr rank] <= 75 && $slack < 1e30} {
+      if {![string match */scan_mode $pin_name] && [incr rank] <= 75 && $slack < 1e30} {
         set slack ""
         foreach path [find_timing_paths -path_delay $delay -through [get_pins $pin_name] -group_path_count 1 \
             -endpoint_path_count 1] {
