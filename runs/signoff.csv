@@ -51,19 +51,19 @@ vsc_vault,bench_single_vault_cycles_per_line_read_latency_62_phy_delay_8,8.11
 vsc_vault,bench_stall_max_outstanding,78
 vsc_vault,bench_stream_end_ns,11804.7
 vsc_vault,bench_stream_start_ns,2396.7
-vsc_vault,cell_area_um2,4558.22
+vsc_vault,cell_area_um2,4587.15
 vsc_vault,core_area_um2,7185.46
 vsc_vault,die_area_um2,7381.12
 vsc_vault,excepted_endpoints,830
 vsc_vault,exceptions,8
-vsc_vault,hold_slack_ns,0.006133
+vsc_vault,hold_slack_ns,0.008406
 vsc_vault,multicycles,3
 vsc_vault,period_ns,1.1765
-vsc_vault,power_mw,7.26417
-vsc_vault,setup_slack_ns,0.031112
-vsc_vault,synth_cells,35008
+vsc_vault,power_mw,7.25066
+vsc_vault,setup_slack_ns,0.014813
+vsc_vault,synth_cells,35300
 vsc_vault,timed_endpoints,18720
-vsc_vault,wire_length_um,201824
+vsc_vault,wire_length_um,209999
 vsc_vault_eco,bench_cycles_per_line,16.03
 vsc_vault_eco,bench_read_latency_cycles,22
 vsc_vault_eco,bench_single_vault_cycles_per_line_read_latency_16_phy_delay_2,8.11
