@@ -7,20 +7,20 @@ vsc_top,bench_single_vault_cycles_per_line_read_latency_62_phy_delay_8,8.11
 vsc_top,bench_stall_max_outstanding,78
 vsc_top,bench_stream_end_ns,11804.7
 vsc_top,bench_stream_start_ns,2396.7
-vsc_top,cell_area_um2,6796.96
+vsc_top,cell_area_um2,6611.34
 vsc_top,core_area_um2,60112.1
 vsc_top,die_area_um2,60374.6
 vsc_top,excepted_endpoints,5722
 vsc_top,exceptions,18
-vsc_top,hold_slack_ns,0.002893
+vsc_top,hold_slack_ns,0.003311
 vsc_top,max_delays_ns,11.1765
 vsc_top,multicycles,10
 vsc_top,period_ns,1.1765
-vsc_top,power_mw,82.3007
-vsc_top,setup_slack_ns,0.011447
-vsc_top,synth_cells,40158
-vsc_top,timed_endpoints,46494
-vsc_top,wire_length_um,621837
+vsc_top,power_mw,81.864
+vsc_top,setup_slack_ns,0.022727
+vsc_top,synth_cells,40120
+vsc_top,timed_endpoints,46490
+vsc_top,wire_length_um,565714
 vsc_top_eco,bench_cycles_per_line,16.03
 vsc_top_eco,bench_read_latency_cycles,22
 vsc_top_eco,bench_single_vault_cycles_per_line_read_latency_16_phy_delay_2,8.11
