@@ -105,9 +105,9 @@ is still more than 50 ps early only gets further BUFx12f in front of it (``clock
 20 ps each, because a cell resized or removed between incremental routes left the parasitics estimator inconsistent
 and stopped the next repair (EST-0104, run T20). With the bound at the tree stage alone, on placement estimates, the routed SRAM pins of
 run T16 arrived 96 to 145 ps before the registers' mean, and CK_CMD spanned 176.8 ps with them. With both bounds, the routed pins
-of run T21 arrive 26.6 to 63.8 ps before the registers' mean at SS (30.3 to 53.5 ps at FF), and CK_CMD spans 85.6
-ps with them at SS and 74.4 ps at FF (``make clock-report``, ``runs/reports/t21_clock_report_ss.txt``). Routing
-moved them by up to 17 ps from the global route's estimate, past the window's 50 ps edge.
+of run T22 arrive 34.6 to 66.0 ps before the registers' mean at SS (33.6 to 50.2 ps at FF), and CK_CMD spans 86.8
+ps with them at SS and 67.5 ps at FF (``make clock-report``, ``runs/reports/t22_clock_report_ss.txt``). Routing
+moves them past the window's 50 ps edge, by up to 17 ps from the global route's estimate on run T21.
 
 The top's global route assigns layers by resistance (``global_route -resistance_aware``, in every incremental
 route too). The channel under the SRAMs is full on every horizontal layer, and without it the router took the long

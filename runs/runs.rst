@@ -50,6 +50,8 @@ T19  vsc_top    tree, glob. rt, cut off  16     -55.3 / n/a       -16k   n/a    
 R12  vsc_vault  route, GDS, sign-off     16     +31.1 / +257.0    0      +6.1   0         0    4,558 um2, 33,422 cells
 T20  vsc_top    route, routed ECO        16     -66.9 / n/a       -15k   -11.5  0         n/a  n/a
 T21  vsc_top    routed ECO, sign-off     16     +11.4 / n/a       0      +2.9   0         0    6,797 um2, 46,353 cells
+R13  vsc_vault  make signoff, rel. 1.4   16     +14.8 / n/a       0      +8.4   0         0    4,587 um2, 33,651 cells
+T22  vsc_top    make signoff, rel. 1.4   16     +22.7 / n/a       0      +3.3   0         0    6,611 um2, 45,466 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -95,9 +97,15 @@ database taken through the routed ECO (with the apply phase repeated on a stop a
 the final stage, sign-off (SIGNOFF PASS, 29 groups), the hand-off and the own checks, in the same ``build/``
 resumed at 5c22994 (``t21_top_release.rst``).
 
+R13 and T22 lay out the three repairs of release 1.4 (the overdue scrub's bank ownership, the read-return pulses
+in a reset, the link logic's reset at the edge at which the port closes): one ``make signoff`` in a fresh clone
+started at 6a0226b and fast-forwarded while it ran to commits that no running stage had read, with the sign-off
+figures recorded and compared by hand (``r13_t22_repair.rst``). R13 fails the area check's utilization window
+(64.4%).
+
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
 ``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``,
 ``r9_t17_eco.rst``, ``r10_t18_release.rst``, ``r11_t19_gating.rst``, ``r12_t20_repair.rst``,
-``t21_top_release.rst``.
+``t21_top_release.rst``, ``r13_t22_repair.rst``.

@@ -8,51 +8,47 @@ request under its tag, in completion order. It is built in ASAP7 for an 850 MHz 
 
 ![vsc_top by region](runs/images/vsc_top_regions.png)
 
-The routed top of run T21, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
+The routed top of run T22, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
 in four columns above them (light blue), the buffer-port cells in the strips beside each column (orange), the link
 pipeline, router and arbiter (blue) along the north edge and reaching down the strips, and the clock cells
 (yellow). Pictures of the routed vault and top by threshold flavour are in `runs/images/`.
 
 ## Status
 
-Release 1.3 is the released design: release 1.2 with six repairs, laid out again. The vault is run R12 and the top
-run T21 (T20's routed database taken through the routed ECO, `runs/r12_t20_repair.rst`, `runs/t21_top_release.rst`).
-Both levels read SIGNOFF PASS (vault 27 groups, top 29, with the record compared), also with
-`signoff run --release`, `make handoff` passes (manifests "commit 5c22994e5c3c, tree clean"), and every own check
-passes except the shift-mode half of `make flat-timing`, which had not ended (see Open). The figures in the
-first table come from that build, one `make -k -j2 signoff` in a clone started at commit a06615f and resumed in the
-same `build/` after each flow fix up to commit 5c22994; make redid only the stages whose inputs had changed. Later
-commits change records, documents, a comment in `flow/vsc_top/eco_route.tcl` and the bad cases of `make flat-cases`,
-and no stage's behaviour. One uninterrupted `make -k -j2 signoff` of the final commit from an empty `build/` has not
-been run yet.
+Release 1.4 is the released design: release 1.3 with three repairs, laid out once more. The vault is run R13 and
+the top run T22 (`runs/r13_t22_repair.rst`). Both levels read SIGNOFF PASS (vault 27 groups, top 29, with the record
+compared), `make handoff` passes, and every own check passes except the vault's utilization in `make check-area`
+(64.4% against the window of 60 to 64%, see Open). The figures in the first table come from one `make -k -j2 signoff`
+in a fresh clone with an empty `build/`, started at commit 6a0226b (the RTL and flow of this release) and
+fast-forwarded while it ran to commits that change only the testbench, a flat-timing own check and the record, each
+before any stage that reads them had started (hand-off manifests "commit a977302a3eb1, tree clean" for the vault and
+"commit 051adaba4abf, tree clean" for the top). The first sign-off run of each level failed only on the record, since
+the figures had moved, so make did not start the top's sign-off; `signoff run --record` and then a compared run
+followed by hand in the same build. Later commits change records and documents only. One uninterrupted
+`make -k -j2 signoff` of the final commit from an empty `build/`, which the recorded figures now let pass in one go,
+has not been run.
 
 The repairs:
 
-- a younger request never sends ACT or PRE to a bank whose oldest waiting entry wants the open row: a registered
-  owner term in the queue's ACT and PRE eligibility (the oldest waiting entry of the bank, an overdue scrub, or the
-  scrub), outside the picker's loop, and miss turns count bank owners only;
-- the link port registers take the top's first reset register, and at the start of `rst_cmd_n` CK_LNK keeps an
-  edge within two cycles of the dividers' restart, so `lnk_req_ready` and `lnk_rsp_valid` follow by cycle *a* + 8
-  at every divider phase and the request register is never overrun (`doc/interface.rst`, "Resets");
-- `column_held` states that no RD or WR leaves while the column hold is up;
-- no launch or capture register of the vault's 1:2 crossings loads in the divider's restart cycle, and their phase
-  assertions stay on through a block reset;
-- the DFI data ports are timed against CK_DAT, with 70.6 ps of setup uncertainty, in every run that sees them (a
-  virtual CK_DAT at the top and in flat timing), paths between clocks take the larger uncertainty of the two, and
-  the vault's own DFI data budget leaves 70 ps to the top's port buffer and channel wire (`doc/spec.rst`,
-  "DFI data budget");
-- the SRAM clock pins count in CK_CMD's skew in the clock report, and the clock stage and the global route bound
-  their lead on the registers' mean to 20 to 50 ps with buffers of their own (`doc/clock_tree.rst`): on T21 they
-  arrive 26.6 to 63.8 ps before the registers' mean at SS, and CK_CMD spans 85.6 ps with them (T16: 176.8 ps).
+- an overdue scrub read owns its bank only when it waits for no demand write. Before, a scrub read held behind an
+  older write to its line owned the bank once overdue, the write could send no ACT or PRE, and neither ever went;
+- `rbuf_wr_en`, `low_word_save` and `line_done` fall in every reset cycle, the divider's restart cycle included, so
+  no handshake output of a vault is active from *s* + 1 (`rbuf_wr_en` was high in *s* + 1). Only `rbuf_wr_addr`
+  keeps the restart-cycle exception, since it may change in even cycles only;
+- the link request registers and queue take a reset from CK_LNK registers that sample the top's first reset
+  registers at the same edge as `lnk_req_ready`, and the router and the arbiter take that link reset one cycle later.
+  The port therefore closes at the edge at which the logic behind it enters reset, at every divider phase and for
+  both resets; before, that logic entered reset at *a* + 4 and the port took requests up to *a* + 7
+  (`doc/interface.rst`, "Resets").
 
-Each RTL repair has a bench phase that fails on the RTL before it (`tb/vsc_tb.sv`: `bank_owner`,
-`link_ready_at_block_reset`, `data_resets_close_together`, `block_reset_inside_data_reset`), and three more phases
-catch surviving mutants. The documents also take fourteen corrections of the interface and specification (read
-latency of the top 16 or 18 cycles, the first-command bound, refresh claims, fairness turns and others).
-
-The top's routed ECO stopped twice on a scan-enable pin without an access point (DRT-1231) on nets that it had not
-touched; the stage now repeats its apply phase with the named pin's net routed again (`flow/eco_route_apply.sh`), and
-routed on the third attempt.
+Each repair has a bench phase that fails on the RTL before it (`tb/vsc_tb.sv`: `scrub_waits_for_write` in run
+`timing`, `read_cut_by_block_reset` in run `rst_cmd`, `reset_taken_with_port` in run `rst_lnk`). The top's ports
+cannot show the second and third faults, so two RTL assertions judge them: `outputs_quiet_in_reset` (`vsc_vault`, no
+handshake output in the cycle after a reset cycle) and `port_closed_in_reset` (`vsc_link_rx`, no transfer while the
+logic behind the port is in reset). On the RTL before the repairs the first phase hangs a vault, and the two
+assertions fire in the other two phases (`port_closed_in_reset` also in the existing `link_ready_at_block_reset`). The flat-timing
+check also ends again: its searches through the vault pins leave out `scan_mode`, whose freed shift-mode arrival
+passes the clock gates and the whole clock tree.
 
 Release 2.0's clock gating and spare cells stand at commit 1cc3b3d (runs R11 and T19, `runs/r11_t19_gating.rst`) and
 were set aside so that the repair goes first; they return on top of it.
@@ -65,37 +61,37 @@ Release 1.2's figures come from runs R10 and T18 (`runs/r10_t18_release.rst`), r
 (`runs/r8_t16_release.rst`, commit bd8ae70), release 1.0's from R6 and T14 (commit 53bb309); `runs/runs.rst` names
 every run.
 
-Release 1.3 (runs R12 and T21; figures of the top from the build at 5c22994):
+Release 1.4 (runs R13 and T22, `runs/r13_t22_repair.rst`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | WNS >= 0, uncertainty 3% of each period | vault +31.1 ps; top +11.4 ps (func) | R12, T21 (sign-off) |
-| hold at SS, TT and FF, both modes | WNS >= 0, uncertainty 8 ps | vault +6.1 ps (func, FF); top +2.9 ps (shift, FF), +4.8 ps in func mode at FF | R12, T21 (sign-off) |
-| link ports, north edge | input and output delay 2.1 ns | constrained as specified; every port check passes | R12, T21 (sign-off, `slack`) |
-| DFI command outputs, south edge | output delay 470 ps | constrained as specified; every port check passes | R12, T21 (sign-off) |
-| DFI data, south edge | output and input delay 940 ps | constrained as specified, two CK_CMD periods at CK_DAT edges, CK_DAT's 70.6 ps of setup uncertainty; every port check passes | R12, T21 (sign-off) |
-| clock skew per domain, SRAM clock pins included | 100 ps | vault CK_CMD 17.0, CK_DAT 14.9 ps (SS); top flat CK_CMD 85.6 ps with the eight SRAM pins, CK_DAT 22.8, CK_LNK 21.3 ps (SS), CK_CMD 74.4 ps (FF); SCK in shift mode 93.5 ps (SS), 75.0 ps (FF) | R12, T21 (`make clock-report`) |
-| insertion delay | CK_CMD 600 ps, divided clocks 710 ps | vault CK_CMD 216.9, CK_DAT 224.8 ps (SS); top flat CK_CMD 422.7 (448.7 in shift mode), CK_DAT 430.6, CK_LNK 425.7 ps (SS) | R12, T21 (`make clock-report`) |
-| divided edge against the coincident CK_CMD edge at every crossing pair, SS and FF | 60 ps | vault 21.0 ps SS, 13.0 ps FF (CK_CMD to CK_DAT); top flat 59.3 ps SS, 34.4 ps FF (CK_LNK to CK_CMD) | R12, T21 (`make clock-report`, `runs/reports/`) |
-| hold-buffer share | under 8% of cell area per level | vault 1.69% (762 buffers), top 4.25% (3,016 buffers and delay cells) | R12, T21 (`make check-area`) |
-| SLVT share | at most 25% of cells per level | vault 16.2%, top 8.3% (3,832 of 46,353) | R12, T21 (`make check-area`) |
-| vault utilization | 62% | 64.0% routed (area check window 60 to 64%) | R12 (`make check-area`) |
-| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T21 (`make check-area`) |
-| routing layers | vault M1 to M6, top up to M7, M8 and M9 for power | vault: no signal net above M6; top: no signal net above M7 | R12, T21 (sign-off `routing`) |
-| static IR drop | 3% per rail | vault 0.417% (2.92 mV); top 1.158% (8.1 mV) | R12, T21 (sign-off) |
-| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | T21 (bench `test=latency`) |
-| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | T21 (bench `test=stream`) |
-| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,374.6 um2 | R12, T21 |
-| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 35,008 synthesized, 33,422 placed | R12 |
-| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,158 synthesized, 46,353 placed | T21 |
-| DRC, router markers, LVS | none | vault 0 violations, LVS passes; top 0 violations on 125 of 625 windows, 0 router violations, LVS passes | R12, T21 (sign-off) |
-| flat timing across the levels | WNS >= 0 | func SS setup +11.2 ps, hold +19.8 ps; func FF hold +4.8 ps; shift SS hold +8.2 ps, shift FF hold +0.7 ps | T21 (`make flat-timing`) |
-| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | func: 6 of 6 rows pass, worst +2.4 ps (setup at outputs, `u_vault_1/wbuf_rd_en`); shift: not made, since flat timing's shift-mode search through the vault pins had not ended (see Open) | T21 (`make flat-timing`) |
-| scan shift through every chain | every bit at scan_out | vault 8 of 8 chains; top 40 of 40 chains, 26,761 scan flops shifted | R12, T21 (`make scan-shift`) |
-| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 19/20; top 27/30 and 19/20 | R12, T21 (sign-off) |
-| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R12, T21 (sign-off) |
-| no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T21 (`make x-check`) |
-| integrator timing from the hand-off folders | equal to sign-off | func SS setup +11.447 ps, func FF hold +4.827 ps, shift FF hold +2.893 ps, each equal to sign-off's | T21 (`make integrator-timing`) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | WNS >= 0, uncertainty 3% of each period | vault +14.8 ps; top +22.7 ps (func) | R13, T22 (sign-off) |
+| hold at SS, TT and FF, both modes | WNS >= 0, uncertainty 8 ps | vault +8.4 ps (func, FF); top +3.3 ps (shift, FF), +4.3 ps in func mode at FF | R13, T22 (sign-off) |
+| link ports, north edge | input and output delay 2.1 ns | constrained as specified; every port check passes | R13, T22 (sign-off, `slack`) |
+| DFI command outputs, south edge | output delay 470 ps | constrained as specified; every port check passes | R13, T22 (sign-off) |
+| DFI data, south edge | output and input delay 940 ps | constrained as specified, two CK_CMD periods at CK_DAT edges, CK_DAT's 70.6 ps of setup uncertainty; every port check passes | R13, T22 (sign-off) |
+| clock skew per domain, SRAM clock pins included | 100 ps | vault CK_CMD 19.5, CK_DAT 51.6 ps (SS); top flat CK_CMD 86.8 ps with the eight SRAM pins, CK_DAT 54.0, CK_LNK 30.2 ps (SS), CK_CMD 67.5 ps (FF); SCK in shift mode 94.7 ps (SS), 72.7 ps (FF) | R13, T22 (`make clock-report`) |
+| insertion delay | CK_CMD 600 ps, divided clocks 710 ps | vault CK_CMD 210.8, CK_DAT 218.7 ps (SS); top flat CK_CMD 416.9 (436.3 in shift mode), CK_DAT 424.8, CK_LNK 397.8 ps (SS) | R13, T22 (`make clock-report`) |
+| divided edge against the coincident CK_CMD edge at every crossing pair, SS and FF | 60 ps | vault 38.4 ps SS, 25.7 ps FF (CK_DAT to CK_CMD); top flat 38.4 ps SS (CK_DAT to CK_CMD), 25.7 ps FF | R13, T22 (`make clock-report`) |
+| hold-buffer share | under 8% of cell area per level | vault 1.50% (682 buffers), top 4.38% (3,017 buffers and delay cells) | R13, T22 (`make check-area`) |
+| SLVT share | at most 25% of cells per level | vault 16.9%, top 8.8% (3,980 of 45,466) | R13, T22 (`make check-area`) |
+| vault utilization | 62% | 64.4% routed: fails the area check's window of 60 to 64% | R13 (`make check-area`) |
+| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T22 (`make check-area`) |
+| routing layers | vault M1 to M6, top up to M7, M8 and M9 for power | vault: no signal net above M6; top: no signal net above M7 | R13, T22 (sign-off `routing`) |
+| static IR drop | 3% per rail | vault 0.356% (2.49 mV); top 1.299% (9.1 mV) | R13, T22 (sign-off) |
+| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | T22 (bench `test=latency`) |
+| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | T22 (bench `test=stream`) |
+| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,374.6 um2 | R13, T22 |
+| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 35,300 synthesized, 33,651 placed | R13 |
+| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,120 synthesized, 45,466 placed | T22 |
+| DRC, router markers, LVS | none | vault 0 violations, LVS passes; top 0 violations on 125 of 625 windows, 0 router violations, LVS passes | R13, T22 (sign-off) |
+| flat timing across the levels | WNS >= 0 | func SS setup +14.8 ps, hold +21.9 ps; func FF hold +4.3 ps; shift SS hold +5.3 ps, shift FF hold +2.3 ps | T22 (`make flat-timing`) |
+| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | func: 6 of 6 rows pass, worst +2.0 ps (setup at outputs, `u_vault_0/rbuf_wr_en`); shift: 6 of 6 rows pass, worst +2.0 ps (hold at outputs, `u_vault_2/wbuf_free_slot[2]`) | T22 (`make flat-timing`) |
+| scan shift through every chain | every bit at scan_out | vault 8 of 8 chains; top 40 of 40 chains, 26,760 scan flops shifted | R13, T22 (`make scan-shift`) |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 19/20; top 27/30 and 19/20 | R13, T22 (sign-off) |
+| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R13, T22 (sign-off) |
+| no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T22 (`make x-check`) |
+| integrator timing from the hand-off folders | equal to sign-off | func SS setup +22.727 ps, func FF hold +4.325 ps, shift FF hold +3.311 ps, each equal to sign-off's | T22 (`make integrator-timing`) |
 
 Release 1.2, on the ECO's databases (runs R10 and T18 from commit 9172216, equal to R9 and T17):
 
@@ -117,17 +113,24 @@ Closed:
 - constraints for both modes, every exception with its written reason and phase check (`doc/spec.rst`);
 - both levels from synthesis to GDS by `make signoff`, with the routed ECO stages, and SIGNOFF PASS at both levels
   from a clean checkout (R3 and T11; R6 and T14 with the closure changes; R8 and T16 with the vault's clock pin
-  buffer, release 1.1), and for release 1.3 in a resumed build (R12 and T21);
+  buffer, release 1.1), for release 1.3 in a resumed build (R12 and T21), and for release 1.4 in one make run
+  whose clone was fast-forwarded to testbench, own-check and record commits while it ran (R13 and T22);
 - the six repairs of release 1.3, each RTL repair with a bench phase that fails before it, laid out and signed off,
   with CK_CMD's skew at the top counting the SRAM clock pins (85.6 ps at SS, 74.4 ps at FF);
+- the three repairs of release 1.4 (the overdue scrub's bank ownership, the read-return pulses in a reset, and the
+  link logic's reset at the edge at which the port closes), each with a bench phase that fails before it, laid out
+  and signed off (R13 and T22);
+- `make flat-timing` ends in both modes and gives the whole vault boundary table, shift rows included (T22: 12 of
+  12 rows pass, worst +2.0 ps);
 - scan pins at the die edge nearest their vault, held to their sides by the top's floorplan check; func-mode scan
   paths false with their reason;
 - every timing stage of the flow reads parasitics before constraints, as sign-off does;
 - the hold margin before the route derived from the measured gap (`doc/clock_tree.rst`);
 - slew-indexed vault views under the top's derates, with the FF view's outputs at the earliest arrival;
 - `make handoff` with a manifest, and the top timed from the hand-off folders alone (`make integrator-timing`),
-  which gives sign-off's setup and hold in both modes at SS and FF on T16 and T21; the hand-off SDCs read nothing outside
-  their folder, and each corner has an early and a late Liberty at both levels (`doc/integration.rst`);
+  which gives sign-off's setup and hold in both modes at SS and FF on T16, T21 and T22; the hand-off SDCs read
+  nothing outside their folder, and each corner has an early and a late Liberty at both levels
+  (`doc/integration.rst`);
 - the DFI read data's launch and capture phase asserted in the bench, with a PHY one period late refused
   (`make bench-cases`);
 - the cause of the vault's IR drop rise from R6 to R8 (the clock pin buffer east of the last M5 strap,
@@ -146,56 +149,84 @@ Closed:
   must refuse (the clock report also on the top with one SRAM clock pin made late, `make flat-cases`).
 
 Open:
-- one uninterrupted `make -k -j2 signoff` of the final commit from an empty `build/`: release 1.3's figures come
-  from a build resumed after flow fixes (R12, T20 and T21);
-- `make flat-timing` has not ended on T21: both shift-mode runs printed their setup and hold verdicts (all pass;
-  hold +8.2 ps at SS, +0.7 ps at FF), but their search through the vault pins had not ended after two hours (T16:
-  about 7 minutes), so the shift rows of the boundary table and the target's summary are missing; the cause is not
-  known (the func rows pass, and the views are unchanged in kind);
-- the global-route stage of the top repairs hold in func mode only, and its vault balance pads the top's registers
-  after the tree stage's shift-mode repair, so T20 and T21 left 325 shift-mode hold endpoints at FF (worst
-  -10.1 ps, input ports to `u_link_rx` and to the vaults' `dfi_dat_rddata` pins) to the routed ECO, whose edit cap
-  was raised from 60 to 400 for them; a shift-mode hold repair at global route is the fix. Shift-mode hold at FF is
-  the top's worst figure (+2.9 ps at sign-off, +0.7 ps in flat timing);
-- the routed ECO's detailed route stops on a pin without an access point (DRT-1231) on scan-enable nets that it did
-  not touch (T21: `u_arbiter/entry_slot[8]` and `u_link_rx/entry_data[134]`, SE); the cause is not known, and the
-  stage repeats itself with the named pin's net routed again, at about 8 minutes an attempt;
-- the worst crossing pair of the top is 59.3 ps at SS (CK_LNK to CK_CMD, `u_link_rx/request_valid` to
-  `entry_header[39]`), within 0.7 ps of the 60 ps limit, and SCK's shift-mode skew with the SRAM pins is 93.5 ps at
-  SS against 100 ps;
+- the vault's utilization is 64.4% at the locked outline (R13), over the area check's window of 60 to 64% and the
+  62% target, so `make check-area` fails. The mended RTL synthesized to 292 more cells than release 1.3's, although
+  the logic changed by a few gates, since the timing-driven mapping restructured `vsc_req_queue` and `vsc_datapath`;
+  no flow change has been tried for it;
+- one uninterrupted `make -k -j2 signoff` of the final commit from an empty `build/`: release 1.4's figures come
+  from one make run whose clone was fast-forwarded three times while it ran, to commits that no running stage had
+  read, and whose sign-off runs were recorded and compared by hand once the figures had moved (R13, T22);
+- the global-route stage of the top repairs hold in func mode only, so the routed ECO takes the shift-mode hold
+  endpoints at FF (T22: 305 delay cells, nearly all behind input ports); a shift-mode hold repair at global route is
+  the fix. Shift-mode hold at FF is the top's worst figure (+3.3 ps at sign-off, +2.3 ps in flat timing);
+- the routed ECO's detailed route has stopped on a pin without an access point (DRT-1231) on scan-enable nets that
+  it did not touch (T20, T21); the cause is not known, and the stage repeats itself with the named pin's net routed
+  again. T22 routed on the first attempt;
+- SCK's shift-mode skew with the SRAM pins is 94.7 ps at SS against 100 ps (T22);
 - the rule that a path between clocks takes the larger setup uncertainty charges the single-cycle CK_LNK to CK_CMD
-  paths (`u_link_tx/taken` into the arbiter) 141.2 ps; they were the top's worst paths at global route (-66.9 ps
-  before repair);
-- the vault's utilization is 64.0% at the locked outline, the top of the area check's 60 to 64%, since the bank
-  owner term adds about 1,200 cells;
-- the link ports still take one transfer at the CK_LNK edge at which they follow a block reset, where the top's
-  logic has already seen it: a registered port learns of the reset only at an edge, and every edge is also the
-  partner's sampling edge. The request or response taken there is dropped with the rest of the block's state
-  (`doc/interface.rst`, "Resets");
-- at the tree stage one SRAM clock pin (`u_write_buffer_3`) could not climb further and stayed 11.7 ps after the
+  paths (`u_link_tx/taken` into the arbiter) 141.2 ps; they were the top's worst paths at global route on T20;
+- the vault's CK_DAT skew rose from 14.9 ps (R12) to 51.6 ps at SS (R13), within the 100 ps limit; the cause has not
+  been looked at;
+- at T21's tree stage one SRAM clock pin (`u_write_buffer_3`) could not climb further and stayed 11.7 ps after the
   registers' mean on placement estimates; the bound only adds delay;
-- surviving mutants with no catching test: vault `vsc_datapath.sv:443` (a reset clear one cycle earlier, which no
-  port shows); top `vsc_rsp_arbiter.sv:234` (response timing only, traced equal at every port),
-  `vsc_req_queue.sv:427` and `vsc_bank_fsm.sv:112` (not observable, by argument), and `vsc_scrub.sv:119`, which is
-  reachable with a picking-order test aligned to the scrubber's pacing that has not been written;
+- surviving mutants with no catching test: vault `vsc_datapath.sv:450` (`rbuf_wr_addr` without its reset clear,
+  which no port of the top shows while `rbuf_wr_en` is low; only an RTL assertion could catch it); top
+  `vsc_rsp_arbiter.sv:234` (response timing only, traced equal at every port), `vsc_req_queue.sv:427` and
+  `vsc_bank_fsm.sv:112` (not observable, by argument), and `vsc_scrub.sv:119`, which is reachable with a
+  picking-order test aligned to the scrubber's pacing that has not been written;
 - the views that the top's own flow and sign-off read still give one output arrival a corner (the latest at SS and
   TT, the earliest at FF), so hold read from them at SS and TT is optimistic; flat timing judges them, and the
   hand-off's early and late views carry both;
 - after a link or block reset the DRAM model cannot tell which orphaned requests reached a vault, so for 3,000
   cycles it no longer tells a scrub read from a demand read held behind a write to the same line;
-- sign-off's DRC runs the deck on the windows that its seed draws (125 of 625 on T16 and T21);
+- the request taken at the CK_LNK edge at which `lnk_req_ready` falls is dropped with the link's state: the port is
+  registered and learns of a reset only at an edge, so the logic behind it takes the reset at that same edge;
+- sign-off's DRC runs the deck on the windows that its seed draws (vault 36 of 91, top 125 of 625 on R13 and T22);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
   that drive no register.
+
+## Release 1.4
+
+Release 1.4 hands over both levels as R13 and T22 built them from the RTL and flow of commit 6a0226b (hand-off
+manifests "commit a977302a3eb1, tree clean" for the vault and "commit 051adaba4abf, tree clean" for the top; the
+commits between change no flow input). Release 1.3 is commit ed0ffaf. Changes since release 1.3:
+
+- the three repairs listed under Status, with the bench phases `scrub_waits_for_write`, `read_cut_by_block_reset`
+  and `reset_taken_with_port`, and the assertions `outputs_quiet_in_reset` and `port_closed_in_reset`;
+- the interface states the plain rule that no port accepts a transfer while the logic behind it is in reset, the link
+  ports' reset timing (`doc/interface.rst`, "Resets"), and an overdue scrub that waits for no demand write in the
+  list of bank owners;
+- `make flat-timing` leaves the vault `scan_mode` pins out of its path searches and ends again;
+- the cost and the gain: the vault grows by 292 synthesized cells to 64.4% utilization and its setup falls from
+  +31.1 to +14.8 ps; the top's setup rises from +11.4 to +22.7 ps, its shift-mode hold from +2.9 to +3.3 ps, its wire
+  falls by 9% (621,837 to 565,714 um), and the worst crossing pair falls from 59.3 to 38.4 ps at SS.
 
 ## Release 1.3
 
 Release 1.3 hands over both levels as R12 and T21 built them (the vault at commit a06615f, the top resumed up to
 commit 5c22994, hand-off manifests "commit 5c22994e5c3c, tree clean"). Changes since release 1.2:
 
-- the six repairs listed under Status: the bank owner in the queue's ACT and PRE eligibility, the link ports at a
-  block reset, `column_held`, no crossing register loads in the restart cycle, the DFI data ports on a virtual
-  CK_DAT with the larger uncertainty between clocks, and the SRAM clock pins in CK_CMD's skew with their lead bound
-  to 20 to 50 ps;
+- six repairs:
+  - a younger request never sends ACT or PRE to a bank whose oldest waiting entry wants the open row: a registered
+    owner term in the queue's ACT and PRE eligibility (the oldest waiting entry of the bank, an overdue scrub, or the
+    scrub), outside the picker's loop, and miss turns count bank owners only;
+  - the link port registers take the top's first reset register, and at the start of `rst_cmd_n` CK_LNK keeps an
+    edge within two cycles of the dividers' restart, so `lnk_req_ready` and `lnk_rsp_valid` follow by cycle *a* + 8
+    at every divider phase and the request register is never overrun (`doc/interface.rst`, "Resets");
+  - `column_held` states that no RD or WR leaves while the column hold is up;
+  - no launch or capture register of the vault's 1:2 crossings loads in the divider's restart cycle, and their phase
+    assertions stay on through a block reset;
+  - the DFI data ports are timed against CK_DAT, with 70.6 ps of setup uncertainty, in every run that sees them (a
+    virtual CK_DAT at the top and in flat timing), paths between clocks take the larger uncertainty of the two, and
+    the vault's own DFI data budget leaves 70 ps to the top's port buffer and channel wire (`doc/spec.rst`,
+    "DFI data budget");
+  - the SRAM clock pins count in CK_CMD's skew in the clock report, and the clock stage and the global route bound
+    their lead on the registers' mean to 20 to 50 ps with buffers of their own (`doc/clock_tree.rst`): on T21 they
+    arrive 26.6 to 63.8 ps before the registers' mean at SS, and CK_CMD spans 85.6 ps with them (T16: 176.8 ps);
+- each RTL repair has a bench phase that fails on the RTL before it (`tb/vsc_tb.sv`: `bank_owner`,
+  `link_ready_at_block_reset`, `data_resets_close_together`, `block_reset_inside_data_reset`), and three more phases
+  catch surviving mutants. The documents also take fourteen corrections of the interface and specification (read
+  latency of the top 16 or 18 cycles, the first-command bound, refresh claims, fairness turns and others);
 - release 1.2's refresh postponement is in the RTL, so the layout needs no ECO;
 - the cost: the vault grows by about 1,200 cells to 64.0% utilization (release 1.2: 62.1%), the top by 1,538 placed
   cells (326 of them the routed ECO's delay cells) and 10% of wire; the top's worst hold falls from +4.6 to +2.9 ps
