@@ -95,4 +95,7 @@ ends in both modes, and the boundary table has all 12 rows, worst
 +2.0 ps (``t22_boundary_func.txt``, ``t22_boundary_shift.txt``, ``t22_flat_timing_summary.txt``). The vault's clock
 report was made by hand afterwards with ``make clock-report FLAT_LEVEL=vsc_vault`` in the same build.
 
+``signoff run --release`` of both levels in the same build read SIGNOFF PASS (vault 27 groups, top 29). A CI dry
+run of commit 92825c0 in a fresh clone, with an empty environment and HOME, passed in 25 minutes.
+
 Not done: one uninterrupted ``make -k -j2 signoff`` of the final commit from an empty ``build/``.
