@@ -17,8 +17,8 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 
 Release 1.4 is the released design: release 1.3 with three repairs, laid out once more. The vault is run R13 and
 the top run T22 (`runs/r13_t22_repair.rst`). Both levels read SIGNOFF PASS (vault 27 groups, top 29, with the record
-compared), also with `signoff run --release`, `make handoff` passes, and every own check passes except the vault's utilization in `make check-area`
-(64.4% against the window of 60 to 64%, see Open). The figures in the first table come from one `make -k -j2 signoff`
+compared), also with `signoff run --release`, `make handoff` passes, and every own check passes except the vault's
+utilization in `make check-area` (64.4% against the window of 60 to 64%, see Open). The figures in the first table come from one `make -k -j2 signoff`
 in a fresh clone with an empty `build/`, started at commit 6a0226b (the RTL and flow of this release) and
 fast-forwarded while it ran to commits that change only the testbench, a flat-timing own check and the record, each
 before any stage that reads them had started (hand-off manifests "commit a977302a3eb1, tree clean" for the vault and
