@@ -15,18 +15,18 @@ pipeline, router and arbiter (blue) along the north edge and reaching down the s
 
 ## Status
 
-Release 1.4 is the released design: release 1.3 with three repairs, laid out once more. The vault is run R13 and
-the top run T22 (`runs/r13_t22_repair.rst`). Both levels read SIGNOFF PASS (vault 27 groups, top 29, with the record
-compared), also with `signoff run --release`, `make handoff` passes, and every own check passes except the vault's
-utilization in `make check-area` (64.4% against the window of 60 to 64%, see Open). The figures in the first table come from one `make -k -j2 signoff`
-in a fresh clone with an empty `build/`, started at commit 6a0226b (the RTL and flow of this release) and
-fast-forwarded while it ran to commits that change only the testbench, a flat-timing own check and the record, each
-before any stage that reads them had started (hand-off manifests "commit a977302a3eb1, tree clean" for the vault and
-"commit 051adaba4abf, tree clean" for the top). The first sign-off run of each level failed only on the record, since
-the figures had moved, so make did not start the top's sign-off; `signoff run --record` and then a compared run
-followed by hand in the same build. Later commits change records and documents only. One uninterrupted
-`make -k -j2 signoff` of the final commit from an empty `build/`, which the recorded figures now let pass in one go,
-has not been run.
+Release 1.4 is the released design: release 1.3 with three repairs, laid out once more. The vault is run R13 and the top
+run T22 (`runs/r13_t22_repair.rst`). Both levels read SIGNOFF PASS (vault 27 groups, top 29, with the record compared),
+also with `signoff run --release`, `make handoff` passes, and every own check passes except the vault's utilization in
+`make check-area` (64.4% against the window of 60 to 64%, see Open). The figures in the first table come from one
+`make -k -j2 signoff` in a fresh clone with an empty `build/`, started at commit 6a0226b (the RTL and flow of this
+release) and fast-forwarded while it ran to commits that change only the testbench, a flat-timing own check and the
+record, each before any stage that reads them had started (hand-off manifests "commit a977302a3eb1, tree clean" for the
+vault and "commit 051adaba4abf, tree clean" for the top). The vault's first sign-off run failed only on the record,
+since the figures had moved, so make did not start the top's sign-off; each level was then run with
+`signoff run --record` and compared by hand in the same build. Later commits change records and documents only. One
+uninterrupted `make -k -j2 signoff` of the final commit from an empty `build/`, which the recorded figures now let pass
+in one go, has not been run.
 
 The repairs:
 
@@ -41,14 +41,14 @@ The repairs:
   both resets; before, that logic entered reset at *a* + 4 and the port took requests up to *a* + 7
   (`doc/interface.rst`, "Resets").
 
-Each repair has a bench phase that fails on the RTL before it (`tb/vsc_tb.sv`: `scrub_waits_for_write` in run
-`timing`, `read_cut_by_block_reset` in run `rst_cmd`, `reset_taken_with_port` in run `rst_lnk`). The top's ports
-cannot show the second and third faults, so two RTL assertions judge them: `outputs_quiet_in_reset` (`vsc_vault`, no
-handshake output in the cycle after a reset cycle) and `port_closed_in_reset` (`vsc_link_rx`, no transfer while the
-logic behind the port is in reset). On the RTL before the repairs the first phase hangs a vault, and the two
-assertions fire in the other two phases (`port_closed_in_reset` also in the existing `link_ready_at_block_reset`). The flat-timing
-check also ends again: its searches through the vault pins leave out `scan_mode`, whose freed shift-mode arrival
-passes the clock gates and the whole clock tree.
+Each repair has a bench phase that fails on the RTL before it (`tb/vsc_tb.sv`: `scrub_waits_for_write` in run `timing`,
+`read_cut_by_block_reset` in run `rst_cmd`, `reset_taken_with_port` in run `rst_lnk`). The top's ports cannot show the
+second and third faults, so two RTL assertions judge them: `outputs_quiet_in_reset` (`vsc_vault`, no handshake output in
+the cycle after a reset cycle) and `port_closed_in_reset` (`vsc_link_rx`, no transfer while the logic behind the port is
+in reset). On the RTL before the repairs the first phase hangs a vault, and the two assertions fire in the other two
+phases (`port_closed_in_reset` also in the existing `link_ready_at_block_reset`). The flat-timing check also ends again:
+its searches through the vault pins leave out `scan_mode`, whose freed shift-mode arrival passes the clock gates and the
+whole clock tree.
 
 Release 2.0's clock gating and spare cells stand at commit 1cc3b3d (runs R11 and T19, `runs/r11_t19_gating.rst`) and
 were set aside so that the repair goes first; they return on top of it.
