@@ -105,9 +105,13 @@ that the synchronizer may take. For a port change in cycle *a*:
      - sees the change from cycle
      - ports that follow
    * - ``rst_cmd_n``, ``rst_lnk_n``
-     - the top's CK_CMD logic, the link pipelines included
+     - the top's CK_CMD logic, apart from the link logic
      - *a* + 4 or *a* + 5
-     - link ports at the first CK_LNK edge after the first reset register sees it, by cycle *a* + 8
+     -
+   * - ``rst_cmd_n``, ``rst_lnk_n``
+     - the link request registers, and on ``rst_cmd_n`` the request queue
+     - the first CK_LNK edge from *a* + 4 (or *a* + 5), by *a* + 8
+     - link ports at that same edge; the router and the arbiter take a link reset one cycle later
    * - ``rst_cmd_n``, ``rst_dat_n``
      - each vault's CK_CMD logic, behind its input register
      - *s* = *a* + 5 or *a* + 6

@@ -405,20 +405,21 @@ Three rules keep the order fair:
 Resets
 ------
 
-The three reset ports are asynchronous and active low, and each must stay low for at least 8 CK_CMD cycles.
-Each is synchronized into CK_CMD by two registers at the top and then passes the distribution registers to every
-unit. A port change in cycle *a* is seen by the top's CK_CMD logic from cycle *a* + 4 or *a* + 5, and by each
-vault's CK_CMD logic one cycle later, from cycle *s* (*a* + 5 or *a* + 6), behind the vault's input register.
-CK_CMD outputs follow one cycle after their logic. The data path's CK_DAT registers take it at the second CK_DAT
-edge after *s*, so the DFI data ports follow it from the first CK_DAT cycle that starts at or after *s* + 3.
+The three reset ports are asynchronous and active low, and each must stay low for at least 8 CK_CMD cycles. Each is
+synchronized into CK_CMD by two registers at the top and then passes the distribution registers to every unit. A port
+change in cycle *a* is seen by the top's CK_CMD logic, apart from the link logic (below), from cycle *a* + 4 or
+*a* + 5, and by each vault's CK_CMD logic one cycle later, from cycle *s* (*a* + 5 or *a* + 6), behind the vault's
+input register. CK_CMD outputs follow one cycle after their logic. The data path's CK_DAT registers take it at the
+second CK_DAT edge after *s*, so the DFI data ports follow it from the first CK_DAT cycle that starts at or after
+*s* + 3.
 
 No port accepts a transfer while the logic behind it is in reset. The link ports and the logic behind them take a
 reset at the first CK_LNK edge from cycle *a* + 4 (or *a* + 5), by cycle *a* + 8: ``lnk_req_ready`` and
-``lnk_rsp_valid`` fall at that edge, the link request registers and queue enter reset at it, and the router and the
-arbiter take a link reset one cycle later. At the start of ``rst_cmd_n`` the CK_LNK divider keeps an edge within two
-cycles of its restart for this. A request taken at that edge enters logic that is not yet in reset and is dropped with
-it. At the end of a reset the link logic leaves reset at the first CK_LNK edge after the top's logic does, and
-``lnk_req_ready`` rises one CK_LNK cycle later at the earliest.
+``lnk_rsp_valid`` fall at that edge, the link request registers, and on ``rst_cmd_n`` the request queue, enter reset
+at it, and the router and the arbiter take a link reset one cycle later. At the start of ``rst_cmd_n`` the CK_LNK
+divider keeps an edge within two cycles of its restart for this. A request taken at that edge enters logic that is
+not yet in reset and is dropped with it. At the end of a reset the link logic leaves reset at the first CK_LNK edge
+after the top's logic does, and ``lnk_req_ready`` rises one CK_LNK cycle later at the earliest.
 
 ``rst_cmd_n``
 ~~~~~~~~~~~~~

@@ -35,10 +35,10 @@ The repairs:
 - `rbuf_wr_en`, `low_word_save` and `line_done` fall in every reset cycle, the divider's restart cycle included, so
   no handshake output of a vault is active from *s* + 1 (`rbuf_wr_en` was high in *s* + 1). Only `rbuf_wr_addr`
   keeps the restart-cycle exception, since it may change in even cycles only;
-- the link request registers and queue take a reset from CK_LNK registers that sample the top's first reset
-  registers at the same edge as `lnk_req_ready`, and the router and the arbiter take that link reset one cycle later.
-  The port therefore closes at the edge at which the logic behind it enters reset, at every divider phase and for
-  both resets; before, that logic entered reset at *a* + 4 and the port took requests up to *a* + 7
+- the link request registers, and on `rst_cmd_n` the request queue, take a reset from CK_LNK registers that sample the
+  top's first reset registers at the same edge as `lnk_req_ready`, and the router and the arbiter take that link reset
+  one cycle later. The port therefore closes at the edge at which the logic behind it enters reset, at every divider
+  phase and for both resets; before, that logic entered reset at *a* + 4 and the port took requests up to *a* + 7
   (`doc/interface.rst`, "Resets").
 
 Each repair has a bench phase that fails on the RTL before it (`tb/vsc_tb.sv`: `scrub_waits_for_write` in run `timing`,
@@ -179,8 +179,6 @@ Open:
   hand-off's early and late views carry both;
 - after a link or block reset the DRAM model cannot tell which orphaned requests reached a vault, so for 3,000
   cycles it no longer tells a scrub read from a demand read held behind a write to the same line;
-- the request taken at the CK_LNK edge at which `lnk_req_ready` falls is dropped with the link's state: the port is
-  registered and learns of a reset only at an edge, so the logic behind it takes the reset at that same edge;
 - sign-off's DRC runs the deck on the windows that its seed draws (vault 36 of 91, top 125 of 625 on R13 and T22);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
   that drive no register.
