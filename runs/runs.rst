@@ -52,6 +52,8 @@ T20  vsc_top    route, routed ECO        16     -66.9 / n/a       -15k   -11.5  
 T21  vsc_top    routed ECO, sign-off     16     +11.4 / n/a       0      +2.9   0         0    6,797 um2, 46,353 cells
 R13  vsc_vault  make signoff, rel. 1.4   16     +14.8 / n/a       0      +8.4   0         0    4,587 um2, 33,651 cells
 T22  vsc_top    make signoff, rel. 1.4   16     +22.7 / n/a       0      +3.3   0         0    6,611 um2, 45,466 cells
+R14  vsc_vault  make signoff, SE tree    16     +20.1 / n/a       0      +7.8   0         0    4,533 um2, 33,456 cells
+T23  vsc_top    global route, stopped    16     +20.1 / n/a       n/a    n/a    n/a       n/a  n/a
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -103,9 +105,14 @@ started at 6a0226b and fast-forwarded while it ran to commits that no running st
 figures recorded and compared by hand (``r13_t22_repair.rst``). R13 fails the area check's utilization window
 (64.4%).
 
+R14 and T23 are one ``make signoff`` in a fresh clone of f29f41d, which builds the vault's scan enable tree by
+location. R14 passes sign-off with R13's record compared and the area check at 63.6%; T23's global-route stage
+stopped on GRT-0183 in its hold section, and the flow change was reverted (``r14_t23_scan_enable.rst``). T23's setup
+is the stage's repair before the stop.
+
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
 ``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``,
 ``r9_t17_eco.rst``, ``r10_t18_release.rst``, ``r11_t19_gating.rst``, ``r12_t20_repair.rst``,
-``t21_top_release.rst``, ``r13_t22_repair.rst``.
+``t21_top_release.rst``, ``r13_t22_repair.rst``, ``r14_t23_scan_enable.rst``.

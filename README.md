@@ -24,9 +24,10 @@ release) and fast-forwarded while it ran to commits that change only the testben
 record, each before any stage that reads them had started (hand-off manifests "commit a977302a3eb1, tree clean" for the
 vault and "commit 051adaba4abf, tree clean" for the top). The vault's first sign-off run failed only on the record,
 since the figures had moved, so make did not start the top's sign-off; each level was then run with
-`signoff run --record` and compared by hand in the same build. Later commits change records and documents only. One
-uninterrupted `make -k -j2 signoff` of the final commit from an empty `build/`, which the recorded figures now let pass
-in one go, has not been run.
+`signoff run --record` and compared by hand in the same build. Later commits change records and documents only,
+apart from a vault flow change (f29f41d) that commit 4368263 reverts, so the flow at the head is release 1.4's. One
+uninterrupted `make -k -j2 signoff` of a final commit from an empty `build/` that passes has not been run: the one of
+f29f41d (R14 and T23) stopped at the top's global route (see Open).
 
 The repairs:
 
@@ -150,10 +151,20 @@ Closed:
 
 Open:
 - the vault's utilization is 64.4% at the locked outline (R13), over the area check's window of 60 to 64% and the
-  62% target, so `make check-area` fails. The mended RTL synthesized to 292 more cells than release 1.3's, although
-  the logic changed by a few gates, since the timing-driven mapping restructured `vsc_req_queue` and `vsc_datapath`;
-  no flow change has been tried for it;
-- one uninterrupted `make -k -j2 signoff` of the final commit from an empty `build/`: release 1.4's figures come
+  62% target, so `make check-area` fails. The scan enable tree, which `repair_design` builds from the port and then
+  mends for slew on routed estimates with BUFx12f and BUFx16f, holds 389 buffers and 74.5 um2 on R13, 1.0% of the
+  core. Commit f29f41d builds its leaves by location instead
+  (`flow/scan_enable_tree.tcl` there): its vault, R14, reads 63.6% and SIGNOFF PASS with R13's record compared,
+  but the top's global-route stage stopped on it (T23, below), so commit 4368263 reverts it until the top has been
+  laid out on that vault (`runs/r14_t23_scan_enable.rst`);
+- the top's global-route stage can stop with GRT-0183 ("heap underflow during 3D maze routing"), an error of the
+  installed OpenROAD in the routes that the resizer makes for the nets it changes. T23 stopped so in the hold
+  section's `repair_design -slew_margin 20`. A trial with a fresh route ahead of that repair passed it; routing again
+  after the error aborts the router, so the stage cannot retry in the same session. The stage also does not repeat
+  exactly: from the same database and script, its setup repair ended at +20.1 ps in two runs and at +28.4 ps in a
+  third;
+- one uninterrupted `make -k -j2 signoff` of a final commit from an empty `build/` that passes: R14 and T23 were one
+  such run of f29f41d, which stopped at the top's global route. Release 1.4's figures come
   from one make run whose clone was fast-forwarded three times while it ran, to commits that no running stage had
   read, and whose sign-off runs were recorded and compared by hand once the figures had moved (R13, T22);
 - the global-route stage of the top repairs hold in func mode only, so the routed ECO takes the shift-mode hold
