@@ -97,6 +97,27 @@ Two trials from T23's ``4_2_hold.odb``, each with 4 threads, in clones of their 
 So the error depends on the run as well as on the design, and the trials show no cause that the flow can remove;
 a fresh route ahead of the repair passed once. T22 passed the same stage on release 1.4's vault.
 
+The second trial's database was then taken on by make in its own clone (detailed route, routed ECO, final stage
+and both sign-off runs). This is a trial on an uncommitted stage script, not a release. The top's sign-off passed
+28 groups and failed only the record (``fail wire_length_um: 5.8634e+05, recorded as 5.6571e+05 (within
+1.13e+04)``); the vault's sign-off, run again by make, read SIGNOFF PASS as in R14:
+
+==================================  ==================  ==========================
+figure (top sign-off)               T22 (release 1.4)   T23, second trial
+==================================  ==================  ==========================
+detailed route                      0 violations        0 violations
+routed ECO edits                    310                 276, routed clean
+setup, worst (func SS)              +22.7 ps            +35.6 ps
+hold, worst (FF)                    +3.3 ps (shift)     +4.9 ps (func and shift)
+cells placed                        45,466              46,175
+cell area                           6,611.3 um2         6,689.1 um2
+wire                                565,714 um          586,340 um (record fails)
+power                               81.86 mW            81.88 mW
+IR drop                             1.299%              1.220%
+==================================  ==================  ==========================
+
+The own checks were not run on the trial.
+
 Outcome
 -------
 

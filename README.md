@@ -159,14 +159,14 @@ Open:
   laid out on that vault (`runs/r14_t23_scan_enable.rst`);
 - the top's global-route stage can stop with GRT-0183 ("heap underflow during 3D maze routing"), an error of the
   installed OpenROAD in the routes that the resizer makes for the nets it changes. T23 stopped so in the hold
-  section's `repair_design -slew_margin 20`. A trial with a fresh route ahead of that repair passed it; routing again
-  after the error aborts the router, so the stage cannot retry in the same session. The stage also does not repeat
-  exactly: from the same database and script, its setup repair ended at +20.1 ps in two runs and at +28.4 ps in a
-  third;
+  section's `repair_design -slew_margin 20`. A trial with a fresh route ahead of that repair passed it, and its top
+  then passed every sign-off group but the record (wire 3.6% over T22's); routing again after the error aborts the
+  router, so the stage cannot retry in the same session. The stage also does not repeat exactly: from the same
+  database and script, its setup repair ended at +20.1 ps in two runs and at +28.4 ps in a third;
 - one uninterrupted `make -k -j2 signoff` of a final commit from an empty `build/` that passes: R14 and T23 were one
-  such run of f29f41d, which stopped at the top's global route. Release 1.4's figures come
-  from one make run whose clone was fast-forwarded three times while it ran, to commits that no running stage had
-  read, and whose sign-off runs were recorded and compared by hand once the figures had moved (R13, T22);
+  such run of f29f41d, which stopped at the top's global route. Release 1.4's figures come from one make run whose
+  clone was fast-forwarded three times while it ran, to commits that no running stage had read, and whose sign-off
+  runs were recorded and compared by hand once the figures had moved (R13, T22);
 - the global-route stage of the top repairs hold in func mode only, so the routed ECO takes the shift-mode hold
   endpoints at FF (T22: 305 delay cells, nearly all behind input ports); a shift-mode hold repair at global route is
   the fix. Shift-mode hold at FF is the top's worst figure (+3.3 ps at sign-off, +2.3 ps in flat timing);
