@@ -63,7 +63,7 @@ $(call stage,$(1),3_1_global_place.odb,flow/global_place.tcl,build/flow_$(1)/2_4
 $(call stage,$(1),3_2_scan_stitch.odb,flow/scan_stitch.tcl,build/flow_$(1)/3_1_global_place.odb)
 $(call stage,$(1),3_3_place.odb,flow/place.tcl,build/flow_$(1)/3_2_scan_stitch.odb constraints/$(1)/func.sdc $(2))
 $(call stage,$(1),3_3_place.png,flow/save_image.tcl,build/flow_$(1)/3_3_place.odb flow/layout_image.py)
-$(call stage,$(1),4_1_cts.odb,flow/cts.tcl,build/flow_$(1)/3_3_place.odb flow/$(1)/settings_route.tcl flow/$(1)/clock.tcl flow/clock_balance.tcl \
+$(call stage,$(1),4_1_cts.odb,flow/cts.tcl,build/flow_$(1)/3_3_place.odb flow/scan_enable_tree.tcl flow/$(1)/settings_route.tcl flow/$(1)/clock.tcl flow/clock_balance.tcl \
   $(wildcard flow/$(1)/clock_padding.tcl) constraints/$(1)/func.sdc $(2))
 build/flow_$(1)/4_2_hold.odb: $$(call sums,flow/hold.tcl build/flow_$(1)/4_1_cts.odb flow/$(1)/settings_route.tcl \
   constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(2) flow/common.tcl flow/$(1)/settings.tcl flow/dont_use.mk)

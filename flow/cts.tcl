@@ -11,8 +11,12 @@ read_constraints func
 
 # SCAN ENABLE TREE
 # Func mode holds scan_en by case analysis, so placement left it as one unbuffered net. With the case lifted here
-# and in the repair below, electrical repair builds its tree and the shift paths get hold repair.
+# and in the repair below, electrical repair builds its tree and the shift paths get hold repair. Where the level's
+# settings give scan_enable_bin, the tree's leaves are first built by location (flow/scan_enable_tree.tcl).
 unset_case_analysis [get_ports $scan_enable]
+if {[info exists scan_enable_bin]} {
+  source flow/scan_enable_tree.tcl
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

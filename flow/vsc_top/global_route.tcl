@@ -75,6 +75,11 @@ global_route -end_incremental -allow_congestion -resistance_aware -congestion_re
 # scan shift paths). Hold is repaired here on the router's estimates, which saw those branches, before the
 # detailed route. Electrical repair takes a slew margin for the long nets across the SRAM columns, which
 # extraction read up to 582 ps against the 250 ps limit.
+# The routes are made afresh first: on the vault with the scan enable tree by location (T23), the incremental
+# routes that this repair_design asks for stopped the router with GRT-0183 (heap underflow during 3D maze routing)
+# on a net that the same repair had just made between two wire buffers, and routing again after the error aborts
+# the router. From the same database, a fresh route at this point let the repair and the rest of the stage pass.
+global_route -allow_congestion -resistance_aware -congestion_report_file $build/reports/5_1_congestion_fresh.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 20
 unset_dont_use [get_lib_cells $hold_cells]

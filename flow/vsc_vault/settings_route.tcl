@@ -21,3 +21,14 @@ set route_threads 8
 # Setup margin of the repair on global-route parasitics: the routed and extracted vault of run R1 read 28 ps less
 # slack than its global route.
 set grt_setup_margin 30
+
+# SCAN ENABLE TREE
+# Leaves by location (flow/scan_enable_tree.tcl): squares of 9 um hold about 50 scan flops, cut into leaves of at
+# most 32 SE pins, the fanout limit. On the placed vault of run R13 a BUFx4 leaf gave SE pins 159 ps of slew at SS
+# in shift mode, against the 250 ps limit, with room for routed wires; a BUFx3 gave 206 ps and BUFx2 over 250.
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+set scan_enable_mid_cell BUFx4_ASAP7_75t_R
+set scan_enable_bin 9.0
+set scan_enable_leaf_loads 32
+set scan_enable_mid_bin 24.0
+set scan_enable_mid_loads 24
