@@ -105,8 +105,8 @@ is still more than 50 ps early only gets further BUFx12f in front of it (``clock
 20 ps each, because a cell resized or removed between incremental routes left the parasitics estimator inconsistent
 and stopped the next repair (EST-0104, run T20). With the bound at the tree stage alone, on placement estimates, the routed SRAM pins of
 run T16 arrived 96 to 145 ps before the registers' mean, and CK_CMD spanned 176.8 ps with them. With both bounds, the routed pins
-of run T22 arrive 34.6 to 66.0 ps before the registers' mean at SS (33.6 to 50.2 ps at FF), and CK_CMD spans 86.8
-ps with them at SS and 67.5 ps at FF (``make clock-report``, ``runs/reports/t22_clock_report_ss.txt``). Routing
+of run T24 arrive 32.0 to 65.9 ps before the registers' mean at SS (34.1 to 51.2 ps at FF), and CK_CMD spans 90.8
+ps with them at SS and 72.1 ps at FF (``make clock-report``, ``runs/reports/t24_clock_report_ss.txt``). Routing
 moves them past the window's 50 ps edge, by up to 17 ps from the global route's estimate on run T21.
 
 The top's global route assigns layers by resistance (``global_route -resistance_aware``, in every incremental

@@ -534,8 +534,8 @@ budget of the other shift inputs, counted from the SDC's SCK reference register.
 the root clock mux at the values that ``scan_mode`` gives them, because the mux's arcs depend on them. The run stops
 on any endpoint left untimed, except those reached only from ``scan_in``, whose paths are false in func mode.
 
-On T22 with R13's vault (release 1.4), ``make integrator-timing`` gives func SS setup +22.727 ps, func FF hold
-+4.325 ps and shift FF hold +3.311 ps, each equal to sign-off's; flat timing gives +14.8, +4.3 and +2.3 ps.
+On T24 with R15's vault (release 1.5), ``make integrator-timing`` gives func SS setup +35.580 ps, func FF hold
++4.944 ps and shift FF hold +4.944 ps, each equal to sign-off's; flat timing gives +20.1, +4.9 and +3.1 ps.
 
 On T16 with R8's vault (slack in ps):
 

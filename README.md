@@ -8,28 +8,23 @@ request under its tag, in completion order. It is built in ASAP7 for an 850 MHz 
 
 ![vsc_top by region](runs/images/vsc_top_regions.png)
 
-The routed top of run T22, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
+The routed top of run T24, 243.05 by 248.4 um: the four vault copies along the south edge (red), the eight SRAMs
 in four columns above them (light blue), the buffer-port cells in the strips beside each column (orange), the link
 pipeline, router and arbiter (blue) along the north edge and reaching down the strips, and the clock cells
 (yellow). Pictures of the routed vault and top by threshold flavour are in `runs/images/`.
 
 ## Status
 
-Release 1.4 is the released design: release 1.3 with three repairs, laid out once more. The vault is run R13 and the top
-run T22 (`runs/r13_t22_repair.rst`). Both levels read SIGNOFF PASS (vault 27 groups, top 29, with the record compared),
-also with `signoff run --release`, `make handoff` passes, and every own check passes except the vault's utilization in
-`make check-area` (64.4% against the window of 60 to 64%, see Open). The figures in the first table come from one
-`make -k -j2 signoff` in a fresh clone with an empty `build/`, started at commit 6a0226b (the RTL and flow of this
-release) and fast-forwarded while it ran to commits that change only the testbench, a flat-timing own check and the
-record, each before any stage that reads them had started (hand-off manifests "commit a977302a3eb1, tree clean" for the
-vault and "commit 051adaba4abf, tree clean" for the top). The vault's first sign-off run failed only on the record,
-since the figures had moved, so make did not start the top's sign-off; each level was then run with
-`signoff run --record` and compared by hand in the same build. Later commits change records and documents only,
-apart from a vault flow change (f29f41d) that commit 4368263 reverts, so the flow at the head is release 1.4's. One
-uninterrupted `make -k -j2 signoff` of a final commit from an empty `build/` that passes has not been run: the one of
-f29f41d (R14 and T23) stopped at the top's global route (see Open).
+Release 1.5 is the released design: release 1.4's RTL, testbench and constraints, laid out again with the vault's
+scan enable tree built by location, which brings the vault's utilization inside the area check's window, and with
+the top's global-route stage routing afresh ahead of its hold repair. The vault is run R15 and the top run T24
+(`runs/r15_t24_release.rst`). The figures in the first table come from one uninterrupted `make -k -j2 signoff` in a
+fresh clone with an empty `build/`, started at commit 7b4bf21 and not touched while it ran (3 h 07 min): both levels
+read SIGNOFF PASS with the record compared (vault 27 groups, top 29), `make handoff` wrote both manifests ("commit
+7b4bf21c0ccd, tree clean"), and every own check passed. Both levels also read SIGNOFF PASS with
+`signoff run --release` in that build. Later commits change records and documents only.
 
-The repairs:
+Release 1.4 (runs R13 and T22) brought three repairs of release 1.3, which release 1.5 keeps:
 
 - an overdue scrub read owns its bank only when it waits for no demand write. Before, a scrub read held behind an
   older write to its line owned the bank once overdue, the write could send no ACT or PRE, and neither ever went;
@@ -62,37 +57,37 @@ Release 1.2's figures come from runs R10 and T18 (`runs/r10_t18_release.rst`), r
 (`runs/r8_t16_release.rst`, commit bd8ae70), release 1.0's from R6 and T14 (commit 53bb309); `runs/runs.rst` names
 every run.
 
-Release 1.4 (runs R13 and T22, `runs/r13_t22_repair.rst`):
+Release 1.5 (runs R15 and T24, `runs/r15_t24_release.rst`, commit 7b4bf21):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | WNS >= 0, uncertainty 3% of each period | vault +14.8 ps; top +22.7 ps (func) | R13, T22 (sign-off) |
-| hold at SS, TT and FF, both modes | WNS >= 0, uncertainty 8 ps | vault +8.4 ps (func, FF); top +3.3 ps (shift, FF), +4.3 ps in func mode at FF | R13, T22 (sign-off) |
-| link ports, north edge | input and output delay 2.1 ns | constrained as specified; every port check passes | R13, T22 (sign-off, `slack`) |
-| DFI command outputs, south edge | output delay 470 ps | constrained as specified; every port check passes | R13, T22 (sign-off) |
-| DFI data, south edge | output and input delay 940 ps | constrained as specified, two CK_CMD periods at CK_DAT edges, CK_DAT's 70.6 ps of setup uncertainty; every port check passes | R13, T22 (sign-off) |
-| clock skew per domain, SRAM clock pins included | 100 ps | vault CK_CMD 19.5, CK_DAT 51.6 ps (SS); top flat CK_CMD 86.8 ps with the eight SRAM pins, CK_DAT 54.0, CK_LNK 30.2 ps (SS), CK_CMD 67.5 ps (FF); SCK in shift mode 94.7 ps (SS), 72.7 ps (FF) | R13, T22 (`make clock-report`) |
-| insertion delay | CK_CMD 600 ps, divided clocks 710 ps | vault CK_CMD 210.8, CK_DAT 218.7 ps (SS); top flat CK_CMD 416.9 (436.3 in shift mode), CK_DAT 424.8, CK_LNK 397.8 ps (SS) | R13, T22 (`make clock-report`) |
-| divided edge against the coincident CK_CMD edge at every crossing pair, SS and FF | 60 ps | vault 38.4 ps SS, 25.7 ps FF (CK_DAT to CK_CMD); top flat 38.4 ps SS (CK_DAT to CK_CMD), 25.7 ps FF | R13, T22 (`make clock-report`) |
-| hold-buffer share | under 8% of cell area per level | vault 1.50% (682 buffers), top 4.38% (3,017 buffers and delay cells) | R13, T22 (`make check-area`) |
-| SLVT share | at most 25% of cells per level | vault 16.9%, top 8.8% (3,980 of 45,466) | R13, T22 (`make check-area`) |
-| vault utilization | 62% | 64.4% routed: fails the area check's window of 60 to 64% | R13 (`make check-area`) |
-| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T22 (`make check-area`) |
-| routing layers | vault M1 to M6, top up to M7, M8 and M9 for power | vault: no signal net above M6; top: no signal net above M7 | R13, T22 (sign-off `routing`) |
-| static IR drop | 3% per rail | vault 0.356% (2.49 mV); top 1.299% (9.1 mV) | R13, T22 (sign-off) |
-| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | T22 (bench `test=latency`) |
-| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | T22 (bench `test=stream`) |
-| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,374.6 um2 | R13, T22 |
-| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 35,300 synthesized, 33,651 placed | R13 |
-| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,120 synthesized, 45,466 placed | T22 |
-| DRC, router markers, LVS | none | vault 0 violations, LVS passes; top 0 violations on 125 of 625 windows, 0 router violations, LVS passes | R13, T22 (sign-off) |
-| flat timing across the levels | WNS >= 0 | func SS setup +14.8 ps, hold +21.9 ps; func FF hold +4.3 ps; shift SS hold +5.3 ps, shift FF hold +2.3 ps | T22 (`make flat-timing`) |
-| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | func: 6 of 6 rows pass, worst +2.0 ps (setup at outputs, `u_vault_0/rbuf_wr_en`); shift: 6 of 6 rows pass, worst +2.0 ps (hold at outputs, `u_vault_2/wbuf_free_slot[2]`) | T22 (`make flat-timing`) |
-| scan shift through every chain | every bit at scan_out | vault 8 of 8 chains; top 40 of 40 chains, 26,760 scan flops shifted | R13, T22 (`make scan-shift`) |
-| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 19/20; top 27/30 and 19/20 | R13, T22 (sign-off) |
-| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R13, T22 (sign-off) |
-| no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T22 (`make x-check`) |
-| integrator timing from the hand-off folders | equal to sign-off | func SS setup +22.727 ps, func FF hold +4.325 ps, shift FF hold +3.311 ps, each equal to sign-off's | T22 (`make integrator-timing`) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | WNS >= 0, uncertainty 3% of each period | vault +20.1 ps; top +35.6 ps (func) | R15, T24 (sign-off) |
+| hold at SS, TT and FF, both modes | WNS >= 0, uncertainty 8 ps | vault +7.8 ps (func, FF), +8.2 ps (shift, FF); top +4.9 ps at FF in both modes (one SRAM data input) | R15, T24 (sign-off) |
+| link ports, north edge | input and output delay 2.1 ns | constrained as specified; every port check passes | R15, T24 (sign-off, `slack`) |
+| DFI command outputs, south edge | output delay 470 ps | constrained as specified; every port check passes | R15, T24 (sign-off) |
+| DFI data, south edge | output and input delay 940 ps | constrained as specified, two CK_CMD periods at CK_DAT edges, CK_DAT's 70.6 ps of setup uncertainty; every port check passes | R15, T24 (sign-off) |
+| clock skew per domain, SRAM clock pins included | 100 ps | vault CK_CMD 23.5, CK_DAT 48.8 ps (SS); top flat CK_CMD 90.8 ps with the eight SRAM pins, CK_DAT 51.9, CK_LNK 26.1 ps (SS), CK_CMD 72.1 ps (FF); SCK in shift mode 97.4 ps (SS), 75.0 ps (FF) | R15, T24 (`make clock-report`) |
+| insertion delay | CK_CMD 600 ps, divided clocks 710 ps | vault CK_CMD 213.6, CK_DAT 220.2 ps (SS); top flat CK_CMD 415.2 (433.7 in shift mode), CK_DAT 421.8, CK_LNK 418.1 ps (SS) | R15, T24 (`make clock-report`) |
+| divided edge against the coincident CK_CMD edge at every crossing pair, SS and FF | 60 ps | vault 34.3 ps SS, 20.8 ps FF (CK_DAT to CK_CMD); top flat 58.2 ps SS (CK_CMD to CK_LNK), 26.4 ps FF | R15, T24 (`make clock-report`) |
+| hold-buffer share | under 8% of cell area per level | vault 1.51% (676 buffers), top 5.03% (3,468 buffers and delay cells) | R15, T24 (`make check-area`) |
+| SLVT share | at most 25% of cells per level | vault 17.0%, top 8.6% (3,954 of 46,175) | R15, T24 (`make check-area`) |
+| vault utilization | 62% | 63.6% routed, inside the area check's window of 60 to 64% | R15 (`make check-area`) |
+| top channels | 10 um at most | south 4.32 um, under the buffer band 8.10 um, between vaults 0.02 um | T24 (`make check-area`) |
+| routing layers | vault M1 to M6, top up to M7, M8 and M9 for power | vault: no signal net above M6; top: no signal net above M7 | R15, T24 (sign-off `routing`) |
+| static IR drop | 3% per rail | vault 0.346% (2.42 mV); top 1.220% (8.54 mV, VSS) | R15, T24 (sign-off) |
+| read latency, last DFI beat to response | 7 CK_LNK = 28 CK_CMD cycles | 22 | T24 (bench `test=latency`) |
+| sustained throughput, stream workload | 18 cycles per line (locked limit) | 16.03 | T24 (bench `test=stream`) |
+| outlines (locked goals) | vault 7,382 um2, top 60,375 um2 | vault 60.75 x 121.5 um = 7,381.1 um2; top 243.05 x 248.4 um = 60,374.6 um2 | R15, T24 |
+| vault cells (planned about 33,000 synthesized, 32,000 placed) | QUEUE_DEPTH nearest 26,000, within 16 to 48 | 16: 35,300 synthesized, 33,456 placed | R15 |
+| top cells, own logic (planned about 40,000 synthesized, 45,000 placed) | estimate | 40,120 synthesized, 46,175 placed | T24 |
+| DRC, router markers, LVS | none | vault 0 violations on 36 of 91 windows, LVS passes; top 0 violations on 125 of 625 windows, 0 router violations, LVS passes | R15, T24 (sign-off) |
+| flat timing across the levels | WNS >= 0 | func SS setup +20.1 ps, hold +16.5 ps; func FF hold +4.9 ps; shift SS hold +7.9 ps, shift FF hold +3.1 ps | T24 (`make flat-timing`) |
+| vault views against flat timing, 50 worst vault pins of each kind and mode | top at most 5 ps more optimistic | func: 6 of 6 rows pass, worst +2.7 ps (setup at outputs, `u_vault_2/rbuf_wr_en`); shift: 6 of 6 rows pass, worst +1.9 ps (setup at inputs, `u_vault_3/scan_in[7]`) | T24 (`make flat-timing`) |
+| scan shift through every chain | every bit at scan_out | vault 8 of 8 chains; top 40 of 40 chains, 26,760 scan flops shifted | R15, T24 (`make scan-shift`) |
+| mutants caught (30 drawn / 20 control) | 26 / 14 | vault 30/30 and 19/20; top 27/30 and 19/20 | R15, T24 (sign-off) |
+| RTL coverage, lines and branches | 90% | vault 99.5% and 99.4%; top 99.6% and 99.4% | R15, T24 (sign-off) |
+| no control output unknown after reset | four-state simulation | none unknown from the end of reset to cycle 1,400 (8 requests, 8 responses) | T24 (`make x-check`) |
+| integrator timing from the hand-off folders | equal to sign-off | func SS setup +35.580 ps, func FF hold +4.944 ps, shift FF hold +4.944 ps, each equal to sign-off's | T24 (`make integrator-timing`) |
 
 Release 1.2, on the ECO's databases (runs R10 and T18 from commit 9172216, equal to R9 and T17):
 
@@ -114,22 +109,27 @@ Closed:
 - constraints for both modes, every exception with its written reason and phase check (`doc/spec.rst`);
 - both levels from synthesis to GDS by `make signoff`, with the routed ECO stages, and SIGNOFF PASS at both levels
   from a clean checkout (R3 and T11; R6 and T14 with the closure changes; R8 and T16 with the vault's clock pin
-  buffer, release 1.1), for release 1.3 in a resumed build (R12 and T21), and for release 1.4 in one make run
-  whose clone was fast-forwarded to testbench, own-check and record commits while it ran (R13 and T22);
+  buffer, release 1.1), for release 1.3 in a resumed build (R12 and T21), for release 1.4 in one make run
+  whose clone was fast-forwarded to testbench, own-check and record commits while it ran (R13 and T22), and for
+  release 1.5 in one uninterrupted make run of commit 7b4bf21 from an empty `build/`, with every own check passing
+  (R15 and T24);
 - the six repairs of release 1.3, each RTL repair with a bench phase that fails before it, laid out and signed off,
   with CK_CMD's skew at the top counting the SRAM clock pins (85.6 ps at SS, 74.4 ps at FF);
 - the three repairs of release 1.4 (the overdue scrub's bank ownership, the read-return pulses in a reset, and the
   link logic's reset at the edge at which the port closes), each with a bench phase that fails before it, laid out
-  and signed off (R13 and T22);
-- `make flat-timing` ends in both modes and gives the whole vault boundary table, shift rows included (T22: 12 of
-  12 rows pass, worst +2.0 ps);
+  and signed off (R13 and T22, and again in release 1.5, R15 and T24);
+- the vault's utilization: the scan enable tree is built by location, at most 32 SE pins to a BUFx4 leaf in 9 um
+  squares (`flow/scan_enable_tree.tcl`), which took the tree from 389 buffers (74.5 um2, R13) to 184 leaves and 15
+  mids (20.3 um2) and the utilization from 64.4% to 63.6% (R15, `runs/r14_t23_scan_enable.rst`);
+- `make flat-timing` ends in both modes and gives the whole vault boundary table, shift rows included (T24: 12 of
+  12 rows pass, worst +2.7 ps);
 - scan pins at the die edge nearest their vault, held to their sides by the top's floorplan check; func-mode scan
   paths false with their reason;
 - every timing stage of the flow reads parasitics before constraints, as sign-off does;
 - the hold margin before the route derived from the measured gap (`doc/clock_tree.rst`);
 - slew-indexed vault views under the top's derates, with the FF view's outputs at the earliest arrival;
 - `make handoff` with a manifest, and the top timed from the hand-off folders alone (`make integrator-timing`),
-  which gives sign-off's setup and hold in both modes at SS and FF on T16, T21 and T22; the hand-off SDCs read
+  which gives sign-off's setup and hold in both modes at SS and FF on T16, T21, T22 and T24; the hand-off SDCs read
   nothing outside their folder, and each corner has an early and a late Liberty at both levels
   (`doc/integration.rst`);
 - the DFI read data's launch and capture phase asserted in the bench, with a PHY one period late refused
@@ -150,34 +150,30 @@ Closed:
   must refuse (the clock report also on the top with one SRAM clock pin made late, `make flat-cases`).
 
 Open:
-- the vault's utilization is 64.4% at the locked outline (R13), over the area check's window of 60 to 64% and the
-  62% target, so `make check-area` fails. The scan enable tree, which `repair_design` builds from the port and then
-  mends for slew on routed estimates with BUFx12f and BUFx16f, holds 389 buffers and 74.5 um2 on R13, 1.0% of the
-  core. Commit f29f41d builds its leaves by location instead
-  (`flow/scan_enable_tree.tcl` there): its vault, R14, reads 63.6% and SIGNOFF PASS with R13's record compared,
-  but the top's global-route stage stopped on it (T23, below), so commit 4368263 reverts it until the top has been
-  laid out on that vault (`runs/r14_t23_scan_enable.rst`);
-- the top's global-route stage can stop with GRT-0183 ("heap underflow during 3D maze routing"), an error of the
-  installed OpenROAD in the routes that the resizer makes for the nets it changes. T23 stopped so in the hold
-  section's `repair_design -slew_margin 20`. A trial with a fresh route ahead of that repair passed it, and its top
-  then passed every sign-off group but the record (wire 3.6% over T22's); routing again after the error aborts the
-  router, so the stage cannot retry in the same session. The stage also does not repeat exactly: from the same
-  database and script, its setup repair ended at +20.1 ps in two runs and at +28.4 ps in a third;
-- one uninterrupted `make -k -j2 signoff` of a final commit from an empty `build/` that passes: R14 and T23 were one
-  such run of f29f41d, which stopped at the top's global route. Release 1.4's figures come from one make run whose
-  clone was fast-forwarded three times while it ran, to commits that no running stage had read, and whose sign-off
-  runs were recorded and compared by hand once the figures had moved (R13, T22);
+- the top's global-route stage routes afresh ahead of its hold section's `repair_design`, because the incremental
+  routes that this repair asks for stopped the installed OpenROAD with GRT-0183 ("heap underflow during 3D maze
+  routing") on T23, and routing again after the error aborts the router. The fresh route passed in T23's second
+  trial and in T24, with equal results; the error's cause inside the router is not known, and another design or
+  floorplan may meet it elsewhere in the stage;
+- the top's global-route stage's setup repair runs before the fresh route, yet it ended at +20.1 ps in the two runs
+  without it (T23, and a trial from T23's tree-stage database) and at +28.4 ps in the two with it (a second trial
+  from that database, and T24); the cause is not known (`runs/r14_t23_scan_enable.rst`,
+  `runs/r15_t24_release.rst`). The vault's stages repeated exactly (R15 equals R14);
+- the top's worst crossing pair is 58.2 ps at SS against the 60 ps limit (CK_CMD to CK_LNK, T24; 31.4 ps on T22):
+  the CK_LNK registers now arrive 15.1 ps after the CK_CMD registers' mean, where on T22 they arrived 13.3 ps before
+  it. The cause has not been traced (`runs/r15_t24_release.rst`);
 - the global-route stage of the top repairs hold in func mode only, so the routed ECO takes the shift-mode hold
-  endpoints at FF (T22: 305 delay cells, nearly all behind input ports); a shift-mode hold repair at global route is
-  the fix. Shift-mode hold at FF is the top's worst figure (+3.3 ps at sign-off, +2.3 ps in flat timing);
+  endpoints at FF (T24: 276 delay cells, nearly all behind the DFI read-data and link request inputs); a shift-mode
+  hold repair at global route is the fix. Hold at FF is the top's worst figure (+4.9 ps at sign-off in both modes,
+  +3.1 ps in shift mode in flat timing, T24);
 - the routed ECO's detailed route has stopped on a pin without an access point (DRT-1231) on scan-enable nets that
   it did not touch (T20, T21); the cause is not known, and the stage repeats itself with the named pin's net routed
-  again. T22 routed on the first attempt;
-- SCK's shift-mode skew with the SRAM pins is 94.7 ps at SS against 100 ps (T22);
+  again. T22 and T24 routed on the first attempt;
+- SCK's shift-mode skew with the SRAM pins is 97.4 ps at SS against 100 ps (T24; 94.7 ps on T22);
 - the rule that a path between clocks takes the larger setup uncertainty charges the single-cycle CK_LNK to CK_CMD
   paths (`u_link_tx/taken` into the arbiter) 141.2 ps; they were the top's worst paths at global route on T20;
-- the vault's CK_DAT skew rose from 14.9 ps (R12) to 51.6 ps at SS (R13), within the 100 ps limit; the cause has not
-  been looked at;
+- the vault's CK_DAT skew rose from 14.9 ps (R12) to 51.6 ps at SS (R13; 48.8 ps on R15), within the 100 ps limit;
+  the cause has not been looked at;
 - at T21's tree stage one SRAM clock pin (`u_write_buffer_3`) could not climb further and stayed 11.7 ps after the
   registers' mean on placement estimates; the bound only adds delay;
 - surviving mutants with no catching test: vault `vsc_datapath.sv:450` (`rbuf_wr_addr` without its reset clear,
@@ -190,9 +186,23 @@ Open:
   hand-off's early and late views carry both;
 - after a link or block reset the DRAM model cannot tell which orphaned requests reached a vault, so for 3,000
   cycles it no longer tells a scrub read from a demand read held behind a write to the same line;
-- sign-off's DRC runs the deck on the windows that its seed draws (vault 36 of 91, top 125 of 625 on R13 and T22);
+- sign-off's DRC runs the deck on the windows that its seed draws (vault 36 of 91, top 125 of 625 on R15 and T24);
 - clock leaf nets are routed on the signal layers, since the global router keeps its clock layer range for nets
   that drive no register.
+
+## Release 1.5
+
+Release 1.5 hands over both levels as R15 and T24 built them from commit 7b4bf21 (hand-off manifests "commit
+7b4bf21c0ccd, tree clean" at both levels). Release 1.4 is commit 6a0226b.
+Changes since release 1.4, all in the flow:
+
+- the vault's scan enable tree is built by location ahead of `repair_design` (`flow/scan_enable_tree.tcl`, sourced
+  by `flow/cts.tcl` where `scan_enable_bin` is set, settings in `flow/vsc_vault/settings_route.tcl`);
+- the top's global-route stage routes afresh ahead of its hold section's `repair_design`
+  (`flow/vsc_top/global_route.tcl`, with the reason there);
+- the cost and the gain: the vault's utilization falls from 64.4% to 63.6% and its setup rises from +14.8 to
+  +20.1 ps; the top's setup rises from +22.7 to +35.6 ps and its worst hold from +3.3 to +4.9 ps, its wire rises by
+  3.6% (565,714 to 586,340 um), its hold buffers by 451, and its worst crossing pair from 38.4 to 58.2 ps at SS.
 
 ## Release 1.4
 
