@@ -14,8 +14,8 @@ The commit holds release 1.4's RTL, testbench and constraints, with two flow cha
   (``flow/vsc_top/global_route.tcl``), where T23's incremental routes had stopped on GRT-0183.
 
 Its ``runs/signoff.csv`` holds the figures of R14 (``signoff run signoff/vsc_vault.toml --record`` in R14's build)
-and of T23's second trial (``signoff run signoff/vsc_top.toml --record`` in that trial's build), both written at the
-start of this session, and both runs read SIGNOFF PASS.
+and of T23's second trial (``signoff run signoff/vsc_top.toml --record`` in that trial's build), both written before
+run, and both read SIGNOFF PASS.
 
 Both levels repeat the recorded runs
 ------------------------------------
@@ -69,7 +69,8 @@ hold buffers 1.51%) and 15 of 15 at the top; ``scan-shift`` 8 of 8 vault chains 
 ``handoff-cases``; ``bench-cases``; ``integrator-timing`` equal to sign-off in both modes (func SS setup
 +35.580 ps, func FF hold +4.944 ps, shift FF hold +4.944 ps). The vault's clock report
 (``make clock-report FLAT_LEVEL=vsc_vault``, ``runs/reports/r15_vault_clock_report_{ss,ff}.txt``) was run by hand
-in the same build after make had ended, and passes.
+in the same build after make had ended, and passes. ``signoff run --release`` was then run at both levels in the
+same build, each with its own ``--out``: SIGNOFF PASS, vault 27 groups and top 29.
 
 What moved, and why
 -------------------
