@@ -202,7 +202,7 @@ check-floorplan-cases: $(CHECK_DB)
 	done
 
 ci:
-	$(MAKE) bench early check-floorplan check-floorplan-cases formal-mutants VIEWS_STAGE=4_2_hold
+	$(MAKE) bench bench-cases early check-floorplan check-floorplan-cases formal-mutants VIEWS_STAGE=4_2_hold
 
 # BUMPS
 # Prints the supply feed points for the [power] table of the top's sign-off configuration.

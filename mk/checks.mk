@@ -31,10 +31,12 @@ check-area-cases:
 	done
 
 # BENCH CASES
-# The case runs the bench with the testbench's PHY launching read data one CK_CMD period late, and the read-data
-# phase assertions must refuse it.
+# The first case runs the bench with the testbench's PHY launching read data one CK_CMD period late, and the
+# read-data phase assertions must refuse it. The second runs it on a copy of the RTL whose vaults send their first
+# PREA one cycle late, and the initialisation check must refuse it. Part of make ci.
 BENCH_CASE_DIR ?= build/bench_cases
 
 .PHONY: bench-cases
 bench-cases:
 	BENCH_CASE_DIR=$(BENCH_CASE_DIR) tests/cases/phy_launch_late.sh
+	BENCH_CASE_DIR=$(BENCH_CASE_DIR) tests/cases/init_wait_late.sh

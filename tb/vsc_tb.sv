@@ -352,7 +352,8 @@ module vsc_tb;
 
   // PHASES AFTER rst_cmd_n
   // From the release in cycle a, the vaults see it from cycle s (a + 5 or a + 6). Every dfi{k}_dat_phase
-  // first toggles at edge s + 4 and lnk_phase at edge s or s + 4, and then at every edge of their clock.
+  // first toggles at edge s + 4 and lnk_phase at edge s or s + 4, and then at every edge of their clock. The s
+  // found here is the one against which each vault's first PREA is judged.
   longint phase_watch_from = FOREVER;
   longint link_toggles[$];
   longint data_toggles[4][$];
@@ -386,7 +387,10 @@ module vsc_tb;
     foreach (link_toggles[i]) if (link_toggles[i] < seen || (link_toggles[i] - seen) % 4 != 0) right = 1'b0;
     releases_judged++;
     if (right)
-      for (int k = 0; k < 4; k++) vaults[k].reset_delay = int'(seen - phase_watch_from);
+      for (int k = 0; k < 4; k++) begin
+        vaults[k].reset_delay = int'(seen - phase_watch_from);
+        vaults[k].reset_delay_from = phase_watch_from;
+      end
     if (!right) begin
       release_phase_faults++;
       fail($sformatf("after the release of rst_cmd_n in cycle %0d, dfi0_dat_phase toggled at %p and lnk_phase at %p",

@@ -73,6 +73,7 @@ package vsc_tb_dram;
     bit block_cut_done = 0;
     longint block_data_idle_from = 0;   // first CK_DAT edge at which the data port must be idle
     int reset_delay = 6;                // cycles from a change of rst_cmd_n to s, as the last release showed
+    longint reset_delay_from = FOREVER; // the release of rst_cmd_n whose phase ports gave reset_delay
     longint block_pairs_until = 0;      // last write pair that leaves before the DFI data port follows the reset
     Column cut_writes[$];               // WRs whose windows the block reset cut
     longint cut_writes_judged_at = FOREVER;
@@ -551,10 +552,16 @@ package vsc_tb_dram;
         return;
       end
       // The vault sees the end of the reset from s = a + 5 or a + 6, waits INIT_WAIT cycles and
-      // shows PREA one cycle after its logic.
-      if (!initialised && (n < block_released + 5 + INIT_WAIT + 1 || n > block_released + 6 + INIT_WAIT + 1))
-        fail($sformatf("vault %0d: PREA %0d cycles after rst_cmd_n ended, expected %0d or %0d", index, n - block_released,
-                       5 + INIT_WAIT + 1, 6 + INIT_WAIT + 1));
+      // shows PREA one cycle after its logic, in cycle s + INIT_WAIT + 1 exactly. The phase ports give s
+      // for each release 18 cycles after it; a PREA after a release that they did not give s for fails.
+      if (!initialised) begin
+        if (reset_delay_from != block_released)
+          fail($sformatf("vault %0d: PREA %0d cycles after rst_cmd_n ended, whose s the phase ports did not show",
+                         index, n - block_released));
+        else if (n != block_released + reset_delay + INIT_WAIT + 1)
+          fail($sformatf("vault %0d: PREA %0d cycles after rst_cmd_n ended, in cycle s + %0d; expected s + %0d (s = a + %0d)",
+                         index, n - block_released, n - block_released - reset_delay, INIT_WAIT + 1, reset_delay));
+      end
       for (int b = 0; b < 16; b++) begin
         if (open[b]) begin
           spacing_check($sformatf("ACT to PREA, bank %0d", b), last_act[b], spacing(R_T_RAS, last_act[b]));

@@ -6,31 +6,10 @@ work=${BENCH_CASE_DIR:-build/bench_cases}/phy_launch_late
 test=${BENCH_CASE_TEST:-latency}
 mkdir -p "$work"
 
-# KIT CELLS UNDER THE NAMES THE RTL USES
-# Built on the kit's models, which rest on UDPs and specify blocks, the bench under Verilator sees the first PREA
-# one cycle early and fails. The cells of the RTL's wrappers are therefore modelled here from their Liberty
-# functions.
-cat > "$work/cells.sv" <<'EOF'
-module AO22x2_ASAP7_75t_L (output Y, input A1, input A2, input B1, input B2);
-  assign Y = (A1 & A2) | (B1 & B2);
-endmodule
-module INVx1_ASAP7_75t_L (output Y, input A);
-  assign Y = !A;
-endmodule
-module DFFHQNx1_ASAP7_75t_L (output logic QN, input CLK, input D);
-  always_ff @(posedge CLK) QN <= !D;
-endmodule
-module ICGx1_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE);
-  logic open;
-  always_latch if (!CLK) open = ENA | SE;
-  assign GCLK = CLK & open;
-endmodule
-EOF
-
 # BUILD
 files=$(python3 -c 'import json; design = json.load(open("designs/vsc_vault.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-  --top-module vsc_tb --Mdir "$work/obj" -o bench -j 4 "$work/cells.sv" $files > "$work/build.log" 2>&1 \
+  --top-module vsc_tb --Mdir "$work/obj" -o bench -j 4 tests/cases/bench_cells.sv $files > "$work/build.log" 2>&1 \
   || { tail -n 20 "$work/build.log"; echo "FAIL phy_launch_late: the bench did not build"; exit 1; }
 
 # RUNS

@@ -22,7 +22,10 @@ the top's global-route stage routing afresh ahead of its hold repair. The vault 
 fresh clone with an empty `build/`, started at commit 7b4bf21 and not touched while it ran (3 h 07 min): both levels
 read SIGNOFF PASS with the record compared (vault 27 groups, top 29), `make handoff` wrote both manifests ("commit
 7b4bf21c0ccd, tree clean"), and every own check passed. Both levels also read SIGNOFF PASS with
-`signoff run --release` in that build. Later commits change records and documents only.
+`signoff run --release` in that build. Later commits change records, documents and the testbench: the bench now
+holds each vault's first PREA after `rst_cmd_n` to its cycle, *s* + `INIT_WAIT` + 1, where it allowed either of two
+cycles, and a bench case shows it refusing an RTL copy whose PREA comes one cycle late (`make bench-cases`, in
+`make ci`).
 
 Release 1.4 (runs R13 and T22) brought three repairs of release 1.3, which release 1.5 keeps:
 
@@ -134,6 +137,10 @@ Closed:
   (`doc/integration.rst`);
 - the DFI read data's launch and capture phase asserted in the bench, with a PHY one period late refused
   (`make bench-cases`);
+- the first PREA after `rst_cmd_n` held to cycle *s* + `INIT_WAIT` + 1 in every bench run, with *s* read from the
+  phase ports' first toggles after the release; on an RTL copy whose vaults leave the wait one cycle late
+  (`vsc_dfi_cmd.sv` line 66, `INIT_WAIT - 0` for `INIT_WAIT - 1`) the bench fails on each vault's first PREA, in
+  cycle *s* + 514, and on nothing else (`tests/cases/init_wait_late.sh`, `make bench-cases`, in `make ci`);
 - the cause of the vault's IR drop rise from R6 to R8 (the clock pin buffer east of the last M5 strap,
   `runs/r8_t16_release.rst`);
 - release 1.2's refresh postponement as an ECO on release 1.1's databases, with its patch, directed test, frozen
@@ -312,7 +319,7 @@ needs rumur, from Debian's package of that name.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, early sign-off of both levels, the vault through its tree stage and views, the floorplan check and its bad cases, the mutant proofs |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the bench cases, early sign-off of both levels, the vault through its tree stage and views, the floorplan check and its bad cases, the mutant proofs |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the hand-off views and the own checks (hours; run with `-k`) |
 | `make eco-src ECO_PATCH=FILE` | the ECO machinery's patched copy of the sources in `build/eco/src`, for the next functional change |
@@ -322,7 +329,7 @@ needs rumur, from Debian's package of that name.
 | `make handoff` | GDS, LEF, netlist, SPEF, constraints of both modes and an early and a late Liberty at SS, TT and FF of each level, with a manifest |
 | `make check-area`, `make scan-shift`, `make flat-timing`, `make clock-report`, `make x-check` | the own checks on the final databases |
 | `make check-area-cases`, `make scan-shift-cases`, `make check-floorplan-cases`, `make flat-cases` | the bad inputs that each own check must refuse (`flat-cases`: the clock report on a damaged vault tree and on an SRAM clock pin made late at the top, flat timing on a cut SPEF, a black box and a lowered view) |
-| `make check-floorplan-vsc_top`, `make handoff-cases`, `make bench-cases` | the top's floorplan check and the hand-off manifest, each with its bad cases, and the read-data phase assertions against a late PHY |
+| `make check-floorplan-vsc_top`, `make handoff-cases`, `make bench-cases` | the top's floorplan check and the hand-off manifest, each with its bad cases; the read-data phase assertions against a late PHY, and the initialisation check against an RTL copy whose first PREA is one cycle late |
 | `make formal-mutants`, `make formal-arbiter-trace` | the equivalence proofs of two surviving mutants, and the trace of the third |
 | `make integrator-timing` | the top timed in OpenSTA from the hand-off folders alone, both modes at SS and FF |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
