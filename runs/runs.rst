@@ -56,6 +56,8 @@ R14  vsc_vault  make signoff, SE tree    16     +20.1 / n/a       0      +7.8   
 T23  vsc_top    global route, stopped    16     +20.1 / n/a       n/a    n/a    n/a       n/a  n/a
 R15  vsc_vault  make signoff, rel. 1.5   16     +20.1 / n/a       0      +7.8   0         0    4,533 um2, 33,456 cells
 T24  vsc_top    make signoff, rel. 1.5   16     +35.6 / n/a       0      +4.9   0         0    6,689 um2, 46,175 cells
+R16  vsc_vault  make signoff, 87611cd    16     +20.1 / n/a       0      +7.8   0         0    4,533 um2, 33,456 cells
+T25  vsc_top    make signoff, 87611cd    16     +30.6 / n/a       0      +3.7   0         0    6,691 um2, 46,124 cells
 ===  =========  =======================  =====  ================  =====  =====  ========  ===  =======================
 
 The divided clock is CK_DAT for the vault and CK_LNK for the top. "n/a" marks a figure that the stage does not give.
@@ -117,9 +119,16 @@ enable tree by location and the top's global route made afresh ahead of its hold
 with the record compared and every own check passes; their figures equal R14's and those of T23's second trial
 (``r15_t24_release.rst``).
 
+R16 and T25 are one ``make signoff`` in a fresh clone of 87611cd, untouched while it ran, whose testbench holds each
+vault's first PREA to cycle *s* + ``INIT_WAIT`` + 1. Both levels pass sign-off with the record compared, gate-level
+simulation included, and every own check passes. R16 equals R15; T25 differs from T24 (setup +30.6 against +35.6 ps,
+wire 589,809 against 586,340 um), although the flow's inputs are the same; the first difference is not known
+(``r16_t25_bench.rst``).
+
 Records: ``s2_queue_depth.rst`` (the sizing run), ``p1_vault_place.rst``, ``t1_top_place.rst`` (T1 and T2),
 ``c1_vault_tree.rst``, ``c2_top_tree.rst`` (C2, T3 and T4), ``r1_vault_route.rst``, ``e1_vault_eco.rst``,
 ``r2_vault_signoff.rst``, ``t8_top_route.rst``, ``t9_top_eco.rst`` (T9 and T10), ``r3_t11_release.rst``,
 ``r4_t12_closure.rst``, ``r6_t14_release.rst``, ``r7_t15_boundary.rst``, ``r8_t16_release.rst``,
 ``r9_t17_eco.rst``, ``r10_t18_release.rst``, ``r11_t19_gating.rst``, ``r12_t20_repair.rst``,
-``t21_top_release.rst``, ``r13_t22_repair.rst``, ``r14_t23_scan_enable.rst``, ``r15_t24_release.rst``.
+``t21_top_release.rst``, ``r13_t22_repair.rst``, ``r14_t23_scan_enable.rst``, ``r15_t24_release.rst``,
+``r16_t25_bench.rst``.

@@ -25,7 +25,11 @@ read SIGNOFF PASS with the record compared (vault 27 groups, top 29), `make hand
 `signoff run --release` in that build. Later commits change records, documents and the testbench: the bench now
 holds each vault's first PREA after `rst_cmd_n` to its cycle, *s* + `INIT_WAIT` + 1, where it allowed either of two
 cycles, and a bench case shows it refusing an RTL copy whose PREA comes one cycle late (`make bench-cases`, in
-`make ci`).
+`make ci`). One uninterrupted `make -k -j2 signoff` of that testbench's commit, 87611cd, from an empty `build/` (runs
+R16 and T25, `runs/r16_t25_bench.rst`) read SIGNOFF PASS at both levels with the record compared, also with
+`--release`, its gate-level simulation included, and every own check passed. R16 equals R15; T25's figures differ
+from T24's (setup +30.6 ps, hold +3.7 ps, wire 589,809 um), although the flow's inputs are the same (see Open).
+The first table keeps T24's.
 
 Release 1.4 (runs R13 and T22) brought three repairs of release 1.3, which release 1.5 keeps:
 
@@ -140,7 +144,8 @@ Closed:
 - the first PREA after `rst_cmd_n` held to cycle *s* + `INIT_WAIT` + 1 in every bench run, with *s* read from the
   phase ports' first toggles after the release; on an RTL copy whose vaults leave the wait one cycle late
   (`vsc_dfi_cmd.sv` line 66, `INIT_WAIT - 0` for `INIT_WAIT - 1`) the bench fails on each vault's first PREA, in
-  cycle *s* + 514, and on nothing else (`tests/cases/init_wait_late.sh`, `make bench-cases`, in `make ci`);
+  cycle *s* + 514, and on nothing else (`tests/cases/init_wait_late.sh`, `make bench-cases`, in `make ci`); the
+  check passes at sign-off in the bench and the gate-level simulation of both levels (R16 and T25);
 - the cause of the vault's IR drop rise from R6 to R8 (the clock pin buffer east of the last M5 strap,
   `runs/r8_t16_release.rst`);
 - release 1.2's refresh postponement as an ECO on release 1.1's databases, with its patch, directed test, frozen
@@ -175,8 +180,14 @@ Open:
   +3.1 ps in shift mode in flat timing, T24);
 - the routed ECO's detailed route has stopped on a pin without an access point (DRT-1231) on scan-enable nets that
   it did not touch (T20, T21); the cause is not known, and the stage repeats itself with the named pin's net routed
-  again. T22 and T24 routed on the first attempt;
-- SCK's shift-mode skew with the SRAM pins is 97.4 ps at SS against 100 ps (T24; 94.7 ps on T22);
+  again. T22 and T24 routed on the first attempt; T25 stopped once, at `u_link_rx/entry_data[26]`'s SE pin, and
+  routed on the second;
+- SCK's shift-mode skew with the SRAM pins is 97.4 ps at SS against 100 ps (T24; 96.0 ps on T25, 94.7 ps on T22);
+- the top's flow did not repeat T24 from 87611cd, whose flow inputs are 7b4bf21's: T25 ended at setup +30.6 ps
+  (T24 +35.6), hold +3.7 ps at FF in shift mode (T24 +4.9), 46,124 placed cells (T24 46,175) and 589,809 um of wire
+  (T24 586,340), and its global-route stage's setup repair ended at +27.9 ps (T24 +28.4). Every figure passes,
+  and sign-off compared the record within its tolerance. T24's build was not on the machine that ran T25, so the
+  first stage that differs is not known (`runs/r16_t25_bench.rst`). The vault repeated exactly (R16 equals R15);
 - the rule that a path between clocks takes the larger setup uncertainty charges the single-cycle CK_LNK to CK_CMD
   paths (`u_link_tx/taken` into the arbiter) 141.2 ps; they were the top's worst paths at global route on T20;
 - the vault's CK_DAT skew rose from 14.9 ps (R12) to 51.6 ps at SS (R13; 48.8 ps on R15), within the 100 ps limit;
